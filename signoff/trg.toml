@@ -1,0 +1,32 @@
+include = "signoff/trg.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/trg/synth.v"
+odb = "build/trg/final.odb"
+gds = "build/trg/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the scan ports stand in the RTL with outputs tied low"
