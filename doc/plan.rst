@@ -1,0 +1,687 @@
+=================
+Esbjerg-TRG plan
+=================
+
+The block ``trg`` is the flow-keyed trigger engine of the 100G analyzer. Two parser streams deliver packet
+descriptors, two lookup pipelines keep per-flow state in eight single-port banks, and four trigger programs decide
+when a flow has done something worth capturing. Fired records leave through a two-clock queue to the capture
+controller, and configuration and counters ride the chip's register ring. The block is one flat level in ASAP7 at
+1.0 GHz, with about 50,000 standard cells and nine SRAM macros. Everything seen at the ports and registers is
+specified in *Esbjerg-TRG interface*. This document derives the structure, the floorplan, the clocks and the main
+margins.
+
+Names
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - kind
+     - names
+   * - level and top module
+     - ``trg``, which is also the sign-off level
+   * - modes
+     - ``func``, ``shift``
+   * - clocks (SDC names)
+     - ``clk_core`` (port), ``clk_half`` and ``clk_qtr`` (generated, divide by 2 and 4), ``par_clk`` and ``cap_clk``
+       (clk_half and clk_qtr forwarded to ports of those names), ``clk_ring`` (port), ``scan_clk`` (port, shift mode
+       only)
+   * - resets
+     - ``rst_core_n`` (clk_core, clk_half and clk_qtr domains), ``rst_ring_n`` (clk_ring domain)
+   * - macros
+     - ``fakeram_256x128`` (eight flow-state banks), ``fakeregfile_64x64`` (fire queue, wclk on clk_core, rclk on
+       clk_qtr)
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - module
+     - work
+   * - ``trg_intake``
+     - one intake queue per port, written on clk_half, read on clk_core
+   * - ``trg_lookup``
+     - L1 to L4 and L7, L8 of both pipelines, current time, table clear (with ``trg_crc32c``, ``trg_bank_arbiter``,
+       ``trg_sweep``, eight ``trg_bank``)
+   * - ``trg_update``
+     - L5 and L6 of both pipelines, update history, precomputed follower flags, trigger step (with
+       ``trg_stage_match``)
+   * - ``trg_program_store``, ``trg_regs``, ``trg_counter``
+     - program store, register decode and read mux, 48-bit counters
+   * - ``trg_fire_stage``, ``trg_fire_queue``, ``trg_capture``
+     - ten-entry staging buffer, 64-entry fire queue, capture port registers
+   * - ``trg_ring_node``, ``trg_ring_bridge``
+     - ring node on clk_ring, core half of the register handshake
+   * - ``trg_clocks``, ``trg_clock_divider``, ``trg_reset_ctrl``
+     - divider, generated-clock buffers, test muxes, reset sequencing
+   * - ``trg_sync``, ``trg_clock_gate``, ``trg_clock_buf``, ``trg_clock_mux``
+     - wrappers, the only modules that place kit cells by name
+
+Pipeline
+========
+
+Each pipeline takes one descriptor a clk_core cycle. Pipeline 0 serves parser port 0 and pipeline 1 serves port 1.
+The table counts clk_core edges from the par_clk edge that accepts a descriptor (edge 0, always a clk_core edge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - stage
+     - ends at edge
+     - work
+   * - L0
+     - 1
+     - intake queue head, visible in the core cycle after the accepting edge
+   * - L1
+     - 2
+     - CRC-32C of the key, bank, set and tag, current time update
+   * - L2
+     - 3
+     - bank request and grant (write-backs first, then round robin between the pipelines, then the sweep). The only
+       stall point, also held by the staging buffer
+   * - L3
+     - 4
+     - bank input register drives the read, the SRAM samples it
+   * - L4
+     - 5
+     - read data through the read crossbar into the L5 registers
+   * - L5
+     - 6
+     - newest older update from the history, tag, aging and same-set compares for each candidate, stage match vector
+       (32 bits)
+   * - L6
+     - 7
+     - select between L5's set and the two updates of the previous cycle, trigger step, next set value, fire record,
+       follower flags
+   * - L7
+     - 8
+     - write data through the write crossbar into the bank input register, fire record to the staging buffer
+   * - L8
+     - 9
+     - SRAM write
+
+Accept to write-back is therefore 9 clk_core cycles without contention. The requirement allows 10, and we keep the
+tenth for a read-data register at the banks should the L4 path need it.
+
+After the grant a descriptor moves one stage a cycle, so a bank sees at most one access a cycle and writes land in
+read order. The arbiter knows the banks that L7 will write in the next cycle (registered a cycle early beside the
+fronts) and does not grant a read to them.
+
+Forwarding window
+-----------------
+
+Forwarding is by bank and set, because a write-back rewrites both ways. Take a reader whose L4 is cycle c. Its read
+is sampled at the end of c-1. An update whose L6 was cycle x is written at the end of x+2. The update of cycle c-3
+would write in the reader's L3 cycle, which the arbiter forbids on the same bank. The read therefore misses exactly
+the updates of cycles c-2, c-1 and c, which L5 compares from the L7 registers and the history, and the update of
+cycle c+1, which L6 bypasses. The history holds four cycles of both pipelines (eight records of bank, set and
+128-bit value, 1,112 flops). The oldest cycle is needed only with the read-data register at the banks, and without
+it that cycle can never match a granted read.
+
+Fire staging
+------------
+
+Fired records enter a ten-entry staging buffer from L7, which drains one record a cycle into the fire queue. L2 of
+both pipelines holds while more than two records are staged. At the onset of a hold at most three are staged, and
+at most ten more can still come from L3 to L7 (two a cycle for five cycles) against five drains, so the peak is
+eight. A hold that is registered one cycle later adds two, which still fits in ten. While the fire queue is full,
+all staged records are dropped in that cycle and counted, so a sustained fire rate above the capture port's
+0.25 records a core cycle fills the queue and drops records but does not hold L2.
+
+Throughput
+==========
+
+- Each parser port offers at most one descriptor per par_clk cycle (2 ns). Both ports at every par_clk edge are one
+  descriptor per core cycle.
+- Each pipeline serves one port, so it needs 0.5 descriptors a core cycle and can take one. The spare half absorbs
+  bank conflicts, and the intake queue (8 entries a port) absorbs their bursts.
+- A descriptor costs one read and one write on its bank. With uniform hashing over eight banks the load is
+  2 / 8 = 0.25 accesses a cycle per bank (25%). The sweep adds two accesses every SWEEP_INTERVAL cycles, which is
+  negligible at the reset value.
+- Conflicts stall one pipeline for one cycle when both pipelines want the same bank at L2 or when the bank is taken
+  by a write-back.
+- The sustained figure (1,000 descriptors a 1,000 core cycles) is measured by the workload bench run, also with a
+  program that fires on every packet.
+
+The L6 loop
+===========
+
+A flow's next descriptor can follow one cycle later on either pipeline, so the state update closes in one cycle from
+L6 to L6, within a pipeline and across the two. The budget is 1,000 ps less 30 ps of setup uncertainty, with the
+5% late derate on the data path. A path of P ps (setup included) fits when 1.05 P + 30 <= 1,000, that is
+P <= 924 ps. Gate delays below are from the kit's SS tables (0.63 V, 100 C) in LVT at nominal slew and load. A
+simple gate is 25 to 35 ps, an AO222 about 55 ps, a scan flop's clock to output about 70 ps and its setup about
+25 ps.
+
+The chain that we do not build (forwarding select, then the compares on the selected value, then the step):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 12 13
+
+   * - step
+     - levels
+     - ps
+   * - update register clock to output
+     - flop
+     - 70
+   * - 3-to-1 forwarding select with select fan-out
+     - 2
+     - 85
+   * - 5-to-32 decode of program and stage, fan-out to 16 bits
+     - 3
+     - 95
+   * - 32-to-1 window select (16 bits)
+     - 4
+     - 140
+   * - 16-bit modular age and window compare with the R rule
+     - 12
+     - 385
+   * - trigger step
+     - 4
+     - 125
+   * - next-set mux with select fan-out to 128 bits
+     - 3
+     - 115
+   * - wire between the pipelines in the cluster
+     -
+     - 40
+   * - setup
+     -
+     - 25
+   * - total
+     - 28
+     - 1,080
+
+With derate and uncertainty this is 1.05 x 1,080 + 30 = 1,164 ps, 164 ps over the period, and 28 levels is well
+beyond the 18 to 22 that a cycle holds.
+
+The structure that we build moves the compares out of the loop. While a descriptor is in L6, its follower is in L5
+with its tag, time and stage match vector known. The producer's L6 computes, for each possible outcome of its own
+step, the flags that the follower needs against the new way value (hit per way, window expired, aged, older way) and
+registers them with its update. The follower's L6 only selects:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 12 13
+
+   * - step
+     - levels
+     - ps
+   * - L5 and L7 registers clock to output
+     - flop
+     - 70
+   * - select between L5's set and the two bypass updates by the registered match, with select fan-out
+     - 2
+     - 85
+   * - flag select by the producer's registered outcome
+     - 1
+     - 55
+   * - trigger step (hit way, allocate, collide, expire, advance, fire)
+     - 3
+     - 105
+   * - next-set mux with its select fan-out
+     - 2
+     - 95
+   * - wire for the bypass across the pipelines (about 40 um)
+     -
+     - 50
+   * - setup
+     -
+     - 25
+   * - total
+     - 8
+     - 485
+
+We carry 500 ps for it. With derate and uncertainty this is 1.05 x 500 + 30 = 555 ps, which leaves about 445 ps.
+The clock paths of the L6 flops share all but the last one or two tree levels (about 70 ps), and the derate on that
+part costs about 7 ps more.
+
+The producer's precompute is itself a register-to-register path. It starts only from registered values, because the
+compares run in parallel on L5's set and on both bypass updates and the result is selected by the registered match:
+clock to output 70, decode 95, window select 140, age compare 385, select 55, wire 40 and setup 25, about 810 ps
+or 880 ps with derate and uncertainty. That leaves about 120 ps and makes it the tightest path of the block. Done
+after the producer's own select, it would be the rejected chain again. For a new stage time the compare of the
+follower's time against the producer's time is state-independent and is made in L5 for all 32 windows.
+
+Both L6 paths are reported by the placed timing run at SS, within and across the pipelines.
+
+Floorplan
+=========
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - item
+     - um2
+   * - standard cells after scan and the clock tree (estimate)
+     - 9,000
+   * - eight fakeram_256x128, 16.72 x 84.0 um each
+     - 11,235.8
+   * - one fakeregfile_64x64, 8.36 x 28.0 um
+     - 234.1
+   * - total
+     - 20,469.9
+
+The cell estimate rests on about 12,000 scan flops at 0.365 um2 (4,380 um2) and about 38,000 other cells at
+0.12 um2 on average (4,560 um2). It will be replaced by the area of the first synthesis, and the outline is fixed
+from that run.
+
+At 56% starting utilization the core needs 20,470 / 0.56 = 36,553 um2. At 1.6:1 this is W = sqrt(1.6 x 36,553) =
+241.8 um and H = 151.1 um. On the kit's grid (0.27 um rows, 0.054 um sites) we take 241.92 x 151.20 um, which is
+4,480 sites by 560 rows, 36,578 um2 and 55.96% utilization. The rounder 240 x 150 um (36,000 um2) would start at
+56.9%, above the requirement. The die adds the same margin on all four sides, set in the floorplan script.
+
+Bank row
+--------
+
+::
+
+  north    ring pins
+  +-------+-----------+-----------+-----------+-----------+
+  | ring  | B0 ch B1  | B2 ch B3  | B4 ch B5  | B6 ch B7  |
+  | node  | MY    R0  | MY    R0  | MY    R0  | MY    R0  |
+  |intake0|           |           |           |           |
+  | par0  +-----------+-----------+-----------+-----------+
+  |       | front 0/1 | program store, L4..L7  | fire RAM  | cap
+  |intake1| L0..L2,   | of both pipelines,     | capture   | pins
+  | par1  | arbiters  | sweep      clock root  | logic     |
+  +-------+-----------------------------------------------+
+  west                  south: clocks, resets, test
+
+- The eight banks stand in one row, flush with the north edge, as four pairs. The macro's pins are on its west edge
+  in R0, so the left bank of a pair is MY and the right one R0 and both pin edges face the 12 um channel between
+  them. Pairs abut at their pinless edges.
+- The row is 8 x 16.72 + 4 x 12 = 181.76 um wide and sits at the east end, from x = 60.16 um to the east edge. It
+  spans y = 67.2 to 151.2 um, which leaves a south band 67.2 um high.
+- A channel (12 x 84 um, 1,008 um2) holds the two banks' input registers (2 x 138 flops for address, ce, we and
+  write data, about 100 um2) and their hold buffers, so it starts near 12% density.
+- On each pin edge rd_out takes the lowest 36.6 um, facing the pipelines in the south band. wd_in, addr_in, we_in,
+  ce_in and clk lie above it.
+- The banks block M1 to M4, so the crossbar runs over them on M5 to M7. Read data returns as one AND-OR bus per
+  pipeline along the row, and write data goes out the same way. Over the row the horizontal layer is M6 (84 / 0.064
+  = 1,312 tracks), of which the crossbar needs about 550 (2 x 128 read, 2 x 128 write, addresses and controls)
+  before the power straps.
+
+Placement of the logic
+----------------------
+
+- The intake queues sit at the west edge beside their pins, port 0 above port 1, with the ring node in the
+  north-west corner under the ring pins. The west column is 60 um wide.
+- The pipeline fronts (L0 to L2) and the bank arbiters sit east of the intakes, because the grant must return to the
+  L0 to L2 clock-gate enables in the same cycle (review case DR-9).
+- The program store and L4 to L7 of both pipelines form one cluster under the middle of the bank row. L6 of each
+  pipeline bypasses from the other in one cycle, and all banks are about equally far.
+- The fire queue RAM (R0, pins facing west) and the capture logic sit at the east end of the south band, under the
+  last bank pair.
+- The clock and reset pins and the clock root are mid-south. The divider sits just west of the root, on the way to
+  the intake queues (see Clocks).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 15 20
+
+   * - edge
+     - ports
+     - count
+     - pitch
+   * - west
+     - par0 (upper half), par_clk (middle), par1 (lower half)
+     - 325
+     - 0.47 um on 151.2 um
+   * - east
+     - capture, lower half
+     - 67
+     - 1.1 um on 75.6 um
+   * - north
+     - ring in and out, west end above the ring node
+     - 98
+     - 0.6 um on 60 um
+   * - south
+     - clocks and resets in the middle, test beside them
+     - 27
+     -
+
+Power grid
+----------
+
+- M1 and M2 rails, M5 and M6 straps (M5 over the macros to reach its M4 supply pins) and an M8 and M9 mesh whose
+  M9 straps are the block's supply pins. Signals use M1 to M7.
+- The static IR drop limit is 3% a rail (18.9 mV at 0.63 V). The macro power assumed for it is 4 mW a bank and 2 mW
+  for the fire queue RAM (34 mW). Standard-cell power comes from the workload bench activity.
+
+Clocks
+======
+
+Structure
+---------
+
+- clk_core enters mid-south and drives a root buffer. The core tree passes the test mux ``u_core_mux``.
+- The divider is two non-scan flops on raw clk_core, ``h <= ~h`` and ``q <= q ^ ~h``. The q flop changes only when h
+  rises, so each edge of clk_qtr falls on an edge of clk_half from any state. The divider is never stopped by reset.
+- clk_half and clk_qtr are generated on ``u_half_buf`` and ``u_qtr_buf`` after the divider flops, then pass the test
+  muxes ``u_half_mux`` and ``u_qtr_mux``. par_clk and cap_clk branch off before the muxes through ``u_par_buf`` and
+  ``u_cap_buf``.
+- clk_ring has a mux ``u_ring_mux`` and a short tree to the ring node. It is asynchronous to the others.
+- Within the clk_core family all paths are timed. A crossing between clk_core and a divided clock gets 1 ns.
+
+Insertion, stage by stage
+-------------------------
+
+Targets are 350 ps on clk_core and 420 ps on the divided clocks, with 80 ps of skew within each domain. We aim the
+divided trees at clk_core's insertion or up to 30 ps later, never earlier, so that the hold risk lies on the
+core-to-divided paths only. The divider, the generated-clock buffers, the test muxes and the trunks are SLVT. The
+figures are estimates at SS from the kit's tables, and the clock tree run gives the measured ones.
+
+.. list-table:: clk_core
+   :header-rows: 1
+   :widths: 60 25 15
+
+   * - stage
+     - cells
+     - ps
+   * - pin to root buffer
+     - BUFx12f SLVT
+     - 25
+   * - test mux u_core_mux
+     - AO22x2 SLVT
+     - 45
+   * - trunk from the root to the cluster (about 50 um)
+     - 2 BUFx12f SLVT
+     - 60
+   * - distribution to about 9,200 sinks
+     - 4 levels LVT
+     - 160
+   * - clock gate, or a matching buffer on ungated branches
+     - ICGx1 RVT
+     - 35
+   * - leaf wire
+     -
+     - 10
+   * - insertion
+     -
+     - 335
+
+.. list-table:: clk_half
+   :header-rows: 1
+   :widths: 60 25 15
+
+   * - stage
+     - cells
+     - ps
+   * - pin to root buffer (raw clk_core)
+     - BUFx12f SLVT
+     - 25
+   * - branch to the divider (about 60 um west)
+     - BUFx12f SLVT
+     - 30
+   * - divider flop h_reg, clock to output
+     - DFFHQNx1 SLVT
+     - 55
+   * - generated-clock buffer u_half_buf
+     - BUFx4 SLVT
+     - 28
+   * - test mux u_half_mux
+     - AO22x2 SLVT
+     - 42
+   * - trunk to the intake queues
+     - BUFx12f SLVT
+     - 30
+   * - distribution to about 2,600 sinks
+     - 3 levels LVT
+     - 105
+   * - clock gate on the intake entries
+     - ICGx1 RVT
+     - 35
+   * - leaf wire
+     -
+     - 10
+   * - insertion
+     -
+     - 360
+
+.. list-table:: clk_qtr
+   :header-rows: 1
+   :widths: 60 25 15
+
+   * - stage
+     - cells
+     - ps
+   * - pin to root buffer, branch to the divider
+     - 2 BUFx12f SLVT
+     - 55
+   * - divider flop q_reg, clock to output
+     - DFFHQNx1 SLVT
+     - 55
+   * - generated-clock buffer u_qtr_buf
+     - BUFx4 SLVT
+     - 28
+   * - test mux u_qtr_mux
+     - AO22x2 SLVT
+     - 42
+   * - trunk east to the fire queue (about 170 um)
+     - 4 BUFx12f SLVT
+     - 110
+   * - distribution to about 110 sinks and the RAM's rclk
+     - 1 level LVT
+     - 35
+   * - leaf wire
+     -
+     - 10
+   * - insertion
+     -
+     - 335
+
+The same divided chain in LVT with the divider at the root reaches the farthest intake flop in about 430 ps, over
+its target (review case DR-8). SLVT gains 10 to 25 ps a stage over the six stages before the distribution, and the
+placement toward the intakes saves a trunk buffer.
+
+clk_ring has no insertion target. Its tree (mux, three trunk buffers to the north-west corner, one level) is about
+200 ps, with the 80 ps skew limit.
+
+Port clocks
+-----------
+
+The parser and capture budgets count from par_clk and cap_clk at their pins, with a minimum external delay of zero.
+A pin that is earlier than the port registers' clock by D needs D of hold padding on each input, and the par_clk
+branch reaches its pin in about 175 ps against about 360 ps at the intake registers. We therefore balance par_clk
+and cap_clk as sinks of their domains, within the domain's 80 ps of the port registers. The par_clk branch gets
+about 185 ps of delay cells and the cap_clk branch about 60 ps.
+
+clk_ring and scan_clk enter at a pin, so the ring inputs (49) and the scan inputs (10) see the full insertion of
+their trees against a zero minimum delay. They get hold padding of about their trees' FF insertion (roughly 130 ps
+on the ring inputs and 200 ps on the scan inputs).
+
+Skew between domains
+--------------------
+
+A crossing sees the two domains' insertions. With each tree inside its target, a divided leaf can be at 420 ps
+and a core leaf at 350 - 80 = 270 ps, so we budget 420 - 270 = 150 ps between domains on each crossing, in setup
+and in hold, at both corners. Until the tree is built the crossings carry it as inter-clock uncertainty. After the
+tree the propagated clocks replace it, and the clock tree run checks that the offset between domains stays inside
+150 ps.
+
+- Setup at SS leaves 1,000 - 30 - 150 = 820 ps, or 780 ps of raw path after derate (about 20 levels). The crossings
+  are flop to flop with little logic. The deepest is the intake read (clock to output, 8-to-1 read mux, fan-out,
+  setup), about 230 ps.
+- Hold at FF on a core-to-divided path needs a data delay of 150 + 8 + 12 (hold) - 34 (clock to output at FF with
+  the early derate) = 136 ps. That is three to four hold cells (HB4xp67 is about 43 ps at FF) on each of about
+  50 endpoints: port_block, rst_half and rst_qtr, the intake read pointers to the half side and the fire queue write
+  pointer to the qtr side.
+- Divided-to-core paths start from a tree that is never aimed earlier than clk_core, and the intake read mux gives
+  them three levels, so we expect little padding there.
+
+The per-pair table of worst setup and hold at both corners is kept with the run records.
+
+Resets
+======
+
+Resets are synchronous inside the block, because the kit's scan flops have none. ``rst_core_n`` passes a two-flop
+synchronizer on clk_core and ``rst_ring_n`` one on clk_ring. No port accepts a transfer while the logic behind it is
+in reset or clearing.
+
+Core reset sequence
+-------------------
+
+Cycle 0 is the clk_core edge at which port_block rises, 2 to 4 edges after rst_core_n falls. R is the edge at which
+rst_core falls, 2 to 6 edges after the pin rises (the synchronizer, then at the latest the next common edge of the
+three clocks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - clk_core cycle
+     - event
+   * - 0
+     - port_block rises
+   * - 1 to 2
+     - par_ready is low after the next clk_half edge
+   * - 1 to 4
+     - cap_valid is low after the next clk_qtr edge
+   * - 4
+     - rst_core, rst_half and rst_qtr rise, and core_ready is low from here at the latest
+   * - R
+     - rst_core falls, the table clear starts (256 cycles, one set of all eight banks a cycle)
+   * - R+8 to R+11
+     - rst_half and rst_qtr fall together on the first common rising edge of the three clocks
+   * - R+256
+     - the clear ends, port_block falls and core_ready rises
+   * - after
+     - par_ready rises at the next clk_half edge, and the ring node sees core_ready within three clk_ring cycles
+
+The minimum low time of rst_core_n is 16 clk_core cycles. It is the sum of four cycles for the synchronizer and
+port_block, four by which port_block precedes the domain resets (one clk_qtr period, so that par_ready and cap_valid
+are seen low at one clk_half and one clk_qtr edge before any domain enters reset) and eight for two clk_qtr periods
+in reset. At the minimum the three domain resets are high together for at least 16 + 2 - 4 - 4 = 10 clk_core cycles
+and the divided domains for at least 18. This clears what the reset must clear:
+
+- Clocks. The divider runs through reset, so the half and qtr domains get at least five and two edges inside the
+  core reset and two more qtr edges before they are released.
+- Pipelines. L0 to L8, the history, the staging buffer and the queue pointers clear at the first edge of their
+  domain's reset. The bank contents are cleared by the table clear, which takes 256 cycles after release.
+- Handshakes. The core half of the ring bridge clears at once. core_ready stays low through the clear (at least
+  266 clk_core cycles, 26 ring cycles), while the ring node needs at most three ring cycles to see it. A pending ring
+  request is therefore abandoned before the core is ready again, and the core acts on a request only while its own
+  core_ready is high (review case DR-4).
+- The ring node's flit path has no reset and is not touched by rst_core_n.
+
+Ring reset
+----------
+
+The minimum low time of rst_ring_n is 4 clk_ring cycles. Three cover the synchronizer, so rst_ring is high for at
+least 4 + 2 - 3 = 3 ring edges, and one edge clears the node's control state (pending request, waiting response,
+request line). The flit registers have no reset and load in each cycle, so other nodes' flits pass through a ring
+reset. The request line falls at the first reset edge, and the core drops its acknowledge a few core cycles later.
+The node raises a new request only while its synchronized acknowledge is low, so the four-phase handshake is at rest
+before the next request, whatever the reset length.
+
+Test
+====
+
+- Scan is inserted by our script on the database. Ten chains, none crossing a clock domain: six on clk_core,
+  two on clk_half, one on clk_qtr and one on clk_ring. The planned lengths are about 1,530 (core), 1,300 (half), 110
+  (qtr) and 180 (ring), so a load takes about 15.3 us at 100 MHz. The scan run records the real lengths.
+- The divider flops and the three-flop test_mode synchronizer are not scanned.
+- Clock gates are ``trg_clock_gate`` wrappers on the ASAP7 ICG cell, on the intake entries, the program store and the
+  descriptor registers. Their SE pin takes scan_en, so gated flops shift.
+- Modes: in ``func`` test_mode and scan_en are held at 0 by case analysis, in ``shift`` at 1. In shift each domain
+  takes scan_clk through its mux, and par_clk and cap_clk stop low.
+- Leaving shift, the muxes return on test_mode directly while the divider is held at zero by test_mode through the
+  three-flop synchronizer on raw clk_core. The first divided edge comes three to five clk_core cycles after
+  test_mode falls, on a clk_core edge. The select path is not timed (case analysis), so its delay is a written
+  requirement (under two clk_core cycles) and the placed timing run reports it as a plain path delay.
+
+Threshold voltage
+=================
+
+- Logic is LVT. The 8-level L6 select path would fit in RVT (about 650 ps raw, 715 ps with derate and uncertainty),
+  but the precompute path (about 1,050 ps raw in RVT) and the 18 to 22 levels of an ordinary stage do not.
+- SLVT is used for the divider, the generated-clock buffers, the test muxes, the clock trunks and the wrapper cells,
+  and where a path needs it. That is a few hundred cells, about 1% of the instances against the 25% cap. The share
+  is counted from the netlist by our script.
+- In these tables SLVT is only 15 to 20% faster than LVT at SS, so it is not a remedy for a path that is over by
+  more than that.
+
+SRAM views
+==========
+
+The macros have a typical view only (0.7 V, 25 C). We use it at both corners with a 10% derate. At SS the access is
+1.1 x 218 = 240 ps and the setup 55 ps, which leaves 1,000 - 30 - 240 = 730 ps for the read crossbar and the wire
+into the L5 registers. All figures that rest on the macro timing (the L4 read path, the L8 write setup, hold in the
+channels) is an estimate.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - item
+     - plan
+     - measured in
+   * - cells
+     - about 50,000, with INTAKE_DEPTH (4 to 12) set at first synthesis to come nearest
+     - first synthesis
+   * - flops
+     - about 12,000: intake 2,560 at depth 8, pipelines 3,200, update history 1,112, bank inputs 1,104, program store
+       1,536, fire staging 640, counters 528 with 176 holding flops, rest
+     - first synthesis
+   * - standard-cell area
+     - about 9,000 um2
+     - first synthesis
+   * - core outline
+     - 241.92 x 151.20 um
+     - fixed from first synthesis
+   * - L6 loop
+     - about 500 ps raw, 555 ps with derate and uncertainty
+     - placed timing at SS
+   * - precompute path
+     - about 810 ps raw, 880 ps with derate and uncertainty
+     - placed timing at SS
+   * - insertion
+     - 335 ps clk_core, 335 to 360 ps divided
+     - clock tree run
+   * - throughput
+     - 1,000 descriptors a 1,000 core cycles, no back-pressure
+     - workload bench run
+   * - accept to write-back
+     - 9 cycles, 10 at most, without contention
+     - pipeline bench run
+   * - SLVT share
+     - about 1%
+     - netlist count
+
+No measured figure is given here. Each will be entered from its run record.
+
+Verification
+============
+
+- The specification (this plan and *Esbjerg-TRG interface*) and a transaction-level reference model come first. The
+  model predicts each fire record, counter value and ring response, and accepts either outcome wherever the
+  interface leaves an order free.
+- The self-checking top-level testbench is written from the specification by someone other than the RTL's author.
+  Its runs are workload (sustained traffic on both ports, throughput and activity for power), pipeline (same flow
+  back to back, forwarding, bank conflicts), program (program store, busy and draining rules), disorder (time, R,
+  span, sweep), fires (staging, queue, drops), ring (forwarding, statuses, busy), resets (each alone and both, at
+  minimum length, from a random start, in each cycle of a transfer between clocks) and clocks (divider from any
+  state, leaving reset and scan shift).
+- Two Murphi models run under ``make model``: the bank protocol between two pipelines and one bank with two flows in
+  one set, and the L2 to L8 pipelines with the update history and the sweep, cycle by cycle. Each counterexample
+  becomes a bench test.
+- Sign-off is the installed sign-off command on RTL and netlists. Our scripts add a scan shift simulation through
+  each chain, a four-state simulation in which no control output is unknown after reset, insertion, skew and slew of
+  each clock tree, the SLVT share, and the floorplan and scan targets.
