@@ -1,0 +1,143 @@
+SHELL := /bin/bash
+BUILD_DIR ?= build/trg
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NUM_THREADS ?= 8
+INTAKE_DEPTH ?= 4
+CLOCK_PERIOD_PS ?= 1000
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+export BUILD_DIR FLOW_HOME PLATFORM_DIR NUM_THREADS INTAKE_DEPTH CLOCK_PERIOD_PS RTL_FILES
+
+OPENROAD := openroad -exit -no_init -threads $(NUM_THREADS)
+LOGS := $(BUILD_DIR)/logs
+STAMPS := $(BUILD_DIR)/stamps
+SETUP := flow/setup.tcl constraints/clocks.sdc constraints/func.sdc constraints/shift.sdc
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place check-constraints check-floorplan cts check-clocks route final views eco clean FORCE
+
+all: final views eco
+
+# CONTENT STAMPS
+# A stage reruns only when the md5 of its inputs changes; dates are ignored. Each stamp is rewritten
+# only when its content differs, so that make sees a new date exactly then.
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS)
+	@{ md5sum $(2); echo '$(3)'; } > $(STAMPS)/$(1).new
+	@cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) && rm $(STAMPS)/$(1).new || mv $(STAMPS)/$(1).new $(STAMPS)/$(1)
+endef
+
+# SYNTHESIS
+synth: $(BUILD_DIR)/synth.v
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,synth,$(RTL_FILES) flow/synth.tcl,INTAKE_DEPTH=$(INTAKE_DEPTH) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS))
+
+$(BUILD_DIR)/synth.v: $(STAMPS)/synth
+	yosys -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@grep -E "cells$$|Chip area" $(BUILD_DIR)/reports/synth_stat.txt
+
+# FLOORPLAN, SCAN SWAP AND POWER GRID
+floorplan: $(BUILD_DIR)/floorplan.odb
+
+$(STAMPS)/floorplan: $(BUILD_DIR)/synth.v FORCE
+	$(call stamp,floorplan,$(BUILD_DIR)/synth.v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl)
+
+$(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan
+	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
+
+# PLACEMENT
+place: $(BUILD_DIR)/place.odb check-constraints check-floorplan
+
+$(STAMPS)/place: $(BUILD_DIR)/floorplan.odb FORCE
+	$(call stamp,place,$(BUILD_DIR)/floorplan.odb $(SETUP) flow/place.tcl flow/scan.tcl flow/check_constraints.tcl)
+
+$(BUILD_DIR)/place.odb: $(STAMPS)/place
+	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
+
+# Both modes' constraints on the placed and stitched design: nothing unconstrained, no name that
+# matches nothing
+check-constraints: $(BUILD_DIR)/place.odb
+	@for mode in func shift; do \
+	  MODE=$$mode CHECK_DB=$(BUILD_DIR)/place.odb $(OPENROAD) flow/check_constraints.tcl > $(LOGS)/check_$$mode.log 2>&1; \
+	  status=$$?; tail -3 $(LOGS)/check_$$mode.log; test $$status -eq 0 || exit 1; \
+	done
+
+check-floorplan: $(BUILD_DIR)/place.odb
+	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | tail -15; test $${PIPESTATUS[0]} -eq 0
+
+# CLOCK TREE
+cts: $(BUILD_DIR)/cts.odb check-clocks
+
+$(STAMPS)/cts: $(BUILD_DIR)/place.odb FORCE
+	$(call stamp,cts,$(BUILD_DIR)/place.odb $(SETUP) flow/cts.tcl)
+
+$(BUILD_DIR)/cts.odb: $(STAMPS)/cts
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+
+# Insertion delay and skew, one session for each mode and corner; func first, since it maps the
+# registers to their domains for shift.
+check-clocks: $(BUILD_DIR)/cts.odb
+	@for mode in func shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner STAGE=cts $(OPENROAD) flow/check_clocks.tcl > $(LOGS)/clocks_$${mode}_$$corner.log 2>&1; \
+	  status=$$?; tail -8 $(LOGS)/clocks_$${mode}_$$corner.log; test $$status -eq 0 || exit 1; \
+	done; done
+
+# ROUTING
+route: $(BUILD_DIR)/route.odb
+
+$(STAMPS)/route: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,route,$(BUILD_DIR)/cts.odb $(SETUP) flow/route.tcl)
+
+$(BUILD_DIR)/route.odb: $(STAMPS)/route
+	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+
+# FINAL DATABASE, DEF, NETLIST, SPEF AND GDS
+final: $(BUILD_DIR)/final.gds
+
+$(STAMPS)/final: $(BUILD_DIR)/route.odb FORCE
+	$(call stamp,final,$(BUILD_DIR)/route.odb $(SETUP) flow/finish.tcl)
+
+$(BUILD_DIR)/final.odb: $(STAMPS)/final
+	$(OPENROAD) flow/finish.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
+
+# The fakeram and fakeregfile cells have no layout, so they stay empty abstracts in the stream.
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+        $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(LEFS) --reference-dir $(BUILD_DIR)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=trg -rd in_def=$(BUILD_DIR)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Each corner's Liberty comes from a session of its own, so that no corner leaks into another.
+views: $(BUILD_DIR)/views/trg.lef
+
+$(STAMPS)/views: $(BUILD_DIR)/final.odb FORCE
+	$(call stamp,views,$(BUILD_DIR)/final.odb $(SETUP) flow/views.tcl)
+
+$(BUILD_DIR)/views/trg.lef: $(STAMPS)/views
+	@for corner in slow typical fast; do \
+	  CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+
+# ECO
+eco: $(BUILD_DIR)/eco.odb
+
+$(STAMPS)/eco: $(BUILD_DIR)/final.odb FORCE
+	$(call stamp,eco,$(BUILD_DIR)/final.odb $(SETUP) flow/eco.tcl)
+
+$(BUILD_DIR)/eco.odb: $(STAMPS)/eco
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+
+# The build folder is a link into the cache: only its contents go.
+clean:
+	rm -rf $(BUILD_DIR)
+
+include mk/project.mk

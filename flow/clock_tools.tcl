@@ -1,0 +1,213 @@
+# CLOCK GENERATION
+# The cells from a generated-clock buffer's input back to its divider flop
+proc clock_generation_path {pin} {
+  set found {}
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set step 0} {$step < 4} {incr step} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set inputs {}
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal]} {
+        lappend inputs $other
+      }
+    }
+    if {[llength $inputs] != 1} break
+    lappend found $inst
+    set iterm [lindex $inputs 0]
+  }
+  return $found
+}
+
+# Flip-flops and latches of the kit, clock gates aside
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]
+}
+
+# MACRO CLOCK PINS
+# Registers on the same clock net as a macro clock pin, ranked for its leaf: those that drive the
+# macro's inputs (through buffers at most) within 30 um first, then every other by distance.
+proc macro_clock_candidates {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set clock_net [$iterm getNet]
+  set macro [$iterm getInst]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] ok x y
+  set drivers {}
+  foreach input [$macro getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL" || [$input getNet] eq $clock_net} continue
+    set net [$input getNet]
+    for {set step 0} {$step < 4} {incr step} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[is_register $inst]} {
+        lappend drivers $inst
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
+      set net "NULL"
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal]} {
+          set net [$other getNet]
+        }
+      }
+      if {$net eq "NULL"} break
+    }
+  }
+  set ranked {}
+  foreach other [$clock_net getITerms] {
+    set inst [$other getInst]
+    if {$inst eq $macro || ![is_register $inst]} continue
+    lassign [$other getAvgXY] ok other_x other_y
+    set distance [expr {(abs($other_x - $x) + abs($other_y - $y)) / double($dbu)}]
+    set rank [expr {$inst in $drivers && $distance < 30.0 ? 0 : 1}]
+    lappend ranked [list $rank $distance $other]
+  }
+  if {![llength $ranked]} {
+    error "no register shares the clock net of [get_full_name $pin]"
+  }
+  return [lmap entry [lsort -index 0 -integer [lsort -index 1 -real $ranked]] {lindex $entry 2}]
+}
+
+# After the tree, each macro clock pin joins the leaf net of its best candidate that no other macro
+# has taken, so that no leaf buffer carries two SRAM clock pins.
+proc connect_macro_clocks {entries} {
+  set taken {}
+  foreach entry $entries {
+    lassign $entry iterm candidates
+    foreach register $candidates {
+      set net [$register getNet]
+      if {$net ni $taken} break
+    }
+    lappend taken $net
+    $iterm connect $net
+    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName] beside [[$register getInst] getName]"
+  }
+}
+
+proc pins_center {pins} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
+               [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]]
+}
+
+# LATENCIES
+# Mid early/late arrival of the domain's clock at the driver of a forwarded clock's port, in ps. The
+# forwarded clock's own latency mixes the corners when several are loaded.
+proc port_clock_latency {port domain corner} {
+  sta::worst_slack_cmd max
+  set driver [get_pins -of_objects [get_nets $port] -filter "direction == output"]
+  set times [::clock_arrival::at_vertex [lindex [$driver vertices] 0] rise]
+  return [expr {[dict get $times $domain $corner] * 1e12}]
+}
+
+# A buffer right after the driver of a net, taking over all its loads. Plain odb edits, since
+# insert_buffer refuses once parasitics are estimated.
+proc buffer_after {driver master x y name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$driver getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach load [$net getITerms] {
+    if {$load ne $driver} {
+      $load disconnect
+      $load connect $output
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    $bterm disconnect
+    $bterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# FORWARDED CLOCKS
+# The branch from the forwarded-clock buffer to its port is cut into segments of about 40 um, and
+# buffers are added at its start until the port's clock arrives with the domain's mean register
+# arrival. Both sides share the path up to the generated-clock buffer, so the mixed corner latency
+# of a generated clock cancels.
+proc balance_forwarded_clock {port domain corner} {
+  global reports
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer BUFx4_ASAP7_75t_SL
+  set port_net [[$block findBTerm $port] getNet]
+  set port_driver [[$port_net getFirstOutput] getInst]
+  if {![string match *_ASAP7_75t_SL [[$port_driver getMaster] getName]]} {
+    $port_driver swapMaster [[ord::get_db] findMaster $buffer]
+  }
+  set start_inst [[[[$port_driver findITerm A] getNet] getFirstOutput] getInst]
+
+  # Segments
+  lassign [[$start_inst findITerm Y] getAvgXY] ok from_x from_y
+  lassign [[$port_driver findITerm A] getAvgXY] ok to_x to_y
+  set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
+  set segments [expr {int(ceil($length / 40.0))}]
+  for {set k $segments} {$k > 1} {incr k -1} {
+    set fraction [expr {($k - 1) / double($segments)}]
+    set x [expr {($from_x + ($to_x - $from_x) * $fraction) / double($dbu)}]
+    set y [expr {($from_y + ($to_y - $from_y) * $fraction) / double($dbu)}]
+    buffer_after [$start_inst findITerm Y] $buffer $x $y ${port}_wire_[expr {$k - 1}]
+  }
+
+  # Delay
+  estimate_parasitics -placement
+  set target [mean_clock_arrival $domain $corner]
+  set latency [port_clock_latency $port $domain $corner]
+  set before $latency
+  set step 15.0
+  set added 0
+  while {$target - $latency > $step / 2 && $added < 40} {
+    incr added
+    buffer_after [$start_inst findITerm Y] $buffer [expr {$from_x / double($dbu)}] [expr {$from_y / double($dbu)}] \
+      ${port}_delay_$added
+    estimate_parasitics -placement
+    set previous $latency
+    set latency [port_clock_latency $port $domain $corner]
+    set step [expr {max(5.0, $latency - $previous)}]
+  }
+  set line [format "%s: branch %.0f um in %d segments, %d delay buffers, port %.1f ps (from %.1f) against %s mean %.1f ps at %s" \
+              $port $length $segments $added $latency $before $domain $target $corner]
+  puts $line
+  set handle [open $reports/forwarded_clocks.txt a]
+  puts $handle $line
+  close $handle
+}
+
+# REPORT
+# Mean, least and greatest register clock arrival for each clock at each loaded corner
+proc report_clock_arrivals {stage} {
+  global reports corners
+  set handle [open $reports/${stage}_clocks.txt w]
+  puts $handle [format "%-9s %-6s %6s %8s %8s %8s %8s" clock corner sinks least mean most spread]
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    foreach corner $corners {
+      set times [lmap {pin values} $pins {expr {[dict get $values $corner] * 1e12}}]
+      set least [tcl::mathfunc::min {*}$times]
+      set most [tcl::mathfunc::max {*}$times]
+      puts $handle [format "%-9s %-6s %6d %8.1f %8.1f %8.1f %8.1f" $clock $corner [llength $times] $least \
+                      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $most [expr {$most - $least}]]
+    }
+  }
+  foreach {port domain} {par_clk clk_half cap_clk clk_qtr} {
+    foreach corner $corners {
+      puts $handle [format "%-9s %-6s %6s %8s %8.1f" $port $corner port "" [port_clock_latency $port $domain $corner]]
+    }
+  }
+  close $handle
+  puts [read [open $reports/${stage}_clocks.txt]]
+}

@@ -1,0 +1,87 @@
+source flow/setup.tcl
+source flow/clock_tools.tcl
+read_views
+load_stage $build/place.odb
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+unset_dont_use $clock_buffers
+
+# CLOCK GENERATION CELLS
+# The divider, its inverters and the generated-clock buffers take SLVT like the rest of the clock.
+foreach source {u_clocks/u_half_buf/u_cell u_clocks/u_qtr_buf/u_cell} {
+  foreach inst [clock_generation_path [get_pins $source/A]] {
+    set master [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL slvt]} {
+      $inst swapMaster [[ord::get_db] findMaster $slvt]
+    }
+  }
+}
+
+# PINS HELD OFF THE TREE
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of their
+# registers, and would delay the divider to the core registers' latency, which puts the divided
+# trees a whole core tree late. These pins leave their nets for the build. The divider, the
+# test-mode synchronizer and the forwarded-clock buffers go back to their own nets at the root, and
+# each SRAM clock pin joins the leaf net of its nearest input register.
+set held {}
+foreach pin [get_pins {u_clocks/u_divider/*/CLK u_clocks/u_test_sync/*/CLK
+                       u_clocks/u_par_buf/u_cell/A u_clocks/u_cap_buf/u_cell/A}] {
+  set iterm [sta::sta_to_db_pin $pin]
+  lappend held [list $iterm [$iterm getNet]]
+}
+set macro_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "direction == input"] {
+  if {[sta::is_clock $pin]} {
+    lappend macro_pins [list [sta::sta_to_db_pin $pin] [macro_clock_candidates $pin]]
+  }
+}
+foreach entry [concat $held $macro_pins] {
+  [lindex $entry 0] disconnect
+}
+
+# CLOCK TREE
+# SLVT buffers, with wires estimated on M5 where the trunks run.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+  -repair_clock_nets
+
+foreach entry $held {
+  lassign $entry iterm net
+  $iterm connect $net
+}
+connect_macro_clocks $macro_pins
+
+# The core clock pin drives the divider, the synchronizer and the core mux through one strong buffer
+# beside them, so that their clock pins see a sharp edge.
+lassign [pins_center [get_pins -of_objects [get_nets clk_core] -filter "direction == input"]] root_x root_y
+insert_buffer -net clk_core -buffer_cell $clock_root_buffer \
+  -location [list $root_x $root_y] -buffer_name clkbuf_root_clk_core -net_name clk_core_root
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# FORWARDED CLOCKS
+# par_clk and cap_clk leave the divided trees at the root, so their branches get the delay that the
+# trees give their port registers. Both sides share the path up to the generated-clock buffer.
+foreach {port domain} {par_clk clk_half cap_clk clk_qtr} {
+  balance_forwarded_clock $port $domain [lindex $corners 0]
+}
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets now count from the registers' mean clock arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_arrivals cts_tree
+
+# REPAIR
+source flow/repair.tcl
+repair_design
+repair_clocked_timing
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage_timing cts
+report_clock_arrivals cts
+save_stage cts

@@ -1,0 +1,95 @@
+source flow/setup.tcl
+source flow/scan.tcl
+read_views
+load_stage $build/floorplan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# MACRO CHECK
+# Each macro is fixed, inside the core, on the manufacturing grid and clear of every other.
+set core [$block getCoreArea]
+set grid [expr {round(0.001 * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    error "macro $name is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro $name lies outside the core"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "macro $name is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macro $name overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+
+# SUPPLY CHECK
+# Every supply pin sits on its net; the grid check follows legalization.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+    }
+  }
+}
+# CONSTRAINT CHECK
+sta::redirect_file_begin $reports/check_setup_place.txt
+check_setup -verbose -unconstrained_endpoints
+sta::redirect_file_end
+
+# GLOBAL PLACEMENT
+# Timing-driven at a target density a little above the cells' share of the free rows.
+set free_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set free_area [expr {$free_area + [$box dx] * double([$box dy]) / ($dbu * $dbu)}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+  }
+}
+set density [expr {min(0.85, max(0.55, $cell_area / $free_area + 0.15))}]
+puts [format "placement: cells %.0f um2 in %.0f um2 of rows, density %.2f" $cell_area $free_area $density]
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+scan_stitch
+
+# PORT BUFFERS AND ELECTRICAL REPAIR
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# The grid check needs every cell on a row, so it follows legalization.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+estimate_parasitics -placement
+
+report_stage_timing place
+report_design_area
+save_stage place

@@ -1,0 +1,18 @@
+# VERIFICATION AND SIGN-OFF
+SIGNOFF_CORES ?= 8
+
+.PHONY: bench early ci signoff own-checks model
+
+bench:
+	signoff run signoff/trg.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+
+early: $(BUILD_DIR)/place.odb
+	signoff run signoff/trg.toml -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/place.odb --out build/signoff/early
+
+# The continuous-integration run: function checks with mutants, the flow through global placement with
+# its own checks, and the early constraint check on the placed database.
+ci:
+	@bash flow/ci.sh
+
+signoff: final eco own-checks
+	signoff run signoff/trg.toml -j $(SIGNOFF_CORES) --out build/signoff/trg
