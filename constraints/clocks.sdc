@@ -21,14 +21,24 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # UNCERTAINTY
-# Setup takes 3% of the period within a clock and the faster clock's 3% on a crossing.
+# Setup takes 3% of the period within a clock and the faster clock's 3% on a crossing. The periods are
+# listed here because a generated clock reports no period until its master has been traced.
+set clock_periods {clk_core 1000 clk_half 2000 clk_qtr 4000 par_clk 2000 cap_clk 4000 clk_ring 10000 scan_clk 10000}
 set clock_names {}
 foreach clock [all_clocks] {
   lappend clock_names [get_name $clock]
 }
+foreach name $clock_names {
+  set_clock_uncertainty -setup [expr {0.03 * [dict get $clock_periods $name]}] [get_clocks $name]
+  set_clock_uncertainty -hold 8 [get_clocks $name]
+}
 foreach launch $clock_names {
   foreach capture $clock_names {
-    set period [expr {min([get_property [get_clocks $launch] period], [get_property [get_clocks $capture] period])}]
+    set period [expr {min([dict get $clock_periods $launch], [dict get $clock_periods $capture])}]
+    # In shift mode the tester's clock captures everything that moves, and its own 3% is the stricter bar.
+    if {$capture eq "scan_clk"} {
+      set period [dict get $clock_periods scan_clk]
+    }
     set_clock_uncertainty -setup [expr {0.03 * $period}] -from [get_clocks $launch] -to [get_clocks $capture]
     set_clock_uncertainty -hold 8 -from [get_clocks $launch] -to [get_clocks $capture]
   }

@@ -30,3 +30,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the scan ports stand in the RTL with outputs tied low"
+
+# PORTS
+# The chain ends carry no data in functional mode; the functional SDC bounds them by one clk_core period.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.1]
