@@ -66,13 +66,25 @@
   "bench": {
     "top": "trg_tb",
     "files": [
+      "tb/trg_model.sv",
+      "tb/trg_ring_master.sv",
       "tb/trg_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=pipeline",
+      "+test=program",
+      "+test=stages",
+      "+test=disorder",
+      "+test=fires",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=resets",
+      "+test=clocks"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,2090 @@
+`timescale 1ns/1ps
+
+module trg_tb;
+  import trg_model_pkg::*;
+
+  // LIMITS FROM THE SPECIFICATION
+  localparam int CORE_RESET_MIN = 16;
+  localparam int RING_RESET_MIN = 4;
+  localparam int CLEAR_MIN = 256;
+  localparam int PASS_VISITS = 2048;
+
+  // Ports may still show ready or valid for a few edges after rst_core_n falls, because the assertion
+  // passes a two-flop synchronizer before the port flops on the divided clocks see it.
+  localparam int PAR_BLOCK_LATENCY = 6;
+  localparam int CAP_BLOCK_LATENCY = 8;
+  localparam int READY_LIMIT = 600;
+
+  // Descriptors of one set on different ports stay this far apart, so that only one bank order is possible
+  localparam real SPACING_NS = 200.0;
+
+  localparam bit [7:0] FIN = 8'h01;
+  localparam bit [7:0] SYN = 8'h02;
+  localparam bit [7:0] RST = 8'h04;
+  localparam bit [7:0] PSH = 8'h08;
+  localparam bit [7:0] ACK = 8'h10;
+  localparam bit [7:0] URG = 8'h20;
+  localparam longint UNIT = 16384;
+
+  // CLOCKS
+  real core_period = 1.0;
+  real ring_period = 10.0;
+  real ring_phase = 3.3;
+  real ring_drive = 1.0;
+  logic clk_core = 1'b0;
+  logic clk_ring = 1'b0;
+  logic scan_clk = 1'b0;
+  bit scan_clock_on = 1'b0;
+  longint core_cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0;
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    #(ring_phase);
+    forever begin
+      clk_ring = 1'b1;
+      #(ring_period / 2.0);
+      clk_ring = 1'b0;
+      #(ring_period / 2.0);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (scan_clock_on);
+      #5.0;
+      scan_clk = 1'b1;
+      #5.0;
+      scan_clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core)
+    core_cycle++;
+
+  // DESIGN
+  logic         rst_core_n = 1'b0;
+  logic         rst_ring_n = 1'b0;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [9:0]   scan_in = '0;
+  wire  [9:0]   scan_out;
+  wire          par_clk;
+  logic         par0_valid = 1'b0;
+  wire          par0_ready;
+  logic [159:0] par0_desc = '0;
+  logic         par1_valid = 1'b0;
+  wire          par1_ready;
+  logic [159:0] par1_desc = '0;
+  wire          cap_clk;
+  wire          cap_valid;
+  logic         cap_ready = 1'b0;
+  wire  [63:0]  cap_data;
+  wire          ring_in_valid;
+  wire  [47:0]  ring_in_data;
+  wire          ring_out_valid;
+  wire  [47:0]  ring_out_data;
+
+  trg dut (
+    .clk_core      (clk_core),
+    .clk_ring      (clk_ring),
+    .scan_clk      (scan_clk),
+    .rst_core_n    (rst_core_n),
+    .rst_ring_n    (rst_ring_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .par_clk       (par_clk),
+    .par0_valid    (par0_valid),
+    .par0_ready    (par0_ready),
+    .par0_desc     (par0_desc),
+    .par1_valid    (par1_valid),
+    .par1_ready    (par1_ready),
+    .par1_desc     (par1_desc),
+    .cap_clk       (cap_clk),
+    .cap_valid     (cap_valid),
+    .cap_ready     (cap_ready),
+    .cap_data      (cap_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data)
+  );
+
+  trg_ring_master u_ring (
+    .clk_ring      (clk_ring),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data)
+  );
+
+  // RUN STATE
+  string    test_name = "workload";
+  bit       failed = 1'b0;
+  real      watchdog_ns = 200000.0;
+  trg_model model = new();
+  trg_model shadow = new();
+  record_bag leftover = new();
+  real      leftover_until = -1.0;
+  longint unsigned dropped_expected = 0;
+
+  function automatic void fail(string message);
+    if (failed)
+      return;
+    failed = 1'b1;
+    $display("ERROR %s: %s (at %0.3f ns)", test_name, message, $realtime);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %s: %s", test_name, message);
+  endfunction
+
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns)
+        fail($sformatf("watchdog: the run did not finish within %0.0f ns", watchdog_ns));
+    end
+  end
+
+  // RESET WINDOWS
+  real core_reset_at = 0.0;
+  real core_release_at = -1.0e9;
+  bit  core_in_reset = 1'b1;
+  int  core_allow_window = -1;
+  int  core_require_window = -1;
+  int  ring_allow_window = -1;
+  int  ring_require_window = -1;
+
+  // Latest time after the release of rst_core_n at which the ring node may still answer not ready: the table
+  // clear, then the crossing of core-ready into the ring domain
+  function automatic real ready_latest();
+    return (CLEAR_MIN + 64) * core_period + 4.0 * ring_period;
+  endfunction
+
+  function automatic bit port_blocked(real edge_time, int latency);
+    if (edge_time <= core_reset_at + latency * core_period)
+      return 1'b0;
+    if (core_in_reset)
+      return 1'b1;
+    return edge_time < core_release_at + CLEAR_MIN * core_period;
+  endfunction
+
+  // FLOW KEYS
+  function automatic bit [103:0] random_key();
+    return {8'd6, 16'($urandom()), 16'($urandom()), $urandom(), $urandom()};
+  endfunction
+
+  function automatic int key_index(bit [103:0] key);
+    return flow_index(flow_hash({56'd0, key}));
+  endfunction
+
+  function automatic bit [31:0] key_hash(bit [103:0] key);
+    return flow_hash({56'd0, key});
+  endfunction
+
+  // Random keys drawn while searching are kept by set, so that later searches mostly find one waiting
+  bit [103:0] spare_key [int][$];
+
+  function automatic bit [103:0] key_at(int index, bit [103:0] other = '0);
+    bit [103:0] key;
+    forever begin
+      if (spare_key.exists(index) && spare_key[index].size() > 0) begin
+        key = spare_key[index].pop_front();
+        if (key_hash(key)[31:11] != key_hash(other)[31:11])
+          return key;
+      end else begin
+        key = random_key();
+        spare_key[key_index(key)].push_back(key);
+      end
+    end
+  endfunction
+
+  int used_index [int];
+
+  function automatic bit [103:0] fresh_key();
+    bit [103:0] key;
+    do
+      key = random_key();
+    while (used_index.exists(key_index(key)));
+    used_index[key_index(key)] = 1;
+    return key;
+  endfunction
+
+  function automatic bit [103:0] key_in_bank(int bank);
+    bit [103:0] key;
+    do
+      key = random_key();
+    while (key_index(key) >> 8 != bank || used_index.exists(key_index(key)));
+    used_index[key_index(key)] = 1;
+    return key;
+  endfunction
+
+  // PARSER PORTS
+  typedef struct {
+    bit         idle;
+    bit [159:0] desc;
+  } entry_t;
+
+  localparam int MIX_WORKLOAD = 0;
+  localparam int MIX_RESET = 1;
+
+  entry_t     port_queue [2][$];
+  bit         port_random [2];
+  bit         port_valid [2];
+  bit [159:0] port_desc [2];
+  int         port_index [2];
+  bit         ready_seen [2];
+  longint     accepted [2];
+  outcome_t   last_outcome [2];
+  longint     discarded = 0;
+  bit         model_active = 1'b0;
+  real        last_accept [2][SETS];
+  bit         window_open = 1'b0;
+  longint     window_accepted = 0;
+  real        stamp_scale = 16.0;
+  longint     stamp_base = 0;
+  int         traffic_mix = MIX_WORKLOAD;
+  bit [103:0] pool_key [];
+  int         pool_index [];
+  longint     spacing_retries = 0;
+
+  function automatic void build_pool(int size);
+    pool_key = new[size];
+    pool_index = new[size];
+    foreach (pool_key[i]) begin
+      pool_key[i] = random_key();
+      pool_index[i] = key_index(pool_key[i]);
+    end
+  endfunction
+
+  function automatic bit [7:0] random_flags();
+    int pick = $urandom_range(0, 99);
+    if (traffic_mix == MIX_RESET)
+      return pick < 20 ? PSH | ACK : ACK;
+    if (pick < 60) return ACK;
+    if (pick < 68) return SYN;
+    if (pick < 72) return SYN | ACK;
+    if (pick < 77) return RST;
+    if (pick < 83) return FIN | ACK;
+    if (pick < 93) return PSH | ACK;
+    return 8'($urandom());
+  endfunction
+
+  function automatic bit [15:0] random_length();
+    int pick = $urandom_range(0, 99);
+    if (pick < 40) return 16'd64;
+    if (pick < 50) return 16'd1500;
+    return 16'($urandom_range(40, 1500));
+  endfunction
+
+  function automatic bit random_descriptor(int port, real edge_time, output bit [159:0] desc);
+    int other = 1 - port;
+    int pick = 0;
+    bit found = 1'b0;
+    for (int attempt = 0; attempt < 64 && !found; attempt++) begin
+      pick = $urandom_range(0, pool_key.size() - 1);
+      found = port_index[other] != pool_index[pick] &&
+              edge_time - last_accept[other][pool_index[pick]] > SPACING_NS;
+      if (!found)
+        spacing_retries++;
+    end
+    desc = make_descriptor(pool_key[pick], 32'(stamp_base + longint'(edge_time * stamp_scale)),
+                           random_flags(), random_length());
+    return found;
+  endfunction
+
+  function automatic void accept(int port, real edge_time);
+    int index = flow_index(flow_hash(port_desc[port]));
+    accepted[port]++;
+    if (window_open)
+      window_accepted++;
+    last_accept[port][index] = edge_time;
+    if (model_active)
+      last_outcome[port] = model.step(port_desc[port], port);
+    else
+      discarded++;
+    port_valid[port] = 1'b0;
+    port_index[port] = -1;
+  endfunction
+
+  function automatic void next_entry(int port, real edge_time);
+    bit [159:0] desc;
+    port_valid[port] = 1'b0;
+    port_index[port] = -1;
+    port_desc[port] = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    if (port_queue[port].size() > 0) begin
+      entry_t entry = port_queue[port].pop_front();
+      if (!entry.idle) begin
+        port_valid[port] = 1'b1;
+        port_desc[port] = entry.desc;
+      end
+    end else if (port_random[port]) begin
+      if (random_descriptor(port, edge_time, desc)) begin
+        port_valid[port] = 1'b1;
+        port_desc[port] = desc;
+      end
+    end
+    if (port_valid[port])
+      port_index[port] = flow_index(flow_hash(port_desc[port]));
+  endfunction
+
+  function automatic void parser_edge(real edge_time);
+    bit take [2];
+    for (int p = 0; p < 2; p++)
+      take[p] = port_valid[p] && ready_seen[p];
+    for (int p = 0; p < 2; p++)
+      if (take[p])
+        accept(p, edge_time);
+    for (int p = 0; p < 2; p++)
+      if (!port_valid[p])
+        next_entry(p, edge_time);
+    par0_valid = port_valid[0];
+    par0_desc = port_desc[0];
+    par1_valid = port_valid[1];
+    par1_desc = port_desc[1];
+    ready_seen[0] = par0_ready;
+    ready_seen[1] = par1_ready;
+    for (int p = 0; p < 2; p++)
+      if (ready_seen[p] && port_blocked(edge_time + 2.0 * core_period, PAR_BLOCK_LATENCY))
+        fail($sformatf("par%0d_ready high at a par_clk edge while the core is in reset or clearing", p));
+  endfunction
+
+  initial begin
+    for (int p = 0; p < 2; p++) begin
+      port_random[p] = 1'b0;
+      port_valid[p] = 1'b0;
+      port_index[p] = -1;
+      ready_seen[p] = 1'b0;
+      accepted[p] = 0;
+      for (int i = 0; i < SETS; i++)
+        last_accept[p][i] = -1.0e9;
+    end
+    forever begin
+      @(posedge par_clk);
+      #(0.2 * core_period);
+      parser_edge($realtime - 0.2 * core_period);
+    end
+  end
+
+  // CAPTURE PORT
+  bit        cap_valid_seen = 1'b0;
+  bit [63:0] cap_data_seen = '0;
+  bit        cap_ready_driven = 1'b0;
+  bit        capture_protocol = 1'b1;
+  int        cap_ready_percent = 0;
+  longint    captured = 0;
+  real       last_capture = 0.0;
+
+  function automatic string record_text(bit [63:0] record);
+    return $sformatf("%h (timestamp %h, program %0d, hash %h)", record, record[63:34], record[33:32],
+                     record[31:0]);
+  endfunction
+
+  function automatic void take_capture(bit [63:0] record, real edge_time);
+    captured++;
+    last_capture = edge_time;
+    if (model.expected.take(record))
+      return;
+    if (edge_time <= leftover_until && leftover.take(record))
+      return;
+    fail({"unexpected fire record ", record_text(record)});
+  endfunction
+
+  // A record offered and not taken must stay on the port unchanged, unless a core reset has begun since
+  function automatic bit capture_exempt(real edge_time);
+    return !capture_protocol || core_in_reset || edge_time < core_reset_at + 8.0 * core_period ||
+           edge_time < core_release_at + (CLEAR_MIN + 64) * core_period;
+  endfunction
+
+  function automatic void capture_edge(real edge_time);
+    bit offered = cap_valid_seen && !cap_ready_driven;
+    bit [63:0] offered_data = cap_data_seen;
+    if (cap_valid_seen && cap_ready_driven)
+      take_capture(cap_data_seen, edge_time);
+    cap_valid_seen = cap_valid;
+    cap_data_seen = cap_data;
+    if (offered && !capture_exempt(edge_time) && (!cap_valid_seen || cap_data_seen != offered_data))
+      fail($sformatf("record %h withdrawn from the capture port before it was taken", offered_data));
+    cap_ready_driven = $urandom_range(0, 99) < cap_ready_percent;
+    cap_ready = cap_ready_driven;
+    if (cap_valid_seen && port_blocked(edge_time + 4.0 * core_period, CAP_BLOCK_LATENCY))
+      fail("cap_valid high at a cap_clk edge while the core is in reset or clearing");
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge cap_clk);
+      #(0.2 * core_period);
+      capture_edge($realtime - 0.2 * core_period);
+    end
+  end
+
+  // DIVIDED CLOCK MONITOR
+  bit  clock_checking = 1'b0;
+  bit  in_test = 1'b0;
+  real test_mode_rise = -1.0e9;
+  real test_mode_fall = -1.0e9;
+  real par_rise = -1.0;
+  real cap_rise = -1.0;
+  longint par_rises = 0;
+  longint cap_rises = 0;
+
+  function automatic bit on_core_edge(real at);
+    real cycles = at / core_period - 0.5;
+    real offset = cycles - $rtoi(cycles + 0.5);
+    return offset < 0.001 && offset > -0.001;
+  endfunction
+
+  function automatic void divided_rise(string name, real at, real previous, real period);
+    real gap = at - previous;
+    if (!on_core_edge(at))
+      fail($sformatf("%s rising edge at %0.3f ns is not on a clk_core rising edge", name, at));
+    if (in_test && at > test_mode_rise + 8.0 * core_period)
+      fail($sformatf("%s toggles while test_mode is high", name));
+    if (previous >= 0.0 && gap < period * core_period - 0.001)
+      fail($sformatf("%s period %0.3f ns is short", name, gap));
+    if (previous >= 0.0 && gap > period * core_period + 0.001 && test_mode_fall < previous)
+      fail($sformatf("%s skipped an edge (gap %0.3f ns) outside test mode", name, gap));
+  endfunction
+
+  always @(posedge par_clk) begin
+    if (clock_checking)
+      divided_rise("par_clk", $realtime, par_rise, 2.0);
+    par_rise = $realtime;
+    par_rises++;
+  end
+
+  // Entering test mode may cut a high phase short, so pulse widths are judged outside test mode only
+  always @(negedge par_clk) begin
+    if (clock_checking && !in_test && par_rise >= 0.0 && ($realtime - par_rise > core_period + 0.001 ||
+                                              $realtime - par_rise < core_period - 0.001))
+      fail($sformatf("par_clk high for %0.3f ns", $realtime - par_rise));
+  end
+
+  always @(posedge cap_clk) begin
+    real at;
+    at = $realtime;
+    if (clock_checking)
+      divided_rise("cap_clk", at, cap_rise, 4.0);
+    cap_rise = at;
+    cap_rises++;
+    #0.001;
+    if (clock_checking && (par_clk !== 1'b1 || par_rise != at))
+      fail("cap_clk rising edge without a par_clk rising edge");
+  end
+
+  always @(negedge cap_clk) begin
+    if (clock_checking && !in_test && cap_rise >= 0.0 && ($realtime - cap_rise > 2.0 * core_period + 0.001 ||
+                                              $realtime - cap_rise < 2.0 * core_period - 0.001))
+      fail($sformatf("cap_clk high for %0.3f ns", $realtime - cap_rise));
+  end
+
+  // TEST PROCEDURES
+  // Kept in a class so that each procedure compiles to a function of its own.
+  class bench;
+
+    // RING ACCESS
+    task automatic ring_access(bit write, bit [7:0] addr, bit [31:0] data, output int status,
+                               output bit [31:0] rdata);
+      for (int attempt = 0; attempt < 400; attempt++) begin
+        u_ring.access(write, addr, data, status, rdata);
+        if (status != ST_NOT_READY)
+          return;
+        repeat (2) @(posedge clk_ring);
+      end
+      fail($sformatf("register %h still not ready after 400 attempts", addr));
+    endtask
+
+    task automatic ring_write(bit [7:0] addr, bit [31:0] data);
+      int status;
+      bit [31:0] rdata;
+      int expected = model.write(addr, data);
+      ring_access(1'b1, addr, data, status, rdata);
+      if (status != expected)
+        fail($sformatf("write of %h to register %h answered status %0d, expected %0d", data, addr, status,
+                       expected));
+    endtask
+
+    task automatic ring_read(bit [7:0] addr, output bit [31:0] data);
+      int status;
+      ring_access(1'b0, addr, 32'd0, status, data);
+      if (status != ST_OK)
+        fail($sformatf("read of register %h answered status %0d", addr, status));
+    endtask
+
+    task automatic ring_check(bit [7:0] addr);
+      int status;
+      bit [31:0] data;
+      bit [31:0] expected_data;
+      int expected = model.read(addr, expected_data);
+      ring_access(1'b0, addr, 32'd0, status, data);
+      if (status != expected || data != expected_data)
+        fail($sformatf("read of register %h gave status %0d data %h, expected status %0d data %h", addr,
+                       status, data, expected, expected_data));
+    endtask
+
+    task automatic write_stage(int program_number, int stage, bit [47:0] word);
+      ring_write(8'(program_number * 16 + stage * 2), word[31:0]);
+      ring_write(8'(program_number * 16 + stage * 2 + 1), {16'd0, word[47:32]});
+    endtask
+
+    task automatic enable_program(int program_number, int last_stage);
+      ring_write(ADDR_PROG_CTRL + 8'(program_number), {25'd0, 3'(last_stage), 4'd1});
+    endtask
+
+    task automatic check_counters(string where, bit high_words = 1'b1);
+      for (int i = 0; i < COUNTERS; i++) begin
+        bit [31:0] low;
+        bit [31:0] high;
+        longint unsigned expected = i == COUNT_DROPPED ? dropped_expected : model.counter[i];
+        ring_read(ADDR_COUNTER + 8'(2 * i), low);
+        high = '0;
+        if (high_words)
+          ring_read(ADDR_COUNTER + 8'(2 * i + 1), high);
+        if (low != expected[31:0] || high != {16'd0, expected[47:32]})
+          fail($sformatf("%s: counter %0d reads %0d, expected %0d", where, i, {high[15:0], low}, expected));
+      end
+      note($sformatf("%s: counters match (descriptors %0d %0d, hits %0d, allocations %0d, aged %0d, collisions %0d, fires %0d %0d %0d %0d, dropped %0d)",
+                     where, model.counter[0], model.counter[1], model.counter[2], model.counter[3],
+                     model.counter[4], model.counter[5], model.counter[6], model.counter[7],
+                     model.counter[8], model.counter[9], dropped_expected));
+    endtask
+
+    // WAITS
+    task automatic wait_core(int cycles);
+      repeat (cycles) @(posedge clk_core);
+    endtask
+
+    task automatic wait_ports_idle();
+      int cycles = 0;
+      while (port_queue[0].size() > 0 || port_queue[1].size() > 0 || port_valid[0] || port_valid[1] ||
+             port_random[0] || port_random[1]) begin
+        @(posedge clk_core);
+        cycles++;
+        if (cycles > 100000)
+          fail("parser ports do not take the offered descriptors");
+      end
+    endtask
+
+    task automatic settle(int cycles = 64);
+      wait_ports_idle();
+      wait_core(cycles);
+    endtask
+
+    task automatic wait_ports_ready();
+      int cycles = 0;
+      while (!(ready_seen[0] && ready_seen[1])) begin
+        @(posedge clk_core);
+        cycles++;
+        if (cycles > READY_LIMIT + 40)
+          fail("parser ports not ready after the reset ended");
+      end
+    endtask
+
+    task automatic wait_records(int limit = 4000);
+      int cycles = 0;
+      while (model.expected.total > 0) begin
+        @(posedge clk_core);
+        cycles++;
+        if (cycles > limit)
+          fail($sformatf("%0d fire records missing, for example %s", model.expected.total,
+                         record_text(model.expected.any_record())));
+      end
+    endtask
+
+    // Stop the traffic and let every record out; with losses allowed the missing ones are the dropped ones.
+    task automatic drain(bit allow_loss = 1'b0);
+      real quiet_from;
+      port_random[0] = 1'b0;
+      port_random[1] = 1'b0;
+      wait_ports_idle();
+      wait_core(100);
+      if (!allow_loss) begin
+        wait_records();
+      end else begin
+        quiet_from = $realtime;
+        while (model.expected.total > 0 && $realtime - (last_capture > quiet_from ? last_capture : quiet_from)
+               < 800.0 * core_period)
+          wait_core(16);
+        dropped_expected += model.expected.total;
+        model.expected = new();
+      end
+    endtask
+
+    // RESETS
+    task automatic core_reset_assert();
+      real at = $realtime;
+      rst_core_n = 1'b0;
+      core_reset_at = at;
+      core_in_reset = 1'b1;
+      leftover = model.expected;
+      leftover_until = at + (CAP_BLOCK_LATENCY + 4) * core_period;
+      model_active = 1'b0;
+      model.reset();
+      dropped_expected = 0;
+      core_allow_window = u_ring.open_window(1'b0, at);
+      core_require_window = u_ring.open_window(1'b1, at + 10.0 * core_period + 3.0 * ring_period);
+    endtask
+
+    task automatic core_reset_release();
+      real at = $realtime;
+      rst_core_n = 1'b1;
+      core_in_reset = 1'b0;
+      core_release_at = at;
+      model_active = 1'b1;
+      u_ring.close_window(core_allow_window, at + ready_latest());
+      u_ring.close_window(core_require_window, at + CLEAR_MIN * core_period);
+    endtask
+
+    // A reset asserted at a ring drive time reaches the node after its two synchronizer flops, so the third
+    // slot after the assertion is the first that must be refused.
+    task automatic ring_reset_assert(bit aligned = 1'b1);
+      real at = $realtime;
+      rst_ring_n = 1'b0;
+      ring_allow_window = u_ring.open_window(1'b0, at - 10.5);
+      ring_require_window = u_ring.open_window(1'b1, at + (aligned ? 29.5 : 40.0));
+      fork
+        begin
+          #35.0;
+          u_ring.drop_pending();
+        end
+      join_none
+    endtask
+
+    task automatic ring_reset_release();
+      real at = $realtime;
+      rst_ring_n = 1'b1;
+      u_ring.close_window(ring_allow_window, at + 4.0 * ring_period + 0.5);
+      u_ring.close_window(ring_require_window, at + ring_period + 0.5);
+    endtask
+
+    // rst_core_n low for its minimum time, released in the background
+    task automatic core_reset_pulse();
+      core_reset_assert();
+      fork
+        begin
+          #(CORE_RESET_MIN * core_period);
+          core_reset_release();
+        end
+      join_none
+    endtask
+
+    task automatic align_ring();
+      @(posedge clk_ring);
+      #(ring_drive);
+    endtask
+
+    // Just after a drive time, so that a slot queued now leaves in the next ring cycle
+    task automatic after_ring_drive();
+      align_ring();
+      #0.1;
+    endtask
+
+    task automatic start_run();
+      core_allow_window = u_ring.open_window(1'b0, 0.0);
+      core_require_window = u_ring.open_window(1'b1, 10.0 * core_period + 3.0 * ring_period);
+      ring_allow_window = u_ring.open_window(1'b0, 0.0);
+      ring_require_window = u_ring.open_window(1'b1, 30.0);
+      fork
+        begin
+          #(8.0 * core_period);
+          clock_checking = 1'b1;
+        end
+      join_none
+      #(100.0);
+      align_ring();
+      ring_reset_release();
+      u_ring.drop_pending();
+      align_ring();
+      align_ring();
+      u_ring.checking = 1'b1;
+      #(0.3 * core_period);
+      core_reset_release();
+      wait_ports_ready();
+      cap_ready_percent = 100;
+    endtask
+
+    task automatic finish_run();
+      settle(32);
+      if (model.expected.total > 0)
+        wait_records();
+      u_ring.wait_idle();
+      if (failed || u_ring.failed)
+        return;
+      note($sformatf("accepted %0d and %0d descriptors, captured %0d records, %0d ring flits forwarded, %0d responses",
+                     accepted[0], accepted[1], captured, u_ring.flits_forwarded, u_ring.responses_seen));
+      $display("FIGURE cycles %0d", core_cycle);
+      $display("BENCH PASS");
+      $finish;
+    endtask
+
+    // DIRECTED TRAFFIC
+    function automatic void send(int port, bit [103:0] key, longint stamp, bit [7:0] flags, bit [15:0] length);
+      entry_t entry;
+      entry.idle = 1'b0;
+      entry.desc = make_descriptor(key, 32'(stamp), flags, length);
+      port_queue[port].push_back(entry);
+    endfunction
+
+    function automatic void send_idle(int port, int edges);
+      entry_t entry;
+      entry.idle = 1'b1;
+      entry.desc = '0;
+      for (int i = 0; i < edges; i++)
+        port_queue[port].push_back(entry);
+    endfunction
+
+    task automatic send_settle(int port, bit [103:0] key, longint stamp, bit [7:0] flags, bit [15:0] length);
+      send(port, key, stamp, flags, length);
+      settle();
+    endtask
+
+    function automatic void expect_outcome(string what, int port, bit hit, bit alloc, bit aged, bit collision,
+                                           bit fire);
+      outcome_t result = last_outcome[port];
+      if (result.hit != hit || result.alloc != alloc || result.aged != aged || result.collision != collision ||
+          result.fire != fire)
+        fail($sformatf("bench scenario %s: model gives hit %0d alloc %0d aged %0d collision %0d fire %0d",
+                       what, result.hit, result.alloc, result.aged, result.collision, result.fire));
+    endfunction
+
+    // Packet that matches the next stage of its flow most of the time, from a shadow copy of the table
+    function automatic bit [159:0] guided_packet(int port, bit [103:0] key, longint stamp, int program_number);
+      bit present;
+      bit [2:0] stage = shadow.flow_stage(key, present);
+      int target_program = stage == 0 ? program_number : shadow.flow_program(key);
+      bit [47:0] word = shadow.stages[target_program][stage];
+      bit [7:0] flags = random_flags();
+      bit [15:0] length = random_length();
+      bit [15:0] bound = {2'b00, word[31:18]};
+      bit [159:0] desc;
+      if ($urandom_range(0, 99) < 75) begin
+        flags = (word[7:0] & word[15:8]) | (8'($urandom()) & ~word[15:8]);
+        case (word[17:16])
+          2'd1: length = 16'($urandom_range(0, bound));
+          2'd2: length = bound + 16'($urandom_range(0, 500));
+          2'd3: length = bound;
+          default: ;
+        endcase
+      end
+      desc = make_descriptor(key, 32'(stamp), flags, length);
+      void'(shadow.step(desc, port));
+      return desc;
+    endfunction
+
+    function automatic void offer(int port, bit [159:0] desc);
+      entry_t entry;
+      entry.idle = 1'b0;
+      entry.desc = desc;
+      port_queue[port].push_back(entry);
+    endfunction
+
+    // WORKLOAD
+    task automatic configure_workload();
+      write_stage(0, 0, stage_word(SYN, SYN | ACK | RST, 2'd0, 14'd0, 16'd0));
+      write_stage(0, 1, stage_word(RST, RST, 2'd0, 14'd0, 16'd122));
+      for (int s = 0; s < 3; s++)
+        write_stage(1, s, stage_word(ACK, ACK, 2'd2, 14'd1200, 16'd4));
+      write_stage(2, 0, stage_word(FIN | ACK, 8'hFF, 2'd3, 14'd64, 16'd0));
+      for (int s = 0; s < 5; s++)
+        write_stage(3, s, stage_word(PSH | ACK, 8'hFF, 2'd0, 14'd0, 16'd30));
+      ring_write(ADDR_AGING, 32'd6);
+      enable_program(0, 1);
+      enable_program(1, 2);
+      enable_program(2, 0);
+      enable_program(3, 4);
+    endtask
+
+    task automatic measure_traffic(int warm_cycles, int window_cycles, output real rate);
+      port_random[0] = 1'b1;
+      port_random[1] = 1'b1;
+      wait_core(warm_cycles);
+      @(posedge par_clk);
+      window_accepted = 0;
+      window_open = 1'b1;
+      wait_core(window_cycles);
+      window_open = 1'b0;
+      rate = window_accepted * 1000.0 / window_cycles;
+    endtask
+
+    function automatic string figure_text(real value);
+      if (value == $rtoi(value))
+        return $sformatf("%0d", $rtoi(value));
+      return $sformatf("%0.1f", value);
+    endfunction
+
+    task automatic test_workload();
+      real rate;
+      watchdog_ns = 120000.0;
+      start_run();
+      u_ring.background_percent = 20;
+      configure_workload();
+      build_pool(3000);
+      stamp_base = 64'($urandom());
+      stamp_scale = 16.0;
+      traffic_mix = MIX_WORKLOAD;
+      cap_ready_percent = 90;
+      measure_traffic(1000, 20000, rate);
+      cap_ready_percent = 100;
+      drain();
+      check_counters("workload");
+      note($sformatf("%0d fires, %0d spacing retries", model.fires_total, spacing_retries));
+      $display("FIGURE descriptors_per_kcycle %s", figure_text(rate));
+    endtask
+
+    // PIPELINE
+    task automatic test_pipeline();
+      bit [7:0] stage_flags [8] = '{SYN, ACK, PSH | ACK, ACK, PSH | ACK, ACK, FIN | ACK, RST};
+      int stage_window_units [8] = '{0, 40, 3, 40, 2, 40, 5, 40};
+      bit [1:0] compare [8] = '{2'd0, 2'd0, 2'd0, 2'd2, 2'd0, 2'd1, 2'd3, 2'd0};
+      bit [13:0] bound [8] = '{14'd0, 14'd0, 14'd0, 14'd500, 14'd0, 14'd100, 14'd64, 14'd0};
+      int bank = $urandom_range(0, 7);
+      int set_a = $urandom_range(0, 255);
+      int set_b = (set_a + 37) % 256;
+      bit [103:0] flow_f;
+      bit [103:0] flow_f2;
+      bit [103:0] flow_g [4];
+      bit [103:0] flow_h;
+      bit [103:0] flow_k;
+      bit [103:0] flow_third;
+      longint stamp [2];
+      int fires_before;
+
+      watchdog_ns = 120000.0;
+      start_run();
+      u_ring.background_percent = 20;
+      for (int s = 0; s < 8; s++)
+        write_stage(0, s, stage_word(stage_flags[s], 8'hFF, compare[s], bound[s], 16'(stage_window_units[s])));
+      for (int s = 0; s < 8; s++)
+        write_stage(1, s, stage_word(ACK, ACK, 2'd3, 14'd1000, 16'd1000));
+      enable_program(0, 7);
+      enable_program(1, 7);
+      shadow.reset();
+      shadow.copy_config(model);
+
+      // one pipeline: two flows of one set on port 0, four flows of the same bank on port 1
+      flow_f = key_at(bank * 256 + set_a);
+      flow_f2 = key_at(bank * 256 + set_a, flow_f);
+      for (int i = 0; i < 4; i++)
+        flow_g[i] = key_at(bank * 256 + (set_a + 1 + i * 50) % 256);
+      stamp[0] = 64'(1000) * UNIT;
+      stamp[1] = stamp[0];
+      for (int i = 0; i < 600; i++) begin
+        stamp[0] += $urandom_range(0, 20000);
+        stamp[1] = stamp[0] + $urandom_range(0, 2000);
+        offer(0, guided_packet(0, $urandom_range(0, 99) < 70 ? flow_f : flow_f2, stamp[0], 0));
+        offer(1, guided_packet(1, flow_g[$urandom_range(0, 3)], stamp[1], 0));
+      end
+      settle();
+      wait_records();
+      note($sformatf("one pipeline: %0d fires so far", model.fires_total));
+
+      // two flows of one set, one on each port, at full rate
+      flow_f = key_at(((bank + 3) % 8) * 256 + set_b);
+      flow_h = key_at(((bank + 3) % 8) * 256 + set_b, flow_f);
+      for (int i = 0; i < 400; i++) begin
+        stamp[0] += $urandom_range(0, 20000);
+        stamp[1] = stamp[0] + $urandom_range(0, 2000);
+        offer(0, guided_packet(0, flow_f, stamp[0], 0));
+        offer(1, guided_packet(1, flow_h, stamp[1], 0));
+      end
+      settle();
+      wait_records();
+
+      // A third flow of that set collides, since both ways are live and young
+      flow_third = key_at(((bank + 3) % 8) * 256 + set_b, flow_f);
+      while (key_hash(flow_third)[31:11] == key_hash(flow_h)[31:11])
+        flow_third = key_at(((bank + 3) % 8) * 256 + set_b, flow_f);
+      begin
+        int index = key_index(flow_third);
+      end
+      for (int i = 0; i < 4; i++)
+        send(0, flow_third, stamp[1] + i, ACK, 16'd64);
+      settle();
+      expect_outcome("third flow of a full set", 0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0);
+
+      // The same flow on both ports at the same edge, through a whole program many times. Both descriptors of a
+      // pair are equal and the stamp changes only every fourth pair, so every bank order gives the same records.
+      fires_before = model.fires_total;
+      flow_k = key_at(((bank + 5) % 8) * 256 + set_a);
+      stamp[0] = 64'(5000) * UNIT;
+      for (int i = 0; i < 128; i++) begin
+        bit [159:0] desc = make_descriptor(flow_k, 32'(stamp[0] + ((i + 2) / 4) * 1000), ACK, 16'd1000);
+        offer(0, desc);
+        offer(1, desc);
+      end
+      settle();
+      wait_records();
+      if (model.fires_total - fires_before != 32)
+        fail($sformatf("bench scenario same flow on both ports: model gives %0d fires", model.fires_total - fires_before));
+
+      // Same flow back to back on one port while the other port loads the same bank
+      flow_k = key_at(((bank + 6) % 8) * 256 + set_b);
+      for (int i = 0; i < 4; i++)
+        flow_g[i] = key_at(((bank + 6) % 8) * 256 + (set_b + 1 + i * 40) % 256);
+      for (int i = 0; i < 256; i++) begin
+        stamp[0] += 300;
+        offer(0, make_descriptor(flow_k, 32'(stamp[0]), ACK, 16'd1000));
+        offer(1, make_descriptor(flow_g[i % 4], 32'(stamp[0]), ACK, 16'd1000));
+      end
+      settle();
+      wait_records();
+
+      // flows of one bank in different sets, interleaved on each port with gaps, so that the update history
+      // holds records of other sets of the bank
+      for (int group = 0; group < 8; group++) begin
+        bit [103:0] flow_set [2][2];
+        for (int port = 0; port < 2; port++)
+          for (int i = 0; i < 2; i++)
+            flow_set[port][i] = key_in_bank(group);
+        for (int n = 0; n < 120; n++)
+          for (int port = 0; port < 2; port++) begin
+            stamp[0] += 37;
+            if ($urandom_range(0, 2) == 0)
+              send_idle(port, $urandom_range(1, 3));
+            offer(port, make_descriptor(flow_set[port][$urandom_range(0, 1)], 32'(stamp[0]), ACK, 16'd1000));
+          end
+      end
+      settle();
+      wait_records();
+
+      // a producer and a follower of one set at every distance, with windows and ages around their limits
+      write_stage(2, 0, stage_word(SYN, SYN | ACK, 2'd0, 14'd0, 16'd0));
+      write_stage(2, 1, stage_word(ACK, ACK | SYN, 2'd0, 14'd0, 16'd10));
+      write_stage(2, 2, stage_word(RST, RST, 2'd0, 14'd0, 16'd10));
+      write_stage(3, 0, stage_word(URG, URG, 2'd0, 14'd0, 16'd0));
+      ring_write(ADDR_PROG_CTRL, 32'h0);
+      ring_write(ADDR_PROG_CTRL + 8'd1, 32'h0);
+      enable_program(2, 2);
+      enable_program(3, 0);
+      ring_write(ADDR_AGING, 32'd12);
+      distance_trials(3);
+      older_trials(4);
+      follower_trials(192);
+      wait_records();
+      check_counters("pipeline");
+    endtask
+
+
+    // PRODUCER AND FOLLOWER
+    // A descriptor of a set follows another of that set one or a few cycles later, on the same or the other
+    // pipeline. The follower always leaves its port at least one par_clk edge after the producer, and a
+    // descriptor of another set in the same bank delays the producer by up to one cycle, so the bank order
+    // is fixed while the distance varies.
+    function automatic int pick_int(int choices [$]);
+      return choices[$urandom_range(0, choices.size() - 1)];
+    endfunction
+
+    task automatic follower_trials(int trials);
+      for (int trial = 0; trial < trials; trial++) begin
+        int q = trial % 2;
+        int follower_port = (trial / 2) % 2 ? 1 - q : q;
+        int gap = $urandom_range(0, 3) == 0 ? $urandom_range(2, 3) : 1;
+        int blockers = follower_port == q ? $urandom_range(1, 2) : 1;
+        int bank = $urandom_range(0, 7);
+        int producer_kind = $urandom_range(0, 2);
+        int follower_kind = $urandom_range(0, 4);
+        int offset = pick_int('{0, 1, 4, 9, 10, 11, 12, 13, -1, -4, -5, -33, -34, -35, -36, -40});
+        longint base = 64'(10000 + trial * 200);
+        longint way_time [2];
+        bit [103:0] way_flow [2];
+        bit [103:0] new_flow [2];
+        bit [103:0] producer;
+        bit [103:0] follower;
+        bit [7:0] producer_flags;
+        bit [7:0] follower_flags;
+        int queued [2] = '{0, 0};
+
+        way_flow[0] = key_in_bank(bank);
+        way_flow[1] = key_at(key_index(way_flow[0]), way_flow[0]);
+        do
+          new_flow[0] = key_at(key_index(way_flow[0]), way_flow[0]);
+        while (key_hash(new_flow[0])[31:11] == key_hash(way_flow[1])[31:11]);
+        do
+          new_flow[1] = key_at(key_index(way_flow[0]), way_flow[0]);
+        while (key_hash(new_flow[1])[31:11] == key_hash(way_flow[1])[31:11] ||
+               key_hash(new_flow[1])[31:11] == key_hash(new_flow[0])[31:11]);
+        case (producer_kind)
+          0: {producer, producer_flags} = {way_flow[0], ACK};
+          1: {producer, producer_flags} = {way_flow[0], RST};
+          default: {producer, producer_flags} = {new_flow[0], URG};
+        endcase
+        case (follower_kind)
+          0: {follower, follower_flags} = {way_flow[0], RST};
+          1: {follower, follower_flags} = {way_flow[0], ACK};
+          2: {follower, follower_flags} = {way_flow[1], ACK};
+          3: {follower, follower_flags} = {new_flow[0], URG};
+          default: {follower, follower_flags} = {new_flow[1], URG};
+        endcase
+
+        // the set holds one flow waiting for RST and one waiting for ACK, at ages around the limits
+        for (int w = 0; w < 2; w++)
+          way_time[w] = base - pick_int('{0, 1, 5, 9, 10, 11, 12, 13, 20, 30});
+        send(0, way_flow[0], (way_time[0] - 1) * UNIT, SYN, 16'd64);
+        send(0, way_flow[0], way_time[0] * UNIT, ACK, 16'd64);
+        send(0, way_flow[1], way_time[1] * UNIT, SYN, 16'd64);
+        send_idle(0, 10);
+        send_idle(1, 13);
+
+        // producer, blockers in the same bank, follower
+        send(q, producer, base * UNIT + $urandom_range(0, UNIT - 1), producer_flags, 16'd64);
+        for (int i = 0; i < blockers; i++)
+          send(1 - q, key_in_bank(bank), base * UNIT, ACK, 16'd64);
+        queued[q] = 1;
+        queued[1 - q] = blockers;
+        if (queued[follower_port] < gap)
+          send_idle(follower_port, gap - queued[follower_port]);
+        send(follower_port, follower, (base + offset) * UNIT + $urandom_range(0, UNIT - 1), follower_flags,
+             16'd64);
+        settle(24);
+
+        // probes show which flows kept a way
+        send(0, way_flow[0], (base + 14) * UNIT, ACK, 16'd64);
+        send(0, way_flow[1], (base + 14) * UNIT, ACK, 16'd64);
+        send(0, new_flow[0], (base + 14) * UNIT, ACK, 16'd64);
+        send(0, new_flow[1], (base + 14) * UNIT, ACK, 16'd64);
+        settle(24);
+      end
+    endtask
+
+    // The same flow twice on one set, the second copy 0 to 4 par_clk edges behind the first, on every pair of
+    // pipelines, with and without a descriptor of another set of the bank delaying the first. The copies are
+    // equal, so two at one edge may reach the bank in either order. A stale read of the second shows as an
+    // allocation instead of a hit.
+    task automatic distance_trials(int repeats);
+      for (int trial = 0; trial < 40 * repeats; trial++) begin
+        int first_port = trial % 2;
+        int second_port = (trial / 2) % 2;
+        int gap = (trial / 4) % 5;
+        bit blocked = (trial / 20) % 2;
+        int bank = $urandom_range(0, 7);
+        bit [103:0] flow = key_in_bank(bank);
+        bit [159:0] desc = make_descriptor(flow, 32'(64'(30000 + trial) * UNIT), URG, 16'd64);
+        int queued [2] = '{0, 0};
+        if (gap == 0 && first_port == second_port)
+          gap = 1;
+        offer(first_port, desc);
+        queued[first_port] = 1;
+        if (blocked) begin
+          offer(1 - first_port, make_descriptor(key_in_bank(bank), 32'(64'(30000 + trial) * UNIT), ACK, 16'd64));
+          queued[1 - first_port]++;
+        end
+        if (queued[second_port] < gap)
+          send_idle(second_port, gap - queued[second_port]);
+        offer(second_port, desc);
+        settle(20);
+      end
+    endtask
+
+    // A follower that misses finds both ways aged right after a producer refreshed one of them; the way whose
+    // last-seen time is older must be replaced. Probes show which flow was kept.
+    task automatic older_trials(int repeats);
+      for (int trial = 0; trial < 16 * repeats; trial++) begin
+        int producer_port = trial % 2;
+        int follower_port = (trial / 2) % 2;
+        int refreshed = (trial / 4) % 2;
+        bit blocked = (trial / 8) % 2;
+        int bank = $urandom_range(0, 7);
+        longint base = 64'(40000 + trial * 100);
+        bit [103:0] way_flow [2];
+        bit [103:0] new_flow;
+        int queued [2] = '{0, 0};
+        way_flow[0] = key_in_bank(bank);
+        way_flow[1] = key_at(key_index(way_flow[0]), way_flow[0]);
+        do
+          new_flow = key_at(key_index(way_flow[0]), way_flow[0]);
+        while (key_hash(new_flow)[31:11] == key_hash(way_flow[1])[31:11]);
+        send(0, way_flow[0], (base - 20) * UNIT, ACK, 16'd64);
+        send(0, way_flow[1], (base - 30) * UNIT, ACK, 16'd64);
+        send_idle(0, 10);
+        send_idle(1, 12);
+        send(producer_port, way_flow[refreshed], base * UNIT, ACK, 16'd64);
+        queued[producer_port] = 1;
+        if (blocked) begin
+          send(1 - producer_port, key_in_bank(bank), base * UNIT, ACK, 16'd64);
+          queued[1 - producer_port]++;
+        end
+        if (queued[follower_port] < 1)
+          send_idle(follower_port, 1);
+        send(follower_port, new_flow, (base + 13) * UNIT, ACK, 16'd64);
+        settle(20);
+        send(0, way_flow[0], (base + 14) * UNIT, ACK, 16'd64);
+        send(0, way_flow[1], (base + 14) * UNIT, ACK, 16'd64);
+        settle(20);
+      end
+    endtask
+
+    // PROGRAM
+    task automatic sweep_pass();
+      bit [31:0] data;
+      longint start = core_cycle;
+      ring_write(ADDR_PROG_CTRL + 8'd3, 32'h10);
+      do begin
+        ring_read(ADDR_PROG_CTRL + 8'd3, data);
+        if (core_cycle - start > 40000)
+          fail("program 3 still draining 40,000 cycles after its disable");
+      end while (data[8]);
+      if (data != 32'h10)
+        fail($sformatf("PROG_CTRL 3 reads %h after its drain", data));
+      model.drain_done(3);
+      if (core_cycle - start < PASS_VISITS - 200)
+        fail($sformatf("drain ended %0d cycles after the disable, before a whole sweep pass", core_cycle - start));
+      enable_program(3, 1);
+    endtask
+
+    task automatic wait_drained();
+      bit [31:0] data;
+      longint start = core_cycle;
+      do begin
+        ring_read(ADDR_STATUS, data);
+        if (core_cycle - start > 40000)
+          fail("programs still draining 40,000 cycles after their disable");
+      end while (data[5:2] != 0);
+      for (int p = 0; p < 4; p++)
+        model.drain_done(p);
+    endtask
+
+    task automatic test_program();
+      typedef struct {
+        bit [7:0]  flags;
+        bit [15:0] length;
+        bit        fire;
+      } length_case_t;
+      length_case_t length_case [16] = '{
+        '{URG, 16'd9000, 1'b1}, '{URG, 16'd9001, 1'b0}, '{URG | ACK, 16'd0, 1'b1}, '{PSH, 16'd11999, 1'b0},
+        '{PSH, 16'd12000, 1'b1}, '{PSH | ACK, 16'hFFFF, 1'b1}, '{PSH | URG, 16'd20000, 1'b0}, '{FIN, 16'd16383, 1'b1},
+        '{FIN, 16'd16382, 1'b0}, '{FIN, 16'd16384, 1'b0}, '{FIN, 16'h7FFF, 1'b0}, '{FIN | PSH, 16'd16383, 1'b1},
+        '{8'h40, 16'd5, 1'b1}, '{8'hC0, 16'd5, 1'b0}, '{8'h51, 16'd5, 1'b1}, '{8'h00, 16'd64, 1'b0}};
+      bit [103:0] flow [10];
+      bit [103:0] set_flow [3][3];
+      bit [103:0] far_flow [2][3];
+      bit [103:0] jump_flow;
+      longint base;
+      int fires_before;
+
+      watchdog_ns = 200000.0;
+      start_run();
+      u_ring.background_percent = 10;
+      ring_write(ADDR_SWEEP, 32'd1);
+
+      // flags masks and length compares at their bounds, with four one-stage programs
+      write_stage(0, 0, stage_word(URG, URG, 2'd1, 14'd9000, 16'd0));
+      write_stage(1, 0, stage_word(PSH, PSH | URG, 2'd2, 14'd12000, 16'd0));
+      write_stage(2, 0, stage_word(FIN, FIN | URG | PSH, 2'd3, 14'd16383, 16'd0));
+      write_stage(3, 0, stage_word(8'h4F, 8'hC0, 2'd0, 14'd0, 16'h8000));
+      for (int p = 0; p < 4; p++)
+        enable_program(p, 0);
+      foreach (length_case[i]) begin
+        send(i % 2, fresh_key(), 500 * UNIT + i, length_case[i].flags, length_case[i].length);
+        settle(24);
+        expect_outcome($sformatf("length case %0d", i), i % 2, 1'b0, 1'b1, 1'b0, 1'b0, length_case[i].fire);
+      end
+      wait_records();
+      for (int p = 0; p < 4; p++)
+        ring_write(ADDR_PROG_CTRL + 8'(p), 32'h0);
+      wait_drained();
+
+      write_stage(0, 0, stage_word(SYN, SYN | ACK | RST | FIN, 2'd0, 14'd0, 16'd0));
+      write_stage(0, 1, stage_word(RST, RST, 2'd0, 14'd0, 16'd122));
+      write_stage(1, 0, stage_word(URG, URG, 2'd0, 14'd0, 16'd0));
+      // window bit 47 and aging limit bit 15 are set here and must be ignored
+      for (int s = 0; s < 3; s++)
+        write_stage(2, s, stage_word(ACK, ACK, 2'd2, 14'd1000, 16'h8005));
+      write_stage(3, 0, stage_word(SYN, SYN, 2'd0, 14'd0, 16'd0));
+      write_stage(3, 1, stage_word(FIN, FIN, 2'd0, 14'd0, 16'd500));
+      ring_write(ADDR_AGING, 32'h8032);
+      enable_program(0, 1);
+      enable_program(1, 0);
+      enable_program(2, 2);
+      enable_program(3, 1);
+      for (int i = 0; i < 10; i++)
+        flow[i] = fresh_key();
+
+      // window boundary: an age of exactly the window fires, one unit more does not
+      send_settle(0, flow[0], 1000 * UNIT, SYN, 16'd64);
+      expect_outcome("SYN", 0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0);
+      send_settle(0, flow[1], 1000 * UNIT + 100, SYN, 16'd64);
+      send_settle(1, flow[0], 1122 * UNIT + 500, RST | ACK, 16'd64);
+      expect_outcome("RST at the window", 1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1);
+      send_settle(0, flow[1], 1123 * UNIT, RST, 16'd64);
+      expect_outcome("RST past the window", 0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+
+      // advance, no match, fire on the last stage, window expiry and restart
+      send_settle(0, flow[2], 1200 * UNIT, ACK, 16'd1200);
+      send_settle(0, flow[2], 1201 * UNIT, ACK, 16'd100);
+      send_settle(1, flow[2], 1202 * UNIT, ACK | PSH, 16'd1000);
+      send_settle(0, flow[2], 1204 * UNIT, ACK, 16'd1500);
+      expect_outcome("third large packet", 0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1);
+      send_settle(0, flow[2], 1300 * UNIT, ACK, 16'd1200);
+      send_settle(0, flow[2], 1306 * UNIT, ACK, 16'd1200);
+      send_settle(0, flow[2], 1311 * UNIT, ACK, 16'd1200);
+      expect_outcome("restart after expiry", 0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+      send_settle(0, flow[2], 1316 * UNIT, ACK, 16'd1200);
+      expect_outcome("fire after restart", 0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1);
+
+      // a one-stage program fires at once; an active flow waits for its own program
+      send_settle(0, flow[3], 1400 * UNIT, URG, 16'd64);
+      expect_outcome("one-stage program", 0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1);
+      send_settle(1, flow[4], 1400 * UNIT, SYN, 16'd64);
+      send_settle(1, flow[4], 1401 * UNIT, URG | ACK, 16'd64);
+      expect_outcome("URG while active", 1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+      send_settle(1, flow[4], 1402 * UNIT, RST, 16'd64);
+      expect_outcome("RST after URG", 1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1);
+
+      // the lowest enabled program whose first stage matches starts
+      send_settle(0, flow[5], 1450 * UNIT, SYN | ACK, 16'd64);
+      send_settle(0, flow[5], 1451 * UNIT, FIN | ACK, 16'd64);
+      expect_outcome("FIN ends program 3", 0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1);
+      send_settle(0, flow[6], 1460 * UNIT, SYN, 16'd64);
+      send_settle(0, flow[6], 1461 * UNIT, FIN, 16'd64);
+      expect_outcome("FIN in program 0", 0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+      send_settle(0, flow[6], 1462 * UNIT, RST, 16'd64);
+      expect_outcome("RST ends program 0", 0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1);
+      wait_records();
+
+      // active flows of a disabled program return to idle at a hit, and at a sweep visit
+      send_settle(1, flow[8], 1500 * UNIT, SYN | ACK, 16'd64);
+      send_settle(1, flow[9], 1500 * UNIT, SYN | ACK, 16'd64);
+      sweep_pass();
+      send_settle(1, flow[8], 1501 * UNIT, FIN | ACK, 16'd64);
+      expect_outcome("FIN after the drain", 1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+      send_settle(0, flow[9], 1502 * UNIT, SYN | ACK, 16'd64);
+      ring_write(ADDR_PROG_CTRL + 8'd3, 32'h10);
+      send_settle(0, flow[9], 1503 * UNIT, FIN | ACK, 16'd64);
+      expect_outcome("FIN while disabled", 0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+      wait_drained();
+      enable_program(3, 1);
+      send_settle(0, flow[9], 1504 * UNIT, FIN | ACK, 16'd64);
+      expect_outcome("FIN after the enable", 0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+
+      // aging and collisions with an aging limit of 50 units
+      for (int s = 0; s < 3; s++) begin
+        set_flow[s][0] = fresh_key();
+        set_flow[s][1] = key_at(key_index(set_flow[s][0]), set_flow[s][0]);
+        do
+          set_flow[s][2] = key_at(key_index(set_flow[s][0]), set_flow[s][0]);
+        while (key_hash(set_flow[s][2])[31:11] == key_hash(set_flow[s][1])[31:11]);
+      end
+      send_settle(0, set_flow[0][0], 2000 * UNIT, ACK, 16'd64);
+      send_settle(1, set_flow[0][1], 2010 * UNIT, ACK, 16'd64);
+      send_settle(0, set_flow[0][2], 2050 * UNIT, ACK, 16'd64);
+      expect_outcome("age equal to the limit", 0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0);
+      send_settle(0, set_flow[0][2], 2051 * UNIT, ACK, 16'd64);
+      expect_outcome("age over the limit", 0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0);
+      send_settle(1, set_flow[0][0], 2052 * UNIT, ACK, 16'd64);
+      expect_outcome("replaced flow returns", 1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0);
+      send_settle(1, set_flow[0][1], 2053 * UNIT, ACK, 16'd64);
+      expect_outcome("survivor hits", 1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+      send_settle(0, set_flow[1][0], 2100 * UNIT, ACK, 16'd64);
+      send_settle(0, set_flow[1][1], 2120 * UNIT, ACK, 16'd64);
+      send_settle(1, set_flow[1][2], 2200 * UNIT, ACK, 16'd64);
+      expect_outcome("both aged", 1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0);
+      send_settle(1, set_flow[1][1], 2201 * UNIT, ACK, 16'd64);
+      expect_outcome("younger of two aged survives", 1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+      send_settle(0, set_flow[2][0], 2300 * UNIT, ACK, 16'd64);
+      send_settle(1, set_flow[2][1], 2300 * UNIT + 7, ACK, 16'd64);
+      send_settle(0, set_flow[2][2], 2400 * UNIT, ACK, 16'd64);
+      expect_outcome("equal ages", 0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0);
+      send_settle(1, set_flow[2][1], 2401 * UNIT, ACK, 16'd64);
+      expect_outcome("way 1 survives equal ages", 1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+      check_counters("program basics", 1'b0);
+
+      // SYN at 0.200 s, and sets whose flows are exactly at and just past the sweep age
+      base = 16056;
+      send_settle(0, flow[7], 200000000, SYN, 16'd64);
+      for (int s = 0; s < 2; s++) begin
+        far_flow[s][0] = fresh_key();
+        far_flow[s][1] = key_at(key_index(far_flow[s][0]), far_flow[s][0]);
+        do
+          far_flow[s][2] = key_at(key_index(far_flow[s][0]), far_flow[s][0]);
+        while (key_hash(far_flow[s][2])[31:11] == key_hash(far_flow[s][1])[31:11]);
+        send_settle(0, far_flow[s][0], (base + s) * UNIT, ACK, 16'd64);
+        send_settle(1, far_flow[s][1], (base + s) * UNIT + 3, ACK, 16'd64);
+      end
+      ring_write(ADDR_SWEEP, 32'd1);
+
+      // jump to 0.8 s with another flow, then a whole sweep pass with no traffic
+      jump_flow = fresh_key();
+      send_settle(1, jump_flow, 48828 * UNIT, ACK, 16'd64);
+      sweep_pass();
+      model.sweep_all(32'(48828 * UNIT));
+
+      // one span and five units later: a way marked stale is replaced, a way not marked collides
+      send_settle(0, far_flow[0][2], (base + 65541) * UNIT, ACK, 16'd64);
+      expect_outcome("way idle past one span", 0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0);
+      send_settle(0, far_flow[1][2], (base + 65541) * UNIT, ACK, 16'd64);
+      expect_outcome("way at the sweep age", 0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0);
+      sweep_pass();
+      model.sweep_all(32'((base + 65541) * UNIT));
+
+      // RST 1.0747 s after the SYN does not fire
+      fires_before = model.fires_total;
+      send_settle(1, flow[7], 1274700000, RST, 16'd64);
+      expect_outcome("RST 1.0747 s after SYN", 1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+      sweep_pass();
+      model.sweep_all(32'(1274700000));
+      wait_records();
+      check_counters("program");
+    endtask
+
+
+    // STAGE MATRIX
+    // Every stage of every program meets each length compare in turn, with lengths at the bound and one
+    // beside it and flags one bit away from a match, on both pipelines.
+    function automatic bit [47:0] matrix_word(int program_number, int stage, int round);
+      bit [7:0] mask = 8'($urandom());
+      bit [7:0] value = 8'($urandom());
+      bit [13:0] bound;
+      bit [15:0] window = $urandom_range(0, 3) == 0 ? 16'($urandom_range(2, 12)) : 16'($urandom_range(200, 32767));
+      case ($urandom_range(0, 3))
+        0: bound = 14'($urandom());
+        1: bound = 14'($urandom_range(0, 64));
+        default: bound = 14'($urandom_range(40, 1600));
+      endcase
+      if (stage == 0) begin
+        mask = mask | 8'hC0;
+        value = {2'(program_number), value[5:0]};
+      end
+      if ($urandom_range(0, 3) == 0)
+        window = window | 16'h8000;
+      return stage_word(value, mask, 2'((program_number + stage + round) % 4), bound, window);
+    endfunction
+
+    function automatic bit [159:0] matrix_packet(int port, bit [103:0] key, longint stamp, int program_number);
+      bit present;
+      bit [2:0] stage = shadow.flow_stage(key, present);
+      int target = stage == 0 ? program_number : shadow.flow_program(key);
+      bit [47:0] word = shadow.stages[target][stage];
+      bit [7:0] mask = word[15:8];
+      bit [7:0] flags = (word[7:0] & mask) | (8'($urandom()) & ~mask);
+      bit [15:0] bound = {2'b00, word[31:18]};
+      bit [15:0] length = 16'($urandom());
+      int pick = $urandom_range(0, 99);
+      bit [159:0] desc;
+      case (word[17:16])
+        2'd1: length = pick < 30 ? bound : pick < 45 ? bound - 16'd1 : bound + 16'd1;
+        2'd2: length = pick < 30 ? bound : pick < 45 ? bound + 16'd1 : bound - 16'd1;
+        2'd3: length = pick < 45 ? bound : pick < 55 ? bound + 16'd1 : bound - 16'd1;
+        default: length = 16'($urandom());
+      endcase
+      if (pick >= 55 && pick < 75 && mask != 0) begin
+        int bit_index;
+        do
+          bit_index = $urandom_range(0, 7);
+        while (!mask[bit_index]);
+        flags[bit_index] = ~flags[bit_index];
+      end else if (pick >= 75 && pick < 85) begin
+        length = {2'($urandom()), bound[13:0]};
+      end else if (pick >= 85) begin
+        flags = 8'($urandom());
+        length = 16'($urandom());
+      end
+      desc = make_descriptor(key, 32'(stamp), flags, length);
+      void'(shadow.step(desc, port));
+      return desc;
+    endfunction
+
+    task automatic test_stages();
+      bit [103:0] flows [2][8];
+      longint stamp;
+      watchdog_ns = 150000.0;
+      start_run();
+      u_ring.background_percent = 10;
+      ring_write(ADDR_SWEEP, 32'd1);
+      for (int round = 0; round < 4; round++) begin
+        for (int p = 0; p < 4; p++)
+          for (int s = 0; s < 8; s++) begin
+            bit [47:0] word = matrix_word(p, s, round);
+            if (round == 0)
+              write_stage(p, s, word);
+            else
+              ring_write(8'(p * 16 + s * 2), word[31:0]);
+          end
+        for (int a = 0; a < ADDR_PROG_CTRL; a++)
+          ring_check(8'(a));
+        for (int p = 0; p < 4; p++)
+          enable_program(p, 7);
+        shadow.reset();
+        shadow.copy_config(model);
+        for (int port = 0; port < 2; port++)
+          for (int i = 0; i < 8; i++)
+            flows[port][i] = fresh_key();
+        // One stamp clock for all flows keeps every stored time at or behind the current time, so that the
+        // sweep, which runs at every free slot here, changes nothing.
+        stamp = 64'(1000 + round * 1000) * UNIT;
+        for (int n = 0; n < 700; n++)
+          for (int port = 0; port < 2; port++) begin
+            int i = $urandom_range(0, 7);
+            stamp += $urandom_range(0, UNIT / 2);
+            offer(port, matrix_packet(port, flows[port][i], stamp, i % 4));
+          end
+        settle();
+        wait_records();
+        for (int p = 0; p < 4; p++)
+          ring_write(ADDR_PROG_CTRL + 8'(p), 32'h0);
+        wait_drained();
+      end
+      check_counters("stages");
+    endtask
+
+
+
+    // DISORDER
+    task automatic test_disorder();
+      bit [103:0] first;
+      bit [103:0] second;
+      bit [103:0] third;
+      bit [103:0] flow;
+      longint base;
+
+      watchdog_ns = 120000.0;
+      start_run();
+      u_ring.background_percent = 10;
+      write_stage(0, 0, stage_word(SYN, SYN | ACK, 2'd0, 14'd0, 16'd0));
+      write_stage(0, 1, stage_word(ACK, 8'hFF, 2'd0, 14'd0, 16'd20));
+      write_stage(0, 2, stage_word(RST, RST, 2'd0, 14'd0, 16'd20));
+      ring_write(ADDR_AGING, 32'd10);
+      enable_program(0, 2);
+
+      // a new flow stamped d units before a live flow of its set, on the other port
+      for (int d = 1; d <= 5; d++) begin
+        base = 100 * d;
+        second = fresh_key();
+        first = key_at(key_index(second), second);
+        do
+          third = key_at(key_index(second), second);
+        while (key_hash(third)[31:11] == key_hash(first)[31:11]);
+        send_settle(0, second, (base - 30) * UNIT, ACK, 16'd64);
+        send_settle(1, first, (base + 2) * UNIT, SYN, 16'd64);
+        send_settle(0, third, (base + 2 - d) * UNIT + 5, ACK, 16'd64);
+        expect_outcome("new flow across a unit boundary", 0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0);
+        send_settle(1, first, (base + 3) * UNIT, ACK, 16'd64);
+        send_settle(1, first, (base + 4) * UNIT, RST, 16'd64);
+        expect_outcome("live flow after disorder", 1, 1'b1, 1'b0, 1'b0, 1'b0, d <= 4);
+      end
+
+      // the same case with the two descriptors at one par_clk edge, built so that both bank orders agree
+      second = fresh_key();
+      first = key_at(key_index(second), second);
+      do
+        third = key_at(key_index(second), second);
+      while (key_hash(third)[31:11] == key_hash(first)[31:11]);
+      send_settle(0, second, 970 * UNIT, ACK, 16'd64);
+      send_settle(1, first, 1002 * UNIT, SYN, 16'd64);
+      send(1, first, 1002 * UNIT + 9, ACK, 16'd64);
+      send(0, third, 1001 * UNIT, ACK, 16'd64);
+      settle();
+      send_settle(1, first, 1003 * UNIT, RST, 16'd64);
+      expect_outcome("live flow after close disorder", 1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1);
+
+      // program stages on both ports out of order by up to R units
+      flow = fresh_key();
+      send_settle(0, flow, 2500 * UNIT, SYN, 16'd64);
+      send_settle(1, flow, 2497 * UNIT, ACK, 16'd64);
+      send_settle(0, flow, 2496 * UNIT, RST, 16'd64);
+      expect_outcome("stages 4 units out of order", 0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1);
+      flow = fresh_key();
+      send_settle(0, flow, 2600 * UNIT, SYN, 16'd64);
+      send_settle(1, flow, 2595 * UNIT, ACK, 16'd64);
+      send_settle(0, flow, 2601 * UNIT, RST, 16'd64);
+      expect_outcome("stage 5 units out of order", 0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0);
+      flow = fresh_key();
+      send_settle(0, flow, 2700 * UNIT, SYN, 16'd64);
+      send_settle(1, flow, 2697 * UNIT, ACK, 16'd64);
+      send_settle(0, flow, 2720 * UNIT, RST, 16'd64);
+      expect_outcome("stage time kept", 0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1);
+
+      // a last-seen time never moves back
+      first = fresh_key();
+      second = key_at(key_index(first), first);
+      do
+        third = key_at(key_index(first), first);
+      while (key_hash(third)[31:11] == key_hash(second)[31:11]);
+      send_settle(0, first, 2800 * UNIT, ACK, 16'd64);
+      send_settle(1, first, 2797 * UNIT, ACK, 16'd64);
+      send_settle(0, second, 2805 * UNIT, ACK, 16'd64);
+      send_settle(1, third, 2810 * UNIT, ACK, 16'd64);
+      expect_outcome("last seen kept", 1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0);
+      wait_records();
+      check_counters("disorder");
+    endtask
+
+    // FIRES
+    task automatic test_fires();
+      bit [31:0] data;
+      bit [31:0] dropped;
+      longint fired;
+      longint captured_before;
+      real rate;
+
+      watchdog_ns = 120000.0;
+      start_run();
+      u_ring.background_percent = 10;
+      write_stage(1, 0, stage_word(URG, URG, 2'd0, 14'd0, 16'd0));
+      enable_program(1, 0);
+
+      // bursts from both pipelines with the queue empty lose nothing
+      for (int burst = 0; burst < 3; burst++) begin
+        for (int i = 0; i < 30; i++) begin
+          send(0, fresh_key(), 64'(100 + burst) * UNIT + i, URG, 16'd64);
+          send(1, fresh_key(), 64'(100 + burst) * UNIT + i, URG | ACK, 16'd64);
+        end
+        settle();
+        wait_records();
+      end
+      ring_read(ADDR_COUNTER + 8'(2 * COUNT_DROPPED), dropped);
+      if (dropped != 0)
+        fail($sformatf("%0d fires dropped from bursts into an empty queue", dropped));
+
+      // capture stalled: 64 records fit, the next ones are dropped and counted
+      cap_ready_percent = 0;
+      wait_core(40);
+      captured_before = captured;
+      fired = model.fires_total;
+      for (int i = 0; i < 32; i++) begin
+        send(0, fresh_key(), 200 * UNIT + i, URG, 16'd64);
+        send(1, fresh_key(), 200 * UNIT + i, URG, 16'd64);
+      end
+      settle(200);
+      ring_read(ADDR_COUNTER + 8'(2 * COUNT_DROPPED), dropped);
+      if (dropped != 0)
+        fail($sformatf("%0d fires dropped with 64 records waiting", dropped));
+      if (!cap_valid_seen)
+        fail("no record offered on the capture port while cap_ready is low");
+      for (int i = 0; i < 20; i++) begin
+        send(0, fresh_key(), 201 * UNIT + i, URG, 16'd64);
+        send(1, fresh_key(), 201 * UNIT + i, URG, 16'd64);
+      end
+      settle(200);
+      ring_read(ADDR_COUNTER + 8'(2 * COUNT_DROPPED), dropped);
+      if (dropped > 40 || dropped < 37)
+        fail($sformatf("%0d fires dropped of 104 with the capture port stalled, expected 37 to 40", dropped));
+      ring_read(ADDR_STATUS, data);
+      if (!data[1])
+        fail("STATUS does not show the fire queue full");
+      cap_ready_percent = 100;
+      drain(1'b1);
+      if (captured - captured_before + dropped != model.fires_total - fired)
+        fail($sformatf("%0d records captured and %0d dropped of %0d fired", captured - captured_before, dropped,
+                       model.fires_total - fired));
+      if (dropped_expected != dropped)
+        fail($sformatf("dropped counter %0d, records missing %0d", dropped, dropped_expected));
+      note($sformatf("stalled capture: %0d captured, %0d dropped", captured - captured_before, dropped));
+      ring_check(ADDR_STATUS);
+      check_counters("fires");
+
+      // a one-stage program that matches every packet, both ports at full rate
+      write_stage(0, 0, stage_word(8'h00, 8'h00, 2'd0, 14'd0, 16'd0));
+      enable_program(0, 0);
+      build_pool(3000);
+      stamp_base = 64'(300) * UNIT;
+      traffic_mix = MIX_WORKLOAD;
+      captured_before = captured;
+      measure_traffic(1000, 10000, rate);
+      drain(1'b1);
+      check_counters("frequent fires");
+      $display("FIGURE frequent_fires_descriptors_per_kcycle %s", figure_text(rate));
+    endtask
+
+    // RING
+    task automatic test_ring();
+      bit [7:0] unmapped [10] = '{8'h48, 8'h4F, 8'h50, 8'h7F, 8'h96, 8'h97, 8'hA0, 8'hC3, 8'hFE, 8'hFF};
+      bit [7:0] read_only [6] = '{ADDR_STATUS, ADDR_ID, 8'h80, 8'h81, 8'h8C, 8'h95};
+      int id [4];
+      int status;
+      bit [31:0] data;
+      longint start;
+      longint lower_bound;
+      longint upper_bound;
+      longint previous [3];
+
+      watchdog_ns = 150000.0;
+      start_run();
+      u_ring.background_percent = 30;
+
+      // reset values
+      for (int addr = 0; addr <= ADDR_ID; addr++)
+        ring_check(8'(addr));
+      for (int addr = ADDR_COUNTER; addr < ADDR_COUNTER + 2 * COUNTERS; addr++)
+        ring_check(8'(addr));
+
+      // unmapped addresses and read-only registers
+      foreach (unmapped[i]) begin
+        ring_check(unmapped[i]);
+        ring_write(unmapped[i], $urandom());
+      end
+      foreach (read_only[i])
+        ring_write(read_only[i], $urandom());
+      ring_check(ADDR_ID);
+      ring_check(8'h80);
+
+      // every writable register
+      for (int addr = 0; addr < ADDR_PROG_CTRL; addr++)
+        ring_write(8'(addr), $urandom());
+      for (int p = 0; p < 4; p++)
+        ring_write(ADDR_PROG_CTRL + 8'(p), $urandom() & 32'hFFFF_FFFE);
+      ring_write(ADDR_AGING, $urandom() | 32'h8000);
+      ring_write(ADDR_SWEEP, $urandom());
+      for (int addr = 0; addr <= ADDR_ID; addr++)
+        ring_check(8'(addr));
+
+      // a request while one is pending is answered busy in its own slot
+      u_ring.wait_idle();
+      after_ring_drive();
+      id[0] = u_ring.queue_request(OP_READ, ADDR_ID, 32'd0);
+      id[1] = u_ring.queue_request(OP_READ, ADDR_AGING, 32'd0);
+      id[2] = u_ring.queue_request(OP_WRITE, ADDR_AGING, 32'h1234);
+      u_ring.wait_outcome(id[0], status, data);
+      if (status != ST_OK || data != ID_VALUE)
+        fail($sformatf("first of three requests: status %0d data %h", status, data));
+      for (int i = 1; i < 3; i++) begin
+        u_ring.wait_outcome(id[i], status, data);
+        if (status != ST_BUSY || !u_ring.outcome_in_slot[id[i]])
+          fail($sformatf("request %0d behind a pending one: status %0d", i, status));
+      end
+      ring_check(ADDR_AGING);
+
+      // program change rules
+      ring_write(ADDR_SWEEP, 32'd0);
+      ring_write(ADDR_PROG_CTRL + 8'd2, 32'h31);
+      ring_write(8'h20, 32'hCAFE_0001);
+      ring_check(8'h20);
+      ring_write(ADDR_PROG_CTRL + 8'd2, 32'h71);
+      ring_check(ADDR_PROG_CTRL + 8'd2);
+      ring_write(ADDR_PROG_CTRL + 8'd2, 32'h30);
+      start = core_cycle;
+      ring_check(ADDR_PROG_CTRL + 8'd2);
+      ring_check(ADDR_STATUS);
+      ring_write(8'h21, 32'hCAFE_0002);
+      ring_write(ADDR_PROG_CTRL + 8'd2, 32'h31);
+      ring_write(8'h10, 32'hCAFE_0003);
+      ring_check(8'h10);
+      do
+        ring_read(ADDR_PROG_CTRL + 8'd2, data);
+      while (data[8] && core_cycle - start < 40000);
+      if (data[8])
+        fail("program 2 still draining 40,000 cycles after its disable");
+      if (core_cycle - start < PASS_VISITS - 200)
+        fail($sformatf("drain ended %0d cycles after the disable, before a whole sweep pass", core_cycle - start));
+      note($sformatf("drain took %0d cycles with SWEEP_INTERVAL 0", core_cycle - start));
+      model.drain_done(2);
+      ring_check(ADDR_PROG_CTRL + 8'd2);
+      ring_check(ADDR_STATUS);
+      ring_write(8'h20, 32'hCAFE_0004);
+      ring_write(ADDR_PROG_CTRL + 8'd2, 32'h31);
+      ring_check(8'h20);
+      ring_check(ADDR_PROG_CTRL + 8'd2);
+
+      // counters read while counting, low word then high word
+      for (int p = 0; p < 4; p++)
+        ring_write(ADDR_PROG_CTRL + 8'(p), 32'h0);
+      build_pool(500);
+      stamp_base = 64'(10) * UNIT;
+      port_random[0] = 1'b1;
+      port_random[1] = 1'b1;
+      previous = '{0, 0, 0};
+      for (int k = 0; k < 12; k++) begin
+        int i = k % 3;
+        lower_bound = i == 2 ? model.counter[COUNT_HIT] : accepted[i];
+        ring_read(ADDR_COUNTER + 8'(2 * i), data);
+        upper_bound = i == 2 ? model.counter[COUNT_HIT] : accepted[i];
+        if (data > upper_bound || data + 60 < lower_bound || data < previous[i])
+          fail($sformatf("counter %0d read %0d while counting, between %0d and %0d, after %0d", i, data,
+                         lower_bound, upper_bound, previous[i]));
+        previous[i] = data;
+        ring_read(ADDR_COUNTER + 8'(2 * i + 1), data);
+        if (data != 0)
+          fail($sformatf("counter %0d high word %h", i, data));
+      end
+      drain();
+      check_counters("ring");
+    endtask
+
+    // CORE RESET
+    task automatic configure_reset_programs();
+      write_stage(0, 0, stage_word(PSH | ACK, 8'hFF, 2'd0, 14'd0, 16'd0));
+      enable_program(0, 0);
+    endtask
+
+    task automatic check_core_counters(string where);
+      bit [31:0] data;
+      int index [6] = '{COUNT_DESC0, COUNT_DESC1, COUNT_HIT, COUNT_ALLOC, COUNT_COLLISION, COUNT_FIRE};
+      foreach (index[i]) begin
+        ring_read(ADDR_COUNTER + 8'(2 * index[i]), data);
+        if (data != model.counter[index[i]][31:0])
+          fail($sformatf("%s: counter %0d reads %0d, expected %0d", where, index[i], data, model.counter[index[i]]));
+      end
+      ring_read(ADDR_COUNTER + 8'(2 * COUNT_DROPPED), data);
+      if (data != dropped_expected)
+        fail($sformatf("%s: dropped counter reads %0d, expected %0d", where, data, dropped_expected));
+    endtask
+
+    // Our requests, other nodes' flits and empty slots by turns, so that responses find a slot
+    function automatic void queue_ring_burst(int slots, ref int ids [$]);
+      for (int i = 0; i < slots; i++) begin
+        if (i % 3 == 0)
+          ids.push_back(u_ring.queue_request(OP_READ, ADDR_ID, 32'd0));
+        else if (i % 3 == 1)
+          u_ring.queue_background(1);
+        else
+          u_ring.queue_flit(1'b0, '0);
+      end
+    endfunction
+
+    task automatic check_ring_burst(ref int ids [$], input bit need_ok);
+      int status;
+      bit [31:0] data;
+      bit ok_seen = 1'b0;
+      u_ring.wait_idle();
+      foreach (ids[i]) begin
+        if (!u_ring.finished(ids[i]))
+          fail($sformatf("request %0d of a burst has no outcome", i));
+        status = u_ring.outcome[ids[i]];
+        data = u_ring.outcome_data[ids[i]];
+        if (status == ST_OK) begin
+          ok_seen = 1'b1;
+          if (data != ID_VALUE)
+            fail($sformatf("ID read in a burst gave %h", data));
+        end else if (status != ST_NOT_READY && status != ST_BUSY && status != OUTCOME_LOST) begin
+          fail($sformatf("ID read in a burst answered status %0d", status));
+        end
+      end
+      if (need_ok && !ok_seen)
+        fail("no ID read of the burst was answered");
+      ids.delete();
+    endtask
+
+    task automatic test_core_reset();
+      int ids [$];
+      int reassert_after [6] = '{1, 3, 6, 9, 40, 200};
+      watchdog_ns = 150000.0;
+      start_run();
+      u_ring.background_percent = 20;
+      build_pool(2000);
+      traffic_mix = MIX_RESET;
+      for (int trial = 0; trial < 8; trial++) begin
+        configure_reset_programs();
+        stamp_base = 64'(100 + trial * 10) * UNIT;
+        cap_ready_percent = trial % 2 ? 25 : 100;
+        port_random[0] = 1'b1;
+        port_random[1] = 1'b1;
+        wait_core(300 + trial * 7);
+        @(posedge cap_clk);
+        wait_core(trial % 4);
+        #((trial < 4 ? 0.25 : 0.75) * core_period);
+        queue_ring_burst(100, ids);
+        wait_core(20);
+        core_reset_assert();
+        #(CORE_RESET_MIN * core_period);
+        core_reset_release();
+        wait_ports_ready();
+        cap_ready_percent = 100;
+        wait_core(200);
+        drain();
+        check_ring_burst(ids, 1'b1);
+        check_core_counters($sformatf("core reset trial %0d", trial));
+      end
+      note($sformatf("%0d descriptors accepted around resets were discarded", discarded));
+
+      // rst_core_n asserted again while the previous reset is still being released or the table cleared
+      foreach (reassert_after[i]) begin
+        configure_reset_programs();
+        port_random[0] = 1'b1;
+        port_random[1] = 1'b1;
+        wait_core(150);
+        core_reset_assert();
+        #(CORE_RESET_MIN * core_period);
+        core_reset_release();
+        wait_core(reassert_after[i]);
+        #(0.4 * core_period);
+        core_reset_assert();
+        #(CORE_RESET_MIN * core_period);
+        core_reset_release();
+        wait_ports_ready();
+        wait_core(150);
+        drain();
+        check_core_counters($sformatf("reset again %0d cycles after a release", reassert_after[i]));
+      end
+      configure_reset_programs();
+      port_random[0] = 1'b1;
+      port_random[1] = 1'b1;
+      wait_core(500);
+      drain();
+      check_counters("core reset");
+    endtask
+
+    // RING RESET
+    task automatic test_ring_reset();
+      int ids [$];
+      int status;
+      bit [31:0] data;
+      bit [31:0] expected;
+      bit taken_after;
+      int outcomes [5] = '{0, 0, 0, 0, 0};
+      watchdog_ns = 120000.0;
+      start_run();
+      for (int addr = 0; addr < ADDR_PROG_CTRL; addr++)
+        ring_write(8'(addr), {8'(addr), 24'($urandom())});
+      configure_reset_programs();
+      build_pool(1000);
+      traffic_mix = MIX_RESET;
+      stamp_base = 64'(100) * UNIT;
+      port_random[0] = 1'b1;
+      port_random[1] = 1'b1;
+      for (int trial = 0; trial < 10; trial++) begin
+        int length = trial == 9 ? 7 : RING_RESET_MIN;
+        u_ring.wait_idle();
+        after_ring_drive();
+        // every slot from the first request to past the release carries a flit, ours and other nodes' by turns
+        for (int i = 0; i < 2 * (trial + length + 8); i++) begin
+          if (i % 2 == 0)
+            ids.push_back(u_ring.queue_request(OP_READ, 8'((trial * 7 + i) % 64), 32'd0));
+          else
+            u_ring.queue_background(1);
+        end
+        repeat (trial + 1) align_ring();
+        ring_reset_assert();
+        repeat (length) align_ring();
+        ring_reset_release();
+        u_ring.wait_idle();
+        taken_after = 1'b0;
+        foreach (ids[i]) begin
+          if (!u_ring.finished(ids[i]))
+            fail($sformatf("ring reset trial %0d: request %0d has no outcome", trial, i));
+          status = u_ring.outcome[ids[i]];
+          outcomes[status > 3 ? 4 : status]++;
+          if (status == ST_OK) begin
+            void'(model.read(8'((trial * 7 + 2 * i) % 64), expected));
+            if (u_ring.outcome_data[ids[i]] != expected)
+              fail($sformatf("ring reset trial %0d: read of %h gave %h, expected %h", trial,
+                             (trial * 7 + 2 * i) % 64, u_ring.outcome_data[ids[i]], expected));
+            taken_after = 1'b1;
+          end
+        end
+        if (!taken_after)
+          fail($sformatf("ring reset trial %0d: no request answered after the reset", trial));
+        ids.delete();
+        ring_check(8'((trial * 5) % 64));
+        ring_check(ADDR_ID);
+      end
+      drain();
+      check_counters("ring reset");
+      note($sformatf("requests around ring resets: %0d ok, %0d not ready, %0d busy, %0d lost", outcomes[0],
+                     outcomes[1], outcomes[2], outcomes[4]));
+    endtask
+
+    // BOTH RESETS AND A WRITE AROUND A CORE RESET
+    task automatic test_resets();
+      int ids [$];
+      int id;
+      int status;
+      bit [31:0] data;
+      bit [31:0] value;
+      bit [7:0] addr;
+      bit [7:0] previous_addr;
+      real answer_time;
+      int write_refused = 0;
+      int write_cleared = 0;
+      int write_kept = 0;
+      watchdog_ns = 150000.0;
+      start_run();
+      u_ring.background_percent = 20;
+      build_pool(1000);
+      traffic_mix = MIX_RESET;
+
+      // both resets together in mid-traffic, random lengths and phases
+      for (int trial = 0; trial < 3; trial++) begin
+        int core_low = $urandom_range(CORE_RESET_MIN, 40);
+        int ring_low = $urandom_range(RING_RESET_MIN, 8);
+        configure_reset_programs();
+        stamp_base = 64'(100 + trial * 10) * UNIT;
+        port_random[0] = 1'b1;
+        port_random[1] = 1'b1;
+        queue_ring_burst(60, ids);
+        wait_core($urandom_range(100, 300));
+        #($urandom_range(0, 999) / 1000.0 * core_period);
+        core_reset_assert();
+        ring_reset_assert(1'b0);
+        fork
+          begin
+            #(core_low * core_period);
+            core_reset_release();
+          end
+          begin
+            #(ring_low * ring_period);
+            ring_reset_release();
+          end
+        join
+        wait_ports_ready();
+        wait_core(200);
+        drain();
+        check_ring_burst(ids, 1'b0);
+        check_core_counters($sformatf("both resets trial %0d", trial));
+      end
+      port_random[0] = 1'b0;
+      port_random[1] = 1'b0;
+      settle();
+
+      // a write lands in each ring cycle from eight before to thirty-six after the core reset
+      previous_addr = 8'h3F;
+      for (int k = -8; k <= 36; k++) begin
+        addr = 8'(((k + 8) * 7) % 64);
+        value = {8'(k + 8), 24'($urandom()) | 24'h1};
+        u_ring.wait_idle();
+        align_ring();
+        if (k < 0) begin
+          #0.1;
+          id = u_ring.queue_request(OP_WRITE, addr, value);
+          repeat (-k) align_ring();
+          #((((k + 8) * 37) % 100) / 10.0);
+          core_reset_pulse();
+        end else begin
+          #((((k + 8) * 37) % 100) / 10.0);
+          core_reset_pulse();
+          repeat (k) align_ring();
+          #0.1;
+          id = u_ring.queue_request(OP_WRITE, addr, value);
+        end
+        u_ring.wait_outcome(id, status, data);
+        answer_time = $realtime;
+        wait_core(CORE_RESET_MIN + 4);
+        wait_ports_ready();
+        ring_read(addr, data);
+        if (addr[0])
+          value = {16'd0, value[15:0]};
+        if (status != ST_OK && status != ST_NOT_READY)
+          fail($sformatf("write at ring cycle %0d of the reset answered status %0d", k, status));
+        if (data != 32'd0 && (data != value || status != ST_OK))
+          fail($sformatf("write at ring cycle %0d answered status %0d, register %h reads %h", k, status, addr, data));
+        if (status == ST_OK && answer_time > core_release_at + ready_latest() && data != value)
+          fail($sformatf("write at ring cycle %0d answered ok after the clear but not performed", k));
+        if (data == value)
+          void'(model.write(addr, value));
+        if (status != ST_OK)
+          write_refused++;
+        else if (data == value)
+          write_kept++;
+        else
+          write_cleared++;
+        ring_check(previous_addr);
+        ring_check(ADDR_PROG_CTRL + 8'(k & 3));
+        ring_check(ADDR_AGING);
+        previous_addr = addr;
+      end
+      for (int a = 0; a <= ADDR_ID; a++)
+        ring_check(8'(a));
+      note($sformatf("writes around a core reset: %0d not ready, %0d done and cleared by the reset, %0d done after it",
+                     write_refused, write_cleared, write_kept));
+    endtask
+
+    // CLOCKS
+    task automatic test_clocks();
+      real phase [12] = '{0.0, 0.05, 0.25, 0.45, 0.5, 0.55, 0.75, 0.95, 0.999, 0.001, 0.3, 0.7};
+      watchdog_ns = 60000.0;
+      start_run();
+      u_ring.background_percent = 10;
+      configure_reset_programs();
+      build_pool(500);
+      traffic_mix = MIX_RESET;
+      stamp_base = 64'(100) * UNIT;
+      port_random[0] = 1'b1;
+      port_random[1] = 1'b1;
+      wait_core(500);
+      drain();
+      check_core_counters("before test mode");
+      u_ring.wait_idle();
+      u_ring.checking = 1'b0;
+      cap_ready_percent = 0;
+      capture_protocol = 1'b0;
+
+      foreach (phase[i]) begin
+        @(posedge clk_core);
+        #(0.37 * core_period);
+        test_mode = 1'b1;
+        test_mode_rise = $realtime;
+        in_test = 1'b1;
+        #(30.0);
+        scan_en = 1'b1;
+        scan_clock_on = 1'b1;
+        repeat (8) begin
+          @(posedge scan_clk);
+          scan_in = 10'($urandom());
+        end
+        scan_clock_on = 1'b0;
+        @(negedge scan_clk);
+        scan_en = 1'b0;
+        #(20.0);
+        if (par_clk !== 1'b0 || cap_clk !== 1'b0)
+          fail("divided clocks not stopped low in test mode");
+        @(posedge clk_core);
+        #(phase[i] * core_period);
+        test_mode = 1'b0;
+        test_mode_fall = $realtime;
+        in_test = 1'b0;
+        wait_core(16);
+        if (par_rise < test_mode_fall || cap_rise < test_mode_fall)
+          fail($sformatf("divided clocks do not restart after test mode (phase %0.3f)", phase[i]));
+        wait_core(8);
+      end
+      note($sformatf("%0d par_clk and %0d cap_clk rising edges checked", par_rises, cap_rises));
+
+      // both resets, then the design works again
+      core_reset_assert();
+      ring_reset_assert(1'b0);
+      #(100.0);
+      align_ring();
+      ring_reset_release();
+      u_ring.drop_pending();
+      align_ring();
+      align_ring();
+      u_ring.checking = 1'b1;
+      #(0.3 * core_period);
+      core_reset_release();
+      wait_ports_ready();
+      capture_protocol = 1'b1;
+      cap_ready_percent = 100;
+      configure_reset_programs();
+      port_random[0] = 1'b1;
+      port_random[1] = 1'b1;
+      wait_core(1000);
+      drain();
+      check_counters("after test mode");
+    endtask
+  endclass
+
+  // MAIN
+  initial begin
+    bench run;
+    run = new();
+    void'($value$plusargs("test=%s", test_name));
+    if (model_self_test() != 0)
+      fail("reference model self-test");
+    case (test_name)
+      "workload": run.test_workload();
+      "pipeline": run.test_pipeline();
+      "program": run.test_program();
+      "stages": run.test_stages();
+      "disorder": run.test_disorder();
+      "fires": run.test_fires();
+      "ring": run.test_ring();
+      "core_reset": run.test_core_reset();
+      "ring_reset": run.test_ring_reset();
+      "resets": run.test_resets();
+      "clocks": run.test_clocks();
+      default: fail({"unknown test ", test_name});
+    endcase
+    run.finish_run();
+  end
+endmodule
