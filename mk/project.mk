@@ -16,3 +16,5 @@ ci:
 
 signoff: final eco own-checks
 	signoff run signoff/trg.toml -j $(SIGNOFF_CORES) --out build/signoff/trg
+
+-include checks/checks.mk
