@@ -22,7 +22,8 @@ section Verification.
        for 1.1 s looks young, so a new flow counts a collision.
      - Current time on clk_core between descriptors, expiry sweep at the lowest priority, windows and aging limit at
        most half the span.
-     - disorder bench run, Murphi pipeline model (with the sweep)
+     - program bench run (RST 1.0747 s after its SYN does not fire, a way idle past one span is replaced, the sweep
+       returns a program to idle with no traffic), Murphi pipeline model (with the sweep)
    * - DR-2
      - high
      - A descriptor stamped one unit earlier on the other port reads its set's age as 65,535 units, evicts a live flow
@@ -33,31 +34,32 @@ section Verification.
      - high
      - The L6 loop built as a chain (forward, decode, window select, compare, step, next-set mux) is about 1,160 ps
        with derate and uncertainty, and a flow's descriptors can come one cycle apart on both pipelines.
-     - The producer registers the follower's flags for each outcome of its step, and the follower only selects
-       (about 8 levels, 555 ps with derate and uncertainty).
-     - placed timing at SS (L6 to L6, within and across pipelines), pipeline bench run (one flow alternating ports
-       every cycle through a program)
+     - The follower's flags for each outcome of the update ahead of it are registered before its L6 (computed in
+       the follower's L5 from the producer's registered tag and time), and the follower's L6 only selects by the
+       producer's registered outcome, steps and drives the next-set mux.
+     - placed timing at SS: L6 to L6 slack +362 ps after placement (run place-1); pipeline bench run (same flow on
+       both ports at one edge through eight-stage programs, distance sweep 0 to 4, 192 producer and follower
+       trials)
    * - DR-4
      - high
      - At a 16-cycle core reset the ring node still sees core-ready, takes a write, and the core performs it during
        the clear while the master is told not ready.
      - The core half of the bridge acts on a request only while its own core-ready is high.
-     - resets and ring bench runs (a ring write in each ring cycle around a minimum core reset, both resets from a
-       random start, program store read back)
+     - resets bench run (45 ring writes from 8 ring cycles before to 36 after a minimum core reset, program store
+       read back), core_reset bench run
    * - DR-5
      - medium
      - par_ready and cap_valid are flops on the divided clocks. With the domain resets asserted at once they still
        show 1 at the next edge, and the neighbour completes a transfer that the reset then loses.
      - port_block forces par_ready and cap_valid low 4 core cycles before the domain resets.
-     - resets bench run (core reset in mid-traffic at each par_clk and clk_qtr phase)
+     - core_reset bench run (16-cycle core reset in mid-traffic at four clk_qtr phases and two offsets)
    * - DR-6
      - medium
      - A ring reset with reset flit registers drops the flits of other nodes, and a request in the first cycle after
        the reset is neither forwarded nor answered.
      - Flit registers without reset, loaded every cycle. A request for the node during reset is answered not ready in
        its own slot.
-     - ring and resets bench runs (ring reset alone in mid-traffic, flits for the node and for others in each cycle
-       around it)
+     - ring_reset bench run (4-cycle ring reset at 0 to 8 slots after a request was taken, a flit in every slot)
    * - DR-7
      - medium
      - With a two-entry staging buffer, fires from both pipelines in two consecutive cycles drop a record while the
@@ -71,13 +73,14 @@ section Verification.
        LVT divided tree reaches 430 ps, and core-to-half hold needs about 150 ps of padding at FF.
      - Divided trees aimed at clk_core's insertion with SLVT divider, buffers, muxes and trunks, divider toward the
        intakes, 150 ps between domains budgeted on every crossing, hold padding planned.
-     - clock tree run (insertion and skew per domain), placed timing at SS and FF (per clock pair table)
+     - clock tree run (insertion and skew per domain at each corner and mode, run cts-1), clock pair table at SS and
+       FF (open until the routed run)
    * - DR-9
      - low
      - The L2 grant from arbiters 65 um away in the cluster does not reach the L0 to L2 clock-gate enables in one
        cycle in RVT.
      - Arbiters beside the pipeline fronts, next-cycle write-back banks registered there a cycle early.
-     - placed timing at SS (grant to clock-gate enable)
+     - placed timing at SS: worst path through the arbiter +226 ps, worst clock-gate enable +415 ps (run place-1)
    * - R2-1
      - high
      - After a core reset alone the current time restarts at 0 while the stamps continue at 0xE0000000. A time that
@@ -85,14 +88,15 @@ section Verification.
        fast does the same slowly.
      - The current time takes each accepted timestamp, forwards or backwards, and counts clk_core cycles only between
        descriptors.
-     - resets bench run (core reset alone, stamps continue), disorder bench run (clock drift against the stamps)
+     - the reference model follows the rule in every run; no directed run yet resets the core under stamps far from
+       zero (open)
    * - R2-2
      - medium
      - With a 122-unit window, a sweep visit between a port 0 packet that moves the current time and a late RST
        from port 1 ends a flow that the RST should fire. With an aging limit of 50 the result depends on whether
        the sweep has marked the way stale.
      - The sweep acts only at ages above 32,771 units, where every descriptor already finds the way expired or aged.
-     - disorder bench run, Murphi pipeline model
+     - program bench run (a way at exactly 32,771 units is not marked, one past the span is), Murphi pipeline model
    * - R2-3
      - high
      - A flow waiting at stage 1 of a program that is disabled, rewritten and enabled again continues in the new
@@ -105,18 +109,61 @@ section Verification.
      - A program that fires on every packet keeps the staging buffer at its hold level when one record is dropped a
        cycle, and throughput falls to about 800 descriptors a 1,000 cycles.
      - While the fire queue is full, all staged records are dropped in that cycle and counted.
-     - fires and workload bench runs (one-stage program on every packet, both ports at full rate)
+     - fires bench run (one-stage program on every packet, both ports at full rate: 1,000 descriptors per 1,000
+       cycles)
    * - R2-5
      - medium
      - test_mode is asynchronous to clk_core and switched the muxes and released the divider together. Falling just
        before a clk_core edge, it gives clk_half a short pulse in mid-cycle, or a metastable divider flop.
      - The divider hold comes from test_mode through three non-scan flops on raw clk_core, so the muxes switch
        first. The select delay (under two clk_core cycles) is a requirement on integration.
-     - clocks bench run (test_mode falling at each offset to clk_core), placed timing at SS (test_mode to the mux
-       selects as a path delay)
+     - clocks bench run (test_mode falling at twelve offsets over a clk_core period). The select delay is not timed,
+       because both modes hold test_mode by case analysis; it stays a written requirement in the integration notes
    * - R2-6
      - medium
      - At power-up the reset controller can start in the state in which the divider is stopped. The divided domains
        then get no edge during reset, par_ready and cap_valid keep a random 1, and a transfer completes on release.
      - The divider runs through reset, and the controller's outputs are safe from any start state.
-     - resets and clocks bench runs (random start state, four-state simulation after reset)
+     - resets and clocks bench runs, gate-level bench runs from random start states (sign-off gatesim), the
+       four-state simulation of the own checks
+   * - W-1
+     - low
+     - With the present bank timing, an update whose L6 was three cycles before a reader's L4 would have to be
+       written in the reader's own L3 cycle on the same bank, which the arbiter never allows. The oldest record of
+       the update history can therefore never match.
+     - None. The record stays for the read-data register that the plan reserves at the banks (the tenth cycle of
+       accept to write-back). Its mutants cannot be caught and are expected survivors.
+     - Murphi pipeline model (history coverage), reasoning in the plan's Pipeline section
+   * - W-2
+     - medium
+     - The divided clocks come from divider flops, so in a zero-delay simulation a clk_half or clk_qtr flop takes, on
+       a common edge, the value that a clk_core flop launched on that edge, where silicon takes the previous one.
+       A crossing that relies on either order simulates differently from the chip.
+     - Every core-to-divided crossing is correct whichever value the divided flop takes (pointers count only
+       completed writes, reset releases are launched a cycle ahead).
+     - every bench run on RTL and on the synthesized netlist, including runs from random start states
+   * - W-3
+     - medium
+     - Both ports send every descriptor to one bank with both intake queues backlogged. Both L2 stages stay occupied,
+       the sweep never finds a free slot (1 visit in 6,000 cycles), and the 0.25 s pass bound fails.
+     - None yet. A visit pending for a whole interval could take priority over one pipeline for one cycle.
+     - open, listed in the README
+   * - W-4
+     - medium
+     - SWEEP_INTERVAL takes 20 bits. Above about 262,000 cycles a pass lasts longer than the 32,760 units that a way
+       may wait after crossing the sweep threshold, and an age can wrap before the sweep sees it.
+     - The interface specification limits the value to 262,000. The hardware does not enforce it.
+     - open, listed in the README
+   * - W-5
+     - medium
+     - The parser and capture budgets count from the par_clk and cap_clk pins with a zero minimum delay. A forwarded
+       branch that leaves the tree at the root reaches its pin about 185 ps before the port registers' clock, and
+       every one of the 326 port inputs then misses hold by that much.
+     - The forwarded branches are balanced to their port registers' clock arrival in the clock tree stage.
+     - clock tree run (forwarded-clock latency against the port registers)
+   * - W-6
+     - low
+     - The sweep signals the end of a pass when the last visit is granted, four cycles before that visit's L6. A
+       program enabled in between would let the visit keep a flow of the old program.
+     - The program store delays the end-of-pass signal by two cycles, so draining ends with the last visit in L6.
+     - ring bench run (drain timing)
