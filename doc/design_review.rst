@@ -167,3 +167,32 @@ section Verification.
        program enabled in between would let the visit keep a flow of the old program.
      - The program store delays the end-of-pass signal by two cycles, so draining ends with the last visit in L6.
      - ring bench run (drain timing)
+   * - R3-1
+     - high
+     - Every descriptor fires and the fire queue is not yet full. The hold at more than two staged records stops
+       both L2 stages for about seven cycles at the start of a fire storm, while L3 to L7 still deliver six records.
+       At intake depth 4 both queues fill and par_ready drops for a par_clk edge (about 61% of 1,000-cycle runs from
+       an empty queue in a cycle model of the plan; 17% at depth 12).
+     - Not fixed in this RTL. Planned: hold L2 on a credit count, staged records plus descriptors in L3 to L7 above
+       eight.
+     - open; the fires bench run measures 1,000 descriptors per 1,000 cycles once the queue is full, and no run yet
+       measures the first cycles of a storm
+   * - R3-2
+     - high
+     - In a four-state simulation the divider flops have no reset and stay unknown through a core reset, so
+       clk_half, clk_qtr, par_clk and cap_clk, and par_ready and cap_valid behind them, stay unknown.
+     - Not fixed in this RTL. The four-state check holds test_mode high for four clk_core cycles at power-up, which
+       clears the divider through its test hold. Planned: a four-cycle divider hold at the start of a core reset.
+     - four-state simulation of the own checks (with the power-up hold); open
+   * - R3-3
+     - medium
+     - The plan still described the producer's L6 computing the follower's flags, while the RTL computes them in the
+       follower's L5, so a reader would build or check the old structure.
+     - The plan now describes the built structure and budgets the follower's L5 path.
+     - placed timing at SS (run place-1)
+   * - R3-4
+     - low
+     - The documents still gave intake depth 8, and at depth 4 a burst of same-bank reads can stall a pipeline for
+       several cycles behind write-backs (one to seven lost par_clk edges in two million cycles in a cycle model).
+     - Depth 4 entered in the documents; the rate of lost edges is stated as a known limitation.
+     - workload bench run (1,000 descriptors per 1,000 cycles over 20,000 cycles)
