@@ -2,9 +2,10 @@
 Esbjerg-TRG integration notes
 =============================
 
-The block ``trg`` is one flat hard macro of 241.92 x 151.20 um of core (the die adds a margin on each side) with its
-pins on all four edges and its supply on M9. It needs clk_core, clk_ring and, in test, scan_clk, and it forwards the
-parser's and the capture controller's clocks itself. The ports, registers and behaviour are specified in
+The block ``trg`` is one flat hard macro of 229.01 x 143.10 um of core at intake depth 4 (the die adds a margin on
+each side) with its pins on all four edges and its supply on M9. The outline follows the synthesized area, so it
+can still move slightly with the netlist until hand-off. It needs clk_core, clk_ring and, in test, scan_clk, and it
+forwards the parser's and the capture controller's clocks itself. The ports, registers and behaviour are specified in
 *Esbjerg-TRG interface*, and the structure in *Esbjerg-TRG plan*.
 
 Hand-off
@@ -44,7 +45,7 @@ Clocks
 
 - par_clk and cap_clk are balanced inside the block to the port registers of their domains. The port budgets count
   from these pins, and the neighbours' own clock insertion counts against them.
-- In shift mode par_clk and cap_clk stop low once clk_core has given a few edges with test_mode high.
+- In shift mode par_clk and cap_clk stop low (see Test mode).
 - The chip SDC should declare par_clk and cap_clk as generated clocks at the block pins, divided by 2 and 4 from
   clk_core.
 
@@ -61,6 +62,10 @@ Resets
   within 8 clk_core cycles of clk_core starting with rst_core_n low. The parser and the capture controller must be
   held in reset, or ignore the ports, over that interval.
 - After shift mode, both resets must be applied before functional use.
+- In a four-state simulation of the chip the divider flops, which have no reset, stay unknown, and so do par_clk,
+  cap_clk and every divided domain. Hold test_mode high for at least four clk_core cycles at power-up, with
+  rst_core_n low, and count the minimum low times of both resets from the fall of test_mode. Silicon does not need
+  this, because the divider runs from any state.
 
 Pins
 ====
@@ -110,8 +115,9 @@ Test mode
   cycles after test_mode falls. The delay from the source of test_mode to the block's mux selects must therefore stay
   under two clk_core cycles (2 ns), the part inside the block included. Timing does not check this path, because
   test_mode is held by case analysis in both modes.
-- Entry: raise test_mode with scan_clk low, then shift with scan_en high. Ten chains run from scan_in[i] to
-  scan_out[i] on the rising edge of scan_clk.
+- Entry: raise test_mode with scan_clk low and keep clk_core running for at least five cycles, so that the divider
+  is held at zero. Then shift with scan_en high. Ten chains run from scan_in[i] to scan_out[i] on the rising edge of
+  scan_clk.
 - Exit: stop scan_clk low, lower scan_en and test_mode, then apply rst_core_n and rst_ring_n.
 
 What the block expects of its neighbours
@@ -129,15 +135,18 @@ Capture controller:
 
 - Transfers on cap_clk, at most one record per cap_clk cycle. cap_valid can fall without a transfer in a core
   reset, and the controller must not treat that as an error.
-- Records are dropped and counted when the controller keeps cap_ready low long enough for the 64-entry fire queue
-  to fill, or when fires come faster than one per cap_clk cycle for long.
+- Records are dropped and counted when the controller keeps cap_ready low long enough for 66 records to collect
+  (the 64-entry fire queue, its read register and cap_data), or when fires come faster than one per cap_clk cycle
+  for long.
 
 Ring master:
 
-- One request at a time to this node. A busy response to a second request, and a not ready response during a reset
-  or the table clear, mean that nothing was done and the request may be repeated.
+- One request at a time to this node. A busy response to a request made while another is pending or its response
+  waits for a slot, and a not ready response during a reset or the table clear, mean that nothing was done and the
+  request may be repeated.
 - A ring reset can lose the response of a pending request, which the core may still have performed. A write must be
   repeated or read back after a ring reset.
 - Program changes: disable the program, wait until its draining bit clears, write the stages and the last index,
   then enable it.
-- SWEEP_INTERVAL must stay at or below 262,000 clk_core cycles. The reset value gives a 0.25 s pass.
+- SWEEP_INTERVAL must stay at or below 262,000 clk_core cycles. The block accepts any 20-bit value and does not
+  check the limit. The reset value gives a 0.25 s pass.

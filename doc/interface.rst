@@ -147,12 +147,15 @@ Parser ports
 
 A descriptor is transferred at a rising edge of par_clk at which parN_valid and parN_ready are both high.
 parN_ready comes from a flop on clk_half and does not depend on parN_valid. While it is high the port's intake queue
-has room for a transfer at the next edge. The queue depth is INTAKE_DEPTH (8, fixed at synthesis between 4 and 12).
-The block places no condition on parN_valid or parN_desc between transfers.
+has room for a transfer at the next edge. The queue depth is INTAKE_DEPTH, a synthesis parameter between 4 and 12,
+which is 4 in this design. The ready flop takes the read position as it stood one clk_core cycle before its edge,
+so an entry freed in the core cycle just before a par_clk edge is counted at the next one. The block places no
+condition on parN_valid or parN_desc between transfers.
 
 With both ports transferring at every par_clk edge and uniformly hashed flows, the block accepts 1,000 descriptors
-a 1,000 clk_core cycles and par_ready stays high, whatever the fire rate. Descriptors of one port are looked up in
-the order of acceptance.
+a 1,000 clk_core cycles and par_ready stays high. The one exception is the start of a burst in which every
+descriptor fires while the fire queue is not yet full, when par_ready can drop for a par_clk edge (see *Esbjerg-TRG
+plan*, section Known limitations). Descriptors of one port are looked up in the order of acceptance.
 
 .. list-table:: Descriptor
    :header-rows: 1
@@ -192,8 +195,9 @@ Capture port
 ============
 
 A record is transferred at a rising edge of cap_clk at which cap_valid and cap_ready are both high. cap_valid and
-cap_data hold until the transfer, except in a core reset (see Resets). Records leave in the order in which they
-entered the fire queue, at most one per cap_clk cycle.
+cap_data hold until the transfer, except in a core reset (see Resets). cap_valid is low from the reset until the
+first record arrives. Records leave in the order in which they entered the fire queue, at most one per cap_clk
+cycle.
 
 .. list-table:: Fire record
    :header-rows: 1
@@ -266,10 +270,11 @@ The node handles flits as follows:
 - A request with hop zero is for this node. The node's number is its position on the ring, so there are no strap
   pins.
 - Such a request is replaced in its own slot by a response with status not ready while the node is in reset or the
-  core is not ready as the node sees it. It is replaced by a busy response when a request is already pending.
-  Otherwise it is taken, its slot leaves empty and the request is passed to the core.
-- A response made by the node has op equal to the request's op plus two, the request's addr, the status in hop, and
-  data equal to the read data for an ok read, else 0.
+  core is not ready as the node sees it. It is replaced by a busy response while a request is pending or its
+  response waits for a slot. Otherwise it is taken, its slot leaves empty and the request is passed to the core.
+- A response made by the node has op equal to the request's op plus two, the request's addr, the status in
+  hop[1:0] with hop[5:2] = 0, and data equal to the read data for an ok read, else 0 (writes and every status other
+  than ok).
 - The response to a taken request leaves in the first empty slot after the core has answered. The node answers one
   request at a time.
 - If the core stops being ready while a request is pending, the request is abandoned with a not ready response.
@@ -277,7 +282,8 @@ The node handles flits as follows:
 Registers
 =========
 
-Addresses are 8 bits, data 32 bits. Bits not listed read 0 and are ignored on write.
+Addresses are 8 bits, data 32 bits. Bits not listed read 0 and are ignored on write. The RW fields read back
+as written, including STAGE bit 47 and a SWEEP_INTERVAL of 0, except AGING_LIMIT bit 15.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +313,8 @@ Addresses are 8 bits, data 32 bits. Bits not listed read 0 and are ignored on wr
      - SWEEP_INTERVAL
      - RW
      - 122,070
-     - [19:0] clk_core cycles between sweep visits. 0 counts as 1
+     - [19:0] clk_core cycles between sweep visits. 0 counts as 1. At most 262,000 (see Expiry sweep), not checked
+       by the block
    * - 0x46
      - STATUS
      - RO
@@ -324,8 +331,9 @@ Addresses are 8 bits, data 32 bits. Bits not listed read 0 and are ignored on wr
      - 0
      - address 0x80 + 2i + h, see Counters
 
-Other addresses answer error, and so does a write to a read-only register. STATUS[0] cannot be read as 1, because the
-node answers not ready during the clear.
+Addresses 0x48 to 0x7F and 0x96 to 0xFF answer error on read and on write. A write to STATUS, ID or a counter
+(0x46, 0x47, 0x80 to 0x95) answers error and changes nothing. STATUS[0] cannot be read as 1, because the node
+answers not ready during the clear.
 
 .. list-table:: Stage word (48 bits)
    :header-rows: 1
@@ -352,19 +360,24 @@ node answers not ready during the clear.
 
 A stage matches a descriptor when (tcp_flags & mask) == (value & mask) and the length compare holds.
 
-Register writes take effect for descriptors whose L6 stage (see the pipeline in *Esbjerg-TRG plan*) comes in the
-cycle after the write or later. Seen from
-the ports, a descriptor accepted after the write's response has left the node uses the new value, and one in flight
-when the write lands may use either.
+A PROG_CTRL write takes effect for descriptors whose L6 stage (see *Esbjerg-TRG plan*, section Pipeline) comes in
+the cycle after the write or later. An AGING_LIMIT write takes effect one cycle later, from the descriptor whose L6
+comes two cycles after the write, because the limit is read at L5. Stage words and the last stage index are read
+at L4 and L5, but a write can change them only while the program is disabled or in the write that disables it, so
+a descriptor that finds the program enabled uses the values of that enable. Seen from the ports, a descriptor
+accepted after the write's response has left the node uses the new value, and one in flight when the write lands
+may use either.
 
 Program change
 --------------
 
 - A STAGE write to program p, or a PROG_CTRL[p] write that sets enable, is done only while p is disabled and not
   draining. Otherwise it answers busy and nothing is written.
-- A PROG_CTRL write with enable 0 is always done. If p was enabled, draining is set.
-- Draining clears when the sweep has completed a whole pass that started after the disable, that is when the last
-  visit of that pass has made its update. This takes between one and two passes.
+- A PROG_CTRL write with enable 0 is always done and writes the last stage index. Draining is set only if p was
+  enabled.
+- Draining clears at the second end of a sweep pass after the disable, so a whole pass has started and ended in
+  between. A pass that ends in the cycle of the disable counts as before it. Draining reads 0 from the cycle in
+  which the last visit of that pass is in L6. This takes between one and two passes.
 - An active flow of a disabled program returns to idle at its next hit or sweep visit, so after the drain no flow
   holds program p.
 
@@ -375,7 +388,13 @@ Counters
 
 Counters are 48 bits, count modulo 2^48 and clear only with rst_core_n. A read of the low word (h = 0) returns bits
 31:0 and copies bits 47:32 into the counter's holding register in the same cycle. A read of the high word (h = 1)
-returns the holding register in data[15:0], so a low read followed by a high read gives one consistent value.
+returns the holding register in data[15:0], so a low read followed by a high read gives one consistent value. The
+holding registers reset to 0, and only a low-word read answered ok loads them.
+
+Each event is counted in the cycle in which it is presented to the counter. A descriptor is counted when it leaves
+the intake queue, not at its transfer, so while traffic runs a read lags the transfers at the port by the
+descriptors still queued. Hits, allocations, aged replacements, collisions and fires are counted as the descriptor
+leaves L6, drops in the cycle in which the staged records are dropped.
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +477,8 @@ A descriptor with time field t goes through these steps on its set:
 #. On a miss the descriptor takes an invalid way (way 0 first), which counts an allocation. Else it takes an aged
    way, the older one if both are aged (larger age, way 0 on equal ages), which counts an allocation and an aged
    replacement. Else it counts a collision and the set is unchanged.
-#. An allocated way gets valid 1, stale 0, the tag, program 0, stage 0, stage time t and last seen t.
+#. An allocated way gets valid 1, stale 0, the tag, program 0, stage 0, stage time t and last seen t, whatever
+   the old times.
 #. A hit on a stale way clears stale, and the flow is treated as idle.
 #. An active flow whose program is disabled, or whose age(t, stage time) exceeds the window of its program and
    stage, becomes idle and is tried again as idle with this descriptor.
@@ -469,7 +489,8 @@ A descriptor with time field t goes through these steps on its set:
    fires at once and stays idle, else it takes program p, stage 1 and stage time t.
 #. Last seen becomes t on every hit or allocation.
 
-The program and stage time of an idle way have no effect. Stored times follow the rule in Time.
+A way that returns to idle gets stage 0 and keeps its program and stage time, which have no effect on an idle way.
+Stored times of a hit follow the rule in Time.
 
 Time
 ====
@@ -481,7 +502,8 @@ Time
 - age(t, s) = (t - s) mod 2^16. An age of 65,532 or more (within R = 4 units below zero) counts as 0. R is the
   disorder allowed between the two ports.
 - A descriptor's ages use its own time field. The sweep's ages use the current time's field.
-- A stored time never moves backwards. When it would be set to t while age(t, old) is 0, the old value stays.
+- On a hit a stored time never moves backwards. When it would be set to t while age(t, old) is 0, the old value
+  stays. An allocation writes t outright.
 - Expired: active, and age(t, stage time) exceeds the window of (program, stage). Aged: stale, or age(t, last seen)
   exceeds AGING_LIMIT.
 - Windows and the aging limit are at most 32,767 units, half the span.
@@ -490,8 +512,12 @@ Expiry sweep
 ------------
 
 A background sweep visits each set of each bank, one visit every SWEEP_INTERVAL clk_core cycles, 2,048 visits a
-pass. At the reset value a pass takes 2,048 x 122,070 ns = 0.25 s. A visit waits at L2 for a cycle in which a
-pipeline has no descriptor and then updates the set like a descriptor. For each valid way:
+pass. At the reset value a pass takes 2,048 x 122,070 ns = 0.25 s. A pass starts at bank 0, set 0 after reset and
+visits the eight banks in turn for each set. A visit waits at L2 for a cycle in which a pipeline has no descriptor
+waiting or is held by the staging buffer, on a bank that no write-back or descriptor takes in that cycle. It then
+updates the set like a descriptor. No visit runs during the table clear. A visit still pending when the next
+interval ends is merged with it, so a pass can take longer than 2,048 intervals under heavy bank conflicts (see
+*Esbjerg-TRG plan*, section Known limitations). Only valid ways are changed. For each:
 
 - an active way whose program is disabled, or whose age(now, stage time) exceeds 32,771 units, goes to stage 0,
 - a way whose age(now, last seen) exceeds 32,771 units gets stale set.
@@ -501,17 +527,18 @@ descriptor, whose time is at most R below the current time, and the sweep does n
 
 Between passing the threshold and reaching 65,532 a way's age takes 32,760 units (0.537 s), and the sweep must visit
 the way within that time. A pass must therefore take at most 0.537 s, which keeps SWEEP_INTERVAL at or below
-262,000. Above that an idle way can be seen with a wrapped age.
+262,000. Above that an idle way can be seen with a wrapped age. The block does not check the limit.
 
 Fire path
 =========
 
 - A fire record goes into a ten-entry staging buffer, which moves one record a cycle into the 64-entry fire queue.
   While the fire queue is full, all records in the staging buffer are dropped in that cycle and counted.
-- A record is dropped only while the fire queue is full.
+- A record is dropped only while the fire queue is full. Behind the queue the record at the RAM output and the one
+  on cap_data are held as well, so with cap_ready low the block keeps 66 records before it drops.
 - While more than two records are staged, both pipelines hold before the bank request, so the staging buffer does
   not overflow.
-- STATUS[1] shows the fire queue full.
+- STATUS[1] shows the fire queue full, that is 64 records waiting in the queue RAM.
 
 Resets
 ======
@@ -555,8 +582,9 @@ Transfers at the edges of a reset
      - par_ready stays low through the table clear and rises between 256 and 270 clk_core cycles after the pin
        rises
    * - capture (rst_core_n)
-     - A transfer at a cap_clk edge up to 8 clk_core cycles after the fall can still complete. Then cap_valid falls,
-       also without a transfer, and the records in the queue are lost
+     - cap_valid falls at a cap_clk edge at most 8 clk_core cycles after the fall, also without a transfer. A
+       transfer at that edge or an earlier one completes. The record still offered and the records in the queue
+       are lost
      - cap_valid stays low until a new record reaches the queue, which cannot happen before the clear ends
    * - ring (rst_core_n)
      - Requests for the node answer not ready once the node sees the core not ready, at most 3 clk_ring cycles
@@ -618,7 +646,7 @@ Requests that meet
        counted
    * - counter read in the cycle in which it counts
      - The read returns the value before that cycle's increment, and the increment is kept
-   * - second request for the node while one is pending
+   * - second request for the node while one is pending or its response waits for a slot
      - busy response in the second request's slot
    * - ring request during either reset or the table clear
      - not ready response in the request's own slot

@@ -45,11 +45,14 @@ Units
    * - ``trg_intake``
      - one intake queue per port, written on clk_half, read on clk_core
    * - ``trg_lookup``
-     - L1 to L4 and L7, L8 of both pipelines, current time, table clear (with ``trg_crc32c``, ``trg_bank_arbiter``,
-       ``trg_sweep``, eight ``trg_bank``)
+     - both pipelines from L1 to L8, current time, table clear (with ``trg_lookup_pipe``, ``trg_crc32c``,
+       ``trg_bank_arbiter``, ``trg_sweep``, eight ``trg_bank`` and ``trg_update``)
    * - ``trg_update``
-     - L5 and L6 of both pipelines, update history, precomputed follower flags, trigger step (with
-       ``trg_stage_match``)
+     - forwarding at L4, then L5, L6 and the L7 registers of both pipelines, in ``trg_update_front`` (L4: forwarding
+       choice, producer tag and time compare, stage match with ``trg_stage_match``), ``trg_update_flags`` (L5:
+       newest set value, per-way flags, flags for each outcome of the producer), ``trg_update_step`` (L6: flag
+       select by the producer's outcome, trigger step, L7 registers with the outcome code), ``trg_update_history``
+       (write-backs of the two cycles before L7), ``trg_update_compare`` and ``trg_update_age`` (modular age tests)
    * - ``trg_program_store``, ``trg_regs``, ``trg_counter``
      - program store, register decode and read mux, 48-bit counters
    * - ``trg_fire_stage``, ``trg_fire_queue``, ``trg_capture``
@@ -89,15 +92,17 @@ The table counts clk_core edges from the par_clk edge that accepts a descriptor 
      - bank input register drives the read, the SRAM samples it
    * - L4
      - 5
-     - read data through the read crossbar into the L5 registers
+     - read data through the read crossbar, forwarding choice among the read data, the L7 registers and the
+       history, tag and time compare against the producer in L5, stage match vector (32 bits), into the L5
+       registers
    * - L5
      - 6
-     - newest older update from the history, tag, aging and same-set compares for each candidate, stage match vector
-       (32 bits)
+     - newest set value, per-way flags (hit, expired, aged, stage match, last stage, older way) and the flags for
+       each outcome of the producer in L6
    * - L6
      - 7
-     - select between L5's set and the two updates of the previous cycle, trigger step, next set value, fire record,
-       follower flags
+     - flag select by the producer's registered outcome, trigger step, next set value, fire record, outcome code
+       and fields for the next follower
    * - L7
      - 8
      - write data through the write crossbar into the bank input register, fire record to the staging buffer
@@ -116,12 +121,17 @@ Forwarding window
 -----------------
 
 Forwarding is by bank and set, because a write-back rewrites both ways. Take a reader whose L4 is cycle c. Its read
-is sampled at the end of c-1. An update whose L6 was cycle x is written at the end of x+2. The update of cycle c-3
-would write in the reader's L3 cycle, which the arbiter forbids on the same bank. The read therefore misses exactly
-the updates of cycles c-2, c-1 and c, which L5 compares from the L7 registers and the history, and the update of
-cycle c+1, which L6 bypasses. The history holds four cycles of both pipelines (eight records of bank, set and
-128-bit value, 1,112 flops). The oldest cycle is needed only with the read-data register at the banks, and without
-it that cycle can never match a granted read.
+is sampled at the end of c-1. An update whose L6 was cycle x is written at the end of x+2, so the read misses the
+updates of cycles c-2, c-1, c and c+1. They are covered in three steps:
+
+- L4 chooses among the read data, the L7 registers (cycle c-1) and the history, which keeps the L7 registers of
+  cycles c-2 and c-3 for both pipelines (four records of bank, set and 128-bit value, 560 flops).
+- L5 takes the update of cycle c, which was in L6 during the reader's L4, from the L7 registers.
+- L6 bypasses the update of cycle c+1, the producer (see The L6 loop).
+
+The record of cycle c-3 can never match with the present bank timing. That update is written at the end of c-1, in
+the reader's L3 cycle, which the arbiter forbids on the same bank. We keep it for the read-data register that we
+reserve at the banks, which would sample every read one cycle earlier and make cycle c-3 a missed update.
 
 Fire staging
 ------------
@@ -130,8 +140,9 @@ Fired records enter a ten-entry staging buffer from L7, which drains one record 
 both pipelines holds while more than two records are staged. At the onset of a hold at most three are staged, and
 at most ten more can still come from L3 to L7 (two a cycle for five cycles) against five drains, so the peak is
 eight. A hold that is registered one cycle later adds two, which still fits in ten. While the fire queue is full,
-all staged records are dropped in that cycle and counted, so a sustained fire rate above the capture port's
-0.25 records a core cycle fills the queue and drops records but does not hold L2.
+all staged records are dropped in that cycle and counted, so once the queue has filled, a sustained fire rate above
+the capture port's 0.25 records a core cycle drops records but does not hold L2. Before the queue has filled, the
+hold can act at the start of a fire storm (see Known limitations).
 
 Throughput
 ==========
@@ -139,7 +150,12 @@ Throughput
 - Each parser port offers at most one descriptor per par_clk cycle (2 ns). Both ports at every par_clk edge are one
   descriptor per core cycle.
 - Each pipeline serves one port, so it needs 0.5 descriptors a core cycle and can take one. The spare half absorbs
-  bank conflicts, and the intake queue (8 entries a port) absorbs their bursts.
+  bank conflicts, and the intake queue (INTAKE_DEPTH = 4 entries a port) absorbs their bursts.
+- The depth was set at first synthesis, because each entry costs about 1,050 cells (160 flops, their clock gate
+  and the read mux). The design has 51,469 cells at depth 4, 53,993 at 6, 55,740 at 8 and 59,964 at 12 (run
+  synth-depth). Depth 4 is 3% over the planned 50,000, which we take as meeting the estimate. Four entries
+  absorb the bursts of bank conflicts (measured by the workload bench run) but not the staging hold at the start of
+  a fire storm (see Known limitations).
 - A descriptor costs one read and one write on its bank. With uniform hashing over eight banks the load is
   2 / 8 = 0.25 accesses a cycle per bank (25%). The sweep adds two accesses every SWEEP_INTERVAL cycles, which is
   negligible at the reset value.
@@ -201,10 +217,22 @@ The chain that we do not build (forwarding select, then the compares on the sele
 With derate and uncertainty this is 1.05 x 1,080 + 30 = 1,164 ps, 164 ps over the period, and 28 levels is well
 beyond the 18 to 22 that a cycle holds.
 
-The structure that we build moves the compares out of the loop. While a descriptor is in L6, its follower is in L5
-with its tag, time and stage match vector known. The producer's L6 computes, for each possible outcome of its own
-step, the flags that the follower needs against the new way value (hit per way, window expired, aged, older way) and
-registers them with its update. The follower's L6 only selects:
+The structure that we build moves the compares out of the loop. While a descriptor (the producer) is in L6, the
+next descriptor on the same set (the follower) is in L5, on either pipeline. The follower's own L5 computes, for
+each possible outcome of the producer's step, the flags that it needs against the way value that the producer will
+write (hit per way, window expired at the next stage or at stage 1 of a started program, aged, older way). These
+flags depend only on values that are registered before the producer's L6:
+
+- The producer's tag and time are compared at the follower's L4 while the producer is in L5, and the age of the
+  follower's time against the producer's time is registered into the follower's L5.
+- The set value that the producer starts from is the follower's newest value at L5. An assertion checks that the
+  two are equal.
+- The flags against stage 1 use the program that the producer will start, which the producer's L6 picks from
+  registers early in the cycle.
+
+For the follower, the producer's L7 registers hold only its 16-bit outcome code and the program and stage fields of
+both ways, one copy for each follower pipeline, gated by that follower's match. The follower's L6 then selects and
+steps:
 
 .. list-table::
    :header-rows: 1
@@ -213,43 +241,52 @@ registers them with its update. The follower's L6 only selects:
    * - step
      - levels
      - ps
-   * - L5 and L7 registers clock to output
+   * - producer's L7 registers clock to output
      - flop
      - 70
-   * - select between L5's set and the two bypass updates by the registered match, with select fan-out
-     - 2
-     - 85
-   * - flag select by the producer's registered outcome
-     - 1
-     - 55
-   * - trigger step (hit way, allocate, collide, expire, advance, fire)
-     - 3
-     - 105
-   * - next-set mux with its select fan-out
-     - 2
-     - 95
-   * - wire for the bypass across the pipelines (about 40 um)
+   * - wire for the copy from the other pipeline (about 40 um)
      -
      - 50
+   * - OR of the two producers' gated copies
+     - 1
+     - 30
+   * - per-way flag select by the outcome, program enable in parallel
+     - 2
+     - 70
+   * - aged and continue
+     - 2
+     - 60
+   * - way choice, with advance, hold, fire or start for each way in parallel
+     - 3
+     - 95
+   * - fields of the written way
+     - 2
+     - 65
+   * - next-set mux into the L7 data and the outcome code, with select fan-out
+     - 2
+     - 95
+   * - gate with the next follower's match
+     - 1
+     - 30
    * - setup
      -
      - 25
    * - total
-     - 8
-     - 485
+     - 13
+     - 590
 
-We carry 500 ps for it. With derate and uncertainty this is 1.05 x 500 + 30 = 555 ps, which leaves about 445 ps.
-The clock paths of the L6 flops share all but the last one or two tree levels (about 70 ps), and the derate on that
-part costs about 7 ps more.
+With derate and uncertainty this is 1.05 x 590 + 30 = 650 ps, which leaves about 350 ps. The clock paths of the L6
+flops share all but the last one or two tree levels (about 70 ps), and the derate on that part costs about 7 ps
+more. The first placement at SS (run place-1) measures the loop from a producer's outcome register to the
+follower's L7 field register at 578.5 ps of arrival and +362 ps of slack, with 17 cells after the register.
 
-The producer's precompute is itself a register-to-register path. It starts only from registered values, because the
-compares run in parallel on L5's set and on both bypass updates and the result is selected by the registered match:
-clock to output 70, decode 95, window select 140, age compare 385, select 55, wire 40 and setup 25, about 810 ps
-or 880 ps with derate and uncertainty. That leaves about 120 ps and makes it the tightest path of the block. Done
-after the producer's own select, it would be the rejected chain again. For a new stage time the compare of the
-follower's time against the producer's time is state-independent and is made in L5 for all 32 windows.
-
-Both L6 paths are reported by the placed timing run at SS, within and across the pipelines.
+The compares now sit in the follower's L5, which is the tightest path of the unit. It runs from the L5 registers
+through the select of the newest set value (a select fan-out of about 60), the window select by program and stage
+and the carry tree of the age compare into the flag registers, about 695 ps raw or 760 ps with derate and
+uncertainty. Before repair the first placement puts it at -31.6 ps at intake depth 8, where it is the worst path of
+the block. At depth 4 the worst path of the block is -23.5 ps, from the fire queue read pointer (clk_qtr) through
+the full flag into the drop counter's adder (clk_core). Both are left to the repair after the clock tree, and
+registering the drop count is the RTL fix if repair falls short.
 
 Floorplan
 =========
@@ -273,13 +310,17 @@ Outline
      - 20,469.9
 
 The cell estimate rests on about 12,000 scan flops at 0.365 um2 (4,380 um2) and about 38,000 other cells at
-0.12 um2 on average (4,560 um2). It will be replaced by the area of the first synthesis, and the outline is fixed
-from that run.
+0.12 um2 on average (4,560 um2). The floorplan script derives the outline in the same way from the synthesized
+area.
 
 At 56% starting utilization the core needs 20,470 / 0.56 = 36,553 um2. At 1.6:1 this is W = sqrt(1.6 x 36,553) =
 241.8 um and H = 151.1 um. On the kit's grid (0.27 um rows, 0.054 um sites) we take 241.92 x 151.20 um, which is
 4,480 sites by 560 rows, 36,578 um2 and 55.96% utilization. The rounder 240 x 150 um (36,000 um2) would start at
 56.9%, above the requirement. The die adds the same margin on all four sides, set in the floorplan script.
+
+The netlist at intake depth 4 gives 229.01 x 143.10 um at 55.8% (run place-1). The bank row keeps its place at the
+north and east edges, so the west column narrows to about 47 um and the south band to about 59 um. The coordinates
+below are those of the estimate.
 
 Bank row
 --------
@@ -439,7 +480,7 @@ figures are estimates at SS from the kit's tables, and the clock tree run gives 
    * - trunk to the intake queues
      - BUFx12f SLVT
      - 30
-   * - distribution to about 2,600 sinks
+   * - distribution to about 1,320 sinks
      - 3 levels LVT
      - 105
    * - clock gate on the intake entries
@@ -514,8 +555,8 @@ tree the propagated clocks replace it, and the clock tree run checks that the of
 150 ps.
 
 - Setup at SS leaves 1,000 - 30 - 150 = 820 ps, or 780 ps of raw path after derate (about 20 levels). The crossings
-  are flop to flop with little logic. The deepest is the intake read (clock to output, 8-to-1 read mux, fan-out,
-  setup), about 230 ps.
+  are flop to flop with little logic. The deepest is the intake read (clock to output, 4-to-1 read mux, fan-out,
+  setup), under 230 ps.
 - Hold at FF on a core-to-divided path needs a data delay of 150 + 8 + 12 (hold) - 34 (clock to output at FF with
   the early derate) = 136 ps. That is three to four hold cells (HB4xp67 is about 43 ps at FF) on each of about
   50 endpoints: port_block, rst_half and rst_qtr, the intake read pointers to the half side and the fire queue write
@@ -535,9 +576,10 @@ in reset or clearing.
 Core reset sequence
 -------------------
 
-Cycle 0 is the clk_core edge at which port_block rises, 2 to 4 edges after rst_core_n falls. R is the edge at which
-rst_core falls, 2 to 6 edges after the pin rises (the synchronizer, then at the latest the next common edge of the
-three clocks).
+Cycle 0 is the clk_core edge at which port_block rises, the third edge after rst_core_n falls (two for the
+synchronizer and one for the sequencer, or the fourth if the synchronizer resolves late). R is the edge at which
+rst_core falls, 3 to 7 edges after the pin rises (the synchronizer, then the next edge at which the divider
+reaches zero), and at least 8 edges after cycle 4.
 
 .. list-table::
    :header-rows: 1
@@ -555,10 +597,15 @@ three clocks).
      - rst_core, rst_half and rst_qtr rise, and core_ready is low from here at the latest
    * - R
      - rst_core falls, the table clear starts (256 cycles, one set of all eight banks a cycle)
-   * - R+8 to R+11
-     - rst_half and rst_qtr fall together on the first common rising edge of the three clocks
+   * - R+8
+     - rst_half and rst_qtr fall together, with the divider at zero, so the first divided edge that samples the
+       release is a common rising edge of the three clocks
    * - R+256
-     - the clear ends, port_block falls and core_ready rises
+     - the clear ends (clearing falls)
+   * - R+257
+     - port_block falls
+   * - R+258
+     - core_ready rises
    * - after
      - par_ready rises at the next clk_half edge, and the ring node sees core_ready within three clk_ring cycles
 
@@ -592,7 +639,7 @@ Test
 ====
 
 - Scan is inserted by our script on the database. Ten chains, none crossing a clock domain: six on clk_core,
-  two on clk_half, one on clk_qtr and one on clk_ring. The planned lengths are about 1,530 (core), 1,300 (half), 110
+  two on clk_half, one on clk_qtr and one on clk_ring. The planned lengths are about 1,530 (core), 660 (half), 110
   (qtr) and 180 (ring), so a load takes about 15.3 us at 100 MHz. The scan run records the real lengths.
 - The divider flops and the three-flop test_mode synchronizer are not scanned.
 - Clock gates are ``trg_clock_gate`` wrappers on the ASAP7 ICG cell, on the intake entries, the program store and the
@@ -607,8 +654,8 @@ Test
 Threshold voltage
 =================
 
-- Logic is LVT. The 8-level L6 select path would fit in RVT (about 650 ps raw, 715 ps with derate and uncertainty),
-  but the precompute path (about 1,050 ps raw in RVT) and the 18 to 22 levels of an ordinary stage do not.
+- Logic is LVT. The 13-level L6 loop would fit in RVT (about 770 ps raw, 840 ps with derate and uncertainty), but
+  the follower's L5 path (about 900 ps raw in RVT) and the 18 to 22 levels of an ordinary stage do not.
 - SLVT is used for the divider, the generated-clock buffers, the test muxes, the clock trunks and the wrapper cells,
   and where a path needs it. That is a few hundred cells, about 1% of the instances against the 25% cap. The share
   is counted from the netlist by our script.
@@ -628,44 +675,61 @@ Budgets
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 45 30
+   :widths: 16 34 34 16
 
    * - item
      - plan
+     - result
      - measured in
    * - cells
      - about 50,000, with INTAKE_DEPTH (4 to 12) set at first synthesis to come nearest
-     - first synthesis
+     - 51,469 at depth 4 (3% over, taken as met), 53,993 at 6, 55,740 at 8, 59,964 at 12
+     - run synth-depth
    * - flops
-     - about 12,000: intake 2,560 at depth 8, pipelines 3,200, update history 1,112, bank inputs 1,104, program store
+     - about 12,000: intake 1,280 at depth 4, pipelines 3,200, update history 560, bank inputs 1,104, program store
        1,536, fire staging 640, counters 528 with 176 holding flops, rest
-     - first synthesis
+     - 9,915 at depth 8, not yet split by unit
+     - run synth-depth
+   * - clk_half sinks
+     - about 1,320 at depth 4, two half scan chains of about 660
+     - open
+     - scan run
    * - standard-cell area
-     - about 9,000 um2
-     - first synthesis
+     - about 9,000 um2 after scan and the clock tree
+     - 6,579 um2 at depth 4 after synthesis (18,049 um2 with the macros)
+     - run synth-depth
    * - core outline
-     - 241.92 x 151.20 um
-     - fixed from first synthesis
+     - 241.92 x 151.20 um on the estimate, derived from the synthesized area
+     - 229.01 x 143.10 um at 55.8% (depth 4)
+     - run place-1
    * - L6 loop
-     - about 500 ps raw, 555 ps with derate and uncertainty
-     - placed timing at SS
-   * - precompute path
-     - about 810 ps raw, 880 ps with derate and uncertainty
-     - placed timing at SS
+     - about 590 ps raw, 650 ps with derate and uncertainty
+     - 578.5 ps arrival, +362 ps slack
+     - run place-1
+   * - follower's L5 path
+     - about 695 ps raw, 760 ps with derate and uncertainty
+     - -31.6 ps before repair at depth 8
+     - run place-1
+   * - worst setup path, placed, before repair
+     - within 5% of the period (-50 ps)
+     - -23.5 ps at depth 4 (fire queue read pointer to drop counter)
+     - run place-1
    * - insertion
      - 335 ps clk_core, 335 to 360 ps divided
+     - open
      - clock tree run
    * - throughput
      - 1,000 descriptors a 1,000 core cycles, no back-pressure
+     - open
      - workload bench run
    * - accept to write-back
      - 9 cycles, 10 at most, without contention
+     - open
      - pipeline bench run
    * - SLVT share
      - about 1%
+     - open
      - netlist count
-
-No measured figure is given here. Each will be entered from its run record.
 
 Verification
 ============
@@ -683,5 +747,28 @@ Verification
   one set, and the L2 to L8 pipelines with the update history and the sweep, cycle by cycle. Each counterexample
   becomes a bench test.
 - Sign-off is the installed sign-off command on RTL and netlists. Our scripts add a scan shift simulation through
-  each chain, a four-state simulation in which no control output is unknown after reset, insertion, skew and slew of
-  each clock tree, the SLVT share, and the floorplan and scan targets.
+  each chain, a four-state simulation in which no control output is unknown after reset (with test_mode high for
+  the first clk_core cycles, see Known limitations), insertion, skew and slew of each clock tree, the SLVT share,
+  and the floorplan and scan targets.
+
+Known limitations
+=================
+
+The following cases are not handled by this RTL and stay open.
+
+- Sweep starvation. When both ports send every descriptor to one bank with both intake queues backlogged, both L2
+  stages stay occupied and the sweep finds a free slot only by chance (about one visit in 6,000 cycles was seen).
+  Visits then merge, a pass takes longer than 2,048 intervals, and the 0.25 s pass is not kept. A visit that has
+  waited a whole interval could take priority over one pipeline for one cycle.
+- SWEEP_INTERVAL above 262,000. The register takes 20 bits, and a larger value makes a pass longer than the
+  0.537 s allowed in *Esbjerg-TRG interface*, section Expiry sweep. The hardware neither clamps nor flags it, so
+  the limit is a rule for software.
+- Staging hold at the start of a fire storm. When every descriptor fires and the fire queue is not yet full, the
+  staging buffer takes two records a cycle and drains one, so the hold (more than two records staged) holds L2 for
+  about 7 cycles. At intake depth 4 par_ready can then drop for a par_clk edge. In a cycle model started from an
+  empty fire queue, about 61% of 1,000-cycle runs lose at least one edge, and 17% at depth 12. The fix planned is a
+  credit-based hold, raised while the staged records plus the descriptors in L3 to L7 exceed 8.
+- Divider in four-state simulation. The divider flops have no reset, so in a four-state simulation they and both
+  divided clocks stay unknown unless test_mode is held high for four clk_core cycles at power-up, which holds the
+  divider at zero through the test synchronizer. Our four-state check does this. The fix planned is a four-cycle
+  divider hold at the start of a core reset.
