@@ -68,55 +68,79 @@ check-floorplan: $(BUILD_DIR)/place.odb
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | tail -15; test $${PIPESTATUS[0]} -eq 0
 
 # CLOCK TREE
+# The tree and setup repair run at the slow corner, hold repair in a session of each corner: with both
+# loaded, the timer mixes the corners in the generated clocks' source latency.
 cts: $(BUILD_DIR)/cts.odb check-clocks
 
 $(STAMPS)/cts: $(BUILD_DIR)/place.odb FORCE
-	$(call stamp,cts,$(BUILD_DIR)/place.odb $(SETUP) flow/cts.tcl)
+	$(call stamp,cts,$(BUILD_DIR)/place.odb $(SETUP) flow/cts.tcl flow/clock_tools.tcl flow/repair_hold.tcl)
 
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts
-	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+	CORNER=slow $(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+	@for corner in fast slow; do \
+	  echo "CORNER=$$corner STAGE=cts $(OPENROAD) flow/repair_hold.tcl > $(LOGS)/cts_hold_$$corner.log"; \
+	  CORNER=$$corner STAGE=cts $(OPENROAD) flow/repair_hold.tcl > $(LOGS)/cts_hold_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/cts_hold_$$corner.log; exit 1; }; \
+	done
 
-# Insertion delay and skew, one session for each mode and corner; func first, since it maps the
-# registers to their domains for shift.
+# Insertion delay, skew and clock pin slew, one session for each mode and corner; func first, since
+# it maps the registers to their domains for shift.
 check-clocks: $(BUILD_DIR)/cts.odb
-	@for mode in func shift; do for corner in slow fast; do \
+	@for mode in func shift; do for corner in slow typical fast; do \
 	  MODE=$$mode CORNER=$$corner STAGE=cts $(OPENROAD) flow/check_clocks.tcl > $(LOGS)/clocks_$${mode}_$$corner.log 2>&1; \
 	  status=$$?; tail -8 $(LOGS)/clocks_$${mode}_$$corner.log; test $$status -eq 0 || exit 1; \
 	done; done
 
 # ROUTING
+# Global route and its setup repair at the slow corner alone, then detailed route and fill in a run of
+# their own; hold on extracted parasitics is the ECO's.
 route: $(BUILD_DIR)/route.odb
 
 $(STAMPS)/route: $(BUILD_DIR)/cts.odb FORCE
-	$(call stamp,route,$(BUILD_DIR)/cts.odb $(SETUP) flow/route.tcl)
+	$(call stamp,route,$(BUILD_DIR)/cts.odb $(SETUP) flow/route.tcl flow/route_detail.tcl)
 
 $(BUILD_DIR)/route.odb: $(STAMPS)/route
-	$(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+	CORNER=slow $(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+	@grep -B2 -A12 "Final congestion report" $(LOGS)/route.log | tail -16
+	CORNER=slow $(OPENROAD) flow/route_detail.tcl > $(LOGS)/route_detail.log 2>&1 || { tail -20 $(LOGS)/route_detail.log; exit 1; }
+	@grep "violations after detailed routing" $(LOGS)/route_detail.log
 
 # FINAL DATABASE, DEF, NETLIST, SPEF AND GDS
-final: $(BUILD_DIR)/final.gds
+# The slow session writes the files and the slow report, the fast session its own report.
+final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
 
 $(STAMPS)/final: $(BUILD_DIR)/route.odb FORCE
 	$(call stamp,final,$(BUILD_DIR)/route.odb $(SETUP) flow/finish.tcl)
 
 $(BUILD_DIR)/final.odb: $(STAMPS)/final
-	$(OPENROAD) flow/finish.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
+	@for corner in slow fast; do \
+	  echo "STAGE=final CORNER=$$corner $(OPENROAD) flow/finish.tcl > $(LOGS)/final_$$corner.log"; \
+	  STAGE=final CORNER=$$corner $(OPENROAD) flow/finish.tcl > $(LOGS)/final_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/final_$$corner.log; exit 1; }; \
+	done
+	@cat $(BUILD_DIR)/reports/final_slow_timing.txt $(BUILD_DIR)/reports/final_fast_timing.txt
 
-# The fakeram and fakeregfile cells have no layout, so they stay empty abstracts in the stream.
+# The stream takes the stage's DEF and the kit's cell layouts. The fakeram and fakeregfile cells have no
+# layout in the kit, so they stay empty cells, which sign-off reads as black boxes with their LEF pins.
 LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
         $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
+$(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(BUILD_DIR)/klayout.lyt --lef-files $(LEFS) --reference-dir $(BUILD_DIR)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=trg -rd in_def=$(BUILD_DIR)/final.def \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=trg -rd in_def=$(BUILD_DIR)/$*.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
-	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 \
-	  || { tail -20 $(LOGS)/gds.log; exit 1; }
+	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/$*_gds.log 2>&1 \
+	  || { rm -f $@; tail -20 $(LOGS)/$*_gds.log; exit 1; }
+
+# Layout picture for the README
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.gds flow/layout_picture.py
+	klayout -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@ -r flow/layout_picture.py
 
 # HAND-OFF VIEWS
-# Each corner's Liberty comes from a session of its own, so that no corner leaks into another.
+# Each corner's Liberty comes from a session of its own, so that no corner leaks into another; the
+# shift constraints come from one more.
 views: $(BUILD_DIR)/views/trg.lef
 
 $(STAMPS)/views: $(BUILD_DIR)/final.odb FORCE
@@ -124,17 +148,30 @@ $(STAMPS)/views: $(BUILD_DIR)/final.odb FORCE
 
 $(BUILD_DIR)/views/trg.lef: $(STAMPS)/views
 	@for corner in slow typical fast; do \
+	  echo "CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log"; \
 	  CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
+	MODE=shift CORNER=typical $(OPENROAD) flow/views.tcl > $(LOGS)/views_shift.log 2>&1 || { tail -20 $(LOGS)/views_shift.log; exit 1; }
 
 # ECO
-eco: $(BUILD_DIR)/eco.odb
+# A round of hold repair at the fast corner and one of slew, capacitance and setup repair at the slow
+# corner, each routed incrementally, then the final files again from the result.
+eco: $(BUILD_DIR)/eco.gds
 
 $(STAMPS)/eco: $(BUILD_DIR)/final.odb FORCE
-	$(call stamp,eco,$(BUILD_DIR)/final.odb $(SETUP) flow/eco.tcl)
+	$(call stamp,eco,$(BUILD_DIR)/final.odb $(SETUP) flow/eco.tcl flow/finish.tcl)
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
-	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+	@for corner in fast slow; do \
+	  echo "CORNER=$$corner $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$corner.log"; \
+	  CORNER=$$corner $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$corner.log 2>&1 || { tail -20 $(LOGS)/eco_$$corner.log; exit 1; }; \
+	done
+	@for corner in slow fast; do \
+	  echo "STAGE=eco CORNER=$$corner $(OPENROAD) flow/finish.tcl > $(LOGS)/eco_final_$$corner.log"; \
+	  STAGE=eco CORNER=$$corner $(OPENROAD) flow/finish.tcl > $(LOGS)/eco_final_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/eco_final_$$corner.log; exit 1; }; \
+	done
+	@cat $(BUILD_DIR)/reports/eco_slow_timing.txt $(BUILD_DIR)/reports/eco_fast_timing.txt
 
 # The build folder is a link into the cache: only its contents go.
 clean:

@@ -71,19 +71,37 @@ proc macro_clock_candidates {pin} {
   return [lmap entry [lsort -index 0 -integer [lsort -index 1 -real $ranked]] {lindex $entry 2}]
 }
 
-# After the tree, each macro clock pin joins the leaf net of its best candidate that no other macro
-# has taken, so that no leaf buffer carries two SRAM clock pins.
+# After the tree, each macro clock pin gets a buffer of its own on the net that feeds the leaf
+# buffer of its best candidate, so that the SRAM is clocked with that register and its 25 fF pin
+# load stays off the leaf. No two macros share a leaf.
 proc connect_macro_clocks {entries} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set taken {}
   foreach entry $entries {
     lassign $entry iterm candidates
     foreach register $candidates {
-      set net [$register getNet]
-      if {$net ni $taken} break
+      set leaf [$register getNet]
+      if {$leaf ni $taken} break
     }
-    lappend taken $net
+    lappend taken $leaf
+    set leaf_driver [$leaf getFirstOutput]
+    set parent "NULL"
+    foreach input [[$leaf_driver getInst] getITerms] {
+      if {[$input isInputSignal]} {
+        set parent [$input getNet]
+      }
+    }
+    set name clkbuf_macro_[llength $taken]
+    set buffer [odb::dbInst_create [ord::get_db_block] [[$leaf_driver getInst] getMaster] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
     $iterm connect $net
-    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName] beside [[$register getInst] getName]"
+    lassign [$iterm getAvgXY] ok x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] by $name from [$parent getName], beside [[$register getInst] getName]"
   }
 }
 
@@ -182,6 +200,110 @@ proc balance_forwarded_clock {port domain corner} {
   }
   set line [format "%s: branch %.0f um in %d segments, %d delay buffers, port %.1f ps (from %.1f) against %s mean %.1f ps at %s" \
               $port $length $segments $added $latency $before $domain $target $corner]
+  puts $line
+  set handle [open $reports/forwarded_clocks.txt a]
+  puts $handle $line
+  close $handle
+}
+
+# FAR SINKS
+# The tree builder now and then clusters a lone register with a leaf tens of um away. Such a
+# register gets a buffer of its own beside it, fed from the net that feeds its leaf buffer.
+proc split_far_sinks {max_distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} continue
+    lassign [$driver getAvgXY] ok x y
+    set parent "NULL"
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal]} {
+        set parent [$input getNet]
+      }
+    }
+    foreach load [$net getITerms] {
+      if {$load eq $driver || ![is_register [$load getInst]]} continue
+      lassign [$load getAvgXY] ok load_x load_y
+      if {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu) <= $max_distance} continue
+      set name clkbuf_far_[incr count]
+      set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+      set own [odb::dbNet_create $block ${name}_net]
+      $own setSigType CLOCK
+      $load disconnect
+      $load connect $own
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $own
+      $buffer setLocation $load_x $load_y
+      $buffer setPlacementStatus PLACED
+      puts "cts: [[$load getInst] getName] [format %.0f [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]] um from [[$driver getInst] getName], now on $name"
+    }
+  }
+}
+
+# LEAF BALANCE
+# The tree builder leaves the core tree's leaves spread over about 80 ps at the slow corner. Every
+# leaf net whose registers arrive more than the window ahead of the domain's latest gets buffers
+# after its driver, sized by the delay that one such buffer adds, in two passes. The divider and
+# the test-mode synchronizer at the root stay as they are.
+proc leaf_arrivals {clock corner} {
+  set leaves {}
+  set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+  dict for {pin corners} $pins {
+    set name [get_full_name $pin]
+    if {[string match u_clocks/u_divider/* $name] || [string match u_clocks/u_test_sync/* $name]} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set time [expr {[dict get $corners $corner] * 1e12}]
+    if {![dict exists $leaves $net] || $time > [dict get $leaves $net]} {
+      dict set leaves $net $time
+    }
+  }
+  return $leaves
+}
+
+proc balance_leaves {clock corner window} {
+  global reports
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set step 0.0
+  set added 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set leaves [leaf_arrivals $clock $corner]
+    set latest [tcl::mathfunc::max {*}[dict values $leaves]]
+    set early [dict filter $leaves script {net time} {expr {$time < $latest - $window}}]
+    if {![dict size $early]} break
+
+    # One buffer on the earliest leaf shows what a buffer adds.
+    if {$step == 0.0} {
+      set net [lindex [lsort -stride 2 -index 1 -real $early] 0]
+      set before [dict get $leaves $net]
+      set driver [$net getFirstOutput]
+      lassign [$driver getAvgXY] ok x y
+      buffer_after $driver [[[$driver getInst] getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        clkbuf_skew_${clock}_[incr added]
+      estimate_parasitics -placement
+      set leaf [[[[ord::get_db_block] findInst clkbuf_skew_${clock}_$added] findITerm Y] getNet]
+      set step [expr {max(5.0, [dict get [leaf_arrivals $clock $corner] $leaf] - $before)}]
+      continue
+    }
+    dict for {net time} $early {
+      set count [expr {int(round(($latest - $window / 2.0 - $time) / $step))}]
+      set driver [$net getFirstOutput]
+      set master [[[$driver getInst] getMaster] getName]
+      if {![string match BUF* $master]} {
+        set master BUFx16f_ASAP7_75t_SL
+      }
+      lassign [$driver getAvgXY] ok x y
+      for {set k 0} {$k < min($count, 6)} {incr k} {
+        buffer_after $driver $master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] clkbuf_skew_${clock}_[incr added]
+      }
+    }
+    estimate_parasitics -placement
+  }
+  set leaves [leaf_arrivals $clock $corner]
+  set spread [expr {[tcl::mathfunc::max {*}[dict values $leaves]] - [tcl::mathfunc::min {*}[dict values $leaves]]}]
+  set line [format "%s: %d skew buffers of %.1f ps, leaves now within %.1f ps at %s" $clock $added $step $spread $corner]
   puts $line
   set handle [open $reports/forwarded_clocks.txt a]
   puts $handle $line

@@ -7,8 +7,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 unset_dont_use $clock_buffers
 
+# TEST CONTROL NETS
+# Case analysis holds scan_en and test_mode constant, so the placement repair passed them by and
+# scan_en reaches every scan flop straight from its pin. Their fanout is buffered with the case
+# analysis lifted; the constraints are read again after the tree.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # CLOCK GENERATION CELLS
-# The divider, its inverters and the generated-clock buffers take SLVT like the rest of the clock.
+# The divider's output inverters take SLVT like the rest of the clock, and the generated-clock
+# buffers grow to BUFx12 to drive the test mux and the forwarded branch together.
 foreach source {u_clocks/u_half_buf/u_cell u_clocks/u_qtr_buf/u_cell} {
   foreach inst [clock_generation_path [get_pins $source/A]] {
     set master [[$inst getMaster] getName]
@@ -16,6 +26,7 @@ foreach source {u_clocks/u_half_buf/u_cell u_clocks/u_qtr_buf/u_cell} {
       $inst swapMaster [[ord::get_db] findMaster $slvt]
     }
   }
+  [sta::sta_to_db_inst [get_cells $source]] swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 }
 
 # PINS HELD OFF THE TREE
@@ -41,10 +52,24 @@ foreach entry [concat $held $macro_pins] {
 }
 
 # CLOCK TREE
-# SLVT buffers, with wires estimated on M5 where the trunks run.
+# SLVT buffers, with wires estimated on M5 where the trunks run. The clock generation cells and test
+# muxes stay fixed at the root for the build: the tree builder would otherwise move each mux to the
+# middle of its loads and clone some, which leaves the scan clock and the divided clocks' roots on
+# long unbuffered wires.
+set root_cells {}
+foreach cell [get_cells u_clocks/*] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend root_cells $inst
+  }
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -repair_clock_nets
 
+foreach inst $root_cells {
+  $inst setPlacementStatus PLACED
+}
 foreach entry $held {
   lassign $entry iterm net
   $iterm connect $net
@@ -59,11 +84,20 @@ insert_buffer -net clk_core -buffer_cell $clock_root_buffer \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SKEW
+# Registers more than 60 um from their leaf buffer get their own, and leaves more than 40 ps ahead
+# of their domain's latest get delay at their driver.
+split_far_sinks 60.0
+estimate_parasitics -placement
+foreach clock {clk_core clk_half clk_qtr clk_ring} {
+  balance_leaves $clock $corners 40.0
+}
+
 # FORWARDED CLOCKS
 # par_clk and cap_clk leave the divided trees at the root, so their branches get the delay that the
 # trees give their port registers. Both sides share the path up to the generated-clock buffer.
 foreach {port domain} {par_clk clk_half cap_clk clk_qtr} {
-  balance_forwarded_clock $port $domain [lindex $corners 0]
+  balance_forwarded_clock $port $domain $corners
 }
 detailed_placement
 
@@ -74,14 +108,14 @@ read_constraints
 estimate_parasitics -placement
 report_clock_arrivals cts_tree
 
-# REPAIR
-source flow/repair.tcl
+# SETUP REPAIR
+# This session holds the slow corner alone; hold follows in a session of the fast corner.
 repair_design
-repair_clocked_timing
+repair_timing -setup -skip_last_gasp
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-report_stage_timing cts
+report_stage_timing cts_setup
 report_clock_arrivals cts
-save_stage cts
+save_stage cts_setup

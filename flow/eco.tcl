@@ -1,44 +1,66 @@
 source flow/setup.tcl
 read_views
-set ::clock_tree_built 1
-load_stage $build/final.odb
+set corner $::env(CORNER)
+set input [expr {$corner eq "fast" ? "final" : "eco_hold"}]
+read_db $build/$input.odb
 set block [ord::get_db_block]
+set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach corner $corners {
-  read_spef -corner $corner $build/final_$corner.spef
-}
-report_stage_timing eco_before
+set_dont_use $dont_use_cells
+remove_fillers
+
+# PARASITICS
+# Extracted afresh, since the slow round follows edits of the fast one. One corner a session, as
+# sign-off times it: the fast round repairs hold, the slow one slew, capacitance and setup.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set ::clock_tree_built 1
+read_constraints
+report_stage_timing eco_${corner}_before
 
 # ROUND
-# Timing repair on the extracted parasitics. Unchanged cells stay locked through legalization, so
-# only new and resized cells move, and only the nets whose pins changed are routed again.
-remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+if {$corner eq "fast"} {
+  set core_to_divided_margin 20
+  foreach divided {clk_half clk_qtr par_clk cap_clk} {
+    set_clock_uncertainty -hold [expr {8 + $core_to_divided_margin}] -from [get_clocks clk_core] -to [get_clocks $divided]
+  }
+  repair_timing -hold -hold_margin 5 -skip_last_gasp
+} else {
+  repair_design
+  repair_timing -setup -skip_last_gasp
+}
+
+# Cells that the round left alone are locked through legalization, so that only new and resized
+# cells move.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-global_route -start_incremental
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 5 -allow_setup_violations
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "NONE"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 detailed_placement
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt -verbose 1
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_$corner.rpt
+detailed_route -output_drc $reports/eco_${corner}_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+set markers [drt::detailed_route_num_drvs]
+
+# FILL
 filler_placement $fill_cells
 global_connect
+check_placement -verbose
 
-save_stage eco
-write_def $build/eco.def
-write_verilog $build/eco.v
-estimate_parasitics -placement
-report_stage_timing eco_after
+save_stage [expr {$corner eq "fast" ? "eco_hold" : "eco_route"}]
+if {$markers > 0} {
+  error "detailed routing leaves $markers violations"
+}

@@ -403,6 +403,17 @@ package trg_model_pkg;
             ways[i][w].stage = 3'd0;
     endfunction
 
+    // A sweep visit of unknown order made this flow idle before a descriptor found it there and fired
+    function void visited_fire(bit [63:0] record);
+      bit [31:0] hash = record[31:0];
+      int index = flow_index(hash);
+      for (int w = 0; w < 2; w++)
+        if (ways[index][w].valid && ways[index][w].tag == hash[31:11])
+          ways[index][w].stage = 3'd0;
+      counter[COUNT_FIRE + record[33:32]]++;
+      fires_total++;
+    endfunction
+
     function bit [2:0] flow_stage(bit [103:0] key, output bit present);
       bit [31:0] hash = flow_hash({56'd0, key});
       int index = flow_index(hash);

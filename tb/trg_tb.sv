@@ -14,6 +14,8 @@ module trg_tb;
   localparam int PAR_BLOCK_LATENCY = 6;
   localparam int CAP_BLOCK_LATENCY = 8;
   localparam int READY_LIMIT = 600;
+  localparam int READY_RISE_MIN = 256;
+  localparam int READY_RISE_MAX = 270;
 
   // Descriptors of one set on different ports stay this far apart, so that only one bank order is possible
   localparam real SPACING_NS = 200.0;
@@ -137,6 +139,10 @@ module trg_tb;
   real      leftover_until = -1.0;
   longint unsigned dropped_expected = 0;
 
+  // Records that a sweep visit of unknown order may cause, and those seen
+  record_bag visit_bag = new();
+  bit [63:0] visit_found [$];
+
   function automatic void fail(string message);
     if (failed)
       return;
@@ -246,6 +252,8 @@ module trg_tb;
   bit [159:0] port_desc [2];
   int         port_index [2];
   bit         ready_seen [2];
+  bit         ready_waiting [2] = '{1'b1, 1'b1};
+  real        last_cap_edge = -1.0;
   longint     accepted [2];
   outcome_t   last_outcome [2];
   longint     discarded = 0;
@@ -359,7 +367,26 @@ module trg_tb;
     for (int p = 0; p < 2; p++)
       if (ready_seen[p] && port_blocked(edge_time + 2.0 * core_period, PAR_BLOCK_LATENCY))
         fail($sformatf("par%0d_ready high at a par_clk edge while the core is in reset or clearing", p));
+    for (int p = 0; p < 2; p++)
+      if (ready_seen[p] && ready_waiting[p] && !core_in_reset && edge_time > core_release_at)
+        first_ready(p, edge_time);
   endfunction
+
+  // First rise of par_ready after a core reset. rst_core falls on a common rising edge of the three clocks and
+  // the clear lasts 256 cycles, so port_block is first seen low at a clk_half edge that is also a clk_qtr edge.
+  function automatic void first_ready(int port, real edge_time);
+    real after = (edge_time - core_release_at) / core_period;
+    ready_waiting[port] = 1'b0;
+    if (after < READY_RISE_MIN || after > READY_RISE_MAX + 0.001)
+      fail($sformatf("par%0d_ready rose %0.1f cycles after rst_core_n, outside %0d to %0d", port, after,
+                     READY_RISE_MIN, READY_RISE_MAX));
+    if (edge_time - last_cap_edge > 0.001)
+      fail($sformatf("par%0d_ready rose after the clear at a par_clk edge %0.3f ns after the last cap_clk edge",
+                     port, edge_time - last_cap_edge));
+  endfunction
+
+  always @(posedge cap_clk)
+    last_cap_edge = $realtime;
 
   initial begin
     for (int p = 0; p < 2; p++) begin
@@ -399,6 +426,10 @@ module trg_tb;
       return;
     if (edge_time <= leftover_until && leftover.take(record))
       return;
+    if (visit_bag.take(record)) begin
+      visit_found.push_back(record);
+      return;
+    end
     fail({"unexpected fire record ", record_text(record)});
   endfunction
 
@@ -629,6 +660,7 @@ module trg_tb;
       rst_core_n = 1'b0;
       core_reset_at = at;
       core_in_reset = 1'b1;
+      ready_waiting = '{1'b1, 1'b1};
       leftover = model.expected;
       leftover_until = at + (CAP_BLOCK_LATENCY + 4) * core_period;
       model_active = 1'b0;
@@ -1449,7 +1481,7 @@ module trg_tb;
       bit [103:0] flow;
       longint base;
 
-      watchdog_ns = 120000.0;
+      watchdog_ns = 260000.0;
       start_run();
       u_ring.background_percent = 10;
       write_stage(0, 0, stage_word(SYN, SYN | ACK, 2'd0, 14'd0, 16'd0));
@@ -1519,6 +1551,111 @@ module trg_tb;
       expect_outcome("last seen kept", 1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0);
       wait_records();
       check_counters("disorder");
+
+      behind_trials();
+      check_counters("follower behind its producer");
+      first_visit();
+      check_counters("first sweep visit");
+    endtask
+
+    // FOLLOWER FAR FROM ITS PRODUCER IN TIME
+    // The producer starts program 1 on a new flow and the follower, one cycle behind it in the same set on
+    // each pair of pipelines, brings the RST of stage 1. Its stamp lies from 21 units ahead to 4 units behind,
+    // or 2^k + 1 to 2^k + 4 units behind for k from 2 to 15, where the age is large and the flow has expired.
+    // Two descriptors of the bank at an earlier edge are written back in the cycle in which the producer asks
+    // for the bank, so the producer waits one cycle and the follower, one par_clk edge later, comes right
+    // behind it on either pipeline.
+    task automatic behind_trials();
+      int offsets [$];
+      int trial = 0;
+      int fires_before = model.fires_total;
+      int fires_wanted = 0;
+      write_stage(1, 0, stage_word(URG, URG, 2'd0, 14'd0, 16'd0));
+      write_stage(1, 1, stage_word(RST, RST, 2'd0, 14'd0, 16'd20));
+      enable_program(1, 1);
+      for (int d = -21; d <= 4; d++)
+        if (d < -19 || d > -5)
+          offsets.push_back(d);
+      for (int k = 2; k <= 15; k++)
+        for (int j = 1; j <= 4; j++)
+          offsets.push_back((1 << k) + j);
+      for (int pair = 0; pair < 4; pair++)
+        foreach (offsets[i]) begin
+          int p = pair % 2;
+          int f = pair / 2 ? 1 - p : p;
+          int bank = $urandom_range(0, 7);
+          bit [103:0] flow = key_in_bank(bank);
+          int set = key_index(flow) % 256;
+          int blocker_set [2];
+          longint base = 64'(40000 + trial * 40);
+          blocker_set[0] = (set + $urandom_range(1, 127)) % 256;
+          blocker_set[1] = (set + $urandom_range(128, 255)) % 256;
+          for (int b = 0; b < 2; b++)
+            send(b == 0 ? p : 1 - p, key_at(bank * 256 + blocker_set[b]), base * UNIT, 8'h00, 16'd64);
+          send_idle(p, 2);
+          send_idle(1 - p, f == p ? 2 : 3);
+          send(p, flow, base * UNIT + $urandom_range(0, UNIT - 1), URG, 16'd64);
+          send(f, flow, (base - offsets[i]) * UNIT + $urandom_range(0, UNIT - 1), RST, 16'd64);
+          if (offsets[i] >= -20 && offsets[i] <= 4)
+            fires_wanted++;
+          trial++;
+          settle(24);
+        end
+      wait_records();
+      if (model.fires_total - fires_before != fires_wanted)
+        fail($sformatf("bench scenario follower behind its producer: model gives %0d fires, %0d intended",
+                       model.fires_total - fires_before, fires_wanted));
+    endtask
+
+    // FIRST SWEEP VISIT WITH AN INTERVAL ABOVE 2^17
+    // After a core reset SWEEP_INTERVAL is set to 131,073 and the probes come 1,000 cycles after one interval
+    // has passed, so one set has been visited. Every set holds a flow at stage 1 of program 0 whose times lie
+    // 40,000 units behind the current time, and the visit returns that flow to idle and marks it stale. A probe
+    // of each flow 65,538 units after its start finds the others still waiting, but starts the one-stage
+    // program 1 on the visited flow, which fires. The visit order is free, so only the number of fires counts.
+    task automatic first_visit();
+      localparam int INTERVAL = 131073;
+      localparam longint START = 1000;
+      bit [103:0] flow [SETS];
+      real interval_set_at;
+      watchdog_ns = 260000.0;
+      settle();
+      u_ring.wait_idle();
+      core_reset_assert();
+      #(CORE_RESET_MIN * core_period);
+      core_reset_release();
+      wait_ports_ready();
+      ring_write(ADDR_SWEEP, INTERVAL);
+      interval_set_at = $realtime;
+      write_stage(0, 0, stage_word(SYN, SYN, 2'd0, 14'd0, 16'd0));
+      write_stage(0, 1, stage_word(RST, RST, 2'd0, 14'd0, 16'd32767));
+      write_stage(1, 0, stage_word(URG, URG, 2'd0, 14'd0, 16'd0));
+      enable_program(0, 1);
+      enable_program(1, 0);
+      for (int i = 0; i < SETS; i++) begin
+        flow[i] = key_at(i);
+        send(i % 2, flow[i], START * UNIT + i, SYN, 16'd64);
+      end
+      settle();
+      send_settle(0, key_at(0, flow[0]), (START + 40000) * UNIT, 8'h00, 16'd64);
+
+      while ($realtime < interval_set_at + (INTERVAL + 1000) * core_period)
+        wait_core(1000);
+      visit_found.delete();
+      for (int i = 0; i < SETS; i++) begin
+        longint stamp = (START + 65538) * UNIT + i;
+        visit_bag.add(fire_record(32'(stamp), 2'd1, key_hash(flow[i])));
+        send(i % 2, flow[i], stamp, URG, 16'd64);
+      end
+      settle(400);
+      wait_records();
+      if (visit_found.size() < 1 || visit_found.size() > 2)
+        fail($sformatf("%0d sets visited by the sweep in %0d cycles with SWEEP_INTERVAL %0d", visit_found.size(),
+                       $rtoi(($realtime - core_release_at) / core_period), INTERVAL));
+      note($sformatf("%0d set visited in the first sweep interval", visit_found.size()));
+      foreach (visit_found[i])
+        model.visited_fire(visit_found[i]);
+      visit_bag = new();
     endtask
 
     // FIRES
@@ -1987,6 +2124,49 @@ module trg_tb;
         ring_check(8'(a));
       note($sformatf("writes around a core reset: %0d not ready, %0d done and cleared by the reset, %0d done after it",
                      write_refused, write_cleared, write_kept));
+      reads_around_reset();
+    endtask
+
+    // READS AROUND A CORE RESET
+    // A register holds a written value, and the core reset falls in 1 ns steps over the ring cycles in which
+    // the read is performed and answered. The core performs no request from its reset until the clear has
+    // ended, so an ok answer carries the value from before the reset, never the reset value.
+    int reads_ok = 0;
+    int reads_refused = 0;
+
+    task automatic reads_around_reset();
+      int id;
+      int status;
+      bit [31:0] data;
+      bit [31:0] value;
+      bit [7:0] addr;
+      for (int k = 2; k <= 6; k++)
+        for (int phase = 0; phase < 10; phase++) begin
+          addr = (k + phase) % 2 ? ADDR_AGING : 8'(((k * 10 + phase) * 5) % 64);
+          value = addr == ADDR_AGING ? 32'(1 + k * 10 + phase) : {$urandom()} | 32'h1;
+          ring_write(addr, value);
+          void'(model.read(addr, value));
+          u_ring.wait_idle();
+          after_ring_drive();
+          id = u_ring.queue_request(OP_READ, addr, 32'd0);
+          repeat (k) align_ring();
+          #(1.0 * phase);
+          core_reset_pulse();
+          u_ring.wait_outcome(id, status, data);
+          if (status == ST_OK && data != value)
+            fail($sformatf("read of %h answered ok with %h around a core reset, the register held %h", addr, data,
+                           value));
+          if (status != ST_OK && status != ST_NOT_READY)
+            fail($sformatf("read of %h around a core reset answered status %0d", addr, status));
+          if (status == ST_OK)
+            reads_ok++;
+          else
+            reads_refused++;
+          wait_core(CORE_RESET_MIN + 4);
+          wait_ports_ready();
+          ring_check(addr);
+        end
+      note($sformatf("reads around a core reset: %0d ok with the held value, %0d not ready", reads_ok, reads_refused));
     endtask
 
     // CLOCKS

@@ -18,10 +18,10 @@ in place; clock trees, routing, the GDS and the full sign-off run are open (see 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | clock | 1.0 GHz clk_core, 500 MHz clk_half, 250 MHz clk_qtr, 100 MHz clk_ring and scan_clk | constraints in place | `constraints/` |
-| setup slack, SS, func, placed | within 5% of the period (-50 ps) | -31.6 ps before repair, intake depth 8 | runs/place-1.rst, 3c8e0d0 |
+| setup slack, SS, func, placed | within 5% of the period (-50 ps) | -23.5 ps before repair, intake depth 4 | runs/place-1.rst, ee04fe1 |
 | throughput | 1,000 descriptors per 1,000 cycles | bench workload run, see runs/ | runs/bench.rst |
 | size | about 50,000 cells | 51,469 cells at intake depth 4 | runs/synth-depth.rst |
-| outline | 1.6:1 at 56% starting utilization | 232.47 x 145.26 um core at 56.0% (depth 8 netlist) | runs/place-1.rst |
+| outline | 1.6:1 at 56% starting utilization | 229.01 x 143.10 um core (die 231.17 x 145.26 um) at 55.8% | runs/place-1.rst, ee04fe1 |
 | setup and hold, every mode, SS and FF | met with OCV | open | |
 | insertion delay | 350 ps clk_core, 420 ps divided | open | |
 | skew | 80 ps per domain | open | |
