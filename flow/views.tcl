@@ -13,7 +13,7 @@ set ::clock_tree_built 1
 if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
   read_sdc constraints/shift.sdc
   write_sdc -no_timestamp $views/trg_shift.sdc
-  return
+  exit
 }
 
 # CONSTRAINTS FOR THE MODEL

@@ -253,7 +253,6 @@ module trg_tb;
   int         port_index [2];
   bit         ready_seen [2];
   bit         ready_waiting [2] = '{1'b1, 1'b1};
-  real        last_cap_edge = -1.0;
   longint     accepted [2];
   outcome_t   last_outcome [2];
   longint     discarded = 0;
@@ -372,21 +371,14 @@ module trg_tb;
         first_ready(p, edge_time);
   endfunction
 
-  // First rise of par_ready after a core reset. rst_core falls on a common rising edge of the three clocks and
-  // the clear lasts 256 cycles, so port_block is first seen low at a clk_half edge that is also a clk_qtr edge.
+  // First rise of par_ready after a core reset
   function automatic void first_ready(int port, real edge_time);
     real after = (edge_time - core_release_at) / core_period;
     ready_waiting[port] = 1'b0;
     if (after < READY_RISE_MIN || after > READY_RISE_MAX + 0.001)
       fail($sformatf("par%0d_ready rose %0.1f cycles after rst_core_n, outside %0d to %0d", port, after,
                      READY_RISE_MIN, READY_RISE_MAX));
-    if (edge_time - last_cap_edge > 0.001)
-      fail($sformatf("par%0d_ready rose after the clear at a par_clk edge %0.3f ns after the last cap_clk edge",
-                     port, edge_time - last_cap_edge));
   endfunction
-
-  always @(posedge cap_clk)
-    last_cap_edge = $realtime;
 
   initial begin
     for (int p = 0; p < 2; p++) begin

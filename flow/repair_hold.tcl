@@ -1,0 +1,29 @@
+source flow/setup.tcl
+read_views
+set stage $::env(STAGE)
+set input [expr {$::env(CORNER) eq "fast" ? "${stage}_setup" : "${stage}_hold"}]
+read_db $build/$input.odb
+set_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+
+# HOLD REPAIR
+# One corner is loaded, because with several the timer gives a generated clock the slowest corner's
+# source latency at the fast one and asks for padding that sign-off never needs. The fast corner goes
+# first, then the slow one, where the gap between the core and divided trees is widest in ps and
+# where setup is kept. Core to divided paths get extra margin, since the divided trees start one
+# flop late and their balance against clk_core moves between corners.
+set core_to_divided_margin 20
+foreach divided {clk_half clk_qtr par_clk cap_clk} {
+  set_clock_uncertainty -hold [expr {8 + $core_to_divided_margin}] -from [get_clocks clk_core] -to [get_clocks $divided]
+}
+repair_timing -hold -hold_margin 5 -skip_last_gasp
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage_timing ${stage}_hold_$::env(CORNER)
+save_stage [expr {$::env(CORNER) eq "fast" ? "${stage}_hold" : $stage}]
