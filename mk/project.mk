@@ -14,7 +14,11 @@ early: $(BUILD_DIR)/place.odb
 ci:
 	@bash flow/ci.sh
 
-signoff: final eco own-checks
-	signoff run signoff/trg.toml -j $(SIGNOFF_CORES) --out build/signoff/trg
+# The own checks and the sign-off run both run, and either failing fails the target.
+signoff: final eco
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/trg.toml -j $(SIGNOFF_CORES) --out build/signoff/trg || status=1; \
+	exit $$status
 
 -include checks/checks.mk
