@@ -1,7 +1,7 @@
 # VERIFICATION AND SIGN-OFF
 SIGNOFF_CORES ?= 8
 
-.PHONY: bench early ci signoff own-checks model
+.PHONY: bench early ci signoff own-checks
 
 bench:
 	signoff run signoff/trg.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
@@ -22,3 +22,5 @@ signoff: final eco
 	exit $$status
 
 -include checks/checks.mk
+
+include model/Makefile.inc
