@@ -146,8 +146,10 @@ section Verification.
      - medium
      - Both ports send every descriptor to one bank with both intake queues backlogged. Both L2 stages stay occupied,
        the sweep never finds a free slot (1 visit in 6,000 cycles), and the 0.25 s pass bound fails.
-     - None yet. A visit pending for a whole interval could take priority over one pipeline for one cycle.
-     - open, listed in the README
+     - None yet. A visit that has waited a few cycles could go ahead of the pipeline asking for its bank in the
+       first cycle that bank has no write-back, which bounds its wait.
+     - Murphi bank protocol model (counterexample: pipeline 1 takes every free cycle of the bank and the sweep waits
+       without bound); open, listed in the README
    * - W-4
      - medium
      - SWEEP_INTERVAL takes 20 bits. Above about 262,000 cycles a pass lasts longer than the 32,760 units that a way
@@ -196,3 +198,12 @@ section Verification.
        several cycles behind write-backs (one to seven lost par_clk edges in two million cycles in a cycle model).
      - Depth 4 entered in the documents; the rate of lost edges is stated as a known limitation.
      - workload bench run (1,000 descriptors per 1,000 cycles over 20,000 cycles)
+   * - W-7
+     - medium
+     - The reset controller's state and count flops have no reset. In a four-state simulation of the netlist the
+       count starts unknown, the controller never leaves BLOCK, and par0_ready, par1_ready and cap_valid stay unknown
+       through and after reset (RTL simulation hid it, because an unknown case selector takes the default branch).
+     - The last four samples of the synchronized request are kept in a shift register; a request held for four
+       samples forces RESET whatever the state, and port_block follows the first sample.
+     - four-state simulation of the own checks on the synthesized netlist, core_reset and resets bench runs (par_ready
+       returns 256 to 270 cycles after release)

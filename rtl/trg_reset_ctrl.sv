@@ -24,6 +24,20 @@ module trg_reset_ctrl (
 
   assign reset_request = ~rst_core_n_sync;
 
+  // REQUEST HISTORY
+  // The last four samples of the request. A request held for four cycles forces RESET whatever the
+  // state, so a controller that powers up unknown still reaches known outputs in a four-state
+  // simulation, and port_block follows the first sample at once. The forced count is the saturated
+  // one, because a request that long already covers the eight cycles that RESET must last.
+  logic [3:0] request_history;
+  logic       request_held;
+
+  always_ff @(posedge clk_core) begin
+    request_history <= {request_history[2:0], reset_request};
+  end
+
+  assign request_held = &request_history;
+
   // Divider at h=1, q=0: after this edge it is at 0/0 and the next edge
   // is a common rising edge of clk_half and clk_qtr.
   logic common_edge_next;
@@ -102,11 +116,16 @@ module trg_reset_ctrl (
   end
 
   always_ff @(posedge clk_core) begin
-    state <= state_next;
-    count <= count_next;
+    if (request_held) begin
+      state <= RESET;
+      count <= 3'd7;
+    end else begin
+      state <= state_next;
+      count <= count_next;
+    end
   end
 
-  assign port_block = state[3];
+  assign port_block = state[3] | request_history[0];
   assign rst_core   = state[2];
   assign rst_half   = state[1];
   assign rst_qtr    = state[1];

@@ -2,10 +2,14 @@ include = "signoff/trg.limits.toml"
 design = "design.json"
 patience = 4
 
+# The build folder of the layout under judgement; a second one is named with -D build=...
+[vars]
+build = "build/trg"
+
 [files]
-synth = "build/trg/synth.v"
-odb = "build/trg/final.odb"
-gds = "build/trg/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # MODES
 [[mode]]
