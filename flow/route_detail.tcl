@@ -11,6 +11,7 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [drt::detailed_route_num_drvs]
 check_antennas -report_file $reports/antennas.txt
 puts "route: $markers violations after detailed routing"
+save_stage droute
 
 # FILL
 filler_placement $fill_cells
