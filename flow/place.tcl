@@ -79,6 +79,12 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
+# SETUP REPAIR
+# Sizing and buffering on placement wires, so that the placed figures count them; hold waits for the
+# clock tree.
+repair_timing -setup -skip_last_gasp
+estimate_parasitics -placement
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring

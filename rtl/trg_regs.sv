@@ -69,6 +69,18 @@ module trg_regs (
 
   assign step[10] = ev_dropped;
 
+  // The events come late from the grant and fire logic, so they are registered before they count; a
+  // counter then moves one cycle after its event.
+  logic [COUNTERS-1:0][3:0] step_registered;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_registered <= '0;
+    end else begin
+      step_registered <= step;
+    end
+  end
+
   // COUNTERS
   logic [COUNTERS-1:0][47:0] counter_value;
   logic [COUNTERS-1:0][15:0] counter_high;
@@ -77,7 +89,7 @@ module trg_regs (
     trg_counter u_counter (
       .clk        (clk),
       .rst        (rst),
-      .step       (step[i]),
+      .step       (step_registered[i]),
       .latch_high (req && !req_write && counter_select && counter_index == 4'(i) && !req_addr[0]),
       .value      (counter_value[i]),
       .held_high  (counter_high[i])
