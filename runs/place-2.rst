@@ -12,7 +12,7 @@ ee04fe1     (run place-1, for comparison)               51,469   -23.5 ps   -53.
 2e3d774     reset controller forced into RESET          51,175   -271.5 ps  -4,430 ps    -13.9 ps
 (working)   byte-wise counter, no repair                54,738   -607.0 ps  -65,966 ps   -14.0 ps
 (working)   same, setup repair at placement             54,738   -96.4 ps   -4,520 ps    -14.0 ps
-88d5d1b     counter events registered, with repair      55,081   +19.8 ps   0            -14.2 ps
+f36d4ef     counter events registered, with repair      55,081   +19.8 ps   0            -14.2 ps
 ==========  ==========================================  =======  =========  ===========  =========
 
 The reset controller change touched a few cells, but ABC restructured the flat netlist around it and

@@ -5,29 +5,32 @@ descriptor streams, hashes each 5-tuple with CRC-32C into one of 4,096 flow entr
 256x128 single-port banks, runs a read-modify-write of the flow's state through two lookup pipelines
 at one descriptor per clk_core cycle, advances the flow's trigger program, and sends fire records
 through a 64x64 two-clock queue to the capture controller. Configuration and counters ride the chip's
-register ring. The block is one flat level, `trg`, in ASAP7 at 1.0 GHz: about 51,500 cells plus nine
+register ring. The block is one flat level, `trg`, in ASAP7 at 1.0 GHz: about 51,000 cells plus nine
 SRAM macros.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-The design is **not signed off**. The RTL, bench, constraints and flow through global placement are
-in place; clock trees, routing, the GDS and the full sign-off run are open (see below).
+The design is **not signed off**. See the status below and `signoff/pending`.
 
 ## Targets and results
 
+Figures name the run record in `runs/` and the commit of the design they were measured on.
+
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| clock | 1.0 GHz clk_core, 500 MHz clk_half, 250 MHz clk_qtr, 100 MHz clk_ring and scan_clk | constraints in place | `constraints/` |
-| setup slack, SS, func, placed | within 5% of the period (-50 ps) | -23.5 ps before repair, intake depth 4 | runs/place-1.rst, ee04fe1 |
-| throughput | 1,000 descriptors per 1,000 cycles | bench workload run, see runs/ | runs/bench.rst |
-| size | about 50,000 cells | 51,469 cells at intake depth 4 | runs/synth-depth.rst |
-| outline | 1.6:1 at 56% starting utilization | 229.01 x 143.10 um core (die 231.17 x 145.26 um) at 55.8% | runs/place-1.rst, ee04fe1 |
-| setup and hold, every mode, SS and FF | met with OCV | open | |
-| insertion delay | 350 ps clk_core, 420 ps divided | open | |
-| skew | 80 ps per domain | open | |
-| SLVT share | at most 25% of instances | open | |
-| static IR drop | 3% per rail | open | |
-| routing layers | signals M1 to M7, M8 and M9 for power | in the flow settings | `flow/` |
+| throughput | 1,000 descriptors per 1,000 clk_core cycles | 1,000 (workload run), 1,000 with every packet firing once the fire queue is full | bench, 2e3d774 |
+| size | about 50,000 cells | 51,469 cells at intake depth 4 | synth-depth, ee04fe1 |
+| outline | 1.6:1 at 56% starting utilization | core 229.01 x 143.10 um, die 231.17 x 145.26 um, 55.8% | place-1, ee04fe1 |
+| setup, SS, func, placed | within 5% of the period | -23.5 ps before repair | place-1, ee04fe1 |
+| setup and hold after the tree | met at SS and FF | SS -16.7 ps, FF hold +1.8 ps | cts-1, de65297 |
+| insertion delay | 350 ps clk_core, 420 ps divided | clk_core 387.9 ps (missed), clk_half 412.6 ps, clk_qtr 367.1 ps at SS | cts-1, de65297 |
+| skew | 80 ps per domain | 40.3 ps clk_core, 12.6 ps clk_half, 8.7 ps clk_qtr at SS | cts-1, de65297 |
+| clock pin slew | 60 ps (sign-off's ASAP7 bar) | 38.9 ps worst at SS | cts-1, de65297 |
+| SLVT share | at most 25% of instances | 2.8% after the tree | own check on cts-1 |
+| routing layers | signals M1 to M7, M8 and M9 for power | M2 to M7 used | route-1, de65297 |
+| static IR drop | 3% per rail | see runs/signoff-1.rst | |
+| coverage | 90% of lines and branches | 98.2% lines, 98.8% branches | bench, 97b0823 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | bench, 2e3d774 |
 
 ## Layout of the repository
 
@@ -39,37 +42,44 @@ in place; clock trees, routing, the GDS and the full sign-off run are open (see 
 | `model/` | Murphi models of the bank protocol and the lookup pipeline (`make model`) |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | our own Tcl flow on Yosys and OpenROAD, one script per stage |
+| `checks/` | the project's own checks: four-state simulation, SLVT share, clock pair table, scan flush |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `doc/` | specification (`plan.rst`, `interface.rst`), integration notes, review table |
+| `doc/` | specification (`plan.rst`, `interface.rst`), integration notes, review table, models |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys with
-read_slang, OpenROAD, Verilator, KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`. `make model` also needs the Debian package `rumur`.
+read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian package `rumur`.
 
 ## Use
 
     make synth          # netlist at build/trg/synth.v; INTAKE_DEPTH=4 by default
-    make place          # floorplan, scan swap and stitching, grid, global placement, own checks
-    make bench          # sign-off's design and bench checks
-    make signoff        # everything to GDS, then the full sign-off run (hours)
+    make place          # floorplan, scan swap and stitching, grid, placement, own checks
+    make cts route final views eco
+    make bench          # sign-off's lock, design and bench checks
+    make model          # Murphi models (outside CI)
+    make signoff        # everything to GDS, the own checks and the full sign-off run (hours)
 
-Test command (what CI runs): `bash .ci/run`, which calls `make ci`: sign-off's lock, design, bench
-and mutant checks, the flow through global placement with its constraint and floorplan checks, and
-the early sign-off run on the placed database.
+Test command, which CI runs: `bash .ci/run`. It calls `make ci`: sign-off's lock, design, bench and
+mutant checks, the flow through global placement with its constraint and floorplan checks, and the
+early sign-off run on the placed database.
 
-`build/` is meant to be a link to a folder under `/var/cache`; a clean checkout creates a plain
-folder.
+`build/` is meant to be a link to a folder under `/var/cache`; a clean checkout makes a plain folder.
 
 ## Status
 
 Closed:
-- specification, interface, integration notes and review table (`doc/`)
-- full-size RTL of every unit of the plan
-- constraints for both modes; flow through global placement on the designed floorplan
+- specification, interface, integration notes, review table, Murphi models
+- full-size RTL of every unit of the plan; bench of eleven runs with the reference model, coverage and
+  mutants above their bars
+- constraints for both modes; the flow through placement on the designed floorplan in CI
 
-Open (each also in `signoff/pending`):
-- clock tree, routing, GDS and the full sign-off run
-- the project's own scripts for insertion delay and skew, SLVT share, clock pair table
+Open (each with its figure in `signoff/pending` or `doc/design_review.rst`):
+- the full sign-off run: see `runs/signoff-1.rst`
+- clk_core insertion delay 387.9 ps against 350 ps
+- review findings not fixed in this RTL: R3-1 (fire-storm hold can drop par_ready at intake depth 4),
+  R3-2 (divider unknown in four-state simulation without a test-mode power-up), W-3 (sweep starvation),
+  W-4 (SWEEP_INTERVAL bound not enforced)
+- RTL freeze is not declared yet
