@@ -10,6 +10,9 @@ SRAM macros.
 
 ![routed layout](doc/layout.png)
 
+The picture is made by `flow/layout_picture.py` from the GDS of run route-1 (commit de65297): the
+eight banks in four mirrored pairs along the north edge, the fire queue RAM in the south-east.
+
 The design is **not signed off**. See the status below and `signoff/pending`.
 
 ## Targets and results
