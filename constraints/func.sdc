@@ -59,5 +59,6 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 # SCAN OUTPUTS
 # The chain ends carry no data in functional mode; the core clock bounds them loosely, and shift
 # mode times them against scan_clk.
-set_output_delay -clock clk_core -max 100 [get_ports {scan_out[*]}]
-set_output_delay -clock clk_core -min 0 [get_ports {scan_out[*]}]
+set scan_out_clock [at_mean_arrival clk_core]
+set_output_delay {*}$scan_out_clock -max 100 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_out_clock -min 0 [get_ports {scan_out[*]}]
