@@ -1,14 +1,20 @@
 Runs
 ====
 
-One row per run that reached a stage. Figures are at SS for setup and FF for hold, in functional mode.
+One row per run that reached a stage. Setup at SS and hold at FF, functional mode.
 
-=================  ========  ======  ========  ==========  =========  ==========  =====  ==========  ====================
-run                commit    depth   stage     WNS (ps)    TNS (ps)   hold (ps)   ovfl   DRC         area (um2)
-=================  ========  ======  ========  ==========  =========  ==========  =====  ==========  ====================
-synth-depth        ee04fe1   4..12   synth     n/a         n/a        n/a         n/a    n/a         18,049 at depth 4
-place-1 (depth 8)  ee04fe1   8       place     -31.6       -119.7     -14.3       n/a    n/a         19,760 placed
-place-1 (depth 4)  ee04fe1   4       place     -23.5       -53.2      -14.1       n/a    n/a         synth 18,049
-=================  ========  ======  ========  ==========  =========  ==========  =====  ==========  ====================
+=================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
+run                commit    depth   stage      WNS (ps)    TNS (ps)    hold (ps)   ovfl   DRC     area
+=================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
+synth-depth        ee04fe1   4..12   synth      n/a         n/a         n/a         n/a    n/a     18,049 um2 at depth 4
+place-1            ee04fe1   8       place      -31.6       -119.7      -14.3       n/a    n/a     55,740 cells
+place-1            ee04fe1   4       place      -23.5       -53.2       -14.1       n/a    n/a     51,469 cells
+cts-1              de65297   4       cts        -16.7       -29.7       +1.8        n/a    n/a     +6,777 hold buffers
+route-1            de65297   4       route      -106.0      -10,136     -53.4       0      0       639,801 um of wire
+signoff-1          de65297   4       sign-off   -106.0      n/a         -53.4       n/a    0       utilization 62.1%
+place-2            2e3d774   4       place      -271.5      -4,430      -13.9       n/a    n/a     51,175 cells
+place-2            f36d4ef   4       place      +19.8       0           -14.2       n/a    n/a     55,081 cells
+=================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
-Records: ``synth-depth.rst``, ``place-1.rst``.
+Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
+``place-2.rst``. The sign-off figures of the recorded run are in ``signoff.csv``.
