@@ -49,3 +49,13 @@ What followed: the crossing schemes and the unread-input allowance were added to
 scan output delays now count from the mean arrival, and every remaining failure is listed in
 ``signoff/pending``. Timing repair after routing (the ECO stage) has not run yet; its script exists but
 has not been exercised on this database. A second run with ``--record`` writes ``runs/signoff.csv``.
+
+Second run, with ``--record`` and the crossing schemes and unread-input allowance added to the
+configuration (same layout and RTL)::
+
+    SIGNOFF FAIL trg (not signed off): 24 passed; failed: slack, clocks, electrical, sdc;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Structure and crossings now pass. The four failures are those listed in ``signoff/pending``; the file
+was copied into that checkout after the run had started, so the run still reported them as failures
+rather than open items. Its figures are in ``runs/signoff.csv``.
