@@ -77,14 +77,15 @@
       "+test=workload",
       "+test=pipeline",
       "+test=program",
-      "+test=stages",
       "+test=disorder",
       "+test=fires",
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=resets",
-      "+test=clocks"
+      "+test=clocks",
+      "+test=storm",
+      "+test=far_stamps"
     ]
   },
   "spec": "doc/interface.rst",

@@ -54,10 +54,16 @@ for netlist in "$@"; do
     failed=$((failed + 1))
     continue
   fi
-  if ! vvp -n "$work/$name.vvp" > "$work/${name}_run.log" 2>&1; then
-    failed=$((failed + 1))
-  fi
-  grep -v '^warning: ce_in' "$work/${name}_run.log" | grep -v '^VCD\|^four_state_tb.sv' || true
+  for state in 0 1 2 3; do
+    if ! vvp -n "$work/$name.vvp" +divider=$state > "$work/${name}_${state}_run.log" 2>&1; then
+      failed=$((failed + 1))
+    fi
+    if ! grep -q "^four-state: divider state $state" "$work/${name}_${state}_run.log"; then
+      echo "four-state: $name, divider state $state gave no result, FAIL"
+      failed=$((failed + 1))
+    fi
+    grep -v '^warning: ce_in' "$work/${name}_${state}_run.log" | grep -v '^VCD\|^four_state_tb.sv' || true
+  done
   echo "four-state: $name took $((SECONDS - start)) s"
 done
 

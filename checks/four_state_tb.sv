@@ -2,11 +2,9 @@
 
 module four_state_tb;
 
-  localparam int TEST_HOLD_CYCLES = 8;     // clk_core cycles with test_mode high at power-up
   localparam int CORE_RESET_CYCLES = 16;   // minimum rst_core_n low time
   localparam int RING_RESET_CYCLES = 4;    // minimum rst_ring_n low time
-  localparam int CORE_SETTLE_CYCLES = 10;  // core-side outputs known this long after reset reaches the logic
-  localparam int RING_SETTLE_CYCLES = 3;   // ring output known this long after reset reaches the logic
+  localparam int RING_SETTLE_CYCLES = 3;   // ring output known this long after power-up
   localparam int RUN_CYCLES = 600;         // after rst_core_n rises, well past the table clear
 
   // PORTS
@@ -14,7 +12,7 @@ module four_state_tb;
   logic         clk_ring = 1'b0;
   logic         rst_core_n = 1'b0;
   logic         rst_ring_n = 1'b0;
-  logic         test_mode = 1'b1;
+  logic         test_mode = 1'b0;
   logic [9:0]   scan_out;
   logic         par_clk;
   logic         par0_ready;
@@ -55,24 +53,37 @@ module four_state_tb;
     .ring_out_data  (ring_out_data)
   );
 
+  // DIVIDER START STATE
+  // The divider flops have no reset, so that the divided clocks keep running through a core reset, and
+  // silicon powers them up at 0 or 1. A gate-level simulation cannot bring them out of X: the reset
+  // controller's divider hold has no known edge to start from while rst_core_n is low from time 0, so it
+  // is unknown until the controller's forced reset state has passed through it. The check therefore
+  // holds the divider's D pins at the state given by +divider=N (h is bit 0, q bit 1) until both hold
+  // flops are known, and the divider runs on its own from there, inside the reset. Every other flop
+  // starts unknown.
+  int divider_state = 0;
+
+  initial begin
+    void'($value$plusargs("divider=%d", divider_state));
+    force dut.\u_clocks/u_divider/h_reg .D = divider_state[0];
+    force dut.\u_clocks/u_divider/q_reg .D = divider_state[1];
+    do
+      @(negedge clk_core);
+    while ($isunknown({dut.\u_reset_ctrl/divider_hold_reg .QN, dut.\u_clocks/u_test_sync/g_stage3.stage3_reg .QN}));
+    release dut.\u_clocks/u_divider/h_reg .D;
+    release dut.\u_clocks/u_divider/q_reg .D;
+    $display("divider released at %0.1f ns", $realtime);
+  end
+
   // RESET SEQUENCE
-  // The divider flops have no reset. test_mode is held high for a few clk_core
-  // cycles at power-up, as the test synchronizer then holds the divider at zero.
-  // While test_mode is high every internal clock is the idle scan_clk, so both
-  // resets are counted from its fall.
+  // Both resets are low from time 0 for their minimum lengths, with test_mode low throughout, as in a
+  // chip's power-up. Every control output must be known when rst_core_n rises.
   logic core_check = 1'b0;
   logic ring_check = 1'b0;
   realtime release_time;
 
   initial begin
-    repeat (TEST_HOLD_CYCLES) @(negedge clk_core);
-    test_mode = 1'b0;
-
     fork
-      begin
-        repeat (CORE_SETTLE_CYCLES) @(negedge clk_core);
-        core_check = 1'b1;
-      end
       begin
         repeat (RING_SETTLE_CYCLES) @(negedge clk_ring);
         ring_check = 1'b1;
@@ -85,8 +96,20 @@ module four_state_tb;
         repeat (CORE_RESET_CYCLES) @(negedge clk_core);
         rst_core_n = 1'b1;
         release_time = $realtime;
+        core_check = 1'b1;
       end
     join
+  end
+
+  // First time at which each divided clock is known, for the log
+  realtime par_clk_known = 0;
+  realtime cap_clk_known = 0;
+
+  always @(negedge clk_core) begin
+    if (par_clk_known == 0 && !$isunknown(par_clk))
+      par_clk_known = $realtime;
+    if (cap_clk_known == 0 && !$isunknown(cap_clk))
+      cap_clk_known = $realtime;
   end
 
   // CONTROL OUTPUTS
@@ -135,6 +158,11 @@ module four_state_tb;
     repeat (RUN_CYCLES) @(negedge clk_core);
 
     failed = 0;
+    if (par_clk_known == 0 || cap_clk_known == 0)
+      $display("divided clocks never known");
+    else
+      $display("par_clk known from %0.1f ns, cap_clk from %0.1f ns, rst_core_n released at %0.1f ns", par_clk_known,
+               cap_clk_known, release_time);
     for (int i = 0; i < OUTPUTS; i++) begin
       if (unknown[i] == 0) begin
         $display("%-15s known, %b at the end", names[i], values[i]);
@@ -149,7 +177,7 @@ module four_state_tb;
     end else begin
       $display("parser ports ready %0.0f clk_core cycles after reset release", ready_time - release_time);
     end
-    $display("four-state: %0d samples, %0d failed", samples, failed);
+    $display("four-state: divider state %0d, %0d samples, %0d failed", divider_state, samples, failed);
     if (failed != 0) begin
       $fatal(1, "four-state check failed");
     end

@@ -88,8 +88,9 @@ section Verification.
        fast does the same slowly.
      - The current time takes each accepted timestamp, forwards or backwards, and counts clk_core cycles only between
        descriptors.
-     - the reference model follows the rule in every run; no directed run yet resets the core under stamps far from
-       zero (open)
+     - far_stamps bench run (a core reset alone in mid-traffic with stamps at 0xE0000000, 0xD0000000 and across
+       the 2^32 wrap, SYN and RST pairs 0.5 to 3 ms apart with the sweep visiting every set several times in
+       between). With a current time that only moves forward, the part at 0xD0000000 loses three fires.
    * - R2-2
      - medium
      - With a 122-unit window, a sweep visit between a port 0 packet that moves the current time and a late RST
@@ -175,17 +176,23 @@ section Verification.
        both L2 stages for about seven cycles at the start of a fire storm, while L3 to L7 still deliver six records.
        At intake depth 4 both queues fill and par_ready drops for a par_clk edge (about 61% of 1,000-cycle runs from
        an empty queue in a cycle model of the plan; 17% at depth 12).
-     - Not fixed in this RTL. Planned: hold L2 on a credit count, staged records plus descriptors in L3 to L7 above
-       eight.
-     - open; the fires bench run measures 1,000 descriptors per 1,000 cycles once the queue is full, and no run yet
-       measures the first cycles of a storm
+     - L2 is held on a credit count: the records staged, plus one for each descriptor that L2 issued in the last
+       four cycles, plus two for this cycle, against ENTRIES + 4. The bound of ten entries is proved.
+     - storm bench run (24 windows of 1,000 cycles from an empty fire queue, every descriptor firing, no par_clk
+       edge lost; the previous hold lost edges in 11 windows, 101 edges in all), ``make proofs`` (k-induction
+       on the staging count, and a counterexample at a limit of 15)
    * - R3-2
      - high
      - In a four-state simulation the divider flops have no reset and stay unknown through a core reset, so
        clk_half, clk_qtr, par_clk and cap_clk, and par_ready and cap_valid behind them, stay unknown.
-     - Not fixed in this RTL. The four-state check holds test_mode high for four clk_core cycles at power-up, which
-       clears the divider through its test hold. Planned: a four-cycle divider hold at the start of a core reset.
-     - four-state simulation of the own checks (with the power-up hold); open
+     - The reset controller holds the divider for four cycles at the start of every core reset, and the hold lets
+       a high phase finish and only stretches low phases, so the divider restarts from zero at a known cycle. In a
+       gate-level simulation the hold itself starts unknown while rst_core_n is low from power-up, so the netlist
+       check starts the divider flops at each of their four states, as silicon powers them up, until the hold
+       flops are known.
+     - core_reset and resets bench runs (every reset stretches each divided clock once, no phase or period
+       shorter than nominal, every rising edge on a clk_core edge), four-state check on the synthesized and
+       routed netlists from each divider start state
    * - R3-3
      - medium
      - The plan still described the producer's L6 computing the follower's flags, while the RTL computes them in the

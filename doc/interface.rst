@@ -153,9 +153,8 @@ so an entry freed in the core cycle just before a par_clk edge is counted at the
 condition on parN_valid or parN_desc between transfers.
 
 With both ports transferring at every par_clk edge and uniformly hashed flows, the block accepts 1,000 descriptors
-a 1,000 clk_core cycles and par_ready stays high. The one exception is the start of a burst in which every
-descriptor fires while the fire queue is not yet full, when par_ready can drop for a par_clk edge (see *Esbjerg-TRG
-plan*, section Known limitations). Descriptors of one port are looked up in the order of acceptance.
+a 1,000 clk_core cycles and par_ready stays high, whatever share of the descriptors fires. Descriptors of one port
+are looked up in the order of acceptance.
 
 .. list-table:: Descriptor
    :header-rows: 1
@@ -536,8 +535,10 @@ Fire path
   While the fire queue is full, all records in the staging buffer are dropped in that cycle and counted.
 - A record is dropped only while the fire queue is full. Behind the queue the record at the RAM output and the one
   on cap_data are held as well, so with cap_ready low the block keeps 66 records before it drops.
-- While more than two records are staged, both pipelines hold before the bank request, so the staging buffer does
-  not overflow.
+- Both pipelines hold before the bank request only when the staged records, the records that descriptors past
+  the bank request can still bring, and two more could exceed 14 with one record drained a cycle. The staging
+  buffer therefore never overflows, and the hold does not lower the throughput of a fire storm (see *Esbjerg-TRG
+  plan*, section Fire staging).
 - STATUS[1] shows the fire queue full, that is 64 records waiting in the queue RAM.
 
 Resets
@@ -564,6 +565,13 @@ and the clocks of the domains must run while they are low.
 
 rst_core_n alone leaves the ring node forwarding flits, and rst_ring_n alone leaves the lookup, parser and capture
 traffic and the registers untouched.
+
+par_clk and cap_clk run through a core reset except for one pause at its start. Counting clk_core edges from the
+fall of rst_core_n, the edges 9 to 12 carry no rising edge of either clock, and both restart together with a rising
+edge at edge 13 (one edge later each if the synchronizer resolves late). A cap_clk high phase in progress completes,
+low phases are stretched, and no phase or period is shorter than in normal running. At the minimum low time of
+rst_core_n, par_clk has at least six and cap_clk at least three rising edges between the pause and the release of
+their domains.
 
 Transfers at the edges of a reset
 ---------------------------------
@@ -604,8 +612,9 @@ Test mode
 =========
 
 - test_mode is static within a mode. In functional mode test_mode and scan_en are low.
-- Entry: when test_mode rises, each clock domain takes scan_clk through its mux at once. The divider is held at zero
-  three to five clk_core cycles later, so par_clk and cap_clk are low from then on, provided clk_core runs.
+- Entry: when test_mode rises, each clock domain takes scan_clk through its mux at once. The divider is held three
+  to five clk_core cycles later and is at zero one cycle after that at most, so par_clk and cap_clk are low from
+  then on, provided clk_core runs.
 - Shift: with scan_en high, ten chains shift on the rising edge of scan_clk from scan_in[i] to scan_out[i]. No chain
   crosses a clock domain.
 - Exit: scan_clk is held low and test_mode falls. The muxes return to the functional clocks while the divided clocks

@@ -136,13 +136,35 @@ reserve at the banks, which would sample every read one cycle earlier and make c
 Fire staging
 ------------
 
-Fired records enter a ten-entry staging buffer from L7, which drains one record a cycle into the fire queue. L2 of
-both pipelines holds while more than two records are staged. At the onset of a hold at most three are staged, and
-at most ten more can still come from L3 to L7 (two a cycle for five cycles) against five drains, so the peak is
-eight. A hold that is registered one cycle later adds two, which still fits in ten. While the fire queue is full,
-all staged records are dropped in that cycle and counted, so once the queue has filled, a sustained fire rate above
-the capture port's 0.25 records a core cycle drops records but does not hold L2. Before the queue has filled, the
-hold can act at the start of a fire storm (see Known limitations).
+Fired records enter a ten-entry staging buffer from L7, which drains one record a cycle into the fire queue. While
+the fire queue is full, all staged records are dropped in that cycle and counted, so once the queue has filled, a
+sustained fire rate above the capture port's 0.25 records a core cycle drops records but does not hold L2.
+
+L2 of both pipelines is held by a credit count kept in the staging buffer. At the end of each cycle it adds up:
+
+- the records that stay staged after this cycle's push and arrivals,
+- one record for each descriptor that L2 issued in the last four cycles (now in L3 to L6),
+- two records for the descriptors that L2 may issue in this cycle, unless L2 is already held.
+
+The registered hold is raised for the next cycle when the sum exceeds ENTRIES + 4 = 14. A descriptor issued in the
+next cycle reaches the buffer six cycles later, and each of those cycles drains at least one staged record (one
+pushed, or all dropped). The count after its arrival is therefore at most 14 + 2 - 6 = 10. The limit of 14 is
+exact: at 15 both pipelines can issue in every cycle after reset with every descriptor firing, and the count
+reaches 11 in the 16th cycle.
+
+The descriptors in flight come from the grants that ``trg_lookup`` reports on ``l2_issue``, delayed by four cycles
+in the staging buffer, because L3 to L7 have a fixed latency. While the queue is full only the two arrivals of the
+cycle stay staged and the sum cannot exceed 12, so the sum is built from flops alone and queue_full only gates the
+result. The hold logic is about 11 LVT cells after the flops (465 ps unplaced at SS in a trial mapping of the
+module). The staging buffer grows from 3,348 to 3,386 cells and from 653 to 661 flops in that mapping.
+
+In a fire storm the two ports together bring one descriptor a core cycle, which the drain matches, so the hold acts
+only on the bursts in which both pipelines catch up after a bank conflict. The storm bench run sees no lost par_clk
+edge in 24 windows of 500 edges at intake depth 4.
+
+``make proofs`` proves with k-induction that the count never exceeds ten, for any fire pattern, any sequence of
+queue_full and a reset in any cycle, with L3 to L7 modelled as the five-cycle delay that they are. The induction
+needs a depth of 11, and the proof runs at 20.
 
 Throughput
 ==========
@@ -156,8 +178,7 @@ Throughput
   synth-depth). Depth 4 is 3% over the planned 50,000, which we took as meeting the estimate. Registering the
   counter events and preparing each counter's upper increment in registers, which placed timing called for (run
   place-2), brought the count to 55,081 at depth 4, so the planned size is corrected to about 55,000 cells. Four entries
-  absorb the bursts of bank conflicts (measured by the workload bench run) but not the staging hold at the start of
-  a fire storm (see Known limitations).
+  absorb the bursts of bank conflicts and of the staging hold (measured by the workload and storm bench runs).
 - A descriptor costs one read and one write on its bank. With uniform hashing over eight banks the load is
   2 / 8 = 0.25 accesses a cycle per bank (25%). The sweep adds two accesses every SWEEP_INTERVAL cycles, which is
   negligible at the reset value.
@@ -413,7 +434,15 @@ Structure
 
 - clk_core enters mid-south and drives a root buffer. The core tree passes the test mux ``u_core_mux``.
 - The divider is two non-scan flops on raw clk_core, ``h <= ~h`` and ``q <= q ^ ~h``. The q flop changes only when h
-  rises, so each edge of clk_qtr falls on an edge of clk_half from any state. The divider is never stopped by reset.
+  rises, so each edge of clk_qtr falls on an edge of clk_half from any state.
+- While held, ``h <= 0`` and ``q <= q & h``. A high phase of q in progress completes, low phases are stretched, and
+  both flops are at zero within two held cycles from any state, unknown included. The hold input is the OR of the
+  test-mode hold and the reset controller's four-cycle hold at the start of a core reset. Any hold of three cycles
+  or more shortens no phase and no period of either clock, from any state and for any spacing of the holds (all
+  patterns enumerated). Both holds last at least four cycles.
+- The reset controller's hold leaves a flop at the end of the core tree and reaches the divider flops near the root
+  of clk_core, so the path loses most of the core insertion delay from its setup margin. It is timed normally and
+  has a single OR gate after the flop.
 - clk_half and clk_qtr are generated on ``u_half_buf`` and ``u_qtr_buf`` after the divider flops, then pass the test
   muxes ``u_half_mux`` and ``u_qtr_mux``. par_clk and cap_clk branch off before the muxes through ``u_par_buf`` and
   ``u_cap_buf``.
@@ -581,7 +610,7 @@ Core reset sequence
 Cycle 0 is the clk_core edge at which port_block rises, the third edge after rst_core_n falls (two for the
 synchronizer and one for the sequencer, or the fourth if the synchronizer resolves late). R is the edge at which
 rst_core falls, 3 to 7 edges after the pin rises (the synchronizer, then the next edge at which the divider
-reaches zero), and at least 8 edges after cycle 4.
+reaches zero), and at least 9 edges after cycle 4.
 
 .. list-table::
    :header-rows: 1
@@ -597,6 +626,11 @@ reaches zero), and at least 8 edges after cycle 4.
      - cap_valid is low after the next clk_qtr edge
    * - 4
      - rst_core, rst_half and rst_qtr rise, and core_ready is low from here at the latest
+   * - 5 to 8
+     - divider_hold is high. The divider samples it at edges 6 to 9, so clk_half is low from edge 6 and clk_qtr
+       from edge 6 or 7
+   * - 10
+     - clk_half and clk_qtr restart from zero with a common rising edge
    * - R
      - rst_core falls, the table clear starts (256 cycles, one set of all eight banks a cycle)
    * - R+8
@@ -617,8 +651,10 @@ are seen low at one clk_half and one clk_qtr edge before any domain enters reset
 in reset. At the minimum the three domain resets are high together for at least 16 + 2 - 4 - 4 = 10 clk_core cycles
 and the divided domains for at least 18. This clears what the reset must clear:
 
-- Clocks. The divider runs through reset, so the half and qtr domains get at least five and two edges inside the
-  core reset and two more qtr edges before they are released.
+- Clocks. Apart from the hold in cycles 5 to 8 the divider runs through reset. With R at least 14, the half and
+  qtr domains get at least two and one edges inside the core reset from edge 10 on, and four and two more before
+  they are released at R+8. One edge in reset clears their outputs. The hold also clears a divider that powers up
+  unknown in a four-state RTL simulation before rst_core_n rises.
 - Pipelines. L0 to L8, the history, the staging buffer and the queue pointers clear at the first edge of their
   domain's reset. The bank contents are cleared by the table clear, which takes 256 cycles after release.
 - Handshakes. The core half of the ring bridge clears at once. core_ready stays low through the clear (at least
@@ -686,11 +722,12 @@ Budgets
    * - cells
      - about 50,000, with INTAKE_DEPTH (4 to 12) set at first synthesis to come nearest
      - 51,469 at depth 4 at first synthesis, 53,993 at 6, 55,740 at 8, 59,964 at 12; 55,081 at depth 4 after the
-       counter change of run place-2, so the planned size is corrected to about 55,000
+       counter change of run place-2, so the planned size is corrected to about 55,000. 54,084 cells and 9,242
+       flops with the credit hold and the divider hold (13 flops more, ABC maps the rest smaller)
      - run synth-depth
    * - flops
      - about 12,000: intake 1,280 at depth 4, pipelines 3,200, update history 560, bank inputs 1,104, program store
-       1,536, fire staging 640, counters 528 with 176 holding flops, rest
+       1,536, fire staging 660, counters 528 with 176 holding flops, rest
      - 9,915 at depth 8, not yet split by unit
      - run synth-depth
    * - clk_half sinks
@@ -766,12 +803,8 @@ The following cases are not handled by this RTL and stay open.
 - SWEEP_INTERVAL above 262,000. The register takes 20 bits, and a larger value makes a pass longer than the
   0.537 s allowed in *Esbjerg-TRG interface*, section Expiry sweep. The hardware neither clamps nor flags it, so
   the limit is a rule for software.
-- Staging hold at the start of a fire storm. When every descriptor fires and the fire queue is not yet full, the
-  staging buffer takes two records a cycle and drains one, so the hold (more than two records staged) holds L2 for
-  about 7 cycles. At intake depth 4 par_ready can then drop for a par_clk edge. In a cycle model started from an
-  empty fire queue, about 61% of 1,000-cycle runs lose at least one edge, and 17% at depth 12. The fix planned is a
-  credit-based hold, raised while the staged records plus the descriptors in L3 to L7 exceed 8.
-- Divider in four-state simulation. The divider flops have no reset, so in a four-state simulation they and both
-  divided clocks stay unknown unless test_mode is held high for four clk_core cycles at power-up, which holds the
-  divider at zero through the test synchronizer. Our four-state check does this. The fix planned is a four-cycle
-  divider hold at the start of a core reset.
+- Divider in a four-state netlist simulation. With rst_core_n low from power-up, every signal of the reset
+  controller goes from unknown to a fixed value and keeps it, so in the cell models a hold that ends on its own is
+  never seen high, and the divider stays unknown. The RTL clears it through the hold. The four-state check of a
+  netlist therefore starts the two divider flops at each of their four states, as silicon powers them up, and
+  holds them there until the hold flops are known.

@@ -21,10 +21,15 @@ step() {
 CORES=${SIGNOFF_CORES:-8}
 
 # FUNCTION
-step function signoff run signoff/trg.toml -j "$CORES" --only lock,design,bench,mutants --out build/signoff/ci-function
+# Coverage runs from RTL freeze on.
+step function signoff run signoff/trg.toml -j "$CORES" --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step proofs make proofs
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step place make place NUM_THREADS="${NUM_THREADS:-8}"
+
+# FOUR-STATE RESET CHECK ON THE SYNTHESIZED NETLIST
+step four-state checks/four_state.sh build/trg/synth.v
 
 # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
 step early signoff run signoff/trg.toml -j "$CORES" --early build/trg/place.odb --out build/signoff/ci-early

@@ -38,20 +38,22 @@ module trg #(
   logic ring_clk;
   logic div_half;
   logic div_qtr;
+  logic divider_hold;
 
   trg_clocks u_clocks (
-    .clk_core_in (clk_core),
-    .clk_ring_in (clk_ring),
-    .scan_clk    (scan_clk),
-    .test_mode   (test_mode),
-    .clk_core    (core_clk),
-    .clk_half    (half_clk),
-    .clk_qtr     (qtr_clk),
-    .clk_ring    (ring_clk),
-    .par_clk     (par_clk),
-    .cap_clk     (cap_clk),
-    .div_half    (div_half),
-    .div_qtr     (div_qtr)
+    .clk_core_in  (clk_core),
+    .clk_ring_in  (clk_ring),
+    .scan_clk     (scan_clk),
+    .test_mode    (test_mode),
+    .divider_hold (divider_hold),
+    .clk_core     (core_clk),
+    .clk_half     (half_clk),
+    .clk_qtr      (qtr_clk),
+    .clk_ring     (ring_clk),
+    .par_clk      (par_clk),
+    .cap_clk      (cap_clk),
+    .div_half     (div_half),
+    .div_qtr      (div_qtr)
   );
 
   logic rst_core;
@@ -62,16 +64,17 @@ module trg #(
   logic clearing;
 
   trg_reset_ctrl u_reset_ctrl (
-    .clk_core   (core_clk),
-    .rst_core_n (rst_core_n),
-    .clearing   (clearing),
-    .div_half   (div_half),
-    .div_qtr    (div_qtr),
-    .rst_core   (rst_core),
-    .rst_half   (rst_half),
-    .rst_qtr    (rst_qtr),
-    .port_block (port_block),
-    .core_ready (core_ready)
+    .clk_core     (core_clk),
+    .rst_core_n   (rst_core_n),
+    .clearing     (clearing),
+    .div_half     (div_half),
+    .div_qtr      (div_qtr),
+    .rst_core     (rst_core),
+    .rst_half     (rst_half),
+    .rst_qtr      (rst_qtr),
+    .port_block   (port_block),
+    .core_ready   (core_ready),
+    .divider_hold (divider_hold)
   );
 
   logic rst_ring_sync;
@@ -159,6 +162,7 @@ module trg #(
 
   // LOOKUP PIPELINES AND BANKS
   logic         l2_hold;
+  logic [1:0]   l2_issue;
   logic [1:0]   fire_valid;
   logic [127:0] fire_record;
   logic [1:0]   ev_hit;
@@ -180,6 +184,7 @@ module trg #(
     .sweep_interval (sweep_interval),
     .sweep_wrap     (sweep_wrap),
     .l2_hold        (l2_hold),
+    .l2_issue       (l2_issue),
     .fire_valid     (fire_valid),
     .fire_record    (fire_record),
     .ev_hit         (ev_hit),
@@ -198,6 +203,7 @@ module trg #(
   trg_fire_stage u_fire_stage (
     .clk         (core_clk),
     .rst         (rst_core),
+    .l2_issue    (l2_issue),
     .fire_valid  (fire_valid),
     .fire_record (fire_record),
     .l2_hold     (l2_hold),

@@ -4,6 +4,7 @@ module trg_clocks (
   input  logic clk_ring_in,
   input  logic scan_clk,
   input  logic test_mode,
+  input  logic divider_hold,
   output logic clk_core,
   output logic clk_half,
   output logic clk_qtr,
@@ -17,7 +18,9 @@ module trg_clocks (
   // DIVIDER
   // The divider starts three raw clk_core edges after test_mode falls, so the
   // muxes below have settled on the divided clocks while these are still low.
+  // The reset controller holds it as well for a few cycles of each core reset.
   logic test_hold;
+  logic hold;
 
   trg_sync #(
     .STAGES (3)
@@ -27,9 +30,11 @@ module trg_clocks (
     .q   (test_hold)
   );
 
+  assign hold = test_hold | divider_hold;
+
   trg_clock_divider u_divider (
     .clk  (clk_core_in),
-    .hold (test_hold),
+    .hold (hold),
     .half (div_half),
     .qtr  (div_qtr)
   );

@@ -16,6 +16,7 @@ module trg_lookup (
   output logic          sweep_wrap,
   // fire staging and events
   input  logic          l2_hold,
+  output logic [1:0]    l2_issue,       // descriptors granted at L2 this cycle
   output logic [1:0]    fire_valid,
   output logic [127:0]  fire_record,
   output logic [1:0]    ev_hit,
@@ -100,6 +101,7 @@ module trg_lookup (
   assign head_pop = head_valid & l1_free;
   assign l2_load = l1_valid & (~l2_valid | grant);
   assign l3_load = grant | sweep_grant;
+  assign l2_issue = grant;
 
   // When L3 loads, it takes the sweep visit exactly when L2 is empty or held. Selecting the source with
   // that flop-based test leaves the grant to drive only the clock-gate enable.

@@ -347,8 +347,32 @@ module trg_tb;
       port_index[port] = flow_index(flow_hash(port_desc[port]));
   endfunction
 
+  // FIRE STORM WINDOW
+  bit  storm_open = 1'b0;
+  int  storm_edges = 0;
+  int  storm_lost = 0;                     // par_clk edges with either ready low
+  int  storm_lost_port [2] = '{0, 0};
+  int  storm_idle = 0;                     // edges at which a port offered nothing
+
+  function automatic void storm_edge();
+    storm_edges++;
+    if (!ready_seen[0] || !ready_seen[1])
+      storm_lost++;
+    for (int p = 0; p < 2; p++) begin
+      if (!ready_seen[p])
+        storm_lost_port[p]++;
+      if (!port_valid[p])
+        storm_idle++;
+    end
+  endfunction
+
   function automatic void parser_edge(real edge_time);
     bit take [2];
+    for (int p = 0; p < 2; p++)
+      if (ready_seen[p] && port_blocked(edge_time, PAR_BLOCK_LATENCY))
+        fail($sformatf("par%0d_ready high at a par_clk edge while the core is in reset or clearing", p));
+    if (storm_open)
+      storm_edge();
     for (int p = 0; p < 2; p++)
       take[p] = port_valid[p] && ready_seen[p];
     for (int p = 0; p < 2; p++)
@@ -363,9 +387,6 @@ module trg_tb;
     par1_desc = port_desc[1];
     ready_seen[0] = par0_ready;
     ready_seen[1] = par1_ready;
-    for (int p = 0; p < 2; p++)
-      if (ready_seen[p] && port_blocked(edge_time + 2.0 * core_period, PAR_BLOCK_LATENCY))
-        fail($sformatf("par%0d_ready high at a par_clk edge while the core is in reset or clearing", p));
     for (int p = 0; p < 2; p++)
       if (ready_seen[p] && ready_waiting[p] && !core_in_reset && edge_time > core_release_at)
         first_ready(p, edge_time);
@@ -434,6 +455,8 @@ module trg_tb;
   function automatic void capture_edge(real edge_time);
     bit offered = cap_valid_seen && !cap_ready_driven;
     bit [63:0] offered_data = cap_data_seen;
+    if (cap_valid_seen && port_blocked(edge_time, CAP_BLOCK_LATENCY))
+      fail("cap_valid high at a cap_clk edge while the core is in reset or clearing");
     if (cap_valid_seen && cap_ready_driven)
       take_capture(cap_data_seen, edge_time);
     cap_valid_seen = cap_valid;
@@ -442,8 +465,6 @@ module trg_tb;
       fail($sformatf("record %h withdrawn from the capture port before it was taken", offered_data));
     cap_ready_driven = $urandom_range(0, 99) < cap_ready_percent;
     cap_ready = cap_ready_driven;
-    if (cap_valid_seen && port_blocked(edge_time + 4.0 * core_period, CAP_BLOCK_LATENCY))
-      fail("cap_valid high at a cap_clk edge while the core is in reset or clearing");
   endfunction
 
   initial begin
@@ -455,14 +476,28 @@ module trg_tb;
   end
 
   // DIVIDED CLOCK MONITOR
+  // A core reset holds the divider for HOLD_CYCLES clk_core cycles, which stretches the divided clocks low.
+  // Outside that window every phase is exact, and inside it no phase may be shorter than nominal.
+  localparam int HOLD_CYCLES = 4;
+  localparam int HOLD_WINDOW = 20;         // clk_core cycles from the fall of rst_core_n to the end of the hold
+
   bit  clock_checking = 1'b0;
   bit  in_test = 1'b0;
+  bit  powered_up = 1'b0;
   real test_mode_rise = -1.0e9;
   real test_mode_fall = -1.0e9;
   real par_rise = -1.0;
   real cap_rise = -1.0;
+  real par_fall = -1.0;
+  real cap_fall = -1.0;
+  real par_stretch_end = -1.0;
+  real cap_stretch_end = -1.0;
   longint par_rises = 0;
   longint cap_rises = 0;
+  int  par_stretches = 0;
+  int  cap_stretches = 0;
+  int  par_stretches_before = 0;           // counts at the last fall of rst_core_n
+  int  cap_stretches_before = 0;
 
   function automatic bit on_core_edge(real at);
     real cycles = at / core_period - 0.5;
@@ -470,37 +505,71 @@ module trg_tb;
     return offset < 0.001 && offset > -0.001;
   endfunction
 
-  function automatic void divided_rise(string name, real at, real previous, real period);
+  // The power-up reset may start the controller anywhere, so the hold can come at any time before the first release
+  function automatic bit hold_window(real from, real to);
+    if (!powered_up)
+      return 1'b1;
+    return to > core_reset_at && from < core_reset_at + HOLD_WINDOW * core_period;
+  endfunction
+
+  function automatic bit divided_rise(string name, real at, real previous, real last_fall, int period, int high);
     real gap = at - previous;
+    bit stretched = 1'b0;
     if (!on_core_edge(at))
       fail($sformatf("%s rising edge at %0.3f ns is not on a clk_core rising edge", name, at));
     if (in_test && at > test_mode_rise + 8.0 * core_period)
       fail($sformatf("%s toggles while test_mode is high", name));
-    if (previous >= 0.0 && gap < period * core_period - 0.001)
+    if (previous < 0.0)
+      return 1'b0;
+    if (gap < period * core_period - 0.001)
       fail($sformatf("%s period %0.3f ns is short", name, gap));
-    if (previous >= 0.0 && gap > period * core_period + 0.001 && test_mode_fall < previous)
-      fail($sformatf("%s skipped an edge (gap %0.3f ns) outside test mode", name, gap));
+    if (test_mode_fall >= previous)
+      return 1'b0;
+    if (last_fall > previous && at - last_fall < (period - high) * core_period - 0.001)
+      fail($sformatf("%s low for %0.3f ns", name, at - last_fall));
+    if (gap > period * core_period + 0.001) begin
+      if (!hold_window(previous, at))
+        fail($sformatf("%s skipped an edge (gap %0.3f ns) outside test mode and the divider hold", name, gap));
+      if (gap > (period + HOLD_CYCLES) * core_period + 0.001)
+        fail($sformatf("%s stretched to %0.3f ns, more than the divider hold allows", name, gap));
+      stretched = 1'b1;
+    end
+    return stretched;
+  endfunction
+
+  function automatic void divided_fall(string name, real at, real last_rise, int high);
+    real width = at - last_rise;
+    if (!clock_checking || in_test || last_rise < 0.0)
+      return;
+    if (width < high * core_period - 0.001)
+      fail($sformatf("%s high for %0.3f ns", name, width));
+    if (width > high * core_period + 0.001 && (!hold_window(last_rise, at) ||
+                                               width > (high + HOLD_CYCLES) * core_period + 0.001))
+      fail($sformatf("%s high for %0.3f ns", name, width));
   endfunction
 
   always @(posedge par_clk) begin
-    if (clock_checking)
-      divided_rise("par_clk", $realtime, par_rise, 2.0);
+    if (clock_checking && divided_rise("par_clk", $realtime, par_rise, par_fall, 2, 1)) begin
+      par_stretches++;
+      par_stretch_end = $realtime;
+    end
     par_rise = $realtime;
     par_rises++;
   end
 
   // Entering test mode may cut a high phase short, so pulse widths are judged outside test mode only
   always @(negedge par_clk) begin
-    if (clock_checking && !in_test && par_rise >= 0.0 && ($realtime - par_rise > core_period + 0.001 ||
-                                              $realtime - par_rise < core_period - 0.001))
-      fail($sformatf("par_clk high for %0.3f ns", $realtime - par_rise));
+    divided_fall("par_clk", $realtime, par_rise, 1);
+    par_fall = $realtime;
   end
 
   always @(posedge cap_clk) begin
     real at;
     at = $realtime;
-    if (clock_checking)
-      divided_rise("cap_clk", at, cap_rise, 4.0);
+    if (clock_checking && divided_rise("cap_clk", at, cap_rise, cap_fall, 4, 2)) begin
+      cap_stretches++;
+      cap_stretch_end = at;
+    end
     cap_rise = at;
     cap_rises++;
     #0.001;
@@ -509,9 +578,8 @@ module trg_tb;
   end
 
   always @(negedge cap_clk) begin
-    if (clock_checking && !in_test && cap_rise >= 0.0 && ($realtime - cap_rise > 2.0 * core_period + 0.001 ||
-                                              $realtime - cap_rise < 2.0 * core_period - 0.001))
-      fail($sformatf("cap_clk high for %0.3f ns", $realtime - cap_rise));
+    divided_fall("cap_clk", $realtime, cap_rise, 2);
+    cap_fall = $realtime;
   end
 
   // TEST PROCEDURES
@@ -651,6 +719,8 @@ module trg_tb;
       real at = $realtime;
       rst_core_n = 1'b0;
       core_reset_at = at;
+      par_stretches_before = par_stretches;
+      cap_stretches_before = cap_stretches;
       core_in_reset = 1'b1;
       ready_waiting = '{1'b1, 1'b1};
       leftover = model.expected;
@@ -667,6 +737,7 @@ module trg_tb;
       rst_core_n = 1'b1;
       core_in_reset = 1'b0;
       core_release_at = at;
+      powered_up = 1'b1;
       model_active = 1'b1;
       u_ring.close_window(core_allow_window, at + ready_latest());
       u_ring.close_window(core_require_window, at + CLEAR_MIN * core_period);
@@ -721,9 +792,10 @@ module trg_tb;
       core_require_window = u_ring.open_window(1'b1, 10.0 * core_period + 3.0 * ring_period);
       ring_allow_window = u_ring.open_window(1'b0, 0.0);
       ring_require_window = u_ring.open_window(1'b1, 30.0);
+      // Divided clocks are judged from the end of the power-up divider hold
       fork
         begin
-          #(8.0 * core_period);
+          #((HOLD_WINDOW + 4) * core_period);
           clock_checking = 1'b1;
         end
       join_none
@@ -1198,7 +1270,7 @@ module trg_tb;
       longint base;
       int fires_before;
 
-      watchdog_ns = 200000.0;
+      watchdog_ns = 250000.0;
       start_run();
       u_ring.background_percent = 10;
       ring_write(ADDR_SWEEP, 32'd1);
@@ -1361,6 +1433,13 @@ module trg_tb;
       model.sweep_all(32'(1274700000));
       wait_records();
       check_counters("program");
+
+      // stage matrix from a clean table
+      core_reset_assert();
+      #(CORE_RESET_MIN * core_period);
+      core_reset_release();
+      wait_ports_ready();
+      stage_matrix();
     endtask
 
 
@@ -1420,12 +1499,9 @@ module trg_tb;
       return desc;
     endfunction
 
-    task automatic test_stages();
+    task automatic stage_matrix();
       bit [103:0] flows [2][8];
       longint stamp;
-      watchdog_ns = 150000.0;
-      start_run();
-      u_ring.background_percent = 10;
       ring_write(ADDR_SWEEP, 32'd1);
       for (int round = 0; round < 4; round++) begin
         for (int p = 0; p < 4; p++)
@@ -1727,6 +1803,213 @@ module trg_tb;
       $display("FIGURE frequent_fires_descriptors_per_kcycle %s", figure_text(rate));
     endtask
 
+    // FIRE STORM
+    // One flow a set, an aging limit of 0 and each window a few units after the last, so that every
+    // descriptor finds an invalid or aged way and fires.
+    function automatic void build_storm_pool(int size);
+      bit taken [SETS];
+      pool_key = new[size];
+      pool_index = new[size];
+      foreach (pool_key[i]) begin
+        do
+          pool_key[i] = random_key();
+        while (taken[key_index(pool_key[i])]);
+        pool_index[i] = key_index(pool_key[i]);
+        taken[pool_index[i]] = 1'b1;
+      end
+    endfunction
+
+    task automatic test_storm();
+      localparam int WINDOWS = 24;
+      localparam int WINDOW_EDGES = 500;
+      int windows_lost = 0;
+      int lost_total = 0;
+      longint dropped_before;
+
+      watchdog_ns = 300000.0;
+      start_run();
+      u_ring.background_percent = 10;
+      write_stage(0, 0, stage_word(8'h00, 8'h00, 2'd0, 14'd0, 16'd0));
+      enable_program(0, 0);
+      ring_write(ADDR_AGING, 32'd0);
+      traffic_mix = MIX_WORKLOAD;
+      stamp_scale = 1.0;
+
+      for (int w = 0; w < WINDOWS; w++) begin
+        if (model.expected.total > 0 || cap_valid_seen)
+          fail($sformatf("storm window %0d: fire queue not empty at the start", w));
+        build_storm_pool(600);
+        stamp_base = 64'(1000 + 10 * w) * UNIT - longint'($realtime);
+        dropped_before = dropped_expected;
+        storm_edges = 0;
+        storm_lost = 0;
+        storm_lost_port = '{0, 0};
+        storm_idle = 0;
+
+        // traffic from the next par_clk edge on, counted for 1,000 clk_core cycles
+        @(posedge par_clk);
+        port_random[0] = 1'b1;
+        port_random[1] = 1'b1;
+        @(posedge par_clk);
+        window_accepted = 0;
+        window_open = 1'b1;
+        storm_open = 1'b1;
+        repeat (WINDOW_EDGES) @(posedge par_clk);
+        storm_open = 1'b0;
+        window_open = 1'b0;
+
+        drain(1'b1);
+        check_counters($sformatf("storm window %0d", w), 1'b0);
+        if (storm_idle > 0)
+          fail($sformatf("bench scenario storm window %0d: ports offered nothing at %0d edges", w, storm_idle));
+        lost_total += storm_lost;
+        if (storm_lost > 0)
+          windows_lost++;
+        note($sformatf("window %0d: %0d of %0d par_clk edges lost (par0 %0d, par1 %0d), %0d descriptors, %0d records dropped",
+                       w, storm_lost, storm_edges, storm_lost_port[0], storm_lost_port[1], window_accepted,
+                       dropped_expected - dropped_before));
+      end
+
+      check_counters("storm");
+      $display("FIGURE storm_windows_with_lost_edges %0d", windows_lost);
+      $display("FIGURE storm_lost_edges %0d", lost_total);
+      if (windows_lost > 0)
+        fail($sformatf("par_ready low at %0d par_clk edges in %0d of %0d storm windows", lost_total, windows_lost,
+                       WINDOWS));
+    endtask
+
+    // FAR TIMESTAMPS ACROSS A CORE RESET
+    // The stamps run 64 times faster than the simulation, so 1 ms of timestamp takes 15,625 clk_core cycles
+    // and a sweep pass at SWEEP_INTERVAL 1 takes about 2,048.
+    localparam real FAR_SCALE = 64.0;
+    localparam longint MILLISECOND = 1000000;
+    localparam longint WRAP = 64'h1_0000_0000;
+
+    function automatic longint stamp_now();
+      return stamp_base + longint'($realtime * stamp_scale);
+    endfunction
+
+    task automatic configure_far_programs();
+      write_stage(0, 0, stage_word(SYN, SYN | ACK | RST, 2'd0, 14'd0, 16'd0));
+      write_stage(0, 1, stage_word(RST, RST, 2'd0, 14'd0, 16'd122));
+      enable_program(0, 1);
+      ring_write(ADDR_SWEEP, 32'd1);
+    endtask
+
+    // Background flows keep to sets of their own, so that the directed flows always find a free way
+    function automatic void build_far_pool(int size);
+      pool_key = new[size];
+      pool_index = new[size];
+      foreach (pool_key[i]) begin
+        pool_key[i] = fresh_key();
+        pool_index[i] = key_index(pool_key[i]);
+      end
+    endfunction
+
+    // Mid-traffic core reset at its minimum length, then the programs again
+    task automatic far_reset(bit [103:0] orphan);
+      send(0, orphan, stamp_now(), SYN, 16'd64);
+      wait_core($urandom_range(200, 400));
+      #($urandom_range(0, 999) / 1000.0 * core_period);
+      core_reset_assert();
+      #(CORE_RESET_MIN * core_period);
+      core_reset_release();
+      wait_ports_ready();
+      configure_far_programs();
+      send(1, orphan, stamp_now(), RST, 16'd64);
+    endtask
+
+    // SYN on five flows at syn_stamp or later, RST 0.5, 1, 1.5, 2.5 and 3 ms after it
+    task automatic far_pairs(string where, longint syn_stamp, output longint first_syn, output longint first_rst);
+      longint delay_us [5] = '{500, 1000, 1500, 2500, 3000};
+      bit [103:0] flow [5];
+      longint start;
+      int fires_before = model.fires_total;
+      while (stamp_now() < syn_stamp)
+        wait_core(16);
+      start = stamp_now();
+      first_syn = start;
+      foreach (flow[i]) begin
+        flow[i] = fresh_key();
+        send(i % 2, flow[i], start, SYN, 16'd64);
+      end
+      foreach (flow[i]) begin
+        while (stamp_now() < start + delay_us[i] * 1000)
+          wait_core(16);
+        if (i == 0)
+          first_rst = stamp_now();
+        send(1 - i % 2, flow[i], stamp_now(), RST, 16'd64);
+      end
+      wait_core(200);
+      wait_records();
+      if (model.fires_total - fires_before != 3)
+        fail($sformatf("bench scenario %s: model gives %0d fires, 3 intended", where, model.fires_total - fires_before));
+      note($sformatf("%s: SYN at %h, RST from %h, 3 fires of 5 pairs", where, 32'(first_syn), 32'(first_rst)));
+    endtask
+
+    // A flow at stage 1 left alone while the current time stands 32,771 units after its SYN stays active, and
+    // one unit more returns it to idle and marks it stale. An RST one span and five units after each SYN then
+    // shows the difference through the wrapped age.
+    task automatic sweep_ages();
+      bit [103:0] early = fresh_key();
+      bit [103:0] late = fresh_key();
+      longint start = (stamp_now() / UNIT + 2) * UNIT;
+      int fires_before = model.fires_total;
+      send(0, early, start, SYN, 16'd64);
+      send(1, late, start + UNIT, SYN, 16'd64);
+      settle();
+      send(0, fresh_key(), start + 32772 * UNIT, ACK, 16'd64);
+      wait_core(6500);
+      model.sweep_all(32'(start + 32772 * UNIT));
+      send(0, early, start + 65541 * UNIT, RST, 16'd64);
+      send(1, late, start + 65542 * UNIT, RST, 16'd64);
+      settle();
+      wait_records();
+      if (model.fires_total - fires_before != 1)
+        fail($sformatf("bench scenario sweep ages: model gives %0d fires, 1 intended", model.fires_total - fires_before));
+    endtask
+
+    // Stamps jump to base, and a core reset comes in mid-traffic before the pairs. Each part has its own
+    // background sets, so the sets of the last part, which the sweep may see far from the current time
+    // after the jump, are never used again.
+    task automatic far_part(string where, longint base, longint syn_stamp, output longint first_syn,
+                            output longint first_rst);
+      build_far_pool(400);
+      stamp_base = base - longint'($realtime * stamp_scale);
+      port_random[0] = 1'b1;
+      port_random[1] = 1'b1;
+      wait_core(200);
+      far_reset(fresh_key());
+      far_pairs(where, syn_stamp, first_syn, first_rst);
+    endtask
+
+    task automatic test_far_stamps();
+      longint syn_stamp;
+      longint rst_stamp;
+      watchdog_ns = 400000.0;
+      start_run();
+      u_ring.background_percent = 10;
+      configure_far_programs();
+      traffic_mix = MIX_RESET;
+      stamp_scale = FAR_SCALE;
+
+      far_part("from 0xE0000000", 64'hE000_0000, 0, syn_stamp, rst_stamp);
+
+      // A current time that only moved forward would stay near 0 here, 49,152 units ahead of the stamps
+      // and past the sweep age. At 0xE0000000 it would be 32,768 units ahead, just short of it.
+      far_part("from 0xD0000000", 64'hD000_0000, 0, syn_stamp, rst_stamp);
+
+      far_part("across the 2^32 wrap", WRAP - MILLISECOND, WRAP - 2 * MILLISECOND / 5, syn_stamp, rst_stamp);
+      if (syn_stamp >= WRAP || rst_stamp < WRAP)
+        fail("bench scenario across the 2^32 wrap: the first RST comes before the wrap");
+
+      port_random[0] = 1'b0;
+      port_random[1] = 1'b0;
+      drain();
+      sweep_ages();
+      check_counters("far timestamps");
+    endtask
+
     // RING
     task automatic test_ring();
       bit [7:0] unmapped [10] = '{8'h48, 8'h4F, 8'h50, 8'h7F, 8'h96, 8'h97, 8'hA0, 8'hC3, 8'hFE, 8'hFF};
@@ -1895,6 +2178,37 @@ module trg_tb;
       ids.delete();
     endtask
 
+    // A core reset from a running block holds the divider once, and both clocks restart on one edge from (0,0).
+    // Faults are collected and reported at the end of the run, so that the other checks still run.
+    int    holds_checked = 0;
+    int    hold_faults = 0;
+    string hold_fault_text = "";
+
+    function automatic void hold_fault(string text);
+      if (hold_faults == 0)
+        hold_fault_text = text;
+      hold_faults++;
+    endfunction
+
+    function automatic void check_divider_hold(string where);
+      int par_count = par_stretches - par_stretches_before;
+      int cap_count = cap_stretches - cap_stretches_before;
+      holds_checked++;
+      if (par_count != 1 || cap_count != 1)
+        hold_fault($sformatf("%s: par_clk stretched %0d and cap_clk %0d times, once each expected", where,
+                             par_count, cap_count));
+      else if (par_stretch_end != cap_stretch_end)
+        hold_fault($sformatf("%s: par_clk restarts at %0.3f ns and cap_clk at %0.3f ns after the divider hold",
+                             where, par_stretch_end, cap_stretch_end));
+    endfunction
+
+    function automatic void report_divider_holds();
+      if (hold_faults > 0)
+        fail($sformatf("divider hold wrong in %0d of %0d core resets, first %s", hold_faults, holds_checked,
+                       hold_fault_text));
+      note($sformatf("divider held once in each of %0d core resets", holds_checked));
+    endfunction
+
     task automatic test_core_reset();
       int ids [$];
       int reassert_after [6] = '{1, 3, 6, 9, 40, 200};
@@ -1919,6 +2233,7 @@ module trg_tb;
         #(CORE_RESET_MIN * core_period);
         core_reset_release();
         wait_ports_ready();
+        check_divider_hold($sformatf("core reset trial %0d", trial));
         cap_ready_percent = 100;
         wait_core(200);
         drain();
@@ -1952,6 +2267,7 @@ module trg_tb;
       wait_core(500);
       drain();
       check_counters("core reset");
+      report_divider_holds();
     endtask
 
     // RING RESET
@@ -2057,6 +2373,7 @@ module trg_tb;
           end
         join
         wait_ports_ready();
+        check_divider_hold($sformatf("both resets trial %0d", trial));
         wait_core(200);
         drain();
         check_ring_burst(ids, 1'b0);
@@ -2090,6 +2407,7 @@ module trg_tb;
         answer_time = $realtime;
         wait_core(CORE_RESET_MIN + 4);
         wait_ports_ready();
+        check_divider_hold($sformatf("write at ring cycle %0d", k));
         ring_read(addr, data);
         if (addr[0])
           value = {16'd0, value[15:0]};
@@ -2117,6 +2435,7 @@ module trg_tb;
       note($sformatf("writes around a core reset: %0d not ready, %0d done and cleared by the reset, %0d done after it",
                      write_refused, write_cleared, write_kept));
       reads_around_reset();
+      report_divider_holds();
     endtask
 
     // READS AROUND A CORE RESET
@@ -2156,6 +2475,7 @@ module trg_tb;
             reads_refused++;
           wait_core(CORE_RESET_MIN + 4);
           wait_ports_ready();
+          check_divider_hold($sformatf("read at ring cycle %0d, phase %0d", k, phase));
           ring_check(addr);
         end
       note($sformatf("reads around a core reset: %0d ok with the held value, %0d not ready", reads_ok, reads_refused));
@@ -2247,7 +2567,6 @@ module trg_tb;
       "workload": run.test_workload();
       "pipeline": run.test_pipeline();
       "program": run.test_program();
-      "stages": run.test_stages();
       "disorder": run.test_disorder();
       "fires": run.test_fires();
       "ring": run.test_ring();
@@ -2255,6 +2574,8 @@ module trg_tb;
       "ring_reset": run.test_ring_reset();
       "resets": run.test_resets();
       "clocks": run.test_clocks();
+      "storm": run.test_storm();
+      "far_stamps": run.test_far_stamps();
       default: fail({"unknown test ", test_name});
     endcase
     run.finish_run();
