@@ -55,8 +55,8 @@ module four_state_tb;
 
   // DIVIDER START STATE
   // The divider flops have no reset, so that the divided clocks keep running through a core reset, and
-  // silicon powers them up at 0 or 1. A gate-level simulation cannot bring them out of X: the reset
-  // controller's divider hold has no known edge to start from while rst_core_n is low from time 0, so it
+  // silicon powers them up at 0 or 1. A gate-level simulation cannot bring them out of X: the divider's
+  // reset hold has no known edge to start from while rst_core_n is low from time 0, so it
   // is unknown until the controller's forced reset state has passed through it. The check therefore
   // holds the divider's D pins at the state given by +divider=N (h is bit 0, q bit 1) until both hold
   // flops are known, and the divider runs on its own from there, inside the reset. Every other flop
@@ -69,7 +69,7 @@ module four_state_tb;
     force dut.\u_clocks/u_divider/q_reg .D = divider_state[1];
     do
       @(negedge clk_core);
-    while ($isunknown({dut.\u_reset_ctrl/divider_hold_reg .QN, dut.\u_clocks/u_test_sync/g_stage3.stage3_reg .QN}));
+    while ($isunknown({dut.\u_clocks/reset_hold_reg .QN, dut.\u_clocks/u_test_sync/g_stage3.stage3_reg .QN}));
     release dut.\u_clocks/u_divider/h_reg .D;
     release dut.\u_clocks/u_divider/q_reg .D;
     $display("divider released at %0.1f ns", $realtime);

@@ -3,8 +3,9 @@ Esbjerg-TRG design review
 =========================
 
 The plan was worked through case by case before design work, against the requirements only, and the faults that
-could be shown were fixed in the plan. A second set of cases (R2) followed on the same plan. Each row gives the
-failing case, the fix and the run that covers it. The bench runs and the models are described in *Esbjerg-TRG plan*,
+could be shown were fixed in the plan. A second set of cases (R2) followed on the same plan. Each change to the
+plan since (rows R3 after the trial netlist, rows R4 after the credit hold and the divider's reset hold) was worked
+through again in the same way. Each row gives the failing case, the fix and the run that covers it. The bench runs and the models are described in *Esbjerg-TRG plan*,
 section Verification.
 
 .. list-table::
@@ -214,3 +215,48 @@ section Verification.
        samples forces RESET whatever the state, and port_block follows the first sample.
      - four-state simulation of the own checks on the synthesized netlist, core_reset and resets bench runs (par_ready
        returns 256 to 270 cycles after release)
+   * - R4-1
+     - medium
+     - The credit limit of 14 and the four-cycle count of descriptors in flight hold only while a fire leaves L7
+       exactly five cycles after its L2 grant and l2_issue is the grant of the same cycle. With one more register
+       on that path (the read-data register that the plan keeps in reserve, or a registered l2_issue), a storm from
+       reset stages 11 records in cycle 15.
+     - l2_issue is the combinational grant. Assertions in the top level require every fire on either pipeline to
+       follow a grant on the same pipeline exactly five cycles earlier, so a change of the latency fails the bench.
+     - every bench run (fire latency assertions and the staging bound assertion), ``make proofs``
+   * - R4-2
+     - medium
+     - Every core reset now pauses par_clk and cap_clk at the ports for up to four clk_core cycles. The parser and
+       the capture controller see the pause, which the plan described only as an internal divider event.
+     - The pause is specified at the ports (cycles, restart edge, no shortened phase) and stated as a requirement on
+       the neighbours in the integration notes.
+     - core_reset and resets bench runs (each reset pauses each clock exactly once, no phase or period shorter than
+       nominal)
+   * - R4-3
+     - medium
+     - A hold of one or two cycles shortens a clk_qtr phase. A sequencer that restarted and cleared the hold on a
+       reset shorter than the minimum, or on a new reset during RELEASE or CLEAR, would give one.
+     - The hold is a pulse on the rise of rst_core stretched by a shift line that nothing clears, so a hold that has
+       started always lasts four cycles. The plan states it.
+     - resets bench run (resets at the minimum length, in mid-transfer, asserted again soon after a release, from
+       random start states), with the phase and period checks at the ports
+   * - R4-4
+     - low
+     - The hold flop was a scan flop on the muxed core clock while the divider runs on raw clk_core. Entering test
+       mode, it shifts on scan_clk before the test hold reaches the divider, and can put an edge in the divider
+       flops' setup window, which leaves a runt on par_clk.
+     - The hold flops moved into the clock block beside the divider, on raw clk_core and off the scan chains.
+     - scan chain report of the placed database (no flop of the clock block on a chain), crossings check of the
+       sign-off run
+   * - R4-5
+     - low
+     - The plan said every edge of clk_qtr falls on an edge of clk_half from any state, which a held divider breaks
+       (from (0,1) a held edge lets q fall while h stays low).
+     - The plan now says this holds while the divider runs. Every divided edge still falls on a clk_core edge.
+     - core_reset and resets bench runs (every rising edge of par_clk and cap_clk on a clk_core edge)
+   * - R4-6
+     - low
+     - The plan gave R at least 13 in one place and 14 in another, and a sum of 10 cycles with every domain in
+       reset. At the minimum reset length R is 17 for either resolution of the synchronizer.
+     - The plan gives R = 17 at the minimum length and the edges in reset that follow from it.
+     - resets bench run (minimum-length resets, par_ready back 256 to 270 cycles after release)

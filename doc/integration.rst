@@ -46,6 +46,9 @@ Clocks
 - par_clk and cap_clk are balanced inside the block to the port registers of their domains. The port budgets count
   from these pins, and the neighbours' own clock insertion counts against them.
 - In shift mode par_clk and cap_clk stop low (see Test mode).
+- Every core reset pauses par_clk and cap_clk once, for up to four clk_core cycles, a few cycles after rst_core_n
+  falls (see *Esbjerg-TRG interface*, section Resets). No phase or period is shortened. Logic of the parser or the
+  capture controller that runs on these clocks must accept the pause, or run on clocks of its own.
 - The chip SDC should declare par_clk and cap_clk as generated clocks at the block pins, divided by 2 and 4 from
   clk_core.
 
@@ -62,10 +65,12 @@ Resets
   within 8 clk_core cycles of clk_core starting with rst_core_n low. The parser and the capture controller must be
   held in reset, or ignore the ports, over that interval.
 - After shift mode, both resets must be applied before functional use.
-- In a four-state simulation of the chip the divider flops, which have no reset, stay unknown, and so do par_clk,
-  cap_clk and every divided domain. Hold test_mode high for at least four clk_core cycles at power-up, with
-  rst_core_n low, and count the minimum low times of both resets from the fall of test_mode. Silicon does not need
-  this, because the divider runs from any state.
+- In a four-state gate-level simulation of the chip the divider flops, which have no reset, stay unknown, and so do
+  par_clk, cap_clk and every divided domain, because the hold that clears them cannot become known while
+  rst_core_n is low from power-up. Start the flops ``u_clocks/u_divider/h_reg`` and ``q_reg`` at any value, for
+  example by forcing their D pins until ``u_clocks/reset_hold_reg`` is known, as the block's own four-state check
+  does. Silicon does not need this, because the divider runs from any state. An RTL simulation clears them through
+  the hold.
 
 Pins
 ====

@@ -434,15 +434,18 @@ Structure
 
 - clk_core enters mid-south and drives a root buffer. The core tree passes the test mux ``u_core_mux``.
 - The divider is two non-scan flops on raw clk_core, ``h <= ~h`` and ``q <= q ^ ~h``. The q flop changes only when h
-  rises, so each edge of clk_qtr falls on an edge of clk_half from any state.
+  rises, so while the divider runs each edge of clk_qtr falls on an edge of clk_half from any state.
 - While held, ``h <= 0`` and ``q <= q & h``. A high phase of q in progress completes, low phases are stretched, and
   both flops are at zero within two held cycles from any state, unknown included. The hold input is the OR of the
-  test-mode hold and the reset controller's four-cycle hold at the start of a core reset. Any hold of three cycles
+  test-mode hold and a four-cycle hold at the start of every core reset. Any hold of three cycles
   or more shortens no phase and no period of either clock, from any state and for any spacing of the holds (all
   patterns enumerated). Both holds last at least four cycles.
-- The reset controller's hold leaves a flop at the end of the core tree and reaches the divider flops near the root
-  of clk_core, so the path loses most of the core insertion delay from its setup margin. It is timed normally and
-  has a single OR gate after the flop.
+- The reset hold is a pulse of rst_core's rise stretched to four cycles by three more flops. These flops sit in
+  ``u_clocks`` beside the divider, on raw clk_core and off the scan chains, so that neither shifting nor scan_clk
+  can reach the divider when test mode is entered or left. They sample rst_core at the end of the core tree, a
+  timed path that loses most of the core insertion delay from its setup margin and has a single OR gate after the
+  last flop. A hold that has started always runs its four cycles, also when rst_core_n falls again soon after a
+  release.
 - clk_half and clk_qtr are generated on ``u_half_buf`` and ``u_qtr_buf`` after the divider flops, then pass the test
   muxes ``u_half_mux`` and ``u_qtr_mux``. par_clk and cap_clk branch off before the muxes through ``u_par_buf`` and
   ``u_cap_buf``.
@@ -609,8 +612,9 @@ Core reset sequence
 
 Cycle 0 is the clk_core edge at which port_block rises, the third edge after rst_core_n falls (two for the
 synchronizer and one for the sequencer, or the fourth if the synchronizer resolves late). R is the edge at which
-rst_core falls, 3 to 7 edges after the pin rises (the synchronizer, then the next edge at which the divider
-reaches zero), and at least 9 edges after cycle 4.
+rst_core falls, the first edge at which the divider reaches zero (edges 13, 17, 21 and so on after its restart at
+edge 10) at least three edges after the pin rises (the synchronizer, then the sequencer). At the minimum low time
+R is 17, whichever way the synchronizer resolves.
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +631,7 @@ reaches zero), and at least 9 edges after cycle 4.
    * - 4
      - rst_core, rst_half and rst_qtr rise, and core_ready is low from here at the latest
    * - 5 to 8
-     - divider_hold is high. The divider samples it at edges 6 to 9, so clk_half is low from edge 6 and clk_qtr
+     - the reset hold is high. The divider samples it at edges 6 to 9, so clk_half is low from edge 6 and clk_qtr
        from edge 6 or 7
    * - 10
      - clk_half and clk_qtr restart from zero with a common rising edge
@@ -648,11 +652,11 @@ reaches zero), and at least 9 edges after cycle 4.
 The minimum low time of rst_core_n is 16 clk_core cycles. It is the sum of four cycles for the synchronizer and
 port_block, four by which port_block precedes the domain resets (one clk_qtr period, so that par_ready and cap_valid
 are seen low at one clk_half and one clk_qtr edge before any domain enters reset) and eight for two clk_qtr periods
-in reset. At the minimum the three domain resets are high together for at least 16 + 2 - 4 - 4 = 10 clk_core cycles
-and the divided domains for at least 18. This clears what the reset must clear:
+in reset. At the minimum the three domain resets are high together from cycle 4 to R = 17, 13 clk_core cycles,
+and the divided domains for 21. This clears what the reset must clear:
 
-- Clocks. Apart from the hold in cycles 5 to 8 the divider runs through reset. With R at least 14, the half and
-  qtr domains get at least two and one edges inside the core reset from edge 10 on, and four and two more before
+- Clocks. Apart from the hold in cycles 5 to 8 the divider runs through reset. With R = 17 at the minimum, the
+  half and qtr domains get four and two edges inside the core reset from edge 10 on, and four and two more before
   they are released at R+8. One edge in reset clears their outputs. The hold also clears a divider that powers up
   unknown in a four-state RTL simulation before rst_core_n rises.
 - Pipelines. L0 to L8, the history, the staging buffer and the queue pointers clear at the first edge of their

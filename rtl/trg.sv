@@ -38,14 +38,14 @@ module trg #(
   logic ring_clk;
   logic div_half;
   logic div_qtr;
-  logic divider_hold;
+  logic rst_core;
 
   trg_clocks u_clocks (
     .clk_core_in  (clk_core),
     .clk_ring_in  (clk_ring),
     .scan_clk     (scan_clk),
     .test_mode    (test_mode),
-    .divider_hold (divider_hold),
+    .rst_core     (rst_core),
     .clk_core     (core_clk),
     .clk_half     (half_clk),
     .clk_qtr      (qtr_clk),
@@ -56,7 +56,6 @@ module trg #(
     .div_qtr      (div_qtr)
   );
 
-  logic rst_core;
   logic rst_half;
   logic rst_qtr;
   logic port_block;
@@ -73,8 +72,7 @@ module trg #(
     .rst_half     (rst_half),
     .rst_qtr      (rst_qtr),
     .port_block   (port_block),
-    .core_ready   (core_ready),
-    .divider_hold (divider_hold)
+    .core_ready   (core_ready)
   );
 
   logic rst_ring_sync;
@@ -212,6 +210,10 @@ module trg #(
     .queue_full  (queue_full),
     .dropped     (dropped)
   );
+
+  // The credit hold in the staging buffer counts each fire five cycles after its L2 grant.
+  fire_latency_0: assert property (@(posedge core_clk) disable iff (rst_core) fire_valid[0] |-> $past(l2_issue[0], 5));
+  fire_latency_1: assert property (@(posedge core_clk) disable iff (rst_core) fire_valid[1] |-> $past(l2_issue[1], 5));
 
   trg_fire_queue u_fire_queue (
     .clk_core    (core_clk),

@@ -4,7 +4,7 @@ module trg_clocks (
   input  logic clk_ring_in,
   input  logic scan_clk,
   input  logic test_mode,
-  input  logic divider_hold,
+  input  logic rst_core,
   output logic clk_core,
   output logic clk_half,
   output logic clk_qtr,
@@ -18,7 +18,6 @@ module trg_clocks (
   // DIVIDER
   // The divider starts three raw clk_core edges after test_mode falls, so the
   // muxes below have settled on the divided clocks while these are still low.
-  // The reset controller holds it as well for a few cycles of each core reset.
   logic test_hold;
   logic hold;
 
@@ -30,7 +29,26 @@ module trg_clocks (
     .q   (test_hold)
   );
 
-  assign hold = test_hold | divider_hold;
+  // RESET HOLD
+  // Held for four cycles from the cycle after rst_core rises, once the ports have been seen blocked, so
+  // that the divider restarts from zero at a known cycle of every core reset. Every hold lasts the full
+  // four cycles, because a hold of one or two cycles would let q rise again after a single low cycle.
+  // These flops run on the raw clock and stay off the scan chains like the divider, so that neither
+  // shifting nor the scan clock can reach the divider when test mode is entered or left.
+  logic       rst_core_last;
+  logic       reset_start;
+  logic [2:0] hold_line;
+  logic       reset_hold;
+
+  assign reset_start = rst_core & ~rst_core_last;
+
+  always_ff @(posedge clk_core_in) begin
+    rst_core_last <= rst_core;
+    hold_line     <= {hold_line[1:0], reset_start};
+    reset_hold    <= reset_start | (|hold_line);
+  end
+
+  assign hold = test_hold | reset_hold;
 
   trg_clock_divider u_divider (
     .clk  (clk_core_in),

@@ -9,8 +9,7 @@ module trg_reset_ctrl (
   output logic rst_half,
   output logic rst_qtr,
   output logic port_block,
-  output logic core_ready,
-  output logic divider_hold
+  output logic core_ready
 );
 
   // RESET REQUEST
@@ -130,23 +129,6 @@ module trg_reset_ctrl (
   assign rst_core   = state[2];
   assign rst_half   = state[1];
   assign rst_qtr    = state[1];
-
-  // DIVIDER HOLD
-  // Held for four cycles from the cycle after rst_core rises, once the ports have been seen blocked, so
-  // that the divider restarts from zero at a known cycle of every core reset. Every hold lasts the full
-  // four cycles, even when the reset is asserted again soon after a release, because a hold of one or
-  // two cycles would let q rise again after a single low cycle.
-  logic       rst_core_last;
-  logic       reset_start;
-  logic [2:0] hold_line;
-
-  assign reset_start = rst_core & ~rst_core_last;
-
-  always_ff @(posedge clk_core) begin
-    rst_core_last <= rst_core;
-    hold_line     <= {hold_line[1:0], reset_start};
-    divider_hold  <= reset_start | (|hold_line);
-  end
 
   // CORE READY
   always_ff @(posedge clk_core) begin
