@@ -143,28 +143,29 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.gds flow/layout_picture.py
 # shift constraints come from one more.
 views: $(BUILD_DIR)/views/trg.lef
 
-$(STAMPS)/views: $(BUILD_DIR)/final.odb FORCE
-	$(call stamp,views,$(BUILD_DIR)/final.odb $(SETUP) flow/views.tcl)
+$(STAMPS)/views: $(BUILD_DIR)/eco.odb FORCE
+	$(call stamp,views,$(BUILD_DIR)/eco.odb $(SETUP) flow/views.tcl)
 
 $(BUILD_DIR)/views/trg.lef: $(STAMPS)/views
 	@for corner in slow typical fast; do \
-	  echo "CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log"; \
-	  CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	  echo "STAGE=eco CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log"; \
+	  STAGE=eco CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
-	MODE=shift CORNER=typical $(OPENROAD) flow/views.tcl > $(LOGS)/views_shift.log 2>&1 || { tail -20 $(LOGS)/views_shift.log; exit 1; }
+	STAGE=eco MODE=shift CORNER=typical $(OPENROAD) flow/views.tcl > $(LOGS)/views_shift.log 2>&1 || { tail -20 $(LOGS)/views_shift.log; exit 1; }
 
 # ECO
-# A round of hold repair at the fast corner and one of slew, capacitance and setup repair at the slow
-# corner, each routed incrementally, then the final files again from the result.
-eco: $(BUILD_DIR)/eco.gds
+# Rounds of hold repair at the fast corner in the functional and shift modes, then one of slew,
+# capacitance and setup repair at the slow corner, each routed incrementally; then the final files
+# again from the result.
+eco: $(BUILD_DIR)/eco.gds $(BUILD_DIR)/eco.png
 
 $(STAMPS)/eco: $(BUILD_DIR)/final.odb FORCE
 	$(call stamp,eco,$(BUILD_DIR)/final.odb $(SETUP) flow/eco.tcl flow/finish.tcl)
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
-	@for corner in fast slow; do \
-	  echo "CORNER=$$corner $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$corner.log"; \
-	  CORNER=$$corner $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$corner.log 2>&1 || { tail -20 $(LOGS)/eco_$$corner.log; exit 1; }; \
+	@for round in hold_func hold_shift setup; do \
+	  echo "ROUND=$$round $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$round.log"; \
+	  ROUND=$$round $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$round.log 2>&1 || { tail -20 $(LOGS)/eco_$$round.log; exit 1; }; \
 	done
 	@for corner in slow fast; do \
 	  echo "STAGE=eco CORNER=$$corner $(OPENROAD) flow/finish.tcl > $(LOGS)/eco_final_$$corner.log"; \

@@ -5,19 +5,27 @@
 CHECK_THREADS ?= 4
 export CHECK_THREADS
 
-.PHONY: own-checks check-four-state check-slvt-share check-clock-pairs check-scan-flush
+.PHONY: own-checks check-four-state check-slvt-share check-clock-pairs check-scan-flush check-clock-tree
 
 own-checks:
-	@$(MAKE) --no-print-directory -k check-four-state check-slvt-share check-clock-pairs check-scan-flush
+	@$(MAKE) --no-print-directory -k check-four-state check-slvt-share check-clock-pairs check-scan-flush check-clock-tree
 
 check-four-state:
-	checks/four_state.sh $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.v
+	checks/four_state.sh $(BUILD_DIR)/synth.v $(BUILD_DIR)/eco.v
 
 check-slvt-share:
-	CHECK_DB=$(BUILD_DIR)/final.odb openroad -exit -no_init -threads $(CHECK_THREADS) checks/slvt_share.tcl
+	CHECK_DB=$(BUILD_DIR)/eco.odb openroad -exit -no_init -threads $(CHECK_THREADS) checks/slvt_share.tcl
 
 check-clock-pairs:
-	checks/clock_pairs.sh $(BUILD_DIR)/final.odb $(BUILD_DIR)/reports/clock_pairs.rst $(BUILD_DIR)/final
+	checks/clock_pairs.sh $(BUILD_DIR)/eco.odb $(BUILD_DIR)/reports/clock_pairs.rst $(BUILD_DIR)/eco
 
 check-scan-flush:
-	checks/scan_flush.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/reports/scan_chains.txt
+	checks/scan_flush.sh $(BUILD_DIR)/eco.v $(BUILD_DIR)/reports/scan_chains.txt
+
+# Insertion, skew and clock pin slew of the signed-off layout, in each mode at each corner
+check-clock-tree:
+	@status=0; for mode in func shift; do for corner in slow typical fast; do \
+	  MODE=$$mode CORNER=$$corner STAGE=eco openroad -exit -no_init -threads $(CHECK_THREADS) flow/check_clocks.tcl \
+	    > $(BUILD_DIR)/logs/eco_clocks_$${mode}_$$corner.log 2>&1 || status=1; \
+	  tail -8 $(BUILD_DIR)/logs/eco_clocks_$${mode}_$$corner.log; \
+	done; done; exit $$status

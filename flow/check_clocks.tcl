@@ -20,7 +20,7 @@ read_sdc constraints/$mode.sdc
 # divider and the test-mode synchronizer run on the raw clk_core ahead of the tree, since the
 # divided trees start at the divider, so they are listed apart and left out of clk_core's skew.
 set limits {clk_core {350 80} clk_half {420 80} clk_qtr {420 80} clk_ring {1000 80}}
-set generation {u_clocks/u_divider/* u_clocks/u_test_sync/*}
+set generation {u_clocks/*}
 set domain_file $reports/clock_domains_$corner.txt
 set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
 set groups {}

@@ -153,11 +153,28 @@ proc buffer_after {driver master x y name} {
   return $buffer
 }
 
+# A buffer right before one load pin, which alone moves to the buffer's output.
+proc buffer_before {load master x y name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$load getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $load disconnect
+  $load connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # FORWARDED CLOCKS
-# The branch from the forwarded-clock buffer to its port is cut into segments of about 40 um, and
-# buffers are added at its start until the port's clock arrives with the domain's mean register
-# arrival. Both sides share the path up to the generated-clock buffer, so the mixed corner latency
-# of a generated clock cancels.
+# The branch from the generated-clock buffer to the forwarded-clock buffer at the port is cut into
+# segments of about 40 um, and buffers are added at its start until the port's clock arrives with the
+# domain's mean register arrival. Only the forwarded-clock buffer's input moves onto the new chain, so
+# that the divided tree, which shares the generated-clock buffer, keeps its latency. Both sides share
+# the path up to that buffer, so the mixed corner latency of a generated clock cancels.
 proc balance_forwarded_clock {port domain corner} {
   global reports
   set block [ord::get_db_block]
@@ -165,24 +182,30 @@ proc balance_forwarded_clock {port domain corner} {
   set buffer BUFx4_ASAP7_75t_SL
   set port_net [[$block findBTerm $port] getNet]
   set port_driver [[$port_net getFirstOutput] getInst]
+  set kept [$port_driver isDoNotTouch]
+  $port_driver setDoNotTouch false
   if {![string match *_ASAP7_75t_SL [[$port_driver getMaster] getName]]} {
     $port_driver swapMaster [[ord::get_db] findMaster $buffer]
   }
   set start_inst [[[[$port_driver findITerm A] getNet] getFirstOutput] getInst]
 
-  # Segments
+  # Segments, inserted from the start so that each new one sits between the last and the port buffer
   lassign [[$start_inst findITerm Y] getAvgXY] ok from_x from_y
   lassign [[$port_driver findITerm A] getAvgXY] ok to_x to_y
   set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
   set segments [expr {int(ceil($length / 40.0))}]
-  for {set k $segments} {$k > 1} {incr k -1} {
-    set fraction [expr {($k - 1) / double($segments)}]
+  set head [$port_driver findITerm A]
+  for {set k 1} {$k < $segments} {incr k} {
+    set fraction [expr {$k / double($segments)}]
     set x [expr {($from_x + ($to_x - $from_x) * $fraction) / double($dbu)}]
     set y [expr {($from_y + ($to_y - $from_y) * $fraction) / double($dbu)}]
-    buffer_after [$start_inst findITerm Y] $buffer $x $y ${port}_wire_[expr {$k - 1}]
+    set inserted [buffer_before [$port_driver findITerm A] $buffer $x $y ${port}_wire_$k]
+    if {$k == 1} {
+      set head [$inserted findITerm A]
+    }
   }
 
-  # Delay
+  # Delay, at the start of the branch
   estimate_parasitics -placement
   set target [mean_clock_arrival $domain $corner]
   set latency [port_clock_latency $port $domain $corner]
@@ -191,15 +214,17 @@ proc balance_forwarded_clock {port domain corner} {
   set added 0
   while {$target - $latency > $step / 2 && $added < 40} {
     incr added
-    buffer_after [$start_inst findITerm Y] $buffer [expr {$from_x / double($dbu)}] [expr {$from_y / double($dbu)}] \
-      ${port}_delay_$added
+    set inserted [buffer_before $head $buffer [expr {$from_x / double($dbu)}] [expr {$from_y / double($dbu)}] \
+                    ${port}_delay_$added]
+    set head [$inserted findITerm A]
     estimate_parasitics -placement
     set previous $latency
     set latency [port_clock_latency $port $domain $corner]
     set step [expr {max(5.0, $latency - $previous)}]
   }
+  $port_driver setDoNotTouch $kept
   set line [format "%s: branch %.0f um in %d segments, %d delay buffers, port %.1f ps (from %.1f) against %s mean %.1f ps at %s" \
-              $port $length $segments $added $latency $before $domain $target $corner]
+              $port $length $segments $added $latency $before $domain [mean_clock_arrival $domain $corner] $corner]
   puts $line
   set handle [open $reports/forwarded_clocks.txt a]
   puts $handle $line
@@ -253,7 +278,7 @@ proc leaf_arrivals {clock corner} {
   set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
   dict for {pin corners} $pins {
     set name [get_full_name $pin]
-    if {[string match u_clocks/u_divider/* $name] || [string match u_clocks/u_test_sync/* $name]} continue
+    if {[string match u_clocks/* $name]} continue
     set net [[sta::sta_to_db_pin $pin] getNet]
     set time [expr {[dict get $corners $corner] * 1e12}]
     if {![dict exists $leaves $net] || $time > [dict get $leaves $net]} {
@@ -288,7 +313,7 @@ proc balance_leaves {clock corner window} {
       continue
     }
     dict for {net time} $early {
-      set count [expr {int(round(($latest - $window / 2.0 - $time) / $step))}]
+      set count [expr {int(floor(($latest - $window / 2.0 - $time) / $step))}]
       set driver [$net getFirstOutput]
       set master [[[$driver getInst] getMaster] getName]
       if {![string match BUF* $master]} {
@@ -332,4 +357,56 @@ proc report_clock_arrivals {stage} {
   }
   close $handle
   puts [read [open $reports/${stage}_clocks.txt]]
+}
+
+# ROOT PLACEMENT
+# Cells packed into the lowest core rows, centred on x (in database units), each on the first free
+# sites clear of the taps and of each other, and fixed there.
+proc place_near_pin {insts center_x} {
+  set block [ord::get_db_block]
+  set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      lappend taken [$inst getBBox]
+    }
+  }
+  set width 0
+  foreach inst $insts {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set row_index 0
+  set row [lindex $rows 0]
+  set site_width [[$row getSite] getWidth]
+  set x [expr {$center_x - $width / 4 / $site_width * $site_width}]
+  foreach inst $insts {
+    set master [$inst getMaster]
+    while 1 {
+      set row_box [$row getBBox]
+      set x [expr {[$row_box xMin] + ($x - [$row_box xMin] + $site_width - 1) / $site_width * $site_width}]
+      set y [$row_box yMin]
+      set x_end [expr {$x + [$master getWidth]}]
+      set clash 0
+      foreach box $taken {
+        if {$x < [$box xMax] && [$box xMin] < $x_end && $y < [$box yMax] && [$box yMin] < $y + [$master getHeight]} {
+          set clash 1
+          set x [$box xMax]
+          break
+        }
+      }
+      if {$clash} continue
+      if {$x_end - $center_x > $width / 2} {
+        incr row_index
+        set row [lindex $rows $row_index]
+        set x [expr {$center_x - $width / 4 / $site_width * $site_width}]
+        continue
+      }
+      break
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend taken [$inst getBBox]
+    set x $x_end
+  }
 }

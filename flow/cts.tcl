@@ -16,17 +16,25 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# CLOCK GENERATION CELLS
-# The divider's output inverters take SLVT like the rest of the clock, and the generated-clock
-# buffers grow to BUFx12 to drive the test mux and the forwarded branch together.
-foreach source {u_clocks/u_half_buf/u_cell u_clocks/u_qtr_buf/u_cell} {
-  foreach inst [clock_generation_path [get_pins $source/A]] {
-    set master [[$inst getMaster] getName]
-    if {[regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL slvt]} {
-      $inst swapMaster [[ord::get_db] findMaster $slvt]
-    }
+# CLOCK GATES
+# The wrappers' ICGx1 RVT gates sit between two tree levels and drive a subtree of up to 320
+# registers, so they take the x4 SLVT gate, which shortens the gated branches that set the
+# insertion delay.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
   }
-  [sta::sta_to_db_inst [get_cells $source]] swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+}
+
+# TEST MUX OUTPUTS
+# An AO22x2 mux cannot drive the trunk to the tree's root: on the divided clocks it took 107 ps into
+# 15 fF. Each mux gets a BUFx16f beside its output, which the tree builder then sees as the root.
+foreach mux {u_clocks/u_core_mux/u_cell u_clocks/u_half_mux/u_cell u_clocks/u_qtr_mux/u_cell} {
+  set output [[sta::sta_to_db_inst [get_cells $mux]] findITerm Y]
+  lassign [$output getAvgXY] ok x y
+  set dbu [$block getDbUnitsPerMicron]
+  buffer_after $output BUFx16f_ASAP7_75t_SL [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    clkbuf_mux_[lindex [split $mux /] 1]
 }
 
 # PINS HELD OFF THE TREE
@@ -36,7 +44,7 @@ foreach source {u_clocks/u_half_buf/u_cell u_clocks/u_qtr_buf/u_cell} {
 # test-mode synchronizer and the forwarded-clock buffers go back to their own nets at the root, and
 # each SRAM clock pin joins the leaf net of its nearest input register.
 set held {}
-foreach pin [get_pins {u_clocks/u_divider/*/CLK u_clocks/u_test_sync/*/CLK
+foreach pin [get_pins {u_clocks/*/CLK u_clocks/*/*/CLK
                        u_clocks/u_par_buf/u_cell/A u_clocks/u_cap_buf/u_cell/A}] {
   set iterm [sta::sta_to_db_pin $pin]
   lappend held [list $iterm [$iterm getNet]]
@@ -47,7 +55,9 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -fil
     lappend macro_pins [list [sta::sta_to_db_pin $pin] [macro_clock_candidates $pin]]
   }
 }
+# The root cells are dont_touch from placement on, which also bars the edit, so it is lifted meanwhile.
 foreach entry [concat $held $macro_pins] {
+  [[lindex $entry 0] getInst] setDoNotTouch false
   [lindex $entry 0] disconnect
 }
 
@@ -73,12 +83,17 @@ foreach inst $root_cells {
 foreach entry $held {
   lassign $entry iterm net
   $iterm connect $net
+  [$iterm getInst] setDoNotTouch true
 }
 connect_macro_clocks $macro_pins
 
 # The core clock pin drives the divider, the synchronizer and the core mux through one strong buffer
-# beside them, so that their clock pins see a sharp edge.
-lassign [pins_center [get_pins -of_objects [get_nets clk_core] -filter "direction == input"]] root_x root_y
+# at the pin, so that the port's driver sees only the buffer and the clock pins see a sharp edge.
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {max([$pin_box yMin], [$core_box yMin]) / double($dbu) + 1.0}]
 insert_buffer -net clk_core -buffer_cell $clock_root_buffer \
   -location [list $root_x $root_y] -buffer_name clkbuf_root_clk_core -net_name clk_core_root
 set_propagated_clock [all_clocks]

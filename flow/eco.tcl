@@ -1,7 +1,9 @@
+set round $::env(ROUND)
+set rounds {hold_func {final fast func} hold_shift {eco_hold_func fast shift} setup {eco_hold_shift slow func}}
+lassign [dict get $rounds $round] input corner mode
+set ::env(CORNER) $corner
 source flow/setup.tcl
 read_views
-set corner $::env(CORNER)
-set input [expr {$corner eq "fast" ? "final" : "eco_hold"}]
 read_db $build/$input.odb
 set block [ord::get_db_block]
 set_parasitics
@@ -10,25 +12,29 @@ set_dont_use $dont_use_cells
 remove_fillers
 
 # PARASITICS
-# Extracted afresh, since the slow round follows edits of the fast one. One corner a session, as
-# sign-off times it: the fast round repairs hold, the slow one slew, capacitance and setup.
+# Extracted afresh in every round, since each follows the edits of the one before. One corner and
+# one mode a session, as sign-off times them.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
-read_constraints
-report_stage_timing eco_${corner}_before
+read_sdc constraints/$mode.sdc
+report_stage_timing eco_${round}_before
 
-# ROUND
+# REPAIR
+# Hold at the fast corner in each mode, then slew, capacitance and setup at the slow corner. Core to
+# divided paths keep 20 ps of hold margin beyond the constraint, because the divided trees start at
+# the divider and their latency moves with the core tree's root.
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-if {$corner eq "fast"} {
-  set core_to_divided_margin 20
+if {$round eq "hold_func"} {
   foreach divided {clk_half clk_qtr par_clk cap_clk} {
-    set_clock_uncertainty -hold [expr {8 + $core_to_divided_margin}] -from [get_clocks clk_core] -to [get_clocks $divided]
+    set_clock_uncertainty -hold 28 -from [get_clocks clk_core] -to [get_clocks $divided]
   }
+  repair_timing -hold -hold_margin 5 -skip_last_gasp
+} elseif {$round eq "hold_shift"} {
   repair_timing -hold -hold_margin 5 -skip_last_gasp
 } else {
   repair_design
@@ -50,9 +56,8 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-global_route -end_incremental -congestion_report_file $reports/congestion_eco_$corner.rpt
-detailed_route -output_drc $reports/eco_${corner}_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_$round.rpt
+detailed_route -output_drc $reports/eco_${round}_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [drt::detailed_route_num_drvs]
 
 # FILL
@@ -60,7 +65,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-save_stage [expr {$corner eq "fast" ? "eco_hold" : "eco_route"}]
+save_stage [expr {$round eq "setup" ? "eco_route" : "eco_$round"}]
 if {$markers > 0} {
   error "detailed routing leaves $markers violations"
 }

@@ -53,6 +53,49 @@ sta::redirect_file_begin $reports/check_setup_place.txt
 check_setup -verbose -unconstrained_endpoints
 sta::redirect_file_end
 
+source flow/clock_tools.tcl
+
+# CLOCK GENERATION CELLS
+# The divider's output inverters take SLVT like the rest of the clock and grow to x3, and the
+# generated-clock buffers grow to BUFx12 to drive the test mux and the forwarded branch together.
+foreach source {u_clocks/u_half_buf/u_cell u_clocks/u_qtr_buf/u_cell} {
+  foreach inst [clock_generation_path [get_pins $source/A]] {
+    set master [[$inst getMaster] getName]
+    if {[string match INV* $master]} {
+      set master INVx3_ASAP7_75t_L
+    }
+    if {[regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL slvt]} {
+      $inst swapMaster [[ord::get_db] findMaster $slvt]
+    }
+  }
+  [sta::sta_to_db_inst [get_cells $source]] swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+}
+
+# CLOCK ROOT
+# The clock generation cells and the test muxes are fixed in the rows just above the clk_core pin,
+# where the clock plan puts the root. Left to the placer they drifted 90 um east toward the reset
+# controller, and every tree then started with that trunk. The forwarded-clock buffers stay free, so
+# that they are placed beside their ports at the end of their branches.
+set root_cells {}
+foreach cell [get_cells {u_clocks/*_reg* u_clocks/u_divider/* u_clocks/u_test_sync/* u_clocks/*/u_cell u_clocks/*/u_inv}] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ni $root_cells && ![string match *u_par_buf* [$inst getName]] && ![string match *u_cap_buf* [$inst getName]]} {
+    lappend root_cells $inst
+  }
+}
+foreach source {u_clocks/u_half_buf/u_cell u_clocks/u_qtr_buf/u_cell} {
+  foreach inst [clock_generation_path [get_pins $source/A]] {
+    if {$inst ni $root_cells} {
+      lappend root_cells $inst
+    }
+  }
+}
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+place_near_pin $root_cells [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+foreach inst $root_cells {
+  $inst setDoNotTouch true
+}
+
 # GLOBAL PLACEMENT
 # Timing-driven at a target density a little above the cells' share of the free rows.
 set free_area 0.0

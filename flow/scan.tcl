@@ -6,7 +6,7 @@
 # so that no chain ends on a metastable flop.
 proc scan_excluded {name} {
   set name [string map {\\/ /} $name]
-  foreach pattern {u_clocks/u_divider/* u_clocks/u_test_sync/* *stage1_reg*} {
+  foreach pattern {u_clocks/* *stage1_reg*} {
     if {[string match $pattern $name]} {
       return 1
     }

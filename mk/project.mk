@@ -15,12 +15,13 @@ ci:
 	@bash flow/ci.sh
 
 # The own checks and the sign-off run both run, and either failing fails the target.
-signoff: final eco
+signoff: eco views
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/trg.toml -j $(SIGNOFF_CORES) --out build/signoff/trg || status=1; \
+	signoff run signoff/trg.toml -D build=$(BUILD_DIR) -j $(SIGNOFF_CORES) --out build/signoff/trg || status=1; \
 	exit $$status
 
 -include checks/checks.mk
 
 include model/Makefile.inc
+include formal/Makefile.inc

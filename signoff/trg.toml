@@ -8,8 +8,8 @@ build = "build/trg"
 
 [files]
 synth = "$build/synth.v"
-odb = "$build/final.odb"
-gds = "$build/final.gds"
+odb = "$build/eco.odb"
+gds = "$build/eco.gds"
 
 # MODES
 [[mode]]
