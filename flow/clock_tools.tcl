@@ -182,8 +182,6 @@ proc balance_forwarded_clock {port domain corner} {
   set buffer BUFx4_ASAP7_75t_SL
   set port_net [[$block findBTerm $port] getNet]
   set port_driver [[$port_net getFirstOutput] getInst]
-  set kept [$port_driver isDoNotTouch]
-  $port_driver setDoNotTouch false
   if {![string match *_ASAP7_75t_SL [[$port_driver getMaster] getName]]} {
     $port_driver swapMaster [[ord::get_db] findMaster $buffer]
   }
@@ -222,7 +220,6 @@ proc balance_forwarded_clock {port domain corner} {
     set latency [port_clock_latency $port $domain $corner]
     set step [expr {max(5.0, $latency - $previous)}]
   }
-  $port_driver setDoNotTouch $kept
   set line [format "%s: branch %.0f um in %d segments, %d delay buffers, port %.1f ps (from %.1f) against %s mean %.1f ps at %s" \
               $port $length $segments $added $latency $before $domain [mean_clock_arrival $domain $corner] $corner]
   puts $line

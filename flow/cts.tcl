@@ -55,9 +55,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -fil
     lappend macro_pins [list [sta::sta_to_db_pin $pin] [macro_clock_candidates $pin]]
   }
 }
-# The root cells are dont_touch from placement on, which also bars the edit, so it is lifted meanwhile.
 foreach entry [concat $held $macro_pins] {
-  [[lindex $entry 0] getInst] setDoNotTouch false
   [lindex $entry 0] disconnect
 }
 
@@ -83,7 +81,6 @@ foreach inst $root_cells {
 foreach entry $held {
   lassign $entry iterm net
   $iterm connect $net
-  [$iterm getInst] setDoNotTouch true
 }
 connect_macro_clocks $macro_pins
 

@@ -1,5 +1,5 @@
 set round $::env(ROUND)
-set rounds {hold_func {final fast func} hold_shift {eco_hold_func fast shift} setup {eco_hold_shift slow func}}
+set rounds {setup {final slow func} hold_func {eco_setup fast func} hold_shift {eco_hold_func fast shift}}
 lassign [dict get $rounds $round] input corner mode
 set ::env(CORNER) $corner
 source flow/setup.tcl
@@ -21,9 +21,10 @@ read_sdc constraints/$mode.sdc
 report_stage_timing eco_${round}_before
 
 # REPAIR
-# Hold at the fast corner in each mode, then slew, capacitance and setup at the slow corner. Core to
-# divided paths keep 20 ps of hold margin beyond the constraint, because the divided trees start at
-# the divider and their latency moves with the core tree's root.
+# Slew, capacitance and setup at the slow corner first, then hold at the fast corner in each mode, so
+# that no later round removes a hold buffer that it cannot see. Core to divided paths keep 20 ps of
+# hold margin beyond the constraint, because the divided trees start at the divider and their latency
+# moves with the core tree's root.
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -65,7 +66,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-save_stage [expr {$round eq "setup" ? "eco_route" : "eco_$round"}]
+save_stage [expr {$round eq "hold_shift" ? "eco_route" : "eco_$round"}]
 if {$markers > 0} {
   error "detailed routing leaves $markers violations"
 }

@@ -92,9 +92,6 @@ foreach source {u_clocks/u_half_buf/u_cell u_clocks/u_qtr_buf/u_cell} {
 }
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 place_near_pin $root_cells [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-foreach inst $root_cells {
-  $inst setDoNotTouch true
-}
 
 # GLOBAL PLACEMENT
 # Timing-driven at a target density a little above the cells' share of the free rows.

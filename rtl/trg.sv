@@ -211,10 +211,6 @@ module trg #(
     .dropped     (dropped)
   );
 
-  // The credit hold in the staging buffer counts each fire five cycles after its L2 grant.
-  fire_latency_0: assert property (@(posedge core_clk) disable iff (rst_core) fire_valid[0] |-> $past(l2_issue[0], 5));
-  fire_latency_1: assert property (@(posedge core_clk) disable iff (rst_core) fire_valid[1] |-> $past(l2_issue[1], 5));
-
   trg_fire_queue u_fire_queue (
     .clk_core    (core_clk),
     .rst_core    (rst_core),

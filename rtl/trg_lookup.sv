@@ -284,6 +284,9 @@ module trg_lookup (
     assert property (@(posedge clk) disable iff (rst)
       !($past(head_pop[p], 7) && $past(l2_load[p], 6) && $past(grant[p], 5))
       || (l7_valid[p] && l7_bank[p] == $past(l2_bank[p], 5) && l7_set[p] == $past(l2_set[p], 5)));
+
+    // The staging buffer's credit count takes every fire to leave L7 five cycles after its L2 grant.
+    assert property (@(posedge clk) disable iff (rst) !fire_valid[p] || $past(grant[p], 5));
   end
 
 endmodule

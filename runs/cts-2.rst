@@ -43,8 +43,9 @@ cap_clk delay. The balance now moves only the forwarded-clock buffer's input.
 Fixes, in ``flow/place.tcl`` and ``flow/cts.tcl``:
 
 - The clock generation cells, the divider's hold flops and the test muxes are fixed in the lowest rows
-  above the clk_core pin before global placement, and kept dont_touch. The forwarded-clock buffers stay
-  free, so that they sit beside their ports.
+  above the clk_core pin before global placement. The forwarded-clock buffers stay free, so that they
+  sit beside their ports. (A first try also made the root cells dont_touch, which stopped placement's
+  buffering of rst_core at the hold flops' D pins with RSZ-3006.)
 - The clock gates take ICGx4 SLVT, each test mux output gets a BUFx16f beside it, and the root buffer sits
   at the pin.
 - Leaf balancing rounds the number of skew buffers down, so that it never lifts a leaf past the latest.
