@@ -154,16 +154,16 @@ $(BUILD_DIR)/views/trg.lef: $(STAMPS)/views
 	STAGE=eco MODE=shift CORNER=typical $(OPENROAD) flow/views.tcl > $(LOGS)/views_shift.log 2>&1 || { tail -20 $(LOGS)/views_shift.log; exit 1; }
 
 # ECO
-# A round of slew, capacitance and setup repair at the slow corner, then rounds of hold repair at the
-# fast corner in the functional and shift modes, each routed incrementally; then the final files again
-# from the result.
+# A functional round with both corners loaded (slew, capacitance and setup at the slow corner, hold at
+# the fast one), then a round of hold repair in shift mode at the fast corner, each routed
+# incrementally; then the final files again from the result.
 eco: $(BUILD_DIR)/eco.gds $(BUILD_DIR)/eco.png
 
 $(STAMPS)/eco: $(BUILD_DIR)/final.odb FORCE
 	$(call stamp,eco,$(BUILD_DIR)/final.odb $(SETUP) flow/eco.tcl flow/finish.tcl)
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
-	@for round in setup hold_func hold_shift; do \
+	@for round in func shift; do \
 	  echo "ROUND=$$round $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$round.log"; \
 	  ROUND=$$round $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$round.log 2>&1 || { tail -20 $(LOGS)/eco_$$round.log; exit 1; }; \
 	done

@@ -783,17 +783,27 @@ Verification
   interface leaves an order free.
 - The self-checking top-level testbench is written from the specification by someone other than the RTL's author.
   Its runs are workload (sustained traffic on both ports, throughput and activity for power), pipeline (same flow
-  back to back, forwarding, bank conflicts), program (program store, busy and draining rules), disorder (time, R,
-  span, sweep), fires (staging, queue, drops), ring (forwarding, statuses, busy), resets (each alone and both, at
-  minimum length, from a random start, in each cycle of a transfer between clocks) and clocks (divider from any
-  state, leaving reset and scan shift).
+  back to back, forwarding, bank conflicts), program (program store, busy and draining rules, stage words),
+  disorder (time, R, span, sweep), far_stamps (a core reset under timestamps far from zero), fires (staging, queue,
+  drops), storm (every descriptor firing from an empty fire queue), ring (forwarding, statuses, busy), core_reset,
+  ring_reset and resets (each alone and both, at minimum length, from a random start, in each cycle of a transfer
+  between clocks, with the port clocks checked through every reset) and clocks (divider from any state, leaving
+  reset and scan shift).
+- ``make proofs`` proves the staging bound by k-induction.
 - Two Murphi models run under ``make model``: the bank protocol between two pipelines and one bank with two flows in
   one set, and the L2 to L8 pipelines with the update history and the sweep, cycle by cycle. Each counterexample
   becomes a bench test.
 - Sign-off is the installed sign-off command on RTL and netlists. Our scripts add a scan shift simulation through
-  each chain, a four-state simulation in which no control output is unknown after reset (with test_mode high for
-  the first clk_core cycles, see Known limitations), insertion, skew and slew of each clock tree, the SLVT share,
-  and the floorplan and scan targets.
+  each chain, a four-state simulation in which no control output is unknown after reset (from each start state of
+  the divider, see Known limitations), insertion, skew and slew of each clock tree, the SLVT share, the worst
+  setup and hold for each pair of clocks, and the floorplan and scan targets.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``12f40bb``, after the credit-based staging hold, the divider's reset hold and the
+review of those changes. From here on every change to ``rtl/`` gives its reason from a report, a review or a
+failing test, in its commit and in the review table, and coverage is part of CI.
 
 Known limitations
 =================

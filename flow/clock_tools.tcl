@@ -171,7 +171,7 @@ proc buffer_before {load master x y name} {
 
 # FORWARDED CLOCKS
 # The branch from the generated-clock buffer to the forwarded-clock buffer at the port is cut into
-# segments of about 40 um, and buffers are added at its start until the port's clock arrives with the
+# segments of about 40 um by BUFx8 buffers, and BUFx4 buffers are added at its start until the port's clock arrives with the
 # domain's mean register arrival. Only the forwarded-clock buffer's input moves onto the new chain, so
 # that the divided tree, which shares the generated-clock buffer, keeps its latency. Both sides share
 # the path up to that buffer, so the mixed corner latency of a generated clock cancels.
@@ -197,7 +197,7 @@ proc balance_forwarded_clock {port domain corner} {
     set fraction [expr {$k / double($segments)}]
     set x [expr {($from_x + ($to_x - $from_x) * $fraction) / double($dbu)}]
     set y [expr {($from_y + ($to_y - $from_y) * $fraction) / double($dbu)}]
-    set inserted [buffer_before [$port_driver findITerm A] $buffer $x $y ${port}_wire_$k]
+    set inserted [buffer_before [$port_driver findITerm A] BUFx8_ASAP7_75t_SL $x $y ${port}_wire_$k]
     if {$k == 1} {
       set head [$inserted findITerm A]
     }
@@ -226,6 +226,93 @@ proc balance_forwarded_clock {port domain corner} {
   set handle [open $reports/forwarded_clocks.txt a]
   puts $handle $line
   close $handle
+}
+
+# FAR DRIVERS
+# The clock net repair leaves a few leaf buffers tens of um from every register they drive, at the
+# end of the wire that they were inserted to drive. Such a buffer moves to the middle of its
+# registers, so that the long wire carries one buffer input instead of a dozen clock pins.
+proc pull_far_drivers {max_distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match u_clocks/* [$inst getName]]} continue
+    set xs {}
+    set ys {}
+    set registers 1
+    foreach load [$net getITerms] {
+      if {$load eq $driver} continue
+      if {![is_register [$load getInst]]} {
+        set registers 0
+        break
+      }
+      lassign [$load getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$registers || ![llength $xs]} continue
+    set center_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set center_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [$driver getAvgXY] ok x y
+    set distance [expr {(abs($center_x - $x) + abs($center_y - $y)) / double($dbu)}]
+    if {$distance <= $max_distance} continue
+    $inst setLocation [expr {round($center_x)}] [expr {round($center_y)}]
+    puts "cts: [$inst getName] moved [format %.0f $distance] um to the middle of its [llength $xs] registers"
+  }
+}
+
+# GENERATION NETS
+# The divider's outputs feed the reset controller and the divider's own next state as well as the
+# generated-clock buffers. Hold repair on those data paths would put its buffers on the shared nets,
+# inside the divided clocks' source latency, so the data loads move behind a buffer of their own and
+# the nets of the generation path are made dont_touch.
+proc isolate_generation_nets {sources} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach source $sources {
+    set path [clock_generation_path [get_pins $source/A]]
+    foreach input [[lindex $path end] getITerms] {
+      if {[$input isInputSignal]} {
+        lappend path [[[$input getNet] getFirstOutput] getInst]
+      }
+    }
+    set members [concat $path [list [sta::sta_to_db_inst [get_cells $source]]]]
+    foreach inst $path {
+      set output "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output $iterm
+        }
+      }
+      set net [$output getNet]
+      set others {}
+      foreach load [$net getITerms] {
+        if {$load ne $output && [$load getInst] ni $members} {
+          lappend others $load
+        }
+      }
+      if {[llength $others]} {
+        lassign [$output getAvgXY] ok x y
+        set name gen_split_[incr count]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+        set branch [odb::dbNet_create $block ${name}_net]
+        foreach load $others {
+          $load disconnect
+          $load connect $branch
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+      }
+      $net setDoNotTouch true
+    }
+  }
+  puts "cts: $count divider output branches split off the generation nets"
 }
 
 # FAR SINKS
@@ -267,9 +354,9 @@ proc split_far_sinks {max_distance} {
 
 # LEAF BALANCE
 # The tree builder leaves the core tree's leaves spread over about 80 ps at the slow corner. Every
-# leaf net whose registers arrive more than the window ahead of the domain's latest gets buffers
-# after its driver, sized by the delay that one such buffer adds, in two passes. The divider and
-# the test-mode synchronizer at the root stay as they are.
+# leaf net whose registers arrive more than the window ahead of the domain's latest gets buffers in
+# front of its registers, sized by the delay that one buffer adds on the earliest leaf, in two
+# passes. The clock block's own flops at the root stay as they are.
 proc leaf_arrivals {clock corner} {
   set leaves {}
   set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
@@ -285,12 +372,32 @@ proc leaf_arrivals {clock corner} {
   return $leaves
 }
 
+# A buffer fed by a clock net that takes over only its register and macro clock pins, so that the
+# subtrees that branch off the same net keep their latency.
+proc buffer_sinks {net master x y name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal] || [regexp {^(BUF|INV|ICG)} [[[$load getInst] getMaster] getName]]} continue
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 proc balance_leaves {clock corner window} {
   global reports
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set step 0.0
   set added 0
-  for {set pass 0} {$pass < 2} {incr pass} {
+  for {set pass 0} {$pass < 3} {incr pass} {
     set leaves [leaf_arrivals $clock $corner]
     set latest [tcl::mathfunc::max {*}[dict values $leaves]]
     set early [dict filter $leaves script {net time} {expr {$time < $latest - $window}}]
@@ -302,23 +409,19 @@ proc balance_leaves {clock corner window} {
       set before [dict get $leaves $net]
       set driver [$net getFirstOutput]
       lassign [$driver getAvgXY] ok x y
-      buffer_after $driver [[[$driver getInst] getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
-        clkbuf_skew_${clock}_[incr added]
+      set leaf [buffer_sinks $net BUFx16f_ASAP7_75t_SL [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+                  clkbuf_skew_${clock}_[incr added]]
       estimate_parasitics -placement
-      set leaf [[[[ord::get_db_block] findInst clkbuf_skew_${clock}_$added] findITerm Y] getNet]
       set step [expr {max(5.0, [dict get [leaf_arrivals $clock $corner] $leaf] - $before)}]
       continue
     }
     dict for {net time} $early {
       set count [expr {int(floor(($latest - $window / 2.0 - $time) / $step))}]
       set driver [$net getFirstOutput]
-      set master [[[$driver getInst] getMaster] getName]
-      if {![string match BUF* $master]} {
-        set master BUFx16f_ASAP7_75t_SL
-      }
       lassign [$driver getAvgXY] ok x y
       for {set k 0} {$k < min($count, 6)} {incr k} {
-        buffer_after $driver $master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] clkbuf_skew_${clock}_[incr added]
+        set net [buffer_sinks $net BUFx16f_ASAP7_75t_SL [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+                   clkbuf_skew_${clock}_[incr added]]
       }
     }
     estimate_parasitics -placement

@@ -97,13 +97,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SKEW
-# Registers more than 60 um from their leaf buffer get their own, and leaves more than 40 ps ahead
-# of their domain's latest get delay at their driver.
+# Leaf buffers more than 40 um from the middle of their registers move there, registers more than
+# 60 um from their leaf buffer get their own, and leaves more than 40 ps ahead of their domain's
+# latest get delay at their driver.
+pull_far_drivers 40.0
 split_far_sinks 60.0
 estimate_parasitics -placement
 foreach clock {clk_core clk_half clk_qtr clk_ring} {
   balance_leaves $clock $corners 40.0
 }
+
+# DIVIDER OUTPUTS
+isolate_generation_nets {u_clocks/u_half_buf/u_cell u_clocks/u_qtr_buf/u_cell}
 
 # FORWARDED CLOCKS
 # par_clk and cap_clk leave the divided trees at the root, so their branches get the delay that the

@@ -1,7 +1,7 @@
 set round $::env(ROUND)
-set rounds {setup {final slow func} hold_func {eco_setup fast func} hold_shift {eco_hold_func fast shift}}
-lassign [dict get $rounds $round] input corner mode
-set ::env(CORNER) $corner
+set rounds {func {final {slow fast} func} shift {eco_func fast shift}}
+lassign [dict get $rounds $round] input round_corners mode
+set ::env(CORNER) [expr {[llength $round_corners] == 1 ? $round_corners : ""}]
 source flow/setup.tcl
 read_views
 read_db $build/$input.odb
@@ -12,35 +12,37 @@ set_dont_use $dont_use_cells
 remove_fillers
 
 # PARASITICS
-# Extracted afresh in every round, since each follows the edits of the one before. One corner and
-# one mode a session, as sign-off times them.
+# Extracted afresh in each round, since the second follows the edits of the first. ASAP7 has one rule
+# set, so both corners take the same SPEF, and the timer takes the extraction only through a SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_$round.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/eco_$round.spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 report_stage_timing eco_${round}_before
 
 # REPAIR
-# Slew, capacitance and setup at the slow corner first, then hold at the fast corner in each mode, so
-# that no later round removes a hold buffer that it cannot see. Core to divided paths keep 20 ps of
-# hold margin beyond the constraint, because the divided trees start at the divider and their latency
-# moves with the core tree's root.
+# The functional round loads both corners, so that slew, capacitance and setup are repaired at the
+# slow one and hold at the fast one without a hold buffer that breaks setup. With both loaded, a
+# divided clock takes the slow corner's latency up to its divider at the fast one as well, which asks
+# for more hold padding on core to divided paths than sign-off does, so no further margin is added
+# there. The shift round repairs hold alone, at the fast corner.
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-if {$round eq "hold_func"} {
-  foreach divided {clk_half clk_qtr par_clk cap_clk} {
-    set_clock_uncertainty -hold 28 -from [get_clocks clk_core] -to [get_clocks $divided]
-  }
-  repair_timing -hold -hold_margin 5 -skip_last_gasp
-} elseif {$round eq "hold_shift"} {
-  repair_timing -hold -hold_margin 5 -skip_last_gasp
-} else {
+if {$round eq "func"} {
   repair_design
   repair_timing -setup -skip_last_gasp
+  repair_timing -hold -hold_margin 5 -skip_last_gasp
+} else {
+  repair_timing -hold -hold_margin 5 -skip_last_gasp
 }
+report_stage_timing eco_${round}_after
 
 # Cells that the round left alone are locked through legalization, so that only new and resized
 # cells move.
@@ -66,7 +68,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-save_stage [expr {$round eq "hold_shift" ? "eco_route" : "eco_$round"}]
+save_stage [expr {$round eq "shift" ? "eco_route" : "eco_$round"}]
 if {$markers > 0} {
   error "detailed routing leaves $markers violations"
 }
