@@ -3,6 +3,7 @@
 # and parasitics. None of them builds its inputs: a missing input fails its check. Every check runs,
 # and own-checks fails if any of them failed.
 CHECK_THREADS ?= 4
+LAYOUT ?= eco
 export CHECK_THREADS
 
 .PHONY: own-checks check-four-state check-slvt-share check-clock-pairs check-scan-flush check-clock-tree
@@ -11,21 +12,21 @@ own-checks:
 	@$(MAKE) --no-print-directory -k check-four-state check-slvt-share check-clock-pairs check-scan-flush check-clock-tree
 
 check-four-state:
-	checks/four_state.sh $(BUILD_DIR)/synth.v $(BUILD_DIR)/eco.v
+	checks/four_state.sh $(BUILD_DIR)/synth.v $(BUILD_DIR)/$(LAYOUT).v
 
 check-slvt-share:
-	CHECK_DB=$(BUILD_DIR)/eco.odb openroad -exit -no_init -threads $(CHECK_THREADS) checks/slvt_share.tcl
+	CHECK_DB=$(BUILD_DIR)/$(LAYOUT).odb openroad -exit -no_init -threads $(CHECK_THREADS) checks/slvt_share.tcl
 
 check-clock-pairs:
-	checks/clock_pairs.sh $(BUILD_DIR)/eco.odb $(BUILD_DIR)/reports/clock_pairs.rst $(BUILD_DIR)/eco
+	checks/clock_pairs.sh $(BUILD_DIR)/$(LAYOUT).odb $(BUILD_DIR)/reports/clock_pairs.rst $(BUILD_DIR)/$(LAYOUT)
 
 check-scan-flush:
-	checks/scan_flush.sh $(BUILD_DIR)/eco.v $(BUILD_DIR)/reports/scan_chains.txt
+	checks/scan_flush.sh $(BUILD_DIR)/$(LAYOUT).v $(BUILD_DIR)/reports/scan_chains.txt
 
 # Insertion, skew and clock pin slew of the signed-off layout, in each mode at each corner
 check-clock-tree:
 	@status=0; for mode in func shift; do for corner in slow typical fast; do \
-	  MODE=$$mode CORNER=$$corner STAGE=eco openroad -exit -no_init -threads $(CHECK_THREADS) flow/check_clocks.tcl \
-	    > $(BUILD_DIR)/logs/eco_clocks_$${mode}_$$corner.log 2>&1 || status=1; \
-	  tail -8 $(BUILD_DIR)/logs/eco_clocks_$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner STAGE=$(LAYOUT) openroad -exit -no_init -threads $(CHECK_THREADS) flow/check_clocks.tcl \
+	    > $(BUILD_DIR)/logs/$(LAYOUT)_clocks_$${mode}_$$corner.log 2>&1 || status=1; \
+	  tail -8 $(BUILD_DIR)/logs/$(LAYOUT)_clocks_$${mode}_$$corner.log; \
 	done; done; exit $$status

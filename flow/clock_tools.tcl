@@ -171,8 +171,8 @@ proc buffer_before {load master x y name} {
 
 # FORWARDED CLOCKS
 # The branch from the generated-clock buffer to the forwarded-clock buffer at the port is cut into
-# segments of about 40 um by BUFx8 buffers, and BUFx4 buffers are added at its start until the port's clock arrives with the
-# domain's mean register arrival. Only the forwarded-clock buffer's input moves onto the new chain, so
+# segments of about 40 um by BUFx8 buffers, and BUFx4 buffers are added at its start until the
+# port's clock arrives with the domain's mean register arrival. Only the forwarded-clock buffer's input moves onto the new chain, so
 # that the divided tree, which shares the generated-clock buffer, keeps its latency. Both sides share
 # the path up to that buffer, so the mixed corner latency of a generated clock cancels.
 proc balance_forwarded_clock {port domain corner} {
@@ -316,8 +316,10 @@ proc isolate_generation_nets {sources} {
 }
 
 # FAR SINKS
-# The tree builder now and then clusters a lone register with a leaf tens of um away. Such a
-# register gets a buffer of its own beside it, fed from the net that feeds its leaf buffer.
+# The tree builder now and then clusters registers with a leaf tens of um away, typically the hash
+# registers of a pipeline stage, which sit by the banks. The far registers of a leaf share one buffer
+# at their middle, fed from the net that feeds the leaf buffer, so that the parent drives one long
+# wire per leaf instead of one per register.
 proc split_far_sinks {max_distance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -333,22 +335,33 @@ proc split_far_sinks {max_distance} {
         set parent [$input getNet]
       }
     }
+    set far {}
+    set xs {}
+    set ys {}
     foreach load [$net getITerms] {
       if {$load eq $driver || ![is_register [$load getInst]]} continue
       lassign [$load getAvgXY] ok load_x load_y
       if {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu) <= $max_distance} continue
-      set name clkbuf_far_[incr count]
-      set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
-      set own [odb::dbNet_create $block ${name}_net]
-      $own setSigType CLOCK
+      lappend far $load
+      lappend xs $load_x
+      lappend ys $load_y
+    }
+    if {![llength $far] || $parent eq "NULL"} continue
+    set center_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set center_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set name clkbuf_far_[incr count]
+    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+    set own [odb::dbNet_create $block ${name}_net]
+    $own setSigType CLOCK
+    foreach load $far {
       $load disconnect
       $load connect $own
-      [$buffer findITerm A] connect $parent
-      [$buffer findITerm Y] connect $own
-      $buffer setLocation $load_x $load_y
-      $buffer setPlacementStatus PLACED
-      puts "cts: [[$load getInst] getName] [format %.0f [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]] um from [[$driver getInst] getName], now on $name"
     }
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $own
+    $buffer setLocation [expr {round($center_x)}] [expr {round($center_y)}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [llength $far] registers [format %.0f [expr {(abs($center_x - $x) + abs($center_y - $y)) / double($dbu)}]] um from [[$driver getInst] getName], now on $name"
   }
 }
 

@@ -18,7 +18,7 @@ ci:
 signoff: eco views
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/trg.toml -D build=$(BUILD_DIR) -j $(SIGNOFF_CORES) --out build/signoff/trg || status=1; \
+	signoff run signoff/trg.toml -D build=$(BUILD_DIR) -D stage=$(LAYOUT) -j $(SIGNOFF_CORES) --out build/signoff/trg || status=1; \
 	exit $$status
 
 -include checks/checks.mk

@@ -2,14 +2,16 @@ include = "signoff/trg.limits.toml"
 design = "design.json"
 patience = 4
 
-# The build folder of the layout under judgement; a second one is named with -D build=...
+# The build folder and the stage of the layout under judgement; others are named with -D build=...
+# and -D stage=final (the routed database before the ECO)
 [vars]
 build = "build/trg"
+stage = "eco"
 
 [files]
 synth = "$build/synth.v"
-odb = "$build/eco.odb"
-gds = "$build/eco.gds"
+odb = "$build/$stage.odb"
+gds = "$build/$stage.gds"
 
 # MODES
 [[mode]]
