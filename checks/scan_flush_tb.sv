@@ -140,3 +140,21 @@ module ICGx1_ASAP7_75t_R (
 
   assign GCLK = CLK & enable_latched;
 endmodule
+
+// The flow swaps the wrappers' gates for the x4 SLVT gate, with the same function.
+module ICGx4_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+endmodule

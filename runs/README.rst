@@ -14,7 +14,13 @@ route-1            de65297   4       route      -106.0      -10,136     -53.4   
 signoff-1          de65297   4       sign-off   -106.0      n/a         -53.4       n/a    0       utilization 62.1%
 place-2            2e3d774   4       place      -271.5      -4,430      -13.9       n/a    n/a     51,175 cells
 place-2            f36d4ef   4       place      +19.8       0           -14.2       n/a    n/a     55,081 cells
+cts-2              f36d4ef   4       cts        n/a         n/a         n/a         n/a    n/a     clk_core 448 to 326 ps
+full-2             12f40bb   4       place      +34.1       0           -13.9       n/a    n/a     54,517 cells
+full-2             12f40bb   4       cts        +9.7        0           +1.4        n/a    n/a     +5,792 hold buffers
+full-2             12f40bb   4       route      -70.9       -3,039      -68.1       0      0       691,650 um of wire
+signoff-2          12f40bb   4       sign-off   -70.9       n/a         -80.4       n/a    0       utilization 62.4%
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
 Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
-``place-2.rst``. The sign-off figures of the recorded run are in ``signoff.csv``.
+``place-2.rst``, ``cts-2.rst``, ``full-2.rst``, ``signoff-2.rst``. The sign-off figures of the recorded
+run (signoff-2) are in ``signoff.csv``. The hold column of signoff-2 is the worst of both modes.

@@ -51,3 +51,72 @@ Two faults of the first tree of this run were fixed before routing:
 Leaf balancing now moves only register and macro clock pins. Before, it moved every load of a leaf
 net, so a delayed early leaf dragged the subtrees behind it, and clk_ring's skew stayed at 84 to 89 ps
 whatever was added.
+
+Routing and the final database
+------------------------------
+
+Detailed routing ended with 0 markers after the stubborn-tile iterations (about 50 minutes at eight
+threads, 25 GB). The final report, from our own extraction at one corner a session:
+
+====================  ==========  ==========  ==========
+corner                WNS (ps)    TNS (ps)    hold (ps)
+====================  ==========  ==========  ==========
+SS                    -70.9       -3,039      -34.3
+FF                    +303.4      0           -68.1
+====================  ==========  ==========  ==========
+
+The worst setup path again starts at the L4 hash registers of a pipeline, now one leaf buffer late
+instead of 148 ps. On the routed wires the clk_core tree lost its balance: the own check measures
+412.2 ps of insertion and 116.7 ps of skew at SS (351.4 ps and 38.5 ps on placement parasitics), and
+seven hash register clock pins behind a far-sink buffer are over the 60 ps slew bar. The divided
+trees meet 420 ps (clk_half 340.8 ps, clk_qtr 237.6 ps) and their skews are under 25 ps.
+
+ECO
+---
+
+``make eco`` started on the final database. The functional round, with both corners loaded, read
+-70.9 ps setup and -114.1 ps hold before repair (the fast corner takes the slow generated-clock
+latency in such a session) and estimated -26.4 ps and +5.0 ps after it. Its incremental detailed
+route then reported 2,006,597 markers at 60% after 20 minutes and 31 GB, which is not an incremental
+repair of a few hundred cells, so we stopped it. An earlier test of the same script on the routed
+database of route-1 had reached detailed routing normally. The cause is not yet known; the likely
+suspects are the fill cells taken out before the edits and the incremental global route, which
+may hand the router every net. No figure of this run comes from an ECO.
+
+Sign-off
+--------
+
+The full sign-off run on the final database (``-D stage=final``, recorded into ``signoff.csv``, record
+``signoff-2.rst``) ends SIGNOFF FAIL: 24 checks pass, gatesim fails, and slack, clocks and electrical
+are open with the figures above. The own checks, run on the same database with ``make own-checks
+LAYOUT=final``, pass the four-state check (both netlists, four divider start states), the SLVT share
+and the scan flush (10 chains, 3,884 shifts), and fail the clock tree (insertion, skew and pin slew of
+clk_core) and the clock pair table (clk_core to clk_core). The scan flush first failed to compile on
+the routed netlist, because its cell models lacked the ICGx4 gate that the flow now uses; the model
+was added.
+
+Clock pair table of the own check (``make own-checks LAYOUT=final``), worst slack in ps::
+
+    ===========
+    
+    Worst setup and hold slack in ps for each launch and capture clock in func mode, from
+    build/rel/final.odb with extracted parasitics (build/rel/final_CORNER.spef).
+    
+    ========  ========  ==========  =========  ==========  =========
+    Launch    Capture   Setup slow  Hold slow  Setup fast  Hold fast
+    ========  ========  ==========  =========  ==========  =========
+    clk_core  clk_core  -70.9       -34.3      303.4       -68.1
+    clk_core  clk_half  456.3       81.9       685.8       46.8
+    clk_core  clk_qtr   351.4       138.8      618.4       76.0
+    clk_core  clk_ring  711.2       -          854.0       -
+    clk_half  clk_core  426.3       40.7       671.4       -4.5
+    clk_half  clk_half  1593.3      21.7       1744.7      0.5
+    clk_half  par_clk   833.7       106.0      920.3       58.8
+    clk_qtr   clk_core  330.8       68.3       646.8       -1.5
+    clk_qtr   clk_qtr   3390.4      44.4       3601.2      3.0
+    clk_qtr   cap_clk   1492.4      42.2       1582.7      16.2
+    par_clk   clk_half  854.9       64.8       984.4       13.0
+    cap_clk   clk_qtr   1410.2      108.3      1609.6      46.2
+    clk_ring  clk_core  590.1       -          720.4       -
+    clk_ring  clk_ring  4485.3      27.1       4781.7      3.8
+    ========  ========  ==========  =========  ==========  =========

@@ -51,6 +51,14 @@ names = ["par0_desc[158]", "par0_desc[159]", "par1_desc[158]", "par1_desc[159]"]
 reason = "timestamp bits 31 and 30 reach no register: the current time, the time fields (bits 29 to 14) and the fire record (bits 29 to 0) all use the lower thirty bits"
 
 # CROSSINGS
+# The chain ends come first, so that a chain ending on a ring register is not taken for its qualified word.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flop of a scan chain drives its scan_out port, which carries no data in functional mode"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
@@ -80,9 +88,3 @@ scheme = "qualified"
 from = ["u_ring_bridge.hs_status_reg", "u_ring_bridge.hs_rdata_reg"]
 reason = "response words held stable while the acknowledge is high; the ring node loads them on its synchronized acknowledge"
 
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the last flop of a scan chain drives its scan_out port, which carries no data in functional mode"
