@@ -6,6 +6,8 @@ NUM_THREADS ?= 8
 INTAKE_DEPTH ?= 4
 CLOCK_PERIOD_PS ?= 1000
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# The database that the views, the own checks and sign-off judge: final (routed) or eco
+LAYOUT ?= final
 
 export BUILD_DIR FLOW_HOME PLATFORM_DIR NUM_THREADS INTAKE_DEPTH CLOCK_PERIOD_PS RTL_FILES
 
@@ -143,15 +145,15 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.gds flow/layout_picture.py
 # shift constraints come from one more.
 views: $(BUILD_DIR)/views/trg.lef
 
-$(STAMPS)/views: $(BUILD_DIR)/eco.odb FORCE
-	$(call stamp,views,$(BUILD_DIR)/eco.odb $(SETUP) flow/views.tcl)
+$(STAMPS)/views: $(BUILD_DIR)/$(LAYOUT).odb FORCE
+	$(call stamp,views,$(BUILD_DIR)/$(LAYOUT).odb $(SETUP) flow/views.tcl)
 
 $(BUILD_DIR)/views/trg.lef: $(STAMPS)/views
 	@for corner in slow typical fast; do \
-	  echo "STAGE=eco CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log"; \
-	  STAGE=eco CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	  echo "STAGE=$(LAYOUT) CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log"; \
+	  STAGE=$(LAYOUT) CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
-	STAGE=eco MODE=shift CORNER=typical $(OPENROAD) flow/views.tcl > $(LOGS)/views_shift.log 2>&1 || { tail -20 $(LOGS)/views_shift.log; exit 1; }
+	STAGE=$(LAYOUT) MODE=shift CORNER=typical $(OPENROAD) flow/views.tcl > $(LOGS)/views_shift.log 2>&1 || { tail -20 $(LOGS)/views_shift.log; exit 1; }
 
 # ECO
 # A functional round with both corners loaded (slew, capacitance and setup at the slow corner, hold at

@@ -3,7 +3,6 @@
 # and parasitics. None of them builds its inputs: a missing input fails its check. Every check runs,
 # and own-checks fails if any of them failed.
 CHECK_THREADS ?= 4
-LAYOUT ?= eco
 export CHECK_THREADS
 
 .PHONY: own-checks check-four-state check-slvt-share check-clock-pairs check-scan-flush check-clock-tree

@@ -14,8 +14,9 @@ early: $(BUILD_DIR)/place.odb
 ci:
 	@bash flow/ci.sh
 
-# The own checks and the sign-off run both run, and either failing fails the target.
-signoff: eco views
+# The own checks and the sign-off run both run, and either failing fails the target. They judge the
+# routed database; LAYOUT=eco judges the ECO's instead.
+signoff: $(BUILD_DIR)/$(LAYOUT).gds views
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run signoff/trg.toml -D build=$(BUILD_DIR) -D stage=$(LAYOUT) -j $(SIGNOFF_CORES) --out build/signoff/trg || status=1; \

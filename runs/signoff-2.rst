@@ -37,4 +37,5 @@ to scan_out[9] before the entry for chain ends could. The chain-end entry now co
 check reported that the pending row for the scan output delays no longer failed, and the row was
 removed. Both then passed in the recorded run.
 
-Not run: the ECO (see run full-2), the views, and gatesim after the gatesim failures were listed.
+Not run: the ECO (see run full-2), and gatesim again after its failures were listed. The hand-off views
+(``make views``) were built from the same database after this run.

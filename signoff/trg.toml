@@ -3,10 +3,10 @@ design = "design.json"
 patience = 4
 
 # The build folder and the stage of the layout under judgement; others are named with -D build=...
-# and -D stage=final (the routed database before the ECO)
+# and -D stage=eco (the ECO's database)
 [vars]
 build = "build/trg"
-stage = "eco"
+stage = "final"
 
 [files]
 synth = "$build/synth.v"

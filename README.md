@@ -69,11 +69,12 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian pac
     make bench          # sign-off's lock, design and bench checks
     make proofs         # the staging bound by k-induction
     make model          # Murphi models (outside CI)
-    make signoff        # everything to GDS, the ECO, the own checks and the full sign-off run (hours)
+    make signoff        # everything to GDS, the views, the own checks and the full sign-off run (hours)
 
-`make signoff` judges the ECO's database. `make own-checks LAYOUT=final` and `signoff run
-signoff/trg.toml -D stage=final` judge the routed database before the ECO, which is what run
-signoff-2 did. `BUILD_DIR=` and `-D build=` name another build folder.
+`make signoff` builds the routed database and its views and judges it with the own checks and the
+sign-off command, which is what run signoff-2 did. `LAYOUT=eco` (and `-D stage=eco` for a direct
+sign-off run) judges the ECO's database instead, once the ECO converges. `BUILD_DIR=` and `-D build=`
+name another build folder.
 
 Test command, which CI runs: `bash .ci/run`. It calls `make ci`: sign-off's lock, design, bench,
 coverage and mutant checks, the proofs, the flow through global placement with its constraint and
@@ -104,4 +105,3 @@ Open (each with its figure in `signoff/pending` or `doc/design_review.rst`):
   60 ps slew bar on the routed tree, after three attempts (runs cts-1, cts-2, full-2)
 - review findings not fixed in this RTL: W-3 (sweep starvation), W-4 (SWEEP_INTERVAL bound not
   enforced); the rate of lost par_clk edges from bank conflicts at depth 4 (R3-4)
-- the hand-off views have not been built from a routed database of the frozen RTL
