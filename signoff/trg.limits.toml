@@ -82,6 +82,11 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 # GOALS
+# The outline of the frozen RTL: 56% starting utilization at 1.6:1 gives a die of 233.334 x 146.610 um
+[[goal]]
+figure = "die_area_um2"
+max = 34210
+
 # descriptors accepted on both parser ports a 1,000 clk_core cycles, both ports offering at every par_clk edge
 [[goal]]
 figure = "bench_descriptors_per_kcycle"
