@@ -141,19 +141,41 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.gds flow/layout_picture.py
 	klayout -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@ -r flow/layout_picture.py
 
 # HAND-OFF VIEWS
-# Each corner's Liberty comes from a session of its own, so that no corner leaks into another; the
-# shift constraints come from one more.
-views: $(BUILD_DIR)/views/trg.lef
+# Each corner's SPEF and Liberty come from a session of its own, so that no corner leaks into another;
+# typical goes first, since it writes the abstract and the netlist, and the mode sessions read its SPEF.
+VIEWS := $(BUILD_DIR)/views
+VIEW_FILES := trg.gds trg.lef trg.v trg_func.sdc trg_shift.sdc $(foreach corner,slow typical fast,trg_$(corner).lib trg_$(corner).spef)
+
+views: $(VIEWS)/trg_shift.sdc $(VIEWS)/trg.gds
+	@cd $(VIEWS) && ls -l $(VIEW_FILES)
 
 $(STAMPS)/views: $(BUILD_DIR)/$(LAYOUT).odb FORCE
-	$(call stamp,views,$(BUILD_DIR)/$(LAYOUT).odb $(SETUP) flow/views.tcl)
+	$(call stamp,views,$(BUILD_DIR)/$(LAYOUT).odb $(SETUP) flow/views.tcl,LAYOUT=$(LAYOUT))
 
-$(BUILD_DIR)/views/trg.lef: $(STAMPS)/views
-	@for corner in slow typical fast; do \
+$(VIEWS)/trg_shift.sdc: $(STAMPS)/views
+	@for corner in typical slow fast; do \
 	  echo "STAGE=$(LAYOUT) CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log"; \
 	  STAGE=$(LAYOUT) CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done
-	STAGE=$(LAYOUT) MODE=shift CORNER=typical $(OPENROAD) flow/views.tcl > $(LOGS)/views_shift.log 2>&1 || { tail -20 $(LOGS)/views_shift.log; exit 1; }
+	@for mode in func shift; do \
+	  echo "STAGE=$(LAYOUT) MODE=$$mode CORNER=typical $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$mode.log"; \
+	  STAGE=$(LAYOUT) MODE=$$mode CORNER=typical $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$mode.log 2>&1 || { tail -20 $(LOGS)/views_$$mode.log; exit 1; }; \
+	done
+
+$(VIEWS)/trg.gds: $(BUILD_DIR)/$(LAYOUT).gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# GENERATED DOCUMENTS
+# Committed documents made from a build: RUN and RUN_COMMIT name the run of the database they describe.
+RUN ?= $(notdir $(BUILD_DIR))
+RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
+.PHONY: pin-order
+
+pin-order: $(BUILD_DIR)/$(LAYOUT).odb
+	CHECK_DB=$< PIN_ORDER_OUT=doc/pin_order.rst RUN='$(RUN)' RUN_COMMIT='$(RUN_COMMIT)' \
+	  $(OPENROAD) flow/pin_order.tcl > $(LOGS)/pin_order.log 2>&1 || { tail -20 $(LOGS)/pin_order.log; exit 1; }
+	@tail -1 $(LOGS)/pin_order.log
 
 # ECO
 # A functional round with both corners loaded (slew, capacitance and setup at the slow corner, hold at

@@ -5,21 +5,40 @@ set corner $::env(CORNER)
 set views $build/views
 file mkdir $views
 read_db $build/$stage.odb
-set_parasitics
-read_spef $build/${stage}_$corner.spef
-set ::clock_tree_built 1
 
-# The shift mode's constraints go out from a session of their own.
-if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
-  read_sdc constraints/shift.sdc
-  write_sdc -no_timestamp $views/trg_shift.sdc
+# HAND-OFF CONSTRAINTS
+# Each mode's SDC goes out from a session of its own, on the typical corner's parasitics, so that the
+# reference registers that the port delays name are those of the routed tree.
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+  set_parasitics
+  read_spef $views/trg_typical.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  write_sdc -no_timestamp $views/trg_$mode.sdc
   exit
 }
 
+# ABSTRACT AND NETLIST
+# Written before extraction, which drops the router's patches from the database.
+if {$corner eq "typical"} {
+  write_abstract_lef -bloat_occupied_layers $views/trg.lef
+  write_verilog -remove_cells [concat $fill_cells $tap_cell] $views/trg.v
+}
+
+# PARASITICS
+# ASAP7 has one extraction rule set, so each corner's SPEF holds the same values under its own name.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/trg_$corner.spef
+set_parasitics
+read_spef $views/trg_$corner.spef
+set ::clock_tree_built 1
+
 # CONSTRAINTS FOR THE MODEL
-# A copy of the functional constraints without the port driving cells: the timing model would
-# otherwise count the driving cell of the clock port into every arc, and the top would read the
-# block's hold about 25 ps better than flat timing does.
+# The functional constraints without any port driving cell. The timing model would otherwise count
+# the clock port's driver into every arc, and a data port's driver into that port's arcs, and the top,
+# which adds its own drivers, would read the block's hold about 25 ps better than flat timing does.
 set copies $build/views_sdc
 file mkdir $copies
 foreach name {clocks func} {
@@ -32,9 +51,3 @@ read_sdc $copies/func.sdc
 
 # One corner is loaded in this session, so its Liberty holds that corner's arcs alone.
 write_timing_model -library_name trg_$corner -cell_name trg $views/trg_$corner.lib
-
-if {$corner eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $views/trg.lef
-  write_verilog -remove_cells [concat $fill_cells $tap_cell] $views/trg.v
-  write_sdc -no_timestamp $views/trg_func.sdc
-}
