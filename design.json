@@ -79,13 +79,13 @@
       "+test=program",
       "+test=disorder",
       "+test=fires",
-      "+test=ring",
+      "+test=ring,ring_reset",
       "+test=core_reset",
-      "+test=ring_reset",
       "+test=resets",
       "+test=clocks",
       "+test=storm",
-      "+test=far_stamps"
+      "+test=far_stamps",
+      "+test=starve"
     ]
   },
   "spec": "doc/interface.rst",

@@ -151,13 +151,16 @@ section Verification.
      - None yet. A visit that has waited a few cycles could go ahead of the pipeline asking for its bank in the
        first cycle that bank has no write-back, which bounds its wait.
      - Murphi bank protocol model (counterexample: pipeline 1 takes every free cycle of the bank and the sweep waits
-       without bound); open, listed in the README
+       without bound); starve bench run (both ports on bank 5 at every edge, par_ready low at half the edges,
+       SWEEP_INTERVAL 24, each of the 2,048 visits of a pass seen at the ports through a flow whose age wraps if the
+       visit comes late; 0 of 2,048 in time on 12f40bb)
    * - W-4
      - medium
      - SWEEP_INTERVAL takes 20 bits. Above about 262,000 cycles a pass lasts longer than the 32,760 units that a way
        may wait after crossing the sweep threshold, and an age can wrap before the sweep sees it.
      - The interface specification limits the value to 262,000. The hardware does not enforce it.
-     - open, listed in the README
+     - ring bench run (261,999, 262,000, 262,001, 0xFFFFF and 0 read back, random values read back saturated, the
+       first visit after a write of 0xFFFFF falls between 261,900 and 262,100 cycles after the core reset)
    * - W-5
      - medium
      - The parser and capture budgets count from the par_clk and cap_clk pins with a zero minimum delay. A forwarded

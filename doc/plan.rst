@@ -785,10 +785,17 @@ Verification
   Its runs are workload (sustained traffic on both ports, throughput and activity for power), pipeline (same flow
   back to back, forwarding, bank conflicts), program (program store, busy and draining rules, stage words),
   disorder (time, R, span, sweep), far_stamps (a core reset under timestamps far from zero), fires (staging, queue,
-  drops), storm (every descriptor firing from an empty fire queue), ring (forwarding, statuses, busy), core_reset,
-  ring_reset and resets (each alone and both, at minimum length, from a random start, in each cycle of a transfer
-  between clocks, with the port clocks checked through every reset) and clocks (divider from any state, leaving
-  reset and scan shift).
+  drops), storm (every descriptor firing from an empty fire queue), ring (forwarding, statuses, busy, the
+  SWEEP_INTERVAL limit and the sweep pace at it), core_reset, ring_reset and resets (each alone and both, at minimum
+  length, from a random start, in each cycle of a transfer between clocks, with the port clocks checked through every
+  reset), clocks (divider from any state, leaving reset and scan shift) and starve (both ports on one bank with
+  both intake queues full, every sweep visit of a pass checked against its bound).
+- Sign-off allows twelve runs, so ring and ring_reset run in turn in one simulation (``+test=ring,ring_reset``). A
+  later test of a simulation starts from both resets.
+- The starve run sees a visit at the ports only through a flow whose age wraps when the visit comes late. The stair
+  of stamps is placed from the answer to the SWEEP_INTERVAL write and reaches the current time through the intake
+  queue, so a visit is seen as late only some tens of cycles past the bound of 21 cycles. At SWEEP_INTERVAL 24 a
+  longer wait merges visits, and a few merges put the rest of the pass late.
 - ``make proofs`` proves the staging bound by k-induction.
 - Two Murphi models run under ``make model``: the bank protocol between two pipelines and one bank with two flows in
   one set, and the L2 to L8 pipelines with the update history and the sweep, cycle by cycle. Each counterexample

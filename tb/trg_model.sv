@@ -37,6 +37,7 @@ package trg_model_pkg;
   localparam bit [31:0] ID_VALUE = 32'h5452_4731;
   localparam bit [15:0] AGING_RESET = 16'h7FFF;
   localparam bit [19:0] SWEEP_RESET = 20'd122070;
+  localparam bit [19:0] SWEEP_LIMIT = 20'd262000;
 
   typedef struct packed {
     bit [31:0] timestamp;
@@ -463,7 +464,7 @@ package trg_model_pkg;
         return ST_OK;
       end
       if (addr == ADDR_SWEEP) begin
-        sweep_interval = data[19:0];
+        sweep_interval = data[19:0] > SWEEP_LIMIT ? SWEEP_LIMIT : data[19:0];
         return ST_OK;
       end
       return ST_ERROR;
@@ -619,6 +620,11 @@ package trg_model_pkg;
         model.write(ADDR_PROG_CTRL + 8'd2, 32'h0) != ST_OK || !model.draining[2] ||
         model.write(8'h20, 32'h1234) != ST_BUSY || model.write(ADDR_ID, 32'h0) != ST_ERROR) begin
       $display("ERROR model: program change rules");
+      errors++;
+    end
+    void'(model.write(ADDR_SWEEP, 32'd262001));
+    if (model.sweep_interval != SWEEP_LIMIT) begin
+      $display("ERROR model: SWEEP_INTERVAL saturation");
       errors++;
     end
     return errors;

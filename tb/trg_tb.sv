@@ -133,6 +133,7 @@ module trg_tb;
   string    test_name = "workload";
   bit       failed = 1'b0;
   real      watchdog_ns = 200000.0;
+  real      test_started = 0.0;
   trg_model model = new();
   trg_model shadow = new();
   record_bag leftover = new();
@@ -159,8 +160,8 @@ module trg_tb;
   initial begin
     forever begin
       #1000.0;
-      if ($realtime > watchdog_ns)
-        fail($sformatf("watchdog: the run did not finish within %0.0f ns", watchdog_ns));
+      if ($realtime - test_started > watchdog_ns)
+        fail($sformatf("watchdog: test %s did not finish within %0.0f ns", test_name, watchdog_ns));
     end
   end
 
@@ -337,6 +338,10 @@ module trg_tb;
         port_valid[port] = 1'b1;
         port_desc[port] = entry.desc;
       end
+    end else if (starve_on) begin
+      port_valid[port] = 1'b1;
+      port_desc[port] = make_descriptor(starve_key[port][$urandom_range(0, starve_key[port].size() - 1)], 32'd0,
+                                        ACK, 16'd64);
     end else if (port_random[port]) begin
       if (random_descriptor(port, edge_time, desc)) begin
         port_valid[port] = 1'b1;
@@ -345,6 +350,39 @@ module trg_tb;
     end
     if (port_valid[port])
       port_index[port] = flow_index(flow_hash(port_desc[port]));
+  endfunction
+
+  // STARVE TRAFFIC
+  // Every descriptor goes to one bank, and the one waiting on a port takes the stamp of the moment at each
+  // edge, so that its stamp tells when it was accepted. The stamps climb a stair of one step an interval.
+  localparam int STAIR_STEP = 616;         // units
+
+  bit         starve_on = 1'b0;
+  bit [103:0] starve_key [2][$];
+  longint     starve_edges = 0;
+  longint     starve_blocked [2] = '{0, 0};
+  real        stair_from = 1.0e18;         // end of the first step
+  real        stair_period = 32.0;
+  longint     stair_base = 0;              // units
+
+  function automatic int stair_slot(real at);
+    if (at < stair_from)
+      return 0;
+    return $rtoi((at - stair_from) / stair_period) + 1;
+  endfunction
+
+  function automatic longint stair_unit(int slot);
+    return (stair_base + longint'(slot) * STAIR_STEP) % 65536;
+  endfunction
+
+  function automatic void starve_edge(real edge_time);
+    starve_edges++;
+    for (int p = 0; p < 2; p++) begin
+      if (!ready_seen[p])
+        starve_blocked[p]++;
+      if (port_valid[p])
+        port_desc[p][159:128] = 32'(stair_unit(stair_slot(edge_time)) * UNIT + $urandom_range(0, 9999));
+    end
   endfunction
 
   // FIRE STORM WINDOW
@@ -381,6 +419,8 @@ module trg_tb;
     for (int p = 0; p < 2; p++)
       if (!port_valid[p])
         next_entry(p, edge_time);
+    if (starve_on)
+      starve_edge(edge_time);
     par0_valid = port_valid[0];
     par0_desc = port_desc[0];
     par1_valid = port_valid[1];
@@ -669,6 +709,11 @@ module trg_tb;
       end
     endtask
 
+    task automatic wait_until(real at);
+      if (at > $realtime)
+        #(at - $realtime);
+    endtask
+
     task automatic settle(int cycles = 64);
       wait_ports_idle();
       wait_core(cycles);
@@ -788,6 +833,10 @@ module trg_tb;
     endtask
 
     task automatic start_run();
+      if (powered_up) begin
+        restart_run();
+        return;
+      end
       core_allow_window = u_ring.open_window(1'b0, 0.0);
       core_require_window = u_ring.open_window(1'b1, 10.0 * core_period + 3.0 * ring_period);
       ring_allow_window = u_ring.open_window(1'b0, 0.0);
@@ -810,6 +859,26 @@ module trg_tb;
       core_reset_release();
       wait_ports_ready();
       cap_ready_percent = 100;
+    endtask
+
+    // A later test of the same simulation starts from both resets, as a lone test starts from power-up
+    task automatic restart_run();
+      settle(32);
+      u_ring.wait_idle();
+      core_reset_assert();
+      align_ring();
+      ring_reset_assert();
+      #(100.0);
+      align_ring();
+      ring_reset_release();
+      u_ring.drop_pending();
+      align_ring();
+      align_ring();
+      #(0.3 * core_period);
+      core_reset_release();
+      wait_ports_ready();
+      cap_ready_percent = 100;
+      used_index.delete();
     endtask
 
     task automatic finish_run();
@@ -2010,6 +2079,124 @@ module trg_tb;
       check_counters("far timestamps");
     endtask
 
+    // SWEEP STARVATION
+    // Both ports send every descriptor to one bank at every par_clk edge, so both intake queues stay full and
+    // both L2 stages wait on that bank. At SWEEP_INTERVAL 24 a pass takes 2,048 intervals, and a visit that waits
+    // longer than the bound is merged with the next one, which puts every later visit of the pass late. Each set holds a flow
+    // at stage 1 whose stage time lies 65,000 units behind the stamps of the interval in which its visit falls
+    // due. The stamps step by 616 units at VISIT_BOUND cycles after each interval ends, so a visit served by
+    // then sees an age inside the sweep's range and makes the flow idle, and a later one sees an age that has
+    // wrapped and leaves the flow at stage 1. A probe two units after each stage time then fires only on a flow
+    // that its visit reached in time. The steps are placed from the answer to the write of SWEEP_INTERVAL and
+    // reach the current time only when a descriptor accepted after them leaves its intake queue, so a visit is
+    // seen as late only some tens of cycles past the bound.
+    localparam int STARVE_BANK = 5;
+    localparam int STARVE_INTERVAL = 24;
+    localparam int VISIT_BOUND = 21;       // 16 cycles at L2, then at most 5 of write-backs to the bank
+    localparam int STAIR_LEAD = 65000;     // units between a flow's stage time and the stamps of its interval
+
+    function automatic int visit_index(int visit);
+      return (visit % 8) * 256 + visit / 8;
+    endfunction
+
+    task automatic test_starve();
+      bit [103:0] flow [PASS_VISITS];
+      longint stage_unit [PASS_VISITS];
+      int visit_of [bit [31:0]];
+      bit served [PASS_VISITS];
+      int late [$];
+      real requested;
+      real answered;
+      longint blocked;
+      int quiet;
+
+      watchdog_ns = 300000.0;
+      start_run();
+      u_ring.background_percent = 10;
+      write_stage(0, 0, stage_word(SYN, SYN, 2'd0, 14'd0, 16'd0));
+      write_stage(0, 1, stage_word(RST, RST, 2'd0, 14'd0, 16'd32767));
+      write_stage(1, 0, stage_word(URG, URG, 2'd0, 14'd0, 16'd0));
+      enable_program(0, 1);
+      enable_program(1, 0);
+      stair_base = 20000;
+      stair_period = STARVE_INTERVAL * core_period;
+      stair_from = 1.0e18;
+
+      // one flow a set, in the order of the visits; no visit falls due before the interval is written
+      for (int visit = 0; visit < PASS_VISITS; visit++) begin
+        flow[visit] = key_at(visit_index(visit));
+        stage_unit[visit] = (stair_unit(visit) + 65536 - STAIR_LEAD) % 65536;
+        visit_of[key_hash(flow[visit])] = visit;
+        send(visit % 2, flow[visit], stage_unit[visit] * UNIT, SYN, 16'd64);
+      end
+      settle();
+
+      // eight flows a port in sets of the starved bank, beside the flows that wait there
+      starve_key[0].delete();
+      starve_key[1].delete();
+      for (int i = 0; i < 16; i++) begin
+        int visit = (16 * i + 3) * 8 + STARVE_BANK;
+        starve_key[i / 8].push_back(key_at(visit_index(visit), flow[visit]));
+      end
+      starve_edges = 0;
+      starve_blocked = '{0, 0};
+      starve_on = 1'b1;
+      wait_core(400);
+
+      // The first visit falls due in the cycle after the write lands, which is before its answer arrives
+      after_ring_drive();
+      requested = $realtime;
+      ring_write(ADDR_SWEEP, STARVE_INTERVAL);
+      answered = $realtime;
+      stair_from = answered + (1 + VISIT_BOUND) * core_period;
+      wait_until(stair_from + (PASS_VISITS + 3) * stair_period);
+      starve_on = 1'b0;
+      wait_ports_idle();
+      blocked = starve_blocked[0] + starve_blocked[1];
+      note($sformatf("par_ready low at %0d of %0d port edges under starve traffic", blocked, 2 * starve_edges));
+      if (blocked * 2 < starve_edges)
+        fail("bench scenario starve: the intake queues were not backlogged");
+
+      // no visit during the probes
+      ring_write(ADDR_SWEEP, SWEEP_LIMIT);
+      settle(100);
+      visit_found.delete();
+      for (int visit = 0; visit < PASS_VISITS; visit++) begin
+        longint stamp = ((stage_unit[visit] + 2) % 65536) * UNIT;
+        visit_bag.add(fire_record(32'(stamp), 2'd1, key_hash(flow[visit])));
+        send(visit % 2, flow[visit], stamp, URG, 16'd64);
+        send_idle(visit % 2, 4);
+      end
+      settle(400);
+      wait_records();
+      quiet = 0;
+      while (visit_bag.total > 0 && quiet < 1000) begin
+        int found = visit_found.size();
+        wait_core(100);
+        quiet = visit_found.size() == found ? quiet + 100 : 0;
+      end
+
+      foreach (visit_found[i])
+        served[visit_of[visit_found[i][31:0]]] = 1'b1;
+      foreach (served[visit])
+        if (!served[visit])
+          late.push_back(visit);
+      note($sformatf("%0d of %0d sweep visits served within %0d cycles of falling due (the write of SWEEP_INTERVAL took %0.0f ns)",
+                     PASS_VISITS - late.size(), PASS_VISITS, VISIT_BOUND, answered - requested));
+      if (late.size() > 0) begin
+        fail($sformatf("%0d of %0d sweep visits late under starve traffic, the first visit %0d (bank %0d, set %0d), due %0d cycles after the interval was written",
+                       late.size(), PASS_VISITS, late[0], late[0] % 8, late[0] / 8, late[0] * STARVE_INTERVAL));
+        return;
+      end
+      note($sformatf("pass of %0d visits ended within %0d cycles of %0d intervals", PASS_VISITS, VISIT_BOUND,
+                     PASS_VISITS));
+      foreach (visit_found[i])
+        model.visited_fire(visit_found[i]);
+      visit_found.delete();
+      visit_bag = new();
+      check_counters("starve");
+    endtask
+
     // RING
     task automatic test_ring();
       bit [7:0] unmapped [10] = '{8'h48, 8'h4F, 8'h50, 8'h7F, 8'h96, 8'h97, 8'hA0, 8'hC3, 8'hFE, 8'hFF};
@@ -2122,6 +2309,69 @@ module trg_tb;
       end
       drain();
       check_counters("ring");
+      sweep_limit();
+      check_counters("sweep interval limit");
+    endtask
+
+    // SWEEP_INTERVAL LIMIT
+    // Every value is read back, above 262,000 as 262,000. After a core reset the first visit goes to bank 0,
+    // set 0 one interval later. Two flows of that set wait at stage 1, early since START and late since
+    // START + 25,000 units, and the current time stands 40,000 units after START. Shortly before the visit is
+    // due, a probe of the early flow moves the current time to START + 65,538, where the sweep passes over the
+    // early flow and makes the late one idle. A probe of the late flow shortly after the visit then fires.
+    // On a pace of 0xFFFFF nothing fires, and a visit before the first probe fires the early flow.
+    task automatic sweep_limit();
+      localparam longint START = 2000;
+      localparam int MARGIN = 100;
+      bit [31:0] values [5] = '{32'd261999, 32'd262000, 32'd262001, 32'hFFFFF, 32'd0};
+      bit [103:0] early;
+      bit [103:0] late;
+      bit [63:0] early_record;
+      bit [63:0] late_record;
+      foreach (values[i]) begin
+        ring_write(ADDR_SWEEP, values[i]);
+        ring_check(ADDR_SWEEP);
+      end
+      watchdog_ns = $realtime - test_started + 300000.0;
+      settle();
+      u_ring.wait_idle();
+      core_reset_assert();
+      #(CORE_RESET_MIN * core_period);
+      core_reset_release();
+      wait_ports_ready();
+      ring_write(ADDR_SWEEP, 32'hFFFFF);
+      ring_check(ADDR_SWEEP);
+      write_stage(0, 0, stage_word(SYN, SYN, 2'd0, 14'd0, 16'd0));
+      write_stage(0, 1, stage_word(RST, RST, 2'd0, 14'd0, 16'd32767));
+      write_stage(1, 0, stage_word(URG, URG, 2'd0, 14'd0, 16'd0));
+      enable_program(0, 1);
+      enable_program(1, 0);
+      early = key_at(0);
+      late = key_at(0, early);
+      send_settle(0, early, START * UNIT, SYN, 16'd64);
+      send_settle(0, late, (START + 25000) * UNIT, SYN, 16'd64);
+      send_settle(1, key_at(300), (START + 40000) * UNIT, 8'h00, 16'd64);
+
+      early_record = fire_record(32'((START + 65538) * UNIT), 2'd1, key_hash(early));
+      late_record = fire_record(32'((START + 90538) * UNIT), 2'd1, key_hash(late));
+      visit_found.delete();
+      visit_bag.add(early_record);
+      visit_bag.add(late_record);
+      wait_until(core_release_at + (SWEEP_LIMIT - MARGIN) * core_period);
+      send(0, early, (START + 65538) * UNIT, URG, 16'd64);
+      wait_until(core_release_at + (SWEEP_LIMIT + MARGIN) * core_period);
+      send(0, late, (START + 90538) * UNIT, URG, 16'd64);
+      settle(400);
+      wait_records();
+      if (visit_found.size() != 1 || visit_found[0] != late_record)
+        fail($sformatf("%0d records of the first sweep visit at SWEEP_INTERVAL 0xFFFFF, %s", visit_found.size(),
+                       visit_found.size() > 0 && visit_found[0] == early_record ?
+                       "the visit came before the first probe" : "not the late flow's alone"));
+      note($sformatf("first visit after a write of 0xFFFFF came %0d to %0d cycles after the reset", SWEEP_LIMIT - MARGIN,
+                     SWEEP_LIMIT + MARGIN));
+      model.visited_fire(late_record);
+      visit_found.delete();
+      visit_bag = new();
     endtask
 
     // CORE RESET
@@ -2557,27 +2807,43 @@ module trg_tb;
   endclass
 
   // MAIN
+  // Tests named in one +test, separated by commas, run in turn in one simulation
   initial begin
     bench run;
+    string tests;
+    string names [$];
+    int from = 0;
     run = new();
-    void'($value$plusargs("test=%s", test_name));
+    tests = "workload";
+    void'($value$plusargs("test=%s", tests));
+    for (int i = 0; i <= tests.len(); i++)
+      if (i == tests.len() || tests[i] == ",") begin
+        names.push_back(tests.substr(from, i - 1));
+        from = i + 1;
+      end
     if (model_self_test() != 0)
       fail("reference model self-test");
-    case (test_name)
-      "workload": run.test_workload();
-      "pipeline": run.test_pipeline();
-      "program": run.test_program();
-      "disorder": run.test_disorder();
-      "fires": run.test_fires();
-      "ring": run.test_ring();
-      "core_reset": run.test_core_reset();
-      "ring_reset": run.test_ring_reset();
-      "resets": run.test_resets();
-      "clocks": run.test_clocks();
-      "storm": run.test_storm();
-      "far_stamps": run.test_far_stamps();
-      default: fail({"unknown test ", test_name});
-    endcase
+    foreach (names[i]) begin
+      test_name = names[i];
+      test_started = $realtime;
+      case (test_name)
+        "workload": run.test_workload();
+        "pipeline": run.test_pipeline();
+        "program": run.test_program();
+        "disorder": run.test_disorder();
+        "fires": run.test_fires();
+        "ring": run.test_ring();
+        "core_reset": run.test_core_reset();
+        "ring_reset": run.test_ring_reset();
+        "resets": run.test_resets();
+        "clocks": run.test_clocks();
+        "storm": run.test_storm();
+        "far_stamps": run.test_far_stamps();
+        "starve": run.test_starve();
+        default: fail({"unknown test ", test_name});
+      endcase
+    end
+    test_name = tests;
     run.finish_run();
   end
 endmodule
