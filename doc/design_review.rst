@@ -158,7 +158,8 @@ section Verification.
      - medium
      - SWEEP_INTERVAL takes 20 bits. Above about 262,000 cycles a pass lasts longer than the 32,760 units that a way
        may wait after crossing the sweep threshold, and an age can wrap before the sweep sees it.
-     - The interface specification limits the value to 262,000. The hardware does not enforce it.
+     - The program store saturates the value of a SWEEP_INTERVAL write at 262,000, and a read returns the stored
+       value. 0 still counts as 1.
      - ring bench run (261,999, 262,000, 262,001, 0xFFFFF and 0 read back, random values read back saturated, the
        first visit after a write of 0xFFFFF falls between 261,900 and 262,100 cycles after the core reset)
    * - W-5

@@ -312,8 +312,8 @@ as written, including STAGE bit 47 and a SWEEP_INTERVAL of 0, except AGING_LIMIT
      - SWEEP_INTERVAL
      - RW
      - 122,070
-     - [19:0] clk_core cycles between sweep visits. 0 counts as 1. At most 262,000 (see Expiry sweep), not checked
-       by the block
+     - [19:0] clk_core cycles between sweep visits. 0 counts as 1. A write above 262,000 stores 262,000, and a
+       read returns the stored value (see Expiry sweep)
    * - 0x46
      - STATUS
      - RO
@@ -526,7 +526,7 @@ descriptor, whose time is at most R below the current time, and the sweep does n
 
 Between passing the threshold and reaching 65,532 a way's age takes 32,760 units (0.537 s), and the sweep must visit
 the way within that time. A pass must therefore take at most 0.537 s, which keeps SWEEP_INTERVAL at or below
-262,000. Above that an idle way can be seen with a wrapped age. The block does not check the limit.
+262,000. A ring write above 262,000 stores 262,000.
 
 Fire path
 =========

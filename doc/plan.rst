@@ -812,6 +812,12 @@ The RTL is frozen at commit ``12f40bb``, after the credit-based staging hold, th
 review of those changes. From here on every change to ``rtl/`` gives its reason from a report, a review or a
 failing test, in its commit and in the review table, and coverage is part of CI.
 
+Changes after the freeze:
+
+- SWEEP_INTERVAL saturates at 262,000 (``trg_program_store``). Review row W-4 showed that a larger value lets a pass
+  outlast the 0.537 s in which the sweep must see a way, so the bound is now kept by the hardware instead of by
+  software.
+
 Known limitations
 =================
 

@@ -18,6 +18,7 @@ module trg_program_store (
 
   localparam logic [14:0] AGING_RESET = 15'h7FFF;
   localparam logic [19:0] INTERVAL_RESET = 20'd122070;
+  localparam logic [19:0] INTERVAL_MAX = 20'd262000;     // longest interval for a pass within the sweep age
 
   // DECODE
   logic       stage_select;
@@ -138,7 +139,7 @@ module trg_program_store (
         aging_reg <= wdata[14:0];
       end
       if (accept && interval_select) begin
-        sweep_interval <= wdata[19:0];
+        sweep_interval <= wdata[19:0] > INTERVAL_MAX ? INTERVAL_MAX : wdata[19:0];
       end
     end
   end
