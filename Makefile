@@ -136,9 +136,12 @@ $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.odb
 	  -rd tech_file=$(BUILD_DIR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/$*_gds.log 2>&1 \
 	  || { rm -f $@; tail -20 $(LOGS)/$*_gds.log; exit 1; }
 
-# Layout picture for the README
-$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.gds flow/layout_picture.py
-	klayout -zz -rd gds=$< -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@ -r flow/layout_picture.py
+# Layout picture for the README, drawn from the database with RUN in its title
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/layout_picture.py
+	@mkdir -p $(LOGS)
+	ODB=$< PNG=$@ RUN_NAME='$(RUN)' openroad -python -exit -no_init -threads 1 flow/layout_picture.py \
+	  > $(LOGS)/$*_png.log 2>&1 || { tail -20 $(LOGS)/$*_png.log; exit 1; }
+	@grep " px, " $(LOGS)/$*_png.log
 
 # HAND-OFF VIEWS
 # Each corner's SPEF and Liberty come from a session of its own, so that no corner leaks into another;
