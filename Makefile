@@ -173,12 +173,17 @@ $(VIEWS)/trg.gds: $(BUILD_DIR)/$(LAYOUT).gds
 # Committed documents made from a build: RUN and RUN_COMMIT name the run of the database they describe.
 RUN ?= $(notdir $(BUILD_DIR))
 RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
-.PHONY: pin-order
+.PHONY: pin-order model-compare
 
 pin-order: $(BUILD_DIR)/$(LAYOUT).odb
 	CHECK_DB=$< PIN_ORDER_OUT=doc/pin_order.rst RUN='$(RUN)' RUN_COMMIT='$(RUN_COMMIT)' \
 	  $(OPENROAD) flow/pin_order.tcl > $(LOGS)/pin_order.log 2>&1 || { tail -20 $(LOGS)/pin_order.log; exit 1; }
 	@tail -1 $(LOGS)/pin_order.log
+
+# Liberty models against flat timing at SS and FF, into the integration notes
+model-compare: $(VIEWS)/trg_shift.sdc
+	python3 flow/model_compare.py --views $(VIEWS) --database $(BUILD_DIR)/$(LAYOUT).odb --run '$(RUN)' \
+	  --commit '$(RUN_COMMIT)' --document doc/integration.rst --work $(BUILD_DIR)/model_compare --threads $(NUM_THREADS)
 
 # ECO
 # A functional round with both corners loaded (slew, capacitance and setup at the slow corner, hold at

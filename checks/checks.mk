@@ -16,8 +16,11 @@ check-four-state:
 check-slvt-share:
 	CHECK_DB=$(BUILD_DIR)/$(LAYOUT).odb openroad -exit -no_init -threads $(CHECK_THREADS) checks/slvt_share.tcl
 
+# Both modes at SS and FF into the committed table; CLOCK_PAIRS_SPEF=$(BUILD_DIR)/views/trg takes the
+# views' parasitics instead of the final stage's.
+CLOCK_PAIRS_SPEF ?= $(BUILD_DIR)/$(LAYOUT)
 check-clock-pairs:
-	checks/clock_pairs.sh $(BUILD_DIR)/$(LAYOUT).odb $(BUILD_DIR)/reports/clock_pairs.rst $(BUILD_DIR)/$(LAYOUT)
+	RUN='$(RUN)' RUN_COMMIT='$(RUN_COMMIT)' checks/clock_pairs.sh $(BUILD_DIR)/$(LAYOUT).odb doc/clock_pairs.rst $(CLOCK_PAIRS_SPEF)
 
 check-scan-flush:
 	checks/scan_flush.sh $(BUILD_DIR)/$(LAYOUT).v $(BUILD_DIR)/reports/scan_chains.txt

@@ -1,11 +1,12 @@
 source flow/setup.tcl
 set database $::env(CHECK_DB)
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set output $::env(CLOCK_PAIRS_OUT)
 
 # TIMING SESSION
-# One corner a session, read from its own SPEF. A placed database has no clock tree and no SPEF yet,
-# so its wires are estimated and its clocks stay ideal.
+# One mode and one corner a session, read from the corner's own SPEF. A placed database has no clock
+# tree and no SPEF yet, so its wires are estimated and its clocks stay ideal.
 read_db $database
 set_parasitics
 if {[info exists ::env(CHECK_SPEF)]} {
@@ -15,7 +16,7 @@ if {[info exists ::env(CHECK_SPEF)]} {
   estimate_parasitics -placement
   set ::clock_tree_built 0
 }
-read_constraints
+read_sdc constraints/$mode.sdc
 
 # WORST SLACK PER PAIR
 # A pair without a timed path (false path, or no crossing) is written as a dash.

@@ -1,0 +1,132 @@
+set side $::env(COMPARE_SIDE)
+set corner $::env(CORNER)
+set views $::env(VIEWS)
+set output $::env(COMPARE_OUT)
+
+# DESIGN
+# flat: the routed database on the views' SPEF in openroad; model: the corner's Liberty model under
+# a wrapper in sta. Both get the same ports, drivers, loads, clocks at the pins and external delays.
+if {$side eq "flat"} {
+  source flow/setup.tcl
+  read_views
+  read_db $::env(CHECK_DB)
+  set_parasitics
+  read_spef $views/trg_$corner.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/clocks.sdc
+  set_case_analysis 0 [get_ports {test_mode scan_en scan_clk scan_in[*]}]
+} else {
+  set tags {slow SS typical TT fast FF}
+  set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_[dict get $tags $corner]_nldm_220122.lib.gz
+  read_liberty $views/trg_$corner.lib
+  read_verilog $::env(WRAPPER)
+  link_design trg_wrapper
+  create_clock -name clk_core -period 1000 [get_ports clk_core]
+  create_generated_clock -name par_clk -source [get_ports clk_core] -divide_by 2 [get_ports par_clk]
+  create_generated_clock -name cap_clk -source [get_ports clk_core] -divide_by 4 [get_ports cap_clk]
+  create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+  set_propagated_clock [all_clocks]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 10 [all_outputs]
+}
+
+# NO MARGIN
+# Uncertainty is the top's to add, so both sides time without it.
+foreach launch [all_clocks] {
+  set_clock_uncertainty 0 $launch
+  foreach capture [all_clocks] {
+    set_clock_uncertainty 0 -from $launch -to $capture
+  }
+}
+
+# PORT RELATIONS
+# Every external delay is zero, counted from the clock edge at its pin.
+set groups {
+  par0_valid   in  par_clk
+  par0_desc*   in  par_clk
+  par0_ready   out par_clk
+  par1_valid   in  par_clk
+  par1_desc*   in  par_clk
+  par1_ready   out par_clk
+  cap_ready    in  cap_clk
+  cap_valid    out cap_clk
+  cap_data*    out cap_clk
+  ring_in_valid  in  clk_ring
+  ring_in_data*  in  clk_ring
+  ring_out_valid out clk_ring
+  ring_out_data* out clk_ring
+  rst_core_n   in  clk_core
+  rst_ring_n   in  clk_ring
+  scan_out*    out clk_core
+}
+foreach {pattern direction clock} $groups {
+  if {$direction eq "in"} {
+    set_input_delay 0 -clock $clock [get_ports $pattern]
+  } else {
+    set_output_delay 0 -clock $clock [get_ports $pattern]
+  }
+}
+
+# The block's own exceptions on the ring crossing and the asynchronous resets
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_ring_n]
+set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+
+# WORST SLACK PER GROUP
+# A dash is a relation without a timed path on that side.
+proc worst {direction pattern delay} {
+  set ports [get_ports $pattern]
+  if {$direction eq "in"} {
+    set paths [find_timing_paths -from $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+  } else {
+    set paths [find_timing_paths -to $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+  }
+  set slack {}
+  foreach path $paths {
+    set value [get_property $path slack]
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+    }
+  }
+  return [expr {$slack eq "" ? "-" : [format %.1f $slack]}]
+}
+
+set handle [open $output w]
+foreach {pattern direction clock} $groups {
+  puts $handle "$pattern $direction $clock [worst $direction $pattern max] [worst $direction $pattern min]"
+}
+close $handle
+
+# CLOCK MUX SELECTS
+# Case analysis holds test_mode in both modes, so its path to the four mux selects is timed nowhere.
+# Released here, it is measured from the pin to the latest and the earliest select input.
+if {$side eq "flat"} {
+  unset_case_analysis [get_ports test_mode]
+  set_input_delay 0 -clock clk_core [get_ports test_mode]
+  sta::worst_slack_cmd max
+  set late {}
+  set early {}
+  foreach pin [get_pins {u_clocks/u_*_mux/u_cell/A2 u_clocks/u_*_mux/u_cell/B2}] {
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      foreach {extreme list} {max late min early} {
+        set paths [$vertex path_iterator $edge $extreme]
+        while {[$paths has_next]} {
+          lappend $list [sta::time_sta_ui [[$paths next] arrival]]
+        }
+        $paths finish
+      }
+    }
+  }
+  if {[llength $late] == 0} {
+    error "model compare: no arrival of test_mode at the clock mux selects"
+  }
+  set handle [open $output a]
+  puts $handle [format "test_mode select - %.1f %.1f" [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]
+  close $handle
+}
