@@ -148,12 +148,14 @@ section Verification.
      - medium
      - Both ports send every descriptor to one bank with both intake queues backlogged. Both L2 stages stay occupied,
        the sweep never finds a free slot (1 visit in 6,000 cycles), and the 0.25 s pass bound fails.
-     - None yet. A visit that has waited a few cycles could go ahead of the pipeline asking for its bank in the
-       first cycle that bank has no write-back, which bounds its wait.
-     - Murphi bank protocol model (counterexample: pipeline 1 takes every free cycle of the bank and the sweep waits
-       without bound); starve bench run (both ports on bank 5 at every edge, par_ready low at half the edges,
+     - A visit still pending after 16 cycles at L2 takes its bank ahead of the pipelines in the first cycle
+       without a write-back to that bank, using the L3 slot of the pipeline that asks for the bank (else pipeline
+       0's). Write-backs hold a bank for at most five cycles in a row, so a visit is granted within 21 cycles.
+     - Murphi bank protocol model under ``make proofs`` (a visit is granted within 21 cycles, a bound of 20 gives a
+       counterexample; before the fix pipeline 1 took every free cycle of the bank and the sweep waited without
+       bound); starve bench run (both ports on bank 5 at every edge, par_ready low at half the edges,
        SWEEP_INTERVAL 24, each of the 2,048 visits of a pass seen at the ports through a flow whose age wraps if the
-       visit comes late; 0 of 2,048 in time on 12f40bb)
+       visit comes late; 0 of 2,048 in time on 12f40bb, 2,048 of 2,048 within 21 cycles with the fix)
    * - W-4
      - medium
      - SWEEP_INTERVAL takes 20 bits. Above about 262,000 cycles a pass lasts longer than the 32,760 units that a way

@@ -512,11 +512,20 @@ Expiry sweep
 
 A background sweep visits each set of each bank, one visit every SWEEP_INTERVAL clk_core cycles, 2,048 visits a
 pass. At the reset value a pass takes 2,048 x 122,070 ns = 0.25 s. A pass starts at bank 0, set 0 after reset and
-visits the eight banks in turn for each set. A visit waits at L2 for a cycle in which a pipeline has no descriptor
-waiting or is held by the staging buffer, on a bank that no write-back or descriptor takes in that cycle. It then
-updates the set like a descriptor. No visit runs during the table clear. A visit still pending when the next
-interval ends is merged with it, so a pass can take longer than 2,048 intervals under heavy bank conflicts (see
-*Esbjerg-TRG plan*, section Known limitations). Only valid ways are changed. For each:
+visits the eight banks in turn for each set. A visit becomes pending in the cycle after its interval ends and waits
+at L2 for a cycle in which a pipeline has no descriptor waiting or is held by the staging buffer, on a bank that no
+write-back or descriptor takes in that cycle. It then updates the set like a descriptor. No visit runs during the
+table clear.
+
+A visit that is still pending after 16 cycles at L2 goes ahead of the pipelines, in the first cycle in which no
+write-back takes its bank. A descriptor that asks for that bank in that cycle waits at L2, as in a bank conflict.
+When both pipelines have a descriptor waiting and neither is held, the visit takes the L3 slot of the pipeline
+whose descriptor asks for its bank, or pipeline 0's if both or neither do, and that descriptor also waits that
+cycle. A write-back takes a bank for at most five cycles in a row, so every visit is granted at most 21 cycles after
+it becomes pending. The interval counter runs on while a visit waits. A visit still pending when the next interval
+ends is merged with it and keeps its wait, which can happen only with a SWEEP_INTERVAL below 22.
+
+Only valid ways are changed. For each:
 
 - an active way whose program is disabled, or whose age(now, stage time) exceeds 32,771 units, goes to stage 0,
 - a way whose age(now, last seen) exceeds 32,771 units gets stale set.
@@ -526,7 +535,8 @@ descriptor, whose time is at most R below the current time, and the sweep does n
 
 Between passing the threshold and reaching 65,532 a way's age takes 32,760 units (0.537 s), and the sweep must visit
 the way within that time. A pass must therefore take at most 0.537 s, which keeps SWEEP_INTERVAL at or below
-262,000. A ring write above 262,000 stores 262,000.
+262,000 (2,048 intervals of 262,000 cycles and the 21 cycles of a visit's wait take 0.5366 s). A ring write above
+262,000 stores 262,000.
 
 Fire path
 =========

@@ -817,6 +817,10 @@ Changes after the freeze:
 - SWEEP_INTERVAL saturates at 262,000 (``trg_program_store``). Review row W-4 showed that a larger value lets a pass
   outlast the 0.537 s in which the sweep must see a way, so the bound is now kept by the hardware instead of by
   software.
+- A sweep visit that has waited 16 cycles at L2 goes ahead of the pipelines in the next cycle without a write-back
+  to its bank (``trg_sweep``, ``trg_bank_arbiter``, ``trg_lookup``). Review row W-3 and its counterexample in the
+  Murphi bank protocol model showed that two ports sending every descriptor to one bank starve the sweep, and a
+  pass then breaks the 0.25 s and 0.537 s bounds. The wait of a visit is now at most 21 cycles.
 
 Known limitations
 =================

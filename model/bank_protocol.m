@@ -2,16 +2,16 @@ const
   HISTORY: 4;              -- cycles an update record stays visible to L5
   READ_REGISTER: 0;        -- 1 adds the optional read-data register at the bank
   FORWARD_BY_SET: true;    -- false forwards only records of the same flow (by tag)
-  SWEEP_URGENT: 4;         -- cycles after which a waiting sweep beats the pipelines, 0 never
+  SWEEP_URGENT: 16;        -- cycles after which a waiting sweep beats the pipelines, 0 never
   WAIT_LIMIT: 8;
-  SWEEP_LIMIT: 9;
+  SWEEP_LIMIT: 21;         -- urgent wait plus the longest run of write-backs to the bank (5)
   LAG_MAX: 7;
 
   L5_AGE: 3 + READ_REGISTER;
   L6_AGE: 4 + READ_REGISTER;
   DEPTH: 7 + READ_REGISTER;     -- grants between a read and its write, one a cycle
   SWEEP: 2;
-  WAIT_RANGE: 16;
+  WAIT_RANGE: 32;
 
 type
   requester_t: 0..2;            -- pipeline 0, pipeline 1, sweep

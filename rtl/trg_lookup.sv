@@ -64,6 +64,7 @@ module trg_lookup (
 
   // SWEEP, CLEAR AND TIME
   logic              sweep_pending;
+  logic              sweep_urgent;
   logic [2:0]        sweep_bank;
   logic [7:0]        sweep_set;
   logic [7:0]        clear_set;
@@ -102,10 +103,6 @@ module trg_lookup (
   assign l2_load = l1_valid & (~l2_valid | grant);
   assign l3_load = grant | sweep_grant;
   assign l2_issue = grant;
-
-  // When L3 loads, it takes the sweep visit exactly when L2 is empty or held. Selecting the source with
-  // that flop-based test leaves the grant to drive only the clock-gate enable.
-  assign l3_sweep = ~l2_valid | {2{l2_hold}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -170,9 +167,11 @@ module trg_lookup (
     .hold          (l2_hold),
     .clearing      (clearing),
     .sweep_pending (sweep_pending),
+    .sweep_urgent  (sweep_urgent),
     .sweep_bank    (sweep_bank),
     .grant         (grant),
     .sweep_grant   (sweep_grant),
+    .sweep_lane    (l3_sweep),
     .grant_select  (grant_select),
     .sweep_select  (sweep_select)
   );
@@ -183,6 +182,7 @@ module trg_lookup (
     .interval (sweep_interval),
     .issue    (sweep_grant != 2'b00),
     .pending  (sweep_pending),
+    .urgent   (sweep_urgent),
     .bank     (sweep_bank),
     .set      (sweep_set),
     .wrap     (sweep_wrap)

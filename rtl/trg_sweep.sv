@@ -5,6 +5,7 @@ module trg_sweep (
   input  logic [19:0] interval,     // cycles between visits, 0 counts as 1
   input  logic        issue,        // the pending visit is granted at L2
   output logic        pending,
+  output logic        urgent,       // the pending visit has waited 16 cycles
   output logic [2:0]  bank,
   output logic [7:0]  set,
   output logic        wrap          // cycle after the issue of the last pair of a pass
@@ -14,6 +15,7 @@ module trg_sweep (
   logic [20:0] cycle_next;
   logic        interval_done;
   logic [10:0] pointer;
+  logic [4:0]  wait_count;
 
   // INTERVAL COUNTER
   // The counter runs on while a visit waits, so a late issue does not stretch the pass. A visit still
@@ -30,6 +32,18 @@ module trg_sweep (
       pending <= interval_done || (pending && !issue);
     end
   end
+
+  // WAIT COUNT
+  // A merged visit keeps the wait of the one it joins.
+  always_ff @(posedge clk) begin
+    if (rst || !pending || issue) begin
+      wait_count <= '0;
+    end else if (!urgent) begin
+      wait_count <= wait_count + 5'd1;
+    end
+  end
+
+  assign urgent = wait_count[4];
 
   // POINTER
   // Bank is the low part of the pointer, so consecutive visits go to different banks.
