@@ -30,6 +30,8 @@ module trg_lookup_pipe (
   logic        l2_clk;
   logic        l3_clk;
   logic        l4_clk;
+  logic        l3_index_clk;
+  logic        l4_index_clk;
   logic [29:0] l1_time;
   logic [7:0]  l1_flags;
   logic [15:0] l1_length;
@@ -82,9 +84,22 @@ module trg_lookup_pipe (
     .gclk    (l3_clk)
   );
 
+  // The bank and set bits sit by the update stage's forwarding compare, far from the rest of their
+  // stage, so they take a gate of their own that is placed beside them and keeps their clock branch short.
+  trg_clock_gate u_l3_index_gate (
+    .clk     (clk),
+    .en      (l3_load),
+    .test_en (test_en),
+    .gclk    (l3_index_clk)
+  );
+
+  always_ff @(posedge l3_index_clk) begin
+    l3_hash[10:0] <= l3_sweep ? {sweep_set, sweep_bank} : l2_hash[10:0];
+  end
+
   always_ff @(posedge l3_clk) begin
     l3_visit <= l3_sweep;
-    l3_hash <= l3_sweep ? {21'd0, sweep_set, sweep_bank} : l2_hash;
+    l3_hash[31:11] <= l3_sweep ? 21'd0 : l2_hash[31:11];
     l3_time <= l3_sweep ? sweep_time : l2_time;
     l3_flags <= l3_sweep ? 8'd0 : l2_flags;
     l3_length <= l3_sweep ? 16'd0 : l2_length;
@@ -98,9 +113,20 @@ module trg_lookup_pipe (
     .gclk    (l4_clk)
   );
 
+  trg_clock_gate u_l4_index_gate (
+    .clk     (clk),
+    .en      (l4_load),
+    .test_en (test_en),
+    .gclk    (l4_index_clk)
+  );
+
+  always_ff @(posedge l4_index_clk) begin
+    l4_hash[10:0] <= l3_hash[10:0];
+  end
+
   always_ff @(posedge l4_clk) begin
     l4_sweep <= l3_visit;
-    l4_hash <= l3_hash;
+    l4_hash[31:11] <= l3_hash[31:11];
     l4_time <= l3_time;
     l4_flags <= l3_flags;
     l4_length <= l3_length;
