@@ -2,18 +2,53 @@
 Esbjerg-TRG integration notes
 =============================
 
-The block ``trg`` is one flat hard macro of 229.01 x 143.10 um of core at intake depth 4 (the die adds a margin on
-each side) with its pins on all four edges and its supply on M9. The outline follows the synthesized area, so it
-can still move slightly with the netlist until hand-off. It needs clk_core, clk_ring and, in test, scan_clk, and it
-forwards the parser's and the capture controller's clocks itself. The ports, registers and behaviour are specified in
-*Esbjerg-TRG interface*, and the structure in *Esbjerg-TRG plan*.
+The block ``trg`` is one flat hard macro. In run full-2 its core is 231.174 x 144.450 um and its die
+233.334 x 146.610 um, with signal pins on all four edges and the supply on M9. It needs clk_core, clk_ring
+and, in test, scan_clk, and it forwards the parser's and the capture controller's clocks itself. The ports,
+registers and behaviour are specified in *Esbjerg-TRG interface*, and the structure in *Esbjerg-TRG plan*.
+
+Every timing and power figure that passes through the SRAM macros is an estimate, because their views exist
+at the typical corner only. At SS and FF the macros are timed on the typical view with 10% derates, and
+their power is the typical view's plus a fixed assumption (see Power).
 
 Hand-off
 ========
 
-The build produces the routed database, GDS, LEF, Liberty, the netlist, SPEF and the SDC of both modes (``func`` and
-``shift``), together with the parser and capture pin orders and the table of worst setup and hold per clock pair at
-SS and FF. Figures that rest on the SRAM macros' typical-only view are estimates.
+``make views`` builds the hand-off views from the database that ``LAYOUT`` names (the routed database by
+default). Each corner is written by an OpenROAD session of its own, so that no corner leaks into another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``trg.gds``
+     - layout, with the SRAM macros as empty cells (their LEF pins only)
+   * - ``trg.lef``
+     - abstract, with the occupied layers blocked
+   * - ``trg.v``
+     - netlist without fill and tap cells
+   * - ``trg_slow.lib``, ``trg_typical.lib``, ``trg_fast.lib``
+     - timing models at SS, TT and FF, one corner each
+   * - ``trg_slow.spef``, ``trg_typical.spef``, ``trg_fast.spef``
+     - parasitics from the platform's extraction rules. ASAP7 has one rule set, so the three files hold the
+       same values
+   * - ``trg_func.sdc``, ``trg_shift.sdc``
+     - the block's constraints of each mode as read on the routed database, with the reference registers of
+       the port delays resolved
+
+The timing models are written from the functional constraints without any port driving cell. Their arcs
+therefore start from an ideal edge at the pin, and the top adds its own drivers. Written with the driving
+cell on the clock port, every arc would carry that driver's delay, and the top would read the block's hold
+better than flat timing does.
+
+The parser and capture ports have no arcs in the models. OpenSTA relates a model arc only to a clock that
+is defined on an input port, while the par and cap registers are clocked by clk_half and clk_qtr, which
+are generated inside the block. The models also carry an arc from par_clk and from cap_clk to itself, which
+OpenSTA drops on reading (warning 1212, timing group from output port), and no arc from clk_core to either
+forwarded clock. These ports are held to their budgets instead (see Port budgets), and the
+top times the neighbours against the same budgets.
 
 Clocks
 ======
@@ -43,14 +78,24 @@ Clocks
      - clk_qtr (250 MHz) at the pin, rising edges on clk_core edges. The capture controller clocks its port logic from
        it
 
-- par_clk and cap_clk are balanced inside the block to the port registers of their domains. The port budgets count
-  from these pins, and the neighbours' own clock insertion counts against them.
+- clk_half and clk_qtr come from a divider on clk_core inside the block. par_clk and cap_clk are balanced to
+  the port registers of their domains.
 - In shift mode par_clk and cap_clk stop low (see Test mode).
 - Every core reset pauses par_clk and cap_clk once, for up to four clk_core cycles, a few cycles after rst_core_n
   falls (see *Esbjerg-TRG interface*, section Resets). No phase or period is shortened. Logic of the parser or the
   capture controller that runs on these clocks must accept the pause, or run on clocks of its own.
 - The chip SDC should declare par_clk and cap_clk as generated clocks at the block pins, divided by 2 and 4 from
   clk_core.
+
+Clock mux selects
+-----------------
+
+Each of the four domains (clk_core, clk_half, clk_qtr and clk_ring) passes a clock mux that test_mode
+switches to scan_clk. Case analysis holds test_mode in both modes, so static timing never checks the path
+from test_mode to the mux selects. The block releases the divider three to five clk_core cycles after
+test_mode falls, and the delay from the source of test_mode to the mux selects must therefore stay under two
+clk_core cycles (2 ns), the part inside the block included. That part is measured with test_mode released
+and is given under Liberty models and flat timing.
 
 Resets
 ======
@@ -71,6 +116,142 @@ Resets
   example by forcing their D pins until ``u_clocks/reset_hold_reg`` is known, as the block's own four-state check
   does. Silicon does not need this, because the divider runs from any state. An RTL simulation clears them through
   the hold.
+
+Port budgets
+============
+
+A budget is the external delay that the block allows on a port. Every minimum external delay is zero. The
+budgets hold at SS (0.63 V, 100 C) with 5% OCV, 3% of the period as setup uncertainty and 8 ps of hold
+uncertainty, and the constraints assume a BUFx4_ASAP7_75t_R driving each input and 10 fF on each output.
+
+On the routed database of run full-2, with the block's constraints and the views' SPEF, every port of
+functional mode meets its budget at SS and FF (worst hold 36.3 ps at SS and 5.5 ps at FF, on the ring inputs).
+In shift mode hold misses at rst_core_n (-38.7 ps at SS) and at cap_data (-46.7 ps at FF). These figures
+come from a timing session of each mode and corner that reported the worst path from every input and to
+every output. It is not part of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - ports
+     - budget
+     - counted from
+   * - par0_valid, par0_desc, par1_valid, par1_desc
+     - 800 ps in
+     - par_clk at the block pin
+   * - par0_ready, par1_ready
+     - 900 ps out
+     - par_clk at the block pin
+   * - cap_ready
+     - 2.0 ns in
+     - cap_clk at the block pin
+   * - cap_valid, cap_data
+     - 2.2 ns out
+     - cap_clk at the block pin
+   * - ring_in_valid, ring_in_data
+     - 4.5 ns in
+     - clk_ring at the mean arrival of the block's clk_ring registers
+   * - ring_out_valid, ring_out_data
+     - 4.5 ns out
+     - clk_ring at the mean arrival of the block's clk_ring registers
+   * - rst_core_n, rst_ring_n
+     - 1.0 ns, 10 ns to the first synchronizer stage
+     - the pin, clock latency ignored, no hold
+   * - scan_out (func)
+     - 100 ps out
+     - clk_core at the mean arrival of the block's clk_core registers
+   * - every data port (shift)
+     - 3.0 ns in and out
+     - scan_clk at the mean arrival of the block's registers
+
+- The neighbours' own clock insertion counts against the par and cap budgets, since these count from the
+  forwarded clocks at the block pins.
+- The mean arrival is that of the register nearest to it, which the hand-off SDC names in each port delay
+  (``-reference_pin``). A top that uses the timing models gives the same ports the clock latency of the
+  models' clock tree arcs instead.
+- Worst slack per clock pair in both modes at SS and FF, port clocks included, is generated into
+  *Esbjerg-TRG clock pairs*.
+
+Liberty models and flat timing
+==============================
+
+The timing models were compared with flat timing of the routed block at its ports. Both sides get the same
+ports: a BUFx4_ASAP7_75t_R on every input, clocks included, 10 fF on every output, clocks propagated, every
+external delay zero from the clock edge at its pin, no uncertainty, and the block's exceptions on the ring
+crossing and the resets. Flat timing is the routed database on the views' SPEF in OpenROAD. The model side
+is the corner's Liberty under a wrapper in OpenSTA. The difference is the model's slack minus the flat slack,
+so a positive difference is a model that reads better than the block. A dash is a relation without a timed
+path on that side.
+
+.. Liberty against flat timing: generated by flow/model_compare.py, from here
+
+Worst slack in ps at SS:
+
+======================  ========  ==========  ===========  ==========  =========  ==========  ==========
+ports                   clock     setup flat  setup model  difference  hold flat  hold model  difference
+======================  ========  ==========  ===========  ==========  =========  ==========  ==========
+par0_valid (in)         par_clk   1719.3      -            -           75.4       -           -
+par0_desc[*] (in)       par_clk   1763.7      -            -           72.8       -           -
+par0_ready (out)        par_clk   1801.8      -            -           114.0      -           -
+par1_valid (in)         par_clk   1714.9      -            -           82.2       -           -
+par1_desc[*] (in)       par_clk   1779.9      -            -           74.9       -           -
+par1_ready (out)        par_clk   1793.7      -            -           120.1      -           -
+cap_ready (in)          cap_clk   3530.2      -            -           116.3      -           -
+cap_valid (out)         cap_clk   3849.8      -            -           80.9       -           -
+cap_data[*] (out)       cap_clk   3812.4      -            -           50.2       -           -
+ring_in_valid (in)      clk_ring  9551.0      9595.0       +44.0       -170.5     -156.5      +14.0
+ring_in_data[*] (in)    clk_ring  9534.7      9579.5       +44.8       -171.9     -159.1      +12.8
+ring_out_valid (out)    clk_ring  9598.2      9592.1       -6.1        341.4      394.9       +53.5
+ring_out_data[*] (out)  clk_ring  9579.5      9573.9       -5.6        315.3      368.2       +52.9
+rst_core_n (in)         clk_core  951.6       1259.6       +308.0      -          -           -
+rst_ring_n (in)         clk_ring  9964.1      10196.6      +232.5      -          -           -
+scan_out[*] (out)       clk_core  301.5       338.8        +37.3       436.7      562.9       +126.2
+======================  ========  ==========  ===========  ==========  =========  ==========  ==========
+
+Worst slack in ps at FF:
+
+======================  ========  ==========  ===========  ==========  =========  ==========  ==========
+ports                   clock     setup flat  setup model  difference  hold flat  hold model  difference
+======================  ========  ==========  ===========  ==========  =========  ==========  ==========
+par0_valid (in)         par_clk   1847.6      -            -           24.2       -           -
+par0_desc[*] (in)       par_clk   1883.6      -            -           21.1       -           -
+par0_ready (out)        par_clk   1884.8      -            -           66.8       -           -
+par1_valid (in)         par_clk   1844.4      -            -           28.7       -           -
+par1_desc[*] (in)       par_clk   1890.2      -            -           21.0       -           -
+par1_ready (out)        par_clk   1880.3      -            -           70.4       -           -
+cap_ready (in)          cap_clk   3729.6      -            -           54.2       -           -
+cap_valid (out)         cap_clk   3920.2      -            -           39.4       -           -
+cap_data[*] (out)       cap_clk   3902.7      -            -           24.2       -           -
+ring_in_valid (in)      clk_ring  9759.0      9785.2       +26.2       -132.9     -123.5      +9.4
+ring_in_data[*] (in)    clk_ring  9751.6      9778.0       +26.4       -133.7     -125.0      +8.7
+ring_out_valid (out)    clk_ring  9751.8      9751.8       +0.0        215.3      247.5       +32.2
+ring_out_data[*] (out)  clk_ring  9743.9      9744.1       +0.2        201.4      233.2       +31.8
+rst_core_n (in)         clk_core  975.0       1189.1       +214.1      -          -           -
+rst_ring_n (in)         clk_ring  9982.7      10149.2      +166.5      -          -           -
+scan_out[*] (out)       clk_core  534.2       546.2        +12.0       275.5      369.8       +94.3
+======================  ========  ==========  ===========  ==========  =========  ==========  ==========
+
+Inside the block, test_mode reaches the clock mux selects 36.6 ps (SS) and 20.6 ps (FF) after its pin, at the
+latest, and 6.3 ps (FF) at the earliest.
+
+The tables are generated by ``flow/model_compare.py`` (``make model-compare``) from run full-2 (commit
+55b99de).
+
+.. Liberty against flat timing: generated up to here
+
+What the tables show for a top that times the block by its models:
+
+- The parser and capture relations exist on the flat side only (see Hand-off).
+- A clock-to-output arc holds one delay, close to the late one, for both setup and hold. The models therefore
+  read hold at the ring outputs about 53 ps (SS) and 32 ps (FF) better than flat timing, and at scan_out about
+  126 ps and 94 ps better. Hold on paths from the block's outputs needs at least that much margin at the top,
+  or flat timing.
+- The ring input arcs read setup 44 ps (SS) and 26 ps (FF) better than flat timing, and hold up to 14 ps better.
+- The reset arcs credit clock latency that the block's reset constraint ignores, so their setup reads 308 ps
+  (rst_core_n) and 233 ps (rst_ring_n) better than flat at SS. The top should bound the wire to the reset pins
+  with its own set_max_delay and leave the first synchronizer stage the remainder that flat timing shows.
+- The setup of the ring outputs agrees within 6 ps.
 
 Pins
 ====
@@ -96,9 +277,11 @@ Pins
        them)
      - 27
 
-- The exact pin order of the parser and capture buses is delivered with the LEF, and the parser and capture
-  controller should place their pins in the same order to keep the buses straight.
-- The timing model assumes an input driven by a BUFx4_ASAP7_75t_R and an output load of 10 fF.
+- The pins on the west and east edges are on M4, those on the north and south edges on M5. Every pin with its
+  bit, edge, layer and coordinate is listed in *Esbjerg-TRG pin order*, which is generated from the
+  database of the run it names.
+- The parser and the capture controller should place their pins in the same order as the block, to keep the
+  buses straight.
 - Signals inside the block use M1 to M7, and M8 and M9 carry its supply mesh.
 
 Power
@@ -106,20 +289,21 @@ Power
 
 - The supply pins are the block's M9 straps (VDD and VSS). The block's grid runs from them through the M8 and M9
   mesh, M5 and M6 straps and M1 and M2 rails.
-- The static IR drop limit of 3% a rail (18.9 mV at 0.63 V) is the block's share, counted from its M9 pins. The
-  drop of the chip grid up to those pins is outside it and adds to it.
-- The drop analysis assumes 4 mW for each of the eight state banks and 2 mW for the fire queue RAM. Standard-cell
-  power comes from the workload activity.
+- The static IR drop limit is 3% of the supply on each rail, counted from the block's M9 pins. The drop of the
+  chip grid up to those pins is outside it and adds to it.
+- Sign-off run signoff-2 measured 2.70% (18.9 mV of 0.7 V at the typical corner) on the database of run
+  full-2. The block thus uses 90% of its share, and 0.30% (2.1 mV) is left.
+- The drop and the power add an assumed 4 mW for each of the eight state banks and 2 mW for the fire queue RAM
+  (34 mW in all) to the macros' own views. At the workload the block drew 94.4 mW, 60.8 mW of it in the macros.
+  Standard-cell power comes from the workload activity. Since the macro views exist at the typical corner only,
+  the macro power, and with it the drop, is an estimate.
 
 Test mode
 =========
 
 - test_mode is static within a mode and must be glitch-free. In functional mode test_mode and scan_en are low, and
   in shift mode both are high.
-- The block switches its four clock muxes on test_mode directly and releases the divider three to five clk_core
-  cycles after test_mode falls. The delay from the source of test_mode to the block's mux selects must therefore stay
-  under two clk_core cycles (2 ns), the part inside the block included. Timing does not check this path, because
-  test_mode is held by case analysis in both modes.
+- The block switches its four clock muxes on test_mode directly (see Clock mux selects).
 - Entry: raise test_mode with scan_clk low and keep clk_core running for at least five cycles, so that the divider
   is held at zero. Then shift with scan_en high. Ten chains run from scan_in[i] to scan_out[i] on the rising edge of
   scan_clk.
