@@ -3,7 +3,7 @@ BUILD_DIR ?= build/trg
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NUM_THREADS ?= 8
-INTAKE_DEPTH ?= 4
+INTAKE_DEPTH ?= 6
 CLOCK_PERIOD_PS ?= 1000
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 # The database that the views, the own checks and sign-off judge: final (routed) or eco

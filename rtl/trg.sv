@@ -1,6 +1,6 @@
 // Flow-keyed trigger engine: two parser streams, eight flow-state banks, fire queue and register ring node.
 module trg #(
-  parameter int INTAKE_DEPTH = 4
+  parameter int INTAKE_DEPTH = 6
 ) (
   input  logic         clk_core,
   input  logic         clk_ring,
