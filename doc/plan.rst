@@ -600,6 +600,41 @@ tree the propagated clocks replace it, and the clock tree run checks that the of
 
 The per-pair table of worst setup and hold at both corners is kept with the run records.
 
+Shift-mode exceptions
+---------------------
+
+In shift every register runs on scan_clk, so the ring crossings and the reset pins meet their first stages as
+paths within one clock, and the capture outputs are compared with scan_clk. We keep every shift path timed except
+the groups below. The first two have the same reasons as in functional mode, and the third follows from
+*Esbjerg-TRG interface*, section Test mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - paths
+     - exception
+     - reason
+   * - ring handshake: hs_req, hs_write, hs_addr and hs_wdata of the ring node to u_sync_req stage 1 and the
+       bridge's req registers (D), core_ready, hs_ack, hs_status and hs_rdata to u_sync_core_ready and u_sync_ack
+       stage 1 and the node's answer registers (D)
+     - hold cut
+     - the synchronizers take any arrival, and the words are stable while the handshake runs. In shift the scan
+       registers take SI and the first stages are off the chains
+   * - rst_core_n and rst_ring_n to the first stage of their synchronizers
+     - 10 ns maximum delay without clock latency, hold cut
+     - asynchronous pins
+   * - par0_ready, par1_ready, cap_valid, cap_data
+     - false path
+     - no defined behaviour in test mode, and par_clk and cap_clk stop low
+
+The handshake and reset exceptions end on D pins, so the chain hops between the same registers (SI) stay timed.
+The parser and capture inputs keep their nominal scan_clk budget, because the intake registers load straight from
+them and a cut would leave those registers' D pins without a check. The other functional paths that miss hold in
+shift (intake entries to L1, bank and pipeline registers, fire queue pointers) are synchronous in functional mode
+and stay timed. The flow repairs hold in functional mode only, so the misses that only shift shows need a repair
+round of their own. Run shift-constraints gives the counts.
+
 Resets
 ======
 
