@@ -6,6 +6,8 @@ NUM_THREADS ?= 8
 INTAKE_DEPTH ?= 6
 CLOCK_PERIOD_PS ?= 1000
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# Detailed routing takes about 25 GB, so runs of it on this machine queue on one lock
+DROUTE_LOCK ?= /var/cache/trg/droute.lock
 # The database that the views, the own checks and sign-off judge: final (routed) or eco
 LAYOUT ?= final
 
@@ -17,7 +19,7 @@ STAMPS := $(BUILD_DIR)/stamps
 SETUP := flow/setup.tcl constraints/clocks.sdc constraints/func.sdc constraints/shift.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place check-constraints check-floorplan cts check-clocks route final views eco clean FORCE
+.PHONY: all synth floorplan place check-constraints check-floorplan cts check-clocks grt route final views eco clean FORCE
 
 all: final views eco
 
@@ -94,17 +96,26 @@ check-clocks: $(BUILD_DIR)/cts.odb
 	done; done
 
 # ROUTING
-# Global route and its setup repair at the slow corner alone, then detailed route and fill in a run of
-# their own; hold on extracted parasitics is the ECO's.
+# Global route with the leaf balance and the repairs on its parasitics, then detailed route and fill in
+# a run of their own. Detailed routing takes about 25 GB, so it never runs beside another.
+grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
 
-$(STAMPS)/route: $(BUILD_DIR)/cts.odb FORCE
-	$(call stamp,route,$(BUILD_DIR)/cts.odb $(SETUP) flow/route.tcl flow/route_detail.tcl)
+$(STAMPS)/grt: $(BUILD_DIR)/cts.odb FORCE
+	$(call stamp,grt,$(BUILD_DIR)/cts.odb $(SETUP) flow/route.tcl flow/clock_tools.tcl)
+
+$(BUILD_DIR)/grt.odb: $(STAMPS)/grt
+	CORNER= $(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+	@grep -A12 "Final congestion report" $(LOGS)/route.log | tail -13
+	@cat $(BUILD_DIR)/reports/global_route_timing.txt
+
+$(STAMPS)/route: $(BUILD_DIR)/grt.odb FORCE
+	$(call stamp,route,$(BUILD_DIR)/grt.odb $(SETUP) flow/route_detail.tcl)
 
 $(BUILD_DIR)/route.odb: $(STAMPS)/route
-	CORNER=slow $(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
-	@grep -B2 -A12 "Final congestion report" $(LOGS)/route.log | tail -16
-	CORNER=slow $(OPENROAD) flow/route_detail.tcl > $(LOGS)/route_detail.log 2>&1 || { tail -20 $(LOGS)/route_detail.log; exit 1; }
+	@mkdir -p $(dir $(DROUTE_LOCK))
+	CORNER=slow flock $(DROUTE_LOCK) $(OPENROAD) flow/route_detail.tcl > $(LOGS)/route_detail.log 2>&1 \
+	  || { tail -20 $(LOGS)/route_detail.log; exit 1; }
 	@grep "violations after detailed routing" $(LOGS)/route_detail.log
 
 # FINAL DATABASE, DEF, NETLIST, SPEF AND GDS

@@ -377,6 +377,7 @@ proc leaf_arrivals {clock corner} {
     set name [get_full_name $pin]
     if {[string match u_clocks/* $name]} continue
     set net [[sta::sta_to_db_pin $pin] getNet]
+    if {[$net getFirstOutput] eq "NULL"} continue
     set time [expr {[dict get $corners $corner] * 1e12}]
     if {![dict exists $leaves $net] || $time > [dict get $leaves $net]} {
       dict set leaves $net $time
@@ -405,6 +406,19 @@ proc buffer_sinks {net master x y name} {
   return $output
 }
 
+# After global routing the new buffers are placed, their nets routed incrementally and the parasitics
+# estimated from the routes; before it, from placement. The caller opens the incremental session.
+proc refresh_clock_parasitics {} {
+  if {[grt::have_routes]} {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 proc balance_leaves {clock corner window} {
   global reports
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -424,7 +438,7 @@ proc balance_leaves {clock corner window} {
       lassign [$driver getAvgXY] ok x y
       set leaf [buffer_sinks $net BUFx16f_ASAP7_75t_SL [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
                   clkbuf_skew_${clock}_[incr added]]
-      estimate_parasitics -placement
+      refresh_clock_parasitics
       set step [expr {max(5.0, [dict get [leaf_arrivals $clock $corner] $leaf] - $before)}]
       continue
     }
@@ -437,7 +451,7 @@ proc balance_leaves {clock corner window} {
                    clkbuf_skew_${clock}_[incr added]]
       }
     }
-    estimate_parasitics -placement
+    refresh_clock_parasitics
   }
   set leaves [leaf_arrivals $clock $corner]
   set spread [expr {[tcl::mathfunc::max {*}[dict values $leaves]] - [tcl::mathfunc::min {*}[dict values $leaves]]}]

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/clock_tools.tcl
+source flow/scan.tcl
 read_views
 load_stage $build/place.odb
 set block [ord::get_db_block]
@@ -73,7 +74,7 @@ foreach cell [get_cells u_clocks/*] {
   }
 }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
-  -repair_clock_nets
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -apply_ndr half -repair_clock_nets
 
 foreach inst $root_cells {
   $inst setPlacementStatus PLACED
@@ -117,6 +118,9 @@ foreach {port domain} {par_clk clk_half cap_clk clk_qtr} {
   balance_forwarded_clock $port $domain $corners
 }
 detailed_placement
+
+# SCAN ORDER
+scan_reorder
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the registers' mean clock arrival, so the constraints are read again.

@@ -7,8 +7,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CORE SIZE
-# 56% utilization over the synthesized cells and the macros, 1.6 times as wide as high, snapped to
-# whole rows and sites.
+# The outline is that of the frozen RTL's netlist at 56% utilization and 1.6:1 (54,517 cells), and the
+# sign-off limits hold the die to it, so later netlists are placed in the same core.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -20,13 +20,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.56
-set aspect 1.6
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set site_width 0.054
-set row_height 0.270
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
+set core_width 231.174
+set core_height 144.450
 
 # The margin leaves room for the pins outside the rows.
 set margin [expr {4 * $row_height}]

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/clock_tools.tcl
 read_views
 read_db $build/cts.odb
 set block [ord::get_db_block]
@@ -7,21 +8,40 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# The constraints come before the router, which finds the clock nets through them and routes those
+# first on the clock layers. Without them it found no clock net and routed the leaves on M2 and M3.
+set ::clock_tree_built 1
+read_constraints
+
 # GLOBAL ROUTE
 # Without -allow_congestion the router stops the stage on any overflow, and the congestion table in
 # the log and the report file show where.
 pin_access
 global_route -congestion_report_file $reports/congestion.rpt -verbose
-
-# SETUP REPAIR
-# This session holds the slow corner alone; the remaining hold misses on extracted parasitics are
-# the ECO's.
 estimate_parasitics -global_routing
-set ::clock_tree_built 1
-read_constraints
-repair_design
-repair_timing -setup -skip_last_gasp
+report_clock_arrivals grt_tree
+report_stage_timing global_route_tree
+
+# LEAF BALANCE
+# Balance done on placement wires spread by 80 ps once routed, so the leaves are balanced again on
+# the routes. New skew buffers are placed and routed incrementally after each pass.
 global_route -start_incremental
+foreach clock {clk_core clk_half clk_qtr clk_ring} {
+  balance_leaves $clock slow 25.0
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_arrivals grt_balanced
+
+# REPAIR
+# Both corners are loaded, so that hold buffers never break setup. The margins cover what run full-2
+# lost between global route and extraction (16 ps of setup); hold gets its own from the same run.
+read_constraints
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 20 -skip_last_gasp
+repair_timing -hold -hold_margin 15 -skip_last_gasp
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt -verbose
 estimate_parasitics -global_routing

@@ -180,3 +180,115 @@ proc scan_connect {chain order} {
   [$driver findITerm Y] connect $out_net
   $scan_out connect $out_net
 }
+
+# REORDER AFTER THE TREE
+# Each chain keeps its flops, but they are walked leaf by leaf: the leaves in a serpentine over their
+# centres, the flops of a leaf in one over their places. A hop between flops of one leaf has no skew,
+# so only the hops between leaves need hold padding.
+proc scan_leaf_order {flops dbu} {
+  set leaves {}
+  foreach flop $flops {
+    set net [[[lindex $flop 0] findITerm CLK] getNet]
+    dict lappend leaves $net $flop
+  }
+  set centres {}
+  dict for {net members} $leaves {
+    set x 0
+    set y 0
+    foreach flop $members {
+      incr x [lindex $flop 1]
+      incr y [lindex $flop 2]
+    }
+    lappend centres [list $net [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+  set order {}
+  foreach centre [scan_serpentine $centres $dbu] {
+    lappend order {*}[scan_serpentine [dict get $leaves [lindex $centre 0]] [expr {$dbu / 4}]]
+  }
+  return $order
+}
+
+proc scan_reorder {} {
+  global reports
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set chains {}
+  set chain -1
+  foreach line [split [read [open $reports/scan_chains.txt]] "\n"] {
+    if {[lindex $line 0] eq "chain"} {
+      set chain [lindex $line 1]
+      dict set chains $chain header $line
+      dict set chains $chain flops {}
+    } elseif {[string trim $line] ne ""} {
+      set name [string trim $line]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "scan flop $name of chain $chain is missing"
+      }
+      lassign [$inst getLocation] x y
+      dict with chains $chain {
+        lappend flops [list $inst $x $y]
+      }
+    }
+  }
+
+  set hops_before 0
+  set hops_after 0
+  set handle [open $reports/scan_chains.txt w]
+  dict for {chain entry} $chains {
+    set flops [dict get $entry flops]
+    set order [scan_leaf_order $flops $dbu]
+    foreach list [list $flops $order] counter {hops_before hops_after} {
+      set previous ""
+      foreach flop $list {
+        set net [[[lindex $flop 0] findITerm CLK] getNet]
+        if {$previous ne "" && $net ne $previous} {
+          incr $counter
+        }
+        set previous $net
+      }
+    }
+
+    # The SI pins leave their nets first, so that no pin is on two nets in between.
+    set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach flop $flops {
+      [[lindex $flop 0] findITerm SI] disconnect
+    }
+    set previous $scan_in
+    foreach flop $order {
+      set inst [lindex $flop 0]
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set driver [$block findInst scan_out_driver_$chain]
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $previous
+
+    puts $handle [dict get $entry header]
+    foreach flop $order {
+      puts $handle "  [[lindex $flop 0] getName]"
+    }
+  }
+  close $handle
+
+  # Buffers that placement repair put on the old scan hops may now drive nothing.
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+      if {[[$inst findITerm A] getNet] ne "NULL" && [[[$inst findITerm A] getNet] getSigType] eq "CLOCK"} continue
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  puts "scan: leaf changes along the chains $hops_before before, $hops_after after; $removed idle buffers removed"
+}
