@@ -4,8 +4,8 @@ Esbjerg-TRG design review
 
 The plan was worked through case by case before design work, against the requirements only, and the faults that
 could be shown were fixed in the plan. A second set of cases (R2) followed on the same plan. Each change to the
-plan since (rows R3 after the trial netlist, rows R4 after the credit hold and the divider's reset hold) was worked
-through again in the same way. Each row gives the failing case, the fix and the run that covers it. The bench runs and the models are described in *Esbjerg-TRG plan*,
+plan since (rows R3 after the trial netlist, rows R4 after the credit hold and the divider's reset hold, rows R5
+after the changes since the RTL freeze) was worked through again in the same way. Each row gives the failing case, the fix and the run that covers it. The bench runs and the models are described in *Esbjerg-TRG plan*,
 section Verification.
 
 .. list-table::
@@ -266,3 +266,67 @@ section Verification.
        reset. At the minimum reset length R is 17 for either resolution of the synchronizer.
      - The plan gives R = 17 at the minimum length and the edges in reset that follow from it.
      - resets bench run (minimum-length resets, par_ready back 256 to 270 cycles after release)
+   * - R5-1
+     - medium
+     - Depth 6 makes lost par_clk edges rarer but does not stop them. A cycle model written from the RTL's rules
+       fills a depth-6 queue with 17 bank-3 descriptors in 32 cycles, and uniform hashing loses about one edge in
+       10 to 30 million cycles (15 to 25 in 10 million at depth 4), while the interface said par_ready stays high.
+     - No finite depth keeps par_ready high under random hashing, and the throughput requirement (1,000
+       descriptors a 1,000 cycles over both pipelines) holds. The interface states that par_ready can be low for
+       single par_clk edges after same-bank bursts, and the plan lists the rate under Known limitations.
+     - run record intake-depth (long runs at depths 4 and 6), storm and workload bench runs
+   * - R5-2
+     - medium
+     - The interface still gave the intake depth as 4 (section Parser ports), so a neighbour or a testbench written
+       from it would count on four entries.
+     - The interface gives INTAKE_DEPTH 6.
+     - none at the ports. 6 is the default of ``trg`` and of ``make synth``, which every bench run and netlist uses
+   * - R5-3
+     - medium
+     - The review put depth 6 at 56.8 to 57.2% utilization in 229.01 x 143.10 um, the depth-4 outline of run
+       place-1, while the outline is locked at a core of 231.174 x 144.450 um (33,393.1 um2).
+     - The depth-6 netlist (56,629 cells, 18,733.2 um2 with the macros) starts at 56.1% in the locked outline. The
+       plan gives this in its Outline section and Budgets, and keeps the place-1 figures as that run's.
+     - synthesis at depth 6, starting utilization in the floorplan report of run full-3
+   * - R5-4
+     - low
+     - The interface said a write above 262,000 stores 262,000, but the program store saturates bits 19:0 of the
+       write. A write of 0x0010_0000 stores 0, which counts as 1, where the wording gives 262,000.
+     - The register row and section Expiry sweep say that the field is bits 19:0, the bits above are ignored, and
+       a field value above 262,000 stores 262,000. The RTL is unchanged.
+     - ring bench run (a random 32-bit write read back against the reference model, which saturates bits 19:0).
+       0x0010_0000 is not among the fixed values of the limit test
+   * - R5-5
+     - low
+     - The general read-back rule of the interface (RW fields read back as written, except AGING_LIMIT bit 15)
+       did not allow for the saturation. A SWEEP_INTERVAL write of 300,000 reads 262,000.
+     - The rule lists the saturation as its second exception.
+     - ring bench run (261,999, 262,000, 262,001, 0xFFFFF and 0 read back)
+   * - R5-6
+     - low
+     - The plan's L2 row (write-backs first, then round robin, then the sweep), its Throughput bullet on conflicts
+       and the interface's Requests that meet predate the forced visit. With both pipelines waiting and neither on
+       the visit's bank, pipeline 0's descriptor waits a cycle, which none of them allowed.
+     - All three name the forced visit. A visit pending for 16 cycles goes ahead of the pipelines in the first cycle
+       without a write-back to its bank, and with both pipelines waiting takes the L3 slot of the pipeline whose
+       descriptor asks for its bank, else pipeline 0's. Only the latency is visible. Accept to write-back is 9
+       cycles without contention and at most 10 with a forced visit, within the required 10.
+     - Murphi bank protocol model under ``make proofs``, starve bench run. The one-cycle wait of a descriptor is
+       not measured by a run of its own
+   * - R5-7
+     - low
+     - The plan still gave depth-4 figures for the current design: about 50,000 cells, 1,280 intake flops, 1,320
+       clk_half sinks and half chains of 660, a 4-to-1 intake read mux, and 1,050 cells an entry where synthesis
+       gives that for a step of depth on both ports. At depth 6 the intake has 640 flops more.
+     - The plan gives about 57,000 cells, about 1,920 intake flops, about 1,960 clk_half sinks, half chains of
+       about 980 (the core chain stays the longest), a 6-to-1 read mux, and about 1,060 cells a step of depth
+       (530 an entry of one queue). Run figures keep their run names.
+     - synthesis at depth 6, scan chain and clock tree reports of run full-3
+   * - R5-8
+     - low
+     - The enable of the new L3 index gate (``l3_load``, the grant or the sweep grant) is among the arbiter's latest
+       signals and reaches a gate placed by the update stage's forwarding compare, at about 560 ps against about
+       830 ps required by estimate. A longer wire there fails the gating check, not a register path.
+     - The gating checks of ``u_l3_index_gate`` and ``u_l4_index_gate`` are read in the timing of the placed and
+       routed runs. Sign-off's slack check includes clock gating checks.
+     - placed and routed timing of run full-3

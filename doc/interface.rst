@@ -148,13 +148,15 @@ Parser ports
 A descriptor is transferred at a rising edge of par_clk at which parN_valid and parN_ready are both high.
 parN_ready comes from a flop on clk_half and does not depend on parN_valid. While it is high the port's intake queue
 has room for a transfer at the next edge. The queue depth is INTAKE_DEPTH, a synthesis parameter between 4 and 12,
-which is 4 in this design. The ready flop takes the read position as it stood one clk_core cycle before its edge,
+which is 6 in this design. The ready flop takes the read position as it stood one clk_core cycle before its edge,
 so an entry freed in the core cycle just before a par_clk edge is counted at the next one. The block places no
 condition on parN_valid or parN_desc between transfers.
 
 With both ports transferring at every par_clk edge and uniformly hashed flows, the block accepts 1,000 descriptors
-a 1,000 clk_core cycles and par_ready stays high, whatever share of the descriptors fires. Descriptors of one port
-are looked up in the order of acceptance.
+a 1,000 clk_core cycles, whatever share of the descriptors fires. par_ready can still be low for a single par_clk
+edge after a burst of descriptors that hash to one bank. With uniform hashing this happens about once in 10 to 30
+million clk_core cycles, and no intake depth prevents it. Descriptors of one port are looked up in the order of
+acceptance.
 
 .. list-table:: Descriptor
    :header-rows: 1
@@ -282,7 +284,8 @@ Registers
 =========
 
 Addresses are 8 bits, data 32 bits. Bits not listed read 0 and are ignored on write. The RW fields read back
-as written, including STAGE bit 47 and a SWEEP_INTERVAL of 0, except AGING_LIMIT bit 15.
+as written, including STAGE bit 47 and a SWEEP_INTERVAL of 0, with two exceptions. AGING_LIMIT bit 15 reads 0, and
+a SWEEP_INTERVAL above 262,000 reads 262,000.
 
 .. list-table::
    :header-rows: 1
@@ -312,8 +315,8 @@ as written, including STAGE bit 47 and a SWEEP_INTERVAL of 0, except AGING_LIMIT
      - SWEEP_INTERVAL
      - RW
      - 122,070
-     - [19:0] clk_core cycles between sweep visits. 0 counts as 1. A write above 262,000 stores 262,000, and a
-       read returns the stored value (see Expiry sweep)
+     - [19:0] clk_core cycles between sweep visits. 0 counts as 1. A field value above 262,000 stores 262,000
+       (see Expiry sweep)
    * - 0x46
      - STATUS
      - RO
@@ -535,8 +538,9 @@ descriptor, whose time is at most R below the current time, and the sweep does n
 
 Between passing the threshold and reaching 65,532 a way's age takes 32,760 units (0.537 s), and the sweep must visit
 the way within that time. A pass must therefore take at most 0.537 s, which keeps SWEEP_INTERVAL at or below
-262,000 (2,048 intervals of 262,000 cycles and the 21 cycles of a visit's wait take 0.5366 s). A ring write above
-262,000 stores 262,000.
+262,000 (2,048 intervals of 262,000 cycles and the 21 cycles of a visit's wait take 0.5366 s). The program store
+therefore saturates the field. A write whose bits 19:0 exceed 262,000 stores 262,000. Bits 31:20 of the write are
+ignored as in every register, so a write of 0x0010_0000 stores 0, which counts as 1.
 
 Fire path
 =========
@@ -671,5 +675,9 @@ Requests that meet
      - not ready response in the request's own slot
    * - write-back and a read on one bank in one cycle
      - The write goes first and the read waits at L2. Only the latency is visible
+   * - sweep visit pending for 16 cycles and descriptors waiting at L2
+     - The visit goes first in the first cycle in which no write-back takes its bank. A descriptor for that bank
+       waits the cycle, and with both pipelines waiting so does the descriptor whose L3 slot the visit takes (see
+       Expiry sweep). Only the latency is visible, one cycle for each descriptor that waits
    * - both pipelines load a descriptor into L1 in one cycle
      - the current time takes pipeline 1's timestamp

@@ -6,7 +6,7 @@ The block ``trg`` is the flow-keyed trigger engine of the 100G analyzer. Two par
 descriptors, two lookup pipelines keep per-flow state in eight single-port banks, and four trigger programs decide
 when a flow has done something worth capturing. Fired records leave through a two-clock queue to the capture
 controller, and configuration and counters ride the chip's register ring. The block is one flat level in ASAP7 at
-1.0 GHz, with about 50,000 standard cells and nine SRAM macros. Everything seen at the ports and registers is
+1.0 GHz, with about 57,000 standard cells and nine SRAM macros. Everything seen at the ports and registers is
 specified in *Esbjerg-TRG interface*. This document derives the structure, the floorplan, the clocks and the main
 margins.
 
@@ -85,8 +85,9 @@ The table counts clk_core edges from the par_clk edge that accepts a descriptor 
      - CRC-32C of the key, bank, set and tag, current time update
    * - L2
      - 3
-     - bank request and grant (write-backs first, then round robin between the pipelines, then the sweep). The only
-       stall point, also held by the staging buffer
+     - bank request and grant (write-backs first, then round robin between the pipelines, then the sweep, except
+       that a sweep visit pending for 16 cycles goes ahead of the pipelines). The only stall point, also held by the
+       staging buffer
    * - L3
      - 4
      - bank input register drives the read, the SRAM samples it
@@ -112,6 +113,11 @@ The table counts clk_core edges from the par_clk edge that accepts a descriptor 
 
 Accept to write-back is therefore 9 clk_core cycles without contention. The requirement allows 10, and we keep the
 tenth for a read-data register at the banks should the L4 path need it.
+
+A sweep visit still pending after 16 cycles takes its bank in the first cycle without a write-back to it. With both
+pipelines waiting it takes the L3 slot of the pipeline whose descriptor asks for its bank, else pipeline 0's
+(*Esbjerg-TRG interface*, section Expiry sweep). The descriptor that gives way waits one cycle at L2, so accept to
+write-back is at most 10 cycles with a forced visit, within the requirement.
 
 After the grant a descriptor moves one stage a cycle, so a bank sees at most one access a cycle and writes land in
 read order. The arbiter knows the banks that L7 will write in the next cycle (registered a cycle early beside the
@@ -173,17 +179,25 @@ Throughput
   descriptor per core cycle.
 - Each pipeline serves one port, so it needs 0.5 descriptors a core cycle and can take one. The spare half absorbs
   bank conflicts, and the intake queue (INTAKE_DEPTH = 6 entries a port) absorbs their bursts.
-- The depth was set at first synthesis, because each entry costs about 1,050 cells (160 flops, their clock gate
-  and the read mux). The design has 51,469 cells at depth 4, 53,993 at 6, 55,740 at 8 and 59,964 at 12 (run
-  synth-depth). Depth 4 is 3% over the planned 50,000, which we took as meeting the estimate. Registering the
-  counter events and preparing each counter's upper increment in registers, which placed timing called for (run
-  place-2), brought the count to 55,081 at depth 4, so the planned size is corrected to about 55,000 cells. Four entries
-  absorb the bursts of bank conflicts and of the staging hold (measured by the workload and storm bench runs).
+- The depth was set at first synthesis, because each step of depth costs about 1,060 cells for both ports, about
+  530 for an entry of one queue (160 flops, their clock gate and the wider read mux). The design has 51,469 cells
+  at depth 4, 53,993 at 6, 55,740 at 8 and 59,964 at 12 (run synth-depth). Depth 4 is 3% over the planned 50,000,
+  which we took as meeting the estimate. Registering the counter events and preparing each counter's upper
+  increment in registers, which placed timing called for (run place-2), brought the count to 55,081 at depth 4, so
+  the planned size is corrected to about 55,000 cells.
+- Four entries did not absorb every burst. A bank serves at most half a descriptor a cycle (a read and, five
+  cycles later, its write-back), and a run of same-bank descriptors on one port filled its queue about once in a
+  million cycles, which cost a par_clk edge (storm bench run from seed 2 on the routed run full-2's netlist, and
+  long runs in the record intake-depth). A change of arbitration only moved the backlog to the other port. The depth
+  is 6 after the freeze, which makes the loss rarer but does not stop it (see Known limitations). It costs about
+  2,500 cells and 340 um2, and the depth-6 netlist starts at 56.1% in the locked outline (see Outline). The planned
+  size is therefore about 57,000 cells.
 - A descriptor costs one read and one write on its bank. With uniform hashing over eight banks the load is
   2 / 8 = 0.25 accesses a cycle per bank (25%). The sweep adds two accesses every SWEEP_INTERVAL cycles, which is
   negligible at the reset value.
-- Conflicts stall one pipeline for one cycle when both pipelines want the same bank at L2 or when the bank is taken
-  by a write-back.
+- Conflicts stall one pipeline for one cycle when both pipelines want the same bank at L2, when the bank is taken
+  by a write-back, or when a sweep visit pending for 16 cycles takes the bank or the pipeline's L3 slot (see
+  Pipeline). A forced visit comes at most once a SWEEP_INTERVAL, which costs nothing measurable at the reset value.
 - The sustained figure (1,000 descriptors a 1,000 core cycles) is measured by the workload bench run, also with a
   program that fires on every packet.
 
@@ -341,9 +355,12 @@ At 56% starting utilization the core needs 20,470 / 0.56 = 36,553 um2. At 1.6:1 
 4,480 sites by 560 rows, 36,578 um2 and 55.96% utilization. The rounder 240 x 150 um (36,000 um2) would start at
 56.9%, above the requirement. The die adds the same margin on all four sides, set in the floorplan script.
 
-The netlist at intake depth 4 gives 229.01 x 143.10 um at 55.8% (run place-1). The bank row keeps its place at the
-north and east edges, so the west column narrows to about 47 um and the south band to about 59 um. The coordinates
-below are those of the estimate.
+The netlist at intake depth 4 gave 229.01 x 143.10 um at 55.8% in run place-1. The outline was then locked to the
+frozen RTL's netlist in run full-2, with a core of 231.174 x 144.450 um (33,393.1 um2) at 55.9%, and later netlists
+are placed in the same core. The depth-6 netlist has 56,629 cells and 18,733.2 um2 with the macros, which is 56.1%
+starting utilization in the locked outline. The bank row keeps its place at the north and east edges, so
+the west column narrows to about 49 um and the south band to about 60 um. The coordinates below are those of the
+estimate.
 
 Bank row
 --------
@@ -514,7 +531,7 @@ figures are estimates at SS from the kit's tables, and the clock tree run gives 
    * - trunk to the intake queues
      - BUFx12f SLVT
      - 30
-   * - distribution to about 1,320 sinks
+   * - distribution to about 1,960 sinks
      - 3 levels LVT
      - 105
    * - clock gate on the intake entries
@@ -589,7 +606,7 @@ tree the propagated clocks replace it, and the clock tree run checks that the of
 150 ps.
 
 - Setup at SS leaves 1,000 - 30 - 150 = 820 ps, or 780 ps of raw path after derate (about 20 levels). The crossings
-  are flop to flop with little logic. The deepest is the intake read (clock to output, 4-to-1 read mux, fan-out,
+  are flop to flop with little logic. The deepest is the intake read (clock to output, 6-to-1 read mux, fan-out,
   setup), under 230 ps.
 - Hold at FF on a core-to-divided path needs a data delay of 150 + 8 + 12 (hold) - 34 (clock to output at FF with
   the early derate) = 136 ps. That is three to four hold cells (HB4xp67 is about 43 ps at FF) on each of about
@@ -716,7 +733,7 @@ Test
 ====
 
 - Scan is inserted by our script on the database. Ten chains, none crossing a clock domain: six on clk_core,
-  two on clk_half, one on clk_qtr and one on clk_ring. The planned lengths are about 1,530 (core), 660 (half), 110
+  two on clk_half, one on clk_qtr and one on clk_ring. The planned lengths are about 1,530 (core), 980 (half), 110
   (qtr) and 180 (ring), so a load takes about 15.3 us at 100 MHz. The scan run records the real lengths.
 - The divider flops and the three-flop test_mode synchronizer are not scanned.
 - Clock gates are ``trg_clock_gate`` wrappers on the ASAP7 ICG cell, on the intake entries, the program store and the
@@ -759,28 +776,30 @@ Budgets
      - result
      - measured in
    * - cells
-     - about 50,000, with INTAKE_DEPTH (4 to 12) set at first synthesis to come nearest
+     - about 57,000 at INTAKE_DEPTH 6 (first about 50,000, with the depth set at first synthesis to come nearest)
      - 51,469 at depth 4 at first synthesis, 53,993 at 6, 55,740 at 8, 59,964 at 12; 55,081 at depth 4 after the
        counter change of run place-2, so the planned size is corrected to about 55,000. 54,084 cells and 9,242
-       flops with the credit hold and the divider hold (13 flops more, ABC maps the rest smaller)
-     - run synth-depth
+       flops with the credit hold and the divider hold (13 flops more, ABC maps the rest smaller). 56,629 cells at
+       depth 6 with the L3 and L4 index gates
+     - run synth-depth, synthesis at depth 6
    * - flops
-     - about 12,000: intake 1,280 at depth 4, pipelines 3,200, update history 560, bank inputs 1,104, program store
-       1,536, fire staging 660, counters 528 with 176 holding flops, rest
+     - about 12,600: intake about 1,920 at depth 6, pipelines 3,200, update history 560, bank inputs 1,104, program
+       store 1,536, fire staging 660, counters 528 with 176 holding flops, rest
      - 9,915 at depth 8, not yet split by unit
      - run synth-depth
    * - clk_half sinks
-     - about 1,320 at depth 4, two half scan chains of about 660
+     - about 1,960 at depth 6, two half scan chains of about 980
      - open
      - scan run
    * - standard-cell area
      - about 9,000 um2 after scan and the clock tree
-     - 6,579 um2 at depth 4 after synthesis (18,049 um2 with the macros)
-     - run synth-depth
+     - 6,579 um2 at depth 4 after synthesis (18,049 um2 with the macros), 7,263 um2 at depth 6 (18,733.2 um2)
+     - run synth-depth, synthesis at depth 6
    * - core outline
      - 241.92 x 151.20 um on the estimate, derived from the synthesized area
-     - 229.01 x 143.10 um at 55.8% (depth 4)
-     - run place-1
+     - locked at 231.174 x 144.450 um, 55.9% at depth 4 (run full-2) and 56.1% with the depth-6 netlist.
+       229.01 x 143.10 um at 55.8% in run place-1
+     - runs place-1 and full-2, synthesis at depth 6
    * - L6 loop
      - about 590 ps raw, 650 ps with derate and uncertainty
      - 578.5 ps arrival, +362 ps slack
@@ -798,11 +817,11 @@ Budgets
      - open
      - clock tree run
    * - throughput
-     - 1,000 descriptors a 1,000 core cycles, no back-pressure
+     - 1,000 descriptors a 1,000 core cycles, par_ready low only for single edges at the rate in Known limitations
      - open
      - workload bench run
    * - accept to write-back
-     - 9 cycles, 10 at most, without contention
+     - 9 cycles without contention, 10 at most with a forced sweep visit
      - open
      - pipeline bench run
    * - SLVT share
@@ -852,10 +871,21 @@ Changes after the freeze:
 - SWEEP_INTERVAL saturates at 262,000 (``trg_program_store``). Review row W-4 showed that a larger value lets a pass
   outlast the 0.537 s in which the sweep must see a way, so the bound is now kept by the hardware instead of by
   software.
-- A sweep visit that has waited 16 cycles at L2 goes ahead of the pipelines in the next cycle without a write-back
+- A sweep visit that has waited 16 cycles at L2 goes ahead of the pipelines in the first cycle without a write-back
   to its bank (``trg_sweep``, ``trg_bank_arbiter``, ``trg_lookup``). Review row W-3 and its counterexample in the
   Murphi bank protocol model showed that two ports sending every descriptor to one bank starve the sweep, and a
   pass then breaks the 0.25 s and 0.537 s bounds. The wait of a visit is now at most 21 cycles.
+- The bank and set bits of L3 and L4 (``l3_hash[10:0]``, ``l4_hash[10:0]``) take a clock gate of their own with the
+  stage's enable (``trg_lookup_pipe``). In the routed run full-2 they sat by the update stage's forwarding compare,
+  90 um from the rest of their stage, and their branch of the stage's gated tree made them the latest clk_core
+  sinks (412.2 ps against a mean of 322 ps). Their late launch started the worst setup path (-70.9 ps, ``l4_hash``
+  to ``l5_data``). The L3 gate's enable (``l3_load``, the grant or the sweep grant) is among the arbiter's latest
+  signals and must cross to a gate placed by the forwarding compare, at about 560 ps against about 830 ps required
+  by estimate. The gating checks of ``u_l3_index_gate`` and ``u_l4_index_gate`` are therefore read in the timing of
+  each placed and routed run (review row R5-8).
+- INTAKE_DEPTH is 6 (``trg``). The storm bench run lost a par_clk edge at depth 4 from a burst of same-bank
+  descriptors (see Throughput), which review row R3-4 had listed as a rare loss. Depth 6 makes the loss rarer
+  without removing it (review row R5-1, Known limitations).
 
 Known limitations
 =================
@@ -866,10 +896,10 @@ The following cases are not handled by this RTL and stay open.
   controller goes from unknown to a fixed value and keeps it, so in the cell models a hold that ends on its own is
   never seen high, and the divider stays unknown. The RTL clears it through the hold. The four-state check of a
   netlist therefore starts the two divider flops at each of their four states, as silicon powers them up, and
-  holds them there until the hold flops are known.- The bank and set bits of L3 and L4 (``l3_hash[10:0]``, ``l4_hash[10:0]``) take a clock gate of their own with the
-  stage's enable (``trg_lookup_pipe``). In the routed run full-2 they sat by the update stage's forwarding compare,
-  90 um from the rest of their stage, and their branch of the stage's gated tree made them the latest clk_core
-  sinks (412.2 ps against a mean of 322 ps). Their late launch started the worst setup path (-70.9 ps, ``l4_hash``
-  to ``l5_data``).
-- INTAKE_DEPTH is 6 (``trg``). The storm bench run lost a par_clk edge at depth 4 from a burst of same-bank
-  descriptors (see Throughput), which review row R3-4 had listed as a rare loss.
+  holds them there until the hold flops are known.
+- Lost parser edges. A bank serves at most half a descriptor a cycle, so a burst of descriptors that hash to one
+  bank can fill an intake queue, and par_ready is then low for a single par_clk edge. A cycle model written from
+  the RTL's rules fills a queue of depth 6 with 17 descriptors for bank 3 in 32 cycles. Under uniform hashing the
+  rate is about one lost edge in 10 to 30 million clk_core cycles at depth 6, against 15 to 25 in 10 million at
+  depth 4 (record intake-depth). No finite depth keeps par_ready high under random hashing. The throughput
+  of 1,000 descriptors a 1,000 cycles still holds.
