@@ -391,6 +391,10 @@ proc leaf_arrivals {clock corner} {
 proc buffer_sinks {net master x y name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set base $name
+  for {set suffix 1} {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {incr suffix} {
+    set name ${base}_$suffix
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
