@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
 }
 set core_width 231.174
 set core_height 144.450
+set row_height 0.270
 
 # The margin leaves room for the pins outside the rows.
 set margin [expr {4 * $row_height}]
