@@ -24,10 +24,11 @@ report_stage_timing global_route_tree
 
 # LEAF BALANCE
 # Balance done on placement wires spread by 80 ps once routed, so the leaves are balanced again on
-# the routes. New skew buffers are placed and routed incrementally after each pass.
+# the routes, within 30 ps against the 80 ps limit. New skew buffers are placed and routed
+# incrementally after each pass.
 global_route -start_incremental
 foreach clock {clk_core clk_half clk_qtr clk_ring} {
-  balance_leaves $clock slow 25.0
+  balance_leaves $clock slow 30.0
 }
 detailed_placement
 global_route -end_incremental
@@ -37,11 +38,13 @@ report_clock_arrivals grt_balanced
 # REPAIR
 # Both corners are loaded, so that hold buffers never break setup. The margins cover what run full-2
 # lost between global route and extraction (16 ps of setup); hold gets its own from the same run.
+# The resizer reroutes the nets that it changes on its own, so the incremental session opens only for
+# the legalization after it.
 read_constraints
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 20 -skip_last_gasp
 repair_timing -hold -hold_margin 15 -skip_last_gasp
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
