@@ -5,10 +5,12 @@
 CHECK_THREADS ?= 4
 export CHECK_THREADS
 
-.PHONY: own-checks check-four-state check-slvt-share check-clock-pairs check-scan-flush check-clock-tree
+.PHONY: own-checks check-four-state check-slvt-share check-clock-pairs check-scan-flush check-clock-tree \
+  check-divider-demo
 
 own-checks:
-	@$(MAKE) --no-print-directory -k check-four-state check-slvt-share check-clock-pairs check-scan-flush check-clock-tree
+	@$(MAKE) --no-print-directory -k check-four-state check-slvt-share check-clock-pairs check-scan-flush check-clock-tree \
+	  check-divider-demo
 
 check-four-state:
 	checks/four_state.sh $(BUILD_DIR)/synth.v $(BUILD_DIR)/$(LAYOUT).v
@@ -32,3 +34,7 @@ check-clock-tree:
 	    > $(BUILD_DIR)/logs/$(LAYOUT)_clocks_$${mode}_$$corner.log 2>&1 || status=1; \
 	  tail -8 $(BUILD_DIR)/logs/$(LAYOUT)_clocks_$${mode}_$$corner.log; \
 	done; done; exit $$status
+
+# Divided clocks leaving reset and scan shift, RTL and netlist at SS and FF with SDF delays
+check-divider-demo:
+	checks/divider_demo.sh $(BUILD_DIR)/$(LAYOUT).odb $(BUILD_DIR)/$(LAYOUT).v $(BUILD_DIR)/$(LAYOUT)
