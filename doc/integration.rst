@@ -109,7 +109,9 @@ Resets
 - At power-up the port flops are random until the first clk_half and clk_qtr edges after the reset has been seen,
   within 8 clk_core cycles of clk_core starting with rst_core_n low. The parser and the capture controller must be
   held in reset, or ignore the ports, over that interval.
-- After shift mode, both resets must be applied before functional use.
+- After shift mode, both resets must be applied before functional use. Until then the block runs from the state
+  shifted in, and its reset sequencer can start a core reset of its own with rst_core_n high, which pauses par_clk
+  and cap_clk once as a core reset does (see *Esbjerg-TRG interface*, section Test mode).
 - In a four-state gate-level simulation of the chip the divider flops, which have no reset, stay unknown, and so do
   par_clk, cap_clk and every divided domain, because the hold that clears them cannot become known while
   rst_core_n is low from power-up. Start the flops ``u_clocks/u_divider/h_reg`` and ``q_reg`` at any value, for
@@ -307,7 +309,8 @@ Test mode
 - Entry: raise test_mode with scan_clk low and keep clk_core running for at least five cycles, so that the divider
   is held at zero. Then shift with scan_en high. Ten chains run from scan_in[i] to scan_out[i] on the rising edge of
   scan_clk.
-- Exit: stop scan_clk low, lower scan_en and test_mode, then apply rst_core_n and rst_ring_n.
+- Exit: stop scan_clk low, lower scan_en and test_mode, then apply rst_core_n and rst_ring_n. Logic on par_clk and
+  cap_clk must accept one pause after test_mode falls, as it does at a core reset (see Resets).
 
 What the block expects of its neighbours
 ========================================

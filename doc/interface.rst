@@ -633,7 +633,16 @@ Test mode
   crosses a clock domain.
 - Exit: scan_clk is held low and test_mode falls. The muxes return to the functional clocks while the divided clocks
   are low. The divider restarts three to five clk_core cycles later, and its first edge falls on a clk_core edge.
-  The state is then the one shifted in, so rst_core_n and rst_ring_n must be applied before functional use.
+- Shift leaves every register on the chains, the reset sequencer's included, in the state shifted in. The divider,
+  its reset hold flops and the test_mode synchronizer are not scanned, but rst_core, which starts the reset hold,
+  comes from a scanned register. After test_mode falls the sequencer can therefore run a core reset sequence of its
+  own while rst_core_n stays high. par_clk and cap_clk then pause once as at a core reset: a low phase is held for
+  up to the four cycles of the reset hold, both clocks restart together, and every edge stays on a clk_core edge.
+  The pause starts within the first 20 clk_core cycles after test_mode falls, because a sequencer that starts such a
+  sequence reaches its reset state by the fifth edge. A pause that overlaps the restart above delays the first
+  divided edge.
+- Functional use after test mode begins with both resets, rst_core_n and rst_ring_n applied after test_mode has
+  fallen. Until then the state of the block and its ports is the one left by the shift.
 - The parser and capture ports have no defined behaviour in test mode.
 
 Requests that meet

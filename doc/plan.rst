@@ -458,11 +458,12 @@ Structure
   or more shortens no phase and no period of either clock, from any state and for any spacing of the holds (all
   patterns enumerated). Both holds last at least four cycles.
 - The reset hold is a pulse of rst_core's rise stretched to four cycles by three more flops. These flops sit in
-  ``u_clocks`` beside the divider, on raw clk_core and off the scan chains, so that neither shifting nor scan_clk
-  can reach the divider when test mode is entered or left. They sample rst_core at the end of the core tree, a
-  timed path that loses most of the core insertion delay from its setup margin and has a single OR gate after the
-  last flop. A hold that has started always runs its four cycles, also when rst_core_n falls again soon after a
-  release.
+  ``u_clocks`` beside the divider, on raw clk_core and off the scan chains, so that scan_clk never clocks the
+  divider or its hold. Shifting still reaches the hold through rst_core, which comes from a scanned register of the
+  reset sequencer, so a test-mode exit can be followed by one reset hold (*Esbjerg-TRG interface*, section Test
+  mode). The hold flops sample rst_core at the end of the core tree, a timed path that loses most of the core
+  insertion delay from its setup margin and has a single OR gate after the last flop. A hold that has started
+  always runs its four cycles, also when rst_core_n falls again soon after a release.
 - clk_half and clk_qtr are generated on ``u_half_buf`` and ``u_qtr_buf`` after the divider flops, then pass the test
   muxes ``u_half_mux`` and ``u_qtr_mux``. par_clk and cap_clk branch off before the muxes through ``u_par_buf`` and
   ``u_cap_buf``.

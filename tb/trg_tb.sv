@@ -518,8 +518,10 @@ module trg_tb;
   // DIVIDED CLOCK MONITOR
   // A core reset holds the divider for HOLD_CYCLES clk_core cycles, which stretches the divided clocks low.
   // Outside that window every phase is exact, and inside it no phase may be shorter than nominal.
+  // Scan shift loads the reset sequencer too, so a test-mode exit may be followed by one reset hold of its own
+  // with rst_core_n high. The same window is opened from the fall of test_mode, and the clocks run counts it.
   localparam int HOLD_CYCLES = 4;
-  localparam int HOLD_WINDOW = 20;         // clk_core cycles from the fall of rst_core_n to the end of the hold
+  localparam int HOLD_WINDOW = 20;         // cycles from a fall of rst_core_n or test_mode to the end of the hold
 
   bit  clock_checking = 1'b0;
   bit  in_test = 1'b0;
@@ -536,7 +538,7 @@ module trg_tb;
   longint cap_rises = 0;
   int  par_stretches = 0;
   int  cap_stretches = 0;
-  int  par_stretches_before = 0;           // counts at the last fall of rst_core_n
+  int  par_stretches_before = 0;           // counts at the last fall of rst_core_n or test_mode
   int  cap_stretches_before = 0;
 
   function automatic bit on_core_edge(real at);
@@ -548,6 +550,8 @@ module trg_tb;
   // The power-up reset may start the controller anywhere, so the hold can come at any time before the first release
   function automatic bit hold_window(real from, real to);
     if (!powered_up)
+      return 1'b1;
+    if (to > test_mode_fall && from < test_mode_fall + HOLD_WINDOW * core_period)
       return 1'b1;
     return to > core_reset_at && from < core_reset_at + HOLD_WINDOW * core_period;
   endfunction
@@ -2734,6 +2738,7 @@ module trg_tb;
     // CLOCKS
     task automatic test_clocks();
       real phase [12] = '{0.0, 0.05, 0.25, 0.45, 0.5, 0.55, 0.75, 0.95, 0.999, 0.001, 0.3, 0.7};
+      int  exit_holds = 0;
       watchdog_ns = 60000.0;
       start_run();
       u_ring.background_percent = 10;
@@ -2752,6 +2757,8 @@ module trg_tb;
       capture_protocol = 1'b0;
 
       foreach (phase[i]) begin
+        int par_count;
+        int cap_count;
         @(posedge clk_core);
         #(0.37 * core_period);
         test_mode = 1'b1;
@@ -2772,6 +2779,8 @@ module trg_tb;
           fail("divided clocks not stopped low in test mode");
         @(posedge clk_core);
         #(phase[i] * core_period);
+        par_stretches_before = par_stretches;
+        cap_stretches_before = cap_stretches;
         test_mode = 1'b0;
         test_mode_fall = $realtime;
         in_test = 1'b0;
@@ -2779,8 +2788,20 @@ module trg_tb;
         if (par_rise < test_mode_fall || cap_rise < test_mode_fall)
           fail($sformatf("divided clocks do not restart after test mode (phase %0.3f)", phase[i]));
         wait_core(8);
+
+        // at most one reset hold after the exit, seen on both clocks
+        par_count = par_stretches - par_stretches_before;
+        cap_count = cap_stretches - cap_stretches_before;
+        if (par_count > 1 || cap_count > 1 || par_count != cap_count)
+          fail($sformatf("after test mode (phase %0.3f) par_clk stretched %0d and cap_clk %0d times, once each at most",
+                         phase[i], par_count, cap_count));
+        if (par_count == 1 && par_stretch_end != cap_stretch_end)
+          fail($sformatf("after test mode (phase %0.3f) par_clk restarts at %0.3f ns and cap_clk at %0.3f ns",
+                         phase[i], par_stretch_end, cap_stretch_end));
+        exit_holds += par_count;
       end
-      note($sformatf("%0d par_clk and %0d cap_clk rising edges checked", par_rises, cap_rises));
+      note($sformatf("%0d par_clk and %0d cap_clk rising edges checked, divider held after %0d of %0d test-mode exits",
+                     par_rises, cap_rises, exit_holds, $size(phase)));
 
       // both resets, then the design works again
       core_reset_assert();
