@@ -77,7 +77,7 @@ check-floorplan: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb check-clocks
 
 $(STAMPS)/cts: $(BUILD_DIR)/place.odb FORCE
-	$(call stamp,cts,$(BUILD_DIR)/place.odb $(SETUP) flow/cts.tcl flow/clock_tools.tcl flow/repair_hold.tcl)
+	$(call stamp,cts,$(BUILD_DIR)/place.odb $(SETUP) flow/cts.tcl flow/clock_tools.tcl flow/scan.tcl flow/repair_hold.tcl)
 
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts
 	CORNER=slow $(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
@@ -102,12 +102,17 @@ grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
 
 $(STAMPS)/grt: $(BUILD_DIR)/cts.odb FORCE
-	$(call stamp,grt,$(BUILD_DIR)/cts.odb $(SETUP) flow/route.tcl flow/clock_tools.tcl)
+	$(call stamp,grt,$(BUILD_DIR)/cts.odb $(SETUP) flow/route.tcl flow/clock_tools.tcl flow/repair_hold.tcl)
 
 $(BUILD_DIR)/grt.odb: $(STAMPS)/grt
-	CORNER= $(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+	CORNER=slow $(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
 	@grep -A12 "Final congestion report" $(LOGS)/route.log | tail -13
 	@cat $(BUILD_DIR)/reports/global_route_timing.txt
+	@for corner in fast slow; do \
+	  echo "CORNER=$$corner STAGE=grt $(OPENROAD) flow/repair_hold.tcl > $(LOGS)/grt_hold_$$corner.log"; \
+	  CORNER=$$corner STAGE=grt $(OPENROAD) flow/repair_hold.tcl > $(LOGS)/grt_hold_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/grt_hold_$$corner.log; exit 1; }; \
+	done
 
 $(STAMPS)/route: $(BUILD_DIR)/grt.odb FORCE
 	$(call stamp,route,$(BUILD_DIR)/grt.odb $(SETUP) flow/route_detail.tcl)

@@ -21,29 +21,15 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_arrivals grt_tree
 report_stage_timing global_route_tree
-
-# LEAF BALANCE
-# Balance done on placement wires spread by 80 ps once routed, so the leaves are balanced again on
-# the routes, within 30 ps against the 80 ps limit. New skew buffers are placed and routed
-# incrementally after each pass.
-global_route -start_incremental
-foreach clock {clk_core clk_half clk_qtr clk_ring} {
-  balance_leaves $clock slow 30.0
-}
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_clock_arrivals grt_balanced
+save_stage grt_tree
 
 # REPAIR
-# Both corners are loaded, so that hold buffers never break setup. The margins cover what run full-2
-# lost between global route and extraction (16 ps of setup); hold gets its own from the same run.
-# The resizer reroutes the nets that it changes on its own, so the incremental session opens only for
-# the legalization after it.
-read_constraints
+# Slew, capacitance and setup at the slow corner alone; hold follows in a session of each corner, as
+# after the tree. The margins cover what run full-2 lost between global route and extraction (16 ps
+# of setup). The resizer reroutes the nets that it changes on its own, so the incremental session
+# opens only for the legalization after it.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 20 -skip_last_gasp
-repair_timing -hold -hold_margin 15 -skip_last_gasp
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt -verbose
@@ -57,4 +43,4 @@ if {[check_antennas -report_file $reports/antennas_global_route.txt] > 0} {
   repair_antennas -iterations 5
 }
 
-save_stage grt
+save_stage grt_setup
