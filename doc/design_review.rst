@@ -5,7 +5,9 @@ Esbjerg-TRG design review
 The plan was worked through case by case before design work, against the requirements only, and the faults that
 could be shown were fixed in the plan. A second set of cases (R2) followed on the same plan. Each change to the
 plan since (rows R3 after the trial netlist, rows R4 after the credit hold and the divider's reset hold, rows R5
-after the changes since the RTL freeze) was worked through again in the same way. Each row gives the failing case, the fix and the run that covers it. The bench runs and the models are described in *Esbjerg-TRG plan*,
+after the changes since the RTL freeze) was worked through again in the same way. Rows R6 are the faults that the
+sign-off run of the frozen RTL and its analysis showed. Each row gives the failing case, the fix and the run that
+covers it. The bench runs and the models are described in *Esbjerg-TRG plan*,
 section Verification.
 
 .. list-table::
@@ -330,3 +332,63 @@ section Verification.
      - The gating checks of ``u_l3_index_gate`` and ``u_l4_index_gate`` are read in the timing of the placed and
        routed runs. Sign-off's slack check includes clock gating checks.
      - placed and routed timing of run full-3
+   * - R6-1
+     - high
+     - The clocks run on the routed netlist saw a cap_clk edge skipped (a 7 ns gap) after test mode, from every
+       seed. The eight scan shifts load the reset sequencer's flops, which are on the chains, and after test_mode
+       falls the sequencer runs a core reset of its own, whose divider hold stretches a low phase. The RTL has no
+       chains and passes.
+     - No fault in the netlist. The interface (Test mode) states the pause after shift, the integration notes ask
+       for both resets after test mode, and the bench accepts one hold in the 20 cycles after test_mode falls,
+       as after rst_core_n, with both clocks stretched together.
+     - clocks bench run on the routed netlist of run full-2 (held after 11 to 12 of 12 exits, passes), divider
+       check with SDF delays at SS and FF (run record divider-demo)
+   * - R6-2
+     - high
+     - The storm run from seed 2 lost one par_clk edge on the synthesized netlist, and the RTL loses the same edge.
+       Twelve of about 25 descriptors hash to bank 6, which serves at most half a descriptor a cycle, and the
+       round robin leaves the backlog on port 0 until its depth-4 queue is full.
+     - Intake depth 6 (see R5-1 for the rate that remains).
+     - storm bench run, run record intake-depth (80 M cycles a depth and workload)
+   * - R6-3
+     - high
+     - The latest clk_core sinks of the routed run full-2 (412.2 ps against a mean of 322 ps) were the bank and set
+       bits of L4 and L3, placed by the update stage's forwarding compare 90 um from their stage's gate. Their
+       late launch started the worst setup path (-70.9 ps).
+     - Gates of their own for ``l3_hash[10:0]`` and ``l4_hash[10:0]``. A copy of ``l4_hash`` by the banks was
+       considered and dropped, since ``l4_hash`` has no load on the bank side.
+     - run records cts-3 and full-3 (skew buffers at the tree 1,042 to 88)
+   * - R6-4
+     - high
+     - The global router of run full-2 found no clock net (GRT-0019), because the constraints were read after it,
+       so the clock layers never applied and the leaves were routed as signals.
+     - The constraints are read before global routing. 2,124 clock nets are found.
+     - run records cts-3 and full-3
+   * - R6-5
+     - medium
+     - Hold repair with both corners loaded read -114.1 ps on 2,800 endpoints of the routed database of full-2,
+       against -68.1 ps on 1,428 at the fast corner alone, because a generated clock takes the slow corner's
+       source latency at both.
+     - Hold repair runs in a session of each corner, after the tree and at global route.
+     - run records eco-1 and full-3
+   * - R6-6
+     - high
+     - The ECO's incremental detailed route reported 2 million markers. Extraction in the routing session rewrote
+       every wire of the database and lost the router's patches.
+     - The ECO extracts in a session of its own and the routing session reads the SPEF.
+     - run record eco-1
+   * - R6-7
+     - medium
+     - In shift mode the ring handshake, the reset pins and the parser and capture outputs failed hold (94 of 1,136
+       misses at FF), while every other miss was a real shift path.
+     - Hold cuts in shift on the named handshake and reset registers, with the functional reason, and the parser
+       and capture outputs cut, since nothing samples them in shift. The cuts lie within scan_clk in shift. They
+       hold because a scan flop takes SI while scan_en is high, which the scan flush shows for every chain.
+     - run record shift-constraints, scan flush check
+   * - R6-8
+     - medium
+     - The Liberty models have no arcs at the parser and capture ports, since their clocks are generated inside
+       the block, and read hold at the outputs better than flat timing.
+     - The integration notes give those ports' budgets for the top to time, and list the model against flat
+       timing for every port relation.
+     - ``make model-compare`` on the database of the recorded run
