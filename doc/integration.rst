@@ -193,22 +193,22 @@ Worst slack in ps at SS:
 ======================  ========  ==========  ===========  ==========  =========  ==========  ==========
 ports                   clock     setup flat  setup model  difference  hold flat  hold model  difference
 ======================  ========  ==========  ===========  ==========  =========  ==========  ==========
-par0_valid (in)         par_clk   1719.3      -            -           75.4       -           -
-par0_desc[*] (in)       par_clk   1763.7      -            -           72.8       -           -
-par0_ready (out)        par_clk   1801.8      -            -           114.0      -           -
-par1_valid (in)         par_clk   1714.9      -            -           82.2       -           -
-par1_desc[*] (in)       par_clk   1779.9      -            -           74.9       -           -
-par1_ready (out)        par_clk   1793.7      -            -           120.1      -           -
-cap_ready (in)          cap_clk   3530.2      -            -           116.3      -           -
-cap_valid (out)         cap_clk   3849.8      -            -           80.9       -           -
-cap_data[*] (out)       cap_clk   3812.4      -            -           50.2       -           -
-ring_in_valid (in)      clk_ring  9551.0      9595.0       +44.0       -170.5     -156.5      +14.0
-ring_in_data[*] (in)    clk_ring  9534.7      9579.5       +44.8       -171.9     -159.1      +12.8
-ring_out_valid (out)    clk_ring  9598.2      9592.1       -6.1        341.4      394.9       +53.5
-ring_out_data[*] (out)  clk_ring  9579.5      9573.9       -5.6        315.3      368.2       +52.9
-rst_core_n (in)         clk_core  951.6       1259.6       +308.0      -          -           -
-rst_ring_n (in)         clk_ring  9964.1      10196.6      +232.5      -          -           -
-scan_out[*] (out)       clk_core  301.5       338.8        +37.3       436.7      562.9       +126.2
+par0_valid (in)         par_clk   1626.1      -            -           93.9       -           -
+par0_desc[*] (in)       par_clk   1636.2      -            -           98.8       -           -
+par0_ready (out)        par_clk   1774.9      -            -           128.7      -           -
+par1_valid (in)         par_clk   1636.5      -            -           116.9      -           -
+par1_desc[*] (in)       par_clk   1686.1      -            -           108.8      -           -
+par1_ready (out)        par_clk   1770.1      -            -           131.7      -           -
+cap_ready (in)          cap_clk   3500.7      -            -           79.8       -           -
+cap_valid (out)         cap_clk   3852.6      -            -           80.8       -           -
+cap_data[*] (out)       cap_clk   3797.1      -            -           78.6       -           -
+ring_in_valid (in)      clk_ring  9499.5      9541.5       +42.0       -93.0      -81.2       +11.8
+ring_in_data[*] (in)    clk_ring  9535.6      9575.8       +40.2       -107.2     -96.6       +10.6
+ring_out_valid (out)    clk_ring  9656.8      9648.0       -8.8        291.0      341.5       +50.5
+ring_out_data[*] (out)  clk_ring  9636.0      9628.0       -8.0        268.5      318.0       +49.5
+rst_core_n (in)         clk_core  892.4       1183.1       +290.7      -          -           -
+rst_ring_n (in)         clk_ring  9930.3      10127.2      +196.9      -          -           -
+scan_out[*] (out)       clk_core  287.3       335.6        +48.3       474.6      554.9       +80.3
 ======================  ========  ==========  ===========  ==========  =========  ==========  ==========
 
 Worst slack in ps at FF:
@@ -216,29 +216,29 @@ Worst slack in ps at FF:
 ======================  ========  ==========  ===========  ==========  =========  ==========  ==========
 ports                   clock     setup flat  setup model  difference  hold flat  hold model  difference
 ======================  ========  ==========  ===========  ==========  =========  ==========  ==========
-par0_valid (in)         par_clk   1847.6      -            -           24.2       -           -
-par0_desc[*] (in)       par_clk   1883.6      -            -           21.1       -           -
-par0_ready (out)        par_clk   1884.8      -            -           66.8       -           -
-par1_valid (in)         par_clk   1844.4      -            -           28.7       -           -
-par1_desc[*] (in)       par_clk   1890.2      -            -           21.0       -           -
-par1_ready (out)        par_clk   1880.3      -            -           70.4       -           -
-cap_ready (in)          cap_clk   3729.6      -            -           54.2       -           -
-cap_valid (out)         cap_clk   3920.2      -            -           39.4       -           -
-cap_data[*] (out)       cap_clk   3902.7      -            -           24.2       -           -
-ring_in_valid (in)      clk_ring  9759.0      9785.2       +26.2       -132.9     -123.5      +9.4
-ring_in_data[*] (in)    clk_ring  9751.6      9778.0       +26.4       -133.7     -125.0      +8.7
-ring_out_valid (out)    clk_ring  9751.8      9751.8       +0.0        215.3      247.5       +32.2
-ring_out_data[*] (out)  clk_ring  9743.9      9744.1       +0.2        201.4      233.2       +31.8
-rst_core_n (in)         clk_core  975.0       1189.1       +214.1      -          -           -
-rst_ring_n (in)         clk_ring  9982.7      10149.2      +166.5      -          -           -
-scan_out[*] (out)       clk_core  534.2       546.2        +12.0       275.5      369.8       +94.3
+par0_valid (in)         par_clk   1796.7      -            -           31.3       -           -
+par0_desc[*] (in)       par_clk   1823.0      -            -           38.1       -           -
+par0_ready (out)        par_clk   1867.4      -            -           77.6       -           -
+par1_valid (in)         par_clk   1802.9      -            -           40.8       -           -
+par1_desc[*] (in)       par_clk   1841.1      -            -           40.9       -           -
+par1_ready (out)        par_clk   1863.7      -            -           81.0       -           -
+cap_ready (in)          cap_clk   3724.4      -            -           32.0       -           -
+cap_valid (out)         cap_clk   3918.2      -            -           43.5       -           -
+cap_data[*] (out)       cap_clk   3890.6      -            -           43.4       -           -
+ring_in_valid (in)      clk_ring  9746.7      9770.6       +23.9       -84.7      -76.9       +7.8
+ring_in_data[*] (in)    clk_ring  9767.6      9790.6       +23.0       -91.2      -83.3       +7.9
+ring_out_valid (out)    clk_ring  9790.4      9788.5       -1.9        180.4      209.9       +29.5
+ring_out_data[*] (out)  clk_ring  9780.4      9779.0       -1.4        169.5      198.2       +28.7
+rst_core_n (in)         clk_core  940.5       1147.8       +207.3      -          -           -
+rst_ring_n (in)         clk_ring  9966.6      10110.1      +143.5      -          -           -
+scan_out[*] (out)       clk_core  555.9       572.1        +16.2       288.2      341.7       +53.5
 ======================  ========  ==========  ===========  ==========  =========  ==========  ==========
 
-Inside the block, test_mode reaches the clock mux selects 36.6 ps (SS) and 20.6 ps (FF) after its pin, at the
-latest, and 6.3 ps (FF) at the earliest.
+Inside the block, test_mode reaches the clock mux selects 37.5 ps (SS) and 21.0 ps (FF) after its pin, at the
+latest, and 6.6 ps (FF) at the earliest.
 
-The tables are generated by ``flow/model_compare.py`` (``make model-compare``) from run full-2 (commit
-55b99de).
+The tables are generated by ``flow/model_compare.py`` (``make model-compare``) from run full-3 (commit
+8ecb062).
 
 .. Liberty against flat timing: generated up to here
 

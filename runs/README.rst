@@ -19,8 +19,16 @@ full-2             12f40bb   4       place      +34.1       0           -13.9   
 full-2             12f40bb   4       cts        +9.7        0           +1.4        n/a    n/a     +5,792 hold buffers
 full-2             12f40bb   4       route      -70.9       -3,039      -68.1       0      0       691,650 um of wire
 signoff-2          12f40bb   4       sign-off   -70.9       n/a         -80.4       n/a    0       utilization 62.4%
+cts-3              12f40bb   4       grt        n/a         n/a         n/a         0      n/a     clock nets 0 to 2,124
+full-3             0348290   6       place      +5.5        0           -14.1       n/a    n/a     56,629 cells
+full-3             0348290   6       cts        -5.6        -5.6        +1.2        n/a    n/a     +5,567 hold buffers
+full-3             0348290   6       grt        -24.5       -25.2       -10.1       0      n/a     +3,564 hold buffers
+full-3             0348290   6       route      -55.6       -1,032      -10.2       0      0       692,766 um of wire
+signoff-3          0348290   6       sign-off   -55.6       n/a         -32.4       n/a    0       utilization 63.3%
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
 Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
-``place-2.rst``, ``cts-2.rst``, ``full-2.rst``, ``signoff-2.rst``. The sign-off figures of the recorded
-run (signoff-2) are in ``signoff.csv``. The hold column of signoff-2 is the worst of both modes.
+``place-2.rst``, ``cts-2.rst``, ``full-2.rst``, ``signoff-2.rst``, ``cts-3.rst``, ``full-3.rst``,
+``signoff-3.rst``, ``intake-depth.rst``, ``divider-demo.rst``, ``shift-constraints.rst``. The sign-off
+figures of the recorded run (signoff-3) are in ``signoff.csv``. The hold column of the sign-off rows is
+the worst of both modes.

@@ -10,34 +10,34 @@ SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture is made by `flow/layout_picture.py` from the GDS of run full-2 (the frozen RTL of commit
-12f40bb, before any ECO): the eight banks in four mirrored pairs along the north edge, the fire queue
-RAM in the south-east.
+The picture is drawn by `flow/layout_picture.py` from the routed database of run full-3 (before any
+ECO): cell density coloured by unit, the eight banks in four mirrored pairs along the north edge with
+their pin edges in red, the fire queue RAM in the south-east, and the clock trunks.
 
-The design is **not signed off**. The recorded sign-off run (runs/signoff-2.rst) ends SIGNOFF FAIL with
-24 checks passing; see the status below and `signoff/pending`.
+The design is **not signed off**. The sign-off run of run full-3 (runs/signoff-3.rst) ends SIGNOFF FAIL:
+every check passes but slack, clocks and electrical, which stand open in `signoff/pending`, and
+gatesim, whose only failing item asks to drop a pending row that no longer fails. The own clock-tree
+and clock-pair checks fail.
 
 ## Targets and results
 
-Figures name the run record in `runs/` and the commit of the RTL they were measured on. Runs full-2
-and signoff-2 are of the frozen RTL, with the flow of commit 55b99de.
+Figures name the run record in `runs/` and the commit they were measured on. Run full-3 is the RTL of
+commit 0348290 with the flow of commit b506703; its sign-off run (signoff-3) was made at commit 8ecb062.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| throughput | 1,000 descriptors per 1,000 clk_core cycles | 1,000 (workload run); 1,000 with every packet firing; storm run 0 lost par_clk edges in 24 windows (RTL), one lost edge from seed 2 on the synthesized netlist | signoff-2, 12f40bb |
-| size | about 50,000 cells (corrected to about 55,000) | 54,508 cells at depth 4, 49,115 logic cells, 9,242 registers | signoff-2, 12f40bb |
-| outline | 1.6:1 at 56% starting utilization | core 231.174 x 144.450 um (33,393 um2), die 233.334 x 146.610 um (34,209 um2), 55.9% | full-2, 12f40bb |
-| setup, SS | met in both modes | func -70.9 ps (133 endpoints), shift +200.8 ps | signoff-2, 12f40bb |
-| hold, FF and SS | met in both modes | func -68.1 ps at FF, shift -80.4 ps at SS; no ECO | signoff-2, 12f40bb |
-| DRC, LVS, routing | clean | 0 markers judged, LVS and routing pass, signals on M2 to M7 | signoff-2, 12f40bb |
-| static IR drop | 3% per rail | 2.70% (18.9 mV) | signoff-2, 12f40bb |
-| power | (figure) | 94.4 mW at the workload, 60.8 mW of it the macros | signoff-2, 12f40bb |
-| insertion delay | 350 ps clk_core, 420 ps divided | routed, SS: clk_core 412.2 ps (missed), clk_half 340.8 ps, clk_qtr 237.6 ps; after the tree 351.4 ps on clk_core | full-2, 12f40bb |
-| skew | 80 ps per domain | routed, SS: clk_core 116.7 ps (missed), clk_half 24.8 ps, clk_qtr 3.8 ps, clk_ring 19.6 ps | full-2, 12f40bb |
-| clock pin slew | 60 ps (sign-off's ASAP7 bar) | 101.6 ps at TT on 7 of 9,242 pins (missed) | signoff-2, 12f40bb |
-| SLVT share | at most 25% of instances | passes on the routed database | full-2, 12f40bb |
-| coverage | 90% of lines and branches | 99.4% lines, 99.6% branches | signoff-2, 12f40bb |
-| mutants | 26 of 30, 14 of 20 in control | 86.7% of all, 100% in control | signoff-2, 12f40bb |
+| throughput | 1,000 descriptors per 1,000 clk_core cycles | 1,000 (workload run); 1,000 with every packet firing; storm run 0 lost par_clk edges, RTL and both netlists; 0 lost edges in 160 M cycles at depth 6 | signoff-3, intake-depth |
+| size | about 50,000 cells (corrected to about 57,000 at depth 6) | 56,629 cells after synthesis, 9,878 registers | full-3, 0348290 |
+| outline | 1.6:1 at 56% starting utilization, die at most 34,210 um2 | core 231.174 x 144.450 um, die 233.334 x 146.610 um (34,209.1 um2); 56.1% from synthesis, 56.8% after the scan swap, 63% routed | full-3, 0348290 |
+| setup, SS | met in both modes | func -55.6 ps (74 endpoints), shift met | signoff-3 |
+| hold, FF and SS | met in both modes | func -10.2 ps at FF (4 endpoints), shift -32.4 ps at FF (197 endpoints) | signoff-3 |
+| DRC, LVS, routing | clean | routing and LVS pass, 0 router markers; DRC see signoff-3 | signoff-3 |
+| insertion delay | 350 ps clk_core, 420 ps divided | routed, SS: clk_core 406.6 ps (missed), clk_half 369.7 ps, clk_qtr 239.8 ps | full-3 |
+| skew | 80 ps per domain | routed, SS: clk_core 133.4 ps (missed), clk_half 31.8 ps, clk_qtr 4.0 ps, clk_ring 31.3 ps | full-3 |
+| clock pin slew | 60 ps (sign-off's ASAP7 bar) | 147.8 ps at TT on 23 of 9,883 pins (missed) | signoff-3 |
+| SLVT share | at most 25% of instances | 2.26% | full-3 |
+| coverage | 90% of lines and branches | passes (figures in signoff-3) | signoff-3 |
+| mutants | 26 of 30, 14 of 20 in control | see signoff-3 | signoff-3 |
 
 ## Layout of the repository
 
@@ -50,9 +50,9 @@ and signoff-2 are of the frozen RTL, with the flow of commit 55b99de.
 | `formal/` | k-induction proof of the fire staging bound (`make proofs`) |
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | our own Tcl flow on Yosys and OpenROAD, one script per stage |
-| `checks/` | the project's own checks: four-state simulation, SLVT share, clock pair table, scan flush, clock tree |
+| `checks/` | the project's own checks: four-state simulation, SLVT share, clock pair table, scan flush, clock tree, divider demonstration |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `doc/` | specification (`plan.rst`, `interface.rst`), integration notes, review table, models |
+| `doc/` | specification (`plan.rst`, `interface.rst`), integration notes, review table, models, generated pin order and clock pair documents |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
@@ -63,45 +63,55 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian pac
 
 ## Use
 
-    make synth          # netlist at build/trg/synth.v; INTAKE_DEPTH=4 by default
-    make place          # floorplan, scan swap and stitching, grid, placement, own checks
-    make cts route final views eco
+    make synth          # netlist at build/trg/synth.v; INTAKE_DEPTH=6 by default
+    make place          # floorplan in the locked outline, scan swap and stitching, grid, placement, own checks
+    make cts grt route final
+    make eco            # repair on the routed database, routed incrementally
+    make views          # GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes
+    make pin-order model-compare
     make bench          # sign-off's lock, design and bench checks
-    make proofs         # the staging bound by k-induction
-    make model          # Murphi models (outside CI)
+    make proofs         # the staging bound by k-induction and the bank protocol model
+    make own-checks     # four-state, SLVT share, clock pairs, scan flush, clock tree, divider demonstration
     make signoff        # everything to GDS, the views, the own checks and the full sign-off run (hours)
 
 `make signoff` builds the routed database and its views and judges it with the own checks and the
-sign-off command, which is what run signoff-2 did. `LAYOUT=eco` (and `-D stage=eco` for a direct
-sign-off run) judges the ECO's database instead, once the ECO converges. `BUILD_DIR=` and `-D build=`
-name another build folder.
+sign-off command. `LAYOUT=eco` judges the ECO's database instead. `BUILD_DIR=` and `-D build=` name
+another build folder, and `RUN=` names the run in the generated documents. Detailed routing takes
+about 25 GB and two hours at 8 threads, and waits on a machine-wide lock (`DROUTE_LOCK`).
 
 Test command, which CI runs: `bash .ci/run`. It calls `make ci`: sign-off's lock, design, bench,
 coverage and mutant checks, the proofs, the flow through global placement with its constraint and
 floorplan checks, the four-state check on the synthesized netlist and the early sign-off run on the
-placed database.
+placed database. It passed on a clean clone at commit 8ecb062 in 21 minutes.
 
 `build/` is meant to be a link to a folder under `/var/cache`; a clean checkout makes a plain folder.
 
 ## Status
 
-The RTL is frozen at commit 12f40bb (see the plan, section RTL freeze).
+The RTL was frozen at commit 12f40bb. The changes since, each with its reason, are listed in the plan,
+section RTL freeze: the forced sweep visit (review row W-3), SWEEP_INTERVAL saturation (W-4), clock
+gates of their own for the L3 and L4 bank bits (R6-3), and intake depth 6 (R3-4, R6-2).
 
 Closed:
-- specification, interface, integration notes, review table (rows DR, R2, W, R3 and R4), Murphi models
-- full-size RTL of every unit of the plan, with the credit-based staging hold (review row R3-1) and the
-  divider's reset hold (R3-2); bench of twelve runs with the reference model; coverage and mutants above
-  their bars; the staging bound proved
-- constraints for both modes; the flow to GDS on the designed floorplan with the clock root at the pin
-- a routed GDS of the frozen RTL with 0 router and DRC markers, LVS, IR drop and power passing, and the
-  full sign-off run and the own checks on it (runs/full-2.rst, runs/signoff-2.rst)
+- specification, interface, integration notes, review table (rows DR, R2, W, R3 to R6), Murphi models
+- RTL of every unit of the plan; bench of twelve entries (thirteen runs) with the reference model,
+  coverage and mutants above their bars; the staging bound and the bank protocol proved
+- gatesim on both netlists: the storm run's lost edge (depth 6) and the clocks run's pause after scan
+  shift (the reset sequencer is scanned; specified, and accepted by the bench) are resolved
+- sweep starvation (W-3) and the SWEEP_INTERVAL bound (W-4)
+- constraints for both modes with the shift-mode exceptions on named registers
+- a routed GDS of the closure RTL in the locked outline with 0 router markers, and LVS, equivalence,
+  IR drop, power, crossings, structure and the constraint checks passing (runs/full-3.rst,
+  runs/signoff-3.rst); the own checks four-state, SLVT share, scan flush and divider demonstration pass
+- hand-off views, pin order, the Liberty models against flat timing, and the clock pair table
 
-Open (each with its figure in `signoff/pending` or `doc/design_review.rst`):
-- setup -70.9 ps at SS and hold in both modes at FF and SS; 157 slew violations; no repair has run
-  after routing, because the ECO's incremental detailed route did not converge (run full-2)
-- gatesim: a storm window from seed 2 loses one par_clk edge on the synthesized netlist, and the
-  clocks run on the routed netlist sees a cap_clk edge skipped; neither is analysed yet
-- clk_core insertion 412.2 ps against 350 ps, skew 116.7 ps against 80 ps and 7 clock pins over the
-  60 ps slew bar on the routed tree, after three attempts (runs cts-1, cts-2, full-2)
-- review findings not fixed in this RTL: W-3 (sweep starvation), W-4 (SWEEP_INTERVAL bound not
-  enforced); the rate of lost par_clk edges from bank conflicts at depth 4 (R3-4)
+Open (each with its figure in `signoff/pending`):
+- setup -55.6 ps at SS and hold -10.2 ps at FF in func mode, hold in shift mode at FF (-32.4 ps); the
+  ECO stage, which repairs on the routed database, has not yet routed clean (runs/eco-1.rst)
+- 27 slew violations and 11 scan ports without an input buffer
+- clk_core insertion 406.6 ps against 350 ps, skew 133.4 ps against 80 ps and 23 clock pins over the
+  60 ps slew bar, after four attempts (runs cts-1, cts-2, full-2, cts-3 and full-3); the cause is the
+  tree that the tree builder gives the clock gates together with the macros
+- par_ready can drop for a single par_clk edge after a burst of same-bank descriptors; none was seen in
+  160 M cycles at depth 6, and no depth excludes it under random hashing (R5-1)
+- the Liberty models carry no arcs for the parser and capture ports (R6-8)
