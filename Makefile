@@ -211,9 +211,15 @@ $(STAMPS)/eco: $(BUILD_DIR)/final.odb FORCE
 	$(call stamp,eco,$(BUILD_DIR)/final.odb $(SETUP) flow/eco.tcl flow/finish.tcl)
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
-	@for round in func shift; do \
-	  echo "ROUND=$$round $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$round.log"; \
-	  ROUND=$$round $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$round.log 2>&1 || { tail -20 $(LOGS)/eco_$$round.log; exit 1; }; \
+	@for round in func_fast func_slow shift; do \
+	  for step in extract edit; do \
+	    echo "ROUND=$$round STEP=$$step $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$${round}_$$step.log"; \
+	    ROUND=$$round STEP=$$step $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$${round}_$$step.log 2>&1 \
+	      || { tail -20 $(LOGS)/eco_$${round}_$$step.log; exit 1; }; \
+	  done; \
+	  echo "ROUND=$$round flock $(DROUTE_LOCK) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$round.log"; \
+	  ROUND=$$round flock $(DROUTE_LOCK) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$round.log 2>&1 \
+	    || { tail -20 $(LOGS)/eco_$$round.log; exit 1; }; \
 	done
 	@for corner in slow fast; do \
 	  echo "STAGE=eco CORNER=$$corner $(OPENROAD) flow/finish.tcl > $(LOGS)/eco_final_$$corner.log"; \

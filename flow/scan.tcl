@@ -249,8 +249,9 @@ proc scan_reorder {} {
       }
     }
 
-    # The SI pins leave their nets first, so that no pin is on two nets in between.
-    set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # The SI pins leave their nets first, so that no pin is on two nets in between. The new first flop
+    # takes the old first flop's net, which holds the port's input buffer.
+    set scan_in [[[lindex $flops 0 0] findITerm SI] getNet]
     foreach flop $flops {
       [[lindex $flop 0] findITerm SI] disconnect
     }
