@@ -202,9 +202,10 @@ model-compare: $(VIEWS)/trg_shift.sdc
 	  --commit '$(RUN_COMMIT)' --document doc/integration.rst --work $(BUILD_DIR)/model_compare --threads $(NUM_THREADS)
 
 # ECO
-# A functional round with both corners loaded (slew, capacitance and setup at the slow corner, hold at
-# the fast one), then a round of hold repair in shift mode at the fast corner, each routed
-# incrementally; then the final files again from the result.
+# Three rounds, each in a session of one corner and each routed incrementally: hold at the fast
+# corner, then slew, capacitance, setup and hold at the slow one, then hold in shift mode at the fast
+# one; then the final files again from the result. A round extracts, edits and routes in three
+# sessions, and only the routing session waits for the machine's route lock.
 eco: $(BUILD_DIR)/eco.gds $(BUILD_DIR)/eco.png
 
 $(STAMPS)/eco: $(BUILD_DIR)/final.odb FORCE
