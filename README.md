@@ -15,9 +15,11 @@ ECO): cell density coloured by unit, the eight banks in four mirrored pairs alon
 their pin edges in red, the fire queue RAM in the south-east, and the clock trunks.
 
 The design is **not signed off**. The sign-off run of run full-3 (runs/signoff-3.rst) ends SIGNOFF FAIL:
-every check passes but slack, clocks and electrical, which stand open in `signoff/pending`, and
-gatesim, whose only failing item asks to drop a pending row that no longer fails. The own clock-tree
-and clock-pair checks fail.
+every check passes but slack, clocks and electrical, which stand open in `signoff/pending`; gatesim,
+whose only failing item asks to drop a pending row that no longer fails (the row is now gone); and
+rtl, which could not pair 727 registers by name under its new reading of the RTL and is listed as a
+`tool:` row in `signoff/pending`. No own check stands in for it yet: equiv and every bench run on both
+netlists pass. The own clock-tree and clock-pair checks fail.
 
 ## Targets and results
 
@@ -115,3 +117,6 @@ Open (each with its figure in `signoff/pending`):
 - par_ready can drop for a single par_clk edge after a burst of same-bank descriptors; none was seen in
   160 M cycles at depth 6, and no depth excludes it under random hashing (R5-1)
 - the Liberty models carry no arcs for the parser and capture ports (R6-8)
+- sign-off's rtl check (a `tool:` row, see above), with no own stand-in check yet
+- release 1.0 has not been made: `make signoff` from a clean checkout and the release run take longer
+  than the closure runs left; the views, analyses and documents are built from run full-3
