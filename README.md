@@ -84,7 +84,7 @@ about 25 GB and two hours at 8 threads, and waits on a machine-wide lock (`DROUT
 Test command, which CI runs: `bash .ci/run`. It calls `make ci`: sign-off's lock, design, bench,
 coverage and mutant checks, the proofs, the flow through global placement with its constraint and
 floorplan checks, the four-state check on the synthesized netlist and the early sign-off run on the
-placed database. It passed on a clean clone at commit 8ecb062 in 21 minutes.
+placed database. It passed on a clean clone at commit 3e25d31 in 22 minutes.
 
 `build/` is meant to be a link to a folder under `/var/cache`; a clean checkout makes a plain folder.
 
