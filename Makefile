@@ -2,7 +2,8 @@ SHELL := /bin/bash
 BUILD_DIR ?= build/trg
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-NUM_THREADS ?= 8
+# 12 threads leave three cores of this 15-core machine to the rest; runs repeat exactly at a fixed count
+NUM_THREADS ?= 12
 INTAKE_DEPTH ?= 6
 CLOCK_PERIOD_PS ?= 1000
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
@@ -72,8 +73,8 @@ check-floorplan: $(BUILD_DIR)/place.odb
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | tail -15; test $${PIPESTATUS[0]} -eq 0
 
 # CLOCK TREE
-# The tree and setup repair run at the slow corner, hold repair in a session of each corner: with both
-# loaded, the timer mixes the corners in the generated clocks' source latency.
+# The tree and setup repair run at the slow corner, hold repair in a session of each corner and mode:
+# with both corners loaded, the timer mixes them in the generated clocks' source latency.
 cts: $(BUILD_DIR)/cts.odb check-clocks
 
 $(STAMPS)/cts: $(BUILD_DIR)/place.odb FORCE
@@ -81,10 +82,11 @@ $(STAMPS)/cts: $(BUILD_DIR)/place.odb FORCE
 
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts
 	CORNER=slow $(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
-	@for corner in fast slow; do \
-	  echo "CORNER=$$corner STAGE=cts $(OPENROAD) flow/repair_hold.tcl > $(LOGS)/cts_hold_$$corner.log"; \
-	  CORNER=$$corner STAGE=cts $(OPENROAD) flow/repair_hold.tcl > $(LOGS)/cts_hold_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/cts_hold_$$corner.log; exit 1; }; \
+	@for session in func:fast shift:fast func:slow; do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  echo "MODE=$$mode CORNER=$$corner STAGE=cts $(OPENROAD) flow/repair_hold.tcl > $(LOGS)/cts_hold_$${mode}_$$corner.log"; \
+	  MODE=$$mode CORNER=$$corner STAGE=cts $(OPENROAD) flow/repair_hold.tcl > $(LOGS)/cts_hold_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/cts_hold_$${mode}_$$corner.log; exit 1; }; \
 	done
 
 # Insertion delay, skew and clock pin slew, one session for each mode and corner; func first, since
@@ -108,10 +110,11 @@ $(BUILD_DIR)/grt.odb: $(STAMPS)/grt
 	CORNER=slow $(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
 	@grep -A12 "Final congestion report" $(LOGS)/route.log | tail -13
 	@cat $(BUILD_DIR)/reports/global_route_timing.txt
-	@for corner in fast slow; do \
-	  echo "CORNER=$$corner STAGE=grt $(OPENROAD) flow/repair_hold.tcl > $(LOGS)/grt_hold_$$corner.log"; \
-	  CORNER=$$corner STAGE=grt $(OPENROAD) flow/repair_hold.tcl > $(LOGS)/grt_hold_$$corner.log 2>&1 \
-	    || { tail -20 $(LOGS)/grt_hold_$$corner.log; exit 1; }; \
+	@for session in func:fast shift:fast func:slow; do \
+	  mode=$${session%:*}; corner=$${session#*:}; \
+	  echo "MODE=$$mode CORNER=$$corner STAGE=grt $(OPENROAD) flow/repair_hold.tcl > $(LOGS)/grt_hold_$${mode}_$$corner.log"; \
+	  MODE=$$mode CORNER=$$corner STAGE=grt $(OPENROAD) flow/repair_hold.tcl > $(LOGS)/grt_hold_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/grt_hold_$${mode}_$$corner.log; exit 1; }; \
 	done
 
 $(STAMPS)/route: $(BUILD_DIR)/grt.odb FORCE

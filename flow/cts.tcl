@@ -86,14 +86,18 @@ foreach entry $held {
 connect_macro_clocks $macro_pins
 
 # The core clock pin drives the divider, the synchronizer and the core mux through one strong buffer
-# at the pin, so that the port's driver sees only the buffer and the clock pins see a sharp edge.
-set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+# at the pin, so that the port's driver sees only the buffer and the clock pins see a sharp edge. The
+# scan clock pin feeds the four test muxes the same way; the functional constraints hold it at 0, so
+# the tree builder gives it no buffer of its own.
 set core_box [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
-set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set root_y [expr {max([$pin_box yMin], [$core_box yMin]) / double($dbu) + 1.0}]
-insert_buffer -net clk_core -buffer_cell $clock_root_buffer \
-  -location [list $root_x $root_y] -buffer_name clkbuf_root_clk_core -net_name clk_core_root
+foreach port {clk_core scan_clk} {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set root_y [expr {max([$pin_box yMin], [$core_box yMin]) / double($dbu) + 1.0}]
+  insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell $clock_root_buffer \
+    -location [list $root_x $root_y] -buffer_name clkbuf_root_$port -net_name ${port}_root
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -115,7 +115,19 @@ global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 scan_stitch
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
+# buffer_ports passes by every input under case analysis, and the functional constraints hold the scan
+# inputs at 0, so each scan input gets its buffer here, in the row beside its pin, and feeds its chain
+# through it. scan_clk gets its root buffer with the clock tree.
 buffer_ports
+set core_box [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {max([$pin_box yMin], [$core_box yMin]) / double($dbu) + 1.0}]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name input_scan_in_$chain -net_name scan_in_${chain}_buffered
+}
 estimate_parasitics -placement
 repair_design
 

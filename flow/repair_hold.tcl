@@ -1,7 +1,15 @@
 source flow/setup.tcl
 read_views
 set stage $::env(STAGE)
-set input [expr {$::env(CORNER) eq "fast" ? "${stage}_setup" : "${stage}_hold"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+# Three sessions in turn: functional hold at the fast corner, shift hold at the fast corner, then
+# functional hold at the slow corner, which also keeps setup.
+switch -- "$mode $::env(CORNER)" {
+  "func fast"  { set input ${stage}_setup; set output ${stage}_hold }
+  "shift fast" { set input ${stage}_hold; set output ${stage}_hold_shift }
+  "func slow"  { set input ${stage}_hold_shift; set output $stage }
+  default      { error "no hold session for mode $mode at corner $::env(CORNER)" }
+}
 read_db $build/$input.odb
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -9,7 +17,11 @@ set_dont_use $dont_use_cells
 set routed [grt::have_routes]
 estimate_parasitics [expr {$routed ? "-global_routing" : "-placement"}]
 set ::clock_tree_built 1
-read_constraints
+if {$mode eq "func"} {
+  read_constraints
+} else {
+  read_sdc constraints/$mode.sdc
+}
 
 # HOLD REPAIR
 # One corner is loaded, because with several the timer gives a generated clock the slowest corner's
@@ -17,9 +29,13 @@ read_constraints
 # first, then the slow one, where the gap between the core and divided trees is widest in ps and
 # where setup is kept. Core to divided paths get extra margin, since the divided trees start one
 # flop late and their balance against clk_core moves between corners.
+# In shift mode every domain runs on scan_clk, and the session repairs the chain hops, the macro inputs
+# and the output ports that functional timing does not see in that clock set.
 set core_to_divided_margin 20
-foreach divided {clk_half clk_qtr par_clk cap_clk} {
-  set_clock_uncertainty -hold [expr {8 + $core_to_divided_margin}] -from [get_clocks clk_core] -to [get_clocks $divided]
+if {$mode eq "func"} {
+  foreach divided {clk_half clk_qtr par_clk cap_clk} {
+    set_clock_uncertainty -hold [expr {8 + $core_to_divided_margin}] -from [get_clocks clk_core] -to [get_clocks $divided]
+  }
 }
 # After global routing the margin is 15 ps, which covers the move of the leaves between the global
 # routes and extraction (5th to 95th percentile of run full-2: 13 to 25 ps), and the new buffers are
@@ -37,5 +53,5 @@ if {$routed} {
 }
 check_placement -verbose
 
-report_stage_timing ${stage}_hold_$::env(CORNER)
-save_stage [expr {$::env(CORNER) eq "fast" ? "${stage}_hold" : $stage}]
+report_stage_timing ${stage}_hold_${mode}_$::env(CORNER)
+save_stage $output

@@ -26,9 +26,10 @@ save_stage grt_tree
 # REPAIR
 # Slew, capacitance and setup at the slow corner alone; hold follows in a session of each corner, as
 # after the tree. The margins cover what run full-2 lost between global route and extraction (16 ps
-# of setup). The resizer reroutes the nets that it changes on its own, so the incremental session
-# opens only for the legalization after it.
-repair_design -slew_margin 10 -cap_margin 10
+# of setup). With 10% slew and capacitance margins, run full-3 still read 27 pins over the slew limit
+# after extraction (worst 346.5 ps, 8% over), so the margins are 20%. The resizer reroutes the nets
+# that it changes on its own, so the incremental session opens only for the legalization after it.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 20 -skip_last_gasp
 global_route -start_incremental
 detailed_placement
