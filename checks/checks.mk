@@ -6,7 +6,7 @@ CHECK_THREADS ?= 4
 export CHECK_THREADS
 
 .PHONY: own-checks check-four-state check-slvt-share check-clock-pairs check-scan-flush check-clock-tree \
-  check-divider-demo
+  check-divider-demo check-bad-inputs
 
 own-checks:
 	@$(MAKE) --no-print-directory -k check-four-state check-slvt-share check-clock-pairs check-scan-flush check-clock-tree \
@@ -38,3 +38,10 @@ check-clock-tree:
 # Divided clocks leaving reset and scan shift, RTL and netlist at SS and FF with SDF delays
 check-divider-demo:
 	checks/divider_demo.sh $(BUILD_DIR)/$(LAYOUT).odb $(BUILD_DIR)/$(LAYOUT).v $(BUILD_DIR)/$(LAYOUT)
+
+# Every own check but the divider demonstration, which has its own, and the floorplan and constraints
+# checks must fail on a bad input. The inputs are edited copies of BUILD_DIR's synthesized netlist,
+# placed and tree databases, made in BAD_INPUTS_DIR (build/bad_inputs by default).
+check-bad-inputs:
+	checks/bad_inputs.sh $(BUILD_DIR)
+

@@ -25,6 +25,7 @@ full-3             0348290   6       cts        -5.6        -5.6        +1.2    
 full-3             0348290   6       grt        -24.5       -25.2       -10.1       0      n/a     +3,564 hold buffers
 full-3             0348290   6       route      -55.6       -1,032      -10.2       0      0       692,766 um of wire
 signoff-3          0348290   6       sign-off   -55.6       n/a         -32.4       n/a    0       utilization 63.3%
+own-checks-bad     bc6079e   6       checks     n/a         n/a         n/a         n/a    n/a     7 checks fail as required
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
 Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
