@@ -6,11 +6,11 @@ CHECK_THREADS ?= 4
 export CHECK_THREADS
 
 .PHONY: own-checks check-four-state check-slvt-share check-clock-pairs check-scan-flush check-clock-tree \
-  check-divider-demo check-bad-inputs
+  check-divider-demo check-bad-inputs check-rtl-lockstep
 
 own-checks:
 	@$(MAKE) --no-print-directory -k check-four-state check-slvt-share check-clock-pairs check-scan-flush check-clock-tree \
-	  check-divider-demo
+	  check-divider-demo check-rtl-lockstep
 
 check-four-state:
 	checks/four_state.sh $(BUILD_DIR)/synth.v $(BUILD_DIR)/$(LAYOUT).v
@@ -45,3 +45,6 @@ check-divider-demo:
 check-bad-inputs:
 	checks/bad_inputs.sh $(BUILD_DIR)
 
+# RTL and the layout's netlist side by side on one random stimulus, every output compared every cycle
+check-rtl-lockstep:
+	checks/rtl_lockstep.sh $(BUILD_DIR)/$(LAYOUT).v

@@ -1,0 +1,742 @@
+`timescale 1ns / 1ps
+
+module rtl_lockstep_tb;
+
+  parameter int INTAKE_DEPTH = 6;
+
+  localparam int CORE_RESET_CYCLES = 20;   // minimum 16
+  localparam int RING_RESET_CYCLES = 6;    // minimum 4
+  localparam int SETTLE_CYCLES = 400;      // from the power-up reset to the second reset, past the table clear
+  localparam int ANSWER_LIMIT = 200;       // clk_ring cycles for the node to answer a request
+  localparam int POOL = 48;
+
+  localparam logic [7:0] FIN = 8'h01;
+  localparam logic [7:0] SYN = 8'h02;
+  localparam logic [7:0] RST = 8'h04;
+  localparam logic [7:0] PSH = 8'h08;
+  localparam logic [7:0] ACK = 8'h10;
+
+  localparam logic [7:0] ADDR_PROG_CTRL = 8'h40;
+  localparam logic [7:0] ADDR_AGING_LIMIT = 8'h44;
+  localparam logic [7:0] ADDR_SWEEP_INTERVAL = 8'h45;
+  localparam logic [7:0] ADDR_ID = 8'h47;
+  localparam logic [7:0] ADDR_COUNTER = 8'h80;
+
+  localparam int STATUS_OK = 0;
+  localparam int STATUS_NOT_READY = 1;
+  localparam int STATUS_BUSY = 2;
+  localparam int STATUS_LOST = -1;
+
+  // RUN SETTINGS
+  int seed = 1;
+  int run_cycles = 200000;
+  bit setup_done = 1'b0;
+
+  // RANDOM STREAMS
+  // Each process draws from a stream of its own, so that the order of processes within a time step
+  // cannot change the stimulus.
+  localparam int STREAM_SETUP = 0;
+  localparam int STREAM_PARSER = 1;
+  localparam int STREAM_CAPTURE = 2;
+  localparam int STREAM_RING = 3;
+  localparam int STREAM_SCENARIO = 4;
+  localparam int STREAM_PHASE = 5;
+
+  int unsigned random_state [6];
+
+  function automatic int unsigned random_word(int stream);
+    int unsigned x = random_state[stream];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    random_state[stream] = x;
+    return x;
+  endfunction
+
+  function automatic int below(int stream, int limit);
+    return int'(random_word(stream) % limit);
+  endfunction
+
+  // CLOCKS
+  // clk_ring runs at 9.7 ns, so its phase against clk_core steps through ten positions, and each of its
+  // edges stays 25 ps or more from a clk_core edge. No crossing then depends on the order of events
+  // within a time step.
+  logic clk_core = 1'b0;
+  logic clk_ring = 1'b0;
+
+  always #0.5 clk_core = ~clk_core;
+
+  initial begin
+    #3.325;
+    forever begin
+      clk_ring = 1'b1;
+      #4.85;
+      clk_ring = 1'b0;
+      #4.85;
+    end
+  end
+
+  // INPUTS
+  logic         rst_core_n = 1'b0;
+  logic         rst_ring_n = 1'b0;
+  logic         port_valid [2];
+  logic [159:0] port_desc [2];
+  logic         cap_ready = 1'b0;
+  logic         ring_in_valid = 1'b0;
+  logic [47:0]  ring_in_data = '0;
+
+  // RTL
+  wire [9:0]  rtl_scan_out;
+  wire        rtl_par_clk;
+  wire        rtl_par0_ready;
+  wire        rtl_par1_ready;
+  wire        rtl_cap_clk;
+  wire        rtl_cap_valid;
+  wire [63:0] rtl_cap_data;
+  wire        rtl_ring_out_valid;
+  wire [47:0] rtl_ring_out_data;
+
+  trg #(
+    .INTAKE_DEPTH (INTAKE_DEPTH)
+  ) rtl (
+    .clk_core       (clk_core),
+    .clk_ring       (clk_ring),
+    .scan_clk       (1'b0),
+    .rst_core_n     (rst_core_n),
+    .rst_ring_n     (rst_ring_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (10'd0),
+    .scan_out       (rtl_scan_out),
+    .par_clk        (rtl_par_clk),
+    .par0_valid     (port_valid[0]),
+    .par0_ready     (rtl_par0_ready),
+    .par0_desc      (port_desc[0]),
+    .par1_valid     (port_valid[1]),
+    .par1_ready     (rtl_par1_ready),
+    .par1_desc      (port_desc[1]),
+    .cap_clk        (rtl_cap_clk),
+    .cap_valid      (rtl_cap_valid),
+    .cap_ready      (cap_ready),
+    .cap_data       (rtl_cap_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (rtl_ring_out_valid),
+    .ring_out_data  (rtl_ring_out_data)
+  );
+
+  // NETLIST
+  wire [9:0]  net_scan_out;
+  wire        net_par_clk;
+  wire        net_par0_ready;
+  wire        net_par1_ready;
+  wire        net_cap_clk;
+  wire        net_cap_valid;
+  wire [63:0] net_cap_data;
+  wire        net_ring_out_valid;
+  wire [47:0] net_ring_out_data;
+
+  trg_netlist net (
+    .clk_core       (clk_core),
+    .clk_ring       (clk_ring),
+    .scan_clk       (1'b0),
+    .rst_core_n     (rst_core_n),
+    .rst_ring_n     (rst_ring_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (10'd0),
+    .scan_out       (net_scan_out),
+    .par_clk        (net_par_clk),
+    .par0_valid     (port_valid[0]),
+    .par0_ready     (net_par0_ready),
+    .par0_desc      (port_desc[0]),
+    .par1_valid     (port_valid[1]),
+    .par1_ready     (net_par1_ready),
+    .par1_desc      (port_desc[1]),
+    .cap_clk        (net_cap_clk),
+    .cap_valid      (net_cap_valid),
+    .cap_ready      (cap_ready),
+    .cap_data       (net_cap_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (net_ring_out_valid),
+    .ring_out_data  (net_ring_out_data)
+  );
+
+  // RESETS
+  // Every flop and memory word without a reset powers up random, and differently in the two copies.
+  // The power-up reset brings both sequencers to a known state, but the divider runs on from its own
+  // start, and only the hold at the start of a later core reset stops it at a known cycle. The
+  // comparison therefore starts when a second reset ends. One more core reset and one more ring reset
+  // fall inside the run.
+  bit     comparing = 1'b0;
+  longint cycles = 0;
+  int     core_resets = 0;
+  int     ring_resets = 0;
+
+  // A length of zero leaves that pin high
+  task automatic reset_pulse(int core_low, int ring_low);
+    fork
+      if (core_low > 0) begin
+        @(negedge clk_core);
+        rst_core_n = 1'b0;
+        repeat (core_low) @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+      if (ring_low > 0) begin
+        @(negedge clk_ring);
+        rst_ring_n = 1'b0;
+        repeat (ring_low) @(negedge clk_ring);
+        rst_ring_n = 1'b1;
+      end
+    join
+  endtask
+
+  // The RTL's assertions are off until then, because a random power-up state may break them
+  initial begin
+    $assertoff;
+    wait (setup_done);
+    reset_pulse(CORE_RESET_CYCLES, RING_RESET_CYCLES);
+    repeat (SETTLE_CYCLES) @(negedge clk_core);
+    reset_pulse(CORE_RESET_CYCLES, RING_RESET_CYCLES);
+    @(negedge clk_core);
+    $asserton;
+    comparing = 1'b1;
+  end
+
+  initial begin
+    int core_at;
+    int core_low;
+    int ring_at;
+    int ring_low;
+    wait (comparing);
+    core_at = run_cycles / 3 + below(STREAM_SETUP, run_cycles / 6 + 1);
+    core_low = 16 + below(STREAM_SETUP, 24);
+    ring_at = run_cycles / 2 + below(STREAM_SETUP, run_cycles / 6 + 1);
+    ring_low = 4 + below(STREAM_SETUP, 5);
+    fork
+      begin
+        wait (cycles >= core_at);
+        core_resets++;
+        reset_pulse(core_low, 0);
+      end
+      begin
+        wait (cycles >= ring_at);
+        ring_resets++;
+        reset_pulse(0, ring_low);
+      end
+    join
+  end
+
+  // FLOW KEYS
+  // Keys come in threes and twos that share a set, so that ways are replaced, aged and collide, and in
+  // ones. A tenth of the descriptors take a new random key.
+  logic [103:0] pool_key [POOL];
+
+  function automatic logic [31:0] flow_hash(logic [103:0] key);
+    logic [31:0] crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < 104; i++)
+      crc = (crc >> 1) ^ ((crc[0] ^ key[i]) ? 32'h82F6_3B78 : 32'h0);
+    return ~crc;
+  endfunction
+
+  function automatic logic [103:0] random_key(int stream);
+    logic [7:0] protocol = below(stream, 4) == 0 ? 8'd17 : 8'd6;
+    return {protocol, 16'(random_word(stream)), 16'(random_word(stream)), random_word(stream),
+            random_word(stream)};
+  endfunction
+
+  // SETUP
+  initial begin
+    logic [103:0] first [2048];
+    logic [103:0] second [2048];
+    int           seen [2048];
+    int           triples;
+    int           pairs;
+    int           singles;
+    logic [103:0] key;
+    int           index;
+
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cycles=%d", run_cycles));
+    for (int i = 0; i < 6; i++) begin
+      random_state[i] = 32'h9E37_79B9 * (seed + 1) + 32'h6A09_E667 * (i + 1);
+      repeat (8) void'(random_word(i));
+    end
+
+    triples = 0;
+    pairs = 0;
+    singles = 0;
+    for (int i = 0; i < 2048; i++)
+      seen[i] = 0;
+    while (triples < 8 || pairs < 8 || singles < 8) begin
+      key = random_key(STREAM_SETUP);
+      index = int'(flow_hash(key) & 32'h7FF);
+      seen[index]++;
+      if (seen[index] == 1) begin
+        first[index] = key;
+        if (singles < 8) begin
+          pool_key[40 + singles] = key;
+          singles++;
+        end
+      end else if (seen[index] == 2) begin
+        second[index] = key;
+        if (pairs < 8) begin
+          pool_key[24 + 2 * pairs] = first[index];
+          pool_key[24 + 2 * pairs + 1] = key;
+          pairs++;
+        end
+      end else if (seen[index] == 3 && triples < 8) begin
+        pool_key[3 * triples] = first[index];
+        pool_key[3 * triples + 1] = second[index];
+        pool_key[3 * triples + 2] = key;
+        triples++;
+      end
+    end
+    setup_done = 1'b1;
+  end
+
+  // TRAFFIC PHASES
+  // Every 500 to 3,000 clk_core cycles the ports' load, the capture controller's readiness and the pace
+  // of the timestamps change.
+  int          valid_percent [2] = '{0, 0};
+  int          ready_percent = 100;
+  int unsigned stamp_step = 16;
+  int unsigned stamp_clock = 0;
+
+  always @(posedge clk_core)
+    stamp_clock = stamp_clock + stamp_step;
+
+  int unsigned step_choices [4] = '{16, 1024, 16384, 65536};
+  int          valid_choices [5] = '{0, 30, 70, 100, 100};
+  int          ready_choices [5] = '{0, 5, 50, 100, 100};
+
+  initial begin
+    wait (comparing);
+    forever begin
+      valid_percent[0] = valid_choices[below(STREAM_PHASE, 5)];
+      valid_percent[1] = valid_choices[below(STREAM_PHASE, 5)];
+      ready_percent = ready_choices[below(STREAM_PHASE, 5)];
+      stamp_step = step_choices[below(STREAM_PHASE, 4)];
+      repeat (500 + below(STREAM_PHASE, 2500)) @(posedge clk_core);
+    end
+  end
+
+  // PARSER PORTS
+  // Inputs change a quarter cycle after the par_clk edge. A descriptor stays on its port until it is
+  // taken, and a port without one carries random bits.
+  longint descriptors = 0;
+  logic   ready_seen [2];
+
+  function automatic logic [7:0] random_flags();
+    int pick = below(STREAM_PARSER, 100);
+    if (pick < 55) return ACK;
+    if (pick < 65) return SYN;
+    if (pick < 70) return SYN | ACK;
+    if (pick < 75) return RST;
+    if (pick < 82) return FIN | ACK;
+    if (pick < 93) return PSH | ACK;
+    return 8'(random_word(STREAM_PARSER));
+  endfunction
+
+  function automatic logic [15:0] random_length();
+    int pick = below(STREAM_PARSER, 100);
+    if (pick < 40) return 16'd64;
+    if (pick < 50) return 16'd1500;
+    return 16'(40 + below(STREAM_PARSER, 1461));
+  endfunction
+
+  // Timestamps lag the clock by up to three units, and one in a hundred is random
+  function automatic logic [159:0] new_descriptor();
+    logic [103:0] key;
+    logic [31:0]  stamp;
+    if (below(STREAM_PARSER, 10) == 0)
+      key = random_key(STREAM_PARSER);
+    else
+      key = pool_key[below(STREAM_PARSER, POOL)];
+    if (below(STREAM_PARSER, 100) == 0)
+      stamp = random_word(STREAM_PARSER);
+    else
+      stamp = stamp_clock - 32'(below(STREAM_PARSER, 3 * 16384));
+    return {stamp, random_length(), random_flags(), key};
+  endfunction
+
+  initial begin
+    for (int p = 0; p < 2; p++) begin
+      port_valid[p] = 1'b0;
+      port_desc[p] = '0;
+      ready_seen[p] = 1'b0;
+    end
+    forever begin
+      @(posedge rtl_par_clk);
+      #0.25;
+      for (int p = 0; p < 2; p++) begin
+        if (port_valid[p] && ready_seen[p]) begin
+          descriptors++;
+          port_valid[p] = 1'b0;
+        end
+        if (!port_valid[p]) begin
+          if (comparing && below(STREAM_PARSER, 100) < valid_percent[p]) begin
+            port_valid[p] = 1'b1;
+            port_desc[p] = new_descriptor();
+          end else begin
+            port_desc[p] = {random_word(STREAM_PARSER), random_word(STREAM_PARSER), random_word(STREAM_PARSER),
+                            random_word(STREAM_PARSER), random_word(STREAM_PARSER)};
+          end
+        end
+      end
+      ready_seen[0] = rtl_par0_ready;
+      ready_seen[1] = rtl_par1_ready;
+    end
+  end
+
+  // CAPTURE PORT
+  longint records = 0;
+  logic   cap_valid_seen = 1'b0;
+
+  initial begin
+    forever begin
+      @(posedge rtl_cap_clk);
+      #0.25;
+      if (cap_valid_seen && cap_ready)
+        records++;
+      cap_valid_seen = rtl_cap_valid;
+      cap_ready = comparing && below(STREAM_CAPTURE, 100) < ready_percent;
+    end
+  end
+
+  // RING SLOTS
+  // A slot is driven 1 ns after the clk_ring edge, and the slot that the node made of the previous one
+  // is read at the same time. Requests of the scenario below go out one at a time. Between them the
+  // slots carry flits for other nodes, empty slots, and now and then a second request for the node
+  // while one is pending, which the node answers busy in its own slot.
+  localparam int SLOT_EMPTY = 0;
+  localparam int SLOT_OTHER = 1;
+  localparam int SLOT_REQUEST = 2;
+  localparam int SLOT_EXTRA = 3;
+
+  int          background_percent = 30;
+  longint      responses = 0;
+  bit          request_waiting = 1'b0;
+  logic [47:0] request_flit;
+  bit          request_done = 1'b0;
+  int          request_status;
+  logic [31:0] request_data;
+  bit          pending = 1'b0;
+  int          last_slot = SLOT_EMPTY;
+
+  function automatic void finish_request(int status, logic [31:0] data);
+    request_status = status;
+    request_data = data;
+    request_done = 1'b1;
+  endfunction
+
+  function automatic logic [47:0] flit(logic [1:0] op, logic [5:0] hop, logic [7:0] addr, logic [31:0] data);
+    return {data, addr, hop, op};
+  endfunction
+
+  initial begin
+    logic [1:0] op;
+    logic [5:0] hop;
+    forever begin
+      @(posedge clk_ring);
+      #1.0;
+
+      // outcome of the previous slot
+      if (last_slot == SLOT_REQUEST || last_slot == SLOT_EXTRA) begin
+        if (rtl_ring_out_valid) begin
+          responses++;
+          if (last_slot == SLOT_REQUEST)
+            finish_request(int'(rtl_ring_out_data[3:2]), '0);
+        end else if (last_slot == SLOT_REQUEST) begin
+          pending = 1'b1;
+        end
+      end else if (last_slot == SLOT_EMPTY && rtl_ring_out_valid) begin
+        responses++;
+        if (pending) begin
+          pending = 1'b0;
+          finish_request(int'(rtl_ring_out_data[3:2]), rtl_ring_out_data[47:16]);
+        end
+      end
+
+      // A ring reset drops the pending request without an answer
+      if (!rst_ring_n && pending) begin
+        pending = 1'b0;
+        finish_request(STATUS_LOST, '0);
+      end
+
+      // next slot
+      if (request_waiting && !pending) begin
+        request_waiting = 1'b0;
+        ring_in_valid = 1'b1;
+        ring_in_data = request_flit;
+        last_slot = SLOT_REQUEST;
+      end else if (pending && below(STREAM_RING, 100) < 5) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = flit(2'(below(STREAM_RING, 2)), 6'd0, 8'(random_word(STREAM_RING)),
+                            random_word(STREAM_RING));
+        last_slot = SLOT_EXTRA;
+      end else if (below(STREAM_RING, 100) < background_percent) begin
+        op = 2'(below(STREAM_RING, 4));
+        hop = 6'(random_word(STREAM_RING));
+        if (op < 2 && hop == 0)
+          hop = 6'd1 + 6'(below(STREAM_RING, 63));
+        ring_in_valid = 1'b1;
+        ring_in_data = flit(op, hop, 8'(random_word(STREAM_RING)), random_word(STREAM_RING));
+        last_slot = SLOT_OTHER;
+      end else begin
+        ring_in_valid = 1'b0;
+        ring_in_data = {16'(random_word(STREAM_RING)), random_word(STREAM_RING)};
+        last_slot = SLOT_EMPTY;
+      end
+    end
+  end
+
+  // RING SCENARIO
+  // Programs, the aging limit and the sweep interval are set after every core reset, then the scenario
+  // reads counters and registers, changes the limits and reprograms programs at random until the run
+  // ends. Writes that the node refuses are part of the stimulus.
+  longint ok_answers = 0;
+
+  task automatic access(logic write, logic [7:0] addr, logic [31:0] data, output int status,
+                        output logic [31:0] rdata);
+    int waited = 0;
+    request_flit = flit({1'b0, write}, 6'd0, addr, data);
+    request_done = 1'b0;
+    request_waiting = 1'b1;
+    while (!request_done && waited < ANSWER_LIMIT) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    if (!request_done) begin
+      request_waiting = 1'b0;
+      pending = 1'b0;
+      status = STATUS_LOST;
+      rdata = '0;
+      return;
+    end
+    status = request_status;
+    rdata = request_data;
+    if (status == STATUS_OK)
+      ok_answers++;
+  endtask
+
+  // Retries through a reset or the table clear, and a few times on busy, which comes from the program
+  // change rules here and can last for a whole sweep pass
+  task automatic access_retry(logic write, logic [7:0] addr, logic [31:0] data, output int status,
+                              output logic [31:0] rdata);
+    int busy = 0;
+    for (int attempt = 0; attempt < 100 && busy < 3; attempt++) begin
+      access(write, addr, data, status, rdata);
+      if (status == STATUS_BUSY)
+        busy++;
+      else if (status != STATUS_NOT_READY)
+        return;
+      repeat (2 + below(STREAM_SCENARIO, 8)) @(posedge clk_ring);
+    end
+  endtask
+
+  task automatic write_register(logic [7:0] addr, logic [31:0] data);
+    int status;
+    logic [31:0] rdata;
+    access_retry(1'b1, addr, data, status, rdata);
+  endtask
+
+  function automatic logic [47:0] random_stage();
+    logic [7:0]  flag_bits [5] = '{FIN, SYN, RST, PSH, ACK};
+    logic [7:0]  mask = '0;
+    logic [7:0]  value;
+    logic [1:0]  compare = '0;
+    logic [13:0] bound = '0;
+    logic [15:0] window;
+    repeat (below(STREAM_SCENARIO, 3))
+      mask = mask | flag_bits[below(STREAM_SCENARIO, 5)];
+    value = mask & 8'(random_word(STREAM_SCENARIO));
+    if (below(STREAM_SCENARIO, 4) == 0) begin
+      compare = 2'(1 + below(STREAM_SCENARIO, 3));
+      bound = 14'(compare == 3 ? 64 : 100 + below(STREAM_SCENARIO, 1300));
+    end
+    window = 16'(below(STREAM_SCENARIO, 400));
+    if (below(STREAM_SCENARIO, 10) == 0)
+      window = 16'(random_word(STREAM_SCENARIO));
+    return {window, bound, compare, mask, value};
+  endfunction
+
+  // Program 0 fires on its first stage. The others have up to four stages and may stay disabled.
+  task automatic set_program(int number);
+    int last = number == 0 ? 0 : below(STREAM_SCENARIO, 4);
+    for (int stage = 0; stage <= last; stage++) begin
+      logic [47:0] word = random_stage();
+      write_register(8'(number * 16 + stage * 2), word[31:0]);
+      write_register(8'(number * 16 + stage * 2 + 1), {16'd0, word[47:32]});
+    end
+    if (number == 0 || below(STREAM_SCENARIO, 4) != 0)
+      write_register(ADDR_PROG_CTRL + 8'(number), {25'd0, 3'(last), 4'd1});
+  endtask
+
+  function automatic logic [31:0] random_interval();
+    int pick = below(STREAM_SCENARIO, 20);
+    if (pick == 0) return 32'd0;
+    if (pick == 1) return 32'h000F_FFFF;
+    if (pick == 2) return 32'(20 + below(STREAM_SCENARIO, 200));
+    return 32'(1 + below(STREAM_SCENARIO, 3));
+  endfunction
+
+  task automatic configure();
+    int status;
+    logic [31:0] rdata;
+    access_retry(1'b0, ADDR_ID, '0, status, rdata);
+    write_register(ADDR_SWEEP_INTERVAL, random_interval());
+    write_register(ADDR_AGING_LIMIT, 32'(8 + below(STREAM_SCENARIO, 4000)));
+    for (int number = 0; number < 4; number++)
+      set_program(number);
+  endtask
+
+  // Disable, wait for the drain, write the stages and enable again
+  task automatic reprogram(int number);
+    int status;
+    logic [31:0] rdata;
+    write_register(ADDR_PROG_CTRL + 8'(number), '0);
+    for (int poll = 0; poll < 40; poll++) begin
+      access_retry(1'b0, ADDR_PROG_CTRL + 8'(number), '0, status, rdata);
+      if (status == STATUS_OK && !rdata[8])
+        break;
+      repeat (20) @(posedge clk_ring);
+    end
+    set_program(number);
+  endtask
+
+  task automatic random_action();
+    int status;
+    logic [31:0] rdata;
+    int pick = below(STREAM_SCENARIO, 100);
+    if (pick < 40) begin
+      int counter = below(STREAM_SCENARIO, 11);
+      access_retry(1'b0, ADDR_COUNTER + 8'(2 * counter), '0, status, rdata);
+      access_retry(1'b0, ADDR_COUNTER + 8'(2 * counter + 1), '0, status, rdata);
+    end else if (pick < 55) begin
+      access_retry(1'b0, 8'(random_word(STREAM_SCENARIO)), '0, status, rdata);
+    end else if (pick < 65) begin
+      if (below(STREAM_SCENARIO, 2) == 0)
+        write_register(ADDR_SWEEP_INTERVAL, random_interval());
+      else
+        write_register(ADDR_AGING_LIMIT, 32'(below(STREAM_SCENARIO, 65536)));
+    end else if (pick < 72) begin
+      reprogram(below(STREAM_SCENARIO, 4));
+    end else if (pick < 80) begin
+      access(1'b1, 8'(below(STREAM_SCENARIO, 64)), random_word(STREAM_SCENARIO), status, rdata);
+    end else if (pick < 85) begin
+      access(1'b1, 8'(random_word(STREAM_SCENARIO)), random_word(STREAM_SCENARIO), status, rdata);
+    end else begin
+      repeat (below(STREAM_SCENARIO, 50)) @(posedge clk_ring);
+    end
+  endtask
+
+  initial begin
+    int resets_seen;
+    wait (comparing);
+    forever begin
+      resets_seen = core_resets;
+      configure();
+      while (core_resets == resets_seen)
+        random_action();
+    end
+  end
+
+  // COMPARISON
+  // Every output but scan_out is compared at each falling clk_core edge, midway between rising edges.
+  // cap_data has no reset and is compared from the first record on.
+  longint comparisons = 0;
+  bit     record_offered = 1'b0;
+  bit     failed = 1'b0;
+
+  function automatic void fail_run(string message);
+    if (failed)
+      return;
+    failed = 1'b1;
+    $display("rtl lockstep: FAIL at %0.3f ns: %s", $realtime, message);
+    $fatal(1, "seed %0d failed", seed);
+  endfunction
+
+  function automatic void compare(string port, logic [63:0] rtl_value, logic [63:0] net_value);
+    comparisons++;
+    if (rtl_value != net_value)
+      fail_run($sformatf("%s RTL %0h netlist %0h", port, rtl_value, net_value));
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (comparing && !failed) begin
+      cycles++;
+      if (rtl_cap_valid)
+        record_offered = 1'b1;
+      compare("par_clk", 64'(rtl_par_clk), 64'(net_par_clk));
+      compare("par0_ready", 64'(rtl_par0_ready), 64'(net_par0_ready));
+      compare("par1_ready", 64'(rtl_par1_ready), 64'(net_par1_ready));
+      compare("cap_clk", 64'(rtl_cap_clk), 64'(net_cap_clk));
+      compare("cap_valid", 64'(rtl_cap_valid), 64'(net_cap_valid));
+      if (record_offered)
+        compare("cap_data", rtl_cap_data, net_cap_data);
+      compare("ring_out_valid", 64'(rtl_ring_out_valid), 64'(net_ring_out_valid));
+      compare("ring_out_data", 64'(rtl_ring_out_data), 64'(net_ring_out_data));
+      if (cycles == run_cycles)
+        finish_run();
+    end
+  end
+
+  // RESULT
+  task automatic finish_run();
+    $write("seed %0d: %0d cycles, %0d output comparisons, %0d descriptors in, %0d fire records out, ", seed, cycles,
+           comparisons, descriptors, records);
+    $display("%0d ring responses (%0d ok), %0d core and %0d ring resets", responses, ok_answers, core_resets,
+             ring_resets);
+    $write("seed %0d: RTL counters since the last core reset: descriptors %0d %0d, hits %0d, allocations %0d, ", seed,
+           rtl.u_regs.counter_value[0], rtl.u_regs.counter_value[1], rtl.u_regs.counter_value[2],
+           rtl.u_regs.counter_value[3]);
+    $display("aged %0d, collisions %0d, fires %0d %0d %0d %0d, dropped %0d", rtl.u_regs.counter_value[4],
+             rtl.u_regs.counter_value[5], rtl.u_regs.counter_value[6], rtl.u_regs.counter_value[7],
+             rtl.u_regs.counter_value[8], rtl.u_regs.counter_value[9], rtl.u_regs.counter_value[10]);
+    if (descriptors == 0 || records == 0 || responses == 0)
+      fail_run("the stimulus produced no descriptor, fire record or ring response");
+    $display("seed %0d: PASS", seed);
+    $finish;
+  endtask
+
+endmodule
+
+// CLOCK GATE MODELS
+// The Liberty reader gives no model for the integrated clock gates, whose function is a state table:
+// the enable is latched while CLK is low.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+endmodule
+
+// The flow swaps the wrappers' gates for the x4 SLVT gate, with the same function.
+module ICGx4_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+endmodule
