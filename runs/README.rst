@@ -26,10 +26,12 @@ full-3             0348290   6       grt        -24.5       -25.2       -10.1   
 full-3             0348290   6       route      -55.6       -1,032      -10.2       0      0       692,766 um of wire
 signoff-3          0348290   6       sign-off   -55.6       n/a         -32.4       n/a    0       utilization 63.3%
 own-checks-bad     bc6079e   6       checks     n/a         n/a         n/a         n/a    n/a     7 checks fail as required
+grt-bypass         bc6079e   6       grt        -208.8      -10,322     n/a         0      n/a     clk_core latest 397 to 390 ps
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
 Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``place-2.rst``, ``cts-2.rst``, ``full-2.rst``, ``signoff-2.rst``, ``cts-3.rst``, ``full-3.rst``,
-``signoff-3.rst``, ``intake-depth.rst``, ``divider-demo.rst``, ``shift-constraints.rst``. The sign-off
+``signoff-3.rst``, ``intake-depth.rst``, ``divider-demo.rst``, ``shift-constraints.rst``,
+``own-checks-bad.rst``, ``rtl-lockstep.rst``, ``grt-bypass.rst``. The sign-off
 figures of the recorded run (signoff-3) are in ``signoff.csv``. The hold column of the sign-off rows is
 the worst of both modes.
