@@ -205,10 +205,11 @@ model-compare: $(VIEWS)/trg_shift.sdc
 	  --commit '$(RUN_COMMIT)' --document doc/integration.rst --work $(BUILD_DIR)/model_compare --threads $(NUM_THREADS)
 
 # ECO
-# Three rounds, each in a session of one corner and each routed incrementally: hold at the fast
-# corner, then slew, capacitance, setup and hold at the slow one, then hold in shift mode at the fast
-# one; then the final files again from the result. A round extracts, edits and routes in three
-# sessions, and only the routing session waits for the machine's route lock.
+# Three edit rounds, each in a session of one corner on the extracted parasitics of the routed
+# database: hold at the fast corner, then slew, capacitance, setup and hold at the slow one, then hold
+# in shift mode at the fast one. The changed nets are then routed incrementally under the machine's
+# route lock; a kept wire that stops the router on a pin without access (DRT-1231) puts that pin in
+# eco_access.txt, and the route runs again with its net rerouted, four times at most.
 eco: $(BUILD_DIR)/eco.gds $(BUILD_DIR)/eco.png
 
 $(STAMPS)/eco: $(BUILD_DIR)/final.odb FORCE
@@ -216,14 +217,17 @@ $(STAMPS)/eco: $(BUILD_DIR)/final.odb FORCE
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
 	@for round in func_fast func_slow shift; do \
-	  for step in extract edit; do \
-	    echo "ROUND=$$round STEP=$$step $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$${round}_$$step.log"; \
-	    ROUND=$$round STEP=$$step $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$${round}_$$step.log 2>&1 \
-	      || { tail -20 $(LOGS)/eco_$${round}_$$step.log; exit 1; }; \
-	  done; \
-	  echo "ROUND=$$round flock $(DROUTE_LOCK) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$round.log"; \
-	  ROUND=$$round flock $(DROUTE_LOCK) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$round.log 2>&1 \
+	  echo "ROUND=$$round $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$round.log"; \
+	  ROUND=$$round $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$round.log 2>&1 \
 	    || { tail -20 $(LOGS)/eco_$$round.log; exit 1; }; \
+	done
+	@rm -f $(BUILD_DIR)/eco_access.txt; \
+	for attempt in 1 2 3 4; do \
+	  echo "ROUND=route flock $(DROUTE_LOCK) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_route.log"; \
+	  ROUND=route flock $(DROUTE_LOCK) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_route.log 2>&1 && break; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/eco_route.log | head -1); \
+	  if [ -z "$$pin" ] || [ $$attempt -eq 4 ]; then tail -20 $(LOGS)/eco_route.log; exit 1; fi; \
+	  echo "$$pin" >> $(BUILD_DIR)/eco_access.txt; \
 	done
 	@for corner in slow fast; do \
 	  echo "STAGE=eco CORNER=$$corner $(OPENROAD) flow/finish.tcl > $(LOGS)/eco_final_$$corner.log"; \

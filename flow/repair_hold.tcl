@@ -21,6 +21,11 @@ if {$mode eq "func"} {
   read_constraints
 } else {
   read_sdc constraints/$mode.sdc
+  # The timer passes no clock through a clock gate whose SE is held at 1, so with scan_en held the
+  # registers behind the gates go untimed here, while sign-off times them (177 shift hold misses at FF
+  # in run release-1.0, the worst into l1_key_reg of pipeline 1 behind its L1 gate). scan_en is left
+  # free in this session.
+  unset_case_analysis [get_ports scan_en]
 }
 
 # HOLD REPAIR

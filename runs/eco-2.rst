@@ -1,0 +1,43 @@
+ECO on the release database
+===========================
+
+The ECO stage was rewritten after the incremental route of eco-1 kept stopping on DRT-1231. The three
+edit rounds now run back to back on the extracted parasitics of the routed database (``final.spef``),
+each in a session of one corner, and only then is the result routed once. The route session compares
+the cells with the list that the first round writes from the final database, takes the wires off every
+net of an added, resized or moved cell and of its neighbours within two sites in the row, clears the
+guides of every net that keeps its wire, and routes the rest. If the router still stops on a pin
+without access, the ``eco`` target adds the pin to ``eco_access.txt`` and routes again with that net
+rerouted, four times at most.
+
+This run took a copy of the final database of release-1.0 (``/var/cache/trg/eco1``) at two threads for
+the edit rounds and six for the route, by hand with the commands of the ``eco`` target. The rounds ran
+before scan_en was left free in the shift round, so that round still missed the registers behind the
+clock gates.
+
+Edit rounds
+-----------
+
+=========  ======  ==============================  ==============================  =================
+round      corner  before                          after                           cells
+=========  ======  ==============================  ==============================  =================
+func_fast  FF      hold -1.7 ps                    hold +10.0 ps                   50 hold buffers
+func_slow  SS      setup -57.8 ps, TNS -348.1 ps   setup +9.3 ps, TNS 0            12 buffers for 16
+                                                                                   slew pins, 28 cells
+                                                                                   sized up
+shift      FF      hold -37.9 ps                   hold +10.0 ps                   11 hold buffers
+=========  ======  ==============================  ==============================  =================
+
+The figures are the resizer's, on the extracted parasitics with the changed nets estimated. A hundred
+cells changed in all, so the repair before routing left little to the ECO.
+
+Route
+-----
+
+The route session found 100 changed cells, 185 with their neighbours, and 397 nets to route, and kept
+the wires of 67,619 nets::
+
+    eco: 100 cells changed, 185 with their neighbours, 397 nets to route, 67619 kept
+
+The first pass had reached 30% with 1,325 markers and no DRT-1231 stop when this record was written.
+Its result, and a sign-off run of the ECO database, are not part of release 1.0.
