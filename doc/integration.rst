@@ -193,22 +193,22 @@ Worst slack in ps at SS:
 ======================  ========  ==========  ===========  ==========  =========  ==========  ==========
 ports                   clock     setup flat  setup model  difference  hold flat  hold model  difference
 ======================  ========  ==========  ===========  ==========  =========  ==========  ==========
-par0_valid (in)         par_clk   1626.1      -            -           93.9       -           -
-par0_desc[*] (in)       par_clk   1636.2      -            -           98.8       -           -
-par0_ready (out)        par_clk   1774.9      -            -           128.7      -           -
-par1_valid (in)         par_clk   1636.5      -            -           116.9      -           -
-par1_desc[*] (in)       par_clk   1686.1      -            -           108.8      -           -
-par1_ready (out)        par_clk   1770.1      -            -           131.7      -           -
-cap_ready (in)          cap_clk   3500.7      -            -           79.8       -           -
-cap_valid (out)         cap_clk   3852.6      -            -           80.8       -           -
-cap_data[*] (out)       cap_clk   3797.1      -            -           78.6       -           -
-ring_in_valid (in)      clk_ring  9499.5      9541.5       +42.0       -93.0      -81.2       +11.8
-ring_in_data[*] (in)    clk_ring  9535.6      9575.8       +40.2       -107.2     -96.6       +10.6
-ring_out_valid (out)    clk_ring  9656.8      9648.0       -8.8        291.0      341.5       +50.5
-ring_out_data[*] (out)  clk_ring  9636.0      9628.0       -8.0        268.5      318.0       +49.5
-rst_core_n (in)         clk_core  892.4       1183.1       +290.7      -          -           -
-rst_ring_n (in)         clk_ring  9930.3      10127.2      +196.9      -          -           -
-scan_out[*] (out)       clk_core  287.3       335.6        +48.3       474.6      554.9       +80.3
+par0_valid (in)         par_clk   1627.9      -            -           90.9       -           -
+par0_desc[*] (in)       par_clk   1652.2      -            -           96.0       -           -
+par0_ready (out)        par_clk   1772.1      -            -           131.1      -           -
+par1_valid (in)         par_clk   1637.7      -            -           114.5      -           -
+par1_desc[*] (in)       par_clk   1682.9      -            -           113.0      -           -
+par1_ready (out)        par_clk   1767.4      -            -           134.3      -           -
+cap_ready (in)          cap_clk   3500.5      -            -           83.7       -           -
+cap_valid (out)         cap_clk   3858.2      -            -           75.2       -           -
+cap_data[*] (out)       cap_clk   3804.0      -            -           70.1       -           -
+ring_in_valid (in)      clk_ring  9493.4      9535.7       +42.3       -89.2      -77.6       +11.6
+ring_in_data[*] (in)    clk_ring  9531.5      9571.7       +40.2       -106.3     -95.7       +10.6
+ring_out_valid (out)    clk_ring  9621.3      9614.1       -7.2        322.4      375.4       +53.0
+ring_out_data[*] (out)  clk_ring  9602.4      9596.3       -6.1        303.3      355.5       +52.2
+rst_core_n (in)         clk_core  877.3       1165.1       +287.8      -          -           -
+rst_ring_n (in)         clk_ring  9906.1      10101.8      +195.7      -          -           -
+scan_out[*] (out)       clk_core  270.2       358.0        +87.8       460.1      546.0       +85.9
 ======================  ========  ==========  ===========  ==========  =========  ==========  ==========
 
 Worst slack in ps at FF:
@@ -216,29 +216,29 @@ Worst slack in ps at FF:
 ======================  ========  ==========  ===========  ==========  =========  ==========  ==========
 ports                   clock     setup flat  setup model  difference  hold flat  hold model  difference
 ======================  ========  ==========  ===========  ==========  =========  ==========  ==========
-par0_valid (in)         par_clk   1796.7      -            -           31.3       -           -
-par0_desc[*] (in)       par_clk   1823.0      -            -           38.1       -           -
-par0_ready (out)        par_clk   1867.4      -            -           77.6       -           -
-par1_valid (in)         par_clk   1802.9      -            -           40.8       -           -
-par1_desc[*] (in)       par_clk   1841.1      -            -           40.9       -           -
-par1_ready (out)        par_clk   1863.7      -            -           81.0       -           -
-cap_ready (in)          cap_clk   3724.4      -            -           32.0       -           -
-cap_valid (out)         cap_clk   3918.2      -            -           43.5       -           -
-cap_data[*] (out)       cap_clk   3890.6      -            -           43.4       -           -
-ring_in_valid (in)      clk_ring  9746.7      9770.6       +23.9       -84.7      -76.9       +7.8
-ring_in_data[*] (in)    clk_ring  9767.6      9790.6       +23.0       -91.2      -83.3       +7.9
-ring_out_valid (out)    clk_ring  9790.4      9788.5       -1.9        180.4      209.9       +29.5
-ring_out_data[*] (out)  clk_ring  9780.4      9779.0       -1.4        169.5      198.2       +28.7
-rst_core_n (in)         clk_core  940.5       1147.8       +207.3      -          -           -
-rst_ring_n (in)         clk_ring  9966.6      10110.1      +143.5      -          -           -
-scan_out[*] (out)       clk_core  555.9       572.1        +16.2       288.2      341.7       +53.5
+par0_valid (in)         par_clk   1798.4      -            -           29.4       -           -
+par0_desc[*] (in)       par_clk   1831.5      -            -           37.2       -           -
+par0_ready (out)        par_clk   1865.7      -            -           79.3       -           -
+par1_valid (in)         par_clk   1804.0      -            -           39.3       -           -
+par1_desc[*] (in)       par_clk   1840.0      -            -           41.4       -           -
+par1_ready (out)        par_clk   1862.1      -            -           82.7       -           -
+cap_ready (in)          cap_clk   3725.8      -            -           35.0       -           -
+cap_valid (out)         cap_clk   3922.0      -            -           40.0       -           -
+cap_data[*] (out)       cap_clk   3895.1      -            -           38.6       -           -
+ring_in_valid (in)      clk_ring  9741.9      9765.9       +24.0       -81.4      -73.7       +7.7
+ring_in_data[*] (in)    clk_ring  9763.7      9786.7       +23.0       -89.7      -81.9       +7.8
+ring_out_valid (out)    clk_ring  9772.5      9771.4       -1.1        196.6      227.1       +30.5
+ring_out_data[*] (out)  clk_ring  9763.6      9762.9       -0.7        189.2      219.4       +30.2
+rst_core_n (in)         clk_core  929.5       1134.0       +204.5      -          -           -
+rst_ring_n (in)         clk_ring  9953.0      10094.8      +141.8      -          -           -
+scan_out[*] (out)       clk_core  549.8       594.3        +44.5       275.3      342.6       +67.3
 ======================  ========  ==========  ===========  ==========  =========  ==========  ==========
 
-Inside the block, test_mode reaches the clock mux selects 37.5 ps (SS) and 21.0 ps (FF) after its pin, at the
-latest, and 6.6 ps (FF) at the earliest.
+Inside the block, test_mode reaches the clock mux selects 37.1 ps (SS) and 21.0 ps (FF) after its pin, at the
+latest, and 6.5 ps (FF) at the earliest.
 
-The tables are generated by ``flow/model_compare.py`` (``make model-compare``) from run full-3 (commit
-8ecb062).
+The tables are generated by ``flow/model_compare.py`` (``make model-compare``) from run release-1.0 (commit
+d6f9443).
 
 .. Liberty against flat timing: generated up to here
 

@@ -27,11 +27,17 @@ full-3             0348290   6       route      -55.6       -1,032      -10.2   
 signoff-3          0348290   6       sign-off   -55.6       n/a         -32.4       n/a    0       utilization 63.3%
 own-checks-bad     bc6079e   6       checks     n/a         n/a         n/a         n/a    n/a     7 checks fail as required
 grt-bypass         bc6079e   6       grt        -208.8      -10,322     n/a         0      n/a     clk_core latest 397 to 390 ps
+release-1.0        bc6079e   6       place      +5.5        0           -14.1       n/a    n/a     56,629 cells
+release-1.0        bc6079e   6       cts        -5.6        -5.6        +1.2        n/a    n/a     +5,567 hold buffers
+release-1.0        bc6079e   6       grt        -36.1       -74.6       -6.7        0      n/a     +3,712 and +129 hold buffers
+release-1.0        bc6079e   6       route      -57.8       -348.1      -1.7        0      0       702,308 um of wire
+release-1.0        d6f9443   6       sign-off   -57.8       n/a         -16.6       n/a    0       utilization 63.4%
+eco-2              d6f9443   6       eco edit   +9.3        0           +10.0       n/a    n/a     100 cells, route not finished
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
 Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``place-2.rst``, ``cts-2.rst``, ``full-2.rst``, ``signoff-2.rst``, ``cts-3.rst``, ``full-3.rst``,
 ``signoff-3.rst``, ``intake-depth.rst``, ``divider-demo.rst``, ``shift-constraints.rst``,
-``own-checks-bad.rst``, ``rtl-lockstep.rst``, ``grt-bypass.rst``. The sign-off
-figures of the recorded run (signoff-3) are in ``signoff.csv``. The hold column of the sign-off rows is
+``own-checks-bad.rst``, ``rtl-lockstep.rst``, ``grt-bypass.rst``, ``release-1.0.rst``, ``eco-2.rst``. The
+sign-off figures of the recorded run (release-1.0) are in ``signoff.csv``. The hold column of the sign-off rows is
 the worst of both modes.

@@ -10,36 +10,36 @@ SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture is drawn by `flow/layout_picture.py` from the routed database of run full-3 (before any
-ECO): cell density coloured by unit, the eight banks in four mirrored pairs along the north edge with
-their pin edges in red, the fire queue RAM in the south-east, and the clock trunks.
+The picture is drawn by `flow/layout_picture.py` from the routed database of the release run
+release-1.0: cell density coloured by unit, the eight banks in four mirrored pairs along the north
+edge with their pin edges in red, the fire queue RAM in the south-east, and the clock trunks.
 
-The design is **not signed off**. The sign-off run of run full-3 (runs/signoff-3.rst) ends SIGNOFF FAIL:
-every check passes but slack, clocks and electrical, which stand open in `signoff/pending`; gatesim,
-whose only failing item asks to drop a pending row that no longer fails (the row is now gone); and
-rtl, which could not pair 727 registers by name under its new reading of the RTL and is listed as a
-`tool:` row in `signoff/pending`. No own check stands in for it yet: equiv and every bench run on both
-netlists pass. The own clock-tree and clock-pair checks fail.
+The design is **not signed off**. Release 1.0 was built with `make signoff` from a clean checkout
+(runs/release-1.0.rst) and judged by `signoff run signoff/trg.toml --release`, which fails, because
+items stand open in `signoff/pending`: setup at SS and hold at FF in func mode, 26 slew pins, the
+clk_core tree (insertion, skew and 8 clock pins over the slew bar), and sign-off's rtl check, which
+cannot pair 727 registers by name (a `tool:` row; the own lockstep check stands in and passes).
 
 ## Targets and results
 
-Figures name the run record in `runs/` and the commit they were measured on. Run full-3 is the RTL of
-commit 0348290 with the flow of commit b506703; its sign-off run (signoff-3) was made at commit 8ecb062.
+Figures name the run record in `runs/` and the commit they were measured on. The release run
+release-1.0 is the RTL of commit 0348290 with the flow of commit bc6079e; its checkout was at commit
+d6f9443 from the views on, and its sign-off runs were made there.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| throughput | 1,000 descriptors per 1,000 clk_core cycles | 1,000 (workload run); 1,000 with every packet firing; storm run 0 lost par_clk edges, RTL and both netlists; 0 lost edges in 160 M cycles at depth 6 | signoff-3, intake-depth |
-| size | about 50,000 cells (corrected to about 57,000 at depth 6) | 56,629 cells after synthesis, 9,878 registers | full-3, 0348290 |
-| outline | 1.6:1 at 56% starting utilization, die at most 34,210 um2 | core 231.174 x 144.450 um, die 233.334 x 146.610 um (34,209.1 um2); 56.1% from synthesis, 56.8% after the scan swap, 63% routed | full-3, 0348290 |
-| setup, SS | met in both modes | func -55.6 ps (74 endpoints), shift met | signoff-3 |
-| hold, FF and SS | met in both modes | func -10.2 ps at FF (4 endpoints), shift -32.4 ps at FF (197 endpoints) | signoff-3 |
-| DRC, LVS, routing | clean | routing and LVS pass, 0 router markers; DRC see signoff-3 | signoff-3 |
-| insertion delay | 350 ps clk_core, 420 ps divided | routed, SS: clk_core 406.6 ps (missed), clk_half 369.7 ps, clk_qtr 239.8 ps | full-3 |
-| skew | 80 ps per domain | routed, SS: clk_core 133.4 ps (missed), clk_half 31.8 ps, clk_qtr 4.0 ps, clk_ring 31.3 ps | full-3 |
-| clock pin slew | 60 ps (sign-off's ASAP7 bar) | 147.8 ps at TT on 23 of 9,883 pins (missed) | signoff-3 |
-| SLVT share | at most 25% of instances | 2.26% | full-3 |
-| coverage | 90% of lines and branches | passes (figures in signoff-3) | signoff-3 |
-| mutants | 26 of 30, 14 of 20 in control | see signoff-3 | signoff-3 |
+| throughput | 1,000 descriptors per 1,000 clk_core cycles | 1,000 (workload run); 1,000 with every packet firing; storm run 0 lost par_clk edges, RTL and both netlists; 0 lost edges in 160 M cycles at depth 6 | release-1.0, d6f9443; intake-depth |
+| size | about 50,000 cells (corrected to about 57,000 at depth 6) | 56,629 cells after synthesis, 9,868 scan flops | release-1.0, bc6079e |
+| outline | 1.6:1 at 56% starting utilization, die at most 34,210 um2 | core 231.174 x 144.450 um, die 233.334 x 146.610 um (34,209.1 um2); 56.1% from synthesis, 58.7% after the scan swap and port buffers, 63% routed | release-1.0, bc6079e |
+| setup, SS | met in both modes | func -57.8 ps (clk_core to clk_core), shift met | release-1.0, d6f9443 |
+| hold, FF and SS | met in both modes | func -1.7 ps at FF, shift +0.7 ps at FF | release-1.0, d6f9443 |
+| DRC, LVS, routing | clean | 0 router markers, LVS pass; DRC in runs/release-1.0.rst | release-1.0, d6f9443 |
+| insertion delay | 350 ps clk_core, 420 ps divided | routed, SS: clk_core 387.6 ps (missed), clk_half 368.1 ps, clk_qtr 236.5 ps | release-1.0, d6f9443 |
+| skew | 80 ps per domain | routed, SS: clk_core 115.4 ps (missed), clk_half 31.6 ps, clk_qtr 4.2 ps, clk_ring 29.7 ps | release-1.0, d6f9443 |
+| clock pin slew | 60 ps (sign-off's ASAP7 bar) | 106.2 ps at SS on 8 of 9,892 pins (missed) | release-1.0, d6f9443 |
+| SLVT share | at most 25% of instances | 2.25% | release-1.0, d6f9443 |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches | release-1.0, d6f9443 |
+| mutants | 26 of 30, 14 of 20 in control | 86.7% of all, 100% in control | release-1.0, d6f9443 |
 
 ## Layout of the repository
 
@@ -73,13 +73,15 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian pac
     make pin-order model-compare
     make bench          # sign-off's lock, design and bench checks
     make proofs         # the staging bound by k-induction and the bank protocol model
-    make own-checks     # four-state, SLVT share, clock pairs, scan flush, clock tree, divider demonstration
+    make own-checks     # four-state, SLVT share, clock pairs, scan flush, clock tree, divider demonstration, RTL lockstep
+    make check-bad-inputs  # every own check above but the divider demonstration on an edited copy, each must fail
     make signoff        # everything to GDS, the views, the own checks and the full sign-off run (hours)
 
 `make signoff` builds the routed database and its views and judges it with the own checks and the
 sign-off command. `LAYOUT=eco` judges the ECO's database instead. `BUILD_DIR=` and `-D build=` name
 another build folder, and `RUN=` names the run in the generated documents. Detailed routing takes
-about 25 GB and two hours at 8 threads, and waits on a machine-wide lock (`DROUTE_LOCK`).
+about 28 GB and 3 hours 17 minutes at 12 threads (release-1.0), and waits on a machine-wide lock
+(`DROUTE_LOCK`).
 
 Test command, which CI runs: `bash .ci/run`. It calls `make ci`: sign-off's lock, design, bench,
 coverage and mutant checks, the proofs, the flow through global placement with its constraint and
@@ -98,25 +100,38 @@ Closed:
 - specification, interface, integration notes, review table (rows DR, R2, W, R3 to R6), Murphi models
 - RTL of every unit of the plan; bench of twelve entries (thirteen runs) with the reference model,
   coverage and mutants above their bars; the staging bound and the bank protocol proved
-- gatesim on both netlists: the storm run's lost edge (depth 6) and the clocks run's pause after scan
-  shift (the reset sequencer is scanned; specified, and accepted by the bench) are resolved
+- gatesim on both netlists, the storm run's lost edge (depth 6) and the clocks run's pause after scan
+  shift (the reset sequencer is scanned; specified, and accepted by the bench)
 - sweep starvation (W-3) and the SWEEP_INTERVAL bound (W-4)
 - constraints for both modes with the shift-mode exceptions on named registers
-- a routed GDS of the closure RTL in the locked outline with 0 router markers, and LVS, equivalence,
-  IR drop, power, crossings, structure and the constraint checks passing (runs/full-3.rst,
-  runs/signoff-3.rst); the own checks four-state, SLVT share, scan flush and divider demonstration pass
-- hand-off views, pin order, the Liberty models against flat timing, and the clock pair table
+- release 1.0 (runs/release-1.0.rst): a routed GDS of the closure RTL in the locked outline with 0
+  router markers, and LVS, DRC, equivalence, gatesim, IR drop, power, crossings, structure and the
+  constraint checks passing; input buffers on every port; the own checks four-state, SLVT share, scan
+  flush, divider demonstration and RTL lockstep pass
+- every own check has been seen to fail on a bad input (runs/own-checks-bad.rst, runs/divider-demo.rst,
+  runs/rtl-lockstep.rst)
+- hand-off views, pin order, the Liberty models against flat timing, and the clock pair table, from the
+  release run's database
 
 Open (each with its figure in `signoff/pending`):
-- setup -55.6 ps at SS and hold -10.2 ps at FF in func mode, hold in shift mode at FF (-32.4 ps); the
-  ECO stage, which repairs on the routed database, has not yet routed clean (runs/eco-1.rst)
-- 27 slew violations and 11 scan ports without an input buffer
-- clk_core insertion 406.6 ps against 350 ps, skew 133.4 ps against 80 ps and 23 clock pins over the
-  60 ps slew bar, after four attempts (runs cts-1, cts-2, full-2, cts-3 and full-3); the cause is the
-  tree that the tree builder gives the clock gates together with the macros
+- setup -57.8 ps at SS and hold -1.7 ps at FF in func mode; hold in shift mode -16.6 ps at FF behind
+  pipeline 1's L1 clock gate, which the flow's shift session could not see (it now leaves scan_en free,
+  not yet run). The ECO's edit rounds on the release database reach +9.3 ps setup and +10.0 ps hold
+  with 100 cells; its incremental route had not finished when this was written (runs/eco-2.rst)
+- 27 slew pins and one output over its capacitance limit
+- clk_core insertion 387.6 ps against 350 ps, skew 115.4 ps against 80 ps and 8 clock pins over the
+  60 ps slew bar, after five attempts (runs cts-1, cts-2, full-2, cts-3, full-3 and grt-bypass); the
+  cause is the gate tree's long wires to pipeline 1's L3 and L4 clock gates in the bank channels
 - par_ready can drop for a single par_clk edge after a burst of same-bank descriptors; none was seen in
   160 M cycles at depth 6, and no depth excludes it under random hashing (R5-1)
 - the Liberty models carry no arcs for the parser and capture ports (R6-8)
-- sign-off's rtl check (a `tool:` row, see above), with no own stand-in check yet
-- release 1.0 has not been made: `make signoff` from a clean checkout and the release run take longer
-  than the closure runs left; the views, analyses and documents are built from run full-3
+- sign-off's rtl check, which cannot pair 727 registers by name (a `tool:` row); the own lockstep check
+  stands in
+
+## Release 1.0
+
+Release 1.0 is commit d6f9443 for everything the release run built and judged: `make signoff` from a
+clean checkout (RTL of 0348290, flow of bc6079e), `signoff run signoff/trg.toml --record` (SIGNOFF
+OPEN, 23 checks pass) and `signoff run signoff/trg.toml --release`, which fails because four checks
+stand open: slack, clocks, electrical and rtl. **Release 1.0 is not signed off.** Its views are built
+by `make views` from its database; none of them is committed.
