@@ -790,8 +790,8 @@ Budgets
      - run synth-depth
    * - clk_half sinks
      - about 1,960 at depth 6, two half scan chains of about 980
-     - open
-     - scan run
+     - 1,906
+     - run release-1.0
    * - standard-cell area
      - about 9,000 um2 after scan and the clock tree
      - 6,579 um2 at depth 4 after synthesis (18,049 um2 with the macros), 7,263 um2 at depth 6 (18,733.2 um2)
@@ -815,20 +815,20 @@ Budgets
      - run place-1
    * - insertion
      - 335 ps clk_core, 335 to 360 ps divided
-     - open
-     - clock tree run
+     - routed at SS: clk_core 387.6 ps (115.4 ps of skew), clk_half 368.1 ps, clk_qtr 236.5 ps
+     - run release-1.0
    * - throughput
      - 1,000 descriptors a 1,000 core cycles, par_ready low only for single edges at the rate in Known limitations
-     - open
-     - workload bench run
+     - 1,000 on the workload and frequent-fire runs, 0 lost edges in the storm run
+     - sign-off bench of run release-1.0
    * - accept to write-back
      - 9 cycles without contention, 10 at most with a forced sweep visit
      - open
      - pipeline bench run
    * - SLVT share
      - about 1%
-     - open
-     - netlist count
+     - 2.25% of instances (clock tree and clock generation)
+     - run release-1.0
 
 Verification
 ============
