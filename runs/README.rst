@@ -32,7 +32,7 @@ release-1.0        bc6079e   6       cts        -5.6        -5.6        +1.2    
 release-1.0        bc6079e   6       grt        -36.1       -74.6       -6.7        0      n/a     +3,712 and +129 hold buffers
 release-1.0        bc6079e   6       route      -57.8       -348.1      -1.7        0      0       702,308 um of wire
 release-1.0        d6f9443   6       sign-off   -57.8       n/a         -16.6       n/a    0       utilization 63.4%
-eco-2              d6f9443   6       eco edit   +9.3        0           +10.0       n/a    n/a     100 cells, route not finished
+eco-2              d6f9443   6       eco edit   +9.3        0           +10.0       n/a    n/a     100 cells, route killed (memory)
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
 Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,

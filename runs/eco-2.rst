@@ -39,5 +39,12 @@ the wires of 67,619 nets::
 
     eco: 100 cells changed, 185 with their neighbours, 397 nets to route, 67619 kept
 
-The first pass had reached 30% with 1,325 markers and no DRT-1231 stop when this record was written.
-Its result, and a sign-off run of the ECO database, are not part of release 1.0.
+The first pass reached 30% with 1,325 markers and no DRT-1231 stop after 23 minutes, at 23.2 GB, and
+was then killed by the kernel for lack of memory, while the two sign-off runs of release-1.0 and a CI
+run shared the machine::
+
+    Out of memory: Killed process 22857 (openroad.bin) total-vm:24647868kB, anon-rss:24031408kB
+
+The incremental route keeps the whole block in memory, about as much as the full route. It was not
+routed again in this session, so no ECO database and no sign-off of one exists; the figures above are
+the resizer's only and are not part of release 1.0.
