@@ -45,7 +45,9 @@ stubborn-tile passes cleared the last 15.
 Sign-off
 --------
 
-``signoff run signoff/trg.toml --record`` ended ``SIGNOFF OPEN``: 23 checks pass and rtl, slack,
+The sign-off run inside ``make signoff`` ended ``SIGNOFF OPEN`` with 24 checks passing (record among
+them) and rtl, slack, clocks and electrical open; the target itself failed, because the own clock tree
+and clock pair checks fail. ``signoff run signoff/trg.toml --record`` ended ``SIGNOFF OPEN``: 23 checks pass and rtl, slack,
 clocks and electrical are open on the pending list (lock, frozen, antenna, rebuilt, levels, faults and
 record had nothing to judge). Its figures are in ``signoff.csv``.
 
