@@ -85,7 +85,9 @@ route, and +0.7 ps in the own clock pair table). Sign-off times them. The flow's
 ECO's shift round now leave scan_en free; no run has used that yet.
 
 The release run ``signoff run signoff/trg.toml --release`` fails, since release bars allow no open
-item: RELEASE_VERDICT.
+item::
+
+    SIGNOFF FAIL trg (not signed off): 24 passed; failed: rtl, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Own checks
 ----------

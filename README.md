@@ -134,6 +134,6 @@ Open (each with its figure in `signoff/pending`):
 
 Release 1.0 is commit d6f9443 for everything the release run built and judged: `make signoff` from a
 clean checkout (RTL of 0348290, flow of bc6079e), `signoff run signoff/trg.toml --record` (SIGNOFF
-OPEN, 23 checks pass) and `signoff run signoff/trg.toml --release`, which fails because four checks
-stand open: slack, clocks, electrical and rtl. **Release 1.0 is not signed off.** Its views are built
+OPEN, 23 checks pass) and `signoff run signoff/trg.toml --release`, which ends SIGNOFF FAIL with 24 checks passing and
+slack, clocks, electrical and rtl failing, since the release bars allow no open item. **Release 1.0 is not signed off.** Its views are built
 by `make views` from its database; none of them is committed.
