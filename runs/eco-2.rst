@@ -48,3 +48,18 @@ run shared the machine::
 The incremental route keeps the whole block in memory, about as much as the full route. It was not
 routed again in this session, so no ECO database and no sign-off of one exists; the figures above are
 the resizer's only and are not part of release 1.0.
+
+Shift round with scan_en free
+-----------------------------
+
+After the release run showed that the timer leaves the registers behind the clock gates untimed with
+scan_en held at 1, the shift round was run again on the same ``eco_func_slow_edit.odb`` with scan_en
+left free. It found the hold misses that sign-off reports and added 993 cells (hold -37.9 ps to +10.0 ps
+at FF), against 11 with scan_en held. So many cells mean that the flow's own shift repair before
+routing missed this class, which the flow now repairs with scan_en free. The route of this edit found
+1,082 changed cells, 1,912 with their neighbours, and 3,754 nets to route::
+
+    eco: 1082 cells changed, 1912 with their neighbours, 3754 nets to route, 65244 kept
+
+Its first pass had reached 30% with 3,417 markers and no DRT-1231 stop after 10 minutes at 12 threads
+when this record was written.
