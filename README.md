@@ -118,8 +118,8 @@ Open (each with its figure in `signoff/pending`):
 - setup -57.8 ps at SS and hold -1.7 ps at FF in func mode; hold in shift mode -16.6 ps at FF behind
   pipeline 1's L1 clock gate, which the flow's shift session could not see (it now leaves scan_en free,
   not yet run). The ECO's edit rounds on the release database reach +9.3 ps setup and +10.0 ps hold
-  with 100 cells; its incremental route ran out of memory beside the sign-off runs and was not
-  repeated (runs/eco-2.rst)
+  with 100 cells; run again with scan_en free, the shift round adds 993 hold cells, and that route
+  had not finished at the end of the session, so no ECO database exists (runs/eco-2.rst)
 - 27 slew pins and one output over its capacitance limit
 - clk_core insertion 387.6 ps against 350 ps, skew 115.4 ps against 80 ps and 8 clock pins over the
   60 ps slew bar, after five attempts (runs cts-1, cts-2, full-2, cts-3, full-3 and grt-bypass); the
