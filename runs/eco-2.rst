@@ -61,5 +61,6 @@ routing missed this class, which the flow now repairs with scan_en free. The rou
 
     eco: 1082 cells changed, 1912 with their neighbours, 3754 nets to route, 65244 kept
 
-Its first pass had reached 30% with 3,417 markers and no DRT-1231 stop after 10 minutes at 12 threads
-when this record was written.
+Its first pass ended after 40 minutes at 12 threads with 10,871 markers and no DRT-1231 stop, so the
+incremental route with the kept nets' guides cleared gets past the stop of eco-1. The later passes were
+still running when this record was written.
