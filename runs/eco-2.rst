@@ -62,5 +62,8 @@ routing missed this class, which the flow now repairs with scan_en free. The rou
     eco: 1082 cells changed, 1912 with their neighbours, 3754 nets to route, 65244 kept
 
 Its first pass ended after 40 minutes at 12 threads with 10,871 markers and no DRT-1231 stop, so the
-incremental route with the kept nets' guides cleared gets past the stop of eco-1. The later passes were
-still running when this record was written.
+incremental route with the kept nets' guides cleared gets past the stop of eco-1. The second pass took
+another 34 minutes and left 1,950 markers; the third was running when the session ended, so the route
+has not converged, and no ECO database, extracted timing or sign-off of one exists. A full detailed
+route of this block takes 3 hours 17 minutes at 12 threads (release-1.0), and the incremental route
+was heading for a similar time because its passes still visit the whole block.
