@@ -78,7 +78,7 @@ check-floorplan: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb check-clocks
 
 $(STAMPS)/cts: $(BUILD_DIR)/place.odb FORCE
-	$(call stamp,cts,$(BUILD_DIR)/place.odb $(SETUP) flow/cts.tcl flow/clock_tools.tcl flow/scan.tcl flow/repair_hold.tcl)
+	$(call stamp,cts,$(BUILD_DIR)/place.odb $(SETUP) flow/cts.tcl flow/clock_tools.tcl flow/scan.tcl flow/repair_hold.tcl flow/shift_mode.tcl)
 
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts
 	CORNER=slow $(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
@@ -104,7 +104,7 @@ grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
 
 $(STAMPS)/grt: $(BUILD_DIR)/cts.odb FORCE
-	$(call stamp,grt,$(BUILD_DIR)/cts.odb $(SETUP) flow/route.tcl flow/clock_tools.tcl flow/repair_hold.tcl)
+	$(call stamp,grt,$(BUILD_DIR)/cts.odb $(SETUP) flow/route.tcl flow/clock_tools.tcl flow/repair_hold.tcl flow/shift_mode.tcl)
 
 $(BUILD_DIR)/grt.odb: $(STAMPS)/grt
 	CORNER=slow $(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
@@ -213,7 +213,7 @@ model-compare: $(VIEWS)/trg_shift.sdc
 eco: $(BUILD_DIR)/eco.gds $(BUILD_DIR)/eco.png
 
 $(STAMPS)/eco: $(BUILD_DIR)/final.odb FORCE
-	$(call stamp,eco,$(BUILD_DIR)/final.odb $(SETUP) flow/eco.tcl flow/finish.tcl)
+	$(call stamp,eco,$(BUILD_DIR)/final.odb $(SETUP) flow/eco.tcl flow/shift_mode.tcl flow/finish.tcl)
 
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
 	@for round in func_fast func_slow shift; do \

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/shift_mode.tcl
 set database $::env(CHECK_DB)
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -16,7 +17,11 @@ if {[info exists ::env(CHECK_SPEF)]} {
   estimate_parasitics -placement
   set ::clock_tree_built 0
 }
-read_sdc constraints/$mode.sdc
+if {$mode eq "shift"} {
+  read_shift_constraints
+} else {
+  read_sdc constraints/$mode.sdc
+}
 
 # WORST SLACK PER PAIR
 # A pair without a timed path (false path, or no crossing) is written as a dash.

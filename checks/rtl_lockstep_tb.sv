@@ -9,6 +9,7 @@ module rtl_lockstep_tb;
   localparam int SETTLE_CYCLES = 400;      // from the power-up reset to the second reset, past the table clear
   localparam int ANSWER_LIMIT = 200;       // clk_ring cycles for the node to answer a request
   localparam int POOL = 48;
+  localparam int WALKERS = 16;             // flows of the expiry walks, eight sets of two
 
   localparam logic [7:0] FIN = 8'h01;
   localparam logic [7:0] SYN = 8'h02;
@@ -41,8 +42,9 @@ module rtl_lockstep_tb;
   localparam int STREAM_RING = 3;
   localparam int STREAM_SCENARIO = 4;
   localparam int STREAM_PHASE = 5;
+  localparam int STREAM_WALK = 6;
 
-  int unsigned random_state [6];
+  int unsigned random_state [7];
 
   function automatic int unsigned random_word(int stream);
     int unsigned x = random_state[stream];
@@ -232,6 +234,7 @@ module rtl_lockstep_tb;
   // Keys come in threes and twos that share a set, so that ways are replaced, aged and collide, and in
   // ones. A tenth of the descriptors take a new random key.
   logic [103:0] pool_key [POOL];
+  logic [103:0] walk_key [WALKERS];
 
   function automatic logic [31:0] flow_hash(logic [103:0] key);
     logic [31:0] crc = 32'hFFFF_FFFF;
@@ -259,7 +262,7 @@ module rtl_lockstep_tb;
 
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", run_cycles));
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 7; i++) begin
       random_state[i] = 32'h9E37_79B9 * (seed + 1) + 32'h6A09_E667 * (i + 1);
       repeat (8) void'(random_word(i));
     end
@@ -293,6 +296,24 @@ module rtl_lockstep_tb;
         triples++;
       end
     end
+
+    // Keys of the expiry walks come in twos that share a set, so that walks run in way 1 as well as in
+    // way 0. They are not in the pool.
+    for (int i = 0; i < 2048; i++)
+      seen[i] = 0;
+    pairs = 0;
+    while (pairs < WALKERS / 2) begin
+      key = random_key(STREAM_WALK);
+      index = int'(flow_hash(key) & 32'h7FF);
+      seen[index]++;
+      if (seen[index] == 1) begin
+        first[index] = key;
+      end else if (seen[index] == 2) begin
+        walk_key[2 * pairs] = first[index];
+        walk_key[2 * pairs + 1] = key;
+        pairs++;
+      end
+    end
     setup_done = 1'b1;
   end
 
@@ -311,6 +332,11 @@ module rtl_lockstep_tb;
   int          valid_choices [5] = '{0, 30, 70, 100, 100};
   int          ready_choices [5] = '{0, 5, 50, 100, 100};
 
+  // The share of descriptors that come from the expiry walks below changes with the phase as well, and
+  // a quarter of the phases have none.
+  int          walk_percent = 0;
+  int          walk_choices [4] = '{0, 30, 60, 90};
+
   initial begin
     wait (comparing);
     forever begin
@@ -318,9 +344,188 @@ module rtl_lockstep_tb;
       valid_percent[1] = valid_choices[below(STREAM_PHASE, 5)];
       ready_percent = ready_choices[below(STREAM_PHASE, 5)];
       stamp_step = step_choices[below(STREAM_PHASE, 4)];
+      walk_percent = walk_choices[below(STREAM_WALK, 4)];
       repeat (500 + below(STREAM_PHASE, 2500)) @(posedge clk_core);
     end
   end
+
+  // PROGRAMS AS WRITTEN
+  // Every ring write to a stage word or a PROG_CTRL register that the node answered ok is kept here, and a
+  // core reset returns them to their reset values. The expiry walks read them.
+  logic [47:0] shadow_stage [4][8];
+  bit          shadow_enable [4];
+  int          shadow_last [4];
+
+  function automatic void clear_shadow();
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < 8; s++)
+        shadow_stage[p][s] = '0;
+      shadow_enable[p] = 1'b0;
+      shadow_last[p] = 0;
+    end
+  endfunction
+
+  function automatic void note_write(logic [7:0] addr, logic [31:0] data);
+    if (addr < 8'h40) begin
+      if (addr[0])
+        shadow_stage[addr[5:4]][addr[3:1]][47:32] = data[15:0];
+      else
+        shadow_stage[addr[5:4]][addr[3:1]][31:0] = data;
+    end else if (addr < 8'h44) begin
+      shadow_enable[addr[1:0]] = data[0];
+      shadow_last[addr[1:0]] = int'(data[6:4]);
+    end
+  endfunction
+
+  // EXPIRY WALKS
+  // A walk takes one of its flows through an enabled program, one stage a descriptor, with flags and a
+  // length that match the stage. The first descriptor carries the current time. Each later one comes at
+  // the window of its stage from the one before, plus a small offset: mostly exactly at the window (in
+  // time) or one unit past it (expired), so that the age test of every stage is met at its edge and its
+  // outcome decides whether the flow goes on and fires. Offsets a little below zero give ages just behind
+  // the stage time, which count as zero. A walk that expects its flow to expire starts again. Now and then
+  // a walk sends its two next steps on both ports at one par_clk edge, so that the second meets the first
+  // as its producer one cycle later (the stage time that the producer has just written). Walks use flows
+  // of their own, whose times therefore stay on the walk's course.
+  longint      walk_descriptors = 0;
+  longint      walk_pairs = 0;
+  int          walk_program [WALKERS];
+  int          walk_stage [WALKERS];
+  logic [15:0] walk_unit [WALKERS];
+
+  initial begin
+    clear_shadow();
+    for (int w = 0; w < WALKERS; w++) begin
+      walk_program[w] = 0;
+      walk_stage[w] = 0;
+      walk_unit[w] = '0;
+    end
+  end
+
+  function automatic bit stage_matches(logic [47:0] word, logic [7:0] flags, logic [15:0] length);
+    logic [15:0] bound = {2'b00, word[31:18]};
+    if ((flags & word[15:8]) != (word[7:0] & word[15:8]))
+      return 1'b0;
+    case (word[17:16])
+      2'd1: return length <= bound;
+      2'd2: return length >= bound;
+      2'd3: return length == bound;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // A stage 0 step avoids, where it can, the stage 0 of every enabled program below its own, which an
+  // idle flow would start first.
+  function automatic void matching_fields(int number, int stage, output logic [7:0] flags,
+                                          output logic [15:0] length);
+    logic [47:0] word = shadow_stage[number][stage];
+    logic [15:0] bound = {2'b00, word[31:18]};
+    bit          blocked;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      flags = (8'(random_word(STREAM_WALK)) & ~word[15:8]) | (word[7:0] & word[15:8]);
+      case (word[17:16])
+        2'd1: length = bound - 16'(below(STREAM_WALK, (bound < 40 ? int'(bound) : 40) + 1));
+        2'd2: length = bound + 16'(below(STREAM_WALK, 40));
+        2'd3: length = bound;
+        default: length = 16'(40 + below(STREAM_WALK, 1461));
+      endcase
+      if (stage != 0)
+        return;
+      blocked = 1'b0;
+      for (int q = 0; q < number; q++)
+        if (shadow_enable[q] && stage_matches(shadow_stage[q][0], flags, length))
+          blocked = 1'b1;
+      if (!blocked)
+        return;
+    end
+  endfunction
+
+  // Age of a step against the stage time of its flow. Besides the edge of the window itself, an age that
+  // keeps the window's bits above a random position and takes random bits below it brings the age
+  // compare's result into every group of its bits. An age of zero or up to three units behind the stage
+  // time counts as zero, and the stage time then stays.
+  function automatic logic [15:0] near_window(logic [15:0] window);
+    logic [15:0] mask = 16'((32'd1 << (1 + below(STREAM_WALK, 16))) - 1);
+    return (window & ~mask) | (16'(random_word(STREAM_WALK)) & mask);
+  endfunction
+
+  function automatic logic [15:0] walk_age(logic [15:0] window);
+    int pick = below(STREAM_WALK, 100);
+    if (pick < 25) return window;
+    if (pick < 50) return window + 16'd1;
+    if (pick < 58) return window - 16'd1;
+    if (pick < 63) return window + 16'd2;
+    if (pick < 70) return 16'(0 - below(STREAM_WALK, 4));
+    if (pick < 95) return near_window(window);
+    return 16'(random_word(STREAM_WALK));
+  endfunction
+
+  // The first step of a pair stays within its window, so that it advances the flow for the second: at
+  // the edge, below it, or at or behind the stage time, which then stays.
+  function automatic logic [15:0] producer_age(logic [15:0] window);
+    int pick = below(STREAM_WALK, 100);
+    logic [15:0] age;
+    if (pick < 40) return 16'(0 - below(STREAM_WALK, 4));
+    if (pick < 60) return window;
+    if (pick < 70) return window - 16'd1;
+    age = near_window(window);
+    return age > window ? window : age;
+  endfunction
+
+  // The next step of walk w. A walk without an enabled program gives an ordinary descriptor. The walk
+  // follows what its step should do: a step past its window restarts the walk, a step that does not
+  // match holds it, and a matching one moves it to the next stage, or restarts it after the last. A step
+  // whose age counts as zero leaves the stage time. This is a task, not a function: Verilator may turn an
+  // if-else whose branches assign function results into one conditional expression that calls both
+  // functions, and a walk's state must move only when its step is sent.
+  task automatic walk_step(int w, bit producer, output logic [159:0] descriptor);
+    int          number = walk_program[w];
+    int          stage = walk_stage[w];
+    int          first;
+    int          window;
+    logic [15:0] unit;
+    logic [15:0] age;
+    logic [7:0]  flags;
+    logic [15:0] length;
+    bit          matched;
+    if (stage == 0 || !shadow_enable[number] || stage > shadow_last[number]) begin
+      stage = 0;
+      first = below(STREAM_WALK, 4);
+      number = -1;
+      for (int i = 0; i < 4 && number < 0; i++)
+        if (shadow_enable[(first + i) % 4])
+          number = (first + i) % 4;
+      if (number < 0) begin
+        descriptor = new_descriptor();
+        return;
+      end
+      unit = stamp_clock[29:14] - 16'(below(STREAM_WALK, 3));
+      age = 16'd1;
+      window = 32767;
+    end else begin
+      window = int'(shadow_stage[number][stage][46:32]);
+      age = producer ? producer_age(16'(window)) : walk_age(16'(window));
+      unit = walk_unit[w] + age;
+    end
+    // one step in ten does not match its stage, except the first of a pair
+    matched = producer || below(STREAM_WALK, 10) != 0;
+    if (matched) begin
+      matching_fields(number, stage, flags, length);
+    end else begin
+      flags = 8'(random_word(STREAM_WALK));
+      length = 16'(40 + below(STREAM_WALK, 1461));
+    end
+    walk_program[w] = number;
+    if (age < 16'd65532 && int'(age) > window) begin
+      walk_stage[w] = 0;
+    end else if (matched) begin
+      walk_stage[w] = stage >= shadow_last[number] ? 0 : stage + 1;
+      if (age != 0 && age < 16'd65532)
+        walk_unit[w] = unit;
+    end
+    walk_descriptors++;
+    descriptor = {2'(random_word(STREAM_WALK)), unit, 14'(random_word(STREAM_WALK)), length, flags, walk_key[w]};
+  endtask
 
   // PARSER PORTS
   // Inputs change a quarter cycle after the par_clk edge. A descriptor stays on its port until it is
@@ -361,7 +566,24 @@ module rtl_lockstep_tb;
     return {stamp, random_length(), random_flags(), key};
   endfunction
 
+  // A walk's single steps go to either port, so that each flow of a walk, in way 0 or way 1 of its set,
+  // meets both pipelines. A pair goes out on both ports at once, its first step on either. A pair takes, where it finds one, a walk past stage 0 whose first step does not
+  // finish the program, so that the second step is tested against the stage that the first step opens.
+  function automatic int pair_walk();
+    int walk = below(STREAM_WALK, WALKERS);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      if (walk_stage[walk] > 0 && shadow_enable[walk_program[walk]] &&
+          walk_stage[walk] < shadow_last[walk_program[walk]])
+        return walk;
+      walk = below(STREAM_WALK, WALKERS);
+    end
+    return walk;
+  endfunction
+
   initial begin
+    int walk;
+    int first;
+    bit sending [2];
     for (int p = 0; p < 2; p++) begin
       port_valid[p] = 1'b0;
       port_desc[p] = '0;
@@ -375,10 +597,25 @@ module rtl_lockstep_tb;
           descriptors++;
           port_valid[p] = 1'b0;
         end
+        sending[p] = !port_valid[p] && comparing && below(STREAM_PARSER, 100) < valid_percent[p];
+      end
+      if (sending[0] && sending[1] && below(STREAM_WALK, 100) < walk_percent) begin
+        walk = pair_walk();
+        first = below(STREAM_WALK, 2);
+        walk_pairs++;
+        walk_step(walk, 1'b1, port_desc[first]);
+        walk_step(walk, 1'b0, port_desc[1 - first]);
+        port_valid[0] = 1'b1;
+        port_valid[1] = 1'b1;
+      end
+      for (int p = 0; p < 2; p++) begin
         if (!port_valid[p]) begin
-          if (comparing && below(STREAM_PARSER, 100) < valid_percent[p]) begin
+          if (sending[p]) begin
             port_valid[p] = 1'b1;
-            port_desc[p] = new_descriptor();
+            if (below(STREAM_WALK, 100) < walk_percent)
+              walk_step(below(STREAM_WALK, WALKERS), 1'b0, port_desc[p]);
+            else
+              port_desc[p] = new_descriptor();
           end else begin
             port_desc[p] = {random_word(STREAM_PARSER), random_word(STREAM_PARSER), random_word(STREAM_PARSER),
                             random_word(STREAM_PARSER), random_word(STREAM_PARSER)};
@@ -519,6 +756,8 @@ module rtl_lockstep_tb;
     rdata = request_data;
     if (status == STATUS_OK)
       ok_answers++;
+    if (write && status == STATUS_OK)
+      note_write(addr, data);
   endtask
 
   // Retries through a reset or the table clear, and a few times on busy, which comes from the program
@@ -542,22 +781,32 @@ module rtl_lockstep_tb;
     access_retry(1'b1, addr, data, status, rdata);
   endtask
 
-  function automatic logic [47:0] random_stage();
+  // Windows are short (up to 15 units) in a quarter of the stages, up to 399 units in half, and any
+  // 16-bit value in a quarter. A stage 0 that matches every descriptor keeps every idle flow in the
+  // lowest program that has it, so three in four stage 0 words test at least one flag.
+  function automatic logic [47:0] random_stage(bit first);
     logic [7:0]  flag_bits [5] = '{FIN, SYN, RST, PSH, ACK};
     logic [7:0]  mask = '0;
     logic [7:0]  value;
     logic [1:0]  compare = '0;
     logic [13:0] bound = '0;
     logic [15:0] window;
+    int          pick;
     repeat (below(STREAM_SCENARIO, 3))
       mask = mask | flag_bits[below(STREAM_SCENARIO, 5)];
+    if (first && mask == 0 && below(STREAM_SCENARIO, 4) != 0)
+      mask = flag_bits[below(STREAM_SCENARIO, 5)];
     value = mask & 8'(random_word(STREAM_SCENARIO));
     if (below(STREAM_SCENARIO, 4) == 0) begin
       compare = 2'(1 + below(STREAM_SCENARIO, 3));
       bound = 14'(compare == 3 ? 64 : 100 + below(STREAM_SCENARIO, 1300));
     end
-    window = 16'(below(STREAM_SCENARIO, 400));
-    if (below(STREAM_SCENARIO, 10) == 0)
+    pick = below(STREAM_SCENARIO, 20);
+    if (pick < 5)
+      window = 16'(below(STREAM_SCENARIO, 16));
+    else if (pick < 15)
+      window = 16'(below(STREAM_SCENARIO, 400));
+    else
       window = 16'(random_word(STREAM_SCENARIO));
     return {window, bound, compare, mask, value};
   endfunction
@@ -566,7 +815,7 @@ module rtl_lockstep_tb;
   task automatic set_program(int number);
     int last = number == 0 ? 0 : below(STREAM_SCENARIO, 4);
     for (int stage = 0; stage <= last; stage++) begin
-      logic [47:0] word = random_stage();
+      logic [47:0] word = random_stage(stage == 0);
       write_register(8'(number * 16 + stage * 2), word[31:0]);
       write_register(8'(number * 16 + stage * 2 + 1), {16'd0, word[47:32]});
     end
@@ -585,6 +834,7 @@ module rtl_lockstep_tb;
   task automatic configure();
     int status;
     logic [31:0] rdata;
+    clear_shadow();
     access_retry(1'b0, ADDR_ID, '0, status, rdata);
     write_register(ADDR_SWEEP_INTERVAL, random_interval());
     write_register(ADDR_AGING_LIMIT, 32'(8 + below(STREAM_SCENARIO, 4000)));
@@ -695,8 +945,9 @@ module rtl_lockstep_tb;
     $display("aged %0d, collisions %0d, fires %0d %0d %0d %0d, dropped %0d", rtl.u_regs.counter_value[4],
              rtl.u_regs.counter_value[5], rtl.u_regs.counter_value[6], rtl.u_regs.counter_value[7],
              rtl.u_regs.counter_value[8], rtl.u_regs.counter_value[9], rtl.u_regs.counter_value[10]);
-    if (descriptors == 0 || records == 0 || responses == 0)
-      fail_run("the stimulus produced no descriptor, fire record or ring response");
+    $display("seed %0d: expiry walks: %0d descriptors, %0d pairs", seed, walk_descriptors, walk_pairs);
+    if (descriptors == 0 || records == 0 || responses == 0 || walk_descriptors == 0)
+      fail_run("the stimulus produced no descriptor, fire record, ring response or expiry walk step");
     $display("seed %0d: PASS", seed);
     $finish;
   endtask

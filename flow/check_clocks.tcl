@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/shift_mode.tcl
 read_views
 set stage $::env(STAGE)
 read_db $build/$stage.odb
@@ -12,7 +13,11 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
 }
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+if {$mode eq "shift"} {
+  read_shift_constraints
+} else {
+  read_sdc constraints/$mode.sdc
+}
 
 # INSERTION AND SKEW PER DOMAIN
 # Latency at every register clock pin, midway between early and late. In shift mode every domain

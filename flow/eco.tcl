@@ -5,6 +5,7 @@ if {$round ne "route"} {
   set ::env(CORNER) $corner
 }
 source flow/setup.tcl
+source flow/shift_mode.tcl
 read_views
 
 # DETAILED ROUTE
@@ -112,11 +113,10 @@ set_dont_use $dont_use_cells
 # that a round changes.
 read_spef $build/final.spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-# With scan_en held at 1 the timer passes no clock through the clock gates, so the shift round
-# leaves it free, as the shift hold session of the flow does.
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
+  read_shift_constraints
+} else {
+  read_sdc constraints/$mode.sdc
 }
 report_stage_timing eco_${round}_before
 

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/shift_mode.tcl
 read_views
 set stage $::env(STAGE)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
@@ -20,12 +21,9 @@ set ::clock_tree_built 1
 if {$mode eq "func"} {
   read_constraints
 } else {
-  read_sdc constraints/$mode.sdc
-  # The timer passes no clock through a clock gate whose SE is held at 1, so with scan_en held the
-  # registers behind the gates go untimed here, while sign-off times them (177 shift hold misses at FF
-  # in run release-1.0, the worst into l1_key_reg of pipeline 1 behind its L1 gate). scan_en is left
-  # free in this session.
-  unset_case_analysis [get_ports scan_en]
+  # 177 shift hold misses at FF in run release-1.0 lay behind the clock gates, into l1_key_reg of
+  # pipeline 1 behind its L1 gate, which the session did not see with scan_en held everywhere.
+  read_shift_constraints
 }
 
 # HOLD REPAIR

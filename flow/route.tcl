@@ -7,6 +7,11 @@ set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set_global_routing_layer_adjustment M2-M7 0.25
+# The banks block M1 to M4, so over them M6 is the only horizontal layer. Derated by a quarter, it
+# turned the gate-tree nets between the bank channels round under the banks at twice their length
+# (pipeline 1's index gates 80 ps late, clk_core up to 410.9 ps against 330.9 with 5% on M6 and M7).
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.05
 
 # The constraints come before the router, which finds the clock nets through them and routes those
 # first on the clock layers. Without them it found no clock net and routed the leaves on M2 and M3.
