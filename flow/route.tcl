@@ -22,7 +22,10 @@ read_constraints
 # Without -allow_congestion the router stops the stage on any overflow, and the congestion table in
 # the log and the report file show where.
 pin_access
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+# Resistance-aware layer assignment keeps the long clock and timing-critical nets on the upper layers:
+# on the tree of run full-4 alone it gave clk_core 315.2 ps at the latest register and a TNS of -90 ps
+# before repair, against 410.9 ps and -24,748 ps without it.
+global_route -congestion_report_file $reports/congestion.rpt -resistance_aware -verbose
 estimate_parasitics -global_routing
 report_clock_arrivals grt_tree
 report_stage_timing global_route_tree
