@@ -392,6 +392,10 @@ Bank row
   pipeline along the row, and write data goes out the same way. Over the row the horizontal layer is M6 (84 / 0.064
   = 1,312 tracks), of which the crossbar needs about 550 (2 x 128 read, 2 x 128 write, addresses and controls)
   before the power straps.
+- Every horizontal crossing of the row, the clock nets between the bank channels among them, therefore uses
+  M6. The global router derates M6 and M7 by 5% and the lower layers by 25%, and assigns layers by
+  resistance. With 25% on M6 the gate-tree nets between channels went round under the banks at twice their
+  length and arrived 80 ps late (run grt-layers).
 
 Placement of the logic
 ----------------------
