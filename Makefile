@@ -207,9 +207,8 @@ model-compare: $(VIEWS)/trg_shift.sdc
 # ECO
 # Three edit rounds, each in a session of one corner on the extracted parasitics of the routed
 # database: hold at the fast corner, then slew, capacitance, setup and hold at the slow one, then hold
-# in shift mode at the fast one. The changed nets are then routed incrementally under the machine's
-# route lock; a kept wire that stops the router on a pin without access (DRT-1231) puts that pin in
-# eco_access.txt, and the route runs again with its net rerouted, four times at most.
+# in shift mode at the fast one. The block is then routed again from its guides under the machine's
+# route lock.
 eco: $(BUILD_DIR)/eco.gds $(BUILD_DIR)/eco.png
 
 $(STAMPS)/eco: $(BUILD_DIR)/final.odb FORCE
@@ -221,14 +220,9 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
 	  ROUND=$$round $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_$$round.log 2>&1 \
 	    || { tail -20 $(LOGS)/eco_$$round.log; exit 1; }; \
 	done
-	@rm -f $(BUILD_DIR)/eco_access.txt; \
-	for attempt in 1 2 3 4; do \
-	  echo "ROUND=route flock $(DROUTE_LOCK) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_route.log"; \
-	  ROUND=route flock $(DROUTE_LOCK) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_route.log 2>&1 && break; \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/eco_route.log | head -1); \
-	  if [ -z "$$pin" ] || [ $$attempt -eq 4 ]; then tail -20 $(LOGS)/eco_route.log; exit 1; fi; \
-	  echo "$$pin" >> $(BUILD_DIR)/eco_access.txt; \
-	done
+	ROUND=route flock $(DROUTE_LOCK) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco_route.log 2>&1 \
+	  || { tail -20 $(LOGS)/eco_route.log; exit 1; }
+	@grep "eco: " $(LOGS)/eco_route.log
 	@for corner in slow fast; do \
 	  echo "STAGE=eco CORNER=$$corner $(OPENROAD) flow/finish.tcl > $(LOGS)/eco_final_$$corner.log"; \
 	  STAGE=eco CORNER=$$corner $(OPENROAD) flow/finish.tcl > $(LOGS)/eco_final_$$corner.log 2>&1 \

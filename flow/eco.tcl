@@ -9,11 +9,10 @@ source flow/shift_mode.tcl
 read_views
 
 # DETAILED ROUTE
-# After the three edit rounds the nets of the added, resized and moved cells, and of their neighbours
-# within two sites in the row, lose their wires. Every other routed net keeps its wire and loses its
-# guide, so that the router takes up only the nets without a wire. A kept wire that ends on a pin at
-# the edge of a router worker with no access point inside it stops the router (DRT-1231); the target
-# then adds that pin to eco_access.txt and routes again, and the pin's net is routed afresh.
+# After the three edit rounds every signal and clock net loses its wire and keeps its guide, and the
+# block is routed again from the guides. Kept wires with only the changed nets rerouted left 619
+# markers after four passes in run full-4 (M1 and M2 spacing at kept wires, which the router does not
+# take up), and stopped eco-1 on pins without access (DRT-1231).
 if {$round eq "route"} {
   read_db $build/eco_shift_edit.odb
   set block [ord::get_db_block]
@@ -30,63 +29,24 @@ if {$round eq "route"} {
       lappend changed $inst
     }
   }
-  set rows {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set touched {}
-  foreach inst $changed {
-    set box [$inst getBBox]
-    foreach cell [dict get $rows [$box yMin]] {
-      lassign $cell left right other
-      if {$left <= [$box xMax] + 2 * $site_width && $right >= [$box xMin] - 2 * $site_width} {
-        dict set touched $other 1
-      }
-    }
-  }
-  set nets {}
-  foreach inst [dict keys $touched] {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        dict set nets [$iterm getNet] 1
-      }
-    }
-  }
-  if {[file exists $build/eco_access.txt]} {
-    foreach pin [split [string trim [read [open $build/eco_access.txt]]] "\n"] {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "no net on pin $pin"
-      }
-      dict set nets [$iterm getNet] 1
-    }
-  }
-  foreach net [dict keys $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set kept 0
+  set rerouted 0
   set unguided 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
     if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-      incr kept
-    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
       incr unguided
     }
   }
   if {$unguided} {
-    error "$unguided unrouted nets have no global route guide"
+    error "$unguided nets have no global route guide"
   }
-  puts "eco: [llength $changed] cells changed, [dict size $touched] with their neighbours, [dict size $nets] nets to route, $kept kept"
+  puts "eco: [llength $changed] cells changed, $rerouted nets routed again from their guides"
   detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
   set markers [drt::detailed_route_num_drvs]
 

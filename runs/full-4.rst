@@ -1,0 +1,58 @@
+Run full-4
+==========
+
+Run full-4 is ``make final`` and ``make eco`` in a clean clone of the repository at 12 threads, with the
+RTL of commit ``0348290`` and the flow of commit ``29821ca``. Synthesis, floorplan and placement ran at
+commit ``db1284a``, whose inputs to those stages are the same, and the clone was moved to ``29821ca``
+before the tree was built again. The run took 2 hours 20 minutes from synthesis to the final database
+on an otherwise idle 15-core machine, of which detailed routing took 1 hour 2 minutes.
+
+Flow changes in this run
+------------------------
+
+Against release-1.0 the flow adds:
+
+- global route with M6 and M7 derated by 5% (the lower layers stay at 25%) and resistance-aware layer
+  assignment, so that the gate-tree nets between the bank channels cross over the banks (run grt-layers);
+- shift-mode sessions that hold scan_en at the scan flops' SE pins only, so that the registers behind
+  the clock gates are timed (hold repair after the tree and at global route, and the ECO's shift round).
+
+Stages
+------
+
+Setup at SS and hold at FF in functional mode, from the flow's own reports:
+
+=====================  ===============  ===============  ================================================
+stage                  setup SS (ps)    hold FF (ps)     note
+=====================  ===============  ===============  ================================================
+synthesis              n/a              n/a              56,629 cells
+place                  +5.5             -14.1            59% utilization
+tree, setup repair     -5.6             n/a              clk_core latest 316.1 ps on placement wires
+tree, hold repair      -5.6             +1.2             5,564 buffers in func, 371 in shift (+5.0 ps)
+global route           -27.5            n/a              0 overflow, clk_core latest 303.0 ps
+global route, repair   +1.4             +11.5            1,664 hold buffers in func, 295 in shift
+detailed route         n/a              n/a              0 markers after 17 iterations, 619,925 um
+final, extracted       -13.8            +7.0             TNS -25.7 ps at SS, 63% utilization
+=====================  ===============  ===============  ================================================
+
+Detailed routing went 25,298, 5,010, 3,172, 498, 419, 321, 221, 186, 155, 131, 22, 13, 5, 1, 1 and 1
+markers, and the stubborn-tile pass cleared the last one. The wire is 12% shorter than in release-1.0
+(702,308 um), because the clock and crossing nets no longer go round the banks.
+
+Clock trees
+-----------
+
+The own clock check on the final database (``make check-clock-tree LAYOUT=final``) meets every target
+in both modes at every corner. In functional mode:
+
+==========  ==============================  ==============================  =============
+domain      insertion SS / TT / FF (ps)     skew SS / TT / FF (ps)          target
+==========  ==============================  ==============================  =============
+clk_core    296.3 / 239.6 / 212.1           41.7 / 38.5 / 38.3              350, 80
+clk_half    361.0 / 279.7 / 237.6           30.3 / 25.7 / 23.4              420, 80
+clk_qtr     228.4 / 176.2 / 148.3           4.3 / 4.2 / 4.2                 420, 80
+clk_ring    177.5 / 142.5 / 124.3           20.6 / 21.2 / 21.6              none, 80
+==========  ==============================  ==============================  =============
+
+The worst register clock pin slew is 43.9 ps at SS and 39.7 ps at TT (limit 60 ps at TT), against
+106.2 ps in release-1.0. clk_core's insertion fell from 387.6 ps, and its skew from 115.4 ps.
