@@ -392,3 +392,23 @@ section Verification.
      - The integration notes give those ports' budgets for the top to time, and list the model against flat
        timing for every port relation.
      - ``make model-compare`` on the database of the recorded run
+   * - R6-9
+     - high
+     - The global router took the gate-tree nets between the bank channels round under the banks at twice their
+       length (pipeline 1's index gates 80 ps late, clk_core up to 410.9 ps on the global routes against 316.1 ps
+       on placement wires), because over the banks M6 is the only horizontal layer and it was derated by 25%.
+     - M6 and M7 derated by 5% and resistance-aware layer assignment at global route.
+     - run records grt-layers and full-4 (own clock check on the routed database)
+   * - R6-10
+     - high
+     - With scan_en held at 1 the timer passes no clock through the clock gates, so the flow's shift hold repair
+       and the own clock pair table left the registers behind the gates untimed (177 hold misses at FF found by
+       sign-off in release-1.0).
+     - Shift-mode sessions hold scan_en at the scan flops' SE pins only and leave the gates' SE pins free.
+     - run full-4 (shift hold repair and sign-off slack in shift mode)
+   * - R6-11
+     - medium
+     - The ECO's route with the kept nets' wires in place stalled at 619 M1 and M2 spacing markers after four
+       passes, at wires that the router does not take up.
+     - The ECO routes the whole block again from its guides after the edit rounds.
+     - run record full-4 (ECO section)

@@ -68,7 +68,7 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian pac
     make synth          # netlist at build/trg/synth.v; INTAKE_DEPTH=6 by default
     make place          # floorplan in the locked outline, scan swap and stitching, grid, placement, own checks
     make cts grt route final
-    make eco            # repair on the routed database, routed incrementally
+    make eco            # repair on the routed database, then the block routed again from its guides
     make views          # GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes
     make pin-order model-compare
     make bench          # sign-off's lock, design and bench checks
@@ -80,8 +80,8 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian pac
 `make signoff` builds the routed database and its views and judges it with the own checks and the
 sign-off command. `LAYOUT=eco` judges the ECO's database instead. `BUILD_DIR=` and `-D build=` name
 another build folder, and `RUN=` names the run in the generated documents. Detailed routing takes
-about 28 GB and 3 hours 17 minutes at 12 threads (release-1.0), and waits on a machine-wide lock
-(`DROUTE_LOCK`).
+about 28 GB and 1 hour at 12 threads (full-4), and waits on a machine-wide lock (`DROUTE_LOCK`); the
+ECO routes the block again from its guides in about as long.
 
 Test command, which CI runs: `bash .ci/run`. It calls `make ci`: sign-off's lock, design, bench,
 coverage and mutant checks, the proofs, the flow through global placement with its constraint and
