@@ -34,11 +34,16 @@ release-1.0        bc6079e   6       route      -57.8       -348.1      -1.7    
 release-1.0        d6f9443   6       sign-off   -57.8       n/a         -16.6       n/a    0       utilization 63.4%
 eco-2              d6f9443   6       eco edit   +9.3        0           +10.0       n/a    n/a     100 cells, route killed (memory)
 grt-layers         db1284a   6       grt        -34.3       -89.8       +7.4        0      n/a     clk_core latest 410.9 to 315.2 ps
+full-4             29821ca   6       place      +5.5        0           -14.1       n/a    n/a     56,629 cells
+full-4             29821ca   6       cts        -5.6        -5.6        +1.2        n/a    n/a     +5,564 and +371 hold buffers
+full-4             29821ca   6       grt        +1.4        0           +11.5       0      n/a     +1,664 and +295 hold buffers
+full-4             29821ca   6       route      -13.8       -25.7       +7.0        0      0       619,925 um, clk_core 296.3 ps
+full-4             29821ca   6       eco        +5.7        0           +9.8        0      0       55 cells, block routed again
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
 Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``place-2.rst``, ``cts-2.rst``, ``full-2.rst``, ``signoff-2.rst``, ``cts-3.rst``, ``full-3.rst``,
 ``signoff-3.rst``, ``intake-depth.rst``, ``divider-demo.rst``, ``shift-constraints.rst``,
-``own-checks-bad.rst``, ``rtl-lockstep.rst``, ``grt-bypass.rst``, ``release-1.0.rst``, ``eco-2.rst``, ``grt-layers.rst``. The
+``own-checks-bad.rst``, ``rtl-lockstep.rst``, ``grt-bypass.rst``, ``release-1.0.rst``, ``eco-2.rst``, ``grt-layers.rst``, ``full-4.rst``. The
 sign-off figures of the recorded run (release-1.0) are in ``signoff.csv``. The hold column of the sign-off rows is
 the worst of both modes.

@@ -56,3 +56,32 @@ clk_ring    177.5 / 142.5 / 124.3           20.6 / 21.2 / 21.6              none
 
 The worst register clock pin slew is 43.9 ps at SS and 39.7 ps at TT (limit 60 ps at TT), against
 106.2 ps in release-1.0. clk_core's insertion fell from 387.6 ps, and its skew from 115.4 ps.
+
+ECO
+---
+
+``make eco`` ran its three edit rounds on the extracted parasitics of the final database, each in a
+session of one corner:
+
+=========  ======  ==============================  ==============================  =========================
+round      corner  before                          after                           cells
+=========  ======  ==============================  ==============================  =========================
+func_fast  FF      hold +7.0 ps                    hold +10.0 ps                   34 hold buffers
+func_slow  SS      setup -13.8 ps, TNS -25.7 ps    setup +14.3 ps, TNS 0           11 buffers for 8 slew
+                                                                                   nets, 5 sized up, 1 clone
+shift      FF      hold +0.5 ps                    hold +10.0 ps                   4 hold buffers
+=========  ======  ==============================  ==============================  =========================
+
+The first route of the edits kept every other wire, took the wires off the 216 nets of the 55 changed
+cells and their row neighbours, and cleared the kept nets' guides. It went 1,573, 647, 633 and 619
+markers in four passes, all of them M1 and M2 spacing (177 and 439) and three shorts at kept wires,
+which the router does not take up, so it was stopped. The route round now takes every signal and
+clock wire off and routes the block again from its guides::
+
+    eco: 55 cells changed, 65765 nets routed again from their guides
+
+That route went 25,273, 4,943, 3,211, 386, 219, 121, 67, 67, 9, 9, 3, 3 and 0 markers in 1 hour 8
+minutes at 12 threads (28.6 GB peak), with 619,974 um of wire. Its extracted timing in the flow's final
+report is setup +5.7 ps at SS and hold +9.8 ps at FF in functional mode; the route moved setup by 8.6
+ps from the edit round's figure. 55 cells changed, against 100 on the release database and 1,082 once
+the shift class was seen, so the repair before routing left little to the ECO.
