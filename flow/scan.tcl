@@ -208,27 +208,62 @@ proc scan_leaf_order {flops dbu} {
   return $order
 }
 
+# The chains are read from the database, never from the report, which this step rewrites: a second
+# run of the tree stage on the same placement would otherwise take the reordered list for the
+# stitched one, and join the ports' nets to the wrong flops.
+proc scan_trace {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set seen {}
+  while {1} {
+    set next ""
+    set todo [list $net]
+    while {[llength $todo] && $next eq ""} {
+      set current [lindex $todo 0]
+      set todo [lrange $todo 1 end]
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst getName] eq "scan_out_driver_$chain"} {
+          return $flops
+        }
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set next $inst
+          break
+        }
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend todo [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {$next eq ""} {
+      error "scan chain $chain ends before scan_out_driver_$chain"
+    }
+    if {[dict exists $seen [$next getName]]} {
+      error "scan chain $chain meets [$next getName] twice"
+    }
+    dict set seen [$next getName] 1
+    lassign [$next getLocation] x y
+    lappend flops [list $next $x $y]
+    set net [[$next findITerm QN] getNet]
+  }
+}
+
 proc scan_reorder {} {
   global reports
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set chains {}
-  set chain -1
   foreach line [split [read [open $reports/scan_chains.txt]] "\n"] {
     if {[lindex $line 0] eq "chain"} {
       set chain [lindex $line 1]
+      set flops [scan_trace $chain]
+      if {[llength $flops] != [lindex $line 5]} {
+        error "scan chain $chain has [llength $flops] flops in the database and [lindex $line 5] in the report"
+      }
       dict set chains $chain header $line
-      dict set chains $chain flops {}
-    } elseif {[string trim $line] ne ""} {
-      set name [string trim $line]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} {
-        error "scan flop $name of chain $chain is missing"
-      }
-      lassign [$inst getLocation] x y
-      dict with chains $chain {
-        lappend flops [list $inst $x $y]
-      }
+      dict set chains $chain flops $flops
     }
   }
 
