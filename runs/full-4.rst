@@ -85,3 +85,26 @@ minutes at 12 threads (28.6 GB peak), with 619,974 um of wire. Its extracted tim
 report is setup +5.7 ps at SS and hold +9.8 ps at FF in functional mode; the route moved setup by 8.6
 ps from the edit round's figure. 55 cells changed, against 100 on the release database and 1,082 once
 the shift class was seen, so the repair before routing left little to the ECO.
+
+Scan chains broken by a second tree run
+---------------------------------------
+
+The own scan flush check failed on the final and ECO netlists: chains 2, 4, 5, 6, 7 and 9 gave about
+half their bits wrong from the first compared shift on, and chains 0, 1, 3 and 8 passed::
+
+    chain 2: length 1293, 1301 of 2601 bits wrong, first at shift 1294, FAIL
+    scan flush: 10 chains, 3894 shifts, 6 failed
+
+In the final netlist the ports scan_in[2], [4], [5], [6], [7] and [9] drive nothing, and the tree
+stage's log reads ``6 idle buffers removed``. The tree stage of this run ran twice on the same placed
+database, since its hold session changed after the first run. The reorder after the tree read the
+chains from the report that the stitch writes, and then rewrote that report in its new order. The
+second run therefore took the first run's order for the stitched one, joined each chain's new first
+flop to the net of a flop inside the chain, and removed the port buffers that were left without a
+load. A build from a clean folder runs the stage once and is not affected, but a stage must give the
+same result from the same inputs. The reorder now traces each chain in the database from its
+scan_in port to its output driver, and checks the length against the report.
+
+The scan fault does not touch functional mode, so the timing, clock and layout figures above stand for
+the flow, but the full-4 databases are not a valid block. Run full-5 repeats the flow from a clean
+checkout with the fix.
