@@ -412,3 +412,9 @@ section Verification.
        passes, at wires that the router does not take up.
      - The ECO routes the whole block again from its guides after the edit rounds.
      - run record full-4 (ECO section)
+   * - R6-12
+     - high
+     - A second run of the tree stage on one placement took the reordered scan report for the stitched order and
+       left six scan inputs unconnected (run full-4), which only the scan flush showed.
+     - The reorder traces the chains in the database and checks their lengths against the report.
+     - run record full-4, scan flush check of run full-5
