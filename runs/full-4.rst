@@ -108,3 +108,32 @@ scan_in port to its output driver, and checks the length against the report.
 The scan fault does not touch functional mode, so the timing, clock and layout figures above stand for
 the flow, but the full-4 databases are not a valid block. Run full-5 repeats the flow from a clean
 checkout with the fix.
+
+Sign-off of the ECO database
+----------------------------
+
+``make signoff LAYOUT=eco RUN=full-4`` ran the views, the own checks and the sign-off run on the ECO
+database, before the scan fault above was understood. Of the own checks, four-state, SLVT share, clock
+pairs and the clock tree passed, and scan flush failed on the six chains. Sign-off ended::
+
+    SIGNOFF FAIL trg (not signed off): 22 passed; failed: structure, slack, clocks, electrical, record; open: rtl
+
+slack, clocks and electrical failed only because their pending rows found nothing to fail
+(``nothing fails under the pending row trg:slack: remove the row``). structure failed on the six
+unconnected scan inputs, and record on figures that moved from the recorded release run. The figures:
+
+==========================================  ===========================================
+figure                                      ECO database of full-4
+==========================================  ===========================================
+setup, SS / TT / FF, func                   +5.7 / +272.1 / +398.2 ps
+hold, SS / TT / FF, func                    +34.5 / +21.2 / +9.8 ps
+setup and hold, SS / FF, shift              +130.6 / +26.3 ps and +454.4 / +9.8 ps
+clock pin slew (TT)                         39.8 ps
+drc, lvs, routing, gatesim, equiv           pass (0 router markers)
+wire, utilization                           619,974 um, 62.8%
+power, IR drop                              85.8 mW, 2.61%
+==========================================  ===========================================
+
+These are the first sign-off figures of this block with setup, hold, slew and the clock trees met in
+both modes. They belong to a database whose scan chains are broken, so they stand as the measure of
+the flow and the ECO, and not as a sign-off of the block.
