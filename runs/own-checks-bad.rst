@@ -122,3 +122,22 @@ Not checked
   judge.
 - The source column comes from separate runs by hand of each check on unedited copies of the same files,
   not from ``make check-bad-inputs``.
+
+Rerun after the shift-mode change
+---------------------------------
+
+The clock tree and clock pair checks now hold scan_en at the scan flops' SE pins only in shift mode.
+``make check-bad-inputs`` ran again at commit ``1d2d45f`` on the synthesized netlist and the placed and
+tree databases of run full-4, at two threads, and every check failed on its bad input::
+
+    four_state: failed on its bad input (exit 1, 27 s)
+    slvt_share: failed on its bad input (exit 1, 1 s)
+    scan_flush: failed on its bad input (exit 1, 60 s)
+    clock_tree: failed on its bad input (exit 1, 25 s)
+    clock_pairs: failed on its bad input (exit 1, 69 s)
+    floorplan: failed on its bad input (exit 1, 19 s)
+    constraints: failed on its bad input (exit 1, 17 s)
+    bad inputs: every check failed on its bad input, pass
+
+The tree database of that run already had its six scan inputs unconnected (runs/full-4.rst); the scan
+flush check failed on its edited copy as required, but the unedited copy would have failed as well.

@@ -10,36 +10,37 @@ SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture is drawn by `flow/layout_picture.py` from the routed database of the release run
-release-1.0: cell density coloured by unit, the eight banks in four mirrored pairs along the north
-edge with their pin edges in red, the fire queue RAM in the south-east, and the clock trunks.
+The picture is drawn by `flow/layout_picture.py` from the ECO database of run full-4: cell density
+coloured by unit, the eight banks in four mirrored pairs along the north edge with their pin edges in
+red, the fire queue RAM in the south-east, and the clock trunks.
 
-The design is **not signed off**. Release 1.0 was built with `make signoff` from a clean checkout
-(runs/release-1.0.rst) and judged by `signoff run signoff/trg.toml --release`, which fails, because
-items stand open in `signoff/pending`: setup at SS and hold at FF in func mode, 26 slew pins, the
-clk_core tree (insertion, skew and 8 clock pins over the slew bar), and sign-off's rtl check, which
-cannot pair 727 registers by name (a `tool:` row; the own lockstep check stands in and passes).
+The design is **not signed off**. Run full-4 (commit 29821ca, runs/full-4.rst) is the first layout of
+this block with setup, hold, slew and every clock tree target met in both modes after its ECO, but a
+second run of its tree stage left six scan inputs unconnected, which the scan flush check found, so
+its database is not a valid block. The flow is fixed, and run full-5 repeats it from a clean checkout.
+Sign-off's rtl check cannot pair 725 registers by name (a `tool:` row; the own lockstep check stands
+in and passes), so no run of this RTL can end SIGNOFF PASS while that row stands.
 
 ## Targets and results
 
-Figures name the run record in `runs/` and the commit they were measured on. The release run
-release-1.0 is the RTL of commit 0348290 with the flow of commit bc6079e; its checkout was at commit
-d6f9443 from the views on, and its sign-off runs were made there.
+Figures name the run record in `runs/` and the commit they were measured on. Run full-4 is the RTL of
+commit 0348290 with the flow of commit 29821ca; its sign-off figures are of its ECO database, whose
+scan chains are broken (see above). Release 1.0 (commit d6f9443) is the last recorded sign-off run.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| throughput | 1,000 descriptors per 1,000 clk_core cycles | 1,000 (workload run); 1,000 with every packet firing; storm run 0 lost par_clk edges, RTL and both netlists; 0 lost edges in 160 M cycles at depth 6 | release-1.0, d6f9443; intake-depth |
-| size | about 50,000 cells (corrected to about 57,000 at depth 6) | 56,629 cells after synthesis, 9,868 scan flops | release-1.0, bc6079e |
-| outline | 1.6:1 at 56% starting utilization, die at most 34,210 um2 | core 231.174 x 144.450 um, die 233.334 x 146.610 um (34,209.1 um2); 56.1% from synthesis, 58.7% after the scan swap and port buffers, 63% routed | release-1.0, bc6079e |
-| setup, SS | met in both modes | func -57.8 ps (clk_core to clk_core), shift met | release-1.0, d6f9443 |
-| hold, FF and SS | met in both modes | func -1.7 ps at FF, shift +0.7 ps at FF | release-1.0, d6f9443 |
-| DRC, LVS, routing | clean | 0 router markers, LVS pass; DRC in runs/release-1.0.rst | release-1.0, d6f9443 |
-| insertion delay | 350 ps clk_core, 420 ps divided | routed, SS: clk_core 387.6 ps (missed), clk_half 368.1 ps, clk_qtr 236.5 ps | release-1.0, d6f9443 |
-| skew | 80 ps per domain | routed, SS: clk_core 115.4 ps (missed), clk_half 31.6 ps, clk_qtr 4.2 ps, clk_ring 29.7 ps | release-1.0, d6f9443 |
-| clock pin slew | 60 ps (sign-off's ASAP7 bar) | 106.2 ps at SS on 8 of 9,892 pins (missed) | release-1.0, d6f9443 |
-| SLVT share | at most 25% of instances | 2.25% | release-1.0, d6f9443 |
+| throughput | 1,000 descriptors per 1,000 clk_core cycles | 1,000 (workload run); 1,000 with every packet firing; storm run 0 lost par_clk edges, RTL and both netlists; 0 lost edges in 160 M cycles at depth 6 | full-4, 29821ca; intake-depth |
+| size | about 50,000 cells (corrected to about 57,000 at depth 6) | 56,629 cells after synthesis, 9,868 scan flops | full-4, 29821ca |
+| outline | 1.6:1 at 56% starting utilization, die at most 34,210 um2 | core 231.174 x 144.450 um, die 233.334 x 146.610 um (34,209.1 um2); 56.1% from synthesis, 59% placed, 62.8% routed | full-4, 29821ca |
+| setup, SS | met in both modes | func +5.7 ps, shift +130.6 ps (ECO database); -13.8 ps before the ECO | full-4, 29821ca |
+| hold, FF and SS | met in both modes | func +9.8 ps at FF, shift +9.8 ps at FF (ECO database) | full-4, 29821ca |
+| DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | full-4, 29821ca |
+| insertion delay | 350 ps clk_core, 420 ps divided | routed, SS: clk_core 296.3 ps, clk_half 361.0 ps, clk_qtr 228.4 ps | full-4, 29821ca |
+| skew | 80 ps per domain | routed, SS: clk_core 41.7 ps, clk_half 30.3 ps, clk_qtr 4.3 ps, clk_ring 20.6 ps | full-4, 29821ca |
+| clock pin slew | 60 ps (sign-off's ASAP7 bar) | 39.8 ps at TT (sign-off), 43.9 ps at SS | full-4, 29821ca |
+| SLVT share | at most 25% of instances | 2.32% | full-4, 29821ca |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches | release-1.0, d6f9443 |
-| mutants | 26 of 30, 14 of 20 in control | 86.7% of all, 100% in control | release-1.0, d6f9443 |
+| mutants | 26 of 30, 14 of 20 in control | 86.7% of all, 100% in control | full-4, 29821ca |
 
 ## Layout of the repository
 
@@ -105,30 +106,30 @@ Closed:
   shift (the reset sequencer is scanned; specified, and accepted by the bench)
 - sweep starvation (W-3) and the SWEEP_INTERVAL bound (W-4)
 - constraints for both modes with the shift-mode exceptions on named registers
-- release 1.0 (runs/release-1.0.rst): a routed GDS of the closure RTL in the locked outline with 0
-  router markers, and LVS, DRC, equivalence, gatesim, IR drop, power, crossings, structure and the
-  constraint checks passing; input buffers on every port; the own checks four-state, SLVT share, scan
-  flush, divider demonstration and RTL lockstep pass
+- clock trees: on the routed database of full-4 every domain meets its insertion and skew target in
+  both modes at every corner, and every clock pin its slew bar. The five earlier attempts had all been
+  limited by the global router taking the clock nets between the bank channels round under the banks
+  (runs/grt-layers.rst); M6 and M7 are now derated by 5% and layers are assigned by resistance
+- setup, hold, slew and capacitance in both modes at every corner on the ECO database of full-4 (55
+  ECO cells, the block routed again from its guides, 0 router markers), with DRC, LVS, equivalence,
+  gatesim, IR drop, power, crossings and the constraint checks passing
+- shift-mode timing behind the clock gates: the flow's, the ECO's and the own checks' shift sessions
+  hold scan_en at the scan flops only, since the timer passes no clock through a gate whose SE is held
 - every own check has been seen to fail on a bad input (runs/own-checks-bad.rst, runs/divider-demo.rst,
-  runs/rtl-lockstep.rst)
-- hand-off views, pin order, the Liberty models against flat timing, and the clock pair table, from the
-  release run's database
+  runs/rtl-lockstep.rst); rerun on commit 1d2d45f with the new shift-mode sessions, every one failed as required
+- hand-off views, the Liberty models against flat timing and the clock pair table from the release
+  run's database; the pin order from full-4's ECO database
 
-Open (each with its figure in `signoff/pending`):
-- setup -57.8 ps at SS and hold -1.7 ps at FF in func mode; hold in shift mode -16.6 ps at FF behind
-  pipeline 1's L1 clock gate, which the flow's shift session could not see (it now leaves scan_en free,
-  not yet run). The ECO's edit rounds on the release database reach +9.3 ps setup and +10.0 ps hold
-  with 100 cells; run again with scan_en free, the shift round adds 993 hold cells, and that route
-  had not finished at the end of the session, so no ECO database exists (runs/eco-2.rst)
-- 27 slew pins and one output over its capacitance limit
-- clk_core insertion 387.6 ps against 350 ps, skew 115.4 ps against 80 ps and 8 clock pins over the
-  60 ps slew bar, after five attempts (runs cts-1, cts-2, full-2, cts-3, full-3 and grt-bypass); the
-  cause is the gate tree's long wires to pipeline 1's L3 and L4 clock gates in the bank channels
+Open (each with its figure in `signoff/pending` where sign-off judges it):
+- a database that is a valid block with the figures above: full-4's scan chains are broken (the six
+  scan inputs left unconnected by a second tree run, runs/full-4.rst). The flow is fixed and run full-5
+  repeats it from a clean checkout; its ECO and sign-off are still to run
 - par_ready can drop for a single par_clk edge after a burst of same-bank descriptors; none was seen in
   160 M cycles at depth 6, and no depth excludes it under random hashing (R5-1)
 - the Liberty models carry no arcs for the parser and capture ports (R6-8)
-- sign-off's rtl check, which cannot pair 727 registers by name (a `tool:` row); the own lockstep check
-  stands in
+- sign-off's rtl check, which cannot pair 725 registers by name (a `tool:` row, tried again with
+  sign-off 1.6d on run full-4); the own lockstep check stands in. Its stimulus still misses two of
+  twelve gate changes in the window-expiry compare (runs/rtl-lockstep.rst)
 
 ## Release 1.0
 
