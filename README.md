@@ -10,16 +10,18 @@ SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture is drawn by `flow/layout_picture.py` from the ECO database of run full-4: cell density
-coloured by unit, the eight banks in four mirrored pairs along the north edge with their pin edges in
-red, the fire queue RAM in the south-east, and the clock trunks.
+The picture is drawn by `flow/layout_picture.py` from the final database of run full-5: cell
+density coloured by unit, the eight banks in four mirrored pairs along the north edge with their pin
+edges in red, the fire queue RAM in the south-east, and the clock trunks.
 
-The design is **not signed off**. Run full-4 (commit 29821ca, runs/full-4.rst) is the first layout of
-this block with setup, hold, slew and every clock tree target met in both modes after its ECO, but a
-second run of its tree stage left six scan inputs unconnected, which the scan flush check found, so
-its database is not a valid block. The flow is fixed, and run full-5 repeats it from a clean checkout.
-Sign-off's rtl check cannot pair 725 registers by name (a `tool:` row; the own lockstep check stands
-in and passes), so no run of this RTL can end SIGNOFF PASS while that row stands.
+The design is **not signed off**. Run full-4 (flow of commit 29821ca, runs/full-4.rst) was the first
+layout of this block with setup, hold, slew and every clock tree target met in both modes after its
+ECO, but a second run of its tree stage left six scan inputs unconnected, which the scan flush check
+found. Run full-5 (commit 9e3e4d2, runs/full-5.rst) repeats the flow from a clean checkout with that
+fixed: its chains flush, its clock trees meet every target, and before its ECO it misses setup by 27.1
+ps on three endpoints, shift hold by 4.0 ps on one and the slew limit on two scan-input pins. Its ECO
+has not run yet. Sign-off's rtl check cannot pair 725 registers by name (a `tool:` row; the own
+lockstep check stands in and passes), so no run of this RTL can end SIGNOFF PASS while that row stands.
 
 ## Targets and results
 
@@ -121,9 +123,9 @@ Closed:
   run's database; the pin order from full-4's ECO database
 
 Open (each with its figure in `signoff/pending` where sign-off judges it):
-- a database that is a valid block with the figures above: full-4's scan chains are broken (the six
-  scan inputs left unconnected by a second tree run, runs/full-4.rst). The flow is fixed and run full-5
-  repeats it from a clean checkout; its ECO and sign-off are still to run
+- the ECO of run full-5: its final database misses setup by 27.1 ps at SS (3 endpoints), shift hold by
+  4.0 ps at FF (1) and the slew limit on two scan-input SI pins (`signoff/pending`); the same ECO
+  closed these classes on full-4, whose scan chains are broken, so no valid database has them met yet
 - par_ready can drop for a single par_clk edge after a burst of same-bank descriptors; none was seen in
   160 M cycles at depth 6, and no depth excludes it under random hashing (R5-1)
 - the Liberty models carry no arcs for the parser and capture ports (R6-8)
