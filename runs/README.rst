@@ -39,11 +39,17 @@ full-4             29821ca   6       cts        -5.6        -5.6        +1.2    
 full-4             29821ca   6       grt        +1.4        0           +11.5       0      n/a     +1,664 and +295 hold buffers
 full-4             29821ca   6       route      -13.8       -25.7       +7.0        0      0       619,925 um, clk_core 296.3 ps
 full-4             29821ca   6       eco        +5.7        0           +9.8        0      0       55 cells, block routed again
+full-4             29821ca   6       sign-off   +5.7        n/a         +9.8        n/a    0       scan inputs unconnected
+full-5             9e3e4d2   6       place      +5.5        0           -14.1       n/a    n/a     56,629 cells
+full-5             9e3e4d2   6       cts        -5.6        -5.6        +1.2        n/a    n/a     +5,567 and +369 hold buffers
+full-5             9e3e4d2   6       grt        +19.8       0           +11.5       0      n/a     +1,630 and +294 hold buffers
+full-5             9e3e4d2   6       route      -27.1       -38.2       +4.3        0      0       620,838 um, clk_core 292.5 ps
+full-5             9e3e4d2   6       sign-off   -27.1       n/a         -4.0        n/a    0       utilization 62.8%, chains flush
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
 Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``place-2.rst``, ``cts-2.rst``, ``full-2.rst``, ``signoff-2.rst``, ``cts-3.rst``, ``full-3.rst``,
 ``signoff-3.rst``, ``intake-depth.rst``, ``divider-demo.rst``, ``shift-constraints.rst``,
-``own-checks-bad.rst``, ``rtl-lockstep.rst``, ``grt-bypass.rst``, ``release-1.0.rst``, ``eco-2.rst``, ``grt-layers.rst``, ``full-4.rst``. The
+``own-checks-bad.rst``, ``rtl-lockstep.rst``, ``grt-bypass.rst``, ``release-1.0.rst``, ``eco-2.rst``, ``grt-layers.rst``, ``full-4.rst``, ``full-5.rst``. The
 sign-off figures of the recorded run (release-1.0) are in ``signoff.csv``. The hold column of the sign-off rows is
 the worst of both modes.

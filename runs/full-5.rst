@@ -32,3 +32,36 @@ Setup lost 47 ps between the global routes (+19.8 ps after repair) and extractio
 full-4, on three endpoints of the same class as before (pipeline 1's L4 bank bits into the update
 stage's L5 data). Two scan inputs reach their chain's first flop across the die since the reorder, and
 those two SI pins are over the slew limit. Both are the classes that the ECO closed on full-4.
+
+Own checks and sign-off of the final database
+---------------------------------------------
+
+``make own-checks LAYOUT=final`` and ``signoff run signoff/trg.toml -D stage=final`` ran on the final
+database (the ECO has not run on this run), as separate commands beside ``make views``. Four-state,
+SLVT share (2.3%), scan flush, the clock tree check, the divider demonstration (RTL, SS and FF with SDF,
+and its bad input failing) and the RTL lockstep check (600,000 cycles) pass. The clock pair check fails
+on the clk_core setup of -27.1 ps and the shift hold of -4.0 ps, which stand in the pending list.
+
+The clock tree check, functional mode:
+
+==========  ==============================  ==============================  =============
+domain      insertion SS / TT / FF (ps)     skew SS / TT / FF (ps)          target
+==========  ==============================  ==============================  =============
+clk_core    292.5 / 236.3 / 209.0           39.6 / 36.6 / 35.8              350, 80
+clk_half    361.1 / 278.3 / 236.7           30.2 / 25.9 / 23.6              420, 80
+clk_qtr     229.5 / 176.1 / 148.7           4.3 / 4.2 / 4.3                 420, 80
+clk_ring    177.0 / 141.9 / 123.8           20.3 / 20.9 / 21.4              none, 80
+==========  ==============================  ==============================  =============
+
+The worst register clock pin slew is 50.3 ps at SS and 46.1 ps at TT (limit 60 ps at TT).
+
+Sign-off ended::
+
+    SIGNOFF FAIL trg (not signed off): 24 passed; failed: record; open: rtl, slack, electrical
+
+record failed only on figures that moved from the recorded release run (setup -27.1 ps against -57.8,
+wire 620,838 against 700,126 um, cell area 9,342 against 9,568 um2), so the run was repeated with
+``--record``. slack (setup -27.1 ps at SS func on 3 endpoints, hold -4.0 ps at FF shift on one),
+electrical (two scan-input SI pins at 445.8 and 406.3 ps against 320 ps) and rtl (the tool row) are
+open in the pending list. clocks, structure, drc, lvs, routing, equiv, gatesim, crossings, ir (2.61%),
+power (85.8 mW), bench, coverage and mutants (86.7%, 100% in control) pass.

@@ -25,24 +25,27 @@ lockstep check stands in and passes), so no run of this RTL can end SIGNOFF PASS
 
 ## Targets and results
 
-Figures name the run record in `runs/` and the commit they were measured on. Run full-4 is the RTL of
-commit 0348290 with the flow of commit 29821ca; its sign-off figures are of its ECO database, whose
-scan chains are broken (see above). Release 1.0 (commit d6f9443) is the last recorded sign-off run.
+Figures name the run record in `runs/` and the commit they were measured on. Run full-5 (commit
+9e3e4d2, RTL of 0348290) is the latest routed database, judged before its ECO; its sign-off figures are
+in `runs/signoff.csv`. Run full-4 (flow of 29821ca) gives the figures after the ECO, on a database whose
+scan chains are broken.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| throughput | 1,000 descriptors per 1,000 clk_core cycles | 1,000 (workload run); 1,000 with every packet firing; storm run 0 lost par_clk edges, RTL and both netlists; 0 lost edges in 160 M cycles at depth 6 | full-4, 29821ca; intake-depth |
-| size | about 50,000 cells (corrected to about 57,000 at depth 6) | 56,629 cells after synthesis, 9,868 scan flops | full-4, 29821ca |
-| outline | 1.6:1 at 56% starting utilization, die at most 34,210 um2 | core 231.174 x 144.450 um, die 233.334 x 146.610 um (34,209.1 um2); 56.1% from synthesis, 59% placed, 62.8% routed | full-4, 29821ca |
-| setup, SS | met in both modes | func +5.7 ps, shift +130.6 ps (ECO database); -13.8 ps before the ECO | full-4, 29821ca |
-| hold, FF and SS | met in both modes | func +9.8 ps at FF, shift +9.8 ps at FF (ECO database) | full-4, 29821ca |
-| DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | full-4, 29821ca |
-| insertion delay | 350 ps clk_core, 420 ps divided | routed, SS: clk_core 296.3 ps, clk_half 361.0 ps, clk_qtr 228.4 ps | full-4, 29821ca |
-| skew | 80 ps per domain | routed, SS: clk_core 41.7 ps, clk_half 30.3 ps, clk_qtr 4.3 ps, clk_ring 20.6 ps | full-4, 29821ca |
-| clock pin slew | 60 ps (sign-off's ASAP7 bar) | 39.8 ps at TT (sign-off), 43.9 ps at SS | full-4, 29821ca |
-| SLVT share | at most 25% of instances | 2.32% | full-4, 29821ca |
+| throughput | 1,000 descriptors per 1,000 clk_core cycles | 1,000 (workload run); 1,000 with every packet firing; storm run 0 lost par_clk edges, RTL and both netlists; 0 lost edges in 160 M cycles at depth 6 | full-5, 9e3e4d2; intake-depth |
+| size | about 50,000 cells (corrected to about 57,000 at depth 6) | 56,629 cells after synthesis, 9,868 scan flops | full-5, 9e3e4d2 |
+| outline | 1.6:1 at 56% starting utilization, die at most 34,210 um2 | core 231.174 x 144.450 um, die 233.334 x 146.610 um (34,209.1 um2); 56.1% from synthesis, 59% placed, 62.8% routed | full-5, 9e3e4d2 |
+| setup, SS | met in both modes | func -27.1 ps on 3 endpoints (missed), shift +120.8 ps; after the ECO of full-4: func +5.7 ps, shift +130.6 ps | full-5, 9e3e4d2; full-4, 29821ca |
+| hold, FF and SS | met in both modes | func +4.3 ps, shift -4.0 ps on 1 endpoint at FF (missed); after the ECO of full-4: +9.8 ps in both | full-5, 9e3e4d2; full-4, 29821ca |
+| slew | 320 ps (Liberty) | 2 scan-input SI pins at up to 445.8 ps (missed); none after the ECO of full-4 | full-5, 9e3e4d2; full-4, 29821ca |
+| DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | full-5, 9e3e4d2 |
+| insertion delay | 350 ps clk_core, 420 ps divided | routed, SS: clk_core 292.5 ps, clk_half 361.1 ps, clk_qtr 229.5 ps | full-5, 9e3e4d2 |
+| skew | 80 ps per domain | routed, SS: clk_core 39.6 ps, clk_half 30.2 ps, clk_qtr 4.3 ps, clk_ring 20.3 ps | full-5, 9e3e4d2 |
+| clock pin slew | 60 ps (sign-off's ASAP7 bar) | 46.1 ps at TT (sign-off), 50.3 ps at SS | full-5, 9e3e4d2 |
+| scan | every chain shifts | 10 chains flush (scan flush check) | full-5, 9e3e4d2 |
+| SLVT share | at most 25% of instances | 2.3% | full-5, 9e3e4d2 |
 | coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches | release-1.0, d6f9443 |
-| mutants | 26 of 30, 14 of 20 in control | 86.7% of all, 100% in control | full-4, 29821ca |
+| mutants | 26 of 30, 14 of 20 in control | 86.7% of all, 100% in control | full-5, 9e3e4d2 |
 
 ## Layout of the repository
 
@@ -123,7 +126,7 @@ Closed:
   run's database; the pin order from full-4's ECO database
 
 Open (each with its figure in `signoff/pending` where sign-off judges it):
-- the ECO of run full-5: its final database misses setup by 27.1 ps at SS (3 endpoints), shift hold by
+- the ECO of run full-5, not run for lack of time in the session: its final database misses setup by 27.1 ps at SS (3 endpoints), shift hold by
   4.0 ps at FF (1) and the slew limit on two scan-input SI pins (`signoff/pending`); the same ECO
   closed these classes on full-4, whose scan chains are broken, so no valid database has them met yet
 - par_ready can drop for a single par_clk edge after a burst of same-bank descriptors; none was seen in
