@@ -51,5 +51,5 @@ Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, `
 ``place-2.rst``, ``cts-2.rst``, ``full-2.rst``, ``signoff-2.rst``, ``cts-3.rst``, ``full-3.rst``,
 ``signoff-3.rst``, ``intake-depth.rst``, ``divider-demo.rst``, ``shift-constraints.rst``,
 ``own-checks-bad.rst``, ``rtl-lockstep.rst``, ``grt-bypass.rst``, ``release-1.0.rst``, ``eco-2.rst``, ``grt-layers.rst``, ``full-4.rst``, ``full-5.rst``. The
-sign-off figures of the recorded run (release-1.0) are in ``signoff.csv``. The hold column of the sign-off rows is
+sign-off figures of the recorded run (full-5) are in ``signoff.csv``. The hold column of the sign-off rows is
 the worst of both modes.

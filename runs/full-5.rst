@@ -65,3 +65,9 @@ wire 620,838 against 700,126 um, cell area 9,342 against 9,568 um2), so the run 
 electrical (two scan-input SI pins at 445.8 and 406.3 ps against 320 ps) and rtl (the tool row) are
 open in the pending list. clocks, structure, drc, lvs, routing, equiv, gatesim, crossings, ir (2.61%),
 power (85.8 mW), bench, coverage and mutants (86.7%, 100% in control) pass.
+
+``signoff run signoff/trg.toml --record`` then ended::
+
+    SIGNOFF OPEN trg (not signed off): 24 passed; open: rtl, slack, electrical
+
+and wrote the figures of this run into ``runs/signoff.csv``.
