@@ -20,7 +20,8 @@ ECO, but a second run of its tree stage left six scan inputs unconnected, which 
 found. Run full-5 (commit 9e3e4d2, runs/full-5.rst) repeats the flow from a clean checkout with that
 fixed: its chains flush, its clock trees meet every target, and before its ECO it misses setup by 27.1
 ps on three endpoints, shift hold by 4.0 ps on one and the slew limit on two scan-input pins. Its ECO
-has not run yet. Sign-off's rtl check cannot pair 725 registers by name (a `tool:` row; the own
+has not run yet, and `signoff run signoff/trg.toml --record` on its final database ends SIGNOFF OPEN
+(24 checks pass; rtl, slack and electrical open). Sign-off's rtl check cannot pair 725 registers by name (a `tool:` row; the own
 lockstep check stands in and passes), so no run of this RTL can end SIGNOFF PASS while that row stands.
 
 ## Targets and results
@@ -122,8 +123,8 @@ Closed:
   hold scan_en at the scan flops only, since the timer passes no clock through a gate whose SE is held
 - every own check has been seen to fail on a bad input (runs/own-checks-bad.rst, runs/divider-demo.rst,
   runs/rtl-lockstep.rst); rerun on commit 1d2d45f with the new shift-mode sessions, every one failed as required
-- hand-off views, the Liberty models against flat timing and the clock pair table from the release
-  run's database; the pin order from full-4's ECO database
+- the Liberty models against flat timing from the release run's database; the pin order from full-4's
+  ECO database; the clock pair table from full-5's final database (it fails on the misses below)
 
 Open (each with its figure in `signoff/pending` where sign-off judges it):
 - the ECO of run full-5, not run for lack of time in the session: its final database misses setup by 27.1 ps at SS (3 endpoints), shift hold by
