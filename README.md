@@ -93,8 +93,8 @@ ECO routes the block again from its guides in about as long.
 Test command, which CI runs: `bash .ci/run`. It calls `make ci`: sign-off's lock, design, bench,
 coverage and mutant checks, the proofs, the flow through global placement with its constraint and
 floorplan checks, the four-state check on the synthesized netlist and the early sign-off run on the
-placed database. It passed on a clean clone at commit 7e0f401 ("5 passed, 0 failed") in 28 minutes
-at 3 threads with an empty HOME, beside a detailed route at 12 threads.
+placed database. It passed on a clean clone at commit c834cd6 ("5 passed, 0 failed") in 18 minutes
+at 8 threads with an empty HOME.
 
 `build/` is meant to be a link to a folder under `/var/cache`; a clean checkout makes a plain folder.
 
