@@ -6,7 +6,7 @@ The plan was worked through case by case before design work, against the require
 could be shown were fixed in the plan. A second set of cases (R2) followed on the same plan. Each change to the
 plan since (rows R3 after the trial netlist, rows R4 after the credit hold and the divider's reset hold, rows R5
 after the changes since the RTL freeze) was worked through again in the same way. Rows R6 are the faults that the
-sign-off run of the frozen RTL and its analysis showed. Each row gives the failing case, the fix and the run that
+sign-off run of the frozen RTL and its analysis showed; rows R7 are those found in the RTL since. Each row gives the failing case, the fix and the run that
 covers it. The bench runs and the models are described in *Esbjerg-TRG plan*,
 section Verification.
 
@@ -418,3 +418,13 @@ section Verification.
        left six scan inputs unconnected (run full-4), which only the scan flush showed.
      - The reorder traces the chains in the database and checks their lengths against the report.
      - run record full-4, scan flush check of run full-5
+   * - R7-1
+     - medium
+     - At intake depth 6 the 3-bit read index of each intake queue has two values, 6 and 7, that never occur, and
+       the RTL's head (``entry_desc[read_index]``) was undefined there, while the netlist gives it a value. The
+       rtl check, whose next-state comparison is not limited to reachable states, left 727 registers without a
+       partner and 305 unproved on runs full-3 to full-5. The same RTL at depth 4, where the index has no such
+       value, passed it.
+     - The head reads entry 0 for index values above the last entry.
+     - sign-off's rtl check on the floorplan database of this RTL (every register paired, 10,002 proved, 64 on
+       random runs), and on run full-6

@@ -891,6 +891,11 @@ Changes after the freeze:
 - INTAKE_DEPTH is 6 (``trg``). The storm bench run lost a par_clk edge at depth 4 from a burst of same-bank
   descriptors (see Throughput), which review row R3-4 had listed as a rare loss. Depth 6 makes the loss rarer
   without removing it (review row R5-1, Known limitations).
+- The intake's head reads entry 0 for index values above the last entry (``trg_intake``). At depth 6 the 3-bit
+  read index has two values, 6 and 7, that never occur, and ``entry_desc[read_index]`` was undefined there. The
+  RTL and the netlist then differed in states that the next-state comparison of the RTL check must cover, and
+  that check left the netlist unproved (review row R7-1). The head is now defined in every state, at a cost of
+  540 cells and 34 um2 (0.2%) of area after synthesis.
 
 Known limitations
 =================

@@ -98,7 +98,9 @@ module trg_intake #(
   // The write pointer leaves reset up to one core cycle after the read pointer, so the head is
   // masked while the core domain is in reset.
   assign head_valid = !rst_core && !((write_index == read_index) && (write_phase == read_phase));
-  assign head_desc = entry_desc[read_index];
+  // At a depth that is not a power of two the index values above the last entry never occur; they
+  // read entry 0, so that the head is defined in every state of the index register.
+  assign head_desc = read_index > LAST_INDEX ? entry_desc[0] : entry_desc[read_index];
 
   pop_needs_head: assert property (@(posedge clk_core) disable iff (rst_core) !head_pop || head_valid);
 
