@@ -45,11 +45,13 @@ full-5             9e3e4d2   6       cts        -5.6        -5.6        +1.2    
 full-5             9e3e4d2   6       grt        +19.8       0           +11.5       0      n/a     +1,630 and +294 hold buffers
 full-5             9e3e4d2   6       route      -27.1       -38.2       +4.3        0      0       620,838 um, clk_core 292.5 ps
 full-5             9e3e4d2   6       sign-off   -27.1       n/a         -4.0        n/a    0       utilization 62.8%, chains flush
+rtl-depth          9c91635   4, 6    floorplan  n/a         n/a         n/a         n/a    n/a     rtl check passes, head defined
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
 Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``place-2.rst``, ``cts-2.rst``, ``full-2.rst``, ``signoff-2.rst``, ``cts-3.rst``, ``full-3.rst``,
 ``signoff-3.rst``, ``intake-depth.rst``, ``divider-demo.rst``, ``shift-constraints.rst``,
-``own-checks-bad.rst``, ``rtl-lockstep.rst``, ``grt-bypass.rst``, ``release-1.0.rst``, ``eco-2.rst``, ``grt-layers.rst``, ``full-4.rst``, ``full-5.rst``. The
+``own-checks-bad.rst``, ``rtl-lockstep.rst``, ``grt-bypass.rst``, ``release-1.0.rst``, ``eco-2.rst``, ``grt-layers.rst``, ``full-4.rst``, ``full-5.rst``,
+``rtl-depth.rst``. The
 sign-off figures of the recorded run (full-5) are in ``signoff.csv``. The hold column of the sign-off rows is
 the worst of both modes.

@@ -1,13 +1,12 @@
 RTL against the netlist in lockstep
 ===================================
 
-Sign-off's rtl check cannot pair 727 registers of the RTL with the netlist's under its reading of the
-RTL, which names them by parent-level aliases (``u_regs.counter_value[335]`` for the netlist's
-``u_regs.g_counter[6].u_counter.value_reg[47]``), so it proves nothing downstream of them. We tried it
-again on the placed database of the release run (``signoff run signoff/trg.toml --only rtl -D
-stage=place``), and it reported the same 727 registers on each side, 305 registers that it could not
-match, 74 undecided and the W-3 register ``u_lookup.u_sweep.pending``. The item stays open as a tool
-limitation, and ``make check-rtl-lockstep`` (``checks/rtl_lockstep.sh``) stands in for it.
+Sign-off's rtl check left 725 to 727 registers of the RTL without a partner in the netlist on runs full-3 to
+full-5 and proved nothing downstream of them, and ``make check-rtl-lockstep``
+(``checks/rtl_lockstep.sh``) was written to stand in for it while the item was open. The check's
+result was later traced to the RTL: at intake depth 6 the intake's head was undefined for two read
+index values that never occur (record ``rtl-depth.rst``, review row R7-1). With the head defined the
+rtl check passes, and the lockstep check stays among the own checks.
 
 The check builds the RTL and the netlist side by side in one Verilator model, drives both from one
 random stimulus in functional mode and compares every output but scan_out at every falling clk_core
