@@ -96,15 +96,24 @@ if {$round eq "func_fast"} {
 # REPAIR
 # One corner a session, as sign-off times them: with both loaded, a generated clock takes the slow
 # corner's source latency at the fast one as well and hold repair pads paths that sign-off passes.
-# The fast round goes first, so that the slow round's setup repair sees its hold buffers. The margins
-# of 10 ps cover the move of every net when the block is routed again.
+# The fast round goes first, so that the slow round's setup repair sees its hold buffers. The setup
+# margin of 10 ps covers the move of every net when the block is routed again. Hold takes 13 ps: on
+# run full-5 a fakeram data input repaired to +10.0 ps came out of the new route at -0.0 ps. On that
+# database a hold margin of 12, 13 and 15 ps gives 74, 145 and 815 cells in the first round.
 remove_fillers
 global_route -start_incremental
 if {$corner eq "slow"} {
+  # The functional constraints hold the scan inputs at 0, and the timer checks no slew on a constant
+  # net, so the nets from the scan input buffers to their chains' first flops are repaired with that
+  # case analysis lifted. On full-5 two of them, across the die since the scan reorder, stayed at 456
+  # and 418 ps through this round.
+  set scan_inputs [get_ports {scan_in[*]}]
+  unset_case_analysis $scan_inputs
   repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 $scan_inputs
   repair_timing -setup -setup_margin 10 -skip_last_gasp
 }
-repair_timing -hold -hold_margin 10 -skip_last_gasp
+repair_timing -hold -hold_margin 13 -skip_last_gasp
 report_stage_timing eco_${round}_after
 
 # Cells that the round left alone are locked through legalization, so that only new and resized
