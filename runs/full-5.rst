@@ -71,3 +71,39 @@ power (85.8 mW), bench, coverage and mutants (86.7%, 100% in control) pass.
     SIGNOFF OPEN trg (not signed off): 24 passed; open: rtl, slack, electrical
 
 and wrote the figures of this run into ``runs/signoff.csv``.
+
+ECO
+---
+
+``make eco`` ran on the final database in the same clone (flow of ``bcf2c46``, whose ``eco.tcl`` is that of
+full-4) at 12 threads:
+
+===============  =====================================  =======  ===============================================
+round            figure before, after                   cells    note
+===============  =====================================  =======  ===============================================
+func, FF         hold +4.3 ps, +10.0 ps                 12       margin 10 ps
+func, SS         setup -27.1 ps, +19.8 ps                17       slew: 7 nets, 11 buffers
+shift, FF        hold -3.0 ps, +10.0 ps                 4
+route            n/a                                    33       65,760 nets routed again from their guides
+===============  =====================================  =======  ===============================================
+
+Detailed routing went 25,126, 4,486, 3,237, 256, 158, 95, 84, 20, 11, 3, 3 and 0 markers in 1 hour 15
+minutes (29.6 GB peak). The ECO database's own report, functional mode: setup +20.4 ps at SS, hold
+-0.0 ps at FF on one endpoint (``u_lookup/g_bank[5].u_bank/u_ram`` data input 23, 50 ps of library hold,
+through two of the ECO's hold buffers), and the two scan-input SI pins still over the slew limit (456.5 and
+418.3 ps).
+
+Two causes, both in the ECO's rounds:
+
+- The functional constraints hold ``scan_in[*]`` at 0, and the timer checks no slew on a constant net, so
+  the slow round's repair_design never saw the nets from the scan input buffers to the chains' first
+  flops. Only the shift round sees them live, and it repairs hold alone. The slow round now lifts that case
+  analysis around repair_design (commit ``bad8c6a``). Its rounds on this database then buffer both nets
+  (two BUFx3 each; 9 nets and 15 buffers in all).
+- A hold margin of 10 ps did not cover the new route of the ECO's own hold buffers at one fakeram input.
+  The margin is now 13 ps. On this database the first round changes 74, 145 and 815 cells at 12, 13 and 15
+  ps.
+
+The global-route repair of the flow has the same blind spot for the scan input nets; the ECO now covers it.
+The ECO database of this run was not judged by the own checks or sign-off: run full-6 of the next RTL
+followed at once.
