@@ -45,6 +45,7 @@ full-5             9e3e4d2   6       cts        -5.6        -5.6        +1.2    
 full-5             9e3e4d2   6       grt        +19.8       0           +11.5       0      n/a     +1,630 and +294 hold buffers
 full-5             9e3e4d2   6       route      -27.1       -38.2       +4.3        0      0       620,838 um, clk_core 292.5 ps
 full-5             9e3e4d2   6       sign-off   -27.1       n/a         -4.0        n/a    0       utilization 62.8%, chains flush
+full-5             bcf2c46   6       eco        +20.4       0           -0.0        0      0       33 cells, 2 slew pins left
 rtl-depth          9c91635   4, 6    floorplan  n/a         n/a         n/a         n/a    n/a     rtl check passes, head defined
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
