@@ -102,15 +102,19 @@ if {$round eq "func_fast"} {
 # database a hold margin of 12, 13 and 15 ps gives 74, 145 and 815 cells in the first round.
 remove_fillers
 global_route -start_incremental
-if {$corner eq "slow"} {
+if {$mode eq "func"} {
+  # Slew, capacitance and fanout at both corners: on full-6 eleven pins of one 48-load net read 324.6
+  # ps at FF and 309.9 ps at SS against 320 ps, under the slow round's margin.
   # The functional constraints hold the scan inputs at 0, and the timer checks no slew on a constant
   # net, so the nets from the scan input buffers to their chains' first flops are repaired with that
   # case analysis lifted. On full-5 two of them, across the die since the scan reorder, stayed at 456
-  # and 418 ps through this round.
+  # and 418 ps through the slow round.
   set scan_inputs [get_ports {scan_in[*]}]
   unset_case_analysis $scan_inputs
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 $scan_inputs
+}
+if {$corner eq "slow"} {
   repair_timing -setup -setup_margin 10 -skip_last_gasp
 }
 repair_timing -hold -hold_margin 13 -skip_last_gasp
