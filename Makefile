@@ -20,7 +20,7 @@ STAMPS := $(BUILD_DIR)/stamps
 SETUP := flow/setup.tcl constraints/clocks.sdc constraints/func.sdc constraints/shift.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place check-constraints check-floorplan cts check-clocks grt route final views eco clean FORCE
+.PHONY: all synth floorplan place check-constraints check-floorplan cts check-clocks grt route final views eco eco-swap clean FORCE
 
 all: final views eco
 
@@ -229,6 +229,25 @@ $(BUILD_DIR)/eco.odb: $(STAMPS)/eco
 	    || { tail -20 $(LOGS)/eco_final_$$corner.log; exit 1; }; \
 	done
 	@cat $(BUILD_DIR)/reports/eco_slow_timing.txt $(BUILD_DIR)/reports/eco_fast_timing.txt
+
+# THRESHOLD-VOLTAGE SWAP
+# On the routed ECO database, with no wire changed: the drivers of pins over their limits and the cells
+# of every path under 5 ps of setup go from LVT to SLVT at SS and FF, and the LVT loads of a net still
+# over its slew limit with an SLVT driver go to RVT where they have 25 ps of setup slack. Hold at FF in
+# both modes, setup at SS and the electrical limits at both corners are then checked on the saved
+# database, and a miss fails the stage.
+eco-swap: $(BUILD_DIR)/eco_swap.gds $(BUILD_DIR)/eco_swap.png
+
+$(STAMPS)/eco_swap: $(BUILD_DIR)/eco.odb FORCE
+	$(call stamp,eco_swap,$(BUILD_DIR)/eco.odb $(SETUP) flow/eco_swap.tcl flow/shift_mode.tcl)
+
+$(BUILD_DIR)/eco_swap.odb: $(STAMPS)/eco_swap
+	@for round in fast slow check shift check_slow; do \
+	  echo "ROUND=$$round $(OPENROAD) flow/eco_swap.tcl > $(LOGS)/eco_swap_$$round.log"; \
+	  ROUND=$$round $(OPENROAD) flow/eco_swap.tcl > $(LOGS)/eco_swap_$$round.log 2>&1 \
+	    || { tail -20 $(LOGS)/eco_swap_$$round.log; exit 1; }; \
+	done
+	@grep -h "eco_swap: " $(LOGS)/eco_swap_*.log
 
 # The build folder is a link into the cache: only its contents go.
 clean:
