@@ -428,3 +428,27 @@ section Verification.
      - The head reads entry 0 for index values above the last entry.
      - sign-off's rtl check on the floorplan database of this RTL (every register paired, 10,002 proved, 64 on
        random runs), and on run full-6
+   * - R7-2
+     - medium
+     - The functional constraints hold the scan inputs at 0, and the timer checks no slew on a constant net, so
+       no repair of the flow or the ECO in functional mode saw the nets from the scan input buffers to the
+       chains' first flops. Since the reorder after the tree those can cross the die, and on run full-5 two of
+       them stayed at 456 and 418 ps through the ECO.
+     - The ECO repairs slew and capacitance with that case analysis lifted, in both functional rounds. The
+       global-route repair of the flow still has the blind spot; the ECO covers it.
+     - run record full-5 (ECO section), ECO rounds of run full-6
+   * - R7-3
+     - medium
+     - A 68-load net read 324.6 ps at FF and 309.9 ps at SS against 320 ps (run full-6): FF input capacitance is
+       the highest of the three corners, and the ECO repaired slew at SS only and with a 10 ps margin. Its
+       repair at FF then found the net and changed nothing, and an SLVT driver alone left five pins over.
+     - The threshold-voltage swap stage on the routed ECO database: SLVT drivers, then RVT loads (about 4%
+       less input capacitance) where they have 25 ps of setup slack, checked on the saved database at FF.
+     - the swap stage on run full-6 (``make eco-swap``), sign-off's electrical check
+   * - R7-4
+     - medium
+     - The ECO's hold buffers are placed and timed on estimated wires, and one fakeram data input repaired to
+       +10.0 ps came out of the new route at -0.0 ps (run full-5).
+     - Hold margin of 13 ps in the ECO (74, 145 and 815 first-round cells at 12, 13 and 15 ps on that
+       database).
+     - ECO of run full-6, sign-off's slack check
