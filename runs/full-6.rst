@@ -1,0 +1,73 @@
+Run full-6
+==========
+
+Run full-6 is ``make final`` in a clean clone of the repository at commit ``9c91635`` at 12 threads, the
+first routed run of the RTL with the intake head defined for every read index (review row R7-1, record
+``rtl-depth.rst``). Its flow through the final database is that of run full-5. The ECO stage ran at
+commit ``87fddca`` and the threshold-voltage swap stage at ``e242af4`` (``git pull`` in the same clone;
+neither changes an earlier stage's inputs). Synthesis to the final database took 1 hour 58 minutes, of
+which detailed routing took 1 hour 20 minutes, beside the ECO route of full-5 for its first half hour.
+
+Stages
+------
+
+=====================  ===============  ===============  ================================================
+stage                  setup SS (ps)    hold FF (ps)     note
+=====================  ===============  ===============  ================================================
+synthesis              n/a              n/a              57,169 cells (+540 against full-5)
+place                  -4.5             -13.8            59% utilization
+tree, setup repair     +0.2             n/a              chain hops between leaves 7,662 to 1,015
+tree, hold repair      n/a              +3.0             6,513 buffers in func, 21 in shift (+5.1 ps)
+global route           -24.6            n/a              0 overflow, 778,592 um of global route
+global route, repair   +6.8             +8.8             1,496 hold buffers in func, 87 in shift (+14.9 ps)
+detailed route         n/a              n/a              0 markers after 17 iterations, 661,724 um
+final, extracted       -16.2            +7.9             TNS -69.4 ps at SS
+=====================  ===============  ===============  ================================================
+
+Detailed routing went 26,245, 5,047, 3,836, 808, 297, 227, 222, 136, 116, 103, 26, 12, 12, 8, 1, 1 and
+0 markers. The worst setup path of the final database runs from pipeline 1's ``u_front/l5_data_reg[36]``
+through a 25-load and a 48-load placement buffer tree, with 100 ps of wire on each, into the flags
+stage's ``l6_next_expired_kept_reg[0]``. At FF eleven pins of one 68-load net (driver ``place4611``,
+BUFx10) read up to 324.6 ps of slew against 320 ps; the same pins read 309.9 ps at SS. Sign-off's
+electrical check, run alone on this database, found the same eleven pins at FF and none at SS or TT.
+
+ECO
+---
+
+``make eco`` (commit ``87fddca``) on the final database, at 12 threads:
+
+===============  =====================================  =======  ===============================================
+round            figure before, after                   cells    note
+===============  =====================================  =======  ===============================================
+func, FF         hold +7.9 ps, +13.0 ps                 110      94 hold buffers (margin 13 ps); slew repair at
+                                                                 FF found the 68-load net and changed nothing
+func, SS         setup -16.2 ps, +3.6 ps                18       5 slew nets buffered; setup repair stopped
+                                                                 short of its 10 ps margin
+shift, FF        hold +3.2 ps, +13.0 ps                 3
+route            n/a                                    131      66,728 nets routed again from their guides
+===============  =====================================  =======  ===============================================
+
+A first start of the ECO at commit ``bad8c6a`` was stopped in its route, once the FF slew of the 68-load
+net was seen; the rounds were run again with repair at both corners. Detailed routing went 25,931, 4,939,
+3,549, 682, 236, 117, 73, 43, 42, 42, 7, 4, 4 and 0 markers in 1 hour 15 minutes (29.5 GB peak),
+661,971 um. The ECO database's own report: setup -47.3 ps at SS (TNS -64.0 ps), hold +6.3 ps at FF, and
+no pin over its slew or capacitance limit at SS or FF. Setup lost 51 ps between the round's estimate
+and extraction on the path of the final database: the wires after ``place4820`` and ``_88415_`` read
+128.4 and 123.6 ps routed.
+
+Threshold-voltage swap
+----------------------
+
+``make eco-swap`` (commit ``e242af4``) on the ECO database, no wire changed: 89 cells from LVT to SLVT on
+the five paths under 5 ps of setup (nine flops, 80 gates and buffers), none for slew, none to RVT. The
+checks on the saved database:
+
+===================  ==================
+check                result
+===================  ==================
+setup, SS, func      +5.7 ps
+hold, FF, func       +6.3 ps
+hold, FF, shift      +6.3 ps
+slew and cap, SS     0 pins over
+slew and cap, FF     0 pins over
+===================  ==================
