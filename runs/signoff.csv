@@ -4,16 +4,16 @@ trg,bench_descriptors_per_kcycle,1000
 trg,bench_frequent_fires_descriptors_per_kcycle,1000
 trg,bench_storm_lost_edges,0
 trg,bench_storm_windows_with_lost_edges,0
-trg,cell_area_um2,9342.27
+trg,cell_area_um2,9437.79
 trg,core_area_um2,33393.1
 trg,die_area_um2,34209.1
 trg,excepted_endpoints,311
 trg,exceptions,19
-trg,hold_slack_ns,-0.004006
+trg,hold_slack_ns,0.006262
 trg,max_delays_ns,11
 trg,period_ns,1
-trg,power_mw,85.8423
-trg,setup_slack_ns,-0.027074
-trg,synth_cells,56620
+trg,power_mw,85.9368
+trg,setup_slack_ns,0.005667
+trg,synth_cells,57160
 trg,timed_endpoints,42215
-trg,wire_length_um,620839
+trg,wire_length_um,661971
