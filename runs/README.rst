@@ -47,12 +47,19 @@ full-5             9e3e4d2   6       route      -27.1       -38.2       +4.3    
 full-5             9e3e4d2   6       sign-off   -27.1       n/a         -4.0        n/a    0       utilization 62.8%, chains flush
 full-5             bcf2c46   6       eco        +20.4       0           -0.0        0      0       33 cells, 2 slew pins left
 rtl-depth          9c91635   4, 6    floorplan  n/a         n/a         n/a         n/a    n/a     rtl check passes, head defined
+full-6             9c91635   6       place      -4.5        -27.4       -13.8       n/a    n/a     57,169 cells
+full-6             9c91635   6       cts        +0.2        0           +3.0        n/a    n/a     +6,513 and +21 hold buffers
+full-6             9c91635   6       grt        +6.8        0           +8.8        0      n/a     +1,496 and +87 hold buffers
+full-6             9c91635   6       route      -16.2       -69.4       +7.9        0      0       661,724 um, 11 FF slew pins
+full-6             87fddca   6       eco        -47.3       -64.0       +6.3        0      0       131 cells, block routed again
+full-6             e242af4   6       eco swap   +5.7        0           +6.3        n/a    n/a     89 cells to SLVT
+full-6             c532f32   6       sign-off   +5.7        n/a         +6.3        n/a    0       SIGNOFF PASS, 27 checks
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
 Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``place-2.rst``, ``cts-2.rst``, ``full-2.rst``, ``signoff-2.rst``, ``cts-3.rst``, ``full-3.rst``,
 ``signoff-3.rst``, ``intake-depth.rst``, ``divider-demo.rst``, ``shift-constraints.rst``,
 ``own-checks-bad.rst``, ``rtl-lockstep.rst``, ``grt-bypass.rst``, ``release-1.0.rst``, ``eco-2.rst``, ``grt-layers.rst``, ``full-4.rst``, ``full-5.rst``,
-``rtl-depth.rst``. The
-sign-off figures of the recorded run (full-5) are in ``signoff.csv``. The hold column of the sign-off rows is
+``rtl-depth.rst``, ``full-6.rst``. The
+sign-off figures of the recorded run (full-6) are in ``signoff.csv``. The hold column of the sign-off rows is
 the worst of both modes.

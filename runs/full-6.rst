@@ -71,3 +71,32 @@ hold, FF, shift      +6.3 ps
 slew and cap, SS     0 pins over
 slew and cap, FF     0 pins over
 ===================  ==================
+
+Own checks and sign-off
+-----------------------
+
+``make own-checks LAYOUT=eco_swap RUN=full-6`` and ``signoff run signoff/trg.toml -D build=build/trg -D
+stage=eco_swap -j 8 --record`` ran side by side in the clone at commit ``c532f32``, whose pending list
+is empty. Four-state, SLVT share (2.26%), clock pairs (no negative slack in either mode at SS or FF),
+scan flush (10 chains, 3,894 shifts), the clock tree check, the divider demonstration (and its bad
+input failing) and the RTL lockstep check (600,000 cycles) pass. The clock tree check, functional mode:
+
+==========  ==============================  ==============================  =============
+domain      insertion SS / TT / FF (ps)     skew SS / TT / FF (ps)          target
+==========  ==============================  ==============================  =============
+clk_core    290.2 / 232.6 / 204.6           38.6 / 33.6 / 32.4              350, 80
+clk_half    385.3 / 301.5 / 258.9           32.2 / 29.3 / 29.1              420, 80
+clk_qtr     272.0 / 211.3 / 179.4           11.6 / 10.2 / 9.4               420, 80
+clk_ring    192.7 / 151.7 / 131.0           20.5 / 18.5 / 17.5              none, 80
+==========  ==============================  ==============================  =============
+
+The worst register clock pin slew is 45.4 ps at SS and 41.6 ps at TT (limit 60 ps at TT).
+
+Sign-off ended::
+
+    SIGNOFF PASS trg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with setup +5.7 ps at SS and hold +6.3 ps at FF (both modes), no pin over a slew or capacitance limit,
+rtl passing (10,002 of 10,066 registers proved, 64 L2 hash bits on random runs), 0 DRC markers judged,
+LVS, equiv, gatesim (24 items), crossings (81), IR drop 2.61%, power 85.9 mW, 63.0% utilization, and
+mutants 26 of 30 (20 of 20 in control). The 18 figures went into ``runs/signoff.csv``.

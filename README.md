@@ -10,43 +10,41 @@ SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture is drawn by `flow/layout_picture.py` from the final database of run full-5: cell
-density coloured by unit, the eight banks in four mirrored pairs along the north edge with their pin
-edges in red, the fire queue RAM in the south-east, and the clock trunks.
+The picture is drawn by `flow/layout_picture.py` from the signed-off database of run full-6 (after
+its ECO and threshold-voltage swap): cell density coloured by unit, the eight banks in four mirrored
+pairs along the north edge with their pin edges in red, the fire queue RAM in the south-east, and the
+clock trunks.
 
-The design is **not signed off**. Run full-4 (flow of commit 29821ca, runs/full-4.rst) was the first
-layout of this block with setup, hold, slew and every clock tree target met in both modes after its
-ECO, but a second run of its tree stage left six scan inputs unconnected, which the scan flush check
-found. Run full-5 (commit 9e3e4d2, runs/full-5.rst) repeats the flow from a clean checkout with that
-fixed: its chains flush, its clock trees meet every target, and before its ECO it misses setup by 27.1
-ps on three endpoints, shift hold by 4.0 ps on one and the slew limit on two scan-input pins. Its ECO
-has not run yet, and `signoff run signoff/trg.toml --record` on its final database ends SIGNOFF OPEN
-(24 checks pass; rtl, slack and electrical open). Sign-off's rtl check cannot pair 725 registers by name (a `tool:` row; the own
-lockstep check stands in and passes), so no run of this RTL can end SIGNOFF PASS while that row stands.
+**The block is signed off.** Run full-6 (runs/full-6.rst) is `make final` in a clean clone at commit
+9c91635, then `make eco` (flow of 87fddca) and `make eco-swap` (e242af4) in the same clone; no later
+commit changes an input of those stages. `signoff run signoff/trg.toml -D stage=eco_swap --record` on
+its database ended **SIGNOFF PASS trg: 27 passed** (lock, frozen, antenna, rebuilt, levels, faults and
+record not applicable), with `signoff/pending` empty, and `make own-checks LAYOUT=eco_swap` passed every
+own check. The figures are in `runs/signoff.csv`.
 
 ## Targets and results
 
-Figures name the run record in `runs/` and the commit they were measured on. Run full-5 (commit
-9e3e4d2, RTL of 0348290) is the latest routed database, judged before its ECO; its sign-off figures are
-in `runs/signoff.csv`. Run full-4 (flow of 29821ca) gives the figures after the ECO, on a database whose
-scan chains are broken.
+Figures name the run record in `runs/` and the commit they were measured on. All come from run full-6
+(RTL of 9c91635), on its signed-off database (stage `eco_swap`) unless the row says otherwise.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| throughput | 1,000 descriptors per 1,000 clk_core cycles | 1,000 (workload run); 1,000 with every packet firing; storm run 0 lost par_clk edges, RTL and both netlists; 0 lost edges in 160 M cycles at depth 6 | full-5, 9e3e4d2; intake-depth |
-| size | about 50,000 cells (corrected to about 57,000 at depth 6) | 56,629 cells after synthesis, 9,868 scan flops | full-5, 9e3e4d2 |
-| outline | 1.6:1 at 56% starting utilization, die at most 34,210 um2 | core 231.174 x 144.450 um, die 233.334 x 146.610 um (34,209.1 um2); 56.1% from synthesis, 59% placed, 62.8% routed | full-5, 9e3e4d2 |
-| setup, SS | met in both modes | func -27.1 ps on 3 endpoints (missed), shift +120.8 ps; after the ECO of full-4: func +5.7 ps, shift +130.6 ps | full-5, 9e3e4d2; full-4, 29821ca |
-| hold, FF and SS | met in both modes | func +4.3 ps, shift -4.0 ps on 1 endpoint at FF (missed); after the ECO of full-4: +9.8 ps in both | full-5, 9e3e4d2; full-4, 29821ca |
-| slew | 320 ps (Liberty) | 2 scan-input SI pins at up to 445.8 ps (missed); none after the ECO of full-4 | full-5, 9e3e4d2; full-4, 29821ca |
-| DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | full-5, 9e3e4d2 |
-| insertion delay | 350 ps clk_core, 420 ps divided | routed, SS: clk_core 292.5 ps, clk_half 361.1 ps, clk_qtr 229.5 ps | full-5, 9e3e4d2 |
-| skew | 80 ps per domain | routed, SS: clk_core 39.6 ps, clk_half 30.2 ps, clk_qtr 4.3 ps, clk_ring 20.3 ps | full-5, 9e3e4d2 |
-| clock pin slew | 60 ps (sign-off's ASAP7 bar) | 46.1 ps at TT (sign-off), 50.3 ps at SS | full-5, 9e3e4d2 |
-| scan | every chain shifts | 10 chains flush (scan flush check) | full-5, 9e3e4d2 |
-| SLVT share | at most 25% of instances | 2.3% | full-5, 9e3e4d2 |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches | release-1.0, d6f9443 |
-| mutants | 26 of 30, 14 of 20 in control | 86.7% of all, 100% in control | full-5, 9e3e4d2 |
+| throughput | 1,000 descriptors per 1,000 clk_core cycles | 1,000 (workload run); 1,000 with every packet firing; storm run 0 lost par_clk edges, RTL and both netlists; 0 lost edges in 160 M cycles at depth 6 | full-6, 9c91635; intake-depth |
+| size | about 50,000 cells (corrected to about 57,000 at depth 6) | 57,169 cells after synthesis, 9,868 scan flops; 65,883 placed | full-6, 9c91635 |
+| outline | 1.6:1 at 56% starting utilization, die at most 34,210 um2 | core 231.174 x 144.450 um, die 233.334 x 146.610 um (34,209.1 um2); 59% placed, 63.0% routed | full-6, 9c91635 |
+| setup, SS | met in both modes | func +5.7 ps, shift +178.1 ps | full-6, e242af4 |
+| hold, FF and SS | met in both modes | +6.3 ps at FF in both modes, +32.7 ps at SS | full-6, e242af4 |
+| slew, capacitance | 320 ps, Liberty capacitance | 0 pins over at SS, TT and FF in both modes | full-6, e242af4 |
+| DRC, LVS, routing | clean | 0 router markers, 661,971 um of wire; DRC and LVS pass | full-6, 87fddca |
+| insertion delay | 350 ps clk_core, 420 ps divided | routed, SS: clk_core 290.2 ps, clk_half 385.3 ps, clk_qtr 272.0 ps (own check) | full-6, e242af4 |
+| skew | 80 ps per domain | routed, SS: clk_core 38.6 ps, clk_half 32.2 ps, clk_qtr 11.6 ps, clk_ring 20.5 ps | full-6, e242af4 |
+| clock pin slew | 60 ps (sign-off's ASAP7 bar) | 41.6 ps at TT (sign-off), 45.4 ps at SS | full-6, e242af4 |
+| scan | every chain shifts | 10 chains flush (scan flush check) | full-6, e242af4 |
+| SLVT share | at most 25% of instances | 2.26% (1,486 of 65,883) | full-6, e242af4 |
+| IR drop, power | | 2.61% static drop (18.2 mV); 85.9 mW at the workload, 60.6 mW of it the macros (an estimate) | full-6, e242af4 |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches | full-6, c532f32 |
+| mutants | sign-off's bars | 26 of 30 caught (86.7%), 20 of 20 in control | full-6, c532f32 |
+| RTL against netlist | sign-off rtl | pass: 10,002 of 10,066 registers proved; the 64 L2 hash bits rest on 64 random runs of 20,000 cycles, 0 differences | full-6, c532f32 |
 
 ## Layout of the repository
 
@@ -76,6 +74,7 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian pac
     make place          # floorplan in the locked outline, scan swap and stitching, grid, placement, own checks
     make cts grt route final
     make eco            # repair on the routed database, then the block routed again from its guides
+    make eco-swap       # threshold-voltage swap on the ECO database for the last slew and setup misses, no new wires
     make views          # GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes
     make pin-order model-compare
     make bench          # sign-off's lock, design and bench checks
@@ -85,16 +84,19 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian pac
     make signoff        # everything to GDS, the views, the own checks and the full sign-off run (hours)
 
 `make signoff` builds the routed database and its views and judges it with the own checks and the
-sign-off command. `LAYOUT=eco` judges the ECO's database instead. `BUILD_DIR=` and `-D build=` name
+sign-off command. `LAYOUT=eco` judges the ECO's database instead, and `LAYOUT=eco_swap` the database
+after the swap, which is the signed-off one. `BUILD_DIR=` and `-D build=` name
 another build folder, and `RUN=` names the run in the generated documents. Detailed routing takes
-about 28 GB and 1 hour at 12 threads (full-4), and waits on a machine-wide lock (`DROUTE_LOCK`); the
-ECO routes the block again from its guides in about as long.
+about 29 GB and 1 hour 20 minutes at 12 threads (full-6), and waits on a machine-wide lock
+(`DROUTE_LOCK`); the ECO routes the block again from its guides in 1 hour 15 minutes. From a clean
+checkout to the signed-off database takes about 3 hours 40 minutes at 12 threads, sign-off and own
+checks about 40 minutes more.
 
 Test command, which CI runs: `bash .ci/run`. It calls `make ci`: sign-off's lock, design, bench,
 coverage and mutant checks, the proofs, the flow through global placement with its constraint and
 floorplan checks, the four-state check on the synthesized netlist and the early sign-off run on the
-placed database. It passed on a clean clone at commit c834cd6 ("5 passed, 0 failed") in 18 minutes
-at 8 threads with an empty HOME.
+placed database. It passed on a clean clone at commit 97617f6, after the RTL change of 9c91635 ("5 passed,
+0 failed"), in 16 minutes at 3 threads with an empty HOME.
 
 `build/` is meant to be a link to a folder under `/var/cache`; a clean checkout makes a plain folder.
 
@@ -102,40 +104,46 @@ at 8 threads with an empty HOME.
 
 The RTL was frozen at commit 12f40bb. The changes since, each with its reason, are listed in the plan,
 section RTL freeze: the forced sweep visit (review row W-3), SWEEP_INTERVAL saturation (W-4), clock
-gates of their own for the L3 and L4 bank bits (R6-3), and intake depth 6 (R3-4, R6-2).
+gates of their own for the L3 and L4 bank bits (R6-3), intake depth 6 (R3-4, R6-2), and the intake head
+defined for every read index (R7-1).
 
 Closed:
-- specification, interface, integration notes, review table (rows DR, R2, W, R3 to R6), Murphi models
+- the block: run full-6 signed off (SIGNOFF PASS, 27 checks) with every own check passing, on the
+  database after its ECO (131 cells, the block routed again from its guides) and its threshold-voltage
+  swap (89 cells to SLVT on the five paths under 5 ps of setup, no wire changed)
+- specification, interface, integration notes, review table (rows DR, R2, W, R3 to R7), Murphi models
 - RTL of every unit of the plan; bench of twelve entries (thirteen runs) with the reference model,
   coverage and mutants above their bars; the staging bound and the bank protocol proved
+- sign-off's rtl check: it had stood open since run full-3 as a supposed fault of the check; the cause
+  was the RTL's intake head, undefined for the two read index values that depth 6 never uses
+  (runs/rtl-depth.rst). With the head defined the check passes, and its pending row is withdrawn
 - gatesim on both netlists, the storm run's lost edge (depth 6) and the clocks run's pause after scan
   shift (the reset sequencer is scanned; specified, and accepted by the bench)
 - sweep starvation (W-3) and the SWEEP_INTERVAL bound (W-4)
 - constraints for both modes with the shift-mode exceptions on named registers
-- clock trees: on the routed database of full-4 every domain meets its insertion and skew target in
-  both modes at every corner, and every clock pin its slew bar. The five earlier attempts had all been
-  limited by the global router taking the clock nets between the bank channels round under the banks
-  (runs/grt-layers.rst); M6 and M7 are now derated by 5% and layers are assigned by resistance
-- setup, hold, slew and capacitance in both modes at every corner on the ECO database of full-4 (55
-  ECO cells, the block routed again from its guides, 0 router markers), with DRC, LVS, equivalence,
-  gatesim, IR drop, power, crossings and the constraint checks passing
+- clock trees: every domain meets its insertion and skew target in both modes at every corner, and
+  every clock pin its slew bar, since the global router's layer derating and resistance-aware
+  assignment (runs/grt-layers.rst)
+- the ECO's blind spots found on full-5 and full-6 (R7-2 to R7-4): scan input nets held constant by the
+  functional constraints, slew at FF, and the hold margin of the new route
 - shift-mode timing behind the clock gates: the flow's, the ECO's and the own checks' shift sessions
   hold scan_en at the scan flops only, since the timer passes no clock through a gate whose SE is held
 - every own check has been seen to fail on a bad input (runs/own-checks-bad.rst, runs/divider-demo.rst,
   runs/rtl-lockstep.rst); rerun on commit 1d2d45f with the new shift-mode sessions, every one failed as required
-- the Liberty models against flat timing from the release run's database; the pin order from full-4's
-  ECO database; the clock pair table from full-5's final database (it fails on the misses below)
+- the clock pair table, the pin order and the layout picture from full-6's signed-off database
 
-Open (each with its figure in `signoff/pending` where sign-off judges it):
-- the ECO of run full-5, not run for lack of time in the session: its final database misses setup by 27.1 ps at SS (3 endpoints), shift hold by
-  4.0 ps at FF (1) and the slew limit on two scan-input SI pins (`signoff/pending`); the same ECO
-  closed these classes on full-4, whose scan chains are broken, so no valid database has them met yet
+Open:
 - par_ready can drop for a single par_clk edge after a burst of same-bank descriptors; none was seen in
   160 M cycles at depth 6, and no depth excludes it under random hashing (R5-1)
-- the Liberty models carry no arcs for the parser and capture ports (R6-8)
-- sign-off's rtl check, which cannot pair 725 registers by name (a `tool:` row, tried again with
-  sign-off 1.6d on run full-4); the own lockstep check stands in. Its stimulus still misses two of
-  twelve gate changes in the window-expiry compare (runs/rtl-lockstep.rst)
+- the Liberty models carry no arcs for the parser and capture ports (R6-8), and were compared with flat
+  timing on the release run's database, not on full-6's; no view of full-6 is committed
+- the global-route repair of the flow still leaves the scan input nets to the ECO (R7-2), and setup
+  lost 51 ps between the ECO's estimate and its new route on full-6, which the swap stage made up
+- the lockstep check's stimulus misses two of twelve gate changes in the window-expiry compare
+  (runs/rtl-lockstep.rst); four mutants of sign-off's draw survive (26 of 30 caught)
+- `make signoff` in one command from a clean checkout of the final commit has not been run: full-6's
+  stages ran in one clean clone as the commits above landed, and the stamps of its build match the
+  final commit's files
 
 ## Release 1.0
 
