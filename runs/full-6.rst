@@ -100,3 +100,11 @@ with setup +5.7 ps at SS and hold +6.3 ps at FF (both modes), no pin over a slew
 rtl passing (10,002 of 10,066 registers proved, 64 L2 hash bits on random runs), 0 DRC markers judged,
 LVS, equiv, gatesim (24 items), crossings (81), IR drop 2.61%, power 85.9 mW, 63.0% utilization, and
 mutants 26 of 30 (20 of 20 in control). The 18 figures went into ``runs/signoff.csv``.
+
+``make signoff LAYOUT=eco_swap RUN=full-6`` then ran in the same clone at commit ``7d01df1`` (after
+``git pull``). Its content stamps found every stage up to date; it built the views, passed the own
+checks and ended::
+
+    SIGNOFF PASS trg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with record comparing the figures of the ``--record`` run and passing (20 of 20 items).

@@ -20,7 +20,9 @@ clock trunks.
 commit changes an input of those stages. `signoff run signoff/trg.toml -D stage=eco_swap --record` on
 its database ended **SIGNOFF PASS trg: 27 passed** (lock, frozen, antenna, rebuilt, levels, faults and
 record not applicable), with `signoff/pending` empty, and `make own-checks LAYOUT=eco_swap` passed every
-own check. The figures are in `runs/signoff.csv`.
+own check. The figures are in `runs/signoff.csv`. `make signoff LAYOUT=eco_swap RUN=full-6` was then
+run in the same clone at commit 7d01df1: its content stamps found every stage up to date, it rebuilt the
+views, passed the own checks and ended **SIGNOFF PASS trg: 28 passed** (record now compared and passing).
 
 ## Targets and results
 
@@ -95,8 +97,8 @@ checks about 40 minutes more.
 Test command, which CI runs: `bash .ci/run`. It calls `make ci`: sign-off's lock, design, bench,
 coverage and mutant checks, the proofs, the flow through global placement with its constraint and
 floorplan checks, the four-state check on the synthesized netlist and the early sign-off run on the
-placed database. It passed on a clean clone at commit 97617f6, after the RTL change of 9c91635 ("5 passed,
-0 failed"), in 16 minutes at 3 threads with an empty HOME.
+placed database. It passed on a clean clone at commit b9f0239 ("5 passed, 0 failed") in 16 minutes
+at 3 threads with an empty HOME.
 
 `build/` is meant to be a link to a folder under `/var/cache`; a clean checkout makes a plain folder.
 
@@ -141,9 +143,9 @@ Open:
   lost 51 ps between the ECO's estimate and its new route on full-6, which the swap stage made up
 - the lockstep check's stimulus misses two of twelve gate changes in the window-expiry compare
   (runs/rtl-lockstep.rst); four mutants of sign-off's draw survive (26 of 30 caught)
-- `make signoff` in one command from a clean checkout of the final commit has not been run: full-6's
-  stages ran in one clean clone as the commits above landed, and the stamps of its build match the
-  final commit's files
+- `make signoff` in one command from an empty build folder at the final commit has not been run (about
+  4.5 hours): full-6's stages ran in one clean clone as the commits above landed, and `make signoff`
+  there found every stage's inputs unchanged
 
 ## Release 1.0
 
