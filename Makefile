@@ -9,8 +9,10 @@ CLOCK_PERIOD_PS ?= 1000
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 # Detailed routing takes about 25 GB, so runs of it on this machine queue on one lock
 DROUTE_LOCK ?= /var/cache/trg/droute.lock
-# The database that the views, the own checks and sign-off judge: final (routed) or eco
-LAYOUT ?= final
+# The database that the views, the own checks and sign-off judge. The default is the signed-off one, after
+# the ECO and the threshold-voltage swap; LAYOUT=final (routed, before the ECO) and LAYOUT=eco (before
+# the swap) are for diagnosis.
+LAYOUT ?= eco_swap
 
 export BUILD_DIR FLOW_HOME PLATFORM_DIR NUM_THREADS INTAKE_DEPTH CLOCK_PERIOD_PS RTL_FILES
 
@@ -22,7 +24,7 @@ SETUP := flow/setup.tcl constraints/clocks.sdc constraints/func.sdc constraints/
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place check-constraints check-floorplan cts check-clocks grt route final views eco eco-swap clean FORCE
 
-all: final views eco
+all: eco-swap views
 
 # CONTENT STAMPS
 # A stage reruns only when the md5 of its inputs changes; dates are ignored. Each stamp is rewritten

@@ -14,8 +14,9 @@ early: $(BUILD_DIR)/place.odb
 ci:
 	@bash flow/ci.sh
 
-# The own checks and the sign-off run both run, and either failing fails the target. They judge the
-# routed database; LAYOUT=eco judges the ECO's instead.
+# The own checks and the sign-off run both run, and either failing fails the target. With no arguments
+# every stage is built up to the signed-off database (eco_swap), which both judge; LAYOUT=final or
+# LAYOUT=eco judges an earlier database, for diagnosis.
 signoff: $(BUILD_DIR)/$(LAYOUT).gds views
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -2,11 +2,12 @@ include = "signoff/trg.limits.toml"
 design = "design.json"
 patience = 4
 
-# The build folder and the stage of the layout under judgement; others are named with -D build=...
-# and -D stage=eco (the ECO's database)
+# The build folder and the stage of the layout under judgement: by default the signed-off database
+# (after the ECO and the threshold-voltage swap); -D stage=final or -D stage=eco names an earlier one,
+# for diagnosis
 [vars]
 build = "build/trg"
-stage = "final"
+stage = "eco_swap"
 
 [files]
 synth = "$build/synth.v"

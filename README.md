@@ -85,9 +85,10 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian pac
     make check-bad-inputs  # every own check above but the divider demonstration on an edited copy, each must fail
     make signoff        # everything to GDS, the views, the own checks and the full sign-off run (hours)
 
-`make signoff` builds the routed database and its views and judges it with the own checks and the
-sign-off command. `LAYOUT=eco` judges the ECO's database instead, and `LAYOUT=eco_swap` the database
-after the swap, which is the signed-off one. `BUILD_DIR=` and `-D build=` name
+`make signoff`, with no arguments, builds every stage up to the signed-off database (after the ECO
+and the threshold-voltage swap, `eco_swap`) and its views, and judges that database with the own
+checks and the sign-off command. `LAYOUT=final` (the routed database before its ECO) and `LAYOUT=eco`
+(before the swap) judge an earlier database, for diagnosis only; neither signs off. `BUILD_DIR=` and `-D build=` name
 another build folder, and `RUN=` names the run in the generated documents. Detailed routing takes
 about 29 GB and 1 hour 20 minutes at 12 threads (full-6), and waits on a machine-wide lock
 (`DROUTE_LOCK`); the ECO routes the block again from its guides in 1 hour 15 minutes. From a clean
