@@ -2,6 +2,7 @@ import collections
 import os
 import re
 import struct
+import sys
 import zlib
 
 import klayout.db as kdb
@@ -526,6 +527,7 @@ for net, root in trunks:
                             colour, 1.0, wire_width)
 
 # MACROS
+pin_edges = {}
 for macro in macros:
     box = macro.getBBox()
     x0, y0 = to_pixels(box.xMin() / dbu, box.yMin() / dbu)
@@ -533,44 +535,54 @@ for macro in macros:
     fill_box(x0, y1, x1, y0, MACRO_FILL)
     outline_box(x0, y1, x1, y0, MACRO_EDGE, 1.5)
 
-    # Pin edge: the side nearest to the signal pins, marked over the span that they cover
+    # Pin edge: each signal pin's own shape in the database, taken to the macro edge nearest to it. The
+    # edge is marked by a bar across it over the span of its pins, with ticks reaching out of the macro
+    # into the channel, so that a mark between two macros can only belong to one of them.
     sides = collections.defaultdict(list)
     for iterm in macro.getITerms():
         if iterm.getSigType() in ("POWER", "GROUND"):
             continue
-        pin = iterm.getBBox()
-        centre_x, centre_y = (pin.xMin() + pin.xMax()) / 2, (pin.yMin() + pin.yMax()) / 2
-        distances = {"left": centre_x - box.xMin(), "right": box.xMax() - centre_x,
-                     "bottom": centre_y - box.yMin(), "top": box.yMax() - centre_y}
-        side = min(distances, key=distances.get)
-        sides[side].append(centre_y if side in ("left", "right") else centre_x)
+        for pin in [shape for mpin in iterm.getMTerm().getMPins() for shape in mpin.getGeometry()]:
+            corners = [odb.Point(pin.xMin(), pin.yMin()), odb.Point(pin.xMax(), pin.yMax())]
+            for corner in corners:
+                macro.getTransform().apply(corner)
+            centre_x = (corners[0].x() + corners[1].x()) / 2
+            centre_y = (corners[0].y() + corners[1].y()) / 2
+            distances = {"west": centre_x - box.xMin(), "east": box.xMax() - centre_x,
+                         "south": centre_y - box.yMin(), "north": box.yMax() - centre_y}
+            side = min(distances, key=distances.get)
+            sides[side].append(centre_y if side in ("west", "east") else centre_x)
+    if not sides:
+        sys.exit(f"layout picture: macro {name_of(macro)} has no signal pin shape")
+    pin_edges[name_of(macro)] = {side: len(positions) for side, positions in sides.items()}
     for side, positions in sides.items():
         low, high = min(positions) / dbu, max(positions) / dbu
-        if side in ("left", "right"):
-            edge = x0 if side == "left" else x1
-            inward = 1 if side == "left" else -1
+        if side in ("west", "east"):
+            edge = x0 if side == "west" else x1
+            outward = -1 if side == "west" else 1
             start, stop = sorted(to_pixels(die_left, position)[1] for position in (low, high))
-            fill_box(edge, start - 1, edge + inward * 3, stop + 1, PIN_EDGE)
-            for tick in np.arange(start, stop + 1, 5):
-                fill_box(edge, tick, edge + inward * 9, tick + 1.5, PIN_EDGE)
+            fill_box(edge - 2, start - 1, edge + 2, stop + 1, PIN_EDGE)
+            for tick in np.arange(start, stop + 1, 4):
+                fill_box(edge, tick, edge + outward * 7, tick + 1.5, PIN_EDGE)
         else:
-            edge = y0 if side == "bottom" else y1
-            inward = -1 if side == "bottom" else 1
+            edge = y1 if side == "north" else y0
+            outward = -1 if side == "north" else 1
             start, stop = sorted(to_pixels(position, die_bottom)[0] for position in (low, high))
-            fill_box(start - 1, edge, stop + 1, edge + inward * 3, PIN_EDGE)
-            for tick in np.arange(start, stop + 1, 5):
-                fill_box(tick, edge, tick + 1.5, edge + inward * 9, PIN_EDGE)
+            fill_box(start - 1, edge - 2, stop + 1, edge + 2, PIN_EDGE)
+            for tick in np.arange(start, stop + 1, 4):
+                fill_box(tick, edge, tick + 1.5, edge + outward * 7, PIN_EDGE)
 
     # Label: the instance path without the RAM leaf, one level a line, then the macro size
     lines = re.sub(r"\.u_bank/u_ram$|/u_ram$", "", name_of(macro)).replace("/", "/\n").split("\n")
     lines.append(re.sub(r"^fake(ram|regfile)_", "", macro.getMaster().getName()))
+    lines.append("pins " + " and ".join(sorted(sides)))
     label_width = max(text_width(text, 12) for text in lines)
     middle_x, top = (x0 + x1) / 2, (y0 + y1) / 2 - 8 * len(lines)
     if label_width > x1 - x0 - 22:
         top = y1 - 8 - 16 * len(lines)
         fill_box(middle_x - label_width / 2 - 4, top - 2, middle_x + label_width / 2 + 4, y1 - 6, WHITE, 0.85)
     for number, text in enumerate(lines):
-        colour = TEXT if number < len(lines) - 1 else (80, 80, 90)
+        colour = TEXT if number < len(lines) - 2 else (80, 80, 90)
         draw_text(middle_x, top + 12 + 16 * number, text, 12, colour, "centre")
 
 outline_box(*to_pixels(die_left, die_bottom + die_height), *to_pixels(die_left + die_width, die_bottom), BLACK, 1.0)
@@ -594,9 +606,9 @@ for position, (name, colour) in enumerate(entries):
     if colour is None:
         fill_box(x, y - 12, x + 24, y + 2, MACRO_FILL)
         outline_box(x, y - 12, x + 24, y + 2, MACRO_EDGE, 1.5)
-        fill_box(x, y - 12, x + 3, y + 2, PIN_EDGE)
-        for tick in (y - 11, y - 6, y - 1):
-            fill_box(x, tick, x + 9, tick + 1.5, PIN_EDGE)
+        fill_box(x - 2, y - 12, x + 2, y + 2, PIN_EDGE)
+        for tick in (y - 11, y - 7, y - 3, y + 1):
+            fill_box(x - 7, tick, x, tick + 1.5, PIN_EDGE)
     else:
         fill_box(x, y - 12, x + 24, y + 2, colour)
     draw_text(x + 31, y, name, 13)
@@ -639,5 +651,7 @@ with open(picture_path, "wb") as picture:
     picture.write(chunk(b"IDAT", stream))
     picture.write(chunk(b"IEND", b""))
 
+for name, counts in sorted(pin_edges.items()):
+    print(f"pin edge {name}: " + ", ".join(f"{count} pin shapes {side}" for side, count in sorted(counts.items())))
 print(f"{picture_path}: {WIDTH} x {height} px, {len(stream) // 1024} kB, {len(cells)} cells, {len(macros)} macros, "
       f"{len(trunks)} trunk nets, roots {dict(trunk_count)}")
