@@ -15,7 +15,7 @@ fi
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 platform=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 work=${CHECK_WORK:-build/checks/rtl_lockstep}
-cycles=${LOCKSTEP_CYCLES:-200000}
+cycles=${LOCKSTEP_CYCLES:-1000000}
 jobs=${LOCKSTEP_JOBS:-3}
 depth=${INTAKE_DEPTH:-6}
 
@@ -119,7 +119,7 @@ verilator --binary --timing -j "$jobs" --top-module rtl_lockstep_tb -GINTAKE_DEP
 echo "rtl lockstep: $design built in $((SECONDS - start)) s"
 
 # RUN
-# One simulation a seed, at most $jobs at a time. A seed takes about 15 s for 200,000 cycles, so an hour
+# One simulation a seed, at most $jobs at a time. A seed takes about 35 s for 1,000,000 cycles, so an hour
 # means a hung run.
 start=$SECONDS
 for seed in "${seeds[@]}"; do

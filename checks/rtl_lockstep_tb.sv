@@ -9,7 +9,7 @@ module rtl_lockstep_tb;
   localparam int SETTLE_CYCLES = 400;      // from the power-up reset to the second reset, past the table clear
   localparam int ANSWER_LIMIT = 200;       // clk_ring cycles for the node to answer a request
   localparam int POOL = 48;
-  localparam int WALKERS = 16;             // flows of the expiry walks, eight sets of two
+  localparam int WALKERS = 32;             // flows of the expiry walks, 16 sets of two
 
   localparam logic [7:0] FIN = 8'h01;
   localparam logic [7:0] SYN = 8'h02;
@@ -314,6 +314,8 @@ module rtl_lockstep_tb;
         pairs++;
       end
     end
+    for (int w = 0; w < WALKERS; w++)
+      walk_hash[w] = flow_hash(walk_key[w]);
     setup_done = 1'b1;
   end
 
@@ -333,9 +335,11 @@ module rtl_lockstep_tb;
   int          ready_choices [5] = '{0, 5, 50, 100, 100};
 
   // The share of descriptors that come from the expiry walks below changes with the phase as well, and
-  // a quarter of the phases have none.
+  // a quarter of the phases have none. In every other phase the ports carry nothing but walk pairs, eight
+  // to eleven par_clk edges apart, so that both intake queues are empty when a pair arrives.
   int          walk_percent = 0;
   int          walk_choices [4] = '{0, 30, 60, 90};
+  bit          pair_phase = 1'b0;
 
   initial begin
     wait (comparing);
@@ -345,6 +349,7 @@ module rtl_lockstep_tb;
       ready_percent = ready_choices[below(STREAM_PHASE, 5)];
       stamp_step = step_choices[below(STREAM_PHASE, 4)];
       walk_percent = walk_choices[below(STREAM_WALK, 4)];
+      pair_phase = below(STREAM_WALK, 2) == 0;
       repeat (500 + below(STREAM_PHASE, 2500)) @(posedge clk_core);
     end
   end
@@ -380,18 +385,19 @@ module rtl_lockstep_tb;
   // EXPIRY WALKS
   // A walk takes one of its flows through an enabled program, one stage a descriptor, with flags and a
   // length that match the stage. The first descriptor carries the current time. Each later one comes at
-  // the window of its stage from the one before, plus a small offset: mostly exactly at the window (in
-  // time) or one unit past it (expired), so that the age test of every stage is met at its edge and its
-  // outcome decides whether the flow goes on and fires. Offsets a little below zero give ages just behind
-  // the stage time, which count as zero. A walk that expects its flow to expire starts again. Now and then
-  // a walk sends its two next steps on both ports at one par_clk edge, so that the second meets the first
-  // as its producer one cycle later (the stage time that the producer has just written). Walks use flows
-  // of their own, whose times therefore stay on the walk's course.
+  // the window of its stage from the one before, at an offset: mostly exactly at the window (in time), one
+  // unit past it (expired) or inside it, so that the age test of every stage is met at its edge and across
+  // its bits, and its outcome decides whether the flow goes on and fires. Offsets a little below zero give
+  // ages just behind the stage time, which count as zero. A walk that expects its flow to expire starts
+  // again. Now and then a walk sends its two next steps on both ports at one par_clk edge, so that the
+  // second meets the first as its producer one cycle later (the stage time that the producer has just
+  // written or kept). Walks use flows of their own, whose times therefore stay on the walk's course.
   longint      walk_descriptors = 0;
   longint      walk_pairs = 0;
   int          walk_program [WALKERS];
   int          walk_stage [WALKERS];
   logic [15:0] walk_unit [WALKERS];
+  logic [31:0] walk_hash [WALKERS];
 
   initial begin
     clear_shadow();
@@ -449,14 +455,46 @@ module rtl_lockstep_tb;
     return (window & ~mask) | (16'(random_word(STREAM_WALK)) & mask);
   endfunction
 
+  // An age inside the window that agrees with it above one of its set bits, has that bit clear and random
+  // bits below. Edge ages alone leave the compare's upper groups untested against a smaller age, which
+  // is where a wrong carry into bit 14 of a large window shows.
+  function automatic logic [15:0] inside_window(logic [15:0] window);
+    int          first = below(STREAM_WALK, 15);
+    logic [15:0] mask;
+    for (int i = 0; i < 15; i++) begin
+      int bit_index = (first + i) % 15;
+      if (window[bit_index]) begin
+        mask = 16'((32'd1 << bit_index) - 1);
+        return (window & ~mask & ~(16'd1 << bit_index)) | (16'(random_word(STREAM_WALK)) & mask);
+      end
+    end
+    return 16'd0;
+  endfunction
+
   function automatic logic [15:0] walk_age(logic [15:0] window);
     int pick = below(STREAM_WALK, 100);
-    if (pick < 25) return window;
-    if (pick < 50) return window + 16'd1;
-    if (pick < 58) return window - 16'd1;
-    if (pick < 63) return window + 16'd2;
-    if (pick < 70) return 16'(0 - below(STREAM_WALK, 4));
-    if (pick < 95) return near_window(window);
+    if (pick < 20) return window;
+    if (pick < 38) return window + 16'd1;
+    if (pick < 44) return window - 16'd1;
+    if (pick < 47) return window + 16'd2;
+    if (pick < 52) return 16'(0 - below(STREAM_WALK, 4));
+    if (pick < 58) return 16'(1 + below(STREAM_WALK, 40));
+    if (pick < 74) return near_window(window);
+    if (pick < 96) return inside_window(window);
+    return 16'(random_word(STREAM_WALK));
+  endfunction
+
+  // The second step of a pair tests the flags that its pipeline selects by the outcome of the first,
+  // which take the window of the next stage against a stage time that has just been written or kept.
+  // A third of its ages lie inside the window.
+  function automatic logic [15:0] follower_age(logic [15:0] window);
+    int pick = below(STREAM_WALK, 100);
+    if (pick < 15) return window;
+    if (pick < 30) return window + 16'd1;
+    if (pick < 35) return window - 16'd1;
+    if (pick < 45) return 16'(1 + below(STREAM_WALK, 40));
+    if (pick < 60) return near_window(window);
+    if (pick < 95) return inside_window(window);
     return 16'(random_word(STREAM_WALK));
   endfunction
 
@@ -465,9 +503,10 @@ module rtl_lockstep_tb;
   function automatic logic [15:0] producer_age(logic [15:0] window);
     int pick = below(STREAM_WALK, 100);
     logic [15:0] age;
-    if (pick < 40) return 16'(0 - below(STREAM_WALK, 4));
-    if (pick < 60) return window;
-    if (pick < 70) return window - 16'd1;
+    if (pick < 50) return 16'(0 - below(STREAM_WALK, 4));
+    if (pick < 62) return window;
+    if (pick < 67) return window - 16'd1;
+    if (pick < 82) return inside_window(window);
     age = near_window(window);
     return age > window ? window : age;
   endfunction
@@ -478,7 +517,7 @@ module rtl_lockstep_tb;
   // whose age counts as zero leaves the stage time. This is a task, not a function: Verilator may turn an
   // if-else whose branches assign function results into one conditional expression that calls both
   // functions, and a walk's state must move only when its step is sent.
-  task automatic walk_step(int w, bit producer, output logic [159:0] descriptor);
+  task automatic walk_step(int w, bit producer, bit follower, output logic [159:0] descriptor);
     int          number = walk_program[w];
     int          stage = walk_stage[w];
     int          first;
@@ -504,7 +543,7 @@ module rtl_lockstep_tb;
       window = 32767;
     end else begin
       window = int'(shadow_stage[number][stage][46:32]);
-      age = producer ? producer_age(16'(window)) : walk_age(16'(window));
+      age = producer ? producer_age(16'(window)) : follower ? follower_age(16'(window)) : walk_age(16'(window));
       unit = walk_unit[w] + age;
     end
     // one step in ten does not match its stage, except the first of a pair
@@ -567,23 +606,82 @@ module rtl_lockstep_tb;
   endfunction
 
   // A walk's single steps go to either port, so that each flow of a walk, in way 0 or way 1 of its set,
-  // meets both pipelines. A pair goes out on both ports at once, its first step on either. A pair takes, where it finds one, a walk past stage 0 whose first step does not
-  // finish the program, so that the second step is tested against the stage that the first step opens.
+  // meets both pipelines. A pair goes out on both ports at once, its first step on either. Three pairs in
+  // four take, where they find one, a walk past stage 0 whose first step does not finish the program, so
+  // that the second step is tested against the stage that the first step opens. The others take a walk
+  // at stage 0, whose first step starts the program.
   function automatic int pair_walk();
-    int walk = below(STREAM_WALK, WALKERS);
-    for (int attempt = 0; attempt < 8; attempt++) begin
-      if (walk_stage[walk] > 0 && shadow_enable[walk_program[walk]] &&
-          walk_stage[walk] < shadow_last[walk_program[walk]])
+    int first = below(STREAM_WALK, WALKERS);
+    bit start = below(STREAM_WALK, 4) == 0;
+    for (int i = 0; i < WALKERS; i++) begin
+      int walk = (first + i) % WALKERS;
+      if (start ? walk_stage[walk] == 0
+                : walk_stage[walk] > 0 && shadow_enable[walk_program[walk]] &&
+                  walk_stage[walk] < shadow_last[walk_program[walk]])
         return walk;
-      walk = below(STREAM_WALK, WALKERS);
     end
-    return walk;
+    return -1;
   endfunction
 
-  initial begin
+  // A walk can lose step with its flow: a pair outside a pair phase may arrive the other way round, and
+  // the sweep, an aged replacement or a reset can return the flow to idle. In a pair phase the walks
+  // therefore take program, stage and stage time of their flows from the RTL's table before each pair.
+  // The pairs there are far enough apart that the table holds every earlier step.
+  function automatic logic [127:0] table_set(logic [2:0] bank, logic [7:0] set);
+    case (bank)
+      3'd0: return rtl.u_lookup.g_bank[0].u_bank.u_ram.mem[set];
+      3'd1: return rtl.u_lookup.g_bank[1].u_bank.u_ram.mem[set];
+      3'd2: return rtl.u_lookup.g_bank[2].u_bank.u_ram.mem[set];
+      3'd3: return rtl.u_lookup.g_bank[3].u_bank.u_ram.mem[set];
+      3'd4: return rtl.u_lookup.g_bank[4].u_bank.u_ram.mem[set];
+      3'd5: return rtl.u_lookup.g_bank[5].u_bank.u_ram.mem[set];
+      3'd6: return rtl.u_lookup.g_bank[6].u_bank.u_ram.mem[set];
+      default: return rtl.u_lookup.g_bank[7].u_bank.u_ram.mem[set];
+    endcase
+  endfunction
+
+  function automatic void sync_walks();
+    for (int w = 0; w < WALKERS; w++) begin
+      logic [127:0] value = table_set(walk_hash[w][2:0], walk_hash[w][10:3]);
+      walk_stage[w] = 0;
+      for (int way = 0; way < 2; way++) begin
+        logic [63:0] entry = value[way*64 +: 64];
+        if (entry[63] && !entry[62] && entry[61:41] == walk_hash[w][31:11] && entry[38:36] != 0 &&
+            shadow_enable[entry[40:39]] && int'(entry[38:36]) <= shadow_last[entry[40:39]]) begin
+          walk_program[w] = int'(entry[40:39]);
+          walk_stage[w] = int'(entry[38:36]);
+          walk_unit[w] = entry[35:20];
+        end
+      end
+    end
+  endfunction
+
+  // Without such a walk a single step on one port moves a walk on instead. Both steps of a pair reach the
+  // bank arbiter in one cycle, and the order between the ports is free. In a pair phase nothing else
+  // conflicts, so the first step goes to the port whose pipeline the RTL's round-robin pointer favours,
+  // which keeps the walk in step with the flow. Elsewhere the port is random and half the pairs arrive
+  // the other way round.
+  task automatic send_pair();
     int walk;
-    int first;
+    int first = pair_phase ? int'(rtl.u_lookup.u_arbiter.priority_pipe) : below(STREAM_WALK, 2);
+    if (pair_phase)
+      sync_walks();
+    walk = pair_walk();
+    if (walk < 0) begin
+      walk_step(below(STREAM_WALK, WALKERS), 1'b0, 1'b0, port_desc[first]);
+      port_valid[first] = 1'b1;
+      return;
+    end
+    walk_pairs++;
+    walk_step(walk, 1'b1, 1'b0, port_desc[first]);
+    walk_step(walk, 1'b0, 1'b1, port_desc[1 - first]);
+    port_valid[0] = 1'b1;
+    port_valid[1] = 1'b1;
+  endtask
+
+  initial begin
     bit sending [2];
+    int pair_gap = 0;
     for (int p = 0; p < 2; p++) begin
       port_valid[p] = 1'b0;
       port_desc[p] = '0;
@@ -599,21 +697,24 @@ module rtl_lockstep_tb;
         end
         sending[p] = !port_valid[p] && comparing && below(STREAM_PARSER, 100) < valid_percent[p];
       end
-      if (sending[0] && sending[1] && below(STREAM_WALK, 100) < walk_percent) begin
-        walk = pair_walk();
-        first = below(STREAM_WALK, 2);
-        walk_pairs++;
-        walk_step(walk, 1'b1, port_desc[first]);
-        walk_step(walk, 1'b0, port_desc[1 - first]);
-        port_valid[0] = 1'b1;
-        port_valid[1] = 1'b1;
+      if (pair_phase) begin
+        sending[0] = 1'b0;
+        sending[1] = 1'b0;
+        if (pair_gap > 0) begin
+          pair_gap--;
+        end else if (comparing && !port_valid[0] && !port_valid[1]) begin
+          send_pair();
+          pair_gap = 8 + below(STREAM_WALK, 4);
+        end
+      end else if (sending[0] && sending[1] && below(STREAM_WALK, 100) < walk_percent) begin
+        send_pair();
       end
       for (int p = 0; p < 2; p++) begin
         if (!port_valid[p]) begin
           if (sending[p]) begin
             port_valid[p] = 1'b1;
             if (below(STREAM_WALK, 100) < walk_percent)
-              walk_step(below(STREAM_WALK, WALKERS), 1'b0, port_desc[p]);
+              walk_step(below(STREAM_WALK, WALKERS), 1'b0, 1'b0, port_desc[p]);
             else
               port_desc[p] = new_descriptor();
           end else begin
@@ -781,9 +882,10 @@ module rtl_lockstep_tb;
     access_retry(1'b1, addr, data, status, rdata);
   endtask
 
-  // Windows are short (up to 15 units) in a quarter of the stages, up to 399 units in half, and any
-  // 16-bit value in a quarter. A stage 0 that matches every descriptor keeps every idle flow in the
-  // lowest program that has it, so three in four stage 0 words test at least one flag.
+  // Windows are short (up to 15 units) in a fifth of the stages and up to 399 units in a quarter. The rest
+  // are large: 2,048 to 16,383 units, 16,384 to 32,767 units (bit 14 set), or any 16-bit value. A stage 0
+  // that matches every descriptor keeps every idle flow in the lowest program that has it, so three in
+  // four stage 0 words test at least one flag.
   function automatic logic [47:0] random_stage(bit first);
     logic [7:0]  flag_bits [5] = '{FIN, SYN, RST, PSH, ACK};
     logic [7:0]  mask = '0;
@@ -802,18 +904,26 @@ module rtl_lockstep_tb;
       bound = 14'(compare == 3 ? 64 : 100 + below(STREAM_SCENARIO, 1300));
     end
     pick = below(STREAM_SCENARIO, 20);
-    if (pick < 5)
+    if (pick < 4)
       window = 16'(below(STREAM_SCENARIO, 16));
-    else if (pick < 15)
+    else if (pick < 9)
       window = 16'(below(STREAM_SCENARIO, 400));
+    else if (pick < 13)
+      window = 16'(2048 + below(STREAM_SCENARIO, 14336));
+    else if (pick < 17)
+      window = 16'(16384 + below(STREAM_SCENARIO, 16384));
     else
       window = 16'(random_word(STREAM_SCENARIO));
     return {window, bound, compare, mask, value};
   endfunction
 
-  // Program 0 fires on its first stage. The others have up to four stages and may stay disabled.
+  // Program 0 mostly fires on its first stage, and one time in four it has two to eight stages. The others
+  // have one to eight stages, mostly two or more, and may stay disabled. The windows of stages 4 to 7
+  // are reached through the same select as the others and need long programs to be tested.
   task automatic set_program(int number);
-    int last = number == 0 ? 0 : below(STREAM_SCENARIO, 4);
+    int last_choices [8] = '{0, 1, 2, 2, 3, 4, 5, 7};
+    int last = number != 0 ? last_choices[below(STREAM_SCENARIO, 8)] :
+               below(STREAM_SCENARIO, 4) == 0 ? 1 + below(STREAM_SCENARIO, 7) : 0;
     for (int stage = 0; stage <= last; stage++) begin
       logic [47:0] word = random_stage(stage == 0);
       write_register(8'(number * 16 + stage * 2), word[31:0]);

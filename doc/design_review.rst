@@ -452,3 +452,14 @@ section Verification.
      - Hold margin of 13 ps in the ECO (74, 145 and 815 first-round cells at 12, 13 and 15 ps on that
        database).
      - ECO of run full-6, sign-off's slack check
+   * - R7-5
+     - low
+     - The lockstep check's walks put a producer's follower at the edge of the next window and seldom one cycle
+       behind it, so AND2-to-OR2 changes in the expiry compare that act inside a large window (pipeline 1
+       l6_next_expired_new[1], pipeline 0 l6_next_expired_kept[1]) went unseen in 600,000 cycles.
+     - Pair phases (walk pairs only, the first step on the port that the arbiter favours, walks re-read from the
+       RTL's table), ages inside the window, larger windows, programs of up to eight stages, 1,000,000 cycles a
+       seed. On run full-6's netlist one change (bit 0 of pipeline 0's l6_first_expired_new compare) is shown
+       redundant at its register by a SAT equivalence check, and one (program 0's stage 5 window select) is
+       caught by two seeds of three.
+     - run record *RTL against the netlist in lockstep*, ``make check-rtl-lockstep``
