@@ -22,7 +22,7 @@ STAMPS := $(BUILD_DIR)/stamps
 SETUP := flow/setup.tcl constraints/clocks.sdc constraints/func.sdc constraints/shift.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place check-constraints check-floorplan cts check-clocks grt route final views eco eco-swap clean FORCE
+.PHONY: all synth floorplan place check-constraints check-floorplan cts check-clocks grt route final views ilm eco eco-swap clean FORCE
 
 all: eco-swap views
 
@@ -170,8 +170,8 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/layout_picture.py
 VIEWS := $(BUILD_DIR)/views
 VIEW_FILES := trg.gds trg.lef trg.v trg_func.sdc trg_shift.sdc $(foreach corner,slow typical fast,trg_$(corner).lib trg_$(corner).spef)
 
-views: $(VIEWS)/trg_shift.sdc $(VIEWS)/trg.gds
-	@cd $(VIEWS) && ls -l $(VIEW_FILES)
+views: $(VIEWS)/trg_shift.sdc $(VIEWS)/trg.gds $(VIEWS)/trg_ilm.v
+	@cd $(VIEWS) && ls -l $(VIEW_FILES) $(ILM_FILES)
 
 $(STAMPS)/views: $(BUILD_DIR)/$(LAYOUT).odb FORCE
 	$(call stamp,views,$(BUILD_DIR)/$(LAYOUT).odb $(SETUP) flow/views.tcl,LAYOUT=$(LAYOUT))
@@ -190,6 +190,24 @@ $(VIEWS)/trg.gds: $(BUILD_DIR)/$(LAYOUT).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
+# INTERFACE LOGIC MODEL
+# Cut from the database of the views: the typical session writes the netlist and the clock files, and
+# each corner's session the SPEF and side input slews from that corner's views SPEF.
+ILM_FILES := trg_ilm.v trg_ilm_func.tcl trg_ilm_shift.tcl $(foreach corner,slow typical fast,trg_ilm_$(corner).spef trg_ilm_slews_$(corner).tcl)
+
+ilm: $(VIEWS)/trg_ilm.v
+	@cd $(VIEWS) && ls -l $(ILM_FILES)
+
+$(STAMPS)/ilm: $(BUILD_DIR)/$(LAYOUT).odb FORCE
+	$(call stamp,ilm,$(BUILD_DIR)/$(LAYOUT).odb $(SETUP) flow/ilm.tcl flow/ilm_spef.py,LAYOUT=$(LAYOUT))
+
+$(VIEWS)/trg_ilm.v: $(STAMPS)/ilm $(VIEWS)/trg_shift.sdc
+	@for corner in typical slow fast; do \
+	  echo "ILM_DB=$(BUILD_DIR)/$(LAYOUT).odb VIEWS=$(VIEWS) CORNER=$$corner $(OPENROAD) flow/ilm.tcl > $(LOGS)/ilm_$$corner.log"; \
+	  ILM_DB=$(BUILD_DIR)/$(LAYOUT).odb VIEWS=$(VIEWS) CORNER=$$corner $(OPENROAD) flow/ilm.tcl > $(LOGS)/ilm_$$corner.log 2>&1 || { tail -20 $(LOGS)/ilm_$$corner.log; exit 1; }; \
+	done
+	@grep -h "^ilm" $(LOGS)/ilm_typical.log
+
 # GENERATED DOCUMENTS
 # Committed documents made from a build: RUN and RUN_COMMIT name the run of the database they describe.
 RUN ?= $(notdir $(BUILD_DIR))
@@ -201,8 +219,9 @@ pin-order: $(BUILD_DIR)/$(LAYOUT).odb
 	  $(OPENROAD) flow/pin_order.tcl > $(LOGS)/pin_order.log 2>&1 || { tail -20 $(LOGS)/pin_order.log; exit 1; }
 	@tail -1 $(LOGS)/pin_order.log
 
-# Liberty models against flat timing at SS and FF, into the integration notes
-model-compare: $(VIEWS)/trg_shift.sdc
+# Liberty models and the interface logic model against flat timing at SS and FF in both modes, into the
+# integration notes
+model-compare: $(VIEWS)/trg_shift.sdc $(VIEWS)/trg_ilm.v
 	python3 flow/model_compare.py --views $(VIEWS) --database $(BUILD_DIR)/$(LAYOUT).odb --run '$(RUN)' \
 	  --commit '$(RUN_COMMIT)' --document doc/integration.rst --work $(BUILD_DIR)/model_compare --threads $(NUM_THREADS)
 

@@ -16,6 +16,7 @@ Hand-off
 
 ``make views`` builds the hand-off views from the database that ``LAYOUT`` names (the routed database by
 default). Each corner is written by an OpenROAD session of its own, so that no corner leaks into another.
+The interface logic model is cut from the same database by ``flow/ilm.tcl``, also in one session per corner.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +38,16 @@ default). Each corner is written by an OpenROAD session of its own, so that no c
    * - ``trg_func.sdc``, ``trg_shift.sdc``
      - the block's constraints of each mode as read on the routed database, with the reference registers of
        the port delays resolved
+   * - ``trg_ilm.v``
+     - interface logic model: the port logic, the boundary registers, their clock network and the side loads
+       of every kept net (see Liberty models and flat timing)
+   * - ``trg_ilm_slow.spef``, ``trg_ilm_typical.spef``, ``trg_ilm_fast.spef``
+     - parasitics of the model's nets, cut from the SPEF of the same corner
+   * - ``trg_ilm_slews_slow.tcl``, ``trg_ilm_slews_typical.tcl``, ``trg_ilm_slews_fast.tcl``
+     - the block's slews at the model's floating inputs of kept cells, one corner each
+   * - ``trg_ilm_func.tcl``, ``trg_ilm_shift.tcl``
+     - the block's generated clocks and each mode's case analysis, applied inside the instance that
+       ``trg_instance`` names
 
 The timing models are written from the functional constraints without any port driving cell. Their arcs
 therefore start from an ideal edge at the pin, and the top adds its own drivers. Written with the driving
@@ -178,82 +189,244 @@ every output. It is not part of the flow.
 Liberty models and flat timing
 ==============================
 
-The timing models were compared with flat timing of the routed block at its ports. Both sides get the same
-ports: a BUFx4_ASAP7_75t_R on every input, clocks included, 10 fF on every output, clocks propagated, every
-external delay zero from the clock edge at its pin, no uncertainty, and the block's exceptions on the ring
-crossing and the resets. Flat timing is the routed database on the views' SPEF in OpenROAD. The model side
-is the corner's Liberty under a wrapper in OpenSTA. The difference is the model's slack minus the flat slack,
-so a positive difference is a model that reads better than the block. A dash is a relation without a timed
-path on that side.
+We compare two models of the block with flat timing of the routed block at its ports: the Liberty timing
+models and an interface logic model (ILM). Every side gets the same ports: a BUFx4_ASAP7_75t_R on every input,
+clocks included, 10 fF on every output, clocks propagated, every external delay zero from the clock edge at its
+pin, no uncertainty, the block's derates and the block's exceptions of the mode.
+
+- Flat timing is the routed database on the views' SPEF in OpenROAD, with the block's clock definitions and the
+  mode's case analysis.
+- The Liberty side is the corner's Liberty model under a wrapper in OpenSTA. The models are written in functional
+  mode, so in shift mode this side defines scan_clk alone and times nothing.
+- The ILM side is the interface logic model under the same wrapper in OpenSTA, read as a top reads it (see
+  below), with the block's clock definitions applied inside the instance.
+
+In shift mode every data port is timed against scan_clk, as the shift constraints time it. The parser and
+capture outputs are cut there, and the reset pins are bounded to the first synchronizer stages only. Case
+analysis holds scan_en high through shift, so its row is measured with scan_en released.
+
+The difference is a model's slack minus the flat slack, so a positive difference is a model that reads better
+than the block. A dash is a relation without a timed path on that side. ``make model-compare`` fails when the
+ILM misses a relation that flat timing has, or reads one more than 5 ps better than flat timing, and it then
+leaves the tables below as they were.
+
+Interface logic model
+---------------------
+
+``flow/ilm.tcl`` cuts the routed netlist down to the logic that the ports see. It keeps:
+
+- every cell on a path from an input port to its first register or macro pin, scan_in, scan_en and test_mode
+  included, and from the last register or macro to an output port,
+- these boundary registers,
+- the clock network from clk_core, clk_ring and scan_clk to their clock pins and to par_clk and cap_clk, with the
+  divider flops, clock muxes, clock gates and buffers,
+- every other cell with an input on a kept net, as a side load with only its pins on kept nets connected, so
+  that each kept net carries its full pin capacitance.
+
+scan_en reaches every scan flop, so nearly every register of the block is a boundary register. The internal
+logic between registers is what the model drops. For run full-6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - size
+     - block
+     - model
+   * - cells
+     - 65,892
+     - 14,849 (22.5%): 4,497 on paths and in the clock network, 9,960 boundary cells (registers, clock gates
+       and the fire queue's register file), 392 side loads
+   * - nets
+     - 67,015
+     - 5,099 (7.6%)
+
+Each corner's SPEF is cut from that corner's views SPEF and holds exactly the kept nets. Coupling capacitance to
+a net outside the model is grounded on the kept node, as OpenSTA counts it by default. An input of a kept cell
+whose net is not kept floats in the model. OpenSTA gives a cell output the worst slew over all its input arcs,
+so these 262 pins carry the slews they have in the block as assigned transitions. Without them the model read
+the ring input setup 2.5 ps better than flat timing at SS.
+
+A top reads the model as ``flow/ilm_read.tcl`` does:
+
+1. the corner's ASAP7 Liberty of every threshold flavour (AO, INVBUF, OA, SIMPLE and SEQ), and the
+   fakeregfile_64x64 view, which the model keeps as a side load,
+2. ``trg_ilm.v`` under the top netlist,
+3. the top's own SPEF, then ``trg_ilm_<corner>.spef`` with ``-path`` of the instance,
+4. ``trg_ilm_slews_<corner>.tcl`` and ``trg_ilm_<mode>.tcl`` with the Tcl variable ``trg_instance`` set to the
+   instance path, after the top has defined clk_core and clk_ring, and in shift mode scan_clk, at the block
+   pins.
+
+The mode file creates clk_half, clk_qtr, par_clk and cap_clk inside the instance, sets the mode's case analysis
+(test_mode and scan_en, and in functional mode scan_clk and scan_in) and, in shift mode, disables the functional
+legs of the clock muxes.
+
+- OpenSTA adds a net of the block's SPEF that reaches a block pin to the network that the top net already has,
+  and loses its wire otherwise. The top's SPEF must therefore come first and hold every net at a block pin. The
+  comparison's wrapper gives each one a 1 mOhm short. Without it the model read setup at the parser inputs up to
+  10 ps better than flat timing at SS.
+- OpenSTA starts a clock that is defined on a hierarchical pin at the driver of that pin's net, so par_clk and
+  cap_clk leave out the last wire to the block pin. This is the only difference left in the tables, up to 0.9 ps
+  at the par ports and 1.9 ps at the cap ports, and it makes their input setup and output hold read that much
+  better. Defined on the wrapper's ports instead, both clocks give the flat figures exactly.
+- The reader stops when the SPEF names a net or pin that the netlist lacks, or when a net at a block pin is left
+  without parasitics.
+
+Comparison
+----------
 
 .. Liberty against flat timing: generated by flow/model_compare.py, from here
 
-Worst slack in ps at SS:
+Worst slack in ps in functional mode at SS:
 
-======================  ========  ==========  ===========  ==========  =========  ==========  ==========
-ports                   clock     setup flat  setup model  difference  hold flat  hold model  difference
-======================  ========  ==========  ===========  ==========  =========  ==========  ==========
-par0_valid (in)         par_clk   1627.9      -            -           90.9       -           -
-par0_desc[*] (in)       par_clk   1652.2      -            -           96.0       -           -
-par0_ready (out)        par_clk   1772.1      -            -           131.1      -           -
-par1_valid (in)         par_clk   1637.7      -            -           114.5      -           -
-par1_desc[*] (in)       par_clk   1682.9      -            -           113.0      -           -
-par1_ready (out)        par_clk   1767.4      -            -           134.3      -           -
-cap_ready (in)          cap_clk   3500.5      -            -           83.7       -           -
-cap_valid (out)         cap_clk   3858.2      -            -           75.2       -           -
-cap_data[*] (out)       cap_clk   3804.0      -            -           70.1       -           -
-ring_in_valid (in)      clk_ring  9493.4      9535.7       +42.3       -89.2      -77.6       +11.6
-ring_in_data[*] (in)    clk_ring  9531.5      9571.7       +40.2       -106.3     -95.7       +10.6
-ring_out_valid (out)    clk_ring  9621.3      9614.1       -7.2        322.4      375.4       +53.0
-ring_out_data[*] (out)  clk_ring  9602.4      9596.3       -6.1        303.3      355.5       +52.2
-rst_core_n (in)         clk_core  877.3       1165.1       +287.8      -          -           -
-rst_ring_n (in)         clk_ring  9906.1      10101.8      +195.7      -          -           -
-scan_out[*] (out)       clk_core  270.2       358.0        +87.8       460.1      546.0       +85.9
-======================  ========  ==========  ===========  ==========  =========  ==========  ==========
+======================  ========  ======  =======  ==========  ======  ==========  ======  =======  ==========  ======  ==========
+                                  setup                                            hold
+----------------------  --------  -----------------------------------------------  -----------------------------------------------
+ports                   clock     flat    Liberty  difference  ILM     difference  flat    Liberty  difference  ILM     difference
+======================  ========  ======  =======  ==========  ======  ==========  ======  =======  ==========  ======  ==========
+par0_valid (in)         par_clk   1661.6  -        -           1662.4  +0.8        94.1    -        -           93.3    -0.8
+par0_desc[*] (in)       par_clk   1640.2  -        -           1641.1  +0.9        92.0    -        -           91.3    -0.7
+par0_ready (out)        par_clk   1757.2  -        -           1756.4  -0.8        147.8   -        -           148.6   +0.8
+par1_valid (in)         par_clk   1652.5  -        -           1653.3  +0.8        101.1   -        -           100.3   -0.8
+par1_desc[*] (in)       par_clk   1671.7  -        -           1672.6  +0.9        102.9   -        -           102.1   -0.8
+par1_ready (out)        par_clk   1752.1  -        -           1751.3  -0.8        149.7   -        -           150.6   +0.9
+cap_ready (in)          cap_clk   3550.7  -        -           3552.6  +1.9        101.1   -        -           99.4    -1.7
+cap_valid (out)         cap_clk   3785.2  -        -           3783.5  -1.7        143.0   -        -           144.9   +1.9
+cap_data[*] (out)       cap_clk   3718.2  -        -           3716.5  -1.7        106.7   -        -           108.5   +1.8
+ring_in_valid (in)      clk_ring  9481.9  9525.1   +43.2       9481.9  +0.0        -87.5   -76.1    +11.4       -87.5   +0.0
+ring_in_data[*] (in)    clk_ring  9527.2  9568.2   +41.0       9527.2  +0.0        -106.0  -95.2    +10.8       -106.0  +0.0
+ring_out_valid (out)    clk_ring  9643.3  9635.0   -8.3        9643.3  +0.0        301.0   349.2    +48.2       301.0   +0.0
+ring_out_data[*] (out)  clk_ring  9622.9  9615.5   -7.4        9622.9  +0.0        301.2   349.8    +48.6       301.2   +0.0
+rst_core_n (in)         clk_core  960.9   1222.2   +261.3      960.9   +0.0        -       -        -           -       -
+rst_ring_n (in)         clk_ring  9928.0  10119.8  +191.8      9928.0  +0.0        -       -        -           -       -
+scan_out[*] (out)       clk_core  209.0   379.0    +170.0      209.0   +0.0        449.6   517.1    +67.5       449.6   +0.0
+======================  ========  ======  =======  ==========  ======  ==========  ======  =======  ==========  ======  ==========
 
-Worst slack in ps at FF:
+Worst slack in ps in functional mode at FF:
 
-======================  ========  ==========  ===========  ==========  =========  ==========  ==========
-ports                   clock     setup flat  setup model  difference  hold flat  hold model  difference
-======================  ========  ==========  ===========  ==========  =========  ==========  ==========
-par0_valid (in)         par_clk   1798.4      -            -           29.4       -           -
-par0_desc[*] (in)       par_clk   1831.5      -            -           37.2       -           -
-par0_ready (out)        par_clk   1865.7      -            -           79.3       -           -
-par1_valid (in)         par_clk   1804.0      -            -           39.3       -           -
-par1_desc[*] (in)       par_clk   1840.0      -            -           41.4       -           -
-par1_ready (out)        par_clk   1862.1      -            -           82.7       -           -
-cap_ready (in)          cap_clk   3725.8      -            -           35.0       -           -
-cap_valid (out)         cap_clk   3922.0      -            -           40.0       -           -
-cap_data[*] (out)       cap_clk   3895.1      -            -           38.6       -           -
-ring_in_valid (in)      clk_ring  9741.9      9765.9       +24.0       -81.4      -73.7       +7.7
-ring_in_data[*] (in)    clk_ring  9763.7      9786.7       +23.0       -89.7      -81.9       +7.8
-ring_out_valid (out)    clk_ring  9772.5      9771.4       -1.1        196.6      227.1       +30.5
-ring_out_data[*] (out)  clk_ring  9763.6      9762.9       -0.7        189.2      219.4       +30.2
-rst_core_n (in)         clk_core  929.5       1134.0       +204.5      -          -           -
-rst_ring_n (in)         clk_ring  9953.0      10094.8      +141.8      -          -           -
-scan_out[*] (out)       clk_core  549.8       594.3        +44.5       275.3      342.6       +67.3
-======================  ========  ==========  ===========  ==========  =========  ==========  ==========
+======================  ========  ======  =======  ==========  ======  ==========  =====  =======  ==========  =====  ==========
+                                  setup                                            hold
+----------------------  --------  -----------------------------------------------  ---------------------------------------------
+ports                   clock     flat    Liberty  difference  ILM     difference  flat   Liberty  difference  ILM    difference
+======================  ========  ======  =======  ==========  ======  ==========  =====  =======  ==========  =====  ==========
+par0_valid (in)         par_clk   1815.5  -        -           1816.3  +0.8        27.2   -        -           26.4   -0.8
+par0_desc[*] (in)       par_clk   1820.3  -        -           1821.2  +0.9        26.4   -        -           25.6   -0.8
+par0_ready (out)        par_clk   1856.0  -        -           1855.2  -0.8        89.8   -        -           90.7   +0.9
+par1_valid (in)         par_clk   1814.8  -        -           1815.6  +0.8        31.9   -        -           31.1   -0.8
+par1_desc[*] (in)       par_clk   1840.7  -        -           1841.5  +0.8        26.9   -        -           26.1   -0.8
+par1_ready (out)        par_clk   1852.4  -        -           1851.6  -0.8        92.6   -        -           93.5   +0.9
+cap_ready (in)          cap_clk   3760.6  -        -           3762.4  +1.8        35.6   -        -           33.9   -1.7
+cap_valid (out)         cap_clk   3877.1  -        -           3875.4  -1.7        81.1   -        -           83.0   +1.9
+cap_data[*] (out)       cap_clk   3841.9  -        -           3840.2  -1.7        63.0   -        -           64.9   +1.9
+ring_in_valid (in)      clk_ring  9717.8  9742.8   +25.0       9717.8  +0.0        -74.7  -67.4    +7.3        -74.7  +0.0
+ring_in_data[*] (in)    clk_ring  9743.9  9767.8   +23.9       9743.9  +0.0        -85.7  -78.7    +7.0        -85.7  +0.0
+ring_out_valid (out)    clk_ring  9791.3  9789.4   -1.9        9791.3  +0.0        181.3  209.1    +27.8       181.3  +0.0
+ring_out_data[*] (out)  clk_ring  9779.7  9778.2   -1.5        9779.7  +0.0        181.3  209.3    +28.0       181.3  +0.0
+rst_core_n (in)         clk_core  981.4   1161.5   +180.1      981.4   +0.0        -      -        -           -      -
+rst_ring_n (in)         clk_ring  9965.1  10094.3  +129.2      9965.1  +0.0        -      -        -           -      -
+scan_out[*] (out)       clk_core  511.3   607.9    +96.6       511.3   +0.0        283.1  322.6    +39.5       283.1  +0.0
+======================  ========  ======  =======  ==========  ======  ==========  =====  =======  ==========  =====  ==========
 
-Inside the block, test_mode reaches the clock mux selects 37.1 ps (SS) and 21.0 ps (FF) after its pin, at the
+Worst slack in ps in shift mode at SS:
+
+======================  ========  =======  =======  ==========  =======  ==========  ======  =======  ==========  ======  ==========
+                                  setup                                              hold
+----------------------  --------  -------------------------------------------------  -----------------------------------------------
+ports                   clock     flat     Liberty  difference  ILM      difference  flat    Liberty  difference  ILM     difference
+======================  ========  =======  =======  ==========  =======  ==========  ======  =======  ==========  ======  ==========
+par0_valid (in)         scan_clk  9944.3   -        -           9944.3   +0.0        -165.3  -        -           -165.3  +0.0
+par0_desc[*] (in)       scan_clk  -        -        -           -        -           -       -        -           -       -
+par0_ready (out)        scan_clk  -        -        -           -        -           -       -        -           -       -
+par1_valid (in)         scan_clk  9935.2   -        -           9935.2   +0.0        -158.3  -        -           -158.3  +0.0
+par1_desc[*] (in)       scan_clk  -        -        -           -        -           -       -        -           -       -
+par1_ready (out)        scan_clk  -        -        -           -        -           -       -        -           -       -
+cap_ready (in)          scan_clk  9748.8   -        -           9748.8   +0.0        -82.7   -        -           -82.7   +0.0
+cap_valid (out)         scan_clk  -        -        -           -        -           -       -        -           -       -
+cap_data[*] (out)       scan_clk  -        -        -           -        -           -       -        -           -       -
+ring_in_valid (in)      scan_clk  9500.2   -        -           9500.2   +0.0        -109.6  -        -           -109.6  +0.0
+ring_in_data[*] (in)    scan_clk  9545.4   -        -           9545.4   +0.0        -128.1  -        -           -128.1  +0.0
+ring_out_valid (out)    scan_clk  9621.1   -        -           9621.1   +0.0        319.3   -        -           319.3   +0.0
+ring_out_data[*] (out)  scan_clk  9600.8   -        -           9600.8   +0.0        319.4   -        -           319.4   +0.0
+rst_core_n (in)         scan_clk  9960.9   -        -           9960.9   +0.0        -       -        -           -       -
+rst_ring_n (in)         scan_clk  9928.0   -        -           9928.0   +0.0        -       -        -           -       -
+scan_in[*] (in)         scan_clk  10058.0  -        -           10058.0  +0.0        -191.3  -        -           -191.3  +0.0
+scan_out[*] (out)       scan_clk  9370.7   -        -           9370.7   +0.0        446.5   -        -           446.5   +0.0
+scan_en (in)            scan_clk  8506.9   -        -           8506.9   +0.0        -280.1  -        -           -280.1  +0.0
+======================  ========  =======  =======  ==========  =======  ==========  ======  =======  ==========  ======  ==========
+
+Worst slack in ps in shift mode at FF:
+
+======================  ========  =======  =======  ==========  =======  ==========  ======  =======  ==========  ======  ==========
+                                  setup                                              hold
+----------------------  --------  -------------------------------------------------  -----------------------------------------------
+ports                   clock     flat     Liberty  difference  ILM      difference  flat    Liberty  difference  ILM     difference
+======================  ========  =======  =======  ==========  =======  ==========  ======  =======  ==========  ======  ==========
+par0_valid (in)         scan_clk  9994.3   -        -           9994.3   +0.0        -136.7  -        -           -136.7  +0.0
+par0_desc[*] (in)       scan_clk  -        -        -           -        -           -       -        -           -       -
+par0_ready (out)        scan_clk  -        -        -           -        -           -       -        -           -       -
+par1_valid (in)         scan_clk  9993.6   -        -           9993.6   +0.0        -132.1  -        -           -132.1  +0.0
+par1_desc[*] (in)       scan_clk  -        -        -           -        -           -       -        -           -       -
+par1_ready (out)        scan_clk  -        -        -           -        -           -       -        -           -       -
+cap_ready (in)          scan_clk  9885.1   -        -           9885.1   +0.0        -79.6   -        -           -79.6   +0.0
+cap_valid (out)         scan_clk  -        -        -           -        -           -       -        -           -       -
+cap_data[*] (out)       scan_clk  -        -        -           -        -           -       -        -           -       -
+ring_in_valid (in)      scan_clk  9729.0   -        -           9729.0   +0.0        -88.0   -        -           -88.0   +0.0
+ring_in_data[*] (in)    scan_clk  9755.1   -        -           9755.1   +0.0        -99.0   -        -           -99.0   +0.0
+ring_out_valid (out)    scan_clk  9778.0   -        -           9778.0   +0.0        192.5   -        -           192.5   +0.0
+ring_out_data[*] (out)  scan_clk  9766.3   -        -           9766.3   +0.0        192.5   -        -           192.5   +0.0
+rst_core_n (in)         scan_clk  9981.4   -        -           9981.4   +0.0        -       -        -           -       -
+rst_ring_n (in)         scan_clk  9965.1   -        -           9965.1   +0.0        -       -        -           -       -
+scan_in[*] (in)         scan_clk  10049.8  -        -           10049.8  +0.0        -142.1  -        -           -142.1  +0.0
+scan_out[*] (out)       scan_clk  9602.2   -        -           9602.2   +0.0        280.5   -        -           280.5   +0.0
+scan_en (in)            scan_clk  8967.7   -        -           8967.7   +0.0        -196.0  -        -           -196.0  +0.0
+======================  ========  =======  =======  ==========  =======  ==========  ======  =======  ==========  ======  ==========
+
+Inside the block, test_mode reaches the clock mux selects 36.3 ps (SS) and 20.4 ps (FF) after its pin, at the
 latest, and 6.5 ps (FF) at the earliest.
 
-The tables are generated by ``flow/model_compare.py`` (``make model-compare``) from run release-1.0 (commit
-d6f9443).
+The tables are generated by ``flow/model_compare.py`` (``make model-compare``) from run full-6 (commit
+7d01df1).
 
 .. Liberty against flat timing: generated up to here
 
-What the tables show for a top that times the block by its models:
+What the tables show:
 
-- The parser and capture relations exist on the flat side only (see Hand-off).
-- A clock-to-output arc holds one delay, close to the late one, for both setup and hold. The models therefore
-  read hold at the ring outputs about 53 ps (SS) and 32 ps (FF) better than flat timing, and at scan_out about
-  126 ps and 94 ps better. Hold on paths from the block's outputs needs at least that much margin at the top,
-  or flat timing.
-- The ring input arcs read setup 44 ps (SS) and 26 ps (FF) better than flat timing, and hold up to 14 ps better.
-- The reset arcs credit clock latency that the block's reset constraint ignores, so their setup reads 308 ps
-  (rst_core_n) and 233 ps (rst_ring_n) better than flat at SS. The top should bound the wire to the reset pins
-  with its own set_max_delay and leave the first synchronizer stage the remainder that flat timing shows.
-- The setup of the ring outputs agrees within 6 ps.
+- The ILM agrees with flat timing at every relation of both modes within 1.9 ps, and exactly outside the par and
+  cap ports. A top can time the parser and capture interfaces, and shift mode, on the ILM.
+- The Liberty models have no parser or capture arcs (see Hand-off) and no shift mode relations. A top that times
+  the block by them must take these from the ILM or from flat timing.
+- A clock-to-output arc holds one delay, close to the late one, for both setup and hold, so the models read
+  hold at the ring outputs and at scan_out better than flat timing.
+- The reset arcs credit clock latency that the block's reset constraint ignores. The top should bound the wire
+  to the reset pins with its own set_max_delay and leave the first synchronizer stage the remainder that flat
+  timing shows.
+- The ring outputs' setup reads up to 8 ps worse on the models, which needs no margin.
+
+Where the Liberty side reads better than flat timing by more than 5 ps, a top that times the block by its models
+must add at least this margin, the larger of SS and FF in run full-6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - ports
+     - setup
+     - hold
+   * - ring_in_valid, ring_in_data
+     - 44 ps
+     - 12 ps
+   * - ring_out_valid, ring_out_data
+     - none
+     - 49 ps
+   * - scan_out (functional mode)
+     - 170 ps
+     - 68 ps
+   * - rst_core_n
+     - 262 ps
+     - none (no hold relation)
+   * - rst_ring_n
+     - 192 ps
+     - none (no hold relation)
 
 Pins
 ====
