@@ -86,6 +86,8 @@ and after this change, at 200,000 and at 1,000,000 cycles a seed. The twelve gat
 the earlier synthesized netlist. Run full-6 has other names and a different structure, so each was found
 again by the L6 flag register that it drives and the bits it tests. Where full-6 has no AND2 in that place
 the nearest gate was changed to its dual (AOI22 to OAI22, OR3 to AND3).
+The build with the selectable gates and the SAT proof below were scripts of this run outside the
+repository. Neither is committed, so no make target repeats the table.
 
 "n of 3" counts the seeds that failed on a mismatch:
 
