@@ -134,10 +134,16 @@ section Verification.
      - low
      - With the present bank timing, an update whose L6 was three cycles before a reader's L4 would have to be
        written in the reader's own L3 cycle on the same bank, which the arbiter never allows. The oldest record of
-       the update history can therefore never match.
+       the update history can therefore never match. Sign-off's mutant check draws that record's pick enable stuck
+       at 0 in pipeline 1 (survivor 5 on run full-6); the change reaches only the data of an empty L5.
      - None. The record stays for the read-data register that the plan reserves at the banks (the tenth cycle of
-       accept to write-back). Its mutants cannot be caught and are expected survivors.
-     - Murphi pipeline model (history coverage), reasoning in the plan's Pipeline section
+       accept to write-back). Its mutants cannot be caught and are expected survivors. That the empty L5 goes no
+       further (L7 writes, fires, events and follower flags all take the stage's valid) rests on the RTL's text,
+       not on a proof.
+     - proof ``update_history`` (``make proofs``: k-induction on the lookup unit with the arbiter, the sweep and
+       the update stages, banks cut out; a valid L4 never hits records 5 and 4 in either pipeline, and the same
+       assertion on records 3 and 2 fails induction), Murphi pipeline model (history coverage), reasoning in the
+       plan's Pipeline section
    * - W-2
      - medium
      - The divided clocks come from divider flops, so in a zero-delay simulation a clk_half or clk_qtr flop takes, on
@@ -463,3 +469,11 @@ section Verification.
        redundant at its register by a SAT equivalence check, and one (program 0's stage 5 window select) is
        caught by two seeds of three.
      - run record *RTL against the netlist in lockstep*, ``make check-rtl-lockstep``
+   * - R7-6
+     - low
+     - The storm run counted 24,048 fires of program 0, so no counter passed 65,535 and no carry from a counter's
+       second byte into its third was checked. Sign-off's mutant check drew bit 22 of counter 6 stuck at 1 in the
+       increment (survivor 15 on run full-6), and no run failed.
+     - The storm run ends with a long storm that takes program 0's fire counter past 65,536 before every counter
+       is read, low half then high half.
+     - storm bench run (with that mutant, counter 6 reads 4,260,334 against 66,030 and the run fails)

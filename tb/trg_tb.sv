@@ -1895,6 +1895,7 @@ module trg_tb;
     task automatic test_storm();
       localparam int WINDOWS = 24;
       localparam int WINDOW_EDGES = 500;
+      localparam longint LONG_STORM_FIRES = 66000;
       int windows_lost = 0;
       int lost_total = 0;
       longint dropped_before;
@@ -1942,6 +1943,17 @@ module trg_tb;
                        w, storm_lost, storm_edges, storm_lost_port[0], storm_lost_port[1], window_accepted,
                        dropped_expected - dropped_before));
       end
+
+      // long storm
+      // Program 0's fire counter is taken past 65,536, so that its carry crosses from the second byte into
+      // the third before the counters are read.
+      build_storm_pool(600);
+      stamp_base = 64'(1000 + 10 * WINDOWS) * UNIT - longint'($realtime);
+      port_random[0] = 1'b1;
+      port_random[1] = 1'b1;
+      while (model.counter[COUNT_FIRE] < LONG_STORM_FIRES)
+        wait_core(64);
+      drain(1'b1);
 
       check_counters("storm");
       $display("FIGURE storm_windows_with_lost_edges %0d", windows_lost);
