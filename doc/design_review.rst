@@ -477,3 +477,22 @@ section Verification.
      - The storm run ends with a long storm that takes program 0's fire counter past 65,536 before every counter
        is read, low half then high half.
      - storm bench run (with that mutant, counter 6 reads 4,260,334 against 66,030 and the run fails)
+   * - R7-7
+     - low
+     - Sign-off's mutant check holds counter 10's high-word load enable at 0 (survivor 12 on run full-6). The
+       holding register then never loads, which shows only once the counter passes 2^32 events, far beyond any
+       bench run.
+     - None, the RTL is correct. The interface's promise (a high-word read returns bits 47:32 as of the last
+       low-word read, and 0 after reset) is proved for all eleven counters from any counter state.
+     - proof ``counter_read`` (``make proofs``, k-induction on the register decode and counters with all state
+       free). With that mutant the proof fails: the high read answers 0xeff0 against 0x0000
+   * - R7-8
+     - low
+     - Sign-off's mutant check holds bit 3 of the reset sequencer's request history at 0 (survivor 21 on run
+       full-6). In two-state simulation this only moves the release by one divider edge, inside the 256 to 270
+       cycles, so no bench run fails.
+     - None, the RTL is correct. The history forces RESET after a request held four cycles, which brings a
+       controller that powers up unknown to known outputs.
+     - four-state check of the own checks (``make check-four-state``). On the synthesized netlist of a copy of
+       the RTL with that mutant, par0_ready, par1_ready and cap_valid stay unknown for 600 cycles after release
+       in all four divider start states and the check fails; on run full-6's synthesized netlist it passes
