@@ -168,13 +168,14 @@ $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/layout_picture.py
 # Each corner's SPEF and Liberty come from a session of its own, so that no corner leaks into another;
 # typical goes first, since it writes the abstract and the netlist, and the mode sessions read its SPEF.
 VIEWS := $(BUILD_DIR)/views
-VIEW_FILES := trg.gds trg.lef trg.v trg_func.sdc trg_shift.sdc $(foreach corner,slow typical fast,trg_$(corner).lib trg_$(corner).spef)
+VIEW_FILES := trg.gds trg.lef trg.v trg_func.sdc trg_shift.sdc \
+  $(foreach corner,slow typical fast,trg_$(corner).lib trg_$(corner)_early.lib trg_$(corner).spef)
 
 views: $(VIEWS)/trg_shift.sdc $(VIEWS)/trg.gds $(VIEWS)/trg_ilm.v
 	@cd $(VIEWS) && ls -l $(VIEW_FILES) $(ILM_FILES)
 
 $(STAMPS)/views: $(BUILD_DIR)/$(LAYOUT).odb FORCE
-	$(call stamp,views,$(BUILD_DIR)/$(LAYOUT).odb $(SETUP) flow/views.tcl,LAYOUT=$(LAYOUT))
+	$(call stamp,views,$(BUILD_DIR)/$(LAYOUT).odb $(SETUP) flow/views.tcl flow/liberty_ports.tcl flow/liberty_ports.py,LAYOUT=$(LAYOUT))
 
 $(VIEWS)/trg_shift.sdc: $(STAMPS)/views
 	@for corner in typical slow fast; do \
@@ -184,6 +185,12 @@ $(VIEWS)/trg_shift.sdc: $(STAMPS)/views
 	@for mode in func shift; do \
 	  echo "STAGE=$(LAYOUT) MODE=$$mode CORNER=typical $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$mode.log"; \
 	  STAGE=$(LAYOUT) MODE=$$mode CORNER=typical $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$mode.log 2>&1 || { tail -20 $(LOGS)/views_$$mode.log; exit 1; }; \
+	done
+	@for corner in typical slow fast; do \
+	  echo "STAGE=$(LAYOUT) CORNER=$$corner $(OPENROAD) flow/liberty_ports.tcl > $(LOGS)/liberty_ports_$$corner.log"; \
+	  STAGE=$(LAYOUT) CORNER=$$corner $(OPENROAD) flow/liberty_ports.tcl > $(LOGS)/liberty_ports_$$corner.log 2>&1 || { tail -20 $(LOGS)/liberty_ports_$$corner.log; exit 1; }; \
+	  python3 flow/liberty_ports.py --liberty $(VIEWS)/trg_$$corner.lib --measured $(BUILD_DIR)/liberty_ports/trg_$$corner.txt \
+	    --output $(VIEWS)/trg_$$corner.lib --early $(VIEWS)/trg_$${corner}_early.lib || exit 1; \
 	done
 
 $(VIEWS)/trg.gds: $(BUILD_DIR)/$(LAYOUT).gds

@@ -14,8 +14,8 @@ their power is the typical view's plus a fixed assumption (see Power).
 Hand-off
 ========
 
-``make views`` builds the hand-off views from the database that ``LAYOUT`` names (the routed database by
-default). Each corner is written by an OpenROAD session of its own, so that no corner leaks into another.
+``make views`` builds the hand-off views from the database that ``LAYOUT`` names, by default the signed-off
+one (after the ECO and the threshold-voltage swap). Each corner is written by an OpenROAD session of its own, so that no corner leaks into another.
 The interface logic model is cut from the same database by ``flow/ilm.tcl``, also in one session per corner.
 
 .. list-table::
@@ -36,7 +36,7 @@ The interface logic model is cut from the same database by ``flow/ilm.tcl``, als
      - parasitics from the platform's extraction rules. ASAP7 has one rule set, so the three files hold the
        same values
    * - ``trg_func.sdc``, ``trg_shift.sdc``
-     - the block's constraints of each mode as read on the routed database, with the reference registers of
+     - the block's constraints of each mode as read on the database, with the reference registers of
        the port delays resolved
    * - ``trg_ilm.v``
      - interface logic model: the port logic, the boundary registers, their clock network and the side loads
@@ -54,12 +54,64 @@ therefore start from an ideal edge at the pin, and the top adds its own drivers.
 cell on the clock port, every arc would carry that driver's delay, and the top would read the block's hold
 better than flat timing does.
 
-The parser and capture ports have no arcs in the models. OpenSTA relates a model arc only to a clock that
-is defined on an input port, while the par and cap registers are clocked by clk_half and clk_qtr, which
-are generated inside the block. The models also carry an arc from par_clk and from cap_clk to itself, which
-OpenSTA drops on reading (warning 1212, timing group from output port), and no arc from clk_core to either
-forwarded clock. These ports are held to their budgets instead (see Port budgets), and the
-top times the neighbours against the same budgets.
+Each corner's model also carries arcs for the parser and capture ports and the forwarded clocks, which
+OpenSTA's model writer leaves out because their registers run on clk_half and clk_qtr, clocks generated
+inside the block. ``flow/liberty_ports.tcl`` measures them on flat timing of the block at that corner (the
+views' SPEF, clocks propagated, no port driving cell) over three clock transitions, three data transitions
+and seven loads, and ``flow/liberty_ports.py`` writes them into the corner's Liberty. Every arc is related to
+the rising edge of clk_core at its pin, since OpenSTA relates a model arc only to a clock on an input port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - pins
+     - arc
+     - value
+   * - par_clk, cap_clk
+     - rising_edge
+     - clk_core edge to the forwarded clock's edge at the pin
+   * - par0_valid, par0_desc, par1_valid, par1_desc, cap_ready
+     - setup_rising, hold_rising
+     - late data path plus the register's setup less the early clock path, and late clock path plus hold less
+       the early data path, both less the reconvergence credit
+   * - par0_ready, par1_ready, cap_valid, cap_data
+     - rising_edge
+     - clk_core edge to the data at the pin
+   * - ring_in_valid, ring_in_data
+     - setup_rising, hold_rising
+     - as the parser inputs, from the clk_ring pin. They replace the model writer's checks, which read setup
+       43 ps better than flat timing at SS
+
+The self-arcs that the model writer puts on par_clk and cap_clk (dropped by OpenSTA with warning 1212) are
+removed, and scan_out[6] to scan_out[8], which had no arc, get measured ones. par0_desc and par1_desc bits
+158 and 159 are not connected inside the block and have no arcs.
+
+A top declares par_clk and cap_clk as generated clocks on the block pins, divided by 2 and 4 from clk_core,
+and OpenSTA then takes the forwarded clock arcs as their source latency. The par and cap registers capture
+on every second and every fourth clk_core edge, which the library form cannot state, so without exceptions
+setup reads one clk_core period pessimistic at the parser ports and three at the capture ports. Hold is not
+affected. A top may apply, with the block instance u_trg:
+
+.. code-block:: tcl
+
+   set par_inputs [get_pins {u_trg/par0_valid u_trg/par0_desc[*] u_trg/par1_valid u_trg/par1_desc[*]}]
+   set par_outputs [get_pins {u_trg/par0_ready u_trg/par1_ready}]
+   set cap_outputs [get_pins {u_trg/cap_valid u_trg/cap_data[*]}]
+   set_multicycle_path 2 -setup -end -to $par_inputs
+   set_multicycle_path 1 -hold -end -to $par_inputs
+   set_multicycle_path 4 -setup -end -to [get_pins u_trg/cap_ready]
+   set_multicycle_path 3 -hold -end -to [get_pins u_trg/cap_ready]
+   set_multicycle_path 2 -setup -start -from [get_clocks clk_core] -through $par_outputs
+   set_multicycle_path 1 -hold -start -from [get_clocks clk_core] -through $par_outputs
+   set_multicycle_path 4 -setup -start -from [get_clocks clk_core] -through $cap_outputs
+   set_multicycle_path 3 -hold -start -from [get_clocks clk_core] -through $cap_outputs
+
+A clock-to-output arc holds one delay. Each corner therefore has an early model, ``trg_<corner>_early.lib``,
+with the early delays of every clock-to-output arc and the hold arcs for an early forwarded clock, which the
+top reads with ``read_liberty -min`` after the corner's model. The main model alone carries the forwarded
+clock's late-to-early spread in its par and cap arcs, so that its hold stays safe, and reads hold at the
+clock-to-output arcs better than flat timing (see the margins under Liberty models and flat timing).
 
 Clocks
 ======
@@ -196,8 +248,9 @@ pin, no uncertainty, the block's derates and the block's exceptions of the mode.
 
 - Flat timing is the routed database on the views' SPEF in OpenROAD, with the block's clock definitions and the
   mode's case analysis.
-- The Liberty side is the corner's Liberty model under a wrapper in OpenSTA. The models are written in functional
-  mode, so in shift mode this side defines scan_clk alone and times nothing.
+- The Liberty side is the corner's Liberty model under a wrapper in OpenSTA, with the corner's early model read
+  by ``read_liberty -min``, and par_clk and cap_clk declared as generated clocks on the wrapper's ports. The
+  models are written in functional mode, so in shift mode this side defines scan_clk alone and times nothing.
 - The ILM side is the interface logic model under the same wrapper in OpenSTA, read as a top reads it (see
   below), with the block's clock definitions applied inside the instance.
 
@@ -284,22 +337,22 @@ Worst slack in ps in functional mode at SS:
 ----------------------  --------  -----------------------------------------------  -----------------------------------------------
 ports                   clock     flat    Liberty  difference  ILM     difference  flat    Liberty  difference  ILM     difference
 ======================  ========  ======  =======  ==========  ======  ==========  ======  =======  ==========  ======  ==========
-par0_valid (in)         par_clk   1661.6  -        -           1662.4  +0.8        94.1    -        -           93.3    -0.8
-par0_desc[*] (in)       par_clk   1640.2  -        -           1641.1  +0.9        92.0    -        -           91.3    -0.7
-par0_ready (out)        par_clk   1757.2  -        -           1756.4  -0.8        147.8   -        -           148.6   +0.8
-par1_valid (in)         par_clk   1652.5  -        -           1653.3  +0.8        101.1   -        -           100.3   -0.8
-par1_desc[*] (in)       par_clk   1671.7  -        -           1672.6  +0.9        102.9   -        -           102.1   -0.8
-par1_ready (out)        par_clk   1752.1  -        -           1751.3  -0.8        149.7   -        -           150.6   +0.9
-cap_ready (in)          cap_clk   3550.7  -        -           3552.6  +1.9        101.1   -        -           99.4    -1.7
-cap_valid (out)         cap_clk   3785.2  -        -           3783.5  -1.7        143.0   -        -           144.9   +1.9
-cap_data[*] (out)       cap_clk   3718.2  -        -           3716.5  -1.7        106.7   -        -           108.5   +1.8
-ring_in_valid (in)      clk_ring  9481.9  9525.1   +43.2       9481.9  +0.0        -87.5   -76.1    +11.4       -87.5   +0.0
-ring_in_data[*] (in)    clk_ring  9527.2  9568.2   +41.0       9527.2  +0.0        -106.0  -95.2    +10.8       -106.0  +0.0
-ring_out_valid (out)    clk_ring  9643.3  9635.0   -8.3        9643.3  +0.0        301.0   349.2    +48.2       301.0   +0.0
-ring_out_data[*] (out)  clk_ring  9622.9  9615.5   -7.4        9622.9  +0.0        301.2   349.8    +48.6       301.2   +0.0
+par0_valid (in)         par_clk   1661.6  661.4    -1000.2     1662.4  +0.8        94.1    95.0     +0.9        93.3    -0.8
+par0_desc[*] (in)       par_clk   1640.2  640.0    -1000.2     1641.1  +0.9        92.0    93.0     +1.0        91.3    -0.7
+par0_ready (out)        par_clk   1757.2  712.9    -1044.3     1756.4  -0.8        147.8   148.1    +0.3        148.6   +0.8
+par1_valid (in)         par_clk   1652.5  652.3    -1000.2     1653.3  +0.8        101.1   102.3    +1.2        100.3   -0.8
+par1_desc[*] (in)       par_clk   1671.7  671.9    -999.8      1672.6  +0.9        102.9   104.1    +1.2        102.1   -0.8
+par1_ready (out)        par_clk   1752.1  702.1    -1050.0     1751.3  -0.8        149.7   153.8    +4.1        150.6   +0.9
+cap_ready (in)          cap_clk   3550.7  549.8    -3000.9     3552.6  +1.9        101.1   102.7    +1.6        99.4    -1.7
+cap_valid (out)         cap_clk   3785.2  748.1    -3037.1     3783.5  -1.7        143.0   143.7    +0.7        144.9   +1.9
+cap_data[*] (out)       cap_clk   3718.2  680.4    -3037.8     3716.5  -1.7        106.7   107.9    +1.2        108.5   +1.8
+ring_in_valid (in)      clk_ring  9481.9  9482.1   +0.2        9481.9  +0.0        -87.5   -86.7    +0.8        -87.5   +0.0
+ring_in_data[*] (in)    clk_ring  9527.2  9527.4   +0.2        9527.2  +0.0        -106.0  -105.2   +0.8        -106.0  +0.0
+ring_out_valid (out)    clk_ring  9643.3  9635.0   -8.3        9643.3  +0.0        301.0   302.7    +1.7        301.0   +0.0
+ring_out_data[*] (out)  clk_ring  9622.9  9615.5   -7.4        9622.9  +0.0        301.2   302.1    +0.9        301.2   +0.0
 rst_core_n (in)         clk_core  960.9   1222.2   +261.3      960.9   +0.0        -       -        -           -       -
 rst_ring_n (in)         clk_ring  9928.0  10119.8  +191.8      9928.0  +0.0        -       -        -           -       -
-scan_out[*] (out)       clk_core  209.0   379.0    +170.0      209.0   +0.0        449.6   517.1    +67.5       449.6   +0.0
+scan_out[*] (out)       clk_core  209.0   209.2    +0.2        209.0   +0.0        449.6   451.8    +2.2        449.6   +0.0
 ======================  ========  ======  =======  ==========  ======  ==========  ======  =======  ==========  ======  ==========
 
 Worst slack in ps in functional mode at FF:
@@ -309,22 +362,22 @@ Worst slack in ps in functional mode at FF:
 ----------------------  --------  -----------------------------------------------  ---------------------------------------------
 ports                   clock     flat    Liberty  difference  ILM     difference  flat   Liberty  difference  ILM    difference
 ======================  ========  ======  =======  ==========  ======  ==========  =====  =======  ==========  =====  ==========
-par0_valid (in)         par_clk   1815.5  -        -           1816.3  +0.8        27.2   -        -           26.4   -0.8
-par0_desc[*] (in)       par_clk   1820.3  -        -           1821.2  +0.9        26.4   -        -           25.6   -0.8
-par0_ready (out)        par_clk   1856.0  -        -           1855.2  -0.8        89.8   -        -           90.7   +0.9
-par1_valid (in)         par_clk   1814.8  -        -           1815.6  +0.8        31.9   -        -           31.1   -0.8
-par1_desc[*] (in)       par_clk   1840.7  -        -           1841.5  +0.8        26.9   -        -           26.1   -0.8
-par1_ready (out)        par_clk   1852.4  -        -           1851.6  -0.8        92.6   -        -           93.5   +0.9
-cap_ready (in)          cap_clk   3760.6  -        -           3762.4  +1.8        35.6   -        -           33.9   -1.7
-cap_valid (out)         cap_clk   3877.1  -        -           3875.4  -1.7        81.1   -        -           83.0   +1.9
-cap_data[*] (out)       cap_clk   3841.9  -        -           3840.2  -1.7        63.0   -        -           64.9   +1.9
-ring_in_valid (in)      clk_ring  9717.8  9742.8   +25.0       9717.8  +0.0        -74.7  -67.4    +7.3        -74.7  +0.0
-ring_in_data[*] (in)    clk_ring  9743.9  9767.8   +23.9       9743.9  +0.0        -85.7  -78.7    +7.0        -85.7  +0.0
-ring_out_valid (out)    clk_ring  9791.3  9789.4   -1.9        9791.3  +0.0        181.3  209.1    +27.8       181.3  +0.0
-ring_out_data[*] (out)  clk_ring  9779.7  9778.2   -1.5        9779.7  +0.0        181.3  209.3    +28.0       181.3  +0.0
+par0_valid (in)         par_clk   1815.5  815.4    -1000.1     1816.3  +0.8        27.2   27.5     +0.3        26.4   -0.8
+par0_desc[*] (in)       par_clk   1820.3  820.3    -1000.0     1821.2  +0.9        26.4   27.0     +0.6        25.6   -0.8
+par0_ready (out)        par_clk   1856.0  829.4    -1026.6     1855.2  -0.8        89.8   90.1     +0.3        90.7   +0.9
+par1_valid (in)         par_clk   1814.8  814.7    -1000.1     1815.6  +0.8        31.9   32.3     +0.4        31.1   -0.8
+par1_desc[*] (in)       par_clk   1840.7  840.6    -1000.1     1841.5  +0.8        26.9   27.3     +0.4        26.1   -0.8
+par1_ready (out)        par_clk   1852.4  823.4    -1029.0     1851.6  -0.8        92.6   95.2     +2.6        93.5   +0.9
+cap_ready (in)          cap_clk   3760.6  760.1    -3000.5     3762.4  +1.8        35.6   36.2     +0.6        33.9   -1.7
+cap_valid (out)         cap_clk   3877.1  855.4    -3021.7     3875.4  -1.7        81.1   81.5     +0.4        83.0   +1.9
+cap_data[*] (out)       cap_clk   3841.9  819.5    -3022.4     3840.2  -1.7        63.0   63.7     +0.7        64.9   +1.9
+ring_in_valid (in)      clk_ring  9717.8  9717.9   +0.1        9717.8  +0.0        -74.7  -74.3    +0.4        -74.7  +0.0
+ring_in_data[*] (in)    clk_ring  9743.9  9743.9   +0.0        9743.9  +0.0        -85.7  -85.3    +0.4        -85.7  +0.0
+ring_out_valid (out)    clk_ring  9791.3  9789.4   -1.9        9791.3  +0.0        181.3  182.1    +0.8        181.3  +0.0
+ring_out_data[*] (out)  clk_ring  9779.7  9778.2   -1.5        9779.7  +0.0        181.3  181.7    +0.4        181.3  +0.0
 rst_core_n (in)         clk_core  981.4   1161.5   +180.1      981.4   +0.0        -      -        -           -      -
 rst_ring_n (in)         clk_ring  9965.1  10094.3  +129.2      9965.1  +0.0        -      -        -           -      -
-scan_out[*] (out)       clk_core  511.3   607.9    +96.6       511.3   +0.0        283.1  322.6    +39.5       283.1  +0.0
+scan_out[*] (out)       clk_core  511.3   511.2    -0.1        511.3   +0.0        283.1  284.2    +1.1        283.1  +0.0
 ======================  ========  ======  =======  ==========  ======  ==========  =====  =======  ==========  =====  ==========
 
 Worst slack in ps in shift mode at SS:
@@ -392,41 +445,37 @@ The tables are generated by ``flow/model_compare.py`` (``make model-compare``) f
 What the tables show:
 
 - The ILM agrees with flat timing at every relation of both modes within 1.9 ps, and exactly outside the par and
-  cap ports. A top can time the parser and capture interfaces, and shift mode, on the ILM.
-- The Liberty models have no parser or capture arcs (see Hand-off) and no shift mode relations. A top that times
-  the block by them must take these from the ILM or from flat timing.
-- A clock-to-output arc holds one delay, close to the late one, for both setup and hold, so the models read
-  hold at the ring outputs and at scan_out better than flat timing.
+  cap ports. A top can time every port on it, shift mode included.
+- The Liberty models with their early models read hold within 4.1 ps of flat timing at every functional relation,
+  the parser and capture ports included, and setup within 0.2 ps or worse, except at the reset pins.
+- Setup at the parser and capture ports reads one and three clk_core periods worse than flat timing, because the
+  arcs count from every clk_core edge (see Hand-off for the multicycle paths that remove this). At their outputs
+  it reads a further 22 to 50 ps worse, which is the forwarded clock's spread that the main model carries.
 - The reset arcs credit clock latency that the block's reset constraint ignores. The top should bound the wire
   to the reset pins with its own set_max_delay and leave the first synchronizer stage the remainder that flat
   timing shows.
-- The ring outputs' setup reads up to 8 ps worse on the models, which needs no margin.
+- The models hold no shift mode relation. A top takes those from the ILM or from flat timing.
 
 Where the Liberty side reads better than flat timing by more than 5 ps, a top that times the block by its models
-must add at least this margin, the larger of SS and FF in run full-6:
+must add at least this margin (the larger of SS and FF in the tables above):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 20 40
 
    * - ports
      - setup
      - hold
-   * - ring_in_valid, ring_in_data
-     - 44 ps
-     - 12 ps
-   * - ring_out_valid, ring_out_data
-     - none
-     - 49 ps
-   * - scan_out (functional mode)
-     - 170 ps
-     - 68 ps
    * - rst_core_n
      - 262 ps
      - none (no hold relation)
    * - rst_ring_n
      - 192 ps
      - none (no hold relation)
+   * - par_ready, cap_valid, cap_data, ring_out, scan_out, with the main model alone (no early model)
+     - none
+     - 93 ps at par_ready, 68 ps at cap_valid and cap_data, 49 ps at ring_out, 68 ps at scan_out (run full-6,
+       measured without the early model)
 
 Pins
 ====

@@ -153,6 +153,7 @@ def main():
     inputs += [os.path.join(arguments.ilm, "trg_ilm_%s.tcl" % mode) for mode in MODES]
     for corner in CORNERS:
         inputs += [os.path.join(arguments.views, "trg_%s.%s" % (corner, kind)) for kind in ("lib", "spef")]
+        inputs.append(os.path.join(arguments.views, "trg_%s_early.lib" % corner))
         inputs.append(os.path.join(arguments.ilm, "trg_ilm_%s.spef" % corner))
     for path in inputs:
         if not os.path.isfile(path) or not os.path.getsize(path):

@@ -33,6 +33,9 @@ if {$side eq "flat"} {
   set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_[dict get $tags $corner]_nldm_220122.lib.gz
   read_liberty $views/trg_$corner.lib
+
+  # The early model carries the early clock-to-output delays and the hold arcs, as a top reads it
+  read_liberty -min $views/trg_${corner}_early.lib
   read_verilog $::env(WRAPPER)
   link_design trg_wrapper
 

@@ -77,10 +77,11 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian pac
     make cts grt route final
     make eco            # repair on the routed database, then the block routed again from its guides
     make eco-swap       # threshold-voltage swap on the ECO database for the last slew and setup misses, no new wires
-    make views          # GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes
-    make pin-order model-compare
+    make views          # GDS, LEF, netlist, SDC of both modes; Liberty (with the parser, capture and forwarded
+                        # clock arcs), early Liberty, SPEF and the interface logic model at SS, TT and FF
+    make pin-order model-compare   # pin table; Liberty and interface logic model against flat timing
     make bench          # sign-off's lock, design and bench checks
-    make proofs         # the staging bound by k-induction and the bank protocol model
+    make proofs         # k-induction: staging bound, update history, counter reads; the bank protocol model
     make own-checks     # four-state, SLVT share, clock pairs, scan flush, clock tree, divider demonstration, RTL lockstep
     make check-bad-inputs  # every own check above but the divider demonstration on an edited copy, each must fail
     make signoff        # everything to GDS, the views, the own checks and the full sign-off run (hours)
