@@ -395,9 +395,13 @@ section Verification.
      - medium
      - The Liberty models have no arcs at the parser and capture ports, since their clocks are generated inside
        the block, and read hold at the outputs better than flat timing.
-     - The integration notes give those ports' budgets for the top to time, and list the model against flat
-       timing for every port relation.
-     - ``make model-compare`` on the database of the recorded run
+     - Arcs for the parser and capture ports and the forwarded clocks, related to clk_core and measured on flat
+       timing at each corner, an early model per corner for the hold side, and an interface logic model that
+       times every port in both modes. The integration notes give the multicycle paths for the divided
+       captures and the margins where the models still read better.
+     - ``make model-compare`` on the database of release-1.1: the interface logic model within 1.9 ps of flat
+       timing at every relation of both modes, the Liberty models with their early models within 4.1 ps for
+       hold, and better for setup only at the reset pins
    * - R6-9
      - high
      - The global router took the gate-tree nets between the bank channels round under the banks at twice their

@@ -54,12 +54,15 @@ full-6             9c91635   6       route      -16.2       -69.4       +7.9    
 full-6             87fddca   6       eco        -47.3       -64.0       +6.3        0      0       131 cells, block routed again
 full-6             e242af4   6       eco swap   +5.7        0           +6.3        n/a    n/a     89 cells to SLVT
 full-6             c532f32   6       sign-off   +5.7        n/a         +6.3        n/a    0       SIGNOFF PASS, 27 checks
+release-1.1        2d67a7b   6       route      -16.2       -69.4       +7.9        0      0       661,724 um, from an empty build
+release-1.1        2d67a7b   6       eco swap   +5.7        0           +6.3        0      0       131 + 89 cells, md5 as full-6
+release-1.1        c11a419   6       sign-off   +5.7        n/a         +6.3        n/a    0       --release: SIGNOFF PASS, 29 checks
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
 Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``place-2.rst``, ``cts-2.rst``, ``full-2.rst``, ``signoff-2.rst``, ``cts-3.rst``, ``full-3.rst``,
 ``signoff-3.rst``, ``intake-depth.rst``, ``divider-demo.rst``, ``shift-constraints.rst``,
 ``own-checks-bad.rst``, ``rtl-lockstep.rst``, ``grt-bypass.rst``, ``release-1.0.rst``, ``eco-2.rst``, ``grt-layers.rst``, ``full-4.rst``, ``full-5.rst``,
-``rtl-depth.rst``, ``full-6.rst``. The
+``rtl-depth.rst``, ``full-6.rst``, ``release-1.1.rst``. The
 sign-off figures of the recorded run (full-6) are in ``signoff.csv``. The hold column of the sign-off rows is
 the worst of both modes.
