@@ -18,7 +18,8 @@ west, from the pin shapes in the database), and the clock trunks.
 
 **The block is signed off, as release 1.1** (runs/release-1.1.rst). In a clean clone beside the locked
 files, `make signoff RUN=release-1.1` built every stage from an empty build folder to the signed-off
-database (commit 2d67a7b); at the release commit c11a419 it found every stage up to date and built the
+database (commit 2d67a7b; that command was stopped at its first views session once the release commit
+had landed). At the release commit c11a419 `make signoff` found every stage up to date, built the
 views, passed every own check and ended **SIGNOFF PASS trg: 29 passed**, and `signoff run signoff/trg.toml --release`
 on the same database ended **SIGNOFF PASS trg: 29 passed** (not applicable: frozen, antenna, rebuilt,
 levels, faults), with `signoff/pending` empty. Every stage's figure, and the md5 of the signed-off
