@@ -277,6 +277,48 @@ $(BUILD_DIR)/eco_swap.odb: $(STAMPS)/eco_swap
 	done
 	@grep -h "eco_swap: " $(LOGS)/eco_swap_*.log
 
+# HOLD AND POWER BREAKDOWN
+# Hold buffers of the signed-off database by path class and repair session, the endpoints that missed hold
+# at FF before repair in both modes, and the FF hold slack of every endpoint at the stages whose change the
+# repair margins cover. With ACTIVITY (a sign-off run's activity/activity.tcl), power at TT by group.
+BREAKDOWN := $(BUILD_DIR)/breakdown
+BREAKDOWN_STAGES := cts_setup cts_hold cts_hold_shift cts grt_setup grt_hold grt_hold_shift grt final \
+  eco_func_fast_edit eco_func_slow_edit eco_shift_edit $(LAYOUT)
+.PHONY: breakdown
+
+breakdown: $(BUILD_DIR)/$(LAYOUT).odb
+	@mkdir -p $(BREAKDOWN)
+	@for stage in $(BREAKDOWN_STAGES); do \
+	  DB=$(BUILD_DIR)/$$stage.odb OUT=$(BREAKDOWN)/$$stage.tsv $(OPENROAD) flow/breakdown_cells.tcl \
+	    > $(LOGS)/breakdown_$$stage.log 2>&1 || { tail -20 $(LOGS)/breakdown_$$stage.log; exit 1; }; \
+	done
+	@for mode in func shift; do \
+	  MODE=$$mode CORNER=fast DB=$(BUILD_DIR)/cts_setup.odb OUT=$(BREAKDOWN)/paths_cts_setup_$$mode.tsv \
+	    $(OPENROAD) flow/breakdown_paths.tcl > $(LOGS)/breakdown_paths_$$mode.log 2>&1 \
+	    || { tail -20 $(LOGS)/breakdown_paths_$$mode.log; exit 1; }; \
+	  tail -1 $(LOGS)/breakdown_paths_$$mode.log; \
+	done
+	@for stage in cts grt_tree grt; do \
+	  MODE=func CORNER=fast LIMIT=80 DB=$(BUILD_DIR)/$$stage.odb OUT=$(BREAKDOWN)/hold_$$stage.tsv \
+	    $(OPENROAD) flow/breakdown_paths.tcl > $(LOGS)/breakdown_hold_$$stage.log 2>&1 \
+	    || { tail -20 $(LOGS)/breakdown_hold_$$stage.log; exit 1; }; \
+	done
+	@for stage in final $(LAYOUT); do \
+	  MODE=func CORNER=fast LIMIT=80 DB=$(BUILD_DIR)/$$stage.odb SPEF=$(BUILD_DIR)/$${stage}_fast.spef \
+	    OUT=$(BREAKDOWN)/hold_$$stage.tsv $(OPENROAD) flow/breakdown_paths.tcl > $(LOGS)/breakdown_hold_$$stage.log 2>&1 \
+	    || { tail -20 $(LOGS)/breakdown_hold_$$stage.log; exit 1; }; \
+	done
+	python3 flow/breakdown.py $(BREAKDOWN) $(BREAKDOWN)/paths_cts_setup_func.tsv $(BREAKDOWN)/paths_cts_setup_shift.tsv \
+	  $(LAYOUT) --moves $(BREAKDOWN)/hold_cts.tsv:$(BREAKDOWN)/hold_grt_tree.tsv \
+	  $(BREAKDOWN)/hold_grt.tsv:$(BREAKDOWN)/hold_final.tsv $(BREAKDOWN)/hold_final.tsv:$(BREAKDOWN)/hold_$(LAYOUT).tsv \
+	  | tee $(BREAKDOWN)/breakdown.txt
+	@if [ -n "$(ACTIVITY)" ]; then \
+	  CORNER=typical DB=$(BUILD_DIR)/$(LAYOUT).odb SPEF=$(BUILD_DIR)/$(LAYOUT)_typical.spef ACTIVITY=$(ACTIVITY) \
+	    OUT=$(BREAKDOWN)/power.txt $(OPENROAD) flow/power_estimate.tcl > $(LOGS)/breakdown_power.log 2>&1 \
+	    || { tail -20 $(LOGS)/breakdown_power.log; exit 1; }; \
+	  cat $(BREAKDOWN)/power.txt; \
+	fi
+
 # The build folder is a link into the cache: only its contents go.
 clean:
 	rm -rf $(BUILD_DIR)

@@ -6,8 +6,10 @@ The plan was worked through case by case before design work, against the require
 could be shown were fixed in the plan. A second set of cases (R2) followed on the same plan. Each change to the
 plan since (rows R3 after the trial netlist, rows R4 after the credit hold and the divider's reset hold, rows R5
 after the changes since the RTL freeze) was worked through again in the same way. Rows R6 are the faults that the
-sign-off run of the frozen RTL and its analysis showed; rows R7 are those found in the RTL since. Each row gives the failing case, the fix and the run that
-covers it. The bench runs and the models are described in *Esbjerg-TRG plan*,
+sign-off run of the frozen RTL and its analysis showed; rows R7 are those found in the RTL since. Rows R8 are the
+cases against the clock latency plan of release 1.2 (hold padding and power recovered at their cause): R8-1 to R8-5
+were set with the job, and R8-6 to R8-14 were worked through on the requirements and the changed plan alone. Each
+row gives the failing case, the fix and the run that covers it. The bench runs and the models are described in *Esbjerg-TRG plan*,
 section Verification.
 
 .. list-table::
@@ -500,3 +502,117 @@ section Verification.
      - four-state check of the own checks (``make check-four-state``). On the synthesized netlist of a copy of
        the RTL with that mutant, par0_ready, par1_ready and cap_valid stay unknown for 600 cycles after release
        in all four divider start states and the check fails; on run full-6's synthesized netlist it passes
+   * - R8-1
+     - high
+     - The release bars allow no open item. If the cell or power goal is still missed after the changed flow, a
+       release run ends SIGNOFF FAIL and no release 1.2 exists, while the README would still have to say which
+       design is signed off.
+     - Until a layout meets both goals, signoff/pending lists them with release 1.1's figures and the README names
+       release 1.1 (c11a419) as the signed-off design. A goal missed after three well-founded attempts stays
+       pending with its best figure; that layout's make signoff ends SIGNOFF OPEN on those rows alone.
+     - the record run of the changed flow (runs/full-7.rst) and its goals check
+   * - R8-2
+     - medium
+     - In shift, scan_clk enters below the divider, the divider flop and the generated-clock buffers (about 113 ps
+       at SS), so an offset moved between clk_core and clk_half in functional mode moves the shift offset too, and
+       the intake to L1 transfers already pad hold in shift.
+     - The plan moves no tree's root. The SRAM lead holds in both modes, since each SRAM shares its branch below
+       the mux with its registers, and the parser delay cells serve both modes. No scan leg of a mux gets delay.
+     - run recovery-breakdown (111 shift hold cells in release 1.1) and the shift counts of runs/recovery-trials.rst
+       and runs/full-7.rst
+   * - R8-3
+     - medium
+     - Every picosecond taken from a core to divided offset comes off the setup of the crossing paths the other
+       way, which get 1 ns: clk_core to clk_half (par_ready, the intake read side) and clk_qtr to clk_core (the fire
+       queue read pointer into the drop counter).
+     - No offset between the clk_core family's domains moves, since the crossings hold two endpoints that missed
+       hold before repair (19 cells). Their setup at SS is counted before and after.
+     - run recovery-breakdown (release 1.1: clk_core to clk_half 269.8 ps on 10 endpoints, clk_core to clk_qtr
+       309.1 ps on 74, clk_half to clk_core 372.6 ps on 2, clk_qtr to clk_core 440.9 ps on 8) and runs/full-7.rst
+   * - R8-4
+     - medium
+     - The record check holds the main figures within 2% of runs/signoff.csv, which holds release 1.1's. A layout
+       with planned SRAM clock pins, fewer cells and a new tree moves the cell count, the power and the clock
+       figures by more than that, so the first sign-off of the changed flow fails the record check.
+     - The first full run of the changed flow is judged with signoff run --record, and runs/signoff.csv is committed
+       from it, with its changes listed in the run record. Release 1.1's figures stay in runs/release-1.1.rst.
+     - runs/full-7.rst (record run) and the later release run's record check
+   * - R8-5
+     - high
+     - At equal nominal arrival hold still loses the 5% derates on the unshared clock paths and the 8 ps
+       uncertainty: par_clk balanced to the mean clk_half register left the parser inputs 28.6 ps short at FF
+       (median, 53.1 ps at the latest entries), with about 190 ps of unshared branch on each side.
+     - The plan states the hold test with the derates on the unshared paths, and every planned offset or delay is
+       sized from the measured worst slack before repair, not from nominal arrival.
+     - run recovery-breakdown (the parser and SRAM classes) and runs/recovery-trials.rst (both classes after the
+       plan: 2 and 0 endpoints under 5 ps at FF before repair)
+   * - R8-6
+     - high
+     - clk_half is about 95 ps behind clk_core. With clk_core at its stage estimate of 335 ps the latest clk_half
+       register lands at 430 to 450 ps, over the 420 ps target.
+     - Measured, not estimated: release 1.1's routed trees have clk_core at 290.2 ps and clk_half at 385.3 ps at
+       SS (latest register). The plan keeps both trees' roots. The own clock tree check holds every domain to its
+       insertion and skew target at every corner on every run.
+     - own check check-clocks on runs/recovery-trials.rst (tree stage) and runs/full-7.rst (routed)
+   * - R8-7
+     - medium
+     - The SRAM lead was not derived: with a 25 ps clock-to-output, a 21 ps lead at FF and the 50 ps input hold,
+       the model gives -14 ps on every bank input, while release 1.1 measured -21.8 ps (median) at a 38 ps lag.
+     - The lead is set from measurement on the tree stage: a 30 ps lead left two banks at -10.7 and 7.8 ps
+       (worst) at FF before repair, 45 ps left no SRAM input under 5 ps.
+     - runs/recovery-trials.rst (trials with leads of 30 and 45 ps, FF hold on every SRAM input before repair)
+   * - R8-8
+     - high
+     - The SRAM clock pins are sinks of clk_core; a lead of 45 ps on top of a 40 ps register window gives a domain
+       spread of 85 ps, over the 80 ps skew target.
+     - The SRAM clock pins are planned sinks, listed with their planned lead in the tree's report and kept out of
+       the register skew, as the own clock check and sign-off's clock checks measure it (register clock pins).
+       Their arrivals are reported with each run.
+     - own check check-clocks and reports/macro_clocks.txt on runs/full-7.rst
+   * - R8-9
+     - high
+     - Shift-only hold misses have no repair stage; the plan said that the flow repairs hold in functional mode
+       only.
+     - That line of the plan was out of date: the flow has repaired shift hold in a session of its own after the
+       tree, at global route and in the ECO since release 1.0 (111 cells in release 1.1). The plan now says so, and
+       the shift constraints stand for the capture cycle too, so the parser inputs stay timed in shift.
+     - run recovery-breakdown (shift sessions) and sign-off's hold in shift at FF on runs/full-7.rst
+   * - R8-10
+     - medium
+     - The parser offset (par_clk 70 ps later at SS) was sized from the median: the worst entry stays at -5.6 ps,
+       and the offset may break the port skew check.
+     - par_clk stays balanced to the mean clk_half register. Two HB4xp67 go after each parser input buffer, ahead
+       of its fan-out to the six entries, sized for the worst entry in both modes (58 ps at FF with the tree's
+       margin).
+     - runs/recovery-trials.rst (one parser entry under 5 ps before repair, 2 repair cells on the class)
+   * - R8-11
+     - medium
+     - Holding the parser and capture inputs at 0 in shift asserts a constant on nets that toggle in chip scan
+       test, where the parser's own registers shift, and it leaves their capture-cycle paths untimed.
+     - Withdrawn before any layout: the shift constraints keep the parser and capture inputs timed against
+       scan_clk, and the parser delay cells cover their hold.
+     - constraints/shift.sdc (unchanged from release 1.1) and sign-off's hold in shift on runs/full-7.rst
+   * - R8-12
+     - medium
+     - The ring ports count from the mean clk_ring register, about 140 ps at FF inside the pin, so ring input
+       hold is checked against a later edge than the boundary's.
+     - No change in this release: every port budget counts from the mean register arrival of its clock, as the
+       specification's limits state, and the integration notes give the clk_ring latency at each corner for the
+       top's own budget.
+     - doc/integration.rst (port budgets), sign-off's sdc and clocks checks
+   * - R8-13
+     - medium
+     - BUFx8 leaves without dummy loads widen the leaf spread, and the power saving counts only internal energy.
+     - BUFx8 leaves were tried and dropped: clk_half's latest register reached 426.7 ps and clk_core's skew
+       72.0 ps at SS after the tree. The power of each trial is estimated by group, internal and switching apart,
+       before any is kept.
+     - runs/recovery-trials.rst (trials x1, x2 and x5, with flow/power_estimate.tcl)
+   * - R8-14
+     - low
+     - Figures that disagree within the plan: HB4xp67 at 28 and 43 ps at FF, the register clock-to-output at 25 and
+       34 ps, 1,890 and 1,884 intake inputs, class counts that do not add up, and about 50 core to divided
+       endpoints against the two measured.
+     - The plan uses the measured figures: HB4xp67 about 28 ps at FF into a light load, 1,890 functional and 1,884
+       shift endpoints as two counts, the class table from run recovery-breakdown (8,230 in all), and the crossing
+       section gives the measured count beside the budget's bound.
+     - run recovery-breakdown

@@ -597,9 +597,112 @@ branch reaches its pin in about 175 ps against about 360 ps at the intake regist
 and cap_clk as sinks of their domains, within the domain's 80 ps of the port registers. The par_clk branch gets
 about 185 ps of delay cells and the cap_clk branch about 60 ps.
 
-clk_ring and scan_clk enter at a pin, so the ring inputs (49) and the scan inputs (10) see the full insertion of
-their trees against a zero minimum delay. They get hold padding of about their trees' FF insertion (roughly 130 ps
-on the ring inputs and 200 ps on the scan inputs).
+clk_ring and scan_clk enter at a pin, and the ring and scan port budgets count from the mean register arrival of
+their clocks, as every port budget does.
+
+Clock latency plan
+------------------
+
+Release 1.1 padded hold with 8,230 buffers, 12% of its instances. The plan below places the clock arrivals, and a
+few planned delay cells, so that each class of register transfer meets hold at FF with its own clock-to-output and
+wire, and leaves to repair only what remains. The counts by class come from the release 1.1 database (run
+recovery-breakdown). Hold at FF is judged with the 5% early derate on the launch side and the 5% late derate on the
+capture side, over the part of the two clock paths that they do not share, and the 8 ps uncertainty, so equal
+nominal arrival is not enough: with about 190 ps of unshared tree on each side at FF, as between a forwarded clock
+and its domain's registers, the derates alone take 19 ps. Within a domain the unshared part is one or two levels
+and the derates take 3 to 5 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 52
+
+   * - transfer
+     - plan
+     - reason
+   * - registers to SRAM inputs (eight banks, both sides of the fire queue RAM)
+     - the SRAM clock pin arrives at least 45 ps (SS) ahead of its earliest input register
+     - every SRAM input holds 50 ps past the clock, and its registers sit beside the pins with little between. Hung
+       level with its registers, the pin came out 38 ps behind them at FF (median), and hold repair placed 5,239
+       buffers on 1,135 inputs (median -21.8 ps, worst -47.0 ps before repair). The SRAM keeps its own buffer at
+       the pin, and a repeater climbs the tree from the leaf's parent, never past a clock gate, until the lead is
+       met; the repeater sits beside the tree buffer whose input net it taps, so that net gains a pin and no wire.
+       With a 30 ps lead two banks still missed by up to 10.7 ps at FF, since the climbed branch is relatively
+       faster at SS than at FF; 45 ps leaves no SRAM input under 5 ps. Into the SRAMs setup falls by the lead and up to one level: release
+       1.1's least was 237.7 ps at SS (the fire queue), the banks more than 400 ps. The SRAM outputs reach their
+       registers with more than 400 ps, and an earlier clock adds to it.
+   * - parser inputs to the intake entries (clk_half)
+     - two HB4xp67 after each parser input buffer, ahead of its fan-out to the six entries (322 inputs)
+     - the inputs have a hold budget of zero, against par_clk at its pin in functional mode and against the mean
+       scan_clk register in shift. Release 1.1 missed hold at FF on 1,890 entry inputs in functional mode (median
+       -28.6 ps, worst -53.1 ps) and on 1,884 in shift (median -25.3 ps, worst -49.7 ps), and repair put 1,739
+       buffers at the entries. The worst needs 58 ps with the tree's 5 ps margin; an HB4xp67 into six D pins adds
+       about 30 ps at FF, and about 50 ps at SS against more than 1,000 ps of setup slack. Moving par_clk later
+       would serve functional mode alone, since shift counts from scan_clk, and would give the parser ready
+       outputs the hold problem instead
+   * - clk_core to clk_half and clk_qtr, and back
+     - unchanged: the divided trees a flop behind clk_core (clk_half about 95 ps and clk_qtr about 10 ps at SS)
+     - release 1.1 padded 2 crossing endpoints with 19 buffers. Core to divided paths have at least 270 ps of setup
+       at SS and divided to core paths more than 400 ps, so no offset needs to move for hold or setup
+   * - within a domain, across clock-gate branches; scan chain hops
+     - the leaf balance's 40 ps window and the chains ordered by leaf, as before
+     - 118 and 160 endpoints before repair, 355 and 636 buffers, most of them placed at global route, where the
+       margin is 15 ps. Left to repair, with the margins below
+   * - divider to the reset sequencer
+     - unchanged: the divider sits at the root
+     - seven registers of the reset sequencer sample the divider at the end of the core tree, about 200 ps later;
+       14 buffers
+   * - ring ports
+     - unchanged
+     - 185 buffers at the inputs and outputs; left to repair
+
+The SRAM clock pins are planned sinks and stand outside the 80 ps skew of their domain, which is measured over the
+registers; their arrivals are listed with the tree's report (reports/macro_clocks.txt).
+
+**Shift mode.** In shift every domain runs on scan_clk below the divider, the divider flop and the generated-clock
+buffers, so the half tree arrives about 15 ps ahead of the core tree and of the mean scan_clk register. The plan
+moves no tree's root, so every shift offset stays as it was. The SRAM lead holds in both modes, because each SRAM
+and its registers share a branch below the mux, and the parser delay cells serve both modes. The flow repairs
+shift hold in a session of its own after the tree, at global route and in the ECO, and release 1.1 placed 111
+buffers there. No scan leg of a clock mux gets delay.
+
+**Margins.** Hold repair runs after the tree with 5 ps, after global routing with 15 ps and in the ECO with 13 ps.
+On release 1.1 the FF hold slack of every endpoint moved between the tree and global route by -4.5 ps at the 1st
+percentile of the scan chain hops (the bulk of the endpoints near zero), between global route and extraction by
+-2.9 ps at the 5th percentile and -10.2 ps at worst, and in the ECO's new route by at most -8.7 ps. The ECO's
+13 ps covers that with 4 ps to spare, and global route's 15 ps keeps most endpoints above the ECO's margin after
+detailed routing. The extra 20 ps that core to divided paths had after the tree and at global route is dropped:
+those endpoints moved no more than the others between stages (at most -2.2 and -5.4 ps).
+
+**Hold cells.** What remains is padded with the kit's delay cells HB1xp67 to HB4xp67 (LVT) as well as buffers. An
+HB4xp67 adds about 28 ps at FF into a light load, where a BUFx2 adds 11.
+
+**Clock power.** Most of the clock network's power is the internal energy of its BUFx16f SLVT buffers (release
+1.1: 5.3 of 8.8 mW at the workload). The leaf buffers, which drive registers only, take the LVT BUFx16f, whose
+internal energy is 83% of the SLVT one's, and the tree takes no dummy loads (release 1.1 had 345). After the tree
+this takes the clock network's estimated power from 8.41 to 7.50 mW and moves clk_half's latest register by 7 ps;
+leaves of BUFx8 SLVT were tried first and put clk_half's latest register 8 ps over its target and clk_core's skew at
+72 ps (runs/recovery-trials.rst). Leakage is 0.19 mW of the standard cells' 25.3 mW at TT, the corner of the power
+figure, so no cell moves to RVT for leakage.
+
+.. list-table:: Setup cost at SS
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - paths
+     - release 1.1
+     - planned
+   * - registers into SRAM inputs (worst)
+     - 237.7 ps
+     - the lead and up to one level less
+   * - parser inputs (2 ns period, 800 ps budget)
+     - over 1,000 ps
+     - about 100 ps less
+   * - clk_core to clk_half or clk_qtr (56 endpoints under 400 ps)
+     - 269.8 ps
+     - unchanged
+   * - clk_half or clk_qtr to clk_core
+     - over 400 ps
+     - unchanged
 
 Skew between domains
 --------------------
@@ -613,10 +716,10 @@ tree the propagated clocks replace it, and the clock tree run checks that the of
 - Setup at SS leaves 1,000 - 30 - 150 = 820 ps, or 780 ps of raw path after derate (about 20 levels). The crossings
   are flop to flop with little logic. The deepest is the intake read (clock to output, 6-to-1 read mux, fan-out,
   setup), under 230 ps.
-- Hold at FF on a core-to-divided path needs a data delay of 150 + 8 + 12 (hold) - 34 (clock to output at FF with
-  the early derate) = 136 ps. That is three to four hold cells (HB4xp67 is about 43 ps at FF) on each of about
-  50 endpoints: port_block, rst_half and rst_qtr, the intake read pointers to the half side and the fire queue write
-  pointer to the qtr side.
+- Hold at FF on a core-to-divided path needs at most a data delay of 150 + 8 + 12 (hold) - 34 (clock to output at
+  FF with the early derate) = 136 ps at the budget's bound, on about 50 endpoints: port_block, rst_half and rst_qtr,
+  the intake read pointers to the half side and the fire queue write pointer to the qtr side. The built trees sit
+  well inside the bound, and release 1.1 had two such endpoints under 5 ps before repair (run recovery-breakdown).
 - Divided-to-core paths start from a tree that is never aimed earlier than clk_core, and the intake read mux gives
   them three levels, so we expect little padding there.
 
@@ -654,8 +757,9 @@ The handshake and reset exceptions end on D pins, so the chain hops between the 
 The parser and capture inputs keep their nominal scan_clk budget, because the intake registers load straight from
 them and a cut would leave those registers' D pins without a check. The other functional paths that miss hold in
 shift (intake entries to L1, bank and pipeline registers, fire queue pointers) are synchronous in functional mode
-and stay timed. The flow repairs hold in functional mode only, so the misses that only shift shows need a repair
-round of their own. Run shift-constraints gives the counts.
+and stay timed; the shift constraints also stand for the capture cycle, in which every register's D path is real.
+The flow repairs the misses that only shift shows in a session of its own at each stage. Run shift-constraints
+gives the counts.
 
 Resets
 ======

@@ -541,3 +541,146 @@ proc place_near_pin {insts center_x} {
     set x $x_end
   }
 }
+
+# SRAM CLOCK PLAN
+# Every SRAM input pin holds its address, data and enables 50 ps past the clock edge, and the registers
+# that drive those pins sit beside the macro with a clock-to-Q of about 25 ps at FF and no logic. Hung
+# level with those registers, the SRAM clock pin came out 38 ps behind them at FF (median over the
+# 1,135 pins that missed hold before repair) and hold repair placed 5,239 buffers on these inputs. Each
+# SRAM clock buffer therefore climbs the tree from its leaf until the pin arrives the lead ahead of its
+# earliest input register at the slow corner. It never climbs past a clock gate or into the clock
+# generation cells. The read side is not critical: SRAM outputs reach their registers with more than
+# 400 ps of setup slack at SS, and an earlier SRAM clock only adds to it.
+
+# Registers that drive a macro's input pins through buffers and inverters at most
+proc macro_input_registers {macro} {
+  set found {}
+  foreach input [$macro getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+    set net [$input getNet]
+    if {[$net getSigType] eq "CLOCK"} continue
+    for {set step 0} {$step < 6} {incr step} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[is_register $inst]} {
+        if {$inst ni $found} {
+          lappend found $inst
+        }
+        break
+      }
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
+      set net [[$inst findITerm A] getNet]
+      if {$net eq "NULL"} break
+    }
+  }
+  return $found
+}
+
+# Mid early/late arrival of a clock's rising edge at a pin at one corner, in ps
+proc pin_clock_arrival {pin clock corner} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock $corner]} {
+    error "no arrival of $clock at [get_full_name $pin] at $corner"
+  }
+  return [expr {[dict get $times $clock $corner] * 1e12}]
+}
+
+# entries: {iterm candidates pin} as for connect_macro_clocks, with the timer's pin; lead in ps
+proc plan_macro_clocks {entries lead corner} {
+  global reports
+  set registers {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict set registers [sta::sta_to_db_pin $pin] [list $clock [expr {[dict get $corners $corner] * 1e12}]]
+    }
+  }
+  set handle [open $reports/macro_clocks.txt w]
+  puts $handle [format "%-40s %-8s %5s %9s %9s %9s %6s" "macro clock pin" clock inputs earliest target arrival levels]
+  foreach entry $entries {
+    lassign $entry iterm candidates pin
+    set macro [$iterm getInst]
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    set times {}
+    foreach register [macro_input_registers $macro] {
+      set clock_iterm [$register findITerm CLK]
+      if {$clock_iterm eq "NULL" || ![dict exists $registers $clock_iterm]} continue
+      lassign [dict get $registers $clock_iterm] register_clock time
+      if {$register_clock eq $clock} {
+        lappend times $time
+      }
+    }
+    if {![llength $times]} {
+      error "no input register of [$macro getName] on $clock"
+    }
+    set earliest [tcl::mathfunc::min {*}$times]
+    set target [expr {$earliest - $lead}]
+    set arrival [pin_clock_arrival $pin $clock $corner]
+    set levels 0
+    set repeater "NULL"
+    while {$arrival > $target} {
+      set head [expr {$repeater eq "NULL" ? $buffer : $repeater}]
+      set driver [[[$head findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      # Only plain buffers are climbed: no clock gate, inverter, root buffer or generation cell
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_mux* [$inst getName]]
+          || [string match clkbuf_root* [$inst getName]] || [string match u_clocks/* [$inst getName]]} break
+      set parent [[$inst findITerm A] getNet]
+      if {$parent eq "NULL"} break
+      # A repeater beside the tree buffer whose input net is tapped drives the wire to the SRAM's own
+      # buffer, so that the upper net gains one pin and no wire: hung straight on that net, the wire
+      # slowed its subtree and widened clk_core's spread after the leaf balance from 44 to 63 ps.
+      if {$repeater eq "NULL"} {
+        set repeater [odb::dbInst_create [ord::get_db_block] [$buffer getMaster] [$buffer getName]_tap]
+        set wire [odb::dbNet_create [ord::get_db_block] [$buffer getName]_tap_net]
+        $wire setSigType CLOCK
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $wire
+        [$repeater findITerm Y] connect $wire
+        $repeater setPlacementStatus PLACED
+      }
+      [$repeater findITerm A] disconnect
+      [$repeater findITerm A] connect $parent
+      lassign [$inst getLocation] x y
+      $repeater setLocation $x $y
+      estimate_parasitics -placement
+      incr levels
+      set arrival [pin_clock_arrival $pin $clock $corner]
+    }
+    set line [format "%-40s %-8s %5d %9.1f %9.1f %9.1f %6d" [get_full_name $pin] $clock [llength $times] $earliest \
+                $target $arrival $levels]
+    puts "cts: $line"
+    puts $handle $line
+  }
+  close $handle
+}
+
+# INPUT DELAY CELLS
+# The cells in the list go in series after the input buffer of each port, ahead of its fan-out. Ports
+# that reach nothing are passed by.
+proc add_input_delay_cells {ports cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach port $ports {
+    set name [get_full_name $port]
+    set net [[$block findBTerm $name] getNet]
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    set buffer [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+      error "$name does not enter through one input buffer"
+    }
+    set driver [$buffer findITerm Y]
+    lassign [$driver getAvgXY] ok x y
+    foreach master $cells {
+      set cell [buffer_after $driver $master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+                  input_delay_[incr count]]
+      set driver [$cell findITerm Y]
+    }
+  }
+  puts "cts: $count input delay cells on [llength $ports] ports"
+}

@@ -53,7 +53,7 @@ foreach pin [get_pins {u_clocks/*/CLK u_clocks/*/*/CLK
 set macro_pins {}
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*" *] -filter "direction == input"] {
   if {[sta::is_clock $pin]} {
-    lappend macro_pins [list [sta::sta_to_db_pin $pin] [macro_clock_candidates $pin]]
+    lappend macro_pins [list [sta::sta_to_db_pin $pin] [macro_clock_candidates $pin] $pin]
   }
 }
 foreach entry [concat $held $macro_pins] {
@@ -73,8 +73,11 @@ foreach cell [get_cells u_clocks/*] {
     lappend root_cells $inst
   }
 }
+# No dummy loads: release 1.1's 345 dummy cells drew 0.28 mW and loaded the tree, and the leaf balance
+# below sets the skew.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -apply_ndr half -repair_clock_nets
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -dont_use_dummy_load -apply_ndr half \
+  -repair_clock_nets
 
 foreach inst $root_cells {
   $inst setPlacementStatus PLACED
@@ -101,6 +104,31 @@ foreach port {clk_core scan_clk} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LEAF BUFFERS
+# Buffers that drive only registers take the LVT BUFx16f: its internal energy is 83% of the SLVT one's,
+# and the leaves carried most of release 1.1's 8.1 mW in BUFx16f SLVT at the workload. Every leaf moves
+# alike, and the balance below is measured after the swap.
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+set swapped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getMaster] ne [[ord::get_db] findMaster $clock_root_buffer]} continue
+  set leaf 1
+  foreach load [$net getITerms] {
+    if {$load ne $driver && ![is_register [$load getInst]]} {
+      set leaf 0
+      break
+    }
+  }
+  if {$leaf && [string match clkbuf* [[$driver getInst] getName]]} {
+    [$driver getInst] swapMaster $leaf_master
+    incr swapped
+  }
+}
+puts "cts: $swapped leaf buffers to $clock_leaf_buffer"
+estimate_parasitics -placement
+
 # SKEW
 # Leaf buffers more than 40 um from the middle of their registers move there, registers more than
 # 60 um from their leaf buffer get their own, and leaves more than 40 ps ahead of their domain's
@@ -112,6 +140,11 @@ foreach clock {clk_core clk_half clk_qtr clk_ring} {
   balance_leaves $clock $corners 40.0
 }
 
+# SRAM CLOCK PINS
+# Each SRAM clock pin arrives at least the lead ahead of its earliest input register at the slow
+# corner, so that the registers' clock-to-Q meets the SRAM's 50 ps input hold.
+plan_macro_clocks $macro_pins $sram_clock_lead $corners
+
 # DIVIDER OUTPUTS
 isolate_generation_nets {u_clocks/u_half_buf/u_cell u_clocks/u_qtr_buf/u_cell}
 
@@ -121,6 +154,12 @@ isolate_generation_nets {u_clocks/u_half_buf/u_cell u_clocks/u_qtr_buf/u_cell}
 foreach {port domain} {par_clk clk_half cap_clk clk_qtr} {
   balance_forwarded_clock $port $domain $corners
 }
+
+# PARSER INPUT DELAY
+# The parser inputs have a hold budget of zero at the pin, against par_clk in functional mode and the mean
+# scan_clk register in shift, and each fans out to the six intake entries. Each gets its delay cells once,
+# at its input buffer, ahead of the fan-out.
+add_input_delay_cells [get_ports {par0_valid par0_desc[*] par1_valid par1_desc[*]}] $parser_input_delay_cells
 detailed_placement
 
 # SCAN ORDER

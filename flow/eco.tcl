@@ -117,6 +117,7 @@ if {$mode eq "func"} {
 if {$corner eq "slow"} {
   repair_timing -setup -setup_margin 10 -skip_last_gasp
 }
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 13 -skip_last_gasp
 report_stage_timing eco_${round}_after
 

@@ -45,7 +45,7 @@ UNITS = [
 TOP_LEVEL = len(UNITS) - 1
 HOLD = len(UNITS)
 CLOCK = len(UNITS) + 1
-CLASS_NAMES = [unit[0] for unit in UNITS] + ["hold and scan buffers", "clock buffers and gates"]
+CLASS_NAMES = [unit[0] for unit in UNITS] + ["hold, input delay and scan buffers", "clock buffers and gates"]
 CLASS_COLOURS = [unit[2] for unit in UNITS] + [(245, 200, 0), (40, 40, 40)]
 
 DOMAIN_COLOURS = [(0, 0, 0), (0, 70, 200), (190, 0, 140), (0, 140, 60), (110, 60, 20), (90, 90, 90)]
@@ -107,7 +107,7 @@ for number, instance in enumerate(cells):
         shown[number] = CLOCK
         unit[number] = CLOCK
         continue
-    if name.startswith(("hold", "scan")):
+    if name.startswith(("hold", "input_delay", "scan")):
         shown[number] = HOLD
     for position, pattern in enumerate(unit_patterns):
         if pattern.match(name):

@@ -15,6 +15,7 @@ read_db $build/$input.odb
 set_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
 set routed [grt::have_routes]
 estimate_parasitics [expr {$routed ? "-global_routing" : "-placement"}]
 set ::clock_tree_built 1
@@ -30,19 +31,17 @@ if {$mode eq "func"} {
 # One corner is loaded, because with several the timer gives a generated clock the slowest corner's
 # source latency at the fast one and asks for padding that sign-off never needs. The fast corner goes
 # first, then the slow one, where the gap between the core and divided trees is widest in ps and
-# where setup is kept. Core to divided paths get extra margin, since the divided trees start one
-# flop late and their balance against clk_core moves between corners.
-# In shift mode every domain runs on scan_clk, and the session repairs the chain hops, the macro inputs
-# and the output ports that functional timing does not see in that clock set.
-set core_to_divided_margin 20
-if {$mode eq "func"} {
-  foreach divided {clk_half clk_qtr par_clk cap_clk} {
-    set_clock_uncertainty -hold [expr {8 + $core_to_divided_margin}] -from [get_clocks clk_core] -to [get_clocks $divided]
-  }
-}
-# After global routing the margin is 15 ps, which covers the move of the leaves between the global
-# routes and extraction (5th to 95th percentile of run full-2: 13 to 25 ps), and the new buffers are
-# legalized and routed incrementally.
+# where setup is kept. In shift mode every domain runs on scan_clk, and the session repairs the chain
+# hops, the macro inputs and the output ports that functional timing does not see in that clock set.
+# Core to divided paths take the same margin as every other: on release 1.1 their hold slack at FF
+# moved no more between stages than other classes' (at most -2.2 ps from the tree to global route and
+# -5.4 ps from global route to extraction, over the 206 crossing endpoints under 80 ps), and the 20 ps
+# that they had on top padded paths that never needed it.
+# Margins, from the change of every endpoint's FF hold slack between stages on release 1.1
+# (runs/recovery-breakdown.rst): the tree's 5 ps covers the move to global route (1st percentile
+# -4.5 ps on the scan chain hops, which are most of the endpoints near zero); after global routing the
+# margin is 15 ps, the ECO's 13 ps plus the move to extraction (5th percentile -2.9 ps), so that few
+# endpoints are left to the ECO; the new buffers are legalized and routed incrementally.
 if {$routed} {
   repair_timing -hold -hold_margin 15 -skip_last_gasp
   global_route -start_incremental

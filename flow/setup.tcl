@@ -64,9 +64,20 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
-set hold_buffer BUFx2_ASAP7_75t_L
+# Hold repair may also take the kit's delay cells, which the *xp* pattern above bars elsewhere: an
+# HB4xp67 adds about 28 ps at FF where a BUFx2 adds 11, so a padded path needs fewer cells.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_leaf_buffer BUFx16f_ASAP7_75t_L
+
+# CLOCK PLAN
+# Each SRAM clock pin arrives at least this lead (ps, at SS) ahead of its earliest input register, and
+# each parser input passes this many delay cells ahead of its fan-out. Both are derived in the plan's
+# section on clock latency.
+set sram_clock_lead 45.0
+set parser_input_delay_cells {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # Each threshold flavour has its own implant, so the gaps beside SLVT and RVT cells need fill of theirs.
 set fill_cells {}
 foreach vt {L R SL} {
@@ -95,6 +106,18 @@ proc set_parasitics {} {
 # held low, so the chains between neighbouring flops get hold repair in this mode too.
 proc read_constraints {} {
   read_sdc constraints/func.sdc
+}
+
+# Parasitics of a database read for analysis: SPEF where the environment names one, otherwise global
+# routes where the database has them, otherwise placement
+proc read_analysis_parasitics {} {
+  if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+  } elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 proc load_stage {odb} {

@@ -91,3 +91,15 @@ max = 34210
 [[goal]]
 figure = "bench_descriptors_per_kcycle"
 min = 1000
+
+# RECOVERY GOALS
+# The first signed-off layout placed 65,883 cells, about 8,200 of them hold buffers, and drew 85.94 mW at
+# the workload with about 25 mW in standard cells. The cell bound asks for half of that padding to go;
+# the power bound for the hold buffers' share of switching and some leakage.
+[[goal]]
+figure = "placed_cells"
+max = 62000
+
+[[goal]]
+figure = "power_mw"
+max = 85.0
