@@ -604,9 +604,10 @@ section Verification.
      - medium
      - BUFx8 leaves without dummy loads widen the leaf spread, and the power saving counts only internal energy.
      - BUFx8 leaves were tried and dropped: clk_half's latest register reached 426.7 ps and clk_core's skew
-       72.0 ps at SS after the tree. The power of each trial is estimated by group, internal and switching apart,
-       before any is kept.
-     - runs/recovery-trials.rst (trials x1, x2 and x5, with flow/power_estimate.tcl)
+       72.0 ps at SS after the tree. The leaves keep the tree builder's BUFx16f and take its LVT version, which
+       lowers internal energy only: after the tree the clock network's estimate went from 4.92 to 4.06 mW internal
+       with switching at 3.41 mW in both. Every trial's power is estimated by group, internal and switching apart.
+     - runs/recovery-trials.rst (trials x1, x6 and x5, with flow/power_estimate.tcl)
    * - R8-14
      - low
      - Figures that disagree within the plan: HB4xp67 at 28 and 43 ps at FF, the register clock-to-output at 25 and

@@ -1,0 +1,65 @@
+=====================
+Esbjerg-TRG status
+=====================
+
+What is closed and what is open, with the review rows and run records that hold the detail. The README gives the
+signed-off release and its figures.
+
+The RTL was frozen at commit 12f40bb. The changes since, each with its reason, are listed in the plan,
+section RTL freeze: the forced sweep visit (review row W-3), SWEEP_INTERVAL saturation (W-4), clock
+gates of their own for the L3 and L4 bank bits (R6-3), intake depth 6 (R3-4, R6-2), and the intake head
+defined for every read index (R7-1).
+
+Closed
+======
+
+- the block: release 1.1 signed off from an empty build folder by ``make signoff`` (every own check
+  passing, SIGNOFF PASS) and by ``signoff run --release`` (SIGNOFF PASS, 29 checks, lock compared), on the
+  database after its ECO (131 cells, the block routed again from its guides) and its threshold-voltage
+  swap (89 cells to SLVT on the five paths under 5 ps of setup, no wire changed); ``make signoff`` and
+  sign-off's configuration now judge that database by default
+- timing models that time every port: Liberty arcs for the parser and capture ports and the forwarded
+  clocks, measured ring input checks, an early model per corner for hold, and an interface logic model
+  read at a top by ``flow/ilm_read.tcl``; ``make model-compare`` covers every port relation of both modes at
+  SS and FF on the release database (review row R6-8, integration notes)
+- mutants: survivor 15 (a counter's third byte) is caught by the storm run; survivors 5, 12 and 21 are
+  answered by the proofs update_history and counter_read and by the four-state check (rows W-1, R7-6
+  to R7-8)
+- the lockstep check's stimulus catches both expiry-gate changes that it missed, in every seed (R7-5)
+- the layout picture marks each macro's pin edge from its pin shapes and names it
+- specification, interface, integration notes, review table (rows DR, R2, W, R3 to R7), Murphi models
+- RTL of every unit of the plan; bench of twelve entries (thirteen runs) with the reference model,
+  coverage and mutants above their bars; the staging bound, the update history, the counter reads and the
+  bank protocol proved
+- sign-off's rtl check, once open as a supposed fault of the check; the cause was the RTL's intake head,
+  undefined for the two read index values that depth 6 never uses (runs/rtl-depth.rst)
+- gatesim on both netlists, the storm run's lost edge (depth 6) and the clocks run's pause after scan
+  shift (the reset sequencer is scanned; specified, and accepted by the bench)
+- sweep starvation (W-3) and the SWEEP_INTERVAL bound (W-4)
+- constraints for both modes with the shift-mode exceptions on named registers
+- clock trees: every domain meets its insertion and skew target in both modes at every corner, and
+  every clock pin its slew bar (runs/grt-layers.rst)
+- the ECO's blind spots found on full-5 and full-6 (R7-2 to R7-4)
+- every own check has been seen to fail on a bad input (runs/own-checks-bad.rst, runs/divider-demo.rst,
+  runs/rtl-lockstep.rst)
+- the clock pair table, the pin order, the model comparison and the layout picture from the release
+  database
+
+Open
+====
+
+- par_ready can drop for a single par_clk edge after a burst of same-bank descriptors; none was seen in
+  160 M cycles at depth 6, and no depth excludes it under random hashing (R5-1)
+- the global-route repair of the flow still leaves the scan input nets to the ECO (R7-2), and setup
+  loses 51 ps between the ECO's estimate and its new route, which the swap stage makes up
+- the models: the reset arcs read setup up to 262 ps better than flat timing, since they credit clock
+  latency that the block's reset constraint ignores (a top bounds the reset wires itself); the parser and
+  capture setup arcs count from every clk_core edge and read one and three periods pessimistic unless the
+  top applies the multicycle paths in the integration notes; the main Liberty model read without its
+  early model reads hold at the clock-to-output arcs up to 93 ps better; the interface logic model leaves
+  out the last wire of par_clk and cap_clk (up to 1.9 ps)
+- that survivor 5's empty L5 goes no further rests on the RTL's text, not on a proof; the lockstep
+  check catches one expiry change (program 0's stage 5 window select) in two seeds of three, one is
+  redundant, and the gate-change experiment is not in the repository
+- the first ``make signoff`` of release 1.1 was stopped at its first views session, once the release
+  commit had landed; the views, own checks and sign-off ran at the release commit (runs/release-1.1.rst)
