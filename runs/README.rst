@@ -57,12 +57,15 @@ full-6             c532f32   6       sign-off   +5.7        n/a         +6.3    
 release-1.1        2d67a7b   6       route      -16.2       -69.4       +7.9        0      0       661,724 um, from an empty build
 release-1.1        2d67a7b   6       eco swap   +5.7        0           +6.3        0      0       131 + 89 cells, md5 as full-6
 release-1.1        c11a419   6       sign-off   +5.7        n/a         +6.3        n/a    0       --release: SIGNOFF PASS, 29 checks
+recovery-x5        39a824e   6       cts        -0.3        -0.3        +5.0        n/a    n/a     +636 planned, +409 hold cells
+recovery-x5        39a824e   6       grt        +8.5        0           +15.0       0      n/a     +437 hold cells, 58,878 cells
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
 Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
 ``place-2.rst``, ``cts-2.rst``, ``full-2.rst``, ``signoff-2.rst``, ``cts-3.rst``, ``full-3.rst``,
 ``signoff-3.rst``, ``intake-depth.rst``, ``divider-demo.rst``, ``shift-constraints.rst``,
 ``own-checks-bad.rst``, ``rtl-lockstep.rst``, ``grt-bypass.rst``, ``release-1.0.rst``, ``eco-2.rst``, ``grt-layers.rst``, ``full-4.rst``, ``full-5.rst``,
-``rtl-depth.rst``, ``full-6.rst``, ``release-1.1.rst``. The
+``rtl-depth.rst``, ``full-6.rst``, ``release-1.1.rst``, ``recovery-breakdown.rst``, ``recovery-trials.rst`` (trial
+x5 on release 1.1's placement; the other trials are in the record). The
 sign-off figures of the recorded run (full-6) are in ``signoff.csv``. The hold column of the sign-off rows is
 the worst of both modes.
