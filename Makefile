@@ -286,8 +286,12 @@ BREAKDOWN_STAGES := cts_setup cts_hold cts_hold_shift cts grt_setup grt_hold grt
   eco_func_fast_edit eco_func_slow_edit eco_shift_edit $(LAYOUT)
 .PHONY: breakdown
 
-breakdown: $(BUILD_DIR)/$(LAYOUT).odb
-	@mkdir -p $(BREAKDOWN)
+# It reads the build folder as it is and builds nothing, so that it can break down an archived release.
+breakdown:
+	@for stage in $(BREAKDOWN_STAGES) grt_tree; do \
+	  test -f $(BUILD_DIR)/$$stage.odb || { echo "breakdown: $(BUILD_DIR)/$$stage.odb is missing"; exit 1; }; \
+	done
+	@mkdir -p $(BREAKDOWN) $(LOGS)
 	@for stage in $(BREAKDOWN_STAGES); do \
 	  DB=$(BUILD_DIR)/$$stage.odb OUT=$(BREAKDOWN)/$$stage.tsv $(OPENROAD) flow/breakdown_cells.tcl \
 	    > $(LOGS)/breakdown_$$stage.log 2>&1 || { tail -20 $(LOGS)/breakdown_$$stage.log; exit 1; }; \

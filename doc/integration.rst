@@ -143,6 +143,10 @@ Clocks
 
 - clk_half and clk_qtr come from a divider on clk_core inside the block. par_clk and cap_clk are balanced to
   the port registers of their domains.
+- From release 1.2 each SRAM clock pin is clocked at least 45 ps (SS) ahead of its input registers, and each
+  parser input passes two delay cells (HB4xp67) ahead of the intake entries, so that neither needs hold padding
+  (*Esbjerg-TRG plan*, section Clock latency plan). Both lie inside the block; the views and the timing models
+  carry them, and no port budget changes.
 - In shift mode par_clk and cap_clk stop low (see Test mode).
 - Every core reset pauses par_clk and cap_clk once, for up to four clk_core cycles, a few cycles after rst_core_n
   falls (see *Esbjerg-TRG interface*, section Resets). No phase or period is shortened. Logic of the parser or the
