@@ -605,7 +605,8 @@ Clock latency plan
 
 Release 1.1 padded hold with 8,230 buffers, 12% of its instances. The plan below places the clock arrivals, and a
 few planned delay cells, so that each class of register transfer meets hold at FF with its own clock-to-output and
-wire, and leaves to repair only what remains. The counts by class come from the release 1.1 database (run
+wire, and leaves to repair only what remains. The target of each class is its derated hold slack at FF before
+repair: at least the tree's margin of 5 ps on every endpoint of the class. The counts by class come from the release 1.1 database (run
 recovery-breakdown). Hold at FF is judged with the 5% early derate on the launch side and the 5% late derate on the
 capture side, over the part of the two clock paths that they do not share, and the 8 ps uncertainty, so equal
 nominal arrival is not enough: with about 190 ps of unshared tree on each side at FF, as between a forwarded clock
@@ -646,7 +647,9 @@ and the derates take 3 to 5 ps.
    * - within a domain, across clock-gate branches; scan chain hops
      - the leaf balance's 40 ps window and the chains ordered by leaf, as before
      - 118 and 160 endpoints before repair, 355 and 636 buffers, most of them placed at global route, where the
-       margin is 15 ps. Left to repair, with the margins below
+       margin is 15 ps. Left to repair, with the margins below: a tighter leaf window would add skew buffers, and
+       one BUFx16f on a clock leaf draws about 7 uW at the workload against well under 1 uW for a hold cell on a
+       data path
    * - divider to the reset sequencer
      - unchanged: the divider sits at the root
      - seven registers of the reset sequencer sample the divider at the end of the core tree, about 200 ps later;
