@@ -680,7 +680,7 @@ those endpoints moved no more than the others between stages (at most -2.2 and -
 HB4xp67 adds about 28 ps at FF into a light load, where a BUFx2 adds 11.
 
 **Clock power.** Most of the clock network's power is the internal energy of its BUFx16f SLVT buffers (release
-1.1: 5.3 of 8.8 mW at the workload). The leaf buffers, which drive registers only, take the LVT BUFx16f, whose
+1.1: 5.0 of 8.4 mW at the workload). The leaf buffers, which drive registers only, take the LVT BUFx16f, whose
 internal energy is 83% of the SLVT one's, and the tree takes no dummy loads (release 1.1 had 345). After the tree
 this takes the clock network's estimated power from 8.41 to 7.50 mW and moves clk_half's latest register by 7 ps;
 leaves of BUFx8 SLVT were tried first and put clk_half's latest register 8 ps over its target and clk_core's skew at

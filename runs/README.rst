@@ -59,6 +59,11 @@ release-1.1        2d67a7b   6       eco swap   +5.7        0           +6.3    
 release-1.1        c11a419   6       sign-off   +5.7        n/a         +6.3        n/a    0       --release: SIGNOFF PASS, 29 checks
 recovery-x5        39a824e   6       cts        -0.3        -0.3        +5.0        n/a    n/a     +636 planned, +409 hold cells
 recovery-x5        39a824e   6       grt        +8.5        0           +15.0       0      n/a     +437 hold cells, 58,878 cells
+full-7             39a824e   6       cts        -0.3        -0.3        +5.0        n/a    n/a     +636 planned, +409 hold cells
+full-7             39a824e   6       grt        +8.5        0           +15.0       0      n/a     +437 hold cells
+full-7             39a824e   6       route      -14.8       -22.9       +8.9        0      0       652,091 um, 8 iterations
+full-7             39a824e   6       eco        -10.1       -21.2       +8.9        0      0       59 cells, block routed again
+full-7             39a824e   6       eco swap   +21.4       0           +8.9        n/a    n/a     137 cells, 58,924 cells
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
 Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
@@ -66,6 +71,7 @@ Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, `
 ``signoff-3.rst``, ``intake-depth.rst``, ``divider-demo.rst``, ``shift-constraints.rst``,
 ``own-checks-bad.rst``, ``rtl-lockstep.rst``, ``grt-bypass.rst``, ``release-1.0.rst``, ``eco-2.rst``, ``grt-layers.rst``, ``full-4.rst``, ``full-5.rst``,
 ``rtl-depth.rst``, ``full-6.rst``, ``release-1.1.rst``, ``recovery-breakdown.rst``, ``recovery-trials.rst`` (trial
-x5 on release 1.1's placement; the other trials are in the record). The
+x5 on release 1.1's placement; the other trials are in the record), ``full-7.rst`` (with its layout picture
+``full-7.png``). The
 sign-off figures of the recorded run (full-6) are in ``signoff.csv``. The hold column of the sign-off rows is
 the worst of both modes.

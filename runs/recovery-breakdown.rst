@@ -328,23 +328,23 @@ power; the sign-off figure adds the 34.0 mW assumed for the banks and the queue)
      - 1.160
      - 26.630
    * - registers
-     - 9,873
-     - 8.240
-     - 0.589
+     - 9,883
+     - 8.255
+     - 0.590
      - 0.027
-     - 8.856
+     - 8.872
    * - clock network
-     - 1,543
-     - 5.294
-     - 3.410
-     - 0.094
-     - 8.797
+     - 1,499
+     - 5.011
+     - 3.320
+     - 0.092
+     - 8.423
    * - logic
-     - 46,237
-     - 2.817
-     - 3.878
-     - 0.055
-     - 6.751
+     - 46,271
+     - 3.086
+     - 3.967
+     - 0.057
+     - 7.110
    * - hold cells
      - 8,230
      - 0.418
@@ -357,6 +357,9 @@ power; the sign-off figure adds the 34.0 mW assumed for the banks and the queue)
      -
      -
      - 51.937
+
+The groups are those of flow/power_estimate.tcl: clock buffers, clock gates and the clock generation cells form
+the clock network, and registers are the flops and latches by cell.
 
 Leakage at TT is 0.090 mW in LVT cells, 0.095 mW in SLVT cells and 1.160 mW in the macros; there is no RVT cell.
 The clock network is 1,082 BUFx16f SLVT buffers (8.1 mW), 88 clock gates, 345 dummy loads (0.28 mW) and the
