@@ -519,7 +519,7 @@ section Verification.
      - The plan moves no tree's root. The SRAM lead holds in both modes, since each SRAM shares its branch below
        the mux with its registers, and the parser delay cells serve both modes. No scan leg of a mux gets delay.
      - run recovery-breakdown (111 shift hold cells in release 1.1) and the shift counts of runs/recovery-trials.rst
-       and runs/full-7.rst
+       and runs/full-7.rst (56)
    * - R8-3
      - medium
      - Every picosecond taken from a core to divided offset comes off the setup of the crossing paths the other
@@ -529,6 +529,7 @@ section Verification.
        hold before repair (19 cells). Their setup at SS is counted before and after.
      - run recovery-breakdown (release 1.1: clk_core to clk_half 269.8 ps on 10 endpoints, clk_core to clk_qtr
        309.1 ps on 74, clk_half to clk_core 372.6 ps on 2, clk_qtr to clk_core 440.9 ps on 8) and runs/full-7.rst
+       (200.6, 321.0, 366.4 and 431.6 ps)
    * - R8-4
      - medium
      - The record check holds the main figures within 2% of runs/signoff.csv, which holds release 1.1's. A layout
@@ -553,14 +554,17 @@ section Verification.
      - Measured, not estimated: release 1.1's routed trees have clk_core at 290.2 ps and clk_half at 385.3 ps at
        SS (latest register). The plan keeps both trees' roots. The own clock tree check holds every domain to its
        insertion and skew target at every corner on every run.
-     - own check check-clocks on runs/recovery-trials.rst (tree stage) and runs/full-7.rst (routed)
+     - own check check-clocks on runs/recovery-trials.rst (tree stage) and runs/full-7.rst (routed, SS: clk_core
+       303.4 ps, clk_half 389.7 ps, clk_qtr 280.5 ps, skews 48.3, 33.6 and 13.3 ps)
    * - R8-7
      - medium
      - The SRAM lead was not derived: with a 25 ps clock-to-output, a 21 ps lead at FF and the 50 ps input hold,
        the model gives -14 ps on every bank input, while release 1.1 measured -21.8 ps (median) at a 38 ps lag.
      - The lead is set from measurement on the tree stage: a 30 ps lead left two banks at -10.7 and 7.8 ps
        (worst) at FF before repair, 45 ps left no SRAM input under 5 ps.
-     - runs/recovery-trials.rst (trials with leads of 30 and 45 ps, FF hold on every SRAM input before repair)
+     - runs/recovery-trials.rst (trials with leads of 30 and 45 ps, FF hold on every SRAM input before repair) and
+       runs/full-7.rst (no SRAM input under 5 ps before repair; the routed tap wires took up to 14.5 ps of FF hold
+       slack from the SRAM inputs, and the ECO padded 34 of them)
    * - R8-8
      - high
      - The SRAM clock pins are sinks of clk_core; a lead of 45 ps on top of a 40 ps register window gives a domain
@@ -568,7 +572,8 @@ section Verification.
      - The SRAM clock pins are planned sinks, listed with their planned lead in the tree's report and kept out of
        the register skew, as the own clock check and sign-off's clock checks measure it (register clock pins).
        Their arrivals are reported with each run.
-     - own check check-clocks and reports/macro_clocks.txt on runs/full-7.rst
+     - own check check-clocks and reports/macro_clocks.txt on runs/full-7.rst (SRAM pins 4 to 23 ps ahead of
+       their targets after the tree; clk_core skew 48.3 ps at SS over the registers)
    * - R8-9
      - high
      - Shift-only hold misses have no repair stage; the plan said that the flow repairs hold in functional mode
@@ -576,7 +581,8 @@ section Verification.
      - That line of the plan was out of date: the flow has repaired shift hold in a session of its own after the
        tree, at global route and in the ECO since release 1.0 (111 cells in release 1.1). The plan now says so, and
        the shift constraints stand for the capture cycle too, so the parser inputs stay timed in shift.
-     - run recovery-breakdown (shift sessions) and sign-off's hold in shift at FF on runs/full-7.rst
+     - run recovery-breakdown (shift sessions) and sign-off's hold in shift at FF on runs/full-7.rst (56 shift
+       hold cells; sign-off's slack check passes in both modes)
    * - R8-10
      - medium
      - The parser offset (par_clk 70 ps later at SS) was sized from the median: the worst entry stays at -5.6 ps,
@@ -584,7 +590,8 @@ section Verification.
      - par_clk stays balanced to the mean clk_half register. Two HB4xp67 go after each parser input buffer, ahead
        of its fan-out to the six entries, sized for the worst entry in both modes (58 ps at FF with the tree's
        margin).
-     - runs/recovery-trials.rst (one parser entry under 5 ps before repair, 2 repair cells on the class)
+     - runs/recovery-trials.rst and runs/full-7.rst (no parser entry under 5 ps before repair in either mode, no
+       repair cell on the class; parser input setup at SS 613.6 ps)
    * - R8-11
      - medium
      - Holding the parser and capture inputs at 0 in shift asserts a constant on nets that toggle in chip scan

@@ -4,16 +4,16 @@ trg,bench_descriptors_per_kcycle,1000
 trg,bench_frequent_fires_descriptors_per_kcycle,1000
 trg,bench_storm_lost_edges,0
 trg,bench_storm_windows_with_lost_edges,0
-trg,cell_area_um2,9437.79
+trg,cell_area_um2,8939.74
 trg,core_area_um2,33393.1
 trg,die_area_um2,34209.1
 trg,excepted_endpoints,311
 trg,exceptions,19
-trg,hold_slack_ns,0.006262
+trg,hold_slack_ns,0.008857
 trg,max_delays_ns,11
 trg,period_ns,1
-trg,power_mw,85.9368
-trg,setup_slack_ns,0.005667
+trg,power_mw,84.3314
+trg,setup_slack_ns,0.021379
 trg,synth_cells,57160
 trg,timed_endpoints,42215
-trg,wire_length_um,661971
+trg,wire_length_um,652191
