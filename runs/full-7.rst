@@ -283,3 +283,57 @@ Sign-off's power run at TT on the workload, by group (mW):
 
 The logic gains what the removed hold buffers used to switch: their nets now end at the registers. Leakage at TT is
 0.087 mW in LVT and 0.029 mW in SLVT cells.
+
+Sign-off
+--------
+
+``signoff run signoff/trg.toml --record`` on the swapped database (commit ``df477c2``, 4 jobs, 33 minutes) ended
+**SIGNOFF FAIL trg: 27 passed; failed: goals**; not applicable: frozen, antenna, rebuilt, levels, faults,
+record. Both goals passed (placed_cells 58,924, at most 62,000; power_mw 84.331, at most 85), and the goals check
+failed on its two items ``pending/placed_cells`` and ``pending/power_mw``: "nothing fails under the pending row
+... remove the row". The rows left signoff/pending at ``5b812e2``, and ``signoff run --only
+placement,power,goals`` then judged the same database without them. The record run wrote runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - release 1.1
+     - full-7
+   * - placed cells
+     - 65,883
+     - 58,924
+   * - cell area
+     - 9,437.8 um2
+     - 8,939.7 um2
+   * - utilization
+     - 63.0%
+     - 61.6%
+   * - setup at SS, func and shift
+     - +5.7, +178.1 ps
+     - +21.4, +124.6 ps
+   * - hold at FF and SS, both modes
+     - +6.3, +32.7 ps
+     - +8.9, +32.9 ps
+   * - wire, vias
+     - 661,971 um, 802,168
+     - 652,191 um, 758,474
+   * - power at the workload
+     - 85.94 mW
+     - 84.33 mW
+   * - clock power (sign-off's group)
+     - 8.80 mW
+     - 7.70 mW
+   * - static IR drop
+     - 2.605%
+     - 2.598%
+   * - clock pin slew at TT
+     - 41.6 ps
+     - 44.0 ps
+   * - mutants
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+
+Run time from floorplan to the swapped database was 2 hours 45 minutes (release 1.1: 3 hours 26 minutes from
+synthesis), most of the saving in detailed routing.

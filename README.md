@@ -112,14 +112,23 @@ release record and documents ("5 passed, 0 failed" each, 19 and 20 minutes at 3 
 
 ## Status
 
-Release 1.1 (commit c11a419) is the signed-off design. Release 1.2 is in progress: the same block with its hold
-padding and standard-cell power recovered at their cause. The breakdown of release 1.1 (runs/recovery-breakdown.rst)
-put 64% of its 8,230 hold cells on the SRAM inputs and 21% on the parser inputs; the clock latency plan (plan,
-section Clock latency plan; review rows R8) plans the SRAM clock pins ahead of their registers, adds delay cells
-ahead of each parser input's fan-out and puts the leaf clock buffers in LVT. At the tree and global route it gives
-1,482 hold cells in place of 8,117 and about 1.6 mW less estimated power (runs/recovery-trials.rst). The goals of
-62,000 placed cells and 85.0 mW stay on the pending list with release 1.1's figures until a layout of the changed
-flow meets them. The full list of what is closed and open is in doc/status.rst.
+Release 1.1 (commit c11a419) is the signed-off design. Release 1.2, the same block with its hold padding and
+standard-cell power recovered at their cause, is in progress:
+
+- The breakdown of release 1.1 (runs/recovery-breakdown.rst) put 64% of its 8,230 hold cells on the SRAM inputs
+  and 21% on the parser inputs. The clock latency plan (plan, section Clock latency plan; review rows R8) clocks
+  each SRAM 45 ps ahead of its input registers, puts two delay cells ahead of each parser input's fan-out and
+  takes LVT buffers for the clock leaves (trials in runs/recovery-trials.rst).
+- Run full-7, the first full run of that flow (runs/full-7.rst), places 58,924 cells with 1,529 hold cells and
+  draws 84.33 mW at the workload, so both goals of the job (62,000 cells, 85.0 mW) are met; setup is +21.4 ps at
+  SS and hold +8.9 ps at FF, and every own check passes. Its `signoff run --record` ended SIGNOFF FAIL with 27
+  checks passing and the goals check failing only on the two pending rows, which then left the list; its
+  figures are in runs/signoff.csv.
+- Open: the release run (a clean `make signoff` from an empty build folder and `signoff run --release`), the
+  views, model comparison, pin order and layout picture from the release database, and the README's release
+  section and targets table from it. Until then the table below is release 1.1's.
+
+The full list of what is closed and open is in doc/status.rst.
 
 ## Release 1.0
 
