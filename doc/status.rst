@@ -13,6 +13,13 @@ defined for every read index (R7-1).
 Closed
 ======
 
+- hold padding and power of release 1.1 broken down by path class, repair session and power group
+  (runs/recovery-breakdown.rst, ``make breakdown``)
+- the clock latency plan (plan, section Clock latency plan) and its review (rows R8-1 to R8-14), judged at the tree
+  and global route on release 1.1's placement (runs/recovery-trials.rst)
+- both goals of the recovery, on run full-7 of the changed flow: 58,924 placed cells (at most 62,000) and
+  84.33 mW at the workload (at most 85.0), with 1,529 hold cells against release 1.1's 8,230; its record run
+  wrote runs/signoff.csv (runs/full-7.rst)
 - the block: release 1.1 signed off from an empty build folder by ``make signoff`` (every own check
   passing, SIGNOFF PASS) and by ``signoff run --release`` (SIGNOFF PASS, 29 checks, lock compared), on the
   database after its ECO (131 cells, the block routed again from its guides) and its threshold-voltage
@@ -48,6 +55,13 @@ Closed
 Open
 ====
 
+- release 1.2: the clean ``make signoff`` from an empty build folder, ``signoff run --release``, and the views,
+  model comparison, pin order, clock pair table and layout picture from its database
+- the swap stage's slow round on full-7 printed a worst setup of -905.7 ps in its own session after it had swapped
+  68 loads to RVT; the check session on the saved database and sign-off read +21.4 ps, and the in-session figure
+  is not explained
+- 265 hold cells between clock-gate branches and 462 on scan chain hops stay with repair (plan, section Clock
+  latency plan)
 - par_ready can drop for a single par_clk edge after a burst of same-bank descriptors; none was seen in
   160 M cycles at depth 6, and no depth excludes it under random hashing (R5-1)
 - the global-route repair of the flow still leaves the scan input nets to the ECO (R7-2), and setup
