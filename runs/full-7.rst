@@ -292,7 +292,9 @@ Sign-off
 record. Both goals passed (placed_cells 58,924, at most 62,000; power_mw 84.331, at most 85), and the goals check
 failed on its two items ``pending/placed_cells`` and ``pending/power_mw``: "nothing fails under the pending row
 ... remove the row". The rows left signoff/pending at ``5b812e2``, and ``signoff run --only
-placement,power,goals`` then judged the same database without them. The record run wrote runs/signoff.csv.
+placement,power,bench,goals`` on the same database then ended SIGNOFF PARTIAL with goals passing 4 of 4 items (a
+first try without bench errored on the throughput goal, whose figure only the bench check measures). The record
+run wrote runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
