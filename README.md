@@ -106,7 +106,8 @@ Test command, which CI runs: `bash .ci/run`. It calls `make ci`: sign-off's lock
 coverage and mutant checks, the proofs, the flow through global placement with its constraint and
 floorplan checks, the four-state check on the synthesized netlist and the early sign-off run on the
 placed database. It passed on clean clones of the release commit c11a419 and of 54300ef, which adds the
-release record and documents ("5 passed, 0 failed" each, 19 and 20 minutes at 3 threads with an empty HOME).
+release record and documents ("5 passed, 0 failed" each, 19 and 20 minutes at 3 threads with an empty HOME), and
+on clean clones of c98f4ee and f7fcbc1 with the clock latency plan (5 passed, 18 and 20 minutes).
 
 `build/` is meant to be a link to a folder under `/var/cache`; a clean checkout makes a plain folder.
 
