@@ -58,8 +58,9 @@ Open
 - release 1.2: the clean ``make signoff`` from an empty build folder, ``signoff run --release``, and the views,
   model comparison, pin order, clock pair table and layout picture from its database
 - the swap stage's slow round on full-7 printed a worst setup of -905.7 ps in its own session after it had swapped
-  68 loads to RVT; the check session on the saved database and sign-off read +21.4 ps, and the in-session figure
-  is not explained
+  68 loads to RVT, while the same session finds no path with negative slack; the check session on the saved
+  database and sign-off read +21.4 ps. The round counts that figure as a miss, so its message is wrong, and the
+  flow does not use it; the check sessions decide the stage
 - 265 hold cells between clock-gate branches and 462 on scan chain hops stay with repair (plan, section Clock
   latency plan)
 - par_ready can drop for a single par_clk edge after a burst of same-bank descriptors; none was seen in

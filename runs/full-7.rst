@@ -48,8 +48,10 @@ at SS (TNS -21.2 ps), hold +8.9 ps at FF and eight FF slew pins on the same 68-l
 check sessions on the saved database read setup +21.4 ps at SS, hold +8.9 ps at FF in both modes and no pin over
 its limits at SS or FF. The swap's slow round printed a worst setup of -905.7 ps (TNS -35,592 ps) in its own
 session, right after it had swapped the 68 loads to RVT; the check session that reads the saved database and the
-extracted parasitics afresh reads +21.4 ps, and sign-off times the database on its own extraction. The in-session
-figure is not explained.
+extracted parasitics afresh reads +21.4 ps, and sign-off times the database on its own extraction. Run again in a
+scratch folder on the same database, that round's session finds no path with negative slack (find_timing_paths
+with -slack_max 0 returns none) while worst_slack still returns -905.7 ps: the figure is the timer's worst slack
+after the in-place cell swaps, not a path. The round's "1 misses left" rests on that figure.
 
 Hold cells
 ----------
