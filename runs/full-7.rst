@@ -339,5 +339,13 @@ run wrote runs/signoff.csv.
      - 27 of 30, 20 of 20
      - 27 of 30, 20 of 20
 
+``signoff run signoff/trg.toml --release -j 3`` on the same database at commit ``75846dc`` (the lock compared,
+the pending list empty, runs/signoff.csv from the record run) ended::
+
+    SIGNOFF PASS trg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 35 minutes, beside the ECO route of the release run. This is a rehearsal on run full-7's database, not the
+release: the release is judged on the database of its own run from an empty build folder.
+
 Run time from floorplan to the swapped database was 2 hours 45 minutes (release 1.1: 3 hours 26 minutes from
 synthesis), most of the saving in detailed routing.

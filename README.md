@@ -125,6 +125,8 @@ standard-cell power recovered at their cause, is in progress:
   SS and hold +8.9 ps at FF, and every own check passes. Its `signoff run --record` ended SIGNOFF FAIL with 27
   checks passing and the goals check failing only on the two pending rows, which then left the list; its
   figures are in runs/signoff.csv.
+- `signoff run --release` on full-7's database ended SIGNOFF PASS trg: 29 passed (lock compared, both goals
+  and the record check passing), as a rehearsal.
 - Open: the release run (a clean `make signoff` from an empty build folder and `signoff run --release`), the
   views, model comparison, pin order and layout picture from the release database, and the README's release
   section and targets table from it. Until then the table below is release 1.1's.
