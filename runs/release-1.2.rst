@@ -44,3 +44,73 @@ swap                                                                 capacitance
 
 From the empty folder to the swap database took 3 hours 21 minutes, 25 minutes of it waiting for the route
 lock (release 1.1: 3 hours 26 minutes). Both routes ran beside sign-off runs of full-7.
+
+Release run
+-----------
+
+``signoff run signoff/trg.toml --release -j 3 --out build/signoff/release`` at 572cfea, on the release
+database (``eco_swap``), in 35 minutes beside the views of ``make signoff``::
+
+    SIGNOFF PASS trg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Lock compared the locked files (the limits with the two goals, and the bench) with the clone's copies and passed,
+with the pending list empty. Goals passed 4 of 4 items (placed_cells 58,924, at most 62,000; power_mw 84.331, at
+most 85; the die area and the throughput), and record passed 20 of 20 figures against runs/signoff.csv of run
+full-7. The five checks that read not applicable gave the reasons of release 1.1: frozen, "the configuration
+freezes nothing"; antenna, "the kit has no antenna rules"; rebuilt, "no [[rebuilt]] view is listed"; levels, "no
+macro is a hardened block with a gds and no netlist"; faults, "no [[fault]] is listed for this run".
+
+make signoff
+------------
+
+After the swap the command built the views (GDS, LEF, netlist, SDC of both modes, Liberty with the port arcs and
+early models, SPEF and the interface logic model at SS, TT and FF) and ran the own checks: four-state (all four
+divider states, synthesized and final netlists, 0 failed), SLVT share, clock pairs, scan flush (10 chains), clock
+tree (every domain within its targets in both modes at SS, TT and FF, clock pin slew at most 48.8 ps), divider
+demonstration (pass at SS and FF, and its bad input fails) and RTL lockstep. Its own sign-off run had not ended when
+this record was written; the model comparison, the pin order, the clock pair table and the layout picture from
+this database are not yet committed.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 22
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - placed cells
+     - 65,883
+     - 58,924
+   * - hold cells: SRAM inputs, parser inputs, scan hops, gate branches, other
+     - 5,239, 1,739, 636, 355, 261
+     - 34, 636 (planned), 462, 265, 132
+   * - shift-mode hold cells
+     - 111
+     - 56
+   * - power at the workload (sign-off)
+     - 85.94 mW
+     - 84.33 mW
+   * - clock network, hold cells, logic, registers (sign-off's power table, mW)
+     - 8.42, 0.90, 7.11, 8.87
+     - 7.31, 0.25, 7.24, 8.90
+   * - setup at SS, func and shift
+     - +5.7, +178.1 ps
+     - +21.4, +124.6 ps
+   * - hold at FF and SS
+     - +6.3, +32.7 ps
+     - +8.9, +32.9 ps
+   * - insertion and skew at SS (own check): clk_core, clk_half, clk_qtr
+     - 290.2/38.6, 385.3/32.2, 272.0/11.6 ps
+     - 303.4/48.3, 389.7/33.6, 280.5/13.3 ps
+   * - insertion and skew at FF: clk_core, clk_half, clk_qtr
+     - see runs/release-1.1.rst
+     - 211.1/37.9, 259.4/29.0, 184.9/10.7 ps
+   * - wire
+     - 661,971 um
+     - 652,191 um
+   * - empty folder to the swap database
+     - 3 h 26 min
+     - 3 h 21 min (25 min of it waiting for the route lock)
