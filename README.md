@@ -5,51 +5,46 @@ descriptor streams, hashes each 5-tuple with CRC-32C into one of 4,096 flow entr
 256x128 single-port banks, runs a read-modify-write of the flow's state through two lookup pipelines
 at one descriptor per clk_core cycle, advances the flow's trigger program, and sends fire records
 through a 64x64 two-clock queue to the capture controller. Configuration and counters ride the chip's
-register ring. The block is one flat level, `trg`, in ASAP7 at 1.0 GHz: about 55,000 cells plus nine
+register ring. The block is one flat level, `trg`, in ASAP7 at 1.0 GHz: about 59,000 cells plus nine
 SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture is drawn by `flow/layout_picture.py` from the signed-off database of release 1.1 (after
-its ECO and threshold-voltage swap): cell density coloured by unit, the eight banks in four mirrored
-pairs along the north edge and the fire queue RAM in the south-east, each with the edge of its pins
-marked in red and named in its label (banks 0, 2, 4 and 6 east, banks 1, 3, 5 and 7 and the fire queue
-west, from the pin shapes in the database), and the clock trunks.
+The picture is drawn by `flow/layout_picture.py` from the database of release 1.2 (after its ECO and
+threshold-voltage swap): cell density coloured by unit, the eight banks in four mirrored pairs along the north
+edge and the fire queue RAM in the south-east, each with the edge of its pins marked and named, and the clock
+trunks.
 
-**The block is signed off, as release 1.1** (runs/release-1.1.rst). In a clean clone beside the locked
-files, `make signoff RUN=release-1.1` built every stage from an empty build folder to the signed-off
-database (commit 2d67a7b; that command was stopped at its first views session once the release commit
-had landed). At the release commit c11a419 `make signoff` found every stage up to date, built the
-views, passed every own check and ended **SIGNOFF PASS trg: 29 passed**, and `signoff run signoff/trg.toml --release`
-on the same database ended **SIGNOFF PASS trg: 29 passed** (not applicable: frozen, antenna, rebuilt,
-levels, faults), with `signoff/pending` empty. Every stage's figure, and the md5 of the signed-off
-database, equal those of run full-6.
+**Release 1.2's database passes the release bars**: `signoff run signoff/trg.toml --release` ended SIGNOFF PASS
+trg: 29 passed, with the lock, both goals of the release (58,924 placed cells against 62,000, 84.33 mW against
+85.0) and the record check passing (runs/release-1.2.rst). It was built by `make signoff RUN=release-1.2` from an
+empty build folder, byte-equal to run full-7, and every own check passed. Still open for the release: the end of
+that command's own sign-off run, the model comparison from the release database, and CI at the release commit.
+Until they land, release 1.1 (c11a419) stays the released design.
 
 ## Targets and results
 
-Figures name the run record in `runs/` and the commit they were measured on. All come from release
-1.1 (RTL of 9c91635, flow of 2d67a7b, judged at c11a419), on its signed-off database (stage
-`eco_swap`), unless the row says otherwise.
+Figures come from release 1.2 (flow of 33d9684, judged at 572cfea) on its signed-off database (stage `eco_swap`),
+unless the row says otherwise; release 1.1's are in runs/release-1.1.rst.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| throughput | 1,000 descriptors per 1,000 clk_core cycles | 1,000 (workload run); 1,000 with every packet firing; storm run 0 lost par_clk edges, RTL and both netlists; 0 lost edges in 160 M cycles at depth 6 | release-1.1, c11a419; intake-depth |
-| size | about 50,000 cells (corrected to about 57,000 at depth 6) | 57,169 cells after synthesis, 9,868 scan flops; 65,883 placed | release-1.1, 2d67a7b |
-| outline | 1.6:1 at 56% starting utilization, die at most 34,210 um2 | core 231.174 x 144.450 um, die 233.334 x 146.610 um (34,209.1 um2); 59% placed, 63.0% routed | release-1.1, 2d67a7b |
-| setup, SS | met in both modes | func +5.7 ps, shift +178.1 ps | release-1.1, c11a419 |
-| hold, FF and SS | met in both modes | +6.3 ps at FF in both modes, +32.7 ps at SS | release-1.1, c11a419 |
-| slew, capacitance | 320 ps, Liberty capacitance | 0 pins over at SS, TT and FF in both modes (worst 308.0 ps at FF) | release-1.1, c11a419 |
-| DRC, LVS, routing | clean | 0 router markers, 661,971 um of wire; DRC and LVS pass | release-1.1, c11a419 |
-| insertion delay | 350 ps clk_core, 420 ps divided | routed, SS: clk_core 290.2 ps, clk_half 385.3 ps, clk_qtr 272.0 ps (own check) | release-1.1, c11a419 |
-| skew | 80 ps per domain | routed, SS: clk_core 38.6 ps, clk_half 32.2 ps, clk_qtr 11.6 ps, clk_ring 20.5 ps (own check) | release-1.1, c11a419 |
-| clock pin slew | 60 ps (sign-off's ASAP7 bar) | 41.6 ps at TT (sign-off) | release-1.1, c11a419 |
-| scan | every chain shifts | 10 chains flush (scan flush check) | release-1.1, c11a419 |
-| SLVT share | at most 25% of instances | 2.26% (1,486 of 65,883) | release-1.1, c11a419 |
-| IR drop, power | | 2.61% static drop (18.2 mV); 85.9 mW at the workload (an estimate, the macros' views are typical only) | release-1.1, c11a419 |
-| coverage | 90% of lines and branches | 99.5% of lines, 99.6% of branches | release-1.1, c11a419 |
-| mutants | sign-off's bars | 27 of 30 caught (90.0%), 20 of 20 in control; the three survivors are answered by the proofs update_history and counter_read and by the four-state check (review rows W-1, R7-7, R7-8) | release-1.1, c11a419 |
-| RTL against netlist | sign-off rtl | pass: 10,002 of 10,066 registers proved; the 64 L2 hash bits rest on 64 random runs of 20,000 cycles, 0 differences | release-1.1, c11a419 |
-| models against flat timing | no relation better by more than 5 ps (hold at FF, setup at SS) | interface logic model within 1.9 ps at every port relation of both modes; Liberty with early models within 4.1 ps for hold, setup better only at the reset pins (margins in the integration notes) | release-1.1, c11a419 |
+| throughput | 1,000 descriptors per 1,000 clk_core cycles | 1,000 (workload run); storm run 0 lost par_clk edges | release-1.2, 572cfea |
+| size | about 50,000 cells (corrected to about 57,000 at depth 6); placed cells at most 62,000 | 57,160 cells after synthesis; 58,924 placed (release 1.1: 65,883), 1,529 of them hold cells (8,230) | release-1.2, 33d9684 |
+| outline | 1.6:1 at 56% starting utilization, die at most 34,210 um2 | die 233.334 x 146.610 um (34,209.1 um2); 61.6% routed | release-1.2, 33d9684 |
+| setup, SS | met in both modes | func +21.4 ps, shift +124.6 ps | release-1.2, 572cfea |
+| hold, FF and SS | met in both modes | +8.9 ps at FF in both modes, +32.9 ps at SS | release-1.2, 572cfea |
+| slew, capacitance | 320 ps, Liberty capacitance | 0 pins over at SS, TT and FF in both modes (worst 310 ps at FF) | release-1.2, 572cfea |
+| DRC, LVS, routing | clean | 0 router markers, 652,191 um of wire; DRC and LVS pass | release-1.2, 572cfea |
+| insertion delay | 350 ps clk_core, 420 ps divided | routed, SS: clk_core 303.4 ps, clk_half 389.7 ps, clk_qtr 280.5 ps (own check) | release-1.2, 572cfea |
+| skew | 80 ps per domain | routed, SS: clk_core 48.3 ps, clk_half 33.6 ps, clk_qtr 13.3 ps (own check) | release-1.2, 572cfea |
+| clock pin slew | 60 ps (sign-off's ASAP7 bar) | 44.0 ps at TT | release-1.2, 572cfea |
+| scan | every chain shifts | 10 chains flush (scan flush check) | release-1.2, 572cfea |
+| SLVT share | at most 25% of instances | 0.90% (528 of 58,924) | release-1.2, 572cfea |
+| IR drop, power | 3% per rail; at most 85.0 mW at the workload | 2.60% static drop (18.2 mV); 84.33 mW at the workload (release 1.1: 85.94; an estimate, the macros' views are typical only) | release-1.2, 572cfea |
+| coverage, mutants | 90% of lines and branches; sign-off's bars | 99.5% of lines, 99.6% of branches; 27 of 30 mutants caught, 20 of 20 in control | release-1.2, 572cfea |
+| RTL against netlist | sign-off rtl | pass: 10,002 of 10,066 registers proved, the 64 L2 hash bits over 20,000 random cycles | release-1.2, 572cfea |
+| models against flat timing | no relation better by more than 5 ps | not yet run on the release 1.2 database (release 1.1: interface logic model within 1.9 ps) | release-1.1, c11a419 |
 
 ## Layout of the repository
 
@@ -96,11 +91,11 @@ and the threshold-voltage swap, `eco_swap`) and its views, and judges that datab
 checks and the sign-off command. `LAYOUT=final` (the routed database before its ECO) and `LAYOUT=eco`
 (before the swap) judge an earlier database, for diagnosis only; neither signs off. `BUILD_DIR=` and `-D build=` name
 another build folder, and `RUN=` names the run in the generated documents. Detailed routing takes
-about 29 GB and 1 hour 20 to 1 hour 45 minutes at 12 threads, and waits on a machine-wide lock
-(`DROUTE_LOCK`); the ECO routes the block again from its guides in 1 hour 10 minutes. From an empty
-build folder to the signed-off database took 3 hours 26 minutes at 12 threads (release-1.1), the views
-with their Liberty arcs and the interface logic model about 30 minutes, and the own checks and sign-off
-about 45 minutes more.
+about 28 GB and 1 hour to 1 hour 10 minutes at 12 threads, and waits on a machine-wide lock
+(`DROUTE_LOCK`); the ECO routes the block again from its guides in about 1 hour 5 minutes. From an empty
+build folder to the signed-off database took 3 hours 21 minutes at 12 threads (release-1.2, 25 minutes of it
+waiting for the lock), the views with their Liberty arcs and the interface logic model about 45 minutes, and the
+own checks and sign-off about an hour more.
 
 Test command, which CI runs: `bash .ci/run`. It calls `make ci`: sign-off's lock, design, bench,
 coverage and mutant checks, the proofs, the flow through global placement with its constraint and
@@ -113,25 +108,11 @@ on clean clones of c98f4ee and f7fcbc1 with the clock latency plan (5 passed, 18
 
 ## Status
 
-Release 1.1 (commit c11a419) is the signed-off design. Release 1.2, the same block with its hold padding and
-standard-cell power recovered at their cause, is in progress:
-
-- The breakdown of release 1.1 (runs/recovery-breakdown.rst) put 64% of its 8,230 hold cells on the SRAM inputs
-  and 21% on the parser inputs. The clock latency plan (plan, section Clock latency plan; review rows R8) clocks
-  each SRAM 45 ps ahead of its input registers, puts two delay cells ahead of each parser input's fan-out and
-  takes LVT buffers for the clock leaves (trials in runs/recovery-trials.rst).
-- Run full-7, the first full run of that flow (runs/full-7.rst), places 58,924 cells with 1,529 hold cells and
-  draws 84.33 mW at the workload, so both goals of the job (62,000 cells, 85.0 mW) are met; setup is +21.4 ps at
-  SS and hold +8.9 ps at FF, and every own check passes. Its `signoff run --record` ended SIGNOFF FAIL with 27
-  checks passing and the goals check failing only on the two pending rows, which then left the list; its
-  figures are in runs/signoff.csv.
-- `signoff run --release` on full-7's database ended SIGNOFF PASS trg: 29 passed (lock compared, both goals
-  and the record check passing), as a rehearsal.
-- Open: the release run (a clean `make signoff` from an empty build folder and `signoff run --release`), the
-  views, model comparison, pin order and layout picture from the release database, and the README's release
-  section and targets table from it. Until then the table below is release 1.1's.
-
-The full list of what is closed and open is in doc/status.rst.
+Release 1.2 recovered release 1.1's hold padding and standard-cell power at their cause: the breakdown
+(runs/recovery-breakdown.rst) found 64% of the 8,230 hold cells on the SRAM inputs and 21% on the parser inputs,
+and the clock latency plan (plan, section Clock latency plan; review rows R8) clocks each SRAM ahead of its input
+registers, puts delay cells ahead of each parser input's fan-out and takes LVT clock leaves (runs/recovery-trials.rst,
+runs/full-7.rst). Open items, and the closed ones, are listed in doc/status.rst.
 
 ## Release 1.0
 
@@ -149,3 +130,11 @@ at c11a419 `make signoff` (every stage up to date; views, interface logic model,
 and `signoff run signoff/trg.toml --release`, which ended **SIGNOFF PASS trg: 29 passed** (not
 applicable: frozen, antenna, rebuilt, levels, faults). **Release 1.1 is signed off.** Its views are
 built by `make views` from its database; none of them is committed. Record: runs/release-1.1.rst.
+
+## Release 1.2
+
+Release 1.2 is `make signoff RUN=release-1.2` from an empty build folder in a clean clone beside the locked files
+(stages built at 33d9684, 3 hours 21 minutes to the swap database, byte-equal to run full-7), and `signoff run
+signoff/trg.toml --release` at 572cfea on that database, which ended **SIGNOFF PASS trg: 29 passed** (not
+applicable: frozen, antenna, rebuilt, levels, faults). The command's own checks all passed; its own sign-off run,
+the model comparison and CI at the release commit are still open (runs/release-1.2.rst).
