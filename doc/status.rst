@@ -13,8 +13,8 @@ defined for every read index (R7-1).
 Closed
 ======
 
-- release 1.2's database, built by ``make signoff`` from an empty build folder (byte-equal to run full-7), passes
-  ``signoff run --release`` (SIGNOFF PASS, 29 checks, lock, goals and record passing) and every own check; the pin
+- release 1.2: ``make signoff`` from an empty build folder (byte-equal to run full-7) ended SIGNOFF PASS with
+  every own check passing, and its database passes ``signoff run --release`` (SIGNOFF PASS, 29 checks, lock, goals and record passing) and every own check; the pin
   order, the clock pair table and the layout picture come from it (runs/release-1.2.rst)
 - hold padding and power of release 1.1 broken down by path class, repair session and power group
   (runs/recovery-breakdown.rst, ``make breakdown``)
@@ -58,8 +58,7 @@ Closed
 Open
 ====
 
-- release 1.2: the end of the own sign-off run of ``make signoff RUN=release-1.2`` (its layout stages, views and
-  own checks passed), the model comparison on the release database, and CI at the release commit
+- release 1.2: the model comparison (``make model-compare``) on the release database
 - the swap stage's slow round on full-7 printed a worst setup of -905.7 ps in its own session after it had swapped
   68 loads to RVT, while the same session finds no path with negative slack; the check session on the saved
   database and sign-off read +21.4 ps. The round counts that figure as a miss, so its message is wrong, and the

@@ -67,9 +67,14 @@ After the swap the command built the views (GDS, LEF, netlist, SDC of both modes
 early models, SPEF and the interface logic model at SS, TT and FF) and ran the own checks: four-state (all four
 divider states, synthesized and final netlists, 0 failed), SLVT share, clock pairs, scan flush (10 chains), clock
 tree (every domain within its targets in both modes at SS, TT and FF, clock pin slew at most 48.8 ps), divider
-demonstration (pass at SS and FF, and its bad input fails) and RTL lockstep. Its own sign-off run had not ended when
-this record was written; the model comparison, the pin order, the clock pair table and the layout picture from
-this database are not yet committed.
+demonstration (pass at SS and FF, and its bad input fails) and RTL lockstep (3 seeds, 3,000,000 cycles, pass). Its
+own sign-off run in ``build/signoff/trg`` ended::
+
+    SIGNOFF PASS trg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the target exited 0, 4 hours 23 minutes after it started (07:13 to 11:36 UTC). The pin order, the clock pair
+table (written by the own check, run release-1.2) and the layout picture in doc/ come from this database; the model
+comparison has not run on it.
 
 Before and after
 ----------------

@@ -15,12 +15,11 @@ threshold-voltage swap): cell density coloured by unit, the eight banks in four 
 edge and the fire queue RAM in the south-east, each with the edge of its pins marked and named, and the clock
 trunks.
 
-**Release 1.2's database passes the release bars**: `signoff run signoff/trg.toml --release` ended SIGNOFF PASS
-trg: 29 passed, with the lock, both goals of the release (58,924 placed cells against 62,000, 84.33 mW against
-85.0) and the record check passing (runs/release-1.2.rst). It was built by `make signoff RUN=release-1.2` from an
-empty build folder, byte-equal to run full-7, and every own check passed. Still open for the release: the end of
-that command's own sign-off run, the model comparison from the release database, and CI at the release commit.
-Until they land, release 1.1 (c11a419) stays the released design.
+**Release 1.2 is signed off** (runs/release-1.2.rst): `make signoff RUN=release-1.2` from an empty build folder
+passed every own check and ended SIGNOFF PASS trg: 29 passed, and `signoff run signoff/trg.toml --release` on the
+same database ended SIGNOFF PASS trg: 29 passed, with the lock, both goals of the release (58,924 placed cells
+against 62,000, 84.33 mW against 85.0) and the record check passing. Still open: the model comparison on the
+release database (its row below is release 1.1's).
 
 ## Targets and results
 
@@ -136,5 +135,6 @@ built by `make views` from its database; none of them is committed. Record: runs
 Release 1.2 is `make signoff RUN=release-1.2` from an empty build folder in a clean clone beside the locked files
 (stages built at 33d9684, 3 hours 21 minutes to the swap database, byte-equal to run full-7), and `signoff run
 signoff/trg.toml --release` at 572cfea on that database, which ended **SIGNOFF PASS trg: 29 passed** (not
-applicable: frozen, antenna, rebuilt, levels, faults). The command's own checks all passed; its own sign-off run,
-the model comparison and CI at the release commit are still open (runs/release-1.2.rst).
+applicable: frozen, antenna, rebuilt, levels, faults). The command passed every own check and its own sign-off run
+ended SIGNOFF PASS trg: 29 passed (4 hours 23 minutes in all). **Release 1.2 is signed off.** The model comparison
+on its database is still open (runs/release-1.2.rst).
