@@ -339,22 +339,22 @@ Worst slack in ps in functional mode at SS:
 ----------------------  --------  -----------------------------------------------  -----------------------------------------------
 ports                   clock     flat    Liberty  difference  ILM     difference  flat    Liberty  difference  ILM     difference
 ======================  ========  ======  =======  ==========  ======  ==========  ======  =======  ==========  ======  ==========
-par0_valid (in)         par_clk   1661.6  661.4    -1000.2     1662.4  +0.8        94.1    95.0     +0.9        93.3    -0.8
-par0_desc[*] (in)       par_clk   1640.2  640.0    -1000.2     1641.1  +0.9        92.0    93.0     +1.0        91.3    -0.7
-par0_ready (out)        par_clk   1757.2  712.9    -1044.3     1756.4  -0.8        147.8   148.1    +0.3        148.6   +0.8
-par1_valid (in)         par_clk   1652.5  652.3    -1000.2     1653.3  +0.8        101.1   102.3    +1.2        100.3   -0.8
-par1_desc[*] (in)       par_clk   1671.7  671.9    -999.8      1672.6  +0.9        102.9   104.1    +1.2        102.1   -0.8
-par1_ready (out)        par_clk   1752.1  702.1    -1050.0     1751.3  -0.8        149.7   153.8    +4.1        150.6   +0.9
-cap_ready (in)          cap_clk   3550.7  549.8    -3000.9     3552.6  +1.9        101.1   102.7    +1.6        99.4    -1.7
-cap_valid (out)         cap_clk   3785.2  748.1    -3037.1     3783.5  -1.7        143.0   143.7    +0.7        144.9   +1.9
-cap_data[*] (out)       cap_clk   3718.2  680.4    -3037.8     3716.5  -1.7        106.7   107.9    +1.2        108.5   +1.8
-ring_in_valid (in)      clk_ring  9481.9  9482.1   +0.2        9481.9  +0.0        -87.5   -86.7    +0.8        -87.5   +0.0
-ring_in_data[*] (in)    clk_ring  9527.2  9527.4   +0.2        9527.2  +0.0        -106.0  -105.2   +0.8        -106.0  +0.0
-ring_out_valid (out)    clk_ring  9643.3  9635.0   -8.3        9643.3  +0.0        301.0   302.7    +1.7        301.0   +0.0
-ring_out_data[*] (out)  clk_ring  9622.9  9615.5   -7.4        9622.9  +0.0        301.2   302.1    +0.9        301.2   +0.0
-rst_core_n (in)         clk_core  960.9   1222.2   +261.3      960.9   +0.0        -       -        -           -       -
-rst_ring_n (in)         clk_ring  9928.0  10119.8  +191.8      9928.0  +0.0        -       -        -           -       -
-scan_out[*] (out)       clk_core  209.0   209.2    +0.2        209.0   +0.0        449.6   451.8    +2.2        449.6   +0.0
+par0_valid (in)         par_clk   1474.4  474.2    -1000.2     1475.3  +0.9        235.9   236.9    +1.0        235.1   -0.8
+par0_desc[*] (in)       par_clk   1593.1  593.0    -1000.1     1594.0  +0.9        112.3   113.4    +1.1        111.5   -0.8
+par0_ready (out)        par_clk   1776.1  728.7    -1047.4     1775.4  -0.7        126.4   127.1    +0.7        127.2   +0.8
+par1_valid (in)         par_clk   1470.4  470.2    -1000.2     1471.3  +0.9        240.3   241.4    +1.1        239.5   -0.8
+par1_desc[*] (in)       par_clk   1614.1  614.1    -1000.0     1615.0  +0.9        91.7    92.8     +1.1        91.0    -0.7
+par1_ready (out)        par_clk   1772.2  721.7    -1050.5     1771.4  -0.8        126.6   129.4    +2.8        127.5   +0.9
+cap_ready (in)          cap_clk   3575.5  574.5    -3001.0     3577.4  +1.9        80.0    81.8     +1.8        78.3    -1.7
+cap_valid (out)         cap_clk   3787.4  750.1    -3037.3     3785.7  -1.7        138.4   138.9    +0.5        140.3   +1.9
+cap_data[*] (out)       cap_clk   3711.0  672.6    -3038.4     3709.3  -1.7        108.5   110.4    +1.9        110.4   +1.9
+ring_in_valid (in)      clk_ring  9460.8  9461.0   +0.2        9460.8  +0.0        -61.4   -60.3    +1.1        -61.4   +0.0
+ring_in_data[*] (in)    clk_ring  9468.4  9468.7   +0.3        9468.4  +0.0        -109.3  -108.7   +0.6        -109.3  +0.0
+ring_out_valid (out)    clk_ring  9581.5  9576.1   -5.4        9581.5  +0.0        340.7   342.0    +1.3        340.7   +0.0
+ring_out_data[*] (out)  clk_ring  9560.2  9555.7   -4.5        9560.2  +0.0        327.1   327.8    +0.7        327.1   +0.0
+rst_core_n (in)         clk_core  961.3   1232.5   +271.2      961.3   +0.0        -       -        -           -       -
+rst_ring_n (in)         clk_ring  9929.2  10122.1  +192.9      9929.2  +0.0        -       -        -           -       -
+scan_out[*] (out)       clk_core  189.8   190.0    +0.2        189.8   +0.0        467.1   469.3    +2.2        467.1   +0.0
 ======================  ========  ======  =======  ==========  ======  ==========  ======  =======  ==========  ======  ==========
 
 Worst slack in ps in functional mode at FF:
@@ -364,22 +364,22 @@ Worst slack in ps in functional mode at FF:
 ----------------------  --------  -----------------------------------------------  ---------------------------------------------
 ports                   clock     flat    Liberty  difference  ILM     difference  flat   Liberty  difference  ILM    difference
 ======================  ========  ======  =======  ==========  ======  ==========  =====  =======  ==========  =====  ==========
-par0_valid (in)         par_clk   1815.5  815.4    -1000.1     1816.3  +0.8        27.2   27.5     +0.3        26.4   -0.8
-par0_desc[*] (in)       par_clk   1820.3  820.3    -1000.0     1821.2  +0.9        26.4   27.0     +0.6        25.6   -0.8
-par0_ready (out)        par_clk   1856.0  829.4    -1026.6     1855.2  -0.8        89.8   90.1     +0.3        90.7   +0.9
-par1_valid (in)         par_clk   1814.8  814.7    -1000.1     1815.6  +0.8        31.9   32.3     +0.4        31.1   -0.8
-par1_desc[*] (in)       par_clk   1840.7  840.6    -1000.1     1841.5  +0.8        26.9   27.3     +0.4        26.1   -0.8
-par1_ready (out)        par_clk   1852.4  823.4    -1029.0     1851.6  -0.8        92.6   95.2     +2.6        93.5   +0.9
-cap_ready (in)          cap_clk   3760.6  760.1    -3000.5     3762.4  +1.8        35.6   36.2     +0.6        33.9   -1.7
-cap_valid (out)         cap_clk   3877.1  855.4    -3021.7     3875.4  -1.7        81.1   81.5     +0.4        83.0   +1.9
-cap_data[*] (out)       cap_clk   3841.9  819.5    -3022.4     3840.2  -1.7        63.0   63.7     +0.7        64.9   +1.9
-ring_in_valid (in)      clk_ring  9717.8  9717.9   +0.1        9717.8  +0.0        -74.7  -74.3    +0.4        -74.7  +0.0
-ring_in_data[*] (in)    clk_ring  9743.9  9743.9   +0.0        9743.9  +0.0        -85.7  -85.3    +0.4        -85.7  +0.0
-ring_out_valid (out)    clk_ring  9791.3  9789.4   -1.9        9791.3  +0.0        181.3  182.1    +0.8        181.3  +0.0
-ring_out_data[*] (out)  clk_ring  9779.7  9778.2   -1.5        9779.7  +0.0        181.3  181.7    +0.4        181.3  +0.0
-rst_core_n (in)         clk_core  981.4   1161.5   +180.1      981.4   +0.0        -      -        -           -      -
-rst_ring_n (in)         clk_ring  9965.1  10094.3  +129.2      9965.1  +0.0        -      -        -           -      -
-scan_out[*] (out)       clk_core  511.3   511.2    -0.1        511.3   +0.0        283.1  284.2    +1.1        283.1  +0.0
+par0_valid (in)         par_clk   1712.7  712.6    -1000.1     1713.5  +0.8        107.1  107.4    +0.3        106.3  -0.8
+par0_desc[*] (in)       par_clk   1795.6  795.5    -1000.1     1796.5  +0.9        38.2   38.8     +0.6        37.5   -0.7
+par0_ready (out)        par_clk   1869.2  840.8    -1028.4     1868.4  -0.8        75.3   75.8     +0.5        76.2   +0.9
+par1_valid (in)         par_clk   1715.3  715.1    -1000.2     1716.1  +0.8        107.3  107.6    +0.3        106.5  -0.8
+par1_desc[*] (in)       par_clk   1803.7  803.5    -1000.2     1804.6  +0.9        24.7   25.2     +0.5        23.9   -0.8
+par1_ready (out)        par_clk   1866.5  836.8    -1029.7     1865.7  -0.8        76.7   78.4     +1.7        77.6   +0.9
+cap_ready (in)          cap_clk   3749.6  749.0    -3000.6     3751.5  +1.9        29.0   29.8     +0.8        27.3   -1.7
+cap_valid (out)         cap_clk   3877.7  855.9    -3021.8     3876.1  -1.6        79.3   79.6     +0.3        81.1   +1.8
+cap_data[*] (out)       cap_clk   3835.1  812.4    -3022.7     3833.4  -1.7        64.2   65.3     +1.1        66.0   +1.8
+ring_in_valid (in)      clk_ring  9704.2  9704.2   +0.0        9704.2  +0.0        -59.4  -58.9    +0.5        -59.4  +0.0
+ring_in_data[*] (in)    clk_ring  9714.5  9714.5   +0.0        9714.5  +0.0        -83.8  -83.5    +0.3        -83.8  +0.0
+ring_out_valid (out)    clk_ring  9762.3  9761.7   -0.6        9762.3  +0.0        201.6  202.2    +0.6        201.6  +0.0
+ring_out_data[*] (out)  clk_ring  9748.0  9748.0   +0.0        9748.0  +0.0        196.6  196.9    +0.3        196.6  +0.0
+rst_core_n (in)         clk_core  981.5   1168.1   +186.6      981.5   +0.0        -      -        -           -      -
+rst_ring_n (in)         clk_ring  9965.1  10093.0  +127.9      9965.1  +0.0        -      -        -           -      -
+scan_out[*] (out)       clk_core  499.7   499.5    -0.2        499.7   +0.0        288.5  289.5    +1.0        288.5  +0.0
 ======================  ========  ======  =======  ==========  ======  ==========  =====  =======  ==========  =====  ==========
 
 Worst slack in ps in shift mode at SS:
@@ -389,24 +389,24 @@ Worst slack in ps in shift mode at SS:
 ----------------------  --------  -------------------------------------------------  -----------------------------------------------
 ports                   clock     flat     Liberty  difference  ILM      difference  flat    Liberty  difference  ILM     difference
 ======================  ========  =======  =======  ==========  =======  ==========  ======  =======  ==========  ======  ==========
-par0_valid (in)         scan_clk  9944.3   -        -           9944.3   +0.0        -165.3  -        -           -165.3  +0.0
+par0_valid (in)         scan_clk  9779.6   -        -           9779.6   +0.0        -43.6   -        -           -43.6   +0.0
 par0_desc[*] (in)       scan_clk  -        -        -           -        -           -       -        -           -       -
 par0_ready (out)        scan_clk  -        -        -           -        -           -       -        -           -       -
-par1_valid (in)         scan_clk  9935.2   -        -           9935.2   +0.0        -158.3  -        -           -158.3  +0.0
+par1_valid (in)         scan_clk  9775.6   -        -           9775.6   +0.0        -39.2   -        -           -39.2   +0.0
 par1_desc[*] (in)       scan_clk  -        -        -           -        -           -       -        -           -       -
 par1_ready (out)        scan_clk  -        -        -           -        -           -       -        -           -       -
-cap_ready (in)          scan_clk  9748.8   -        -           9748.8   +0.0        -82.7   -        -           -82.7   +0.0
+cap_ready (in)          scan_clk  9779.3   -        -           9779.3   +0.0        -109.0  -        -           -109.0  +0.0
 cap_valid (out)         scan_clk  -        -        -           -        -           -       -        -           -       -
 cap_data[*] (out)       scan_clk  -        -        -           -        -           -       -        -           -       -
-ring_in_valid (in)      scan_clk  9500.2   -        -           9500.2   +0.0        -109.6  -        -           -109.6  +0.0
-ring_in_data[*] (in)    scan_clk  9545.4   -        -           9545.4   +0.0        -128.1  -        -           -128.1  +0.0
-ring_out_valid (out)    scan_clk  9621.1   -        -           9621.1   +0.0        319.3   -        -           319.3   +0.0
-ring_out_data[*] (out)  scan_clk  9600.8   -        -           9600.8   +0.0        319.4   -        -           319.4   +0.0
-rst_core_n (in)         scan_clk  9960.9   -        -           9960.9   +0.0        -       -        -           -       -
-rst_ring_n (in)         scan_clk  9928.0   -        -           9928.0   +0.0        -       -        -           -       -
-scan_in[*] (in)         scan_clk  10058.0  -        -           10058.0  +0.0        -191.3  -        -           -191.3  +0.0
-scan_out[*] (out)       scan_clk  9370.7   -        -           9370.7   +0.0        446.5   -        -           446.5   +0.0
-scan_en (in)            scan_clk  8506.9   -        -           8506.9   +0.0        -280.1  -        -           -280.1  +0.0
+ring_in_valid (in)      scan_clk  9478.8   -        -           9478.8   +0.0        -83.3   -        -           -83.3   +0.0
+ring_in_data[*] (in)    scan_clk  9486.4   -        -           9486.4   +0.0        -131.3  -        -           -131.3  +0.0
+ring_out_valid (out)    scan_clk  9559.6   -        -           9559.6   +0.0        358.8   -        -           358.8   +0.0
+ring_out_data[*] (out)  scan_clk  9538.2   -        -           9538.2   +0.0        345.2   -        -           345.2   +0.0
+rst_core_n (in)         scan_clk  9961.3   -        -           9961.3   +0.0        -       -        -           -       -
+rst_ring_n (in)         scan_clk  9929.2   -        -           9929.2   +0.0        -       -        -           -       -
+scan_in[*] (in)         scan_clk  10047.5  -        -           10047.5  +0.0        -183.8  -        -           -183.8  +0.0
+scan_out[*] (out)       scan_clk  9351.8   -        -           9351.8   +0.0        461.6   -        -           461.6   +0.0
+scan_en (in)            scan_clk  8524.9   -        -           8524.9   +0.0        -282.8  -        -           -282.8  +0.0
 ======================  ========  =======  =======  ==========  =======  ==========  ======  =======  ==========  ======  ==========
 
 Worst slack in ps in shift mode at FF:
@@ -416,35 +416,36 @@ Worst slack in ps in shift mode at FF:
 ----------------------  --------  -------------------------------------------------  -----------------------------------------------
 ports                   clock     flat     Liberty  difference  ILM      difference  flat    Liberty  difference  ILM     difference
 ======================  ========  =======  =======  ==========  =======  ==========  ======  =======  ==========  ======  ==========
-par0_valid (in)         scan_clk  9994.3   -        -           9994.3   +0.0        -136.7  -        -           -136.7  +0.0
+par0_valid (in)         scan_clk  9905.8   -        -           9905.8   +0.0        -69.6   -        -           -69.6   +0.0
 par0_desc[*] (in)       scan_clk  -        -        -           -        -           -       -        -           -       -
 par0_ready (out)        scan_clk  -        -        -           -        -           -       -        -           -       -
-par1_valid (in)         scan_clk  9993.6   -        -           9993.6   +0.0        -132.1  -        -           -132.1  +0.0
+par1_valid (in)         scan_clk  9908.4   -        -           9908.4   +0.0        -69.4   -        -           -69.4   +0.0
 par1_desc[*] (in)       scan_clk  -        -        -           -        -           -       -        -           -       -
 par1_ready (out)        scan_clk  -        -        -           -        -           -       -        -           -       -
-cap_ready (in)          scan_clk  9885.1   -        -           9885.1   +0.0        -79.6   -        -           -79.6   +0.0
+cap_ready (in)          scan_clk  9877.4   -        -           9877.4   +0.0        -89.1   -        -           -89.1   +0.0
 cap_valid (out)         scan_clk  -        -        -           -        -           -       -        -           -       -
 cap_data[*] (out)       scan_clk  -        -        -           -        -           -       -        -           -       -
-ring_in_valid (in)      scan_clk  9729.0   -        -           9729.0   +0.0        -88.0   -        -           -88.0   +0.0
-ring_in_data[*] (in)    scan_clk  9755.1   -        -           9755.1   +0.0        -99.0   -        -           -99.0   +0.0
-ring_out_valid (out)    scan_clk  9778.0   -        -           9778.0   +0.0        192.5   -        -           192.5   +0.0
-ring_out_data[*] (out)  scan_clk  9766.3   -        -           9766.3   +0.0        192.5   -        -           192.5   +0.0
-rst_core_n (in)         scan_clk  9981.4   -        -           9981.4   +0.0        -       -        -           -       -
+ring_in_valid (in)      scan_clk  9715.3   -        -           9715.3   +0.0        -72.6   -        -           -72.6   +0.0
+ring_in_data[*] (in)    scan_clk  9725.6   -        -           9725.6   +0.0        -97.0   -        -           -97.0   +0.0
+ring_out_valid (out)    scan_clk  9749.0   -        -           9749.0   +0.0        212.7   -        -           212.7   +0.0
+ring_out_data[*] (out)  scan_clk  9734.8   -        -           9734.8   +0.0        207.7   -        -           207.7   +0.0
+rst_core_n (in)         scan_clk  9981.5   -        -           9981.5   +0.0        -       -        -           -       -
 rst_ring_n (in)         scan_clk  9965.1   -        -           9965.1   +0.0        -       -        -           -       -
-scan_in[*] (in)         scan_clk  10049.8  -        -           10049.8  +0.0        -142.1  -        -           -142.1  +0.0
-scan_out[*] (out)       scan_clk  9602.2   -        -           9602.2   +0.0        280.5   -        -           280.5   +0.0
-scan_en (in)            scan_clk  8967.7   -        -           8967.7   +0.0        -196.0  -        -           -196.0  +0.0
+scan_in[*] (in)         scan_clk  10048.5  -        -           10048.5  +0.0        -143.8  -        -           -143.8  +0.0
+scan_out[*] (out)       scan_clk  9589.2   -        -           9589.2   +0.0        277.7   -        -           277.7   +0.0
+scan_en (in)            scan_clk  8983.6   -        -           8983.6   +0.0        -197.4  -        -           -197.4  +0.0
 ======================  ========  =======  =======  ==========  =======  ==========  ======  =======  ==========  ======  ==========
 
-Inside the block, test_mode reaches the clock mux selects 36.3 ps (SS) and 20.4 ps (FF) after its pin, at the
-latest, and 6.5 ps (FF) at the earliest.
+Inside the block, test_mode reaches the clock mux selects 36.1 ps (SS) and 20.1 ps (FF) after its pin, at the
+latest, and 6.4 ps (FF) at the earliest.
 
-The tables are generated by ``flow/model_compare.py`` (``make model-compare``) from run release-1.1 (commit
-c11a419).
+The tables are generated by ``flow/model_compare.py`` (``make model-compare``) from run release-1.2 (commit
+33d9684).
 
 .. Liberty against flat timing: generated up to here
 
-What the tables show:
+What the tables showed on release 1.1 (the release 1.2 tables above were generated and passed the comparison's
+5 ps bound, and the points below have not yet been read again against them):
 
 - The ILM agrees with flat timing at every relation of both modes within 1.9 ps, and exactly outside the par and
   cap ports. A top can time every port on it, shift mode included.

@@ -58,7 +58,8 @@ Closed
 Open
 ====
 
-- release 1.2: the model comparison (``make model-compare``) on the release database
+- release 1.2: ``make model-compare`` ran on the release database and passed its bound; the integration notes'
+  reading of the tables is still release 1.1's
 - the swap stage's slow round on full-7 printed a worst setup of -905.7 ps in its own session after it had swapped
   68 loads to RVT, while the same session finds no path with negative slack; the check session on the saved
   database and sign-off read +21.4 ps. The round counts that figure as a miss, so its message is wrong, and the

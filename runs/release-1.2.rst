@@ -73,8 +73,10 @@ own sign-off run in ``build/signoff/trg`` ended::
     SIGNOFF PASS trg: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 and the target exited 0, 4 hours 23 minutes after it started (07:13 to 11:36 UTC). The pin order, the clock pair
-table (written by the own check, run release-1.2) and the layout picture in doc/ come from this database; the model
-comparison has not run on it.
+table (written by the own check, run release-1.2) and the layout picture in doc/ come from this database, and
+``make model-compare RUN=release-1.2`` at 7977024 regenerated the comparison tables of the integration notes from
+it (exit 0, 3 minutes); their reading in the notes is still release 1.1's. CI passed on a clean clone of 9361579
+(5 passed, 0 failed, 23 minutes at 3 threads).
 
 Before and after
 ----------------

@@ -18,8 +18,8 @@ trunks.
 **Release 1.2 is signed off** (runs/release-1.2.rst): `make signoff RUN=release-1.2` from an empty build folder
 passed every own check and ended SIGNOFF PASS trg: 29 passed, and `signoff run signoff/trg.toml --release` on the
 same database ended SIGNOFF PASS trg: 29 passed, with the lock, both goals of the release (58,924 placed cells
-against 62,000, 84.33 mW against 85.0) and the record check passing. Still open: the model comparison on the
-release database (its row below is release 1.1's).
+against 62,000, 84.33 mW against 85.0) and the record check passing. CI passed on a clean clone of 9361579 (5
+passed, 23 minutes). Still open: reading the regenerated model comparison (integration notes) against release 1.1's.
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ unless the row says otherwise; release 1.1's are in runs/release-1.1.rst.
 | IR drop, power | 3% per rail; at most 85.0 mW at the workload | 2.60% static drop (18.2 mV); 84.33 mW at the workload (release 1.1: 85.94; an estimate, the macros' views are typical only) | release-1.2, 572cfea |
 | coverage, mutants | 90% of lines and branches; sign-off's bars | 99.5% of lines, 99.6% of branches; 27 of 30 mutants caught, 20 of 20 in control | release-1.2, 572cfea |
 | RTL against netlist | sign-off rtl | pass: 10,002 of 10,066 registers proved, the 64 L2 hash bits over 20,000 random cycles | release-1.2, 572cfea |
-| models against flat timing | no relation better by more than 5 ps | not yet run on the release 1.2 database (release 1.1: interface logic model within 1.9 ps) | release-1.1, c11a419 |
+| models against flat timing | no relation better by more than 5 ps | `make model-compare` passed on the release 1.2 database (tables in the integration notes); the notes' reading of them is still release 1.1's (interface logic model within 1.9 ps) | release-1.2, 33d9684 |
 
 ## Layout of the repository
 
@@ -101,7 +101,7 @@ coverage and mutant checks, the proofs, the flow through global placement with i
 floorplan checks, the four-state check on the synthesized netlist and the early sign-off run on the
 placed database. It passed on clean clones of the release commit c11a419 and of 54300ef, which adds the
 release record and documents ("5 passed, 0 failed" each, 19 and 20 minutes at 3 threads with an empty HOME), and
-on clean clones of c98f4ee and f7fcbc1 with the clock latency plan (5 passed, 18 and 20 minutes).
+on clean clones of c98f4ee, f7fcbc1 and 9361579 with the clock latency plan (5 passed, 18 to 23 minutes).
 
 `build/` is meant to be a link to a folder under `/var/cache`; a clean checkout makes a plain folder.
 
@@ -136,5 +136,5 @@ Release 1.2 is `make signoff RUN=release-1.2` from an empty build folder in a cl
 (stages built at 33d9684, 3 hours 21 minutes to the swap database, byte-equal to run full-7), and `signoff run
 signoff/trg.toml --release` at 572cfea on that database, which ended **SIGNOFF PASS trg: 29 passed** (not
 applicable: frozen, antenna, rebuilt, levels, faults). The command passed every own check and its own sign-off run
-ended SIGNOFF PASS trg: 29 passed (4 hours 23 minutes in all). **Release 1.2 is signed off.** The model comparison
-on its database is still open (runs/release-1.2.rst).
+ended SIGNOFF PASS trg: 29 passed (4 hours 23 minutes in all). **Release 1.2 is signed off.** `make model-compare`
+ran on its database and passed; the notes' reading of its tables is still release 1.1's (runs/release-1.2.rst).
