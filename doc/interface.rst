@@ -325,16 +325,22 @@ a SWEEP_INTERVAL above 262,000 reads 262,000.
    * - 0x47
      - ID
      - RO
-     - 0x54524731
-     - "TRG1"
+     - 0x54524732
+     - "TRG2": the block that has COUNTER_CTRL. Release 1.2 and earlier read 0x54524731 ("TRG1")
+   * - 0x48
+     - COUNTER_CTRL
+     - RW
+     - 0
+     - [0] clear-on-read (see Counters)
    * - 0x80 to 0x95
      - COUNTER[i]
      - RO
      - 0
      - address 0x80 + 2i + h, see Counters
 
-Addresses 0x48 to 0x7F and 0x96 to 0xFF answer error on read and on write. A write to STATUS, ID or a counter
-(0x46, 0x47, 0x80 to 0x95) answers error and changes nothing. STATUS[0] cannot be read as 1, because the node
+Addresses 0x49 to 0x7F and 0x96 to 0xFF answer error on read and on write. A write to STATUS, ID or a counter
+(0x46, 0x47, 0x80 to 0x95) answers error and changes nothing. A write to COUNTER_CTRL is always done and answers ok:
+it is not a program register, so the program change rules do not apply to it. STATUS[0] cannot be read as 1, because the node
 answers not ready during the clear.
 
 .. list-table:: Stage word (48 bits)
@@ -388,10 +394,38 @@ The intended order is to disable, wait for draining to clear, write the stages a
 Counters
 --------
 
-Counters are 48 bits, count modulo 2^48 and clear only with rst_core_n. A read of the low word (h = 0) returns bits
-31:0 and copies bits 47:32 into the counter's holding register in the same cycle. A read of the high word (h = 1)
-returns the holding register in data[15:0], so a low read followed by a high read gives one consistent value. The
-holding registers reset to 0, and only a low-word read answered ok loads them.
+Counters are 48 bits and count modulo 2^48. They clear with rst_core_n and, with clear-on-read set, restart at a
+low-word read. A read of the low word (h = 0) returns bits 31:0 and copies bits 47:32 into the counter's holding
+register in the same cycle. A read of the high word (h = 1) returns the holding register in data[15:0], so a low
+read followed by a high read gives one consistent value. The holding registers reset to 0, and only a low-word read
+answered ok loads them. A low-word counter read is always answered ok by the core.
+
+Interval reads (change request CR-1). With COUNTER_CTRL[0] (clear-on-read) set, a low-word read of COUNTER[i]
+answered ok returns bits 31:0 and loads the holding register with bits 47:32 exactly as above, and in the same cycle
+the counter restarts: after that cycle it holds exactly the events presented to it in that cycle (0 to 10). So every
+event is in exactly one interval, and at any time the sum of all interval values read (each low word with its high
+word) plus the counter's present value equals the count of events since rst_core_n, modulo 2^48, with nothing lost
+or counted twice. This holds also when a clearing read meets the largest step, ten drops in one cycle: those ten
+are the new interval's first events. A high-word read never clears. With COUNTER_CTRL[0] clear, the counters behave
+exactly as in release 1.2. A write to COUNTER_CTRL takes effect for low-word reads whose request reaches the core
+in the cycle after the write or later; the node answers one request at a time, so any read sent after the write's
+response sees the new value.
+
+One case loses an interval: a ring reset (rst_ring_n) between a clearing read's request and its response. The node
+then drops the pending request without a response (see Resets), while the core may already have performed the read
+and restarted the counter, and the events counted up to that read are then in no interval that software sees. The
+sum identity then falls short by exactly that one interval; nothing is ever counted twice. A core reset during a
+clearing read clears every counter anyway, and the identity restarts from it.
+
+Each counter prepares its upper 40 bits incremented in registers from byte-wise all-ones flags, and these are exact
+again two cycles after any change of the upper part, while the low byte can wrap at most once in 25 cycles (it
+grows by at most 10 a cycle). A restart is such a change: it sets the upper part to 0 and the low byte to the
+cycle's step, at most 10, so the low byte needs at least 25 more cycles to wrap, by which time the prepared values
+are exact again. A restart in the cycle of a wrap, or within two cycles after one, is covered the same way, since
+the restart overrides both the wrap and the stale prepared value. The restart acts on the counter's own low byte
+and upper part and does not change the path of the events through the low adder and the select. The register
+proof counter_read (see *Esbjerg-TRG plan*, section Verification) checks this from a free start state with a
+restart at every low-byte value.
 
 Each event is counted in the cycle in which it is presented to the counter. A descriptor is counted when it leaves
 the intake queue, not at its transfer, so while traffic runs a read lags the transfers at the port by the
@@ -618,7 +652,8 @@ Transfers at the edges of a reset
    * - ring (rst_ring_n)
      - Flits for other nodes pass unchanged. Requests for the node answer not ready in their own slot from at most
        3 clk_ring cycles after the fall. A pending request is dropped without a response, although the core may
-       still perform it, and a waiting response is lost
+       still perform it, and a waiting response is lost. For a clearing counter read (see Counters) the counter
+       may then have restarted, and that interval is lost: the one case in which an interval can be lost
      - Requests for the node answer not ready for at most 3 clk_ring cycles after the pin rises and are served after
        that
 

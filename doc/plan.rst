@@ -1004,6 +1004,67 @@ Changes after the freeze:
   that check left the netlist unproved (review row R7-1). The head is now defined in every state, at a cost of
   540 cells and 34 um2 (0.2%) of area after synthesis.
 
+- Counter interval reads, change request CR-1 (``trg_regs``, ``trg_counter``). Software reports traffic per
+  interval, and a counter cleared only with rst_core_n, which also clears the flow table. COUNTER_CTRL at 0x48
+  holds clear-on-read; with it set, a low-word counter read restarts that counter in the cycle of the read, and
+  ID reads 0x54524732 ("TRG2"). The restart gates the counter's own low byte ahead of the low adder and its upper
+  part ahead of the select, so the events' path through the low adder and the select keeps its depth, and the
+  prepared upper increment needs no change (see *Esbjerg-TRG interface*, section Counters). The change is taken
+  into the signed-off layout of release 1.2 as a functional ECO (section Functional ECO).
+
+Functional ECO
+==============
+
+Change request CR-1 (counter interval reads) is taken into release 1.2's signed-off layout as a functional ECO.
+The start is release 1.2's signed-off database (stage ``eco_swap``, md5 2f04098587cd7d1dda74082a23b4308b). The
+RTL, constraints and flow scripts of the tree stay those of release 1.2, so make rebuilds that database, and the
+ECO stops if its md5 differs. The RTL, bench and proof changes of CR-1 are one patch (``eco/cr1.patch``) that make
+applies to a copy of ``rtl/``, ``tb/`` and ``formal/``. The unchanged synthesis script turns the patched RTL into
+the netlist against which equivalence is proved.
+
+No tool computes a functional patch, so the patch is derived from the RTL change by rule:
+
+- The restart only gates operands. For each value bit of each counter, the loads of its flop output whose fan-out
+  reaches only that counter's value registers move to a gated copy of the output, one OR2 of QN and the restart
+  (the scan flops have QN only, so the gated value is QN or restart). Loads that reach the holding register, the
+  prepared upper part, the all-ones flags, the read data or the next flop of the scan chain keep the flop output.
+  A load whose fan-out reaches both kinds stops the script, since gating it would change the other register.
+- New cells decode each counter's restart from the request registers (req, req_write, req_addr) and the
+  COUNTER_CTRL flop, and make that flop's next state from req_wdata[0], the write decode and the core reset.
+- Read data bits 0 and 1 (the ID and the COUNTER_CTRL read) and both status bits (0x48 answers ok) take one new
+  gate each in front of their D pins.
+- No start cell is removed, apart from filler under new cells. The script lists every cell it adds and every
+  connection it moves.
+
+Release 1.2's netlist gives about 11 x 48 OR2 cells, a decoder of about 30 cells, the flop, four read gates and
+the restart buffers, about 600 cells, 1% of the block.
+
+**Timing.** The events' path (``step_registered`` through the low adder to the select of 40 value registers)
+keeps its cells. The value operand of the low adder and the kept upper part are one OR2 later, about 15 ps at
+SS. The new paths start at the request registers and pass the decoder, the restart buffers and the OR2 into the
+low adder and the select, about 200 ps longer than a step's path with a whole cycle to spare, because requests
+come from registers. Repair touches only new cells and nets, and the start cells are fixed (dont_touch), so any
+sizing or buffering adds new cells. An upsized start cell would overlap its locked neighbour. A start cell may
+change only by a threshold-voltage swap, which keeps its footprint.
+
+**Placement.** Each new cell is placed at the centre of its pins and legalized with every start cell locked. The
+filler under it is removed, taps stay, and the gaps next to new cells are filled again. The COUNTER_CTRL flop
+takes the ungated clk_core leaf net of the response registers next to it, so no tree is rebuilt, and joins the
+clk_core scan chain whose hop passes nearest to it. The chain report is rewritten, and the scan flush check runs
+with the new length.
+
+**Routing.** The router of the flow also moves neighbours and clock trunks when it repairs an incremental route,
+whatever their wire type, and the block's earlier incremental routes stopped on pins without access points at
+worker edges, ran out of memory or did not converge. The ECO therefore routes in a scratch session built from the
+patched DEF: every net whose pins did not change becomes a special net whose shapes are special wires, the
+changed nets are routed globally and in detail, and their wiring is spliced into the patched DEF, from which the
+ECO database is read. Every other wire stays as signed off. Fill changes only where new cells sit.
+
+**Targets.** Our own targets for the ECO are that no start cell moves, that fewer than 5% of the block's nets are
+routed again, and that the ECO runs from the start database to its GDS in under 40 minutes at 12 threads
+(release 1.2's ECO route took 1 h 4 min). Sign-off judges the ECO database against the start with a frozen table
+that keeps ports, pins, pin order, outline, placement and clock tree, except the new flop and the removed filler.
+
 Known limitations
 =================
 
