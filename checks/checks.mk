@@ -4,6 +4,8 @@
 # and own-checks fails if any of them failed.
 CHECK_THREADS ?= 4
 export CHECK_THREADS
+# The RTL that the checks compare with: rtl/ for release 1.2, the patched copy for release 1.3
+RTL_DIR ?= rtl
 
 .PHONY: own-checks check-four-state check-slvt-share check-clock-pairs check-scan-flush check-clock-tree \
   check-divider-demo check-bad-inputs check-rtl-lockstep
@@ -37,7 +39,7 @@ check-clock-tree:
 
 # Divided clocks leaving reset and scan shift, RTL and netlist at SS and FF with SDF delays
 check-divider-demo:
-	checks/divider_demo.sh $(BUILD_DIR)/$(LAYOUT).odb $(BUILD_DIR)/$(LAYOUT).v $(BUILD_DIR)/$(LAYOUT)
+	RTL_DIR=$(RTL_DIR) checks/divider_demo.sh $(BUILD_DIR)/$(LAYOUT).odb $(BUILD_DIR)/$(LAYOUT).v $(BUILD_DIR)/$(LAYOUT)
 
 # Every own check but the divider demonstration, which has its own, and the floorplan and constraints
 # checks must fail on a bad input. The inputs are edited copies of BUILD_DIR's synthesized netlist,
@@ -47,4 +49,4 @@ check-bad-inputs:
 
 # RTL and the layout's netlist side by side on one random stimulus, every output compared every cycle
 check-rtl-lockstep:
-	checks/rtl_lockstep.sh $(BUILD_DIR)/$(LAYOUT).v
+	RTL_DIR=$(RTL_DIR) checks/rtl_lockstep.sh $(BUILD_DIR)/$(LAYOUT).v

@@ -62,8 +62,9 @@ run() {
   grep -q '^divider demo: PASS$' "$work/$name.log"
 }
 
-rtl=(rtl/trg_sync.sv rtl/trg_clock_buf.sv rtl/trg_clock_mux.sv rtl/trg_clock_divider.sv rtl/trg_clocks.sv
-     rtl/trg_reset_ctrl.sv)
+rtl_dir=${RTL_DIR:-rtl}
+rtl=("$rtl_dir/trg_sync.sv" "$rtl_dir/trg_clock_buf.sv" "$rtl_dir/trg_clock_mux.sv" "$rtl_dir/trg_clock_divider.sv"
+     "$rtl_dir/trg_clocks.sv" "$rtl_dir/trg_reset_ctrl.sv")
 iverilog -g2012 -s divider_demo_tb -o "$work/rtl.vvp" checks/divider_demo_tb.sv checks/divider_demo_rtl.sv \
   "${rtl[@]}" tb/cells/kit_cells.sv > "$work/rtl_build.log" 2>&1 \
   || { tail -20 "$work/rtl_build.log"; exit 1; }

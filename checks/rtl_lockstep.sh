@@ -18,8 +18,10 @@ work=${CHECK_WORK:-build/checks/rtl_lockstep}
 cycles=${LOCKSTEP_CYCLES:-1000000}
 jobs=${LOCKSTEP_JOBS:-3}
 depth=${INTAKE_DEPTH:-6}
+# RTL_DIR names a patched copy of the RTL, such as a functional ECO's
+rtl_dir=${RTL_DIR:-rtl}
 
-for input in "$design" checks/rtl_lockstep_tb.sv models/fakeregfile_64x64.v rtl/trg.sv; do
+for input in "$design" checks/rtl_lockstep_tb.sv models/fakeregfile_64x64.v "$rtl_dir/trg.sv"; do
   if [[ ! -s $input ]]; then
     echo "rtl lockstep: $input is missing, FAIL" >&2
     exit 1
@@ -110,7 +112,7 @@ start=$SECONDS
 verilator --binary --timing -j "$jobs" --top-module rtl_lockstep_tb -GINTAKE_DEPTH="$depth" -Mdir "$work/obj" \
   --x-assign unique --x-initial unique -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps \
-  checks/rtl_lockstep_tb.sv rtl/*.sv "$work/netlist.v" "$work/cells.v" "$work/fakeram_256x128.v" \
+  checks/rtl_lockstep_tb.sv "$rtl_dir"/*.sv "$work/netlist.v" "$work/cells.v" "$work/fakeram_256x128.v" \
   models/fakeregfile_64x64.v > "$work/build.log" 2>&1 || {
   grep -m 20 '%Error' "$work/build.log" || tail -20 "$work/build.log"
   echo "rtl lockstep: does not compile, FAIL"

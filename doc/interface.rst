@@ -398,11 +398,14 @@ Counters are 48 bits and count modulo 2^48. They clear with rst_core_n and, with
 low-word read. A read of the low word (h = 0) returns bits 31:0 and copies bits 47:32 into the counter's holding
 register in the same cycle. A read of the high word (h = 1) returns the holding register in data[15:0], so a low
 read followed by a high read gives one consistent value. The holding registers reset to 0, and only a low-word read
-answered ok loads them. A low-word counter read is always answered ok by the core.
+that the core performs loads them. The core answers every low-word counter read ok, although a reset between
+request and response can keep that answer from reaching the ring (see below).
 
-Interval reads (change request CR-1). With COUNTER_CTRL[0] (clear-on-read) set, a low-word read of COUNTER[i]
-answered ok returns bits 31:0 and loads the holding register with bits 47:32 exactly as above, and in the same cycle
-the counter restarts: after that cycle it holds exactly the events presented to it in that cycle (0 to 10). So every
+Interval reads (change request CR-1). With COUNTER_CTRL[0] (clear-on-read) set, a low-word read of COUNTER[i] that
+the core performs returns bits 31:0 and loads the holding register with bits 47:32 exactly as above, and in the same
+cycle the counter restarts: after that cycle it holds exactly the events presented to it in that cycle (0 to 10).
+The core performs every low-word counter read that the node passes to it, and the node answers it ok unless a reset
+comes between (below). So every
 event is in exactly one interval, and at any time the sum of all interval values read (each low word with its high
 word) plus the counter's present value equals the count of events since rst_core_n, modulo 2^48, with nothing lost
 or counted twice. This holds also when a clearing read meets the largest step, ten drops in one cycle: those ten
@@ -412,10 +415,17 @@ in the cycle after the write or later; the node answers one request at a time, s
 response sees the new value.
 
 One case loses an interval: a ring reset (rst_ring_n) between a clearing read's request and its response. The node
-then drops the pending request without a response (see Resets), while the core may already have performed the read
-and restarted the counter, and the events counted up to that read are then in no interval that software sees. The
-sum identity then falls short by exactly that one interval; nothing is ever counted twice. A core reset during a
-clearing read clears every counter anyway, and the identity restarts from it.
+then drops the pending request without a response (see Resets). If the node had already passed the request to the
+core, the core has performed the read and restarted the counter, and the events counted up to that read are in no
+interval that software sees. If the reset came first, nothing was performed. Software sees no response in either
+case and cannot tell them apart, so the sum identity falls short by exactly one interval or by none, and nothing is
+counted twice.
+
+A core reset clears every counter and holding register and returns COUNTER_CTRL to 0, so later low-word reads do not
+clear and a high-word read returns 0 until the next low-word read. A clearing read that the core performed just
+before the reset may be answered not ready. Software that reads intervals therefore reads COUNTER_CTRL back after
+each round of interval reads. If it reads 0, a core reset has come since it was set, and software writes it again and
+starts its sums anew, since the count since reset then starts from the core reset.
 
 Each counter prepares its upper 40 bits incremented in registers from byte-wise all-ones flags, and these are exact
 again two cycles after any change of the upper part, while the low byte can wrap at most once in 25 cycles (it

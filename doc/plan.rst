@@ -958,6 +958,15 @@ Verification
   both intake queues full, every sweep visit of a pass checked against its bound).
 - Sign-off allows twelve runs, so ring and ring_reset run in turn in one simulation (``+test=ring,ring_reset``). A
   later test of a simulation starts from both resets.
+- The interval reads of change request CR-1 join existing runs, since all twelve are used: the register tests of
+  COUNTER_CTRL and 0x49 join ring, the clearing reads under full traffic and fire storms join storm, and the core
+  reset and ring reset during a clearing read (the ring reset in each clk_ring cycle from request to response, the
+  core reset in each clk_core cycle of the handshake) join core_reset and ring_reset. Workload keeps its stimulus,
+  because its cycle count and activity are recorded figures. Every other run keeps COUNTER_CTRL at 0 and so checks
+  release 1.2's behaviour. CI runs the function checks (bench, coverage and mutants) of release 1.3's
+  configuration.
+- ``make proofs`` also runs counter_read: the high word returns bits 47:32 of the last low-word read, and from a
+  free start state a restart at every low-byte value leaves the counter equal to an exact count of its events.
 - The starve run sees a visit at the ports only through a flow whose age wraps when the visit comes late. The stair
   of stamps is placed from the answer to the SWEEP_INTERVAL write and reaches the current time through the intake
   queue, so a visit is seen as late only some tens of cycles past the bound of 21 cycles. At SWEEP_INTERVAL 24 a
@@ -1040,12 +1049,18 @@ Release 1.2's netlist gives about 11 x 48 OR2 cells, a decoder of about 30 cells
 the restart buffers, about 600 cells, 1% of the block.
 
 **Timing.** The events' path (``step_registered`` through the low adder to the select of 40 value registers)
-keeps its cells. The value operand of the low adder and the kept upper part are one OR2 later, about 15 ps at
-SS. The new paths start at the request registers and pass the decoder, the restart buffers and the OR2 into the
-low adder and the select, about 200 ps longer than a step's path with a whole cycle to spare, because requests
-come from registers. Repair touches only new cells and nets, and the start cells are fixed (dont_touch), so any
-sizing or buffering adds new cells. An upsized start cell would overlap its locked neighbour. A start cell may
-change only by a threshold-voltage swap, which keeps its footprint.
+keeps its cells. The value operand of the low adder and the kept upper part are one OR2 later, about 37 ps at SS,
+against at least 272 ps of setup slack on those paths in release 1.2. The new paths start at the request registers
+and pass the decoder, the restart buffers and the OR2 into the low adder and the select. Release 1.2's worst
+counter path from a low-byte value register has 280 ps of slack, so the restart must reach its OR2 cells by about
+620 ps at SS. That rules out a decode behind the holding-register load, which reaches the counters at 860 to
+1,010 ps. Each request register therefore drives one new inverter (one new load on its start net), and the decoder
+is two levels of new cells ahead of the restart buffers. Repair touches only new cells and nets, and the start cells
+are fixed (dont_touch), so any sizing or buffering adds new cells. An upsized start cell would overlap its locked
+neighbour. A start cell may change only by a threshold-voltage swap, which keeps its footprint, and that swap (LVT
+to SLVT on the adder and select, worth 80 to 100 ps) is the fallback if a restart path misses after routing. Gating
+the value registers' D pins instead would give the restart more room but would put one gate on the events' path,
+which the change request rules out.
 
 **Placement.** Each new cell is placed at the centre of its pins and legalized with every start cell locked. The
 filler under it is removed, taps stay, and the gaps next to new cells are filled again. The COUNTER_CTRL flop
@@ -1058,7 +1073,10 @@ whatever their wire type, and the block's earlier incremental routes stopped on 
 worker edges, ran out of memory or did not converge. The ECO therefore routes in a scratch session built from the
 patched DEF: every net whose pins did not change becomes a special net whose shapes are special wires, the
 changed nets are routed globally and in detail, and their wiring is spliced into the patched DEF, from which the
-ECO database is read. Every other wire stays as signed off. Fill changes only where new cells sit.
+ECO database is read. Every other wire stays as signed off. Fill changes only where new cells sit. Held clock nets
+lose their double-spacing rule in the scratch session, so a new wire may pass them at normal spacing. Should a new
+pin have no access point because held wires block it, the blocking nets leave the held set and are routed again,
+and they count towards the 5% target.
 
 **Targets.** Our own targets for the ECO are that no start cell moves, that fewer than 5% of the block's nets are
 routed again, and that the ECO runs from the start database to its GDS in under 40 minutes at 12 threads

@@ -1,18 +1,26 @@
-include = "signoff/trg.limits.toml"
-design = "design.json"
+# Release 1.3: release 1.2's layout with the functional ECO of change request CR-1. The design is the
+# patched copy of the RTL and bench that make writes to build/cr1/src.
+include = ["signoff/trg.limits.toml", "eco/cr1_frozen.toml"]
+design = "build/cr1/src/design.json"
 patience = 4
 
-# The build folder and the stage of the layout under judgement: by default the signed-off database
-# (after the ECO and the threshold-voltage swap); -D stage=final or -D stage=eco names an earlier one,
-# for diagnosis
 [vars]
-build = "build/trg"
-stage = "eco_swap"
+build = "build/cr1"
+stage = "cr1"
 
 [files]
 synth = "$build/synth.v"
 odb = "$build/$stage.odb"
 gds = "$build/$stage.gds"
+
+# FROZEN LAYOUT
+# Release 1.3 is release 1.2's signed-off database with the functional ECO of change request CR-1: new
+# cells at free sites, their nets routed, every start cell in place. The list of exceptions is written by
+# the ECO's fill stage (eco/cr1_frozen.toml).
+[frozen]
+start = "build/trg/eco_swap.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "change request CR-1 adds the COUNTER_CTRL register (a new clk_core sink on a leaf of the response registers) and removes the filler cells under the new cells"
 
 # MODES
 [[mode]]

@@ -1,0 +1,265 @@
+#!/usr/bin/env python3
+"""DEF edits of the ECO route.
+
+hold:   the scratch DEF, in which every net outside the changed list becomes a special net whose wiring is
+        kept as fixed rectangles and vias, so that the router routes the changed nets alone.
+splice: the patched DEF with the changed nets' wiring taken from the routed scratch DEF.
+"""
+import argparse
+import re
+import sys
+
+
+def fail(message):
+    sys.exit(f"cr1_def: {message}")
+
+
+def sections(text):
+    """Start and end line of each DEF section (VIAS, NETS, ...)."""
+    lines = text.split("\n")
+    found = {}
+    for index, line in enumerate(lines):
+        match = re.match(r"^(VIAS|NONDEFAULTRULES|COMPONENTS|PINS|SPECIALNETS|NETS) (\d+) ;", line)
+        if match:
+            found[match.group(1)] = [index, None, int(match.group(2))]
+        match = re.match(r"^END (VIAS|NONDEFAULTRULES|COMPONENTS|PINS|SPECIALNETS|NETS)\s*$", line)
+        if match:
+            found[match.group(1)][1] = index
+    return lines, found
+
+
+def entries(lines, start, end):
+    """Entries of a section as (name, list of lines)."""
+    result = []
+    current = None
+    for line in lines[start + 1:end]:
+        if current is None:
+            if not line.strip():
+                continue
+            match = re.match(r"^\s*- (\S+)", line)
+            if not match:
+                fail(f"unparsed line at entry start: {line[:80]}")
+            current = (match.group(1), [])
+        current[1].append(line)
+        if line.rstrip().endswith(";"):
+            result.append(current)
+            current = None
+    if current is not None:
+        fail(f"entry {current[0]} has no end")
+    return result
+
+
+def layer_widths(tech_lef):
+    widths = {}
+    layer = None
+    for line in open(tech_lef):
+        match = re.match(r"^LAYER (\S+)", line)
+        if match:
+            layer = match.group(1)
+        match = re.match(r"^\s*WIDTH ([0-9.]+) ;", line)
+        if match and layer and layer not in widths:
+            widths[layer] = float(match.group(1))
+        if re.match(r"^END (\S+)", line):
+            layer = None
+    return widths
+
+
+def via_layers(lef_files, def_lines, def_sections):
+    """Metal layers (bottom, top) of every LEF and DEF via."""
+    vias = {}
+    for lef in lef_files:
+        via = None
+        for line in open(lef):
+            match = re.match(r"^VIA (\S+)", line)
+            if match:
+                via = match.group(1)
+                vias[via] = []
+            match = re.match(r"^\s*LAYER (M\d+) ;", line)
+            if via and match:
+                vias[via].append(match.group(1))
+            if via and re.match(rf"^END {re.escape(via)}\b", line):
+                via = None
+    if "VIAS" in def_sections:
+        start, end, _ = def_sections["VIAS"]
+        for name, body in entries(def_lines, start, end):
+            text = " ".join(body)
+            layers = re.findall(r"\+ RECT (M\d+)", text)
+            match = re.search(r"\+ LAYERS (M\d+) \S+ (M\d+)", text)
+            if match:
+                layers += [match.group(1), match.group(2)]
+            vias[name] = layers
+    return {name: sorted(set(layers), key=lambda layer: int(layer[1:])) for name, layers in vias.items()}
+
+
+def net_shapes(name, body, widths, vias, units):
+    """Rectangles (layer, x1, y1, x2, y2) and vias (layer, x, y, via) of a net's regular wiring."""
+    text = " ".join(line.strip() for line in body)
+    match = re.search(r"\+ (ROUTED|FIXED|COVER) ", text)
+    if not match:
+        return None, None, text
+    head = text[:match.start()].rstrip()
+    wiring = text[match.start():].rstrip().rstrip(";")
+    extra = ""
+    # Properties after the wiring (+ USE, + SOURCE, ...) stay with the net.
+    tail = re.search(r"\s\+ (?!ROUTED|FIXED|COVER|NOSHIELD)[A-Z]+ .*$", wiring)
+    if tail:
+        extra = tail.group(0)
+        wiring = wiring[:tail.start()]
+    tokens = wiring.replace("(", " ( ").replace(")", " ) ").split()
+    rects = []
+    placed_vias = []
+    index = 0
+    layer = None
+    point = None
+    width = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token in ("+", "NEW"):
+            if token == "+":
+                index += 1
+                if tokens[index] not in ("ROUTED", "FIXED", "COVER"):
+                    fail(f"net {name}: unsupported wiring {tokens[index]}")
+            index += 1
+            layer = tokens[index]
+            width = round(widths[layer] * units)
+            point = None
+            index += 1
+            continue
+        if token in ("TAPER",):
+            index += 1
+            continue
+        if token in ("TAPERRULE", "STYLE", "MASK"):
+            fail(f"net {name}: {token} is not handled")
+        if token == "(":
+            values = []
+            index += 1
+            while tokens[index] != ")":
+                values.append(tokens[index])
+                index += 1
+            index += 1
+            x = point[0] if values[0] == "*" else int(values[0])
+            y = point[1] if values[1] == "*" else int(values[1])
+            extension = int(values[2]) if len(values) > 2 else width // 2
+            if point is not None:
+                (x0, y0, e0) = point
+                half = width // 2
+                if x0 == x:
+                    rects.append((layer, x - half, min(y0, y) - (e0 if y0 < y else extension),
+                                  x + half, max(y0, y) + (extension if y0 < y else e0)))
+                elif y0 == y:
+                    rects.append((layer, min(x0, x) - (e0 if x0 < x else extension), y - half,
+                                  max(x0, x) + (extension if x0 < x else e0), y + half))
+                else:
+                    fail(f"net {name}: diagonal segment")
+            point = (x, y, extension)
+            continue
+        if token == "RECT":
+            values = [int(value) for value in tokens[index + 2:index + 6]]
+            if tokens[index + 1] != "(" or tokens[index + 6] != ")":
+                fail(f"net {name}: unparsed RECT")
+            rects.append((layer, point[0] + values[0], point[1] + values[1], point[0] + values[2], point[1] + values[3]))
+            index += 7
+            continue
+        if token == "VIRTUAL":
+            fail(f"net {name}: VIRTUAL is not handled")
+        if token in vias:
+            placed_vias.append((layer, point[0], point[1], token))
+            metals = vias[token]
+            if layer not in metals or len(metals) != 2:
+                fail(f"net {name}: via {token} does not join {layer}")
+            layer = metals[1] if metals[0] == layer else metals[0]
+            width = round(widths[layer] * units)
+            point = (point[0], point[1], width // 2)
+            index += 1
+            continue
+        fail(f"net {name}: unparsed token {token}")
+    return rects, placed_vias, head + extra
+
+
+def hold(arguments):
+    text = open(arguments.patched).read()
+    lines, found = sections(text)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    widths = layer_widths(arguments.tech_lef)
+    vias = via_layers([arguments.tech_lef], lines, found)
+    changed = set(open(arguments.changed).read().split())
+    start, end, _ = found["NETS"]
+    kept = []
+    special = []
+    held = 0
+    for name, body in entries(lines, start, end):
+        if name in changed:
+            # A changed net is routed afresh, so any wiring that it still has goes.
+            _, _, head = net_shapes(name, body, widths, vias, units)
+            kept.append(head.rstrip(";").rstrip() + " ;")
+            continue
+        rects, placed_vias, head = net_shapes(name, body, widths, vias, units)
+        if rects is None:
+            # Unrouted nets outside the change (single pins, constants) become special without wires.
+            special.append(re.sub(r"\s*\+ NONDEFAULTRULE \S+", "", head).rstrip(";").rstrip() + " ;")
+            continue
+        held += 1
+        # A special net carries its widths in its wiring, so its non-default rule goes.
+        head = re.sub(r"\s*\+ NONDEFAULTRULE \S+", "", head)
+        parts = [head]
+        for layer, x1, y1, x2, y2 in rects:
+            parts.append(f"  + RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )")
+        for layer, x, y, via in placed_vias:
+            parts.append(f"  + ROUTED {layer} 0 ( {x} {y} ) {via}")
+        special.append("\n".join(parts) + " ;")
+    missing = changed - {name for name, _ in entries(lines, start, end)}
+    if missing:
+        fail(f"{len(missing)} changed nets are not in the patched DEF, first {sorted(missing)[0]}")
+    s_start, s_end, s_count = found["SPECIALNETS"]
+    output = lines[:s_start]
+    output.append(f"SPECIALNETS {s_count + len(special)} ;")
+    output += lines[s_start + 1:s_end]
+    output += special
+    output += lines[s_end:start]
+    output.append(f"NETS {len(kept)} ;")
+    output += kept
+    output += lines[end:]
+    open(arguments.output, "w").write("\n".join(output))
+    print(f"cr1_def hold: {held} nets held as special wiring, {len(kept)} nets left to route")
+
+
+def splice(arguments):
+    patched_lines, patched = sections(open(arguments.patched).read())
+    routed_lines, routed = sections(open(arguments.routed).read())
+    changed = set(open(arguments.changed).read().split())
+    routed_nets = {name: body for name, body in entries(routed_lines, *routed["NETS"][:2]) if name in changed}
+    if set(routed_nets) != changed:
+        fail(f"{len(changed - set(routed_nets))} changed nets are missing from the routed DEF")
+    unrouted = [name for name, body in routed_nets.items() if "ROUTED" not in " ".join(body)]
+    # Vias that the router defined in the scratch session
+    patched_vias = {name for name, _ in entries(patched_lines, *patched["VIAS"][:2])}
+    new_vias = [body for name, body in entries(routed_lines, *routed["VIAS"][:2]) if name not in patched_vias]
+    start, end, count = patched["NETS"]
+    output = []
+    for name, body in entries(patched_lines, start, end):
+        output.append("\n".join(routed_nets[name] if name in changed else body))
+    v_start, v_end, v_count = patched["VIAS"]
+    result = patched_lines[:v_start] + [f"VIAS {v_count + len(new_vias)} ;"] + patched_lines[v_start + 1:v_end]
+    for body in new_vias:
+        result += body
+    result += patched_lines[v_end:start] + [f"NETS {count} ;"] + output + patched_lines[end:]
+    open(arguments.output, "w").write("\n".join(result))
+    print(f"cr1_def splice: {len(routed_nets)} nets spliced, {len(new_vias)} new vias, {len(unrouted)} without wiring")
+    if unrouted:
+        fail(f"changed nets without wiring, first {unrouted[0]}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("step", choices=["hold", "splice"])
+    parser.add_argument("--patched", required=True)
+    parser.add_argument("--changed", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--tech-lef")
+    parser.add_argument("--routed")
+    arguments = parser.parse_args()
+    {"hold": hold, "splice": splice}[arguments.step](arguments)
+
+
+if __name__ == "__main__":
+    main()

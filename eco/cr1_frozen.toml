@@ -1,0 +1,2 @@
+[frozen]
+except = ["u_regs/clear_on_read_reg"]
