@@ -8,7 +8,10 @@ plan since (rows R3 after the trial netlist, rows R4 after the credit hold and t
 after the changes since the RTL freeze) was worked through again in the same way. Rows R6 are the faults that the
 sign-off run of the frozen RTL and its analysis showed; rows R7 are those found in the RTL since. Rows R8 are the
 cases against the clock latency plan of release 1.2 (hold padding and power recovered at their cause): R8-1 to R8-5
-were set with the job, and R8-6 to R8-14 were worked through on the requirements and the changed plan alone. Each
+were set with the job, and R8-6 to R8-14 were worked through on the requirements and the changed plan alone. Rows R9
+are the cases against change request CR-1 (counter interval reads) and its functional ECO on release 1.2's layout:
+R9-1 to R9-5 were set with the job, R9-6 to R9-12 were worked through on the requirements, the plan and the changed
+specification alone, and R9-13 to R9-15 came from the bench and the proof of the change. Each
 row gives the failing case, the fix and the run that covers it. The bench runs and the models are described in *Esbjerg-TRG plan*,
 section Verification.
 
@@ -624,3 +627,120 @@ section Verification.
        shift endpoints as two counts, the class table from run recovery-breakdown (8,230 in all), and the crossing
        section gives the measured count beside the budget's bound.
      - run recovery-breakdown
+   * - R9-1
+     - medium
+     - The bench may run twelve simulations in 40 seconds, and all twelve are used, so the interval tests have no run
+       of their own. Putting them in workload would move its recorded cycle count and the activity behind the power
+       figure, which has 0.7 mW of headroom.
+     - The tests join existing runs: COUNTER_CTRL and 0x49 join ring, the ring reset in each clk_ring cycle of a
+       clearing read joins ring_reset, the core reset in each clk_core cycle of the handshake joins core_reset, and
+       clearing reads under full traffic, fire storms with ten drops a cycle and toggled clear-on-read join storm.
+       Workload is unchanged. The twelve runs take 7.2 s.
+     - bench runs ring, ring_reset, core_reset, storm; sign-off bench, coverage and mutants on release 1.3's
+       configuration
+   * - R9-2
+     - high
+     - Routing the changed nets alone around kept wires: the router rips up and moves neighbours and clock trunks
+       whatever their wire type, and earlier incremental routes of this block stopped on pins without access. Kept
+       M2 wires that crossed filler sites now cross new cells and block their pins (33 of the 51 markers of a first
+       trial had a kept net on one side, every one of them with M2 over a new cell).
+     - Kept nets become special wiring in a scratch session, so the router cannot move them. Kept nets whose M2
+       crosses a new cell are routed again with the changed nets, and a kept net in the first pass's markers is
+       routed again in a second pass, which must end clean. Held clock nets lose their double spacing there, which
+       the record states.
+     - run eco-cr1 (route passes and markers, nets routed again)
+   * - R9-3
+     - medium
+     - The ECO's own targets (no start cell moved, under 5% of nets routed again, under 40 minutes to GDS) could be
+       met while a release bar (setup, hold, slew, DRC, LVS, antennas, IR drop, placed cells at most 62,000, power
+       at most 85.0 mW) is missed, or the other way round.
+     - The own targets are reported beside sign-off, not in place of it. The release is judged by sign-off's
+       release run with the frozen table, equivalence and every bar, and a missed own target stays in the record
+       and the README with its figure.
+     - run eco-cr1; sign-off of release 1.3
+   * - R9-4
+     - medium
+     - A ring reset during a clearing read: the node drops the request without a response while the core may have
+       restarted the counter, so software cannot tell whether an interval was lost.
+     - The interface states the case: the sum falls short by exactly one interval or by none, and nothing is
+       counted twice. The bench resets the ring in each clk_ring cycle from two before the request to past the
+       response, at two phases, and checks the shortfall (40 trials: 11 answered ok, 8 refused, 17 performed and
+       dropped, one interval short, 4 dropped before the core, nothing short).
+     - bench run ring_reset
+   * - R9-5
+     - medium
+     - Repair may want to upsize a start cell on a new path, and an upsized start cell overlaps its locked neighbour.
+     - Start cells and start nets are dont_touch in the ECO's repair, so sizing and buffering add new cells only.
+       A start cell may change only by a threshold-voltage swap, which keeps its footprint.
+     - run eco-cr1 (repair logs); sign-off frozen (cells resized and moved)
+   * - R9-6
+     - high
+     - The plan gave the restart path a whole cycle to spare, but the worst counter path from a low-byte value
+       register has 280 ps of slack at SS, so the restart must reach its OR2 by about 620 ps. A decode shaped like
+       the holding-register load reaches the counters at 860 to 1,010 ps.
+     - Each request register drives one new inverter, the decoder is two levels of new cells, and repair buffers
+       the restart nets. A swap to SLVT of the adder and select cells (80 to 100 ps) is the fallback after routing.
+       Gating the value registers' D pins would put a gate on the events' path, which the change request forbids.
+     - run eco-cr1 (worst restart path at SS after routing)
+   * - R9-7
+     - medium
+     - 44 of the 528 value bits have a load (an inverter) shared by the value path and the read data, so the patch
+       rule, which stops on a load that reaches both, stops on release 1.2's netlist.
+     - Such a load is cloned onto the gated value, and the clone takes the loads that reach only the counter's
+       value registers.
+     - run eco-cr1 (patch list: 44 clones); sign-off equiv
+   * - R9-8
+     - medium
+     - A core reset returns COUNTER_CTRL to 0 in about 0.27 us, which periodic software misses. Its later reads no
+       longer clear, and a sum of intervals counts events twice.
+     - The interface states that a core reset clears COUNTER_CTRL, the counters and the holding registers, and
+       that software reads COUNTER_CTRL back after each round of interval reads and starts anew on 0.
+     - bench run core_reset (COUNTER_CTRL, high word and counter read 0 after the reset, later reads do not clear)
+   * - R9-9
+     - medium
+     - The interval tests and the proof had no named home in the plan, and nothing said that CI runs release
+       1.3's function checks.
+     - The plan's Verification section names the runs and the proof, and CI runs the function checks of release
+       1.3's configuration and the proofs of the patched RTL.
+     - CI (function, proofs and four-state steps)
+   * - R9-10
+     - low
+     - New loads on the request registers' nets, whose drivers cannot be upsized, slow the existing paths from them
+       (req_addr[1] to the program store's clock gates has 49.2 ps).
+     - Each request register takes exactly one new inverter, and the decode's fan-out sits on new nets.
+     - run eco-cr1 (worst setup of the block after routing)
+   * - R9-11
+     - low
+     - "Answered ok" in the counter text meant "performed by the core": a read that restarted the counter can be
+       answered not ready after a core reset, or not at all after a ring reset.
+     - The interface says "performed by the core" for the restart and the holding register, and states both reset
+       cases.
+     - bench runs core_reset and ring_reset
+   * - R9-12
+     - low
+     - A new pin without an access point because kept wires block it has no fallback that keeps every kept wire.
+     - The blocking nets leave the held set and are routed again, counted in the nets routed again (R9-2).
+     - run eco-cr1
+   * - R9-13
+     - low
+     - One more flop in a scan chain flips that chain's polarity, since the scan flops have QN only, while the flow
+       set each chain's output buffer or inverter from its length.
+     - An inverter follows COUNTER_CTRL in the chain, so the chain keeps its polarity, and the chain report counts
+       the new flop.
+     - own check scan flush on release 1.3
+   * - R9-14
+     - low
+     - The bench does not see whether a clearing read meets a cycle of ten drops: with a probe, 2 of 108 trials met
+       ten and 3 met nine, in every seed tried, but a timing change could move them without a check failing. Its
+       reads under traffic allow a lag of up to 64 events, which the interface does not bound, and values never
+       pass 2^32, so the high word reads 0 throughout.
+     - Listed as bench weaknesses. The exact sum over every interval is checked once traffic stops, and the proof
+       counter_read covers every step of 0 to 15 at every low-byte value.
+     - bench run storm; proof counter_read
+   * - R9-15
+     - low
+     - A restart that sets the all-ones flags and the prepared increment wrongly cannot be told from the right
+       design, because both are recomputed within two cycles, before any carry uses them.
+     - None needed: that is the specification's own argument. Such a change fails only together with a kept low
+       byte or a late clear, which the proof catches.
+     - proof counter_read (bad inputs in its record)

@@ -567,3 +567,9 @@ Ring master:
   then enable it.
 - SWEEP_INTERVAL must stay at or below 262,000 clk_core cycles. The block accepts any 20-bit value and does not
   check the limit. The reset value gives a 0.25 s pass.
+- Release 1.3 adds COUNTER_CTRL at 0x48 (RW, reset 0, bit 0 clear-on-read) and reads ID 0x54524732 ("TRG2");
+  release 1.2 and earlier read 0x54524731 ("TRG1") and answer error at 0x48. Addresses 0x49 to 0x7F still answer
+  error. With clear-on-read set, a low-word counter read also restarts that counter, so software sums intervals.
+  After a ring reset during a clearing read, one interval may be lost. A core reset clears COUNTER_CTRL, so
+  software reads it back after each round of interval reads and writes it again if it reads 0 (see *Esbjerg-TRG
+  interface*, section Counters).

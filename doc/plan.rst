@@ -1064,9 +1064,10 @@ which the change request rules out.
 
 **Placement.** Each new cell is placed at the centre of its pins and legalized with every start cell locked. The
 filler under it is removed, taps stay, and the gaps next to new cells are filled again. The COUNTER_CTRL flop
-takes the ungated clk_core leaf net of the response registers next to it, so no tree is rebuilt, and joins the
-clk_core scan chain whose hop passes nearest to it. The chain report is rewritten, and the scan flush check runs
-with the new length.
+takes the clk_core leaf net of the response registers next to it, so no tree is rebuilt, and joins the
+clk_core scan chain whose hop passes nearest to it. The scan flops invert, and the flow set each chain's output
+polarity from its length, so an inverter follows the new flop in the chain. The chain report is rewritten, and
+the scan flush check runs with the new length.
 
 **Routing.** The router of the flow also moves neighbours and clock trunks when it repairs an incremental route,
 whatever their wire type, and the block's earlier incremental routes stopped on pins without access points at
@@ -1074,9 +1075,10 @@ worker edges, ran out of memory or did not converge. The ECO therefore routes in
 patched DEF: every net whose pins did not change becomes a special net whose shapes are special wires, the
 changed nets are routed globally and in detail, and their wiring is spliced into the patched DEF, from which the
 ECO database is read. Every other wire stays as signed off. Fill changes only where new cells sit. Held clock nets
-lose their double-spacing rule in the scratch session, so a new wire may pass them at normal spacing. Should a new
-pin have no access point because held wires block it, the blocking nets leave the held set and are routed again,
-and they count towards the 5% target.
+lose their double-spacing rule in the scratch session, so a new wire may pass them at normal spacing. Start wires
+on M2 that crossed filler sites now cross new cells and block the access to their pins, so those nets leave the
+held set and are routed with the changed nets. A start net in the markers of that first pass is routed again in a
+second pass, which must end clean. All of them count towards the 5% target.
 
 **Targets.** Our own targets for the ECO are that no start cell moves, that fewer than 5% of the block's nets are
 routed again, and that the ECO runs from the start database to its GDS in under 40 minutes at 12 threads

@@ -107,6 +107,8 @@ def net_shapes(name, body, widths, vias, units):
         wiring = wiring[:tail.start()]
     tokens = wiring.replace("(", " ( ").replace(")", " ) ").split()
     rects = []
+    segments = []
+    patches = []
     placed_vias = []
     index = 0
     layer = None
@@ -143,6 +145,7 @@ def net_shapes(name, body, widths, vias, units):
             if point is not None:
                 (x0, y0, e0) = point
                 half = width // 2
+                segments.append((layer, width, x0, y0, e0, x, y, extension))
                 if x0 == x:
                     rects.append((layer, x - half, min(y0, y) - (e0 if y0 < y else extension),
                                   x + half, max(y0, y) + (extension if y0 < y else e0)))
@@ -158,6 +161,7 @@ def net_shapes(name, body, widths, vias, units):
             if tokens[index + 1] != "(" or tokens[index + 6] != ")":
                 fail(f"net {name}: unparsed RECT")
             rects.append((layer, point[0] + values[0], point[1] + values[1], point[0] + values[2], point[1] + values[3]))
+            patches.append(rects[-1])
             index += 7
             continue
         if token == "VIRTUAL":
@@ -173,22 +177,73 @@ def net_shapes(name, body, widths, vias, units):
             index += 1
             continue
         fail(f"net {name}: unparsed token {token}")
+    net_shapes.segments = segments
+    net_shapes.patches = patches
     return rects, placed_vias, head + extra
+
+
+def new_cell_boxes(lines, found, start_cells, cell_lefs):
+    """Boxes of the cells that are not in the start, filler aside."""
+    sizes = {}
+    for lef in cell_lefs:
+        for match in re.finditer(r"MACRO (\S+).*?SIZE ([0-9.]+) BY ([0-9.]+)", open(lef).read(), re.S):
+            sizes[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    start = set(open(start_cells).read().split("\n"))
+    boxes = []
+    for name, body in entries(lines, *found["COMPONENTS"][:2]):
+        if name in start or name.startswith("CR1_FILL_"):
+            continue
+        match = re.search(r"^\s*- \S+ (\S+) .*\+ (?:PLACED|FIXED|FIRM) \( (\d+) (\d+) \)", " ".join(body))
+        width, height = sizes[match.group(1)]
+        x, y = int(match.group(2)), int(match.group(3))
+        boxes.append((x, y, x + round(width * 1000), y + round(height * 1000)))
+    return boxes
+
+
+def marker_nets(report):
+    nets = set()
+    for line in open(report):
+        if line.strip().startswith("srcs:"):
+            nets.update(re.findall(r"net:(\S+)", line))
+    return nets
 
 
 def hold(arguments):
     text = open(arguments.patched).read()
     lines, found = sections(text)
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    if units != 1000:
+        fail(f"DEF units {units}, the cell sizes are read for 1000")
     widths = layer_widths(arguments.tech_lef)
     vias = via_layers([arguments.tech_lef], lines, found)
     changed = set(open(arguments.changed).read().split())
+
+    # Start wires over new cells were legal over the filler there, but M2 over a new cell blocks access to
+    # its pins, so those nets are routed again too. So are the start nets in a previous pass's markers.
+    boxes = new_cell_boxes(lines, found, arguments.start_cells, arguments.cell_lef)
+    released = set()
     start, end, _ = found["NETS"]
+    for name, body in entries(lines, start, end):
+        if name in changed:
+            continue
+        rects, _, _ = net_shapes(name, body, widths, vias, units)
+        for layer, x1, y1, x2, y2 in rects or []:
+            if layer == "M2" and any(x1 < b[2] and x2 > b[0] and y1 < b[3] and y2 > b[1] for b in boxes):
+                released.add(name)
+                break
+    over_cells = len(released)
+    for report in arguments.markers or []:
+        released |= {name for name in marker_nets(report) if name not in changed}
+    routed = changed | released
+    open(arguments.routed_list, "w").write("\n".join(sorted(routed)) + "\n")
+    print(f"cr1_def hold: {len(changed)} changed nets, {over_cells} start nets with M2 over new cells, "
+          f"{len(released) - over_cells} more start nets from markers")
+
     kept = []
     special = []
     held = 0
     for name, body in entries(lines, start, end):
-        if name in changed:
+        if name in routed:
             # A changed net is routed afresh, so any wiring that it still has goes.
             _, _, head = net_shapes(name, body, widths, vias, units)
             kept.append(head.rstrip(";").rstrip() + " ;")
@@ -202,12 +257,16 @@ def hold(arguments):
         # A special net carries its widths in its wiring, so its non-default rule goes.
         head = re.sub(r"\s*\+ NONDEFAULTRULE \S+", "", head)
         parts = [head]
-        for layer, x1, y1, x2, y2 in rects:
+        # Segments stay paths of their width and end extensions, so that the router sees the same line
+        # ends as in the signed-off wiring; the router's patches stay rectangles.
+        for layer, width, x0, y0, e0, x1, y1, e1 in net_shapes.segments:
+            parts.append(f"  + ROUTED {layer} {width} ( {x0} {y0} {e0} ) ( {x1} {y1} {e1} )")
+        for layer, x1, y1, x2, y2 in net_shapes.patches:
             parts.append(f"  + RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )")
         for layer, x, y, via in placed_vias:
             parts.append(f"  + ROUTED {layer} 0 ( {x} {y} ) {via}")
         special.append("\n".join(parts) + " ;")
-    missing = changed - {name for name, _ in entries(lines, start, end)}
+    missing = routed - {name for name, _ in entries(lines, start, end)}
     if missing:
         fail(f"{len(missing)} changed nets are not in the patched DEF, first {sorted(missing)[0]}")
     s_start, s_end, s_count = found["SPECIALNETS"]
@@ -230,7 +289,8 @@ def splice(arguments):
     routed_nets = {name: body for name, body in entries(routed_lines, *routed["NETS"][:2]) if name in changed}
     if set(routed_nets) != changed:
         fail(f"{len(changed - set(routed_nets))} changed nets are missing from the routed DEF")
-    unrouted = [name for name, body in routed_nets.items() if "ROUTED" not in " ".join(body)]
+    unrouted = [name for name, body in routed_nets.items()
+                if "ROUTED" not in " ".join(body) and len(re.findall(r"\( \S+ \S+ \)", " ".join(body).split("+")[0])) > 1]
     # Vias that the router defined in the scratch session
     patched_vias = {name for name, _ in entries(patched_lines, *patched["VIAS"][:2])}
     new_vias = [body for name, body in entries(routed_lines, *routed["VIAS"][:2]) if name not in patched_vias]
@@ -257,6 +317,10 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--tech-lef")
     parser.add_argument("--routed")
+    parser.add_argument("--start-cells")
+    parser.add_argument("--cell-lef", action="append")
+    parser.add_argument("--markers", action="append")
+    parser.add_argument("--routed-list")
     arguments = parser.parse_args()
     {"hold": hold, "splice": splice}[arguments.step](arguments)
 

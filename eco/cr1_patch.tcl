@@ -1,11 +1,24 @@
 source flow/setup.tcl
-read_db $::env(START_DB)
+
+# With PATCH_NETLIST the same patch goes into a synthesized netlist instead of the start database: the
+# netlist of release 1.3 that equivalence compares with (see the plan, section Functional ECO). It has no
+# scan, placement or fill.
+set netlist_only [expr {[info exists ::env(PATCH_NETLIST)] && $::env(PATCH_NETLIST) ne ""}]
+if {$netlist_only} {
+  read_views
+  read_verilog $::env(PATCH_NETLIST)
+  link_design trg
+  set patch_log [open $reports/cr1_synth_patch.txt w]
+} else {
+  read_db $::env(START_DB)
+  set patch_log [open $reports/cr1_patch.txt w]
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set counters 11
-set patch_log [open $reports/cr1_patch.txt w]
 
 # The start's cells and nets, so that later stages know what the ECO added
+if {!$netlist_only} {
 set names [open $build/cr1_start_cells.txt w]
 foreach inst [$block getInsts] {
   puts $names [$inst getName]
@@ -26,6 +39,7 @@ foreach net [$block getNets] {
   puts $names [list [$net getName] [net_pins $net]]
 }
 close $names
+}
 
 # NETLIST ACCESS
 proc escaped {name} {
@@ -162,8 +176,10 @@ proc add_net {name} {
   return [odb::dbNet_create $block [escaped $name]]
 }
 
+# A gate's output net takes the gate's name with _y, since a Verilog netlist keeps nets and instances in one
+# name space.
 proc add_gate {master name inputs} {
-  set net [add_net $name]
+  set net [add_net ${name}_y]
   add_cell $master $name [concat $inputs [list Y $net]]
   return $net
 }
@@ -251,8 +267,13 @@ set load_wdata [add_gate AND2x2_ASAP7_75t_L cr1_load_wdata [list A $write_48 B $
 set keep_value [add_gate NOR2x1_ASAP7_75t_L cr1_keep_value [list A $write_48 B $clear_on_read_n]]
 set control_next [add_gate OA21x2_ASAP7_75t_L cr1_control_next [list A1 $load_wdata A2 $keep_value B $reset_n]]
 
-set control_reg [add_cell SDFHx1_ASAP7_75t_L u_regs/clear_on_read_reg [list \
-  CLK [pin_net $response CLK] SE [pin_net $response SE] D $control_next QN $clear_on_read_n]]
+if {$netlist_only} {
+  set control_reg [add_cell DFFHQNx1_ASAP7_75t_L u_regs/clear_on_read_reg [list \
+    CLK [pin_net $response CLK] D $control_next QN $clear_on_read_n]]
+} else {
+  set control_reg [add_cell SDFHx1_ASAP7_75t_L u_regs/clear_on_read_reg [list \
+    CLK [pin_net $response CLK] SE [pin_net $response SE] D $control_next QN $clear_on_read_n]]
+}
 
 # READ DATA AND STATUS
 # Bit 0 drops the old ID bit and reads COUNTER_CTRL at 0x48, bit 1 takes the new ID bit, and 0x48
@@ -335,7 +356,7 @@ for {set i 0} {$i < $counters} {incr i} {
           lappend connections [[$input getMTerm] getName] $net
         }
       }
-      set clone_net [add_net cr1_clone_${i}_${bit}_[$load getId]]
+      set clone_net [add_net cr1_clone_${i}_${bit}_[$load getId]_y]
       lappend connections [[$output getMTerm] getName] $clone_net
       add_cell [[$load getMaster] getName] cr1_clone_${i}_${bit}_[$load getId] $connections
       foreach next [[$output getNet] getITerms] {
@@ -359,52 +380,87 @@ for {set i 0} {$i < $counters} {incr i} {
 # COUNTER_CTRL goes into the hop of its clock leaf's chain that passes nearest to it, ahead of the
 # hop's end; the chain report gets it too. The scan flops invert and the flow set each chain's output
 # polarity from its length, so an inverter after the new flop keeps the chain's polarity.
-set leaf [pin_net $response CLK]
-set chain_next ""
-set best 1e12
-set response_xy [lrange [[$response findITerm CLK] getAvgXY] 1 2]
-foreach iterm [$leaf getITerms] {
-  set reg [$iterm getInst]
-  if {$reg eq $control_reg || [$reg findITerm SI] eq "NULL"} {
-    continue
+if {!$netlist_only} {
+  set leaf [pin_net $response CLK]
+  set chain_next ""
+  set best 1e12
+  set response_xy [lrange [[$response findITerm CLK] getAvgXY] 1 2]
+  foreach iterm [$leaf getITerms] {
+    set reg [$iterm getInst]
+    if {$reg eq $control_reg || [$reg findITerm SI] eq "NULL"} {
+      continue
+    }
+    set xy [lrange [[$reg findITerm SI] getAvgXY] 1 2]
+    set distance [expr {abs([lindex $xy 0] - [lindex $response_xy 0]) + abs([lindex $xy 1] - [lindex $response_xy 1])}]
+    if {$distance < $best} {
+      set best $distance
+      set chain_next $reg
+    }
   }
-  set xy [lrange [[$reg findITerm SI] getAvgXY] 1 2]
-  set distance [expr {abs([lindex $xy 0] - [lindex $response_xy 0]) + abs([lindex $xy 1] - [lindex $response_xy 1])}]
-  if {$distance < $best} {
-    set best $distance
-    set chain_next $reg
-  }
-}
-set hop [pin_net $chain_next SI]
-[$control_reg findITerm SI] connect $hop
-puts $patch_log "  SI [$hop getName]"
-set scan_hop [add_gate INVx1_ASAP7_75t_L cr1_scan_hop [list A $clear_on_read_n]]
-move_pin [$chain_next findITerm SI] $scan_hop
+  set hop [pin_net $chain_next SI]
+  [$control_reg findITerm SI] connect $hop
+  puts $patch_log "  SI [$hop getName]"
+  set scan_hop [add_gate INVx1_ASAP7_75t_L cr1_scan_hop [list A $clear_on_read_n]]
+  move_pin [$chain_next findITerm SI] $scan_hop
 
-set chains_in [open $::env(START_REPORTS)/scan_chains.txt]
-set chains_out [open $reports/scan_chains.txt w]
-set lines [split [string trimright [read $chains_in] "\n"] "\n"]
-close $chains_in
-set header_index -1
-for {set index 0} {$index < [llength $lines]} {incr index} {
-  set line [lindex $lines $index]
-  if {[string match "chain *" $line]} {
-    set header_index $index
+  set chains_in [open $::env(START_REPORTS)/scan_chains.txt]
+  set chains_out [open $reports/scan_chains.txt w]
+  set lines [split [string trimright [read $chains_in] "\n"] "\n"]
+  close $chains_in
+  set header_index -1
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[string match "chain *" $line]} {
+      set header_index $index
+    }
+    if {[string trim $line] eq [$chain_next getName]} {
+      set header [lindex $lines $header_index]
+      regexp { length ([0-9]+) } $header -> length
+      regsub { length [0-9]+ } $header " length [expr {$length + 1}] " header
+      set lines [lreplace $lines $header_index $header_index $header]
+      set lines [linsert $lines $index "  [$control_reg getName]"]
+      break
+    }
   }
-  if {[string trim $line] eq [$chain_next getName]} {
-    set header [lindex $lines $header_index]
-    regexp { length ([0-9]+) } $header -> length
-    regsub { length [0-9]+ } $header " length [expr {$length + 1}] " header
-    set lines [lreplace $lines $header_index $header_index $header]
-    set lines [linsert $lines $index "  [$control_reg getName]"]
-    break
-  }
+  puts $chains_out [join $lines "\n"]
+  close $chains_out
+  puts $patch_log "scan [$control_reg getName] ahead of [$chain_next getName]: $header"
 }
-puts $chains_out [join $lines "\n"]
-close $chains_out
-puts $patch_log "scan [$control_reg getName] ahead of [$chain_next getName]: $header"
+
+# DEAD GATES
+# New cells whose outputs load nothing (an inverted request bit that no decode uses) go again.
+set swept 1
+while {$swept} {
+  set swept 0
+  set live {}
+  foreach inst $new_insts {
+    set loads 0
+    foreach iterm [output_pins $inst] {
+      set net [$iterm getNet]
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    if {$loads == 0 && ![is_register $inst]} {
+      puts $patch_log "sweep [$inst getName]"
+      foreach iterm [output_pins $inst] {
+        set net [$iterm getNet]
+        $iterm disconnect
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $inst
+      set swept 1
+    } else {
+      lappend live $inst
+    }
+  }
+  set new_insts $live
+}
 
 puts "cr1 patch: [llength $new_insts] cells added, $gated_loads value loads gated"
+if {$netlist_only} {
+  close $patch_log
+  write_verilog $::env(PATCH_OUTPUT)
+  exit
+}
 
 # PLACEMENT
 # Start cells are locked and the filler comes out, so that the legalizer moves only new cells into

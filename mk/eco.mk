@@ -5,10 +5,11 @@
 # sign-off (signoff/trg.toml) judge as release 1.3.
 ECO_BUILD := build/cr1
 ECO_SRC := $(ECO_BUILD)/src
-ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_STAMPS := $(ECO_BUILD)/eco_stamps
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-START_DB := $(BUILD_DIR)/eco_swap.odb
+START_BUILD := build/trg
+START_DB := $(START_BUILD)/eco_swap.odb
 START_MD5 := 2f04098587cd7d1dda74082a23b4308b
 ECO_MAKE := $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
 
@@ -36,9 +37,21 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/source
 	  d["files"]=[p(f) for f in d["files"]]; d["bench"]["files"]=[p(f) for f in d["bench"]["files"]]; \
 	  d["model"]=p(d["model"]); json.dump(d,open(sys.argv[1],"w"),indent=2)' $@
 
-# The patched RTL through the unchanged synthesis script: the netlist that equivalence compares with
-eco-synth: eco-source
+# The patched RTL through the unchanged synthesis script (the four-state check's netlist), and the
+# netlist that equivalence compares with: release 1.2's synthesized netlist with the same patch as the
+# layout. A flat resynthesis maps the CRC-32C trees differently, and equivalence cannot decide two XOR
+# trees of about 50 inputs bracketed differently (56 of the 64 L2 hash registers were left undecided).
+eco-synth: eco-source $(ECO_BUILD)/synth_patched.v
 	@$(ECO_MAKE) synth
+
+$(ECO_STAMPS)/synth_patched: $(START_BUILD)/synth.v FORCE
+	$(call stamp_in,$(ECO_STAMPS),synth_patched,$(START_BUILD)/synth.v flow/setup.tcl eco/cr1_patch.tcl)
+
+$(ECO_BUILD)/synth_patched.v: $(ECO_STAMPS)/synth_patched
+	@mkdir -p $(ECO_LOGS)
+	PATCH_NETLIST=$(START_BUILD)/synth.v PATCH_OUTPUT=$@ CORNER=slow $(ECO_OPENROAD) eco/cr1_patch.tcl \
+	  > $(ECO_LOGS)/cr1_synth_patch.log 2>&1 || { rm -f $@; tail -20 $(ECO_LOGS)/cr1_synth_patch.log; exit 1; }
+	@grep "^cr1 patch" $(ECO_LOGS)/cr1_synth_patch.log
 
 # START
 # Release 1.2's database, as signed off
@@ -63,7 +76,7 @@ $(ECO_STAMPS)/patch: $(ECO_STAMPS)/start FORCE
 
 $(ECO_BUILD)/cr1_place.odb: $(ECO_STAMPS)/patch
 	@mkdir -p $(ECO_LOGS)
-	START_DB=$(START_DB) START_REPORTS=$(BUILD_DIR)/reports CORNER=slow $(ECO_OPENROAD) eco/cr1_patch.tcl \
+	START_DB=$(START_DB) START_REPORTS=$(START_BUILD)/reports CORNER=slow $(ECO_OPENROAD) eco/cr1_patch.tcl \
 	  > $(ECO_LOGS)/cr1_patch.log 2>&1 || { tail -20 $(ECO_LOGS)/cr1_patch.log; exit 1; }
 	@grep "^cr1 patch" $(ECO_LOGS)/cr1_patch.log
 	@for round in cr1_netlist:func:slow:cr1_setup cr1_setup:func:fast:cr1_hold cr1_hold:shift:fast:cr1_hold_shift; do \
@@ -85,36 +98,57 @@ eco-route: $(ECO_BUILD)/eco_route.odb
 $(ECO_STAMPS)/route: $(ECO_BUILD)/cr1_place.odb FORCE
 	$(call stamp_in,$(ECO_STAMPS),route,$(ECO_BUILD)/cr1_place.odb flow/setup.tcl eco/cr1_route.tcl eco/cr1_def.py)
 
+# The first pass routes the changed nets and the start nets whose M2 crosses a new cell; a start net in
+# its markers is routed again in a second pass, which must end clean.
+ECO_HOLD := python3 eco/cr1_def.py hold --patched $(ECO_BUILD)/cr1_unrouted.def --changed $(ECO_BUILD)/cr1_changed_nets.txt \
+  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --start-cells $(ECO_BUILD)/cr1_start_cells.txt \
+  $(foreach vt,L R SL,--cell-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --routed-list $(ECO_BUILD)/cr1_routed_nets.txt
+
 $(ECO_BUILD)/eco_route.odb: $(ECO_STAMPS)/route
 	STEP=prepare $(ECO_OPENROAD) eco/cr1_route.tcl > $(ECO_LOGS)/cr1_prepare.log 2>&1 || { tail -20 $(ECO_LOGS)/cr1_prepare.log; exit 1; }
 	@grep "^cr1 route" $(ECO_LOGS)/cr1_prepare.log
-	python3 eco/cr1_def.py hold --patched $(ECO_BUILD)/cr1_unrouted.def --changed $(ECO_BUILD)/cr1_changed_nets.txt \
-	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --output $(ECO_BUILD)/cr1_scratch.def
-	STEP=scratch flock $(DROUTE_LOCK) $(ECO_OPENROAD) eco/cr1_route.tcl > $(ECO_LOGS)/cr1_scratch.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/cr1_scratch.log; exit 1; }
-	@grep "^cr1 route" $(ECO_LOGS)/cr1_scratch.log
-	python3 eco/cr1_def.py splice --patched $(ECO_BUILD)/cr1_unrouted.def --changed $(ECO_BUILD)/cr1_changed_nets.txt \
+	$(ECO_HOLD) --output $(ECO_BUILD)/cr1_scratch_1.def
+	SCRATCH=cr1_scratch_1 ITERATIONS=12 STEP=scratch BUILD_DIR=$(ECO_BUILD) flock $(DROUTE_LOCK) $(OPENROAD) eco/cr1_route.tcl \
+	  > $(ECO_LOGS)/cr1_scratch_1.log 2>&1 || { tail -20 $(ECO_LOGS)/cr1_scratch_1.log; exit 1; }
+	@grep "^cr1 route" $(ECO_LOGS)/cr1_scratch_1.log
+	@if [ "$$(cat $(ECO_BUILD)/cr1_scratch_1_markers.txt)" = 0 ]; then \
+	  cp $(ECO_BUILD)/cr1_scratch_1_routed.def $(ECO_BUILD)/cr1_scratch_routed.def; \
+	else \
+	  echo "$(ECO_HOLD) --markers $(ECO_BUILD)/reports/cr1_scratch_1_drc.rpt --output $(ECO_BUILD)/cr1_scratch_2.def"; \
+	  $(ECO_HOLD) --markers $(ECO_BUILD)/reports/cr1_scratch_1_drc.rpt --output $(ECO_BUILD)/cr1_scratch_2.def || exit 1; \
+	  SCRATCH=cr1_scratch_2 STEP=scratch BUILD_DIR=$(ECO_BUILD) flock $(DROUTE_LOCK) $(OPENROAD) eco/cr1_route.tcl \
+	    > $(ECO_LOGS)/cr1_scratch_2.log 2>&1 || { tail -20 $(ECO_LOGS)/cr1_scratch_2.log; exit 1; }; \
+	  grep "^cr1 route" $(ECO_LOGS)/cr1_scratch_2.log; \
+	  test "$$(cat $(ECO_BUILD)/cr1_scratch_2_markers.txt)" = 0 || { echo "eco: the second route pass leaves violations"; exit 1; }; \
+	  cp $(ECO_BUILD)/cr1_scratch_2_routed.def $(ECO_BUILD)/cr1_scratch_routed.def; \
+	fi
+	python3 eco/cr1_def.py splice --patched $(ECO_BUILD)/cr1_unrouted.def --changed $(ECO_BUILD)/cr1_routed_nets.txt \
 	  --routed $(ECO_BUILD)/cr1_scratch_routed.def --output $(ECO_BUILD)/cr1_spliced.def
 	STEP=splice $(ECO_OPENROAD) eco/cr1_route.tcl > $(ECO_LOGS)/cr1_splice.log 2>&1 || { tail -20 $(ECO_LOGS)/cr1_splice.log; exit 1; }
 
 # FINAL DATABASE
-# The flow's own final stage on the routed ECO database: DEF, netlists, extracted parasitics and the
-# timing at SS and FF; then the stream and the layout picture.
-eco-final: $(ECO_BUILD)/cr1.gds $(ECO_BUILD)/cr1.png
+# The flow's own final stage on the routed ECO database (DEF, netlists, extracted parasitics, timing at SS and
+# FF), then the threshold-voltage swap of the paths under 25 ps of setup, no wire changed, checked at SS and
+# FF in both modes from the saved database; then the stream and the layout picture.
+eco-final: $(ECO_BUILD)/cr1.odb
+	@$(ECO_MAKE) LAYOUT=cr1 $(ECO_BUILD)/cr1.gds $(ECO_BUILD)/cr1.png
 
 $(ECO_STAMPS)/final: $(ECO_BUILD)/eco_route.odb FORCE
-	$(call stamp_in,$(ECO_STAMPS),final,$(ECO_BUILD)/eco_route.odb $(SETUP) flow/finish.tcl)
+	$(call stamp_in,$(ECO_STAMPS),final,$(ECO_BUILD)/eco_route.odb $(SETUP) flow/finish.tcl flow/shift_mode.tcl eco/cr1_swap.tcl)
 
 $(ECO_BUILD)/cr1.odb: $(ECO_STAMPS)/final
 	@for corner in slow fast; do \
-	  echo "STAGE=cr1 CORNER=$$corner flow/finish.tcl > $(ECO_LOGS)/cr1_final_$$corner.log"; \
-	  STAGE=cr1 CORNER=$$corner $(ECO_OPENROAD) flow/finish.tcl > $(ECO_LOGS)/cr1_final_$$corner.log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/cr1_final_$$corner.log; exit 1; }; \
+	  echo "STAGE=cr1_routed CORNER=$$corner flow/finish.tcl > $(ECO_LOGS)/cr1_routed_$$corner.log"; \
+	  STAGE=cr1_routed CORNER=$$corner $(ECO_OPENROAD) flow/finish.tcl > $(ECO_LOGS)/cr1_routed_$$corner.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/cr1_routed_$$corner.log; exit 1; }; \
 	done
-	@cat $(ECO_BUILD)/reports/cr1_slow_timing.txt $(ECO_BUILD)/reports/cr1_fast_timing.txt
-
-$(ECO_BUILD)/cr1.gds $(ECO_BUILD)/cr1.png: $(ECO_BUILD)/cr1.odb
-	@$(ECO_MAKE) LAYOUT=cr1 $@
+	@cat $(ECO_BUILD)/reports/cr1_routed_slow_timing.txt $(ECO_BUILD)/reports/cr1_routed_fast_timing.txt
+	@for round in swap check_slow check_fast check_shift; do \
+	  echo "ROUND=$$round eco/cr1_swap.tcl > $(ECO_LOGS)/cr1_$$round.log"; \
+	  ROUND=$$round $(ECO_OPENROAD) eco/cr1_swap.tcl > $(ECO_LOGS)/cr1_$$round.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/cr1_$$round.log; rm -f $@; exit 1; }; \
+	  grep "^cr1 swap" $(ECO_LOGS)/cr1_$$round.log; \
+	done
 
 # PROOFS OF THE PATCHED RTL
 # The proofs of the tree run on the patched copy, and counter_read's covers (a restart at low byte

@@ -1,6 +1,6 @@
 # Release 1.3: release 1.2's layout with the functional ECO of change request CR-1. The design is the
 # patched copy of the RTL and bench that make writes to build/cr1/src.
-include = ["signoff/trg.limits.toml", "eco/cr1_frozen.toml"]
+include = "signoff/trg.limits.toml"
 design = "build/cr1/src/design.json"
 patience = 4
 
@@ -8,19 +8,21 @@ patience = 4
 build = "build/cr1"
 stage = "cr1"
 
+# The netlist of release 1.3 for equivalence is release 1.2's synthesized netlist with the ECO's patch
+# (make eco-synth); the RTL check compares the layout with the patched RTL itself.
 [files]
-synth = "$build/synth.v"
+synth = "$build/synth_patched.v"
 odb = "$build/$stage.odb"
 gds = "$build/$stage.gds"
 
 # FROZEN LAYOUT
 # Release 1.3 is release 1.2's signed-off database with the functional ECO of change request CR-1: new
-# cells at free sites, their nets routed, every start cell in place. The list of exceptions is written by
-# the ECO's fill stage (eco/cr1_frozen.toml).
+# cells at free sites, their nets routed, every start cell in place.
 [frozen]
 start = "build/trg/eco_swap.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "change request CR-1 adds the COUNTER_CTRL register (a new clk_core sink on a leaf of the response registers) and removes the filler cells under the new cells"
+except = ["u_regs/clear_on_read_reg"]
+reason = "change request CR-1 adds the COUNTER_CTRL register, a new clk_core sink on the clock leaf of the response registers beside it"
 
 # MODES
 [[mode]]

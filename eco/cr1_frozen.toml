@@ -1,2 +1,0 @@
-[frozen]
-except = ["u_regs/clear_on_read_reg"]
