@@ -11,7 +11,8 @@ cases against the clock latency plan of release 1.2 (hold padding and power reco
 were set with the job, and R8-6 to R8-14 were worked through on the requirements and the changed plan alone. Rows R9
 are the cases against change request CR-1 (counter interval reads) and its functional ECO on release 1.2's layout:
 R9-1 to R9-5 were set with the job, R9-6 to R9-12 were worked through on the requirements, the plan and the changed
-specification alone, and R9-13 to R9-15 came from the bench and the proof of the change. Each
+specification alone, R9-13 to R9-15 came from the bench and the proof of the change, and R9-16 to R9-18 from the
+first full run of the ECO. Each
 row gives the failing case, the fix and the run that covers it. The bench runs and the models are described in *Esbjerg-TRG plan*,
 section Verification.
 
@@ -648,7 +649,9 @@ section Verification.
        crosses a new cell are routed again with the changed nets, and a kept net in the first pass's markers is
        routed again in a second pass, which must end clean. Held clock nets lose their double spacing there, which
        the record states.
-     - run eco-cr1 (route passes and markers, nets routed again)
+     - run eco-cr1: 1,256 changed nets and 558 start nets with M2 over new cells in pass 1 (10 markers), 2 more
+       start nets in pass 2 (0 markers), 1,811 nets rerouted (2.97%). Open: sign-off found corner-spacing markers
+       against kept wires (R9-17)
    * - R9-3
      - medium
      - The ECO's own targets (no start cell moved, under 5% of nets routed again, under 40 minutes to GDS) could be
@@ -744,3 +747,28 @@ section Verification.
      - None needed: that is the specification's own argument. Such a change fails only together with a kept low
        byte or a late clear, which the proof catches.
      - proof counter_read (bad inputs in its record)
+   * - R9-16
+     - high
+     - Equivalence against a flat resynthesis of the patched RTL left 56 of the 64 L2 hash registers undecided. The
+       resynthesis maps the CRC-32C trees of the unchanged lookup differently from release 1.2's synthesis, and two
+       XOR trees of about 50 inputs bracketed differently are beyond the check's SAT limit.
+     - Equivalence takes release 1.2's synthesized netlist with the same patch (``make eco-synth``). The rtl check
+       compares the layout with the patched RTL, and the four-state check runs on the resynthesis too.
+     - run eco-cr1 (equiv passed in 25 s on its database with that netlist)
+   * - R9-17
+     - high
+     - The router checks corner spacing, end-of-line and spacing rules between its wires and special wiring only in
+       part, so the changed nets routed around kept wires held as special wiring came out with 474 corner-spacing
+       markers in sign-off's routing check and 185 in its DRC, and 1,341 in the router's own check of the spliced
+       database (none on release 1.2's).
+     - Open. Writing the kept segments as paths instead of rectangles gave the same routes and markers. Next: route
+       again the kept nets in the router's check of the spliced database, or repair the spliced database's markers
+       with the router, counting every net it touches; failing those, route the block again from its guides and
+       list the route targets as missed.
+     - run eco-cr1
+   * - R9-18
+     - medium
+     - The swap's margin of 5 ps, which covered the difference between the flow's timer and sign-off's on release
+       1.2, left a restart path at -12.6 ps in sign-off, which read it at least 17.6 ps lower than the flow.
+     - The ECO's swap takes every path under 25 ps at SS.
+     - run eco-cr1; the next ECO run

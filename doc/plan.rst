@@ -1029,7 +1029,9 @@ The start is release 1.2's signed-off database (stage ``eco_swap``, md5 2f040985
 RTL, constraints and flow scripts of the tree stay those of release 1.2, so make rebuilds that database, and the
 ECO stops if its md5 differs. The RTL, bench and proof changes of CR-1 are one patch (``eco/cr1.patch``) that make
 applies to a copy of ``rtl/``, ``tb/`` and ``formal/``. The unchanged synthesis script turns the patched RTL into
-the netlist against which equivalence is proved.
+a netlist for the four-state check. Equivalence is proved against release 1.2's synthesized netlist with the same
+patch, because a flat resynthesis maps the unchanged CRC-32C trees differently and the check cannot decide two
+XOR trees bracketed differently (review row R9-16); the rtl check compares the layout with the patched RTL.
 
 No tool computes a functional patch, so the patch is derived from the RTL change by rule:
 
@@ -1057,8 +1059,9 @@ counter path from a low-byte value register has 280 ps of slack, so the restart 
 1,010 ps. Each request register therefore drives one new inverter (one new load on its start net), and the decoder
 is two levels of new cells ahead of the restart buffers. Repair touches only new cells and nets, and the start cells
 are fixed (dont_touch), so any sizing or buffering adds new cells. An upsized start cell would overlap its locked
-neighbour. A start cell may change only by a threshold-voltage swap, which keeps its footprint, and that swap (LVT
-to SLVT on the adder and select, worth 80 to 100 ps) is the fallback if a restart path misses after routing. Gating
+neighbour. A start cell may change only by a threshold-voltage swap, which keeps its footprint. After routing, the
+cells of every path under 25 ps of setup at SS go from LVT to SLVT, as release 1.2's swap did under 5 ps; on the
+ECO's restart paths sign-off reads up to 18 ps less than the flow's timer (review row R9-18). Gating
 the value registers' D pins instead would give the restart more room but would put one gate on the events' path,
 which the change request rules out.
 
@@ -1078,7 +1081,9 @@ ECO database is read. Every other wire stays as signed off. Fill changes only wh
 lose their double-spacing rule in the scratch session, so a new wire may pass them at normal spacing. Start wires
 on M2 that crossed filler sites now cross new cells and block the access to their pins, so those nets leave the
 held set and are routed with the changed nets. A start net in the markers of that first pass is routed again in a
-second pass, which must end clean. All of them count towards the 5% target.
+second pass, which must end clean. All of them count towards the 5% target. The router checks corner spacing
+and end-of-line rules against special wiring only in part, so the spliced database of the first run had markers
+against kept wires (review row R9-17); that is open.
 
 **Targets.** Our own targets for the ECO are that no start cell moves, that fewer than 5% of the block's nets are
 routed again, and that the ECO runs from the start database to its GDS in under 40 minutes at 12 threads

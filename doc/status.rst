@@ -58,12 +58,26 @@ Closed
 Open
 ====
 
+Release 1.3 (change request CR-1, counter interval reads, as a functional ECO on release 1.2's layout) is not
+signed off. Landed: the change in the interface and the plan, its review (rows R9), the RTL, model, bench and
+proof changes as ``eco/cr1.patch`` (bench, coverage, mutants and proofs pass on the patched copy), the ECO's patch,
+repair, fill, two-pass route of changed nets, swap and check stages (``make eco-final``), release 1.3's
+configuration ``signoff/trg.toml`` with its frozen table, and the first full run (runs/eco-cr1.rst). Open:
+
+- the route of changed nets around kept wires held as special wiring leaves corner-spacing and end-of-line markers
+  against kept wires, which the router does not see (R9-17); two attempts so far
+- the run with the swap at 25 ps and the equivalence netlist of cfeb63a, its ``signoff run --record``, the clean
+  release run ``make signoff`` from an empty build folder and ``signoff run --release``
+- release 1.3's views, model comparison, pin order, clock pair table and layout picture, and the README's targets
+  table for it
+
 - release 1.2: ``make model-compare`` ran on the release database and passed its bound; the integration notes'
   reading of the tables is still release 1.1's
 - the swap stage's slow round on full-7 printed a worst setup of -905.7 ps in its own session after it had swapped
   68 loads to RVT, while the same session finds no path with negative slack; the check session on the saved
-  database and sign-off read +21.4 ps. The round counts that figure as a miss, so its message is wrong, and the
-  flow does not use it; the check sessions decide the stage
+  database and sign-off read +21.4 ps. Release 1.2's script stays as signed off; the ECO's own swap
+  (``eco/cr1_swap.tcl``) prints no in-session slack after its swaps and reports the checks' figures from the
+  saved database
 - 265 hold cells between clock-gate branches and 462 on scan chain hops stay with repair (plan, section Clock
   latency plan)
 - par_ready can drop for a single par_clk edge after a burst of same-bank descriptors; none was seen in

@@ -67,6 +67,9 @@ full-7             39a824e   6       eco swap   +21.4       0           +8.9    
 full-7             df477c2   6       sign-off   +21.4       n/a         +8.9        n/a    0       --record: 27 passed, goals' stale rows
 release-1.2        33d9684   6       eco swap   +21.4       0           +8.9        0      0       from an empty build, md5 as full-7
 release-1.2        572cfea   6       sign-off   +21.4       n/a         +8.9        n/a    0       --release: SIGNOFF PASS, 29 checks
+eco-cr1            cfeb63a   6       eco        -1.2        n/a         +10.1       n/a    0       +665 cells, 1,816 nets routed
+eco-cr1            cfeb63a   6       swap       +29.3       0           +10.1       n/a    0       89 cells to SLVT
+eco-cr1            cfeb63a   6       sign-off   -12.6       n/a         +8.9        n/a    185     474 router markers
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
 Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
@@ -75,6 +78,6 @@ Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, `
 ``own-checks-bad.rst``, ``rtl-lockstep.rst``, ``grt-bypass.rst``, ``release-1.0.rst``, ``eco-2.rst``, ``grt-layers.rst``, ``full-4.rst``, ``full-5.rst``,
 ``rtl-depth.rst``, ``full-6.rst``, ``release-1.1.rst``, ``recovery-breakdown.rst``, ``recovery-trials.rst`` (trial
 x5 on release 1.1's placement; the other trials are in the record), ``full-7.rst`` (with its layout picture
-``full-7.png``), ``release-1.2.rst``. The
+``full-7.png``), ``release-1.2.rst``, ``eco-cr1.rst`` (with its layout picture ``eco-cr1.png``). The
 sign-off figures of the recorded run (full-7) are in ``signoff.csv``. The hold column of the sign-off rows is
 the worst of both modes.

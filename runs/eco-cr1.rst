@@ -1,0 +1,116 @@
+ECO of change request CR-1, first full run
+==========================================
+
+Run eco-cr1 takes change request CR-1 (counter interval reads, *Esbjerg-TRG interface*, section Counters) into
+release 1.2's signed-off database as a functional ECO (*Esbjerg-TRG plan*, section Functional ECO), in the build
+folder ``build/cr1``, at 12 threads. The start is ``build/trg/eco_swap.odb`` with md5
+2f04098587cd7d1dda74082a23b4308b, release 1.2's database as signed off. Its stages ran at the scripts of cfeb63a
+except where a paragraph below says otherwise, and its sign-off run is not a release run: it found the faults
+listed under Sign-off, which the scripts of cfeb63a answer in part.
+
+Patch, repair and fill
+----------------------
+
+``eco/cr1_patch.tcl`` adds 626 cells: the COUNTER_CTRL flop and an inverter behind it in scan chain 3, the request
+inverters and the restart decode, four read data and status gates, 528 OR2 cells that gate the value operands
+(646 loads of value registers moved to them) and 44 clones of inverters that fed both a counter's own adder and the
+read data (review row R9-7). Two inverters that no decode used were swept. Repair, with every start cell and net
+fixed, then added 39 buffers and resized 12 new cells at SS; the FF rounds in both modes found 124 and 119
+endpoints under the 13 ps margin, all on start paths, and added nothing. The fill stage removed 633 start filler
+cells under new cells, put the other 96,659 back in place and filled the gaps beside new cells with 703 more.
+
+=====================  =================================  =========
+stage                  result                             time
+=====================  =================================  =========
+patch                  626 cells, 646 loads gated         16 s
+repair SS, FF, FF      39 buffers, 12 resized             1 min 47 s
+fill                   633 removed, 703 added             12 s
+prepare                1,256 of 61,066 signal nets        15 s
+                       changed (2.06%)
+route pass 1           1,814 nets, 12 iterations,         11 min 21 s
+                       10 markers
+route pass 2           1,816 nets, 0 markers              9 min 58 s
+splice                 1,816 nets spliced                 20 s
+final (SS, FF)         setup -1.2 ps SS, hold +10.1 ps    1 min 20 s
+                       FF
+swap and checks        89 cells to SLVT                   2 min 27 s
+stream                 GDS                                about 2 min
+=====================  =================================  =========
+
+The stages from the start database to the GDS add up to about 30 minutes, against our own target of 40. They did
+not run as one command: the first ``make eco-final`` stopped after the final stage on a recursion in the stream
+rule (fixed in cfeb63a), and the swap and the stream ran in a second command.
+
+Route
+-----
+
+Pass 1 routes the 1,256 nets whose pins changed and the 558 start nets whose M2 crosses a new cell, since such a
+wire was legal over filler but blocks a new cell's pins (33 of the 51 markers of a trial without them). It ended at
+10 markers after 12 iterations, each with one start net on one side, and pass 2 routed those 2 nets again as well
+and ended clean. Sign-off counts 1,811 nets rerouted, 2.97% of the block's nets, against our target of 5%.
+
+Every rerouted net's router check passed in the scratch session, but sign-off's routing check on the spliced
+database found 474 corner-spacing markers on M2, M3 and M4, and its DRC 185 (M2.S.6 and M3.S.6, corner to corner).
+Each has one rerouted net and one kept net. The router's own check, run on the spliced database with every net
+regular (``drt::check_drc``), finds 1,341 markers (541 corner spacing, 565 end-of-line keep-out, 75 end-of-line
+spacing, 119 metal spacing, 41 minimum width), and none on release 1.2's database. The kept net's shapes in the
+scratch DEF equal its wires in the database (checked on the first marker, ``_00022_`` against the rerouted
+``net4522``), and writing the kept segments as special paths of their width and end extensions instead of
+rectangles gave the same routes and the same 1,341 markers. So the router applies these rules between its own
+wires and special wiring only in part, and the special-net method as it stands leaves violations against kept
+wires. This is open (review row R9-2).
+
+Timing
+------
+
+After the route the flow read setup -1.2 ps at SS, on a restart path from ``u_ring_bridge/req_addr_reg[0]``
+through the decode and the low adder of counter 3, and hold +10.1 ps at FF in both modes. The swap took 89 cells
+on the 17 paths under 5 ps to SLVT (17 new, 72 start cells, none in the clock generation), and the checks, which
+read the saved database afresh, read setup +29.3 ps at SS and hold +10.1 ps at FF in both modes, with no pin over
+its slew or capacitance limit. The swap's message no longer prints the timer's worst slack after the swaps, which
+was stale in release 1.2's swap session.
+
+Sign-off read 12.6 ps less than that on one endpoint: setup -12.6 ps at SS from ``req_addr_reg[5]`` to counter 2's
+``value_reg[21]``, a restart path whose adder and select cells the swap had left in LVT because the flow read
+them above 5 ps. cfeb63a swaps paths under 25 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/trg.toml`` on this database (scripts of the working tree before cfeb63a, files.synth the flat
+resynthesis of the patched RTL) ended SIGNOFF FAIL with 24 checks passed. The failures:
+
+- equiv: 56 of the 64 L2 hash registers undecided. The flat resynthesis maps the CRC-32C trees of the unchanged
+  lookup differently from release 1.2's synthesis, and the check's SAT cannot decide two XOR trees of about 50
+  inputs bracketed differently. cfeb63a gives equivalence release 1.2's synthesized netlist with the same patch
+  (``make eco-synth``); on this database equiv then passed in 25 s. The rtl check compares the layout with the
+  patched RTL itself.
+- frozen: every frozen item passed but the list of exceptions, which named the 633 removed filler cells. The check
+  does not count filler as a change, and cfeb63a names only the new register.
+- slack: the endpoint above.
+- routing and drc: the corner-spacing markers above.
+- record: setup slack and wire length against release 1.2's record (679,443 um against 652,191, +4.2%).
+
+============================  ==============  ==============
+figure                        release 1.2     eco-cr1
+============================  ==============  ==============
+cells added, removed          n/a             665, 0
+cells resized, moved          n/a             76, 0
+nets rerouted                 n/a             1,811 (2.97%)
+placed cells                  58,924          59,589
+power at the workload         84.33 mW        84.37 mW
+setup SS, func / shift (ps)   +21.4 / +124.6  -12.6 / +106.6
+hold FF, both modes           +8.9 ps         +8.9 ps
+wire length                   652,191 um      679,443 um
+IR drop                       2.60%           2.60%
+mutants, control              27/30, 20/20    28/30, 20/20
+lines, branches               99.5%, 99.6%    99.5%, 99.6%
+============================  ==============  ==============
+
+The own checks passed on this database: four-state on both netlists, SLVT share, clock pairs, scan flush (chain 3 at
+1,294 flops), insertion, skew and clock pin slew (clk_core 291.3 ps and 43.7 ps at SS), the divider demonstration
+and the RTL lockstep (3,000,000 cycles against the patched RTL). The bench, coverage and mutant checks of release
+1.3's configuration passed on the patched RTL and bench (bench 7.2 s for the twelve runs), and ``make proofs-1.3``
+passed, counter_read's covers included.
+
+The layout picture ``eco-cr1.png`` is drawn from this database.

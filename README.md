@@ -15,8 +15,20 @@ threshold-voltage swap): cell density coloured by unit, the eight banks in four 
 edge and the fire queue RAM in the south-east, each with the edge of its pins marked and named, and the clock
 trunks.
 
-**Release 1.2 is signed off** (runs/release-1.2.rst): `make signoff RUN=release-1.2` from an empty build folder
-passed every own check and ended SIGNOFF PASS trg: 29 passed, and `signoff run signoff/trg.toml --release` on the
+**Release 1.3 is in progress and not signed off.** It takes change request CR-1 (counter interval reads: COUNTER_CTRL
+at 0x48 with clear-on-read, ID "TRG2", interface section Counters) into release 1.2's signed-off layout as a
+functional ECO: release 1.2's database, rebuilt by make from the frozen RTL and flow of this tree, plus a derived
+netlist patch of 665 cells placed with every start cell locked, the changed nets routed around the kept wires, and
+a threshold-voltage swap (`make eco-final`; plan, section Functional ECO). The RTL, bench and proof changes are
+`eco/cr1.patch`, applied by make to a copy in `build/cr1/src`; a build from the current RTL alone would still be
+release 1.2. Its first full run (runs/eco-cr1.rst, scripts before cfeb63a) passed 24 sign-off checks and every own
+check, with 59,589 placed cells, 84.37 mW, no start cell moved and 1,811 nets (2.97%) rerouted, and failed on
+corner-spacing markers between rerouted and kept wires (open, review row R9-17), one restart path at -12.6 ps,
+equivalence against a flat resynthesis, the frozen exception list and the record; cfeb63a answers the last four.
+
+**Release 1.2 is the signed-off release** (runs/release-1.2.rst): `make signoff RUN=release-1.2` from an empty build folder
+passed every own check and ended SIGNOFF PASS trg: 29 passed, and `signoff run signoff/trg.toml --release` (that
+configuration is now `signoff/trg-1.2.toml`) on the
 same database ended SIGNOFF PASS trg: 29 passed, with the lock, both goals of the release (58,924 placed cells
 against 62,000, 84.33 mW against 85.0) and the record check passing. CI passed on a clean clone of 9361579 (5
 passed, 23 minutes). Still open: reading the regenerated model comparison (integration notes) against release 1.1's.
@@ -83,11 +95,17 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian pac
     make proofs         # k-induction: staging bound, update history, counter reads; the bank protocol model
     make own-checks     # four-state, SLVT share, clock pairs, scan flush, clock tree, divider demonstration, RTL lockstep
     make check-bad-inputs  # every own check above but the divider demonstration on an edited copy, each must fail
-    make signoff        # everything to GDS, the views, the own checks and the full sign-off run (hours)
+    make signoff-1.2    # release 1.2: everything to GDS, the views, the own checks and the full sign-off run (hours)
+    make eco-source eco-synth  # release 1.3's sources (eco/cr1.patch on a copy) and netlists in build/cr1
+    make eco-final      # the functional ECO on release 1.2's database: patch, repair, fill, route, swap, GDS
+    make proofs-1.3     # the proofs on the patched RTL, with counter_read's covers
+    make signoff        # release 1.3: release 1.2's database, the ECO, its views, own checks and sign-off
 
-`make signoff`, with no arguments, builds every stage up to the signed-off database (after the ECO
-and the threshold-voltage swap, `eco_swap`) and its views, and judges that database with the own
-checks and the sign-off command. `LAYOUT=final` (the routed database before its ECO) and `LAYOUT=eco`
+`make signoff` builds release 1.2's database if needed, checks its md5 against the signed-off one, runs the
+functional ECO of release 1.3 into `build/cr1` and judges `build/cr1/cr1.odb` with its views, the own checks and
+`signoff/trg.toml`. `make signoff-1.2`, with no arguments, builds every stage up to release 1.2's signed-off
+database (after its ECO and threshold-voltage swap, `eco_swap`) and its views, and judges that database with the
+own checks and `signoff/trg-1.2.toml`. `LAYOUT=final` (the routed database before its ECO) and `LAYOUT=eco`
 (before the swap) judge an earlier database, for diagnosis only; neither signs off. `BUILD_DIR=` and `-D build=` name
 another build folder, and `RUN=` names the run in the generated documents. Detailed routing takes
 about 28 GB and 1 hour to 1 hour 10 minutes at 12 threads, and waits on a machine-wide lock
@@ -97,9 +115,9 @@ waiting for the lock), the views with their Liberty arcs and the interface logic
 own checks and sign-off about an hour more.
 
 Test command, which CI runs: `bash .ci/run`. It calls `make ci`: sign-off's lock, design, bench,
-coverage and mutant checks, the proofs, the flow through global placement with its constraint and
-floorplan checks, the four-state check on the synthesized netlist and the early sign-off run on the
-placed database. It passed on clean clones of the release commit c11a419 and of 54300ef, which adds the
+coverage and mutant checks of release 1.3's configuration on the patched copy, the proofs of both RTLs, the flow
+through global placement with its constraint and floorplan checks, the four-state check on both synthesized
+netlists and the early sign-off run on the placed database. It passed on clean clones of the release commit c11a419 and of 54300ef, which adds the
 release record and documents ("5 passed, 0 failed" each, 19 and 20 minutes at 3 threads with an empty HOME), and
 on clean clones of c98f4ee, f7fcbc1 and 9361579 with the clock latency plan (5 passed, 18 to 23 minutes).
 
