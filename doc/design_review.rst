@@ -761,11 +761,11 @@ section Verification.
        part, so the changed nets routed around kept wires held as special wiring came out with 474 corner-spacing
        markers in sign-off's routing check and 185 in its DRC, and 1,341 in the router's own check of the spliced
        database (none on release 1.2's).
-     - Open. Writing the kept segments as paths instead of rectangles gave the same routes and markers. Next: route
-       again the kept nets in the router's check of the spliced database, or repair the spliced database's markers
-       with the router, counting every net it touches; failing those, route the block again from its guides and
-       list the route targets as missed.
-     - run eco-cr1
+     - Open. Writing the kept segments as paths instead of rectangles gave the same routes and markers, and the
+       router left to repair the spliced database in place stopped on a pin without an access point of a net that
+       the ECO did not touch (DRT-1231). The fallback is to route the block again from its guides, as release
+       1.2's ECO did, and to list the route targets as missed.
+     - run eco-cr1 (route attempts 1 to 3)
    * - R9-18
      - medium
      - The swap's margin of 5 ps, which covered the difference between the flow's timer and sign-off's on release

@@ -64,10 +64,14 @@ proof changes as ``eco/cr1.patch`` (bench, coverage, mutants and proofs pass on 
 repair, fill, two-pass route of changed nets, swap and check stages (``make eco-final``), release 1.3's
 configuration ``signoff/trg.toml`` with its frozen table, and the first full run (runs/eco-cr1.rst). Open:
 
-- the route of changed nets around kept wires held as special wiring leaves corner-spacing and end-of-line markers
-  against kept wires, which the router does not see (R9-17); two attempts so far
-- the run with the swap at 25 ps and the equivalence netlist of cfeb63a, its ``signoff run --record``, the clean
-  release run ``make signoff`` from an empty build folder and ``signoff run --release``
+- the route of changed nets alone: around kept wires held as special wiring it leaves corner-spacing and
+  end-of-line markers against them, which the router does not see, and left to repair in place the router stops
+  on a pin of an untouched net (R9-17, runs/eco-cr1.rst, three attempts). The fallback, routing the block again
+  from its guides, has not been run, and with it the route targets (nets rerouted, time) would be missed
+- the second run at cfeb63a passes 27 sign-off checks (equiv, rtl, frozen, slack, gatesim and both goals among
+  them) and fails routing, drc and record; still to come are the route, the ECO run's
+  ``signoff run --record``, the clean release run ``make signoff`` from an empty build folder and ``signoff run
+  --release``
 - release 1.3's views, model comparison, pin order, clock pair table and layout picture, and the README's targets
   table for it
 

@@ -70,6 +70,7 @@ release-1.2        572cfea   6       sign-off   +21.4       n/a         +8.9    
 eco-cr1            cfeb63a   6       eco        -1.2        n/a         +10.1       n/a    0       +665 cells, 1,816 nets routed
 eco-cr1            cfeb63a   6       swap       +29.3       0           +10.1       n/a    0       89 cells to SLVT
 eco-cr1            cfeb63a   6       sign-off   -12.6       n/a         +8.9        n/a    185     474 router markers
+eco-cr1            cfeb63a   6       swap       +39.9       0           +10.1       n/a    n/a     second run, 313 cells at 25 ps
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
 Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,

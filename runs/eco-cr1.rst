@@ -114,3 +114,58 @@ and the RTL lockstep (3,000,000 cycles against the patched RTL). The bench, cove
 passed, counter_read's covers included.
 
 The layout picture ``eco-cr1.png`` is drawn from this database.
+
+Second run at cfeb63a
+---------------------
+
+``make eco-final eco-synth NUM_THREADS=12`` then ran every ECO stage again at cfeb63a, from the patch to the GDS as
+one command: 16:08:21 to 16:36:42 UTC, 28 minutes 21 seconds (about 21 of them in the two route passes), against
+our target of 40, with a CI run at 3 threads beside it. The patch and the route came out as in the first run (626
+cells, 1,816 nets, pass 1 at 10 markers, pass 2 clean). The swap at 25 ps took 313 cells on 82 paths to SLVT, and
+the checks read setup +39.9 ps at SS and hold +10.1 ps at FF in both modes, with no pin over its limits. The full
+``signoff run signoff/trg.toml`` on it ended SIGNOFF FAIL with 27 checks passed and three failed: routing and drc,
+on the same corner-spacing markers as the first run, and record, on the wire length against release 1.2's record.
+Equiv (against the patched synthesis), rtl, frozen, slack, electrical, gatesim, power, IR drop, goals (4 of 4) and
+mutants passed.
+
+============================  ==============  ==============
+figure                        release 1.2     second run
+============================  ==============  ==============
+cells added, removed          n/a             665, 0
+cells resized, moved          n/a             291, 0
+nets rerouted                 n/a             1,811 (2.97%)
+placed cells                  58,924          59,589
+power at the workload         84.33 mW        84.38 mW
+setup SS, func / shift (ps)   +21.4 / +124.6  +11.7 / +106.6
+hold FF / SS, both modes      +8.9 / +32.9    +8.9 / +32.9
+wire length                   652,191 um      679,443 um
+router markers, DRC           0, 0            474, 185
+IR drop                       2.60%           2.60%
+============================  ==============  ==============
+
+The 291 resized cells are the swap's threshold-voltage changes of start cells, which keep their footprint.
+
+Route attempts
+--------------
+
+The markers against kept wires (R9-17) were taken on in three ways, each judged by the router's own check on the
+spliced database (``drt::check_drc``), which finds none on release 1.2's database.
+
+==  ========================================================  ===================================================
+#   attempt                                                   result
+==  ========================================================  ===================================================
+1   kept wires as special rectangles, changed nets and start  clean in the scratch session; 1,341 markers on the
+    nets with M2 over new cells routed in two passes          spliced database (474 corner spacing in sign-off's
+                                                              routing check, 185 in its DRC)
+2   kept segments as special paths of their width and end     the same routes and the same 1,341 markers
+    extensions, patches as rectangles
+3   the spliced database with every wire regular, guides for  stopped after 3 minutes on a pin without an access
+    the rerouted nets only, and the router left to repair     point (DRT-1231, ``l1_length_reg[13]/SE`` of
+    its markers in place                                      pipeline 0, a net that the ECO did not touch)
+==  ========================================================  ===================================================
+
+The router does not apply corner spacing, end-of-line and some spacing rules between its own wires and special
+wiring, and in place it stops on pins of untouched nets, as release 1.1's ECO did (runs/eco-1.rst). Not tried:
+destroying the wires of each net with such a pin and routing again, which would add
+the nets it touches to the count. The fallback that the plan allows, routing the block again from its guides as
+release 1.2's ECO did, would make the route targets missed; it has not been run for release 1.3.

@@ -24,7 +24,12 @@ a threshold-voltage swap (`make eco-final`; plan, section Functional ECO). The R
 release 1.2. Its first full run (runs/eco-cr1.rst, scripts before cfeb63a) passed 24 sign-off checks and every own
 check, with 59,589 placed cells, 84.37 mW, no start cell moved and 1,811 nets (2.97%) rerouted, and failed on
 corner-spacing markers between rerouted and kept wires (open, review row R9-17), one restart path at -12.6 ps,
-equivalence against a flat resynthesis, the frozen exception list and the record; cfeb63a answers the last four.
+equivalence against a flat resynthesis, the frozen exception list and the record. A second run at cfeb63a, 28
+minutes from the start database to GDS as one command, ended SIGNOFF FAIL with 27 checks passed (equiv, rtl,
+frozen, slack at +11.7 ps, gatesim and both goals among them: 59,589 placed cells, 84.38 mW) and routing, drc and
+record failing on those markers and the wire length. The route of changed nets alone is still open after three
+attempts, and the fallback (the block routed again from its guides, which misses the route targets) has not been
+judged.
 
 **Release 1.2 is the signed-off release** (runs/release-1.2.rst): `make signoff RUN=release-1.2` from an empty build folder
 passed every own check and ended SIGNOFF PASS trg: 29 passed, and `signoff run signoff/trg.toml --release` (that
