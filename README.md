@@ -124,7 +124,10 @@ coverage and mutant checks of release 1.3's configuration on the patched copy, t
 through global placement with its constraint and floorplan checks, the four-state check on both synthesized
 netlists and the early sign-off run on the placed database. It passed on clean clones of the release commit c11a419 and of 54300ef, which adds the
 release record and documents ("5 passed, 0 failed" each, 19 and 20 minutes at 3 threads with an empty HOME), and
-on clean clones of c98f4ee, f7fcbc1 and 9361579 with the clock latency plan (5 passed, 18 to 23 minutes).
+on clean clones of c98f4ee, f7fcbc1 and 9361579 with the clock latency plan (5 passed, 18 to 23 minutes). With
+release 1.3's steps (six, the proofs and four-state check of the patched RTL added) it passed on a clean clone of
+dd143fa: 6 passed, 0 failed, 21 minutes at 3 threads with an empty HOME; the commits after it change documents
+only.
 
 `build/` is meant to be a link to a folder under `/var/cache`; a clean checkout makes a plain folder.
 
