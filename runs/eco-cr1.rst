@@ -169,3 +169,16 @@ wiring, and in place it stops on pins of untouched nets, as release 1.1's ECO di
 destroying the wires of each net with such a pin and routing again, which would add
 the nets it touches to the count. The fallback that the plan allows, routing the block again from its guides as
 release 1.2's ECO did, would make the route targets missed; it has not been run for release 1.3.
+
+ECO checks on bad inputs
+------------------------
+
+- The start check refuses any other database: ``make build/cr1/eco_stamps/start START_DB=build/cr1/cr1_routed.odb``
+  stops with "is not release 1.2's signed-off database".
+- The swap's SS check on the routed database before the swap (a copy named as the swapped one) reads setup -1.2 ps
+  and stops the stage.
+- The splice stopped on two changed nets without wiring in the first trial (two inverters without loads, since
+  swept by the patch); nets of one pin are now exempt.
+- ``eco/diff.sh`` on a working tree with a space in a file name writes a patch that does not reproduce the tree,
+  and stops without replacing ``eco/cr1.patch``.
+- Not yet seen failing: the route's gate on markers after the second pass, which both runs passed.
