@@ -74,7 +74,8 @@ unless the row says otherwise; release 1.1's are in runs/release-1.1.rst.
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | our own Tcl flow on Yosys and OpenROAD, one script per stage |
 | `checks/` | the project's own checks: four-state simulation, SLVT share, clock pair table, scan flush, clock tree, divider demonstration |
-| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `eco/` | the functional ECO of change request CR-1: the RTL, bench and proof patch, the patch, repair, fill, route and swap scripts |
+| `signoff/` | sign-off configurations (`trg.toml` release 1.3, `trg-1.2.toml` release 1.2), locked limits and the list of open items |
 | `doc/` | specification (`plan.rst`, `interface.rst`), integration notes, review table, status, models, generated pin order and clock pair documents |
 | `runs/` | table of runs and a record of each run that decided something |
 
