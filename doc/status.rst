@@ -67,7 +67,8 @@ configuration ``signoff/trg.toml`` with its frozen table, and the first full run
 - the route of changed nets alone: around kept wires held as special wiring it leaves corner-spacing and
   end-of-line markers against them, which the router does not see, and left to repair in place the router stops
   on a pin of an untouched net (R9-17, runs/eco-cr1.rst, three attempts). The fallback, routing the block again
-  from its guides, has not been run, and with it the route targets (nets rerouted, time) would be missed
+  from its guides, was started as a trial in a scratch folder at the end of the session and has not been judged;
+  with it the route targets (nets rerouted, time) would be missed
 - the second run at cfeb63a passes 27 sign-off checks (equiv, rtl, frozen, slack, gatesim and both goals among
   them) and fails routing, drc and record; still to come are the route, the ECO run's
   ``signoff run --record``, the clean release run ``make signoff`` from an empty build folder and ``signoff run

@@ -168,7 +168,9 @@ The router does not apply corner spacing, end-of-line and some spacing rules bet
 wiring, and in place it stops on pins of untouched nets, as release 1.1's ECO did (runs/eco-1.rst). Not tried:
 destroying the wires of each net with such a pin and routing again, which would add
 the nets it touches to the count. The fallback that the plan allows, routing the block again from its guides as
-release 1.2's ECO did, would make the route targets missed; it has not been run for release 1.3.
+release 1.2's ECO did, would make the route targets missed. A trial of it on the second run's placed database (every
+signal wire removed, global route with the flow's settings, detailed route at 8 threads) was started in a scratch
+folder at the end of the session: 17,652 markers after its first iteration, 33 minutes in. It is not judged here.
 
 ECO checks on bad inputs
 ------------------------

@@ -28,8 +28,8 @@ equivalence against a flat resynthesis, the frozen exception list and the record
 minutes from the start database to GDS as one command, ended SIGNOFF FAIL with 27 checks passed (equiv, rtl,
 frozen, slack at +11.7 ps, gatesim and both goals among them: 59,589 placed cells, 84.38 mW) and routing, drc and
 record failing on those markers and the wire length. The route of changed nets alone is still open after three
-attempts, and the fallback (the block routed again from its guides, which misses the route targets) has not been
-judged.
+attempts, and the fallback (the block routed again from
+its guides, which misses the route targets) was started as a trial and has not been judged.
 
 **Release 1.2 is the signed-off release** (runs/release-1.2.rst): `make signoff RUN=release-1.2` from an empty build folder
 passed every own check and ended SIGNOFF PASS trg: 29 passed, and `signoff run signoff/trg.toml --release` (that
