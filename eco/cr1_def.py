@@ -309,11 +309,64 @@ def splice(arguments):
         fail(f"changed nets without wiring, first {unrouted[0]}")
 
 
+def gcell_grid(text):
+    """Gcell lines in x and y from the DEF's GCELLGRID statements."""
+    grid = {"X": [], "Y": []}
+    for axis, start, count, step in re.findall(r"^GCELLGRID (X|Y) (-?\d+) DO (\d+) STEP (\d+) ;", text, re.M):
+        grid[axis] += [int(start) + index * int(step) for index in range(int(count))]
+    if not grid["X"] or not grid["Y"]:
+        fail("the DEF has no GCELLGRID")
+    return sorted(set(grid["X"])), sorted(set(grid["Y"]))
+
+
+def snap(lines, low, high):
+    """The gcell span (from line to line) that covers low..high."""
+    import bisect
+    first = lines[max(0, bisect.bisect_right(lines, low) - 1)]
+    index = bisect.bisect_left(lines, high)
+    last = lines[min(index, len(lines) - 1)]
+    if last <= high:
+        last = high + 1
+    return first, last
+
+
+def guides(arguments):
+    """Route guides of every routed net, drawn from its own wiring: each segment, patch and via (on both of
+    its layers) widened to the gcells that it crosses, M1 taken to M2. The router then reroutes a net that
+    it rips up inside the footprint of the net's signed-off wiring."""
+    text = open(arguments.patched).read()
+    lines, found = sections(text)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    widths = layer_widths(arguments.tech_lef)
+    vias = via_layers([arguments.tech_lef], lines, found)
+    xs, ys = gcell_grid(text)
+    written = 0
+    without = 0
+    with open(arguments.output, "w") as output:
+        for name, body in entries(lines, *found["NETS"][:2]):
+            rects, placed_vias, _ = net_shapes(name, body, widths, vias, units)
+            if not rects and not placed_vias:
+                without += 1
+                continue
+            boxes = set()
+            for layer, x1, y1, x2, y2 in rects:
+                boxes.add(("M2" if layer == "M1" else layer, *snap(xs, x1, x2), *snap(ys, y1, y2)))
+            for layer, x, y, via in placed_vias:
+                for metal in vias[via]:
+                    boxes.add(("M2" if metal == "M1" else metal, *snap(xs, x, x), *snap(ys, y, y)))
+            output.write(name + "\n(\n")
+            for layer, x1, x2, y1, y2 in sorted(boxes):
+                output.write(f"{x1} {y1} {x2} {y2} {layer}\n")
+            output.write(")\n")
+            written += 1
+    print(f"cr1_def guides: {written} nets with guides from their wiring, {without} nets without wiring")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=["hold", "splice"])
+    parser.add_argument("step", choices=["hold", "splice", "guides"])
     parser.add_argument("--patched", required=True)
-    parser.add_argument("--changed", required=True)
+    parser.add_argument("--changed")
     parser.add_argument("--output", required=True)
     parser.add_argument("--tech-lef")
     parser.add_argument("--routed")
@@ -322,7 +375,7 @@ def main():
     parser.add_argument("--markers", action="append")
     parser.add_argument("--routed-list")
     arguments = parser.parse_args()
-    {"hold": hold, "splice": splice}[arguments.step](arguments)
+    {"hold": hold, "splice": splice, "guides": guides}[arguments.step](arguments)
 
 
 if __name__ == "__main__":

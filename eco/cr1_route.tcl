@@ -63,13 +63,69 @@ if {$step eq "scratch"} {
   exit
 }
 
-# SPLICED DATABASE
-# The patched DEF with the changed nets' new wiring, read afresh
-if {$step eq "splice"} {
-  read_views
-  read_def $build/cr1_spliced.def
-  global_connect
-  check_placement -verbose
+# ROUTE IN PLACE
+# The router does not apply corner spacing and end-of-line rules between its wires and special wiring, so
+# the scratch session's wiring is not kept: it gives the guides. The patched database with the changed nets
+# unrouted and every start wire in place is routed in single steps. The first step is incremental (ripup
+# mode 3): it routes the open nets and rips up a routed net only where it must. Each later step rips up
+# only the nets in markers (mode 0), until none is left. Every net's guides are the gcells of its wiring in
+# the spliced DEF. A pin that the router finds without an access point (DRT-1231) puts its net on the pin
+# list, whose nets lose their wires too; the make rule adds each new one and starts again.
+if {$step eq "repair"} {
+  read_db $build/cr1_unrouted.odb
+  set block [ord::get_db_block]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} { dict set before [$net getName] [[$net getWire] length] }
+  }
+  set handle [open $build/cr1_changed_nets.txt]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  set handle [open $::env(PINS)]
+  foreach pin [split [string trim [read $handle]] "\n"] {
+    if {$pin eq "" || [string index $pin 0] eq "#"} continue
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "cr1 route: no pin $pin on a net" }
+    lappend names [[$iterm getNet] getName]
+    puts "cr1 route: pin $pin without access point, net [[$iterm getNet] getName] routed again"
+  }
+  close $handle
+  set destroyed 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "cr1 route: no net $name" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr destroyed }
+  }
+  puts "cr1 route: $destroyed wires removed before the route in place"
+  read_guides $build/cr1_wiring.guide
+  detailed_route -output_drc $reports/cr1_inplace_drc.rpt -verbose 1 -single_step_dr
+  # step_dr: size offset maze_end_iter drc_cost marker_cost fixed_shape_cost marker_decay ripup_mode follow_guide
+  drt::step_dr 7 0 3 8 0 8 0.8 3 1
+  set markers [drt::detailed_route_num_drvs]
+  puts "cr1 route: step 0 (incremental): $markers markers"
+  set offsets {-2 -5 0 -1 -3 -4 -6 -2 -5 0 -1 -3 -4 -6 0 -3}
+  set step 0
+  foreach offset $offsets {
+    if {$markers == 0} break
+    incr step
+    drt::step_dr 7 $offset 8 8 [expr {32 * min($step, 4)}] 8 0.8 0 1
+    set markers [drt::detailed_route_num_drvs]
+    puts "cr1 route: step $step (markers only, offset $offset): $markers markers"
+  }
+  drt::step_end
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set now [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] length]}]
+    if {![dict exists $before $name] || [dict get $before $name] != $now} { incr moved }
+  }
+  puts "cr1 route: $moved nets with a wire other than in the patched database before the route"
+  set handle [open $build/cr1_inplace_markers.txt w]
+  puts $handle $markers
+  close $handle
   save_stage eco_route
   exit
 }

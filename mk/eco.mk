@@ -91,12 +91,14 @@ $(ECO_BUILD)/cr1_place.odb: $(ECO_STAMPS)/patch
 	@grep "^cr1 fill" $(ECO_LOGS)/cr1_fill.log
 
 # ROUTE
-# Only the nets whose pins changed are routed, in a scratch session in which every other net is special
-# wiring; their new wiring is spliced into the patched DEF, from which the routed database is read.
+# The nets whose pins changed are routed first in a scratch session in which every other net is special
+# wiring, and their wiring is spliced into the patched DEF. The router does not apply every spacing rule
+# against special wiring, so that wiring serves as guides: the patched database, changed nets unrouted and
+# start wires in place, is then routed in place in single steps until no marker is left.
 eco-route: $(ECO_BUILD)/eco_route.odb
 
 $(ECO_STAMPS)/route: $(ECO_BUILD)/cr1_place.odb FORCE
-	$(call stamp_in,$(ECO_STAMPS),route,$(ECO_BUILD)/cr1_place.odb flow/setup.tcl eco/cr1_route.tcl eco/cr1_def.py)
+	$(call stamp_in,$(ECO_STAMPS),route,$(ECO_BUILD)/cr1_place.odb flow/setup.tcl eco/cr1_route.tcl eco/cr1_def.py eco/cr1_route_pins.txt)
 
 # The first pass routes the changed nets and the start nets whose M2 crosses a new cell; a start net in
 # its markers is routed again in a second pass, which must end clean.
@@ -124,7 +126,19 @@ $(ECO_BUILD)/eco_route.odb: $(ECO_STAMPS)/route
 	fi
 	python3 eco/cr1_def.py splice --patched $(ECO_BUILD)/cr1_unrouted.def --changed $(ECO_BUILD)/cr1_routed_nets.txt \
 	  --routed $(ECO_BUILD)/cr1_scratch_routed.def --output $(ECO_BUILD)/cr1_spliced.def
-	STEP=splice $(ECO_OPENROAD) eco/cr1_route.tcl > $(ECO_LOGS)/cr1_splice.log 2>&1 || { tail -20 $(ECO_LOGS)/cr1_splice.log; exit 1; }
+	python3 eco/cr1_def.py guides --patched $(ECO_BUILD)/cr1_spliced.def \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --output $(ECO_BUILD)/cr1_wiring.guide
+	@cp eco/cr1_route_pins.txt $(ECO_BUILD)/cr1_route_pins.txt
+	@for attempt in 1 2 3 4 5 6 7 8; do \
+	  echo "STEP=repair PINS=$(ECO_BUILD)/cr1_route_pins.txt eco/cr1_route.tcl > $(ECO_LOGS)/cr1_inplace_$$attempt.log"; \
+	  STEP=repair PINS=$(ECO_BUILD)/cr1_route_pins.txt BUILD_DIR=$(ECO_BUILD) flock $(DROUTE_LOCK) $(OPENROAD) eco/cr1_route.tcl \
+	    > $(ECO_LOGS)/cr1_inplace_$$attempt.log 2>&1 && break; \
+	  pin=$$(grep -o 'DRT-1231\] Pin .* does not have' $(ECO_LOGS)/cr1_inplace_$$attempt.log | sed 's/DRT-1231\] Pin //; s/ does not have$$//'); \
+	  if [ -z "$$pin" ] || [ $$attempt = 8 ]; then tail -20 $(ECO_LOGS)/cr1_inplace_$$attempt.log; exit 1; fi; \
+	  echo "eco: $$pin has no access point; its net is routed again"; echo "$$pin" >> $(ECO_BUILD)/cr1_route_pins.txt; \
+	done; \
+	grep "^cr1 route" $(ECO_LOGS)/cr1_inplace_$$attempt.log
+	@test "$$(cat $(ECO_BUILD)/cr1_inplace_markers.txt)" = 0 || { echo "eco: the route in place leaves violations"; exit 1; }
 
 # FINAL DATABASE
 # The flow's own final stage on the routed ECO database (DEF, netlists, extracted parasitics, timing at SS and
