@@ -648,10 +648,12 @@ section Verification.
      - Kept nets become special wiring in a scratch session, so the router cannot move them. Kept nets whose M2
        crosses a new cell are routed again with the changed nets, and a kept net in the first pass's markers is
        routed again in a second pass, which must end clean. Held clock nets lose their double spacing there, which
-       the record states.
+       the record states. Since abf415a that wiring serves as guides only, and the changed nets are routed in
+       place among the start wires in single router steps (R9-17).
      - run eco-cr1: 1,256 changed nets and 558 start nets with M2 over new cells in pass 1 (10 markers), 2 more
-       start nets in pass 2 (0 markers), 1,811 nets rerouted (2.97%). Open: sign-off found corner-spacing markers
-       against kept wires (R9-17)
+       start nets in pass 2 (0 markers), 1,811 nets rerouted (2.97%), with corner-spacing markers against kept
+       wires (R9-17). Third run (abf415a): route in place clean, 2,842 nets rerouted (4.66%), no start cell
+       moved, sign-off's routing and drc pass
    * - R9-3
      - medium
      - The ECO's own targets (no start cell moved, under 5% of nets routed again, under 40 minutes to GDS) could be
@@ -761,11 +763,15 @@ section Verification.
        part, so the changed nets routed around kept wires held as special wiring came out with 474 corner-spacing
        markers in sign-off's routing check and 185 in its DRC, and 1,341 in the router's own check of the spliced
        database (none on release 1.2's).
-     - Open. Writing the kept segments as paths instead of rectangles gave the same routes and markers, and the
-       router left to repair the spliced database in place stopped on a pin without an access point of a net that
-       the ECO did not touch (DRT-1231). The fallback is to route the block again from its guides, as release
-       1.2's ECO did, and to list the route targets as missed.
-     - run eco-cr1 (route attempts 1 to 3)
+     - Writing the kept segments as paths instead of rectangles gave the same routes and markers, and the router
+       left to repair the spliced database in place stopped on a pin without an access point of a net that the ECO
+       did not touch (DRT-1231). Answered from abf415a: the scratch wiring becomes the guides of a route in place.
+       The patched database, with the changed nets unrouted and every start wire in place, is routed in single
+       router steps, an incremental first step and then steps that rip up only the nets in markers, so that every
+       rule applies between new and kept wires; the net of the DRT-1231 pin is routed again too. The route stage
+       fails while a marker is left.
+     - run eco-cr1 (route attempts 1 to 6; third run: 5,142, 122, 2 and 0 markers, sign-off's routing 5 of 5
+       and drc 3 of 3 passed, SIGNOFF PASS trg with 29 checks in the record run)
    * - R9-18
      - medium
      - The swap's margin of 5 ps, which covered the difference between the flow's timer and sign-off's on release

@@ -1072,23 +1072,34 @@ clk_core scan chain whose hop passes nearest to it. The scan flops invert, and t
 polarity from its length, so an inverter follows the new flop in the chain. The chain report is rewritten, and
 the scan flush check runs with the new length.
 
-**Routing.** The router of the flow also moves neighbours and clock trunks when it repairs an incremental route,
-whatever their wire type, and the block's earlier incremental routes stopped on pins without access points at
-worker edges, ran out of memory or did not converge. The ECO therefore routes in a scratch session built from the
-patched DEF: every net whose pins did not change becomes a special net whose shapes are special wires, the
-changed nets are routed globally and in detail, and their wiring is spliced into the patched DEF, from which the
-ECO database is read. Every other wire stays as signed off. Fill changes only where new cells sit. Held clock nets
-lose their double-spacing rule in the scratch session, so a new wire may pass them at normal spacing. Start wires
-on M2 that crossed filler sites now cross new cells and block the access to their pins, so those nets leave the
-held set and are routed with the changed nets. A start net in the markers of that first pass is routed again in a
-second pass, which must end clean. All of them count towards the 5% target. The router checks corner spacing
-and end-of-line rules against special wiring only in part, so the spliced database of the first run had markers
-against kept wires (review row R9-17); that is open.
+**Routing.** The router of the flow, run on a routed database as it stands, rips up and routes again every net
+in each of its workers in its first iteration, so it also moves neighbours and clock trunks whatever their wire
+type, and the block's earlier incremental routes stopped on pins without access points at worker edges, ran out
+of memory or did not converge. The ECO therefore routes in two parts.
+
+First, in a scratch session built from the patched DEF, every net whose pins did not change becomes a special
+net whose shapes are special wires, and the changed nets are routed globally and in detail. Held clock nets lose
+their double-spacing rule there. Start wires on M2 that crossed filler sites now cross new cells and block the
+access to their pins, so those nets are routed with the changed nets in that session, and a start net in the
+markers of that first pass is routed again in a second pass, which must end clean. Their wiring is spliced into
+the patched DEF. The router checks corner spacing and end-of-line rules against special wiring only in part, so
+that wiring would leave markers against kept wires (review row R9-17); it is not kept but becomes the guides of
+the second part.
+
+Second, the patched database, with the changed nets unrouted and every start wire in place, is routed in place in
+single router steps. The first step is incremental (ripup mode 3): it routes the open nets and rips up a routed
+net only where it must. Each later step rips up only the nets in markers (ripup mode 0), until none is left, and
+the route stage fails if any is. Every net's guides are the gcells of its wiring in the spliced DEF, so a net
+that the router rips up is routed again along its own path. A pin that the router finds without an access point
+(DRT-1231) routes its net again too: ``eco/cr1_route_pins.txt`` lists those found so far, and the make rule adds
+a new one and starts the route again. Every start net that the router rips up counts towards the 5% target. Fill
+changes only where new cells sit.
 
 **Targets.** Our own targets for the ECO are that no start cell moves, that fewer than 5% of the block's nets are
-routed again, and that the ECO runs from the start database to its GDS in under 40 minutes at 12 threads
-(release 1.2's ECO route took 1 h 4 min). Sign-off judges the ECO database against the start with a frozen table
-that keeps ports, pins, pin order, outline, placement and clock tree, except the new flop and the removed filler.
+routed again, and that the ECO runs from the start database to its GDS in under 40 minutes at 12 threads (release
+1.2's ECO route took 1 h 4 min). Sign-off judges the ECO database against the start with a frozen table that keeps
+ports, pins, pin order, outline, placement and clock tree, except the new flop; removed filler is not counted as a
+change.
 
 Known limitations
 =================

@@ -61,23 +61,21 @@ Open
 Release 1.3 (change request CR-1, counter interval reads, as a functional ECO on release 1.2's layout) is not
 signed off. Landed: the change in the interface and the plan, its review (rows R9), the RTL, model, bench and
 proof changes as ``eco/cr1.patch`` (bench, coverage, mutants and proofs pass on the patched copy), the ECO's patch,
-repair, fill, two-pass route of changed nets, swap and check stages (``make eco-final``), release 1.3's
-configuration ``signoff/trg.toml`` with its frozen table, and the first full run (runs/eco-cr1.rst). Open:
+repair, fill, route (scratch passes for the guides, then the route in place), swap and check stages (``make
+eco-final``), release 1.3's configuration ``signoff/trg.toml`` with its frozen table, and three ECO runs
+(runs/eco-cr1.rst). The third, at abf415a, is the record run: ``signoff run signoff/trg.toml --record`` ended
+SIGNOFF PASS trg, 29 passed, and ``runs/signoff.csv`` holds its figures. Open:
 
-- the route of changed nets alone: around kept wires held as special wiring it leaves corner-spacing and
-  end-of-line markers against them, which the router does not see, and left to repair in place the router stops
-  on a pin of an untouched net (R9-17, runs/eco-cr1.rst, three attempts). The fallback, routing the block again
-  from its guides, was started as a trial in a scratch folder at the end of the session and has not been judged;
-  with it the route targets (nets rerouted, time) would be missed
-- the second run at cfeb63a passes 27 sign-off checks (equiv, rtl, frozen, slack, gatesim and both goals among
-  them) and fails routing, drc and record; still to come are the route, the ECO run's
-  ``signoff run --record``, the clean release run ``make signoff`` from an empty build folder and ``signoff run
-  --release``
-- release 1.3's views, model comparison, pin order, clock pair table and layout picture, and the README's targets
-  table for it
+- the clean release run, ``make signoff`` from an empty build folder (release 1.2's database rebuilt, about 3
+  hours 20 minutes, then the ECO, about an hour, then views and own checks), and ``signoff run --release``
+- release 1.3's views, model comparison, pin order, clock pair table and layout picture in doc/, and the README's
+  targets table for it
+- the ECO's own time target, under 40 minutes from the start database to GDS: missed, 61 minutes in the third run
+  (the second run's 28 minutes left markers against kept wires). The two scratch passes (20 minutes) now only give
+  the guides, and the first two router steps in place (28 minutes) each pass over the whole block
+- ``runs/signoff.csv`` now holds release 1.3's record run, so ``make signoff-1.2``'s record check compares release
+  1.2's database with it; release 1.2's own figures are in runs/release-1.2.rst
 
-- release 1.2: ``make model-compare`` ran on the release database and passed its bound; the integration notes'
-  reading of the tables is still release 1.1's
 - the swap stage's slow round on full-7 printed a worst setup of -905.7 ps in its own session after it had swapped
   68 loads to RVT, while the same session finds no path with negative slack; the check session on the saved
   database and sign-off read +21.4 ps. Release 1.2's script stays as signed off; the ECO's own swap

@@ -1,7 +1,7 @@
 # VERIFICATION AND SIGN-OFF
 SIGNOFF_CORES ?= 8
 
-.PHONY: bench early ci signoff signoff-1.2 own-checks
+.PHONY: bench early ci signoff signoff-1.2 own-checks views-checks-1.3
 
 bench: eco-source
 	signoff run signoff/trg.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
@@ -23,6 +23,14 @@ signoff: eco-final eco-synth
 	$(ECO_MAKE) LAYOUT=cr1 views || status=1; \
 	$(ECO_MAKE) LAYOUT=cr1 RTL_DIR=$(ECO_SRC)/rtl own-checks || status=1; \
 	signoff run signoff/trg.toml -j $(SIGNOFF_CORES) --out build/signoff/trg || status=1; \
+	exit $$status
+
+# Release 1.3's views and own checks alone, for a sign-off run of its own beside them (signoff run
+# signoff/trg.toml --record or --release).
+views-checks-1.3: eco-final eco-synth
+	@status=0; \
+	$(ECO_MAKE) LAYOUT=cr1 views || status=1; \
+	$(ECO_MAKE) LAYOUT=cr1 RTL_DIR=$(ECO_SRC)/rtl own-checks || status=1; \
 	exit $$status
 
 signoff-1.2: $(BUILD_DIR)/$(LAYOUT).gds views

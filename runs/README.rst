@@ -71,6 +71,9 @@ eco-cr1            cfeb63a   6       eco        -1.2        n/a         +10.1   
 eco-cr1            cfeb63a   6       swap       +29.3       0           +10.1       n/a    0       89 cells to SLVT
 eco-cr1            cfeb63a   6       sign-off   -12.6       n/a         +8.9        n/a    185     474 router markers
 eco-cr1            cfeb63a   6       swap       +39.9       0           +10.1       n/a    n/a     second run, 313 cells at 25 ps
+eco-cr1            abf415a   6       eco        -50.2       -539.7      +8.9        n/a    0       third run, routed in place
+eco-cr1            abf415a   6       swap       +26.1       0           +8.9        n/a    n/a     650 cells to SLVT
+eco-cr1            abf415a   6       sign-off   +26.1       n/a         +8.9        n/a    0       --record: SIGNOFF PASS, 29
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
 Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
@@ -80,5 +83,5 @@ Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, `
 ``rtl-depth.rst``, ``full-6.rst``, ``release-1.1.rst``, ``recovery-breakdown.rst``, ``recovery-trials.rst`` (trial
 x5 on release 1.1's placement; the other trials are in the record), ``full-7.rst`` (with its layout picture
 ``full-7.png``), ``release-1.2.rst``, ``eco-cr1.rst`` (with its layout picture ``eco-cr1.png``). The
-sign-off figures of the recorded run (full-7) are in ``signoff.csv``. The hold column of the sign-off rows is
+sign-off figures of the recorded run (eco-cr1, third run; full-7's before it) are in ``signoff.csv``. The hold column of the sign-off rows is
 the worst of both modes.

@@ -18,25 +18,24 @@ trunks.
 **Release 1.3 is in progress and not signed off.** It takes change request CR-1 (counter interval reads: COUNTER_CTRL
 at 0x48 with clear-on-read, ID "TRG2", interface section Counters) into release 1.2's signed-off layout as a
 functional ECO: release 1.2's database, rebuilt by make from the frozen RTL and flow of this tree, plus a derived
-netlist patch of 665 cells placed with every start cell locked, the changed nets routed around the kept wires, and
-a threshold-voltage swap (`make eco-final`; plan, section Functional ECO). The RTL, bench and proof changes are
-`eco/cr1.patch`, applied by make to a copy in `build/cr1/src`; a build from the current RTL alone would still be
-release 1.2. Its first full run (runs/eco-cr1.rst, scripts before cfeb63a) passed 24 sign-off checks and every own
-check, with 59,589 placed cells, 84.37 mW, no start cell moved and 1,811 nets (2.97%) rerouted, and failed on
-corner-spacing markers between rerouted and kept wires (open, review row R9-17), one restart path at -12.6 ps,
-equivalence against a flat resynthesis, the frozen exception list and the record. A second run at cfeb63a, 28
-minutes from the start database to GDS as one command, ended SIGNOFF FAIL with 27 checks passed (equiv, rtl,
-frozen, slack at +11.7 ps, gatesim and both goals among them: 59,589 placed cells, 84.38 mW) and routing, drc and
-record failing on those markers and the wire length. The route of changed nets alone is still open after three
-attempts, and the fallback (the block routed again from
-its guides, which misses the route targets) was started as a trial and has not been judged.
+netlist patch of 665 cells placed with every start cell locked, the changed nets routed in place among the kept
+wires, and a threshold-voltage swap (`make eco-final`; plan, section Functional ECO). The RTL, bench and proof
+changes are `eco/cr1.patch`, applied by make to a copy in `build/cr1/src`; a build from the current RTL alone
+would still be release 1.2. The ECO's record run (runs/eco-cr1.rst, third run, stages at abf415a) ended `signoff
+run signoff/trg.toml --record` with SIGNOFF PASS trg: 29 passed (frozen: 665 cells added, 0 removed, 0 moved, 614
+swapped in place, 2,842 nets rerouted = 4.66%; setup +26.1 ps SS, hold +8.9 ps FF; 59,589 placed cells; 84.41
+mW), and `runs/signoff.csv` holds its figures. Of the ECO's own targets, no start cell moved and under 5% of nets
+rerouted are met; under 40 minutes from the start database to GDS is missed (61 minutes: two scratch route
+passes that give the guides, then two router passes over the whole block in place). The clean release run
+(`make signoff` from an empty build folder, then `signoff run --release`) has not run yet, and with it release
+1.3's views, model comparison, pin order, clock pair table and layout picture in doc/.
 
 **Release 1.2 is the signed-off release** (runs/release-1.2.rst): `make signoff RUN=release-1.2` from an empty build folder
 passed every own check and ended SIGNOFF PASS trg: 29 passed, and `signoff run signoff/trg.toml --release` (that
 configuration is now `signoff/trg-1.2.toml`) on the
 same database ended SIGNOFF PASS trg: 29 passed, with the lock, both goals of the release (58,924 placed cells
 against 62,000, 84.33 mW against 85.0) and the record check passing. CI passed on a clean clone of 9361579 (5
-passed, 23 minutes). Still open: reading the regenerated model comparison (integration notes) against release 1.1's.
+passed, 23 minutes). The integration notes read the model comparison of release 1.2's tables.
 
 ## Targets and results
 
@@ -60,7 +59,7 @@ unless the row says otherwise; release 1.1's are in runs/release-1.1.rst.
 | IR drop, power | 3% per rail; at most 85.0 mW at the workload | 2.60% static drop (18.2 mV); 84.33 mW at the workload (release 1.1: 85.94; an estimate, the macros' views are typical only) | release-1.2, 572cfea |
 | coverage, mutants | 90% of lines and branches; sign-off's bars | 99.5% of lines, 99.6% of branches; 27 of 30 mutants caught, 20 of 20 in control | release-1.2, 572cfea |
 | RTL against netlist | sign-off rtl | pass: 10,002 of 10,066 registers proved, the 64 L2 hash bits over 20,000 random cycles | release-1.2, 572cfea |
-| models against flat timing | no relation better by more than 5 ps | `make model-compare` passed on the release 1.2 database (tables in the integration notes); the notes' reading of them is still release 1.1's (interface logic model within 1.9 ps) | release-1.2, 33d9684 |
+| models against flat timing | no relation better by more than 5 ps | `make model-compare` passed on the release 1.2 database (tables in the integration notes); interface logic model within 1.9 ps, Liberty with early models within 2.8 ps for hold | release-1.2, 33d9684 |
 
 ## Layout of the repository
 
@@ -164,4 +163,5 @@ Release 1.2 is `make signoff RUN=release-1.2` from an empty build folder in a cl
 signoff/trg.toml --release` at 572cfea on that database, which ended **SIGNOFF PASS trg: 29 passed** (not
 applicable: frozen, antenna, rebuilt, levels, faults). The command passed every own check and its own sign-off run
 ended SIGNOFF PASS trg: 29 passed (4 hours 23 minutes in all). **Release 1.2 is signed off.** `make model-compare`
-ran on its database and passed; the notes' reading of its tables is still release 1.1's (runs/release-1.2.rst).
+ran on its database and passed; the notes' reading of its tables was brought up to date after the release
+(runs/release-1.2.rst).
