@@ -1,12 +1,15 @@
-ECO of change request CR-1, first full run
-==========================================
+ECO of change request CR-1
+==========================
 
 Run eco-cr1 takes change request CR-1 (counter interval reads, *Esbjerg-TRG interface*, section Counters) into
 release 1.2's signed-off database as a functional ECO (*Esbjerg-TRG plan*, section Functional ECO), in the build
 folder ``build/cr1``, at 12 threads. The start is ``build/trg/eco_swap.odb`` with md5
-2f04098587cd7d1dda74082a23b4308b, release 1.2's database as signed off. Its stages ran at the scripts of cfeb63a
-except where a paragraph below says otherwise, and its sign-off run is not a release run: it found the faults
-listed under Sign-off, which the scripts of cfeb63a answer in part.
+2f04098587cd7d1dda74082a23b4308b, release 1.2's database as signed off. It ran three times. The first run's
+stages ran at the scripts of cfeb63a except where a paragraph below says otherwise; its sign-off run found the
+faults listed under Sign-off, which the scripts of cfeb63a answer in part. The second run, at cfeb63a, left
+corner-spacing markers against kept wires, taken on in the route attempts below. The third run, at abf415a,
+routes in place and is the record run: ``signoff run --record`` ended SIGNOFF PASS trg. None of them is a release
+run.
 
 Patch, repair and fill
 ----------------------
@@ -113,7 +116,7 @@ and the RTL lockstep (3,000,000 cycles against the patched RTL). The bench, cove
 1.3's configuration passed on the patched RTL and bench (bench 7.2 s for the twelve runs), and ``make proofs-1.3``
 passed, counter_read's covers included.
 
-The layout picture ``eco-cr1.png`` is drawn from this database.
+The layout picture ``eco-cr1.png`` was drawn from this database until the third run's replaced it.
 
 Second run at cfeb63a
 ---------------------
@@ -148,8 +151,9 @@ The 291 resized cells are the swap's threshold-voltage changes of start cells, w
 Route attempts
 --------------
 
-The markers against kept wires (R9-17) were taken on in three ways, each judged by the router's own check on the
-spliced database (``drt::check_drc``), which finds none on release 1.2's database.
+The markers against kept wires (R9-17) were taken on in six ways. Attempts 1 to 4 were judged by the router's own
+check on the spliced database (``drt::check_drc``), which finds none on release 1.2's database; attempts 5 and 6
+by the router's marker count after its last step, and attempt 6 by sign-off in the third run below.
 
 ==  ========================================================  ===================================================
 #   attempt                                                   result
@@ -162,15 +166,100 @@ spliced database (``drt::check_drc``), which finds none on release 1.2's databas
 3   the spliced database with every wire regular, guides for  stopped after 3 minutes on a pin without an access
     the rerouted nets only, and the router left to repair     point (DRT-1231, ``l1_length_reg[13]/SE`` of
     its markers in place                                      pipeline 0, a net that the ECO did not touch)
+4   the spliced database, guides for every net from its own   nothing repaired: a step in this mode acts only on
+    wiring, single router steps that rip up only the nets in  markers that an earlier step found, and none had
+    markers (ripup mode 0)                                    run; the router's check still found 1,341 markers
+5   as 4, with the 1,816 rerouted nets unrouted and the net   6,381, 98 and 0 markers after three steps (30
+    of the DRT-1231 pin too; a first incremental step         minutes); 3,350 nets with a wire other than the
+    (ripup mode 3) routes them, later steps mode 0            spliced one
+6   as 5, from the patched database before the splice: only   5,142, 122, 2 and 0 markers after four steps (32
+    the 1,256 changed nets and the DRT-1231 net unrouted,     minutes); 2,592 nets with a wire other than
+    every start wire in place, guides from the spliced DEF    before the route, 4.2% of the block's nets
 ==  ========================================================  ===================================================
 
 The router does not apply corner spacing, end-of-line and some spacing rules between its own wires and special
-wiring, and in place it stops on pins of untouched nets, as release 1.1's ECO did (runs/eco-1.rst). Not tried:
-destroying the wires of each net with such a pin and routing again, which would add
-the nets it touches to the count. The fallback that the plan allows, routing the block again from its guides as
-release 1.2's ECO did, would make the route targets missed. A trial of it on the second run's placed database (every
-signal wire removed, global route with the flow's settings, detailed route at 8 threads) was started in a scratch
-folder at the end of the session: 17,652 markers after its first iteration, 33 minutes in. It is not judged here.
+wiring, and run on a routed database as it stands its first iteration rips up every net in each worker, so that it
+stops on pins of untouched nets, as release 1.1's ECO did (runs/eco-1.rst). Attempts 4 to 6 ran on the second
+run's databases at 12 threads, the route in place under the machine's route lock. In single steps the router's
+first step can be incremental (ripup mode 3): it routes the open nets and leaves routed nets unless it must move
+them, and the later steps act on markers alone. The spliced wiring then serves only as guides. Attempt 6 keeps the
+most start wires and is the ECO's route from abf415a on (*Esbjerg-TRG plan*, section Functional ECO). The pin
+``u_lookup/g_pipe[0].u_pipe/l1_length_reg[13]/SE`` stopped attempt 3 and the first try of attempt 5 with DRT-1231;
+with its net ``net7498`` unrouted as well, no other pin did. The fallback that the plan allows, routing the block
+again from its guides, was started as a trial at the end of the previous session (17,652 markers after its first
+iteration, 33 minutes in) and ended with that session, unjudged; it was not run again.
+
+Third run at abf415a, the record run
+------------------------------------
+
+``make eco-final eco-synth NUM_THREADS=12`` at abf415a (the route in place of attempt 6) took the second run's
+patched and filled database (``cr1_place.odb``; the patch, repair and fill stages were up to date, 2 min 15 s in
+the second run) through the route, the final stage, the swap and the stream: 20:35:28 to 21:34:16 UTC, 58 min 48 s,
+alone on the machine. From the start database to the GDS that is about 61 minutes, against our target of 40.
+
+=====================  ============================================  ==========
+stage                  result                                        time
+=====================  ============================================  ==========
+prepare                1,256 of 61,066 signal nets changed (2.06%)   15 s
+scratch pass 1         1,814 nets, 10 markers                        10 min
+scratch pass 2         1,816 nets, 0 markers                         10 min
+splice, guides         1,816 nets spliced; guides for 61,062 nets    1 min
+route in place         1,257 nets unrouted (the changed nets and     32 min
+                       ``net7498``); steps: 5,142, 122, 2, 0 markers
+final (SS, FF)         setup -50.2 ps SS, hold +8.9 ps FF            2 min
+swap and checks        650 cells to SLVT on 172 paths; setup +26.1   3 min
+                       ps SS, hold +8.9 ps FF in both modes, 0 pins
+                       over their limits
+stream, picture        GDS and layout picture                        about 2 min
+=====================  ============================================  ==========
+
+The route in place gave the same marker counts as attempt 6, which ran on the same inputs at the same thread count.
+The worst path after the route, at -50.2 ps, is again a restart path (``u_ring_bridge/req_addr_reg[0]`` to
+counter 2's ``value_reg[21]``); the second run's route read -1.2 ps there. The swap took it to +26.1 ps.
+
+``signoff run signoff/trg.toml --record -j 8`` on this database (21:38 to 21:53 UTC) ended::
+
+    SIGNOFF PASS trg: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Record wrote 18 figures to runs/signoff.csv (committed from this run). Frozen passed 7 of 7 (665 cells added, 0
+removed, 614 resized, 0 moved, 2,842 nets rerouted), equiv passed against the patched synthesis, rtl against the
+patched RTL, routing 5 of 5 (0 router markers) and drc 3 of 3 (0 violations), and goals 4 of 4.
+
+============================  ==============  ==============  ==============
+figure                        release 1.2     second run      third run
+============================  ==============  ==============  ==============
+cells added, removed          n/a             665, 0          665, 0
+cells resized, moved          n/a             291, 0          614, 0
+nets rerouted                 n/a             1,811 (2.97%)   2,842 (4.66%)
+ECO time, start to GDS        1 h 10 min      28 min          61 min
+placed cells                  58,924          59,589          59,589
+power at the workload         84.33 mW        84.38 mW        84.41 mW
+setup SS, func / shift (ps)   +21.4 / +124.6  +11.7 / +106.6  +26.1 / +111.2
+hold FF, both modes           +8.9 ps         +8.9 ps         +8.9 ps
+hold SS, both modes           +32.9 ps        +32.9 ps        +30.8 ps
+wire length                   652,191 um      679,443 um      679,287 um
+router markers, DRC           0, 0            474, 185        0, 0
+IR drop                       2.60%           2.60%           2.60%
+mutants, control              27/30, 20/20    28/30, 20/20    28/30, 20/20
+============================  ==============  ==============  ==============
+
+The resized cells are the swap's threshold-voltage changes of start cells, which keep their footprint. Nets
+rerouted is sign-off's count against the start database; the route stage's own count, which compares wire lengths
+only, reads 2,592. Our own route targets: no start cell moved (met), under
+5% of nets rerouted (met, 4.66%), under 40 minutes from the start database to the GDS (missed: 61 minutes). The
+time goes to the two scratch passes (20 minutes), which now serve only for the guides, and to the first two router
+steps in place (28 minutes, each a pass over the whole block). The wire length stays 4.2% above release 1.2's in
+both runs: it is the changed nets' own length, above all the 646 value loads moved to the OR2 cells.
+
+``make views-checks-1.3 NUM_THREADS=6`` built this database's views and ran every own check beside the sign-off
+run (21:38 to 22:27 UTC, exit 0): four-state on the patched synthesis and the final netlist (all four divider
+states, 0 failed), SLVT share 1.98% (1,178 of 59,589), clock pairs (no negative slack), scan flush (10 chains, chain
+3 with the new flop at 1,294, 0 failed), clock tree (clk_core 305.1 ps insertion and 49.5 ps skew at SS, clk_half
+390.2 and 33.8 ps, clock pin slew at most 48.8 ps), the divider demonstration (pass) and the RTL lockstep against the
+patched RTL (3 seeds, 3,000,000 cycles, pass). CI passed on a clean clone of 2beef7a (6 passed, 0 failed, 21
+minutes at 3 threads).
+
+The layout picture ``eco-cr1.png`` is drawn from this run's database.
 
 ECO checks on bad inputs
 ------------------------
@@ -183,4 +272,9 @@ ECO checks on bad inputs
   swept by the patch); nets of one pin are now exempt.
 - ``eco/diff.sh`` on a working tree with a space in a file name writes a patch that does not reproduce the tree,
   and stops without replacing ``eco/cr1.patch``.
-- Not yet seen failing: the route's gate on markers after the second pass, which both runs passed.
+- The guides writer (``eco/cr1_def.py guides``) stops on a DEF without GCELLGRID statements ("the DEF has no
+  GCELLGRID").
+- The route in place stops on a pin list entry that names no pin on a net ("cr1 route: no pin NOPE on a net").
+- Not yet seen failing: the route's gate on markers after the second scratch pass and after the route in place,
+  which every run passed, and the make rule's restart on a new DRT-1231 pin, since the one pin found so far is in
+  ``eco/cr1_route_pins.txt``.
