@@ -108,13 +108,16 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian pac
 
 `make signoff` builds release 1.2's database if needed, checks its md5 against the signed-off one, runs the
 functional ECO of release 1.3 into `build/cr1` and judges `build/cr1/cr1.odb` with its views, the own checks and
-`signoff/trg.toml`. `make signoff-1.2`, with no arguments, builds every stage up to release 1.2's signed-off
+`signoff/trg.toml`; `make views-checks-1.3` builds the same views and own checks without the sign-off run, to run
+beside `signoff run signoff/trg.toml --record` or `--release`. `make signoff-1.2`, with no arguments, builds every stage up to release 1.2's signed-off
 database (after its ECO and threshold-voltage swap, `eco_swap`) and its views, and judges that database with the
 own checks and `signoff/trg-1.2.toml`. `LAYOUT=final` (the routed database before its ECO) and `LAYOUT=eco`
 (before the swap) judge an earlier database, for diagnosis only; neither signs off. `BUILD_DIR=` and `-D build=` name
 another build folder, and `RUN=` names the run in the generated documents. Detailed routing takes
 about 28 GB and 1 hour to 1 hour 10 minutes at 12 threads, and waits on a machine-wide lock
-(`DROUTE_LOCK`); the ECO routes the block again from its guides in about 1 hour 5 minutes. From an empty
+(`DROUTE_LOCK`); release 1.2's ECO routes the block again from its guides in about 1 hour 5 minutes, and release
+1.3's ECO takes about an hour from release 1.2's database to its GDS, 32 minutes of it the route in place (about
+31 GB, under the same lock). From an empty
 build folder to the signed-off database took 3 hours 21 minutes at 12 threads (release-1.2, 25 minutes of it
 waiting for the lock), the views with their Liberty arcs and the interface logic model about 45 minutes, and the
 own checks and sign-off about an hour more.
@@ -126,8 +129,8 @@ netlists and the early sign-off run on the placed database. It passed on clean c
 release record and documents ("5 passed, 0 failed" each, 19 and 20 minutes at 3 threads with an empty HOME), and
 on clean clones of c98f4ee, f7fcbc1 and 9361579 with the clock latency plan (5 passed, 18 to 23 minutes). With
 release 1.3's steps (six, the proofs and four-state check of the patched RTL added) it passed on a clean clone of
-dd143fa: 6 passed, 0 failed, 21 minutes at 3 threads with an empty HOME; the commits after it change documents
-only.
+dd143fa and of 2beef7a (the route in place): 6 passed, 0 failed, 21 minutes each at 3 threads with an empty HOME;
+the commits after 2beef7a change documents only.
 
 `build/` is meant to be a link to a folder under `/var/cache`; a clean checkout makes a plain folder.
 
