@@ -72,7 +72,9 @@ SIGNOFF PASS trg, 29 passed, and ``runs/signoff.csv`` holds its figures. Open:
   targets table for it
 - the ECO's own time target, under 40 minutes from the start database to GDS: missed, 61 minutes in the third run
   (the second run's 28 minutes left markers against kept wires). The two scratch passes (20 minutes) now only give
-  the guides, and the first two router steps in place (28 minutes) each pass over the whole block
+  the guides, and the first two router steps in place (28 minutes) each pass over the whole block. A trial with
+  guides from a global route of the changed nets (runs/eco-cr1.rst) routed clean in 37 minutes without the scratch
+  passes, about 48 minutes in all; it is not in the ECO, since it would need a new record run
 - ``runs/signoff.csv`` now holds release 1.3's record run, so ``make signoff-1.2``'s record check compares release
   1.2's database with it; release 1.2's own figures are in runs/release-1.2.rst
 

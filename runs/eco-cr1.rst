@@ -261,6 +261,19 @@ minutes at 3 threads).
 
 The layout picture ``eco-cr1.png`` is drawn from this run's database.
 
+Trial: guides from a global route of the changed nets
+-----------------------------------------------------
+
+For the time target, a trial after the record run (scratch folder, not a make stage, nothing committed from it)
+gave the route in place its guides from the global router instead of the two scratch passes: ``global_route
+-resistance_aware`` with the flow's layer adjustments on the patched database routed the 1,256 open nets alone in
+20 seconds (35,089 um, no overflow), and its guide file holds all 61,062 routed nets. The route in place with those
+guides, at 12 threads, went 4,263, 90, 4, 1, 1 and 0 markers in six steps, with 2,504 nets changed (attempt 6: 2,592),
+in 36 minutes 41 seconds. With the patch (about 2 minutes) and the final stage, swap and stream (about 8) that
+would be about 48 minutes from the start database to GDS, against 61 in the record run and our target of 40. The
+final stage, the swap and sign-off did not run on it. Taking it into the ECO changes the route, so it would need a
+new record run before a release.
+
 ECO checks on bad inputs
 ------------------------
 
