@@ -26,7 +26,8 @@ run signoff/trg.toml --record` with SIGNOFF PASS trg: 29 passed (frozen: 665 cel
 swapped in place, 2,842 nets rerouted = 4.66%; setup +26.1 ps SS, hold +8.9 ps FF; 59,589 placed cells; 84.41
 mW), and `runs/signoff.csv` holds its figures. Of the ECO's own targets, no start cell moved and under 5% of nets
 rerouted are met; under 40 minutes from the start database to GDS is missed (61 minutes: two scratch route
-passes that give the guides, then two router passes over the whole block in place). The clean release run
+passes that give the guides, then two router passes over the whole block in place; a trial with guides from a
+global route instead reached about 48 minutes and is not in the ECO). The clean release run
 (`make signoff` from an empty build folder, then `signoff run --release`) has not run yet, and with it release
 1.3's views, model comparison, pin order, clock pair table and layout picture in doc/.
 
