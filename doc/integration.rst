@@ -339,22 +339,22 @@ Worst slack in ps in functional mode at SS:
 ----------------------  --------  -----------------------------------------------  -----------------------------------------------
 ports                   clock     flat    Liberty  difference  ILM     difference  flat    Liberty  difference  ILM     difference
 ======================  ========  ======  =======  ==========  ======  ==========  ======  =======  ==========  ======  ==========
-par0_valid (in)         par_clk   1474.4  474.2    -1000.2     1475.3  +0.9        235.9   236.9    +1.0        235.1   -0.8
-par0_desc[*] (in)       par_clk   1593.1  593.0    -1000.1     1594.0  +0.9        112.3   113.4    +1.1        111.5   -0.8
-par0_ready (out)        par_clk   1776.1  728.7    -1047.4     1775.4  -0.7        126.4   127.1    +0.7        127.2   +0.8
-par1_valid (in)         par_clk   1470.4  470.2    -1000.2     1471.3  +0.9        240.3   241.4    +1.1        239.5   -0.8
-par1_desc[*] (in)       par_clk   1614.1  614.1    -1000.0     1615.0  +0.9        91.7    92.8     +1.1        91.0    -0.7
-par1_ready (out)        par_clk   1772.2  721.7    -1050.5     1771.4  -0.8        126.6   129.4    +2.8        127.5   +0.9
-cap_ready (in)          cap_clk   3575.5  574.5    -3001.0     3577.4  +1.9        80.0    81.8     +1.8        78.3    -1.7
-cap_valid (out)         cap_clk   3787.4  750.1    -3037.3     3785.7  -1.7        138.4   138.9    +0.5        140.3   +1.9
-cap_data[*] (out)       cap_clk   3711.0  672.6    -3038.4     3709.3  -1.7        108.5   110.4    +1.9        110.4   +1.9
-ring_in_valid (in)      clk_ring  9460.8  9461.0   +0.2        9460.8  +0.0        -61.4   -60.3    +1.1        -61.4   +0.0
-ring_in_data[*] (in)    clk_ring  9468.4  9468.7   +0.3        9468.4  +0.0        -109.3  -108.7   +0.6        -109.3  +0.0
-ring_out_valid (out)    clk_ring  9581.5  9576.1   -5.4        9581.5  +0.0        340.7   342.0    +1.3        340.7   +0.0
-ring_out_data[*] (out)  clk_ring  9560.2  9555.7   -4.5        9560.2  +0.0        327.1   327.8    +0.7        327.1   +0.0
-rst_core_n (in)         clk_core  961.3   1232.5   +271.2      961.3   +0.0        -       -        -           -       -
-rst_ring_n (in)         clk_ring  9929.2  10122.1  +192.9      9929.2  +0.0        -       -        -           -       -
-scan_out[*] (out)       clk_core  189.8   190.0    +0.2        189.8   +0.0        467.1   469.3    +2.2        467.1   +0.0
+par0_valid (in)         par_clk   1475.1  474.9    -1000.2     1476.0  +0.9        234.6   235.5    +0.9        233.8   -0.8
+par0_desc[*] (in)       par_clk   1593.2  593.1    -1000.1     1594.1  +0.9        112.1   113.2    +1.1        111.3   -0.8
+par0_ready (out)        par_clk   1775.5  728.1    -1047.4     1774.8  -0.7        126.8   127.6    +0.8        127.7   +0.9
+par1_valid (in)         par_clk   1470.8  470.6    -1000.2     1471.7  +0.9        239.8   240.9    +1.1        239.0   -0.8
+par1_desc[*] (in)       par_clk   1614.3  614.2    -1000.1     1615.2  +0.9        91.6    92.7     +1.1        90.8    -0.8
+par1_ready (out)        par_clk   1771.7  721.2    -1050.5     1770.9  -0.8        127.0   129.8    +2.8        127.9   +0.9
+cap_ready (in)          cap_clk   3575.7  574.7    -3001.0     3577.6  +1.9        79.8    81.5     +1.7        78.1    -1.7
+cap_valid (out)         cap_clk   3787.2  749.9    -3037.3     3785.5  -1.7        138.6   139.0    +0.4        140.4   +1.8
+cap_data[*] (out)       cap_clk   3710.8  672.4    -3038.4     3709.1  -1.7        108.7   110.6    +1.9        110.6   +1.9
+ring_in_valid (in)      clk_ring  9461.0  9461.3   +0.3        9461.0  +0.0        -61.6   -60.5    +1.1        -61.6   +0.0
+ring_in_data[*] (in)    clk_ring  9468.6  9468.9   +0.3        9468.6  +0.0        -109.6  -109.0   +0.6        -109.6  +0.0
+ring_out_valid (out)    clk_ring  9581.3  9575.9   -5.4        9581.3  +0.0        340.9   342.1    +1.2        340.9   +0.0
+ring_out_data[*] (out)  clk_ring  9559.9  9555.5   -4.4        9559.9  +0.0        327.4   328.1    +0.7        327.4   +0.0
+rst_core_n (in)         clk_core  961.4   1233.9   +272.5      961.4   +0.0        -       -        -           -       -
+rst_ring_n (in)         clk_ring  9919.8  10113.7  +193.9      9919.8  +0.0        -       -        -           -       -
+scan_out[*] (out)       clk_core  190.0   190.2    +0.2        190.0   +0.0        467.4   469.6    +2.2        467.4   +0.0
 ======================  ========  ======  =======  ==========  ======  ==========  ======  =======  ==========  ======  ==========
 
 Worst slack in ps in functional mode at FF:
@@ -364,22 +364,22 @@ Worst slack in ps in functional mode at FF:
 ----------------------  --------  -----------------------------------------------  ---------------------------------------------
 ports                   clock     flat    Liberty  difference  ILM     difference  flat   Liberty  difference  ILM    difference
 ======================  ========  ======  =======  ==========  ======  ==========  =====  =======  ==========  =====  ==========
-par0_valid (in)         par_clk   1712.7  712.6    -1000.1     1713.5  +0.8        107.1  107.4    +0.3        106.3  -0.8
-par0_desc[*] (in)       par_clk   1795.6  795.5    -1000.1     1796.5  +0.9        38.2   38.8     +0.6        37.5   -0.7
-par0_ready (out)        par_clk   1869.2  840.8    -1028.4     1868.4  -0.8        75.3   75.8     +0.5        76.2   +0.9
-par1_valid (in)         par_clk   1715.3  715.1    -1000.2     1716.1  +0.8        107.3  107.6    +0.3        106.5  -0.8
-par1_desc[*] (in)       par_clk   1803.7  803.5    -1000.2     1804.6  +0.9        24.7   25.2     +0.5        23.9   -0.8
-par1_ready (out)        par_clk   1866.5  836.8    -1029.7     1865.7  -0.8        76.7   78.4     +1.7        77.6   +0.9
-cap_ready (in)          cap_clk   3749.6  749.0    -3000.6     3751.5  +1.9        29.0   29.8     +0.8        27.3   -1.7
-cap_valid (out)         cap_clk   3877.7  855.9    -3021.8     3876.1  -1.6        79.3   79.6     +0.3        81.1   +1.8
-cap_data[*] (out)       cap_clk   3835.1  812.4    -3022.7     3833.4  -1.7        64.2   65.3     +1.1        66.0   +1.8
-ring_in_valid (in)      clk_ring  9704.2  9704.2   +0.0        9704.2  +0.0        -59.4  -58.9    +0.5        -59.4  +0.0
-ring_in_data[*] (in)    clk_ring  9714.5  9714.5   +0.0        9714.5  +0.0        -83.8  -83.5    +0.3        -83.8  +0.0
-ring_out_valid (out)    clk_ring  9762.3  9761.7   -0.6        9762.3  +0.0        201.6  202.2    +0.6        201.6  +0.0
-ring_out_data[*] (out)  clk_ring  9748.0  9748.0   +0.0        9748.0  +0.0        196.6  196.9    +0.3        196.6  +0.0
-rst_core_n (in)         clk_core  981.5   1168.1   +186.6      981.5   +0.0        -      -        -           -      -
-rst_ring_n (in)         clk_ring  9965.1  10093.0  +127.9      9965.1  +0.0        -      -        -           -      -
-scan_out[*] (out)       clk_core  499.7   499.5    -0.2        499.7   +0.0        288.5  289.5    +1.0        288.5  +0.0
+par0_valid (in)         par_clk   1713.1  713.0    -1000.1     1713.9  +0.8        106.2  106.5    +0.3        105.4  -0.8
+par0_desc[*] (in)       par_clk   1795.7  795.5    -1000.2     1796.5  +0.8        38.1   38.6     +0.5        37.3   -0.8
+par0_ready (out)        par_clk   1868.6  840.3    -1028.3     1867.9  -0.7        75.7   76.2     +0.5        76.6   +0.9
+par1_valid (in)         par_clk   1715.3  715.1    -1000.2     1716.1  +0.8        106.8  107.2    +0.4        106.0  -0.8
+par1_desc[*] (in)       par_clk   1803.8  803.6    -1000.2     1804.7  +0.9        24.7   25.1     +0.4        23.9   -0.8
+par1_ready (out)        par_clk   1866.0  836.4    -1029.6     1865.2  -0.8        77.1   78.8     +1.7        78.0   +0.9
+cap_ready (in)          cap_clk   3749.8  749.2    -3000.6     3751.6  +1.8        28.8   29.6     +0.8        27.1   -1.7
+cap_valid (out)         cap_clk   3877.5  855.7    -3021.8     3875.9  -1.6        79.4   79.7     +0.3        81.3   +1.9
+cap_data[*] (out)       cap_clk   3834.9  812.2    -3022.7     3833.2  -1.7        64.4   65.4     +1.0        66.2   +1.8
+ring_in_valid (in)      clk_ring  9704.4  9704.4   +0.0        9704.4  +0.0        -59.6  -59.1    +0.5        -59.6  +0.0
+ring_in_data[*] (in)    clk_ring  9714.7  9714.8   +0.1        9714.7  +0.0        -84.0  -83.8    +0.2        -84.0  +0.0
+ring_out_valid (out)    clk_ring  9762.0  9761.5   -0.5        9762.0  +0.0        201.8  202.4    +0.6        201.8  +0.0
+ring_out_data[*] (out)  clk_ring  9747.7  9747.7   +0.0        9747.7  +0.0        196.8  197.1    +0.3        196.8  +0.0
+rst_core_n (in)         clk_core  981.6   1169.0   +187.4      981.6   +0.0        -      -        -           -      -
+rst_ring_n (in)         clk_ring  9960.2  10088.8  +128.6      9960.2  +0.0        -      -        -           -      -
+scan_out[*] (out)       clk_core  499.9   499.7    -0.2        499.9   +0.0        289.2  290.2    +1.0        289.2  +0.0
 ======================  ========  ======  =======  ==========  ======  ==========  =====  =======  ==========  =====  ==========
 
 Worst slack in ps in shift mode at SS:
@@ -389,24 +389,24 @@ Worst slack in ps in shift mode at SS:
 ----------------------  --------  -------------------------------------------------  -----------------------------------------------
 ports                   clock     flat     Liberty  difference  ILM      difference  flat    Liberty  difference  ILM     difference
 ======================  ========  =======  =======  ==========  =======  ==========  ======  =======  ==========  ======  ==========
-par0_valid (in)         scan_clk  9779.6   -        -           9779.6   +0.0        -43.6   -        -           -43.6   +0.0
+par0_valid (in)         scan_clk  9780.4   -        -           9780.4   +0.0        -45.0   -        -           -45.0   +0.0
 par0_desc[*] (in)       scan_clk  -        -        -           -        -           -       -        -           -       -
 par0_ready (out)        scan_clk  -        -        -           -        -           -       -        -           -       -
-par1_valid (in)         scan_clk  9775.6   -        -           9775.6   +0.0        -39.2   -        -           -39.2   +0.0
+par1_valid (in)         scan_clk  9776.0   -        -           9776.0   +0.0        -39.8   -        -           -39.8   +0.0
 par1_desc[*] (in)       scan_clk  -        -        -           -        -           -       -        -           -       -
 par1_ready (out)        scan_clk  -        -        -           -        -           -       -        -           -       -
-cap_ready (in)          scan_clk  9779.3   -        -           9779.3   +0.0        -109.0  -        -           -109.0  +0.0
+cap_ready (in)          scan_clk  9779.5   -        -           9779.5   +0.0        -109.3  -        -           -109.3  +0.0
 cap_valid (out)         scan_clk  -        -        -           -        -           -       -        -           -       -
 cap_data[*] (out)       scan_clk  -        -        -           -        -           -       -        -           -       -
-ring_in_valid (in)      scan_clk  9478.8   -        -           9478.8   +0.0        -83.3   -        -           -83.3   +0.0
-ring_in_data[*] (in)    scan_clk  9486.4   -        -           9486.4   +0.0        -131.3  -        -           -131.3  +0.0
-ring_out_valid (out)    scan_clk  9559.6   -        -           9559.6   +0.0        358.8   -        -           358.8   +0.0
-ring_out_data[*] (out)  scan_clk  9538.2   -        -           9538.2   +0.0        345.2   -        -           345.2   +0.0
-rst_core_n (in)         scan_clk  9961.3   -        -           9961.3   +0.0        -       -        -           -       -
-rst_ring_n (in)         scan_clk  9929.2   -        -           9929.2   +0.0        -       -        -           -       -
-scan_in[*] (in)         scan_clk  10047.5  -        -           10047.5  +0.0        -183.8  -        -           -183.8  +0.0
-scan_out[*] (out)       scan_clk  9351.8   -        -           9351.8   +0.0        461.6   -        -           461.6   +0.0
-scan_en (in)            scan_clk  8524.9   -        -           8524.9   +0.0        -282.8  -        -           -282.8  +0.0
+ring_in_valid (in)      scan_clk  9479.1   -        -           9479.1   +0.0        -83.5   -        -           -83.5   +0.0
+ring_in_data[*] (in)    scan_clk  9486.7   -        -           9486.7   +0.0        -131.5  -        -           -131.5  +0.0
+ring_out_valid (out)    scan_clk  9559.3   -        -           9559.3   +0.0        359.0   -        -           359.0   +0.0
+ring_out_data[*] (out)  scan_clk  9538.0   -        -           9538.0   +0.0        345.4   -        -           345.4   +0.0
+rst_core_n (in)         scan_clk  9961.4   -        -           9961.4   +0.0        -       -        -           -       -
+rst_ring_n (in)         scan_clk  9919.8   -        -           9919.8   +0.0        -       -        -           -       -
+scan_in[*] (in)         scan_clk  10047.7  -        -           10047.7  +0.0        -174.2  -        -           -174.2  +0.0
+scan_out[*] (out)       scan_clk  9351.6   -        -           9351.6   +0.0        461.7   -        -           461.7   +0.0
+scan_en (in)            scan_clk  8523.9   -        -           8523.9   +0.0        -283.0  -        -           -283.0  +0.0
 ======================  ========  =======  =======  ==========  =======  ==========  ======  =======  ==========  ======  ==========
 
 Worst slack in ps in shift mode at FF:
@@ -416,35 +416,35 @@ Worst slack in ps in shift mode at FF:
 ----------------------  --------  -------------------------------------------------  -----------------------------------------------
 ports                   clock     flat     Liberty  difference  ILM      difference  flat    Liberty  difference  ILM     difference
 ======================  ========  =======  =======  ==========  =======  ==========  ======  =======  ==========  ======  ==========
-par0_valid (in)         scan_clk  9905.8   -        -           9905.8   +0.0        -69.6   -        -           -69.6   +0.0
+par0_valid (in)         scan_clk  9906.3   -        -           9906.3   +0.0        -70.6   -        -           -70.6   +0.0
 par0_desc[*] (in)       scan_clk  -        -        -           -        -           -       -        -           -       -
 par0_ready (out)        scan_clk  -        -        -           -        -           -       -        -           -       -
-par1_valid (in)         scan_clk  9908.4   -        -           9908.4   +0.0        -69.4   -        -           -69.4   +0.0
+par1_valid (in)         scan_clk  9908.5   -        -           9908.5   +0.0        -70.0   -        -           -70.0   +0.0
 par1_desc[*] (in)       scan_clk  -        -        -           -        -           -       -        -           -       -
 par1_ready (out)        scan_clk  -        -        -           -        -           -       -        -           -       -
-cap_ready (in)          scan_clk  9877.4   -        -           9877.4   +0.0        -89.1   -        -           -89.1   +0.0
+cap_ready (in)          scan_clk  9877.6   -        -           9877.6   +0.0        -89.3   -        -           -89.3   +0.0
 cap_valid (out)         scan_clk  -        -        -           -        -           -       -        -           -       -
 cap_data[*] (out)       scan_clk  -        -        -           -        -           -       -        -           -       -
-ring_in_valid (in)      scan_clk  9715.3   -        -           9715.3   +0.0        -72.6   -        -           -72.6   +0.0
-ring_in_data[*] (in)    scan_clk  9725.6   -        -           9725.6   +0.0        -97.0   -        -           -97.0   +0.0
-ring_out_valid (out)    scan_clk  9749.0   -        -           9749.0   +0.0        212.7   -        -           212.7   +0.0
-ring_out_data[*] (out)  scan_clk  9734.8   -        -           9734.8   +0.0        207.7   -        -           207.7   +0.0
-rst_core_n (in)         scan_clk  9981.5   -        -           9981.5   +0.0        -       -        -           -       -
-rst_ring_n (in)         scan_clk  9965.1   -        -           9965.1   +0.0        -       -        -           -       -
-scan_in[*] (in)         scan_clk  10048.5  -        -           10048.5  +0.0        -143.8  -        -           -143.8  +0.0
-scan_out[*] (out)       scan_clk  9589.2   -        -           9589.2   +0.0        277.7   -        -           277.7   +0.0
-scan_en (in)            scan_clk  8983.6   -        -           8983.6   +0.0        -197.4  -        -           -197.4  +0.0
+ring_in_valid (in)      scan_clk  9715.5   -        -           9715.5   +0.0        -72.8   -        -           -72.8   +0.0
+ring_in_data[*] (in)    scan_clk  9725.9   -        -           9725.9   +0.0        -97.2   -        -           -97.2   +0.0
+ring_out_valid (out)    scan_clk  9748.8   -        -           9748.8   +0.0        212.9   -        -           212.9   +0.0
+ring_out_data[*] (out)  scan_clk  9734.5   -        -           9734.5   +0.0        207.9   -        -           207.9   +0.0
+rst_core_n (in)         scan_clk  9981.6   -        -           9981.6   +0.0        -       -        -           -       -
+rst_ring_n (in)         scan_clk  9960.2   -        -           9960.2   +0.0        -       -        -           -       -
+scan_in[*] (in)         scan_clk  10048.7  -        -           10048.7  +0.0        -135.7  -        -           -135.7  +0.0
+scan_out[*] (out)       scan_clk  9589.0   -        -           9589.0   +0.0        277.9   -        -           277.9   +0.0
+scan_en (in)            scan_clk  8982.6   -        -           8982.6   +0.0        -198.0  -        -           -198.0  +0.0
 ======================  ========  =======  =======  ==========  =======  ==========  ======  =======  ==========  ======  ==========
 
-Inside the block, test_mode reaches the clock mux selects 36.1 ps (SS) and 20.1 ps (FF) after its pin, at the
+Inside the block, test_mode reaches the clock mux selects 36.2 ps (SS) and 20.2 ps (FF) after its pin, at the
 latest, and 6.4 ps (FF) at the earliest.
 
-The tables are generated by ``flow/model_compare.py`` (``make model-compare``) from run release-1.2 (commit
-33d9684).
+The tables are generated by ``flow/model_compare.py`` (``make model-compare``) from run release-1.3 (commit
+92d68bf).
 
 .. Liberty against flat timing: generated up to here
 
-What the tables above show (read against run release-1.2's tables):
+What the tables above show (read against run release-1.3's tables):
 
 - The ILM agrees with flat timing at every relation of both modes within 1.9 ps, and exactly outside the par and
   cap ports. A top can time every port on it, shift mode included.
@@ -470,10 +470,10 @@ must add at least this margin (the larger of SS and FF in the tables above):
      - setup
      - hold
    * - rst_core_n
-     - 272 ps
+     - 273 ps
      - none (no hold relation)
    * - rst_ring_n
-     - 193 ps
+     - 194 ps
      - none (no hold relation)
    * - par_ready, cap_valid, cap_data, ring_out, scan_out, with the main model alone (no early model)
      - none

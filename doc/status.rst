@@ -13,6 +13,13 @@ defined for every read index (R7-1).
 Closed
 ======
 
+- release 1.3 (change request CR-1, counter interval reads, as a functional ECO on release 1.2's layout): ``make
+  signoff`` from an empty build folder rebuilt release 1.2's database with its signed-off md5 and the ECO's database
+  byte-equal to the record run's, @@OWN and ``signoff run --release`` on it ended SIGNOFF PASS (30 checks, frozen,
+  equiv, rtl, lock, goals and record passing); the pin order, the clock pair table, the model comparison and the
+  layout picture come from it (runs/release-1.3.rst)
+- the ECO's route of changed nets alone (review row R9-17): the changed nets are routed in place among the kept
+  wires, and 2,842 nets (4.66%) are rerouted; no start cell moved (runs/eco-cr1.rst)
 - release 1.2: ``make signoff`` from an empty build folder (byte-equal to run full-7) ended SIGNOFF PASS with
   every own check passing, and its database passes ``signoff run --release`` (SIGNOFF PASS, 29 checks, lock, goals and record passing) and every own check; the pin
   order, the clock pair table and the layout picture come from it (runs/release-1.2.rst)
@@ -58,26 +65,14 @@ Closed
 Open
 ====
 
-Release 1.3 (change request CR-1, counter interval reads, as a functional ECO on release 1.2's layout) is not
-signed off. Landed: the change in the interface and the plan, its review (rows R9), the RTL, model, bench and
-proof changes as ``eco/cr1.patch`` (bench, coverage, mutants and proofs pass on the patched copy), the ECO's patch,
-repair, fill, route (scratch passes for the guides, then the route in place), swap and check stages (``make
-eco-final``), release 1.3's configuration ``signoff/trg.toml`` with its frozen table, and three ECO runs
-(runs/eco-cr1.rst). The third, at abf415a, is the record run: ``signoff run signoff/trg.toml --record`` ended
-SIGNOFF PASS trg, 29 passed, and ``runs/signoff.csv`` holds its figures. Open:
-
-- the clean release run, ``make signoff`` from an empty build folder (release 1.2's database rebuilt, about 3
-  hours 20 minutes, then the ECO, about an hour, then views and own checks), and ``signoff run --release``
-- release 1.3's views, model comparison, pin order, clock pair table and layout picture in doc/, and the README's
-  targets table for it
-- the ECO's own time target, under 40 minutes from the start database to GDS: missed, 61 minutes in the third run
-  (the second run's 28 minutes left markers against kept wires). The two scratch passes (20 minutes) now only give
-  the guides, and the first two router steps in place (28 minutes) each pass over the whole block. A trial with
+- the ECO's own time target, under 40 minutes from the start database to GDS: missed, 61 minutes in the record run
+  and 77 minutes in the release run on the same inputs (the second run's 28 minutes left markers against kept
+  wires). The two scratch passes (20 to 24 minutes) now only give the guides, and the first two router steps in
+  place each pass over the whole block. A trial with
   guides from a global route of the changed nets (runs/eco-cr1.rst) routed clean in 37 minutes without the scratch
   passes, about 48 minutes in all; it is not in the ECO, since it would need a new record run
 - ``runs/signoff.csv`` now holds release 1.3's record run, so ``make signoff-1.2``'s record check compares release
   1.2's database with it; release 1.2's own figures are in runs/release-1.2.rst
-
 - the swap stage's slow round on full-7 printed a worst setup of -905.7 ps in its own session after it had swapped
   68 loads to RVT, while the same session finds no path with negative slack; the check session on the saved
   database and sign-off read +21.4 ps. Release 1.2's script stays as signed off; the ECO's own swap

@@ -1,7 +1,7 @@
 # VERIFICATION AND SIGN-OFF
 SIGNOFF_CORES ?= 8
 
-.PHONY: bench early ci signoff signoff-1.2 own-checks views-checks-1.3
+.PHONY: bench early ci signoff signoff-1.2 own-checks views-checks-1.3 docs-1.3
 
 bench: eco-source
 	signoff run signoff/trg.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
@@ -32,6 +32,11 @@ views-checks-1.3: eco-final eco-synth
 	$(ECO_MAKE) LAYOUT=cr1 views || status=1; \
 	$(ECO_MAKE) LAYOUT=cr1 RTL_DIR=$(ECO_SRC)/rtl own-checks || status=1; \
 	exit $$status
+
+# Release 1.3's generated documents from its database: the pin order and the model comparison tables of
+# the integration notes (the clock pair table comes with the own checks). RUN names the run.
+docs-1.3: eco-final eco-synth
+	$(ECO_MAKE) LAYOUT=cr1 pin-order model-compare
 
 signoff-1.2: $(BUILD_DIR)/$(LAYOUT).gds views
 	@status=0; \

@@ -74,6 +74,9 @@ eco-cr1            cfeb63a   6       swap       +39.9       0           +10.1   
 eco-cr1            abf415a   6       eco        -50.2       -539.7      +8.9        n/a    0       third run, routed in place
 eco-cr1            abf415a   6       swap       +26.1       0           +8.9        n/a    n/a     650 cells to SLVT
 eco-cr1            abf415a   6       sign-off   +26.1       n/a         +8.9        n/a    0       --record: SIGNOFF PASS, 29
+release-1.3        92d68bf   6       eco swap   +21.4       0           +8.9        0      0       from an empty build, md5 as 1.2
+release-1.3        92d68bf   6       swap       +26.1       0           +8.9        n/a    n/a     ECO, cr1.odb as the third run
+release-1.3        92d68bf   6       sign-off   +26.1       n/a         +8.9        n/a    0       --release: SIGNOFF PASS, 30
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
 Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
@@ -82,6 +85,6 @@ Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, `
 ``own-checks-bad.rst``, ``rtl-lockstep.rst``, ``grt-bypass.rst``, ``release-1.0.rst``, ``eco-2.rst``, ``grt-layers.rst``, ``full-4.rst``, ``full-5.rst``,
 ``rtl-depth.rst``, ``full-6.rst``, ``release-1.1.rst``, ``recovery-breakdown.rst``, ``recovery-trials.rst`` (trial
 x5 on release 1.1's placement; the other trials are in the record), ``full-7.rst`` (with its layout picture
-``full-7.png``), ``release-1.2.rst``, ``eco-cr1.rst`` (with its layout picture ``eco-cr1.png``). The
+``full-7.png``), ``release-1.2.rst``, ``eco-cr1.rst`` (with its layout picture ``eco-cr1.png``), ``release-1.3.rst``. The
 sign-off figures of the recorded run (eco-cr1, third run; full-7's before it) are in ``signoff.csv``. The hold column of the sign-off rows is
 the worst of both modes.

@@ -159,10 +159,10 @@ Insertion and skew are the own clock tree check's in functional mode.
      - 679,287 um, 789,766
    * - scan chain lengths, chains 0 to 9
      - 1,293 (0 to 4), 1,294, 953, 953, 73, 130
-     - not yet read (own checks running)
+     - 1,293 (0 to 2), 1,294 (3, with the COUNTER_CTRL flop), 1,293, 1,294, 953, 953, 73, 130
    * - SLVT share
      - 0.90% (528 of 58,924)
-     - not yet read (own checks running)
+     - 1.98% (1,178 of 59,589)
    * - registers, synthesized cells (sign-off's count)
      - 9,883, 57,160
      - 9,884, 57,798

@@ -10,57 +10,56 @@ SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture is drawn by `flow/layout_picture.py` from the database of release 1.2 (after its ECO and
-threshold-voltage swap): cell density coloured by unit, the eight banks in four mirrored pairs along the north
-edge and the fire queue RAM in the south-east, each with the edge of its pins marked and named, and the clock
-trunks.
+The picture is drawn by `flow/layout_picture.py` from the database of release 1.3 (release 1.2's layout with the
+functional ECO of CR-1 and its threshold-voltage swap): cell density coloured by unit, the eight banks in four
+mirrored pairs along the north edge and the fire queue RAM in the south-east, each with the edge of its pins marked
+and named, and the clock trunks.
 
-**Release 1.3 is in progress and not signed off.** It takes change request CR-1 (counter interval reads: COUNTER_CTRL
-at 0x48 with clear-on-read, ID "TRG2", interface section Counters) into release 1.2's signed-off layout as a
-functional ECO: release 1.2's database, rebuilt by make from the frozen RTL and flow of this tree, plus a derived
-netlist patch of 665 cells placed with every start cell locked, the changed nets routed in place among the kept
-wires, and a threshold-voltage swap (`make eco-final`; plan, section Functional ECO). The RTL, bench and proof
-changes are `eco/cr1.patch`, applied by make to a copy in `build/cr1/src`; a build from the current RTL alone
-would still be release 1.2. The ECO's record run (runs/eco-cr1.rst, third run, stages at abf415a) ended `signoff
-run signoff/trg.toml --record` with SIGNOFF PASS trg: 29 passed (frozen: 665 cells added, 0 removed, 0 moved, 614
-swapped in place, 2,842 nets rerouted = 4.66%; setup +26.1 ps SS, hold +8.9 ps FF; 59,589 placed cells; 84.41
-mW), and `runs/signoff.csv` holds its figures. Of the ECO's own targets, no start cell moved and under 5% of nets
-rerouted are met; under 40 minutes from the start database to GDS is missed (61 minutes: two scratch route
-passes that give the guides, then two router passes over the whole block in place; a trial with guides from a
-global route instead reached about 48 minutes and is not in the ECO). The clean release run
-(`make signoff` from an empty build folder, then `signoff run --release`) has not run yet, and with it release
-1.3's views, model comparison, pin order, clock pair table and layout picture in doc/.
+**Release 1.3 is the signed-off release** (runs/release-1.3.rst). It takes change request CR-1 (counter interval
+reads: COUNTER_CTRL at 0x48 with clear-on-read, ID "TRG2", interface section Counters) into release 1.2's signed-off
+layout as a functional ECO: release 1.2's database, rebuilt by make from the frozen RTL and flow of this tree and
+checked by its md5, plus a derived netlist patch of 665 cells placed with every start cell locked, the changed nets
+routed in place among the kept wires, and a threshold-voltage swap (plan, section Functional ECO). Release 1.3's
+layout is therefore release 1.2's with the ECO. The RTL, bench and proof changes are `eco/cr1.patch`, applied by
+make to a copy in `build/cr1/src`; a build of the flow from the current RTL alone (`make signoff-1.2`) is still
+release 1.2. A clean `make signoff RUN=release-1.3` from an empty build folder at 92d68bf rebuilt release 1.2's
+database byte-equal to the signed-off one and the ECO's database byte-equal to the record run's, and
+`signoff run signoff/trg.toml --release` on it ended **SIGNOFF PASS trg: 30 passed** (frozen 7 of 7: 665 cells
+added, 0 removed, 0 moved, 614 swapped in place, 2,842 nets rerouted = 4.66%; equiv and rtl against the patched
+design; goals 4 of 4 with 59,589 placed cells and 84.41 mW; record 20 of 20). @@MAKE Of the ECO's own targets,
+no start cell moved and under 5% of nets rerouted are met; under 40 minutes from the start database to GDS is
+missed (61 minutes in the record run, 77 in the release run: two scratch route passes that give the guides, then
+two router passes over the whole block in place; a trial with guides from a global route instead reached about 48
+minutes and is not in the ECO).
 
-**Release 1.2 is the signed-off release** (runs/release-1.2.rst): `make signoff RUN=release-1.2` from an empty build folder
-passed every own check and ended SIGNOFF PASS trg: 29 passed, and `signoff run signoff/trg.toml --release` (that
-configuration is now `signoff/trg-1.2.toml`) on the
-same database ended SIGNOFF PASS trg: 29 passed, with the lock, both goals of the release (58,924 placed cells
-against 62,000, 84.33 mW against 85.0) and the record check passing. CI passed on a clean clone of 9361579 (5
-passed, 23 minutes). The integration notes read the model comparison of release 1.2's tables.
+**Release 1.2 stays signed off and buildable** (runs/release-1.2.rst, `make signoff-1.2` with
+`signoff/trg-1.2.toml`): SIGNOFF PASS trg: 29 passed with `--release`, 58,924 placed cells and 84.33 mW.
 
 ## Targets and results
 
-Figures come from release 1.2 (flow of 33d9684, judged at 572cfea) on its signed-off database (stage `eco_swap`),
-unless the row says otherwise; release 1.1's are in runs/release-1.1.rst.
+Figures come from release 1.3 (stages of 92d68bf, `make signoff RUN=release-1.3` and `signoff run --release` at
+92d68bf) on its signed-off database (`build/cr1/cr1.odb`), unless the row says otherwise; release 1.2's are in
+runs/release-1.2.rst and the before-and-after table of runs/release-1.3.rst.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| throughput | 1,000 descriptors per 1,000 clk_core cycles | 1,000 (workload run); storm run 0 lost par_clk edges | release-1.2, 572cfea |
-| size | about 50,000 cells (corrected to about 57,000 at depth 6); placed cells at most 62,000 | 57,160 cells after synthesis; 58,924 placed (release 1.1: 65,883), 1,529 of them hold cells (8,230) | release-1.2, 33d9684 |
-| outline | 1.6:1 at 56% starting utilization, die at most 34,210 um2 | die 233.334 x 146.610 um (34,209.1 um2); 61.6% routed | release-1.2, 33d9684 |
-| setup, SS | met in both modes | func +21.4 ps, shift +124.6 ps | release-1.2, 572cfea |
-| hold, FF and SS | met in both modes | +8.9 ps at FF in both modes, +32.9 ps at SS | release-1.2, 572cfea |
-| slew, capacitance | 320 ps, Liberty capacitance | 0 pins over at SS, TT and FF in both modes (worst 310 ps at FF) | release-1.2, 572cfea |
-| DRC, LVS, routing | clean | 0 router markers, 652,191 um of wire; DRC and LVS pass | release-1.2, 572cfea |
-| insertion delay | 350 ps clk_core, 420 ps divided | routed, SS: clk_core 303.4 ps, clk_half 389.7 ps, clk_qtr 280.5 ps (own check) | release-1.2, 572cfea |
-| skew | 80 ps per domain | routed, SS: clk_core 48.3 ps, clk_half 33.6 ps, clk_qtr 13.3 ps (own check) | release-1.2, 572cfea |
-| clock pin slew | 60 ps (sign-off's ASAP7 bar) | 44.0 ps at TT | release-1.2, 572cfea |
-| scan | every chain shifts | 10 chains flush (scan flush check) | release-1.2, 572cfea |
-| SLVT share | at most 25% of instances | 0.90% (528 of 58,924) | release-1.2, 572cfea |
-| IR drop, power | 3% per rail; at most 85.0 mW at the workload | 2.60% static drop (18.2 mV); 84.33 mW at the workload (release 1.1: 85.94; an estimate, the macros' views are typical only) | release-1.2, 572cfea |
-| coverage, mutants | 90% of lines and branches; sign-off's bars | 99.5% of lines, 99.6% of branches; 27 of 30 mutants caught, 20 of 20 in control | release-1.2, 572cfea |
-| RTL against netlist | sign-off rtl | pass: 10,002 of 10,066 registers proved, the 64 L2 hash bits over 20,000 random cycles | release-1.2, 572cfea |
-| models against flat timing | no relation better by more than 5 ps | `make model-compare` passed on the release 1.2 database (tables in the integration notes); interface logic model within 1.9 ps, Liberty with early models within 2.8 ps for hold | release-1.2, 33d9684 |
+| throughput | 1,000 descriptors per 1,000 clk_core cycles | 1,000 (workload run); storm run 0 lost par_clk edges | release-1.3, 92d68bf |
+| size | about 50,000 cells (corrected to about 57,000 at depth 6); placed cells at most 62,000 | 57,798 cells in the patched synthesis (sign-off's count; release 1.2: 57,160); 59,589 placed (release 1.2: 58,924) | release-1.3, 92d68bf |
+| outline | 1.6:1 at 56% starting utilization, die at most 34,210 um2 | die 233.334 x 146.610 um (34,209.1 um2); 61.7% routed | release-1.3, 92d68bf |
+| setup, SS | met in both modes | func +26.1 ps, shift +111.2 ps | release-1.3, 92d68bf |
+| hold, FF and SS | met in both modes | +8.9 ps at FF in both modes, +30.8 ps at SS | release-1.3, 92d68bf |
+| slew, capacitance | 320 ps, Liberty capacitance | 0 pins over at SS, TT and FF in both modes (worst 310 ps at FF) | release-1.3, 92d68bf |
+| DRC, LVS, routing | clean | 0 router markers, 679,287 um of wire; DRC and LVS pass | release-1.3, 92d68bf |
+| ECO: start layout kept | every start cell in place, same footprint; own targets: nets rerouted under 5%, start database to GDS under 40 min | frozen passes: 665 cells added, 0 removed, 0 moved, 614 swapped in place (threshold voltage); 2,842 nets rerouted (4.66%); 61 min (record run) and 77 min (release run) to GDS, **time target missed** | release-1.3, 92d68bf |
+| insertion delay | 350 ps clk_core, 420 ps divided | routed, SS: clk_core 305.1 ps, clk_half 390.2 ps, clk_qtr 280.7 ps (own check) | release-1.3, 92d68bf |
+| skew | 80 ps per domain | routed, SS: clk_core 49.5 ps, clk_half 33.8 ps, clk_qtr 13.3 ps (own check) | release-1.3, 92d68bf |
+| clock pin slew | 60 ps (sign-off's ASAP7 bar) | 44.0 ps at TT | release-1.3, 92d68bf |
+| scan | every chain shifts | 10 chains flush (scan flush check); chain 3 holds the new COUNTER_CTRL flop, 1,294 flops | release-1.3, 92d68bf |
+| SLVT share | at most 25% of instances | 1.98% (1,178 of 59,589; release 1.2: 0.90%) | release-1.3, 92d68bf |
+| IR drop, power | 3% per rail; at most 85.0 mW at the workload | 2.60% static drop (18.2 mV); 84.41 mW at the workload (release 1.2: 84.33; an estimate, the macros' views are typical only) | release-1.3, 92d68bf |
+| coverage, mutants | 90% of lines and branches; sign-off's bars | 99.5% of lines, 99.6% of branches; 28 of 30 mutants caught, 20 of 20 in control | release-1.3, 92d68bf |
+| RTL against netlist | sign-off equiv and rtl | equiv passes against the patched synthesis; rtl passes against the patched RTL, 64 of 31,509 compare points (the L2 hash bits) on 20,000 random cycles | release-1.3, 92d68bf |
+| models against flat timing | no relation better by more than 5 ps | `make model-compare` passed on the release 1.3 database (tables in the integration notes); interface logic model within 1.9 ps, Liberty with early models within 2.8 ps for hold | release-1.3, 92d68bf |
 
 ## Layout of the repository
 
@@ -116,12 +115,10 @@ own checks and `signoff/trg-1.2.toml`. `LAYOUT=final` (the routed database befor
 (before the swap) judge an earlier database, for diagnosis only; neither signs off. `BUILD_DIR=` and `-D build=` name
 another build folder, and `RUN=` names the run in the generated documents. Detailed routing takes
 about 28 GB and 1 hour to 1 hour 10 minutes at 12 threads, and waits on a machine-wide lock
-(`DROUTE_LOCK`); release 1.2's ECO routes the block again from its guides in about 1 hour 5 minutes, and release
-1.3's ECO takes about an hour from release 1.2's database to its GDS, 32 minutes of it the route in place (about
-31 GB, under the same lock). From an empty
-build folder to the signed-off database took 3 hours 21 minutes at 12 threads (release-1.2, 25 minutes of it
-waiting for the lock), the views with their Liberty arcs and the interface logic model about 45 minutes, and the
-own checks and sign-off about an hour more.
+(`DROUTE_LOCK`); release 1.2's ECO routes the block again from its guides in about 1 hour 5 to 1 hour 15 minutes, and release
+1.3's ECO takes 61 to 77 minutes from release 1.2's database to its GDS, 32 to 42 minutes of it the route in place
+(about 31 GB, under the same lock). In the release run of release 1.3, from an empty build folder to release 1.2's
+database took 3 hours 8 minutes at 12 threads and to release 1.3's GDS 4 hours 25 minutes; @@U
 
 Test command, which CI runs: `bash .ci/run`. It calls `make ci`: sign-off's lock, design, bench,
 coverage and mutant checks of release 1.3's configuration on the patched copy, the proofs of both RTLs, the flow
@@ -137,11 +134,10 @@ the commits after 2beef7a change documents only.
 
 ## Status
 
-Release 1.2 recovered release 1.1's hold padding and standard-cell power at their cause: the breakdown
-(runs/recovery-breakdown.rst) found 64% of the 8,230 hold cells on the SRAM inputs and 21% on the parser inputs,
-and the clock latency plan (plan, section Clock latency plan; review rows R8) clocks each SRAM ahead of its input
-registers, puts delay cells ahead of each parser input's fan-out and takes LVT clock leaves (runs/recovery-trials.rst,
-runs/full-7.rst). Open items, and the closed ones, are listed in doc/status.rst.
+Release 1.3 took change request CR-1 into the signed-off layout of release 1.2 as a functional ECO (plan, section
+Functional ECO; review rows R9; runs/eco-cr1.rst, runs/release-1.3.rst); the ECO's time target is missed. Release
+1.2 recovered release 1.1's hold padding and standard-cell power at their cause (runs/recovery-breakdown.rst, plan,
+section Clock latency plan, runs/full-7.rst). Open items, and the closed ones, are listed in doc/status.rst.
 
 ## Release 1.0
 
@@ -169,3 +165,12 @@ applicable: frozen, antenna, rebuilt, levels, faults). The command passed every 
 ended SIGNOFF PASS trg: 29 passed (4 hours 23 minutes in all). **Release 1.2 is signed off.** `make model-compare`
 ran on its database and passed; the notes' reading of its tables was brought up to date after the release
 (runs/release-1.2.rst).
+
+## Release 1.3
+
+Release 1.3 is `make signoff RUN=release-1.3` from an empty build folder in a clean clone beside the locked files at
+92d68bf (release 1.2's database rebuilt with its signed-off md5, then the functional ECO of change request CR-1,
+byte-equal to the record run of runs/eco-cr1.rst; @@T), and `signoff run signoff/trg.toml --release` at 92d68bf on
+that database, which ended **SIGNOFF PASS trg: 30 passed** (not applicable: antenna, rebuilt, levels, faults), with
+frozen, equiv and rtl judged. @@C **Release 1.3 is signed off.** Its layout is release 1.2's with the ECO; a build
+from the current RTL alone is release 1.2. Record: runs/release-1.3.rst.
