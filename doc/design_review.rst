@@ -662,7 +662,8 @@ section Verification.
      - The own targets are reported beside sign-off, not in place of it. The release is judged by sign-off's
        release run with the frozen table, equivalence and every bar, and a missed own target stays in the record
        and the README with its figure.
-     - run eco-cr1; sign-off of release 1.3
+     - run eco-cr1; run release-1.3 (``signoff run --release``: SIGNOFF PASS, 30 passed; the time target missed,
+       listed in the record and the README)
    * - R9-4
      - medium
      - A ring reset during a clearing read: the node drops the request without a response while the core may have

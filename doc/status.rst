@@ -15,7 +15,7 @@ Closed
 
 - release 1.3 (change request CR-1, counter interval reads, as a functional ECO on release 1.2's layout): ``make
   signoff`` from an empty build folder rebuilt release 1.2's database with its signed-off md5 and the ECO's database
-  byte-equal to the record run's, @@OWN and ``signoff run --release`` on it ended SIGNOFF PASS (30 checks, frozen,
+  byte-equal to the record run's, passed every own check, and ``signoff run --release`` on it ended SIGNOFF PASS (30 checks, frozen,
   equiv, rtl, lock, goals and record passing); the pin order, the clock pair table, the model comparison and the
   layout picture come from it (runs/release-1.3.rst)
 - the ECO's route of changed nets alone (review row R9-17): the changed nets are routed in place among the kept

@@ -16,7 +16,7 @@ commit     what ran there
 92d68bf    ``make signoff RUN=release-1.3 NUM_THREADS=12`` from the empty build folder: release 1.2's stages from
            synthesis to its threshold-voltage swap, the md5 check of the start database, the ECO stages of
            release 1.3 to its GDS, the patched synthesis, the views, the own checks and a sign-off run
-           (from 23:30:56 UTC; running when this was written).
+           (23:30:56 to 05:15:08 UTC, exit 0).
 92d68bf    ``signoff run signoff/trg.toml --release -j 6 --out build/signoff/release`` on the release 1.3
            database, beside the views of ``make signoff`` (03:58 to 04:23 UTC).
 =========  ==================================================================================================
@@ -102,7 +102,29 @@ The four that read not applicable gave these reasons: antenna, "the kit has no a
 make signoff
 ------------
 
-The command was still running (views) when this was written.
+After the ECO's GDS the command wrote the patched synthesis (the equivalence netlist), built the views (GDS, LEF,
+netlist, SDC of both modes, Liberty with the port arcs and early models, SPEF and the interface logic model at SS,
+TT and FF, one corner a session) and ran the own checks on the release database: four-state on the patched
+synthesis and the final netlist (all four divider states, 0 failed), SLVT share (1.98%, 1,178 of 59,589, pass),
+clock pairs (no negative slack; it wrote doc/clock_pairs.rst), scan flush (10 chains, chain 3 at 1,294 with the
+new flop, 0 failed), clock tree (every domain within its targets in both modes at SS, TT and FF; clock pin slew at
+most 48.8 ps), divider demonstration (pass at SS and FF, and its bad input fails) and the RTL lockstep against the
+patched RTL (3 seeds, 3,000,000 cycles, pass). Its own sign-off run in ``build/signoff/trg`` ended::
+
+    SIGNOFF PASS trg: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and the target exited 0, 5 hours 44 minutes after it started, with a peak of 33.1 GB (the route in place).
+
+The pin order (``flow/pin_order.tcl``, 519 ports, unchanged from release 1.2 but for its heading) and the model
+comparison tables of the integration notes (``flow/model_compare.py``, exit 0, 4 minutes, 04:40 to 04:44 UTC) were
+written from this database in the clone by the commands of ``make pin-order`` and ``make model-compare``, given
+the environment that make exports, beside the own checks; ``make docs-1.3`` now runs the two for release 1.3.
+The interface logic model agrees with flat timing within 1.9 ps, and the Liberty models with their early models
+read hold within 2.8 ps; the reset margins in the notes are now 273 and 194 ps. The clock pair table comes from
+the own check and the layout picture (doc/layout.png) from the ECO's picture stage, both of run release-1.3.
+
+CI passed on a clean clone of 92d68bf with an empty HOME: 6 passed, 0 failed, 28 minutes at 3 threads (04:24 to
+04:52 UTC, beside the views).
 
 Before and after
 ----------------
@@ -147,10 +169,10 @@ Insertion and skew are the own clock tree check's in functional mode.
      - +30.8, +30.8 ps
    * - insertion and skew at SS: clk_core, clk_half, clk_qtr, clk_ring
      - 303.4/48.3, 389.7/33.6, 280.5/13.3, 194.0/20.6 ps
-     - not yet read (own checks running)
+     - 305.1/49.5, 390.2/33.8, 280.7/13.3, 194.5/20.9 ps
    * - insertion and skew at FF: clk_core, clk_half, clk_qtr, clk_ring
      - 211.1/37.9, 259.4/29.0, 184.9/10.7, 129.8/16.8 ps
-     - not yet read (own checks running)
+     - 212.4/38.8, 259.7/29.1, 185.1/10.7, 130.3/17.1 ps
    * - clock pin slew (sign-off, TT)
      - 44.0 ps
      - 44.0 ps
@@ -176,4 +198,6 @@ Insertion and skew are the own clock tree check's in functional mode.
 The ECO adds 665 cells and one register; the 614 resized cells are the swap's threshold-voltage changes of start
 cells, which keep their footprint. Wire grows 4.2%, the changed nets' own length, above all the 646 value loads
 moved to the OR2 cells. Setup in shift mode at SS loses 13.4 ps, still +111.2 ps; hold at SS loses 2.1 ps on the
-changed nets; hold at FF, the binding corner, is unchanged.
+changed nets; hold at FF, the binding corner, is unchanged. The clock tree is release 1.2's with one more sink on
+clk_core (7,762): insertion grows by up to 1.7 ps and skew by up to 1.2 ps from the changed loads and wires near
+the leaves.

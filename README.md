@@ -26,7 +26,7 @@ release 1.2. A clean `make signoff RUN=release-1.3` from an empty build folder a
 database byte-equal to the signed-off one and the ECO's database byte-equal to the record run's, and
 `signoff run signoff/trg.toml --release` on it ended **SIGNOFF PASS trg: 30 passed** (frozen 7 of 7: 665 cells
 added, 0 removed, 0 moved, 614 swapped in place, 2,842 nets rerouted = 4.66%; equiv and rtl against the patched
-design; goals 4 of 4 with 59,589 placed cells and 84.41 mW; record 20 of 20). @@MAKE Of the ECO's own targets,
+design; goals 4 of 4 with 59,589 placed cells and 84.41 mW; record 20 of 20). The command passed every own check and its own sign-off run also ended SIGNOFF PASS trg: 30 passed. Of the ECO's own targets,
 no start cell moved and under 5% of nets rerouted are met; under 40 minutes from the start database to GDS is
 missed (61 minutes in the record run, 77 in the release run: two scratch route passes that give the guides, then
 two router passes over the whole block in place; a trial with guides from a global route instead reached about 48
@@ -105,6 +105,7 @@ of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian pac
     make eco-final      # the functional ECO on release 1.2's database: patch, repair, fill, route, swap, GDS
     make proofs-1.3     # the proofs on the patched RTL, with counter_read's covers
     make signoff        # release 1.3: release 1.2's database, the ECO, its views, own checks and sign-off
+    make docs-1.3 RUN=  # release 1.3's pin order and model comparison tables, from its database
 
 `make signoff` builds release 1.2's database if needed, checks its md5 against the signed-off one, runs the
 functional ECO of release 1.3 into `build/cr1` and judges `build/cr1/cr1.odb` with its views, the own checks and
@@ -118,7 +119,7 @@ about 28 GB and 1 hour to 1 hour 10 minutes at 12 threads, and waits on a machin
 (`DROUTE_LOCK`); release 1.2's ECO routes the block again from its guides in about 1 hour 5 to 1 hour 15 minutes, and release
 1.3's ECO takes 61 to 77 minutes from release 1.2's database to its GDS, 32 to 42 minutes of it the route in place
 (about 31 GB, under the same lock). In the release run of release 1.3, from an empty build folder to release 1.2's
-database took 3 hours 8 minutes at 12 threads and to release 1.3's GDS 4 hours 25 minutes; @@U
+database took 3 hours 8 minutes at 12 threads and to release 1.3's GDS 4 hours 25 minutes; with the views, own checks and sign-off run the command took 5 hours 44 minutes.
 
 Test command, which CI runs: `bash .ci/run`. It calls `make ci`: sign-off's lock, design, bench,
 coverage and mutant checks of release 1.3's configuration on the patched copy, the proofs of both RTLs, the flow
@@ -127,8 +128,9 @@ netlists and the early sign-off run on the placed database. It passed on clean c
 release record and documents ("5 passed, 0 failed" each, 19 and 20 minutes at 3 threads with an empty HOME), and
 on clean clones of c98f4ee, f7fcbc1 and 9361579 with the clock latency plan (5 passed, 18 to 23 minutes). With
 release 1.3's steps (six, the proofs and four-state check of the patched RTL added) it passed on a clean clone of
-dd143fa and of 2beef7a (the route in place): 6 passed, 0 failed, 21 minutes each at 3 threads with an empty HOME;
-the commits after 2beef7a change documents only.
+dd143fa and of 2beef7a (the route in place): 6 passed, 0 failed, 21 minutes each at 3 threads with an empty HOME,
+and on a clean clone of release 1.3's commit 92d68bf: 6 passed, 0 failed, 28 minutes at 3 threads with an empty HOME
+(beside the release run's views). The commits after 92d68bf change documents and add `make docs-1.3`.
 
 `build/` is meant to be a link to a folder under `/var/cache`; a clean checkout makes a plain folder.
 
@@ -170,7 +172,7 @@ ran on its database and passed; the notes' reading of its tables was brought up 
 
 Release 1.3 is `make signoff RUN=release-1.3` from an empty build folder in a clean clone beside the locked files at
 92d68bf (release 1.2's database rebuilt with its signed-off md5, then the functional ECO of change request CR-1,
-byte-equal to the record run of runs/eco-cr1.rst; @@T), and `signoff run signoff/trg.toml --release` at 92d68bf on
+byte-equal to the record run of runs/eco-cr1.rst; 5 hours 44 minutes with the views, own checks and its sign-off run), and `signoff run signoff/trg.toml --release` at 92d68bf on
 that database, which ended **SIGNOFF PASS trg: 30 passed** (not applicable: antenna, rebuilt, levels, faults), with
-frozen, equiv and rtl judged. @@C **Release 1.3 is signed off.** Its layout is release 1.2's with the ECO; a build
+frozen, equiv and rtl judged, the lock compared and both goals met (59,589 placed cells, 84.41 mW). The command passed every own check and its own sign-off run ended SIGNOFF PASS trg: 30 passed. **Release 1.3 is signed off.** Its layout is release 1.2's with the ECO; a build
 from the current RTL alone is release 1.2. Record: runs/release-1.3.rst.
