@@ -118,7 +118,9 @@ and the target exited 0, 5 hours 44 minutes after it started, with a peak of 33.
 The pin order (``flow/pin_order.tcl``, 519 ports, unchanged from release 1.2 but for its heading) and the model
 comparison tables of the integration notes (``flow/model_compare.py``, exit 0, 4 minutes, 04:40 to 04:44 UTC) were
 written from this database in the clone by the commands of ``make pin-order`` and ``make model-compare``, given
-the environment that make exports, beside the own checks; ``make docs-1.3`` now runs the two for release 1.3.
+the environment that make exports, beside the own checks. ``make docs-1.3 RUN=release-1.3 RUN_COMMIT=92d68bf``
+(added at bd5a771) then ran in the same clone at dfa27f0: every stage up to date, both documents rewritten unchanged,
+exit 0.
 The interface logic model agrees with flat timing within 1.9 ps, and the Liberty models with their early models
 read hold within 2.8 ps; the reset margins in the notes are now 273 and 194 ps. The clock pair table comes from
 the own check and the layout picture (doc/layout.png) from the ECO's picture stage, both of run release-1.3.
