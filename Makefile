@@ -58,7 +58,7 @@ $(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan
 place: $(BUILD_DIR)/place.odb check-constraints check-floorplan
 
 $(STAMPS)/place: $(BUILD_DIR)/floorplan.odb FORCE
-	$(call stamp,place,$(BUILD_DIR)/floorplan.odb $(SETUP) flow/place.tcl flow/scan.tcl flow/check_constraints.tcl)
+	$(call stamp,place,$(BUILD_DIR)/floorplan.odb $(SETUP) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/spare_plan.py)
 
 $(BUILD_DIR)/place.odb: $(STAMPS)/place
 	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
@@ -270,7 +270,7 @@ $(STAMPS)/eco_swap: $(BUILD_DIR)/eco.odb FORCE
 	$(call stamp,eco_swap,$(BUILD_DIR)/eco.odb $(SETUP) flow/eco_swap.tcl flow/shift_mode.tcl)
 
 $(BUILD_DIR)/eco_swap.odb: $(STAMPS)/eco_swap
-	@for round in fast slow check shift check_slow; do \
+	@for round in fast loads slow check shift check_slow; do \
 	  echo "ROUND=$$round $(OPENROAD) flow/eco_swap.tcl > $(LOGS)/eco_swap_$$round.log"; \
 	  ROUND=$$round $(OPENROAD) flow/eco_swap.tcl > $(LOGS)/eco_swap_$$round.log 2>&1 \
 	    || { tail -20 $(LOGS)/eco_swap_$$round.log; exit 1; }; \

@@ -447,6 +447,74 @@ Power grid
 - The static IR drop limit is 3% a rail (18.9 mV at 0.63 V). The macro power assumed for it is 4 mW a bank and 2 mW
   for the fire queue RAM (34 mW). Standard-cell power comes from the workload bench activity.
 
+Spare cells
+-----------
+
+From release 1.4 the layout carries spare cells, so that a late change can be made in metal alone: new
+connections to cells that already stand in the layout, with no cell added, moved or resized. A metal-only change
+cannot swap a master, so every spare is of the threshold voltage that its paths would need from the start.
+
+Each open-area group holds the gates that small fixes use and two flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - cells
+     - masters
+     - reason
+   * - gates
+     - INVx1, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, XOR2x1 (LVT)
+     - the logic's own threshold voltage and drive; the kit has no two-input mux, and an AOI21 or OAI21 with an
+       inverter builds one
+   * - SLVT gates
+     - NAND2x1, NOR2x1, AOI21x1, OAI21x1 (SLVT), in groups whose registers are mostly counters and registers
+       (``u_regs``) or pipeline loops (``u_lookup/u_update``, ``u_lookup/g_pipe``)
+     - the swap stage moves the slowest paths of those units to SLVT; a fix on such a path in LVT would give back
+       about a quarter of each gate's delay
+   * - flops
+     - two SDFHx1 (LVT), the scan swap's master
+     - D, SI, SE and CLK tied low, QN open; not on a chain
+   * - ties
+     - two TIELOx1, one for the gates and one for the flops
+     - a change that takes a flop leaves the gates' tie net alone, and each tie drives at most 19 pins
+
+A bank channel group holds INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1 and OAI21x1 and its own tie, with no flop.
+
+**Placement.** The groups go in after global placement, when the logic's positions are known, and are legalized
+with the rest (``flow/spares.tcl``, ``flow/spare_plan.py``). The open area is cut into 1.5 um bins, and a greedy
+set cover chooses group sites among them until every cell lies within 13.5 um of a site (12.5 um between bin
+centres, since a cell lies up to 1 um from its bin's centre). Sites that the others make redundant are dropped.
+A group whose Voronoi region holds more than 1.5 times the mean number of cells then gets a neighbour in its
+region, so groups stand closer together where the logic is densest (the update pipelines, the program store and
+the intake queues). Each site is a bin with cells in it, so no group stands on a macro or its halo. Cells that
+global placement leaves off the rows (over a macro's halo) are left out of the plan, since the detailed placer
+moves them next to cells that are covered. Everything is deterministic: no seed, no random start.
+
+The bank channels are 12 um wide and 84 um tall, and their input registers stand up to 85 um from the nearest
+open area. Each channel gets one group at mid-height, centred between the two 2 um halos, so the group (about
+2.4 um wide) stays 2.8 um clear of each pin strip.
+
+**Bounds.** The spare report of the final database (``checks/spare_report.py``) measures, for every logic cell,
+the straight-line distance to the nearest spare of each type. Cells outside the channels must be within 15 um of
+each open-group type (the 13.5 um of the plan plus 1.5 um for legalization and repair). Channel cells must be
+within 45 um of each channel-group type: 42 um from mid-height to the channel's end, plus the channel's
+half-width. The other types (flops, AND2, OR2, XOR2) are reported for channel cells without a bound, since they
+stand in the open area below.
+
+**Protection.** Spare gates, their tie cells and tie nets are dont_touch, so that no repair sizes, buffers or
+removes them, and the scan reorder after the tree keeps a dont_touch cell that drives nothing. The spare flops are
+inserted after scan stitching under the same prefix (``spare_``), so no chain takes them, and are not dont_touch,
+since the tree builder stops on a dont_touch flop. Their clock pin is tied, so they add no clock power and no
+repair touches them. The place stage's constraint check lists their clock pins as unclocked and the floorplan
+check counts them apart from the chained scan flops. Both excuse exactly the spare flops by name and print their
+count, and both still fail on a functional flop with its clock cut or a functional scan flop off the chains.
+
+**Cost.** About 65 open-area groups and four channel groups, about 1,050 cells (1.7% of the instances), 1.5% more
+than the 1.5% planned, because the bound sets the number of groups. They add about 150 um2 and their leakage, and
+no switching. The power goal (85.0 mW at the workload, 0.59 mW to spare in release 1.3) is read from the first
+run on.
+
 Clocks
 ======
 
@@ -1018,11 +1086,15 @@ Changes after the freeze:
   holds clear-on-read; with it set, a low-word counter read restarts that counter in the cycle of the read, and
   ID reads 0x54524732 ("TRG2"). The restart gates the counter's own low byte ahead of the low adder and its upper
   part ahead of the select, so the events' path through the low adder and the select keeps its depth, and the
-  prepared upper increment needs no change (see *Esbjerg-TRG interface*, section Counters). The change is taken
-  into the signed-off layout of release 1.2 as a functional ECO (section Functional ECO).
+  prepared upper increment needs no change (see *Esbjerg-TRG interface*, section Counters). Release 1.3 took
+  the change into the signed-off layout of release 1.2 as a functional ECO (section Functional ECO). From release
+  1.4 it is part of ``rtl/``, ``tb/`` and ``formal/`` themselves, and the flow builds the layout from that RTL.
 
 Functional ECO
 ==============
+
+This section describes release 1.3. Its scripts and patch were removed from the tree when CR-1 went into the
+RTL, and release 1.3 is rebuilt from its release commit (see the README).
 
 Change request CR-1 (counter interval reads) is taken into release 1.2's signed-off layout as a functional ECO.
 The start is release 1.2's signed-off database (stage ``eco_swap``, md5 2f04098587cd7d1dda74082a23b4308b). The

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/spares.tcl
 read_views
 read_db $::env(CHECK_DB)
 set_parasitics
@@ -32,7 +33,10 @@ sta::redirect_file_end
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode every register behind
 # a clock gate, and each path that starts there, looks unclocked here. Those endpoints are counted and left
 # to the early sign-off run, which times them through the gate; every other item still fails.
+# A spare flop's clock pin is tied low by design (plan, section Spare cells), so the spare flops are listed as
+# unclocked: exactly those still unused are counted and excused.
 set gated 0
+set spares 0
 set failures {}
 set section ""
 foreach line [split [read [open $reports/check_setup_$mode.txt]] "\n"] {
@@ -42,6 +46,9 @@ foreach line [split [read [open $reports/check_setup_$mode.txt]] "\n"] {
     set item [string trim $line]
     if {$mode eq "shift" && [string match "*unconstrained endpoints*" $section]} {
       incr gated
+    } elseif {[string match "*unclocked*" $section] && [regexp {^(spare_g[0-9]+_flop[0-9]+)/CLK$} $item -> flop]
+              && [spare_unused [[ord::get_db_block] findInst $flop]]} {
+      incr spares
     } else {
       lappend failures "$section $item"
     }
@@ -50,6 +57,7 @@ foreach line [split [read [open $reports/check_setup_$mode.txt]] "\n"] {
 if {$gated} {
   puts "$mode: $gated unconstrained endpoints left to the early sign-off run"
 }
+puts "$mode: $spares spare flop clock pins tied low, excused as unclocked"
 if {[llength $failures]} {
   puts [join $failures "\n"]
   error "$mode: [llength $failures] unconstrained or unclocked items"

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 read_views
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/place.odb"}]
 load_stage $database
@@ -205,9 +206,16 @@ for {set chain 0} {$chain < 10} {incr chain} {
 if {$per_domain ne {clk_core 6 clk_half 2 clk_qtr 1 clk_ring 1}} {
   fail "chains per domain are $per_domain"
 }
+# Unused spare flops (plan, section Spare cells) stay off the chains by design: they are counted apart, and
+# every other scan flop, a spare that a change has taken included, must be on a chain.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[spare_unused $inst]} {
+      incr spare_flops
+      continue
+    }
     incr scan_flops
   }
   if {[string match *stage1_reg* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
@@ -218,8 +226,19 @@ if {$chained != $scan_flops} {
   fail "chains hold $chained of $scan_flops scan flops"
 }
 
+# ABSTRACT
+# Die, rows and every pin equal release 1.3's, whose abstract the chip top uses (abstract/trg-1.3.def).
+set abstract_def $build/check_floorplan_abstract.def
+write_def $abstract_def
+if {[catch {exec python3 flow/compare_abstract.py abstract/trg-1.3.def $abstract_def} result]} {
+  fail $result
+} else {
+  puts $result
+}
+
 # VERDICT
-puts [format "utilization %.1f%%, aspect %.3f, %d scan flops in 10 chains" [expr {100 * $utilization}] $aspect $scan_flops]
+puts [format "utilization %.1f%%, aspect %.3f, %d scan flops in 10 chains, %d spare flops off the chains" \
+  [expr {100 * $utilization}] $aspect $scan_flops $spare_flops]
 if {[llength $failures]} {
   puts [join $failures "\n"]
   error "floorplan check: [llength $failures] failures"

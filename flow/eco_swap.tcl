@@ -3,17 +3,20 @@
 # extracted parasitics of the ECO database stay valid.
 #
 # ROUND=fast  FF, functional mode: the driver of each pin over its slew or capacitance limit.
-# ROUND=slow  SS, functional mode: the same, then the cells of every path under the setup margin.
+# ROUND=loads SS, functional mode: the same, then the RVT loads of the nets still over at FF.
+# ROUND=slow  SS, functional mode: the cells of every path under the setup margin, from the saved database
+#             of the loads round.
 # ROUND=check FF, functional mode: hold and the electrical limits must be met; writes eco_swap.odb, its
 #             DEF, netlists and SPEF.
 # ROUND=shift FF, shift mode: hold must be met (a session of its own, since the two modes' constraints
 #             cannot be read into one).
-# ROUND=check_slow  SS, functional mode: setup and the electrical limits must be met. Each check reads
-#             the saved database afresh: within the slow round, after the swaps to RVT, the timer's
-#             worst slack read -785.4 ps on a test database that read +12.1 ps when loaded again, and no
-#             path under 5 ps could be found.
+# ROUND=check_slow  SS, functional mode: setup and the electrical limits must be met.
+#
+# Every figure of slack comes from a session that read its database afresh. After swaps to RVT the timer's
+# worst slack in the same session read -905.7 ps on release 1.2's database, which read +21.4 ps loaded again,
+# so the load swaps end their session and the setup passes start from the saved database.
 set round $::env(ROUND)
-set ::env(CORNER) [dict get {fast fast slow slow check fast shift fast check_slow slow} $round]
+set ::env(CORNER) [dict get {fast fast loads slow slow slow check fast shift fast check_slow slow} $round]
 source flow/setup.tcl
 source flow/shift_mode.tcl
 read_views
@@ -96,7 +99,7 @@ proc repair_electrical {} {
 }
 
 
-set input [dict get {fast eco slow eco_swap_fast check eco_swap_slow shift eco_swap check_slow eco_swap} $round]
+set input [dict get {fast eco loads eco_swap_fast slow eco_swap_loads check eco_swap_slow shift eco_swap check_slow eco_swap} $round]
 read_db $build/$input.odb
 set_parasitics
 read_spef $build/eco_$::env(CORNER).spef
@@ -130,14 +133,14 @@ if {$round eq "fast"} {
 }
 
 set left 0
-if {$round ne "check"} {
+if {$round in {fast loads}} {
   set left [repair_electrical]
 }
 
 # LOADS OF LONG NETS
 # Where a pin stays over its slew limit at FF with an SLVT driver, the net's wire sets the slew, and
 # each load's pin capacitance adds to it. FF pin capacitance is the highest of the three corners. The
-# slow round swaps those nets' LVT loads with 25 ps of setup slack or more at SS to their RVT twins,
+# loads round swaps those nets' LVT loads with 25 ps of setup slack or more at SS to their RVT twins,
 # whose input pins are about 4% smaller (OAI22x1 A2: 1.335 against 1.394 fF at FF).
 set left_file $build/reports/eco_swap_fast_left.txt
 if {$round eq "fast"} {
@@ -146,7 +149,7 @@ if {$round eq "fast"} {
     puts $handle $name
   }
   close $handle
-} elseif {$round eq "slow"} {
+} elseif {$round eq "loads"} {
   set loads 0
   foreach name [split [string trim [read [open $left_file]]] "\n"] {
     if {$name eq ""} {
@@ -195,18 +198,16 @@ if {$round eq "slow"} {
         }
       }
     }
-    puts [format "eco_swap: setup pass %d, %d paths under %.1f ps, %d cells swapped, worst %.1f ps" \
-      $pass [llength $paths] $margin $swapped [worst_slack -max]]
+    puts [format "eco_swap: setup pass %d, %d paths under %.1f ps, %d cells swapped" \
+      $pass [llength $paths] $margin $swapped]
     if {!$swapped} {
       break
     }
   }
-  puts [format "eco_swap: setup worst %.1f ps" [worst_slack -max]]
-  set left [expr {$left + ([worst_slack -max] < 0)}]
+  puts "eco_swap: setup passes done; the check rounds read the saved database"
 }
 
 if {$round ne "check"} {
-  report_stage_timing eco_swap_$round
   save_stage eco_swap_$round
   if {$left} {
     puts "eco_swap: $left misses left in round $round"

@@ -111,8 +111,15 @@ set density [expr {min(0.85, max(0.55, $cell_area / $free_area + 0.15))}]
 puts [format "placement: cells %.0f um2 in %.0f um2 of rows, density %.2f" $cell_area $free_area $density]
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 
-# SCAN CHAINS
+# SPARE CELLS AND SCAN CHAINS
+# The spare gates go in on the global placement's cell positions, the chains are stitched, and the spare
+# flops follow under the same prefix, so that no chain takes them; all are legalized below.
+source flow/spares.tcl
+set spare_groups [spare_plan]
+spare_insert_gates $spare_groups
 scan_stitch
+spare_insert_flops $spare_groups
+global_connect
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 # buffer_ports passes by every input under case analysis, and the functional constraints hold the scan

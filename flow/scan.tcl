@@ -307,13 +307,14 @@ proc scan_reorder {} {
   }
   close $handle
 
-  # Buffers that placement repair put on the old scan hops may now drive nothing.
+  # Buffers that placement repair put on the old scan hops may now drive nothing. Spare cells drive nothing
+  # by design and are dont_touch, so they stay.
   set removed 0
   set found 1
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
       set output [$inst findITerm Y]
       set net [$output getNet]
       if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue

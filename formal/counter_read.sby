@@ -1,6 +1,12 @@
+[tasks]
+prove : default
+cover
+
 [options]
-mode prove
-depth 4
+prove: mode prove
+prove: depth 1
+cover: mode cover
+cover: depth 24
 
 [engines]
 smtbmc yices

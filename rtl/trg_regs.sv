@@ -1,4 +1,4 @@
-// Register decode, read mux and event counters of the ring address space.
+// Register decode, read mux, counter control and event counters of the ring address space.
 module trg_regs (
   input  logic          clk,
   input  logic          rst,
@@ -33,7 +33,7 @@ module trg_regs (
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_BUSY = 2'd2;
   localparam logic [1:0] STATUS_ERROR = 2'd3;
-  localparam logic [31:0] ID_VALUE = 32'h5452_4731;
+  localparam logic [31:0] ID_VALUE = 32'h5452_4732;     // "TRG2": the block with COUNTER_CTRL
 
   // DECODE
   logic       store_select;
@@ -41,6 +41,7 @@ module trg_regs (
   logic       status_select;
   logic       id_select;
   logic       counter_select;
+  logic       counter_ctrl_select;
   logic [3:0] counter_index;
 
   assign store_select = req_addr <= 8'h45;
@@ -48,9 +49,23 @@ module trg_regs (
   assign status_select = req_addr == 8'h46;
   assign id_select = req_addr == 8'h47;
   assign counter_select = req_addr >= 8'h80 && req_addr <= 8'h95;
+  assign counter_ctrl_select = req_addr == 8'h48;
   assign counter_index = req_addr[4:1];
 
   assign store_wr = req && req_write && store_select;
+
+  // COUNTER_CTRL
+  // Bit 0 is clear-on-read: a low-word counter read (always answered ok) restarts that counter in the cycle
+  // of the read. The other bits read 0 and are ignored on write.
+  logic clear_on_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_on_read <= 1'b0;
+    end else if (req && req_write && counter_ctrl_select) begin
+      clear_on_read <= req_wdata[0];
+    end
+  end
 
   // COUNTER STEPS
   logic [COUNTERS-1:0][3:0] step;
@@ -86,11 +101,16 @@ module trg_regs (
   logic [COUNTERS-1:0][15:0] counter_high;
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic low_read;
+
+    assign low_read = req && !req_write && counter_select && counter_index == 4'(i) && !req_addr[0];
+
     trg_counter u_counter (
       .clk        (clk),
       .rst        (rst),
       .step       (step_registered[i]),
-      .latch_high (req && !req_write && counter_select && counter_index == 4'(i) && !req_addr[0]),
+      .latch_high (low_read),
+      .restart    (low_read && clear_on_read),
       .value      (counter_value[i]),
       .held_high  (counter_high[i])
     );
@@ -124,6 +144,7 @@ module trg_regs (
         8'h45: read_data[19:0] = sweep_interval;
         8'h46: read_data[5:0] = {prog_draining, queue_full, clearing};
         8'h47: read_data = ID_VALUE;
+        8'h48: read_data[0] = clear_on_read;
         default: read_mapped = 1'b0;
       endcase
     end
@@ -136,6 +157,8 @@ module trg_regs (
     if (req_write) begin
       if (store_select) begin
         status = store_busy ? STATUS_BUSY : STATUS_OK;
+      end else if (counter_ctrl_select) begin
+        status = STATUS_OK;
       end else begin
         status = STATUS_ERROR;
       end

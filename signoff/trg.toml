@@ -1,28 +1,29 @@
-# Release 1.3: release 1.2's layout with the functional ECO of change request CR-1. The design is the
-# patched copy of the RTL and bench that make writes to build/cr1/src.
+# Release 1.4: the tree's RTL, change request CR-1 included, built by the flow with spare cells, in release
+# 1.3's abstract
 include = "signoff/trg.limits.toml"
-design = "build/cr1/src/design.json"
+name = "trg"
+design = "design.json"
 patience = 4
 
+# The build folder and the stage under judgement: by default the signed-off database (after the ECO and the
+# threshold-voltage swap); -D stage=final or -D stage=eco names an earlier one, for diagnosis
 [vars]
-build = "build/cr1"
-stage = "cr1"
+build = "build/trg"
+stage = "eco_swap"
 
-# The netlist of release 1.3 for equivalence is release 1.2's synthesized netlist with the ECO's patch
-# (make eco-synth); the RTL check compares the layout with the patched RTL itself.
 [files]
-synth = "$build/synth_patched.v"
+synth = "$build/synth.v"
 odb = "$build/$stage.odb"
 gds = "$build/$stage.gds"
 
-# FROZEN LAYOUT
-# Release 1.3 is release 1.2's signed-off database with the functional ECO of change request CR-1: new
-# cells at free sites, their nets routed, every start cell in place.
+# FROZEN ABSTRACT
+# A chip top takes release 1.4 in place of release 1.3 unchanged, so the ports, pin shapes and places, pin
+# order and outline are those of release 1.3's signed-off database, whose die, rows and pins
+# abstract/trg-1.3.def holds.
 [frozen]
-start = "build/trg/eco_swap.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs/clear_on_read_reg"]
-reason = "change request CR-1 adds the COUNTER_CTRL register, a new clk_core sink on the clock leaf of the response registers beside it"
+start = "abstract/trg-1.3.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 is the respin base for release 1.3's function and keeps its abstract for the chip top"
 
 # MODES
 [[mode]]

@@ -33,8 +33,9 @@ package trg_model_pkg;
   localparam bit [7:0] ADDR_SWEEP = 8'h45;
   localparam bit [7:0] ADDR_STATUS = 8'h46;
   localparam bit [7:0] ADDR_ID = 8'h47;
+  localparam bit [7:0] ADDR_COUNTER_CTRL = 8'h48;
   localparam bit [7:0] ADDR_COUNTER = 8'h80;
-  localparam bit [31:0] ID_VALUE = 32'h5452_4731;
+  localparam bit [31:0] ID_VALUE = 32'h5452_4732;
   localparam bit [15:0] AGING_RESET = 16'h7FFF;
   localparam bit [19:0] SWEEP_RESET = 20'd122070;
   localparam bit [19:0] SWEEP_LIMIT = 20'd262000;
@@ -204,8 +205,10 @@ package trg_model_pkg;
     bit         draining [4];
     bit [15:0]  aging_limit;
     bit [19:0]  sweep_interval;
-    longint unsigned counter [COUNTERS];
+    longint unsigned counter [COUNTERS];        // events since the core reset
+    longint unsigned interval_total [COUNTERS]; // values taken out by clearing reads
     bit [15:0]  counter_hold [COUNTERS];
+    bit         clear_on_read;
     record_bag  expected;
     int unsigned fires_total;
 
@@ -230,8 +233,10 @@ package trg_model_pkg;
       sweep_interval = SWEEP_RESET;
       for (int i = 0; i < COUNTERS; i++) begin
         counter[i] = 0;
+        interval_total[i] = 0;
         counter_hold[i] = 0;
       end
+      clear_on_read = 1'b0;
       expected = new();
       fires_total = 0;
     endfunction
@@ -243,6 +248,21 @@ package trg_model_pkg;
       draining = other.draining;
       aging_limit = other.aging_limit;
       sweep_interval = other.sweep_interval;
+    endfunction
+
+    // COUNTER VALUES
+    // A counter holds its events since the core reset less the intervals that clearing reads took out
+    function longint unsigned value(int i);
+      return (counter[i] - interval_total[i]) & 64'hFFFF_FFFF_FFFF;
+    endfunction
+
+    // Interval read under traffic, where the bench knows the value only from the response
+    function void interval_taken(int i, longint unsigned amount);
+      interval_total[i] += amount;
+    endfunction
+
+    function void drop(longint unsigned records);
+      counter[COUNT_DROPPED] += records;
     endfunction
 
     function int unsigned aging();
@@ -467,6 +487,10 @@ package trg_model_pkg;
         sweep_interval = data[19:0] > SWEEP_LIMIT ? SWEEP_LIMIT : data[19:0];
         return ST_OK;
       end
+      if (addr == ADDR_COUNTER_CTRL) begin
+        clear_on_read = data[0];
+        return ST_OK;
+      end
       return ST_ERROR;
     endfunction
 
@@ -491,14 +515,18 @@ package trg_model_pkg;
         ADDR_SWEEP: data = {12'd0, sweep_interval};
         ADDR_STATUS: data = {26'd0, draining[3], draining[2], draining[1], draining[0], 1'b0, 1'b0};
         ADDR_ID: data = ID_VALUE;
+        ADDR_COUNTER_CTRL: data = {31'd0, clear_on_read};
         default: begin
           if (addr >= ADDR_COUNTER && addr < ADDR_COUNTER + 2 * COUNTERS) begin
             int i = (addr - ADDR_COUNTER) >> 1;
             if (addr[0]) begin
               data = {16'd0, counter_hold[i]};
             end else begin
-              data = counter[i][31:0];
-              counter_hold[i] = counter[i][47:32];
+              longint unsigned present = value(i);
+              data = present[31:0];
+              counter_hold[i] = present[47:32];
+              if (clear_on_read)
+                interval_total[i] += present;
             end
           end else begin
             return ST_ERROR;
@@ -509,11 +537,11 @@ package trg_model_pkg;
     endfunction
 
     function bit writable(bit [7:0] addr);
-      return addr < ADDR_STATUS;
+      return addr < ADDR_STATUS || addr == ADDR_COUNTER_CTRL;
     endfunction
 
     function bit mapped(bit [7:0] addr);
-      return addr <= ADDR_ID || (addr >= ADDR_COUNTER && addr < ADDR_COUNTER + 2 * COUNTERS);
+      return addr <= ADDR_COUNTER_CTRL || (addr >= ADDR_COUNTER && addr < ADDR_COUNTER + 2 * COUNTERS);
     endfunction
   endclass
 
@@ -626,6 +654,42 @@ package trg_model_pkg;
     if (model.sweep_interval != SWEEP_LIMIT) begin
       $display("ERROR model: SWEEP_INTERVAL saturation");
       errors++;
+    end
+
+    // interval reads
+    begin
+      bit [31:0] data;
+      bit [31:0] high;
+      model = new();
+      model.counter[COUNT_HIT] = 64'h0001_2345_6789;
+      if (model.write(ADDR_COUNTER_CTRL, 32'hFFFF_FFFE) != ST_OK || model.read(ADDR_COUNTER_CTRL, data) != ST_OK ||
+          data != 0 || model.write(ADDR_COUNTER_CTRL, 32'hFFFF_FFFF) != ST_OK ||
+          model.read(ADDR_COUNTER_CTRL, data) != ST_OK || data != 1 || model.read(8'h49, data) != ST_ERROR ||
+          model.write(8'h49, 32'h1) != ST_ERROR || model.read(ADDR_ID, data) != ST_OK || data != 32'h5452_4732) begin
+        $display("ERROR model: COUNTER_CTRL and ID");
+        errors++;
+      end
+      void'(model.read(ADDR_COUNTER + 2 * COUNT_HIT + 1, high));
+      void'(model.read(ADDR_COUNTER + 2 * COUNT_HIT, data));
+      if (high != 0 || data != 32'h2345_6789 || model.value(COUNT_HIT) != 0) begin
+        $display("ERROR model: clearing read");
+        errors++;
+      end
+      model.counter[COUNT_HIT] += 3;
+      void'(model.read(ADDR_COUNTER + 2 * COUNT_HIT + 1, high));
+      void'(model.read(ADDR_COUNTER + 2 * COUNT_HIT + 1, high));
+      if (high != 1 || model.value(COUNT_HIT) != 3) begin
+        $display("ERROR model: high-word read after a clearing read");
+        errors++;
+      end
+      void'(model.write(ADDR_COUNTER_CTRL, 32'h0));
+      void'(model.read(ADDR_COUNTER + 2 * COUNT_HIT, data));
+      void'(model.read(ADDR_COUNTER + 2 * COUNT_HIT + 1, high));
+      if (data != 3 || high != 0 || model.value(COUNT_HIT) != 3 ||
+          model.interval_total[COUNT_HIT] + model.value(COUNT_HIT) != model.counter[COUNT_HIT]) begin
+        $display("ERROR model: read with clear-on-read off");
+        errors++;
+      end
     end
     return errors;
   endfunction

@@ -17,6 +17,10 @@ module trg_tb;
   localparam int READY_RISE_MIN = 256;
   localparam int READY_RISE_MAX = 270;
 
+  // The bench counts an event when its descriptor is accepted, the block when the descriptor leaves its intake
+  // queue or L6. Both intake queues and L1 to L6 of both pipelines hold fewer events than this.
+  localparam int EVENTS_IN_FLIGHT = 64;
+
   // Descriptors of one set on different ports stay this far apart, so that only one bank order is possible
   localparam real SPACING_NS = 200.0;
 
@@ -683,8 +687,10 @@ module trg_tb;
       for (int i = 0; i < COUNTERS; i++) begin
         bit [31:0] low;
         bit [31:0] high;
-        longint unsigned expected = i == COUNT_DROPPED ? dropped_expected : model.counter[i];
+        longint unsigned expected = model.value(i);
+        bit [31:0] unused;
         ring_read(ADDR_COUNTER + 8'(2 * i), low);
+        void'(model.read(ADDR_COUNTER + 8'(2 * i), unused));
         high = '0;
         if (high_words)
           ring_read(ADDR_COUNTER + 8'(2 * i + 1), high);
@@ -695,6 +701,112 @@ module trg_tb;
                      where, model.counter[0], model.counter[1], model.counter[2], model.counter[3],
                      model.counter[4], model.counter[5], model.counter[6], model.counter[7],
                      model.counter[8], model.counter[9], dropped_expected));
+    endtask
+
+    // INTERVAL READS
+    // A read under traffic is checked against the bench's own counts: it cannot exceed the events counted
+    // since the last clearing read, nor fall short of them by more than the events still on their way. Drops
+    // are known to the bench only after a drain, so a drop reading is held to the records fired and not yet
+    // captured. The exact sum comes with check_counters once the traffic has stopped.
+    longint unsigned captured_from = 0;
+    longint unsigned plain_floor [COUNTERS];
+    longint unsigned interval_count [COUNTERS];
+    longint unsigned lost_total [COUNTERS];
+    int              busy_reads = 0;
+
+    task automatic interval_start();
+      captured_from = captured;
+      for (int i = 0; i < COUNTERS; i++) begin
+        plain_floor[i] = 0;
+        interval_count[i] = 0;
+        lost_total[i] = 0;
+      end
+    endtask
+
+    function automatic void interval_seen(int i, longint unsigned seen, longint unsigned earlier, string how);
+      longint unsigned after = model.value(i);
+      longint unsigned open_records = model.fires_total - (captured - captured_from);
+      if (i == COUNT_DROPPED) begin
+        if (model.interval_total[i] + seen > open_records)
+          fail($sformatf("%s of the drop counter gave %0d, more than the %0d records fired and not captured",
+                         how, seen, open_records));
+      end else begin
+        if (seen > after)
+          fail($sformatf("%s of counter %0d gave %0d, only %0d events since the last clearing read", how, i, seen,
+                         after));
+        if (seen + EVENTS_IN_FLIGHT < earlier)
+          fail($sformatf("%s of counter %0d gave %0d, %0d events before the request", how, i, seen, earlier));
+      end
+      if (model.clear_on_read) begin
+        model.interval_taken(i, seen);
+        interval_count[i]++;
+        plain_floor[i] = 0;
+      end else begin
+        if (seen < plain_floor[i])
+          fail($sformatf("%s of counter %0d gave %0d after %0d", how, i, seen, plain_floor[i]));
+        plain_floor[i] = seen;
+      end
+    endfunction
+
+    // Low word, then high word. With pipelined set a second low read follows in the next slot and must be
+    // answered busy, which leaves the counter alone.
+    task automatic interval_read(int i, bit pipelined = 1'b0);
+      bit [7:0] low_addr = ADDR_COUNTER + 8'(2 * i);
+      bit [31:0] low;
+      bit [31:0] high;
+      longint unsigned earlier;
+      if (pipelined) begin
+        int id [2];
+        int status [2];
+        bit [31:0] data [2];
+        u_ring.wait_idle();
+        after_ring_drive();
+        earlier = model.value(i);
+        id[0] = u_ring.queue_request(OP_READ, low_addr, 32'd0);
+        id[1] = u_ring.queue_request(OP_READ, low_addr, 32'd0);
+        for (int k = 0; k < 2; k++)
+          u_ring.wait_outcome(id[k], status[k], data[k]);
+        if (status[0] != ST_OK)
+          fail($sformatf("read of counter %0d answered status %0d", i, status[0]));
+        if (status[1] != ST_BUSY || !u_ring.outcome_in_slot[id[1]])
+          fail($sformatf("read of counter %0d right behind another answered status %0d, expected busy in its slot",
+                         i, status[1]));
+        busy_reads++;
+        low = data[0];
+      end else begin
+        earlier = model.value(i);
+        ring_read(low_addr, low);
+      end
+      ring_read(low_addr + 8'd1, high);
+      if (high[31:16] != 0)
+        fail($sformatf("high word of counter %0d reads %h", i, high));
+      interval_seen(i, {high[15:0], low}, earlier, model.clear_on_read ? "clearing read" : "read");
+    endtask
+
+    task automatic interval_round(bit pipelined = 1'b0);
+      for (int i = 0; i < COUNTERS; i++)
+        interval_read(i, pipelined);
+    endtask
+
+    // Events since the reset against the intervals taken out, once the counters stand still
+    function automatic void interval_sums(string where);
+      for (int i = 0; i < COUNTERS; i++)
+        note($sformatf("%s: counter %0d counted %0d events, %0d taken out in %0d intervals, %0d lost, %0d present",
+                       where, i, model.counter[i], model.interval_total[i] - lost_total[i], interval_count[i],
+                       lost_total[i], model.value(i)));
+    endfunction
+
+    // Stop one port and let its last descriptor leave the intake queue, while the other port runs on
+    task automatic quiet_port(int port);
+      int cycles = 0;
+      port_random[port] = 1'b0;
+      while (port_queue[port].size() > 0 || port_valid[port]) begin
+        @(posedge clk_core);
+        cycles++;
+        if (cycles > 10000)
+          fail($sformatf("parser port %0d does not take its last descriptor", port));
+      end
+      wait_core(EVENTS_IN_FLIGHT);
     endtask
 
     // WAITS
@@ -759,6 +871,7 @@ module trg_tb;
                < 800.0 * core_period)
           wait_core(16);
         dropped_expected += model.expected.total;
+        model.drop(model.expected.total);
         model.expected = new();
       end
     endtask
@@ -1961,6 +2074,160 @@ module trg_tb;
       if (windows_lost > 0)
         fail($sformatf("par_ready low at %0d par_clk edges in %0d of %0d storm windows", lost_total, windows_lost,
                        WINDOWS));
+      storm_intervals();
+    endtask
+
+    // INTERVAL READS IN A FIRE STORM
+    // Three flows a set, an aging limit of 0 and a unit of 1,024 ns move every counter. A set is visited about
+    // every 400 ns, so its third flow finds both ways young (a collision) or both aged (a replacement). Each
+    // program fires on a flag of its own at stage 0 and program 3 on any packet, so every hit and allocation
+    // fires, and the fire queue fills even with the capture port running.
+    function automatic void build_triple_pool(int sets);
+      bit [103:0] found [int][$];
+      int taken = 0;
+      pool_key = new[3 * sets];
+      pool_index = new[3 * sets];
+      while (taken < sets) begin
+        bit [103:0] key = random_key();
+        int index = key_index(key);
+        bit fresh = 1'b1;
+        if (found.exists(index))
+          foreach (found[index][k])
+            if (key_hash(found[index][k]) == key_hash(key))
+              fresh = 1'b0;
+        if (fresh && (!found.exists(index) || found[index].size() < 3)) begin
+          found[index].push_back(key);
+          if (found[index].size() == 3) begin
+            for (int k = 0; k < 3; k++) begin
+              pool_key[3 * taken + k] = found[index][k];
+              pool_index[3 * taken + k] = index;
+            end
+            taken++;
+          end
+        end
+      end
+    endfunction
+
+    task automatic configure_interval_programs();
+      write_stage(0, 0, stage_word(SYN, SYN, 2'd0, 14'd0, 16'd0));
+      write_stage(1, 0, stage_word(RST, RST, 2'd0, 14'd0, 16'd0));
+      write_stage(2, 0, stage_word(FIN, FIN, 2'd0, 14'd0, 16'd0));
+      write_stage(3, 0, stage_word(8'h00, 8'h00, 2'd0, 14'd0, 16'd0));
+      for (int p = 0; p < 4; p++)
+        enable_program(p, 0);
+      ring_write(ADDR_AGING, 32'd0);
+    endtask
+
+    // TEN DROPS IN ONE CYCLE
+    // The fire queue stands full with the capture port stalled. Each trial lets the capture port take 45 to 56
+    // records, then sends fourteen descriptors a port to one bank, which back up in the intake queues, and thirty
+    // a port to other banks. Port 0 takes banks 0 to 3 in turn and port 1 banks 4, 6 and 7, so that the two
+    // pipelines then issue in almost every cycle, the staging buffer grows while the queue fills, and the first
+    // drop of the trial can take all ten staged records at once. A clearing read of the drop counter is placed
+    // in 2 ns steps over the cycles in which that drop can fall. Every descriptor fires, because each set holds one
+    // flow of the pool and program 3 matches any packet.
+    localparam int DROP_BANK = 5;
+
+    task automatic ten_drop_trials();
+      bit [103:0] bank_flow [8][$];
+      int cycle_banks [2][$] = '{'{0, 1, 2, 3}, '{4, 6, 7}};
+      longint stamp = 64'(stamp_base + longint'($realtime * stamp_scale)) + 100 * UNIT;
+      ring_write(ADDR_COUNTER_CTRL, 32'h1);
+      build_storm_pool(1200);
+      foreach (pool_key[i])
+        bank_flow[pool_index[i] >> 8].push_back(pool_key[i]);
+      cap_ready_percent = 0;
+      for (int i = 0; i < 80; i++)
+        send(i % 2, bank_flow[i % 4][i / 4], stamp, ACK, 16'd64);
+      settle(100);
+
+      for (int room = 45; room <= 56; room++)
+        for (int offset = 28; offset <= 36; offset++) begin
+          stamp += UNIT;
+          @(posedge cap_clk);
+          #0.1;
+          cap_ready_percent = 100;
+          repeat (room) @(posedge cap_clk);
+          #0.1;
+          cap_ready_percent = 0;
+          wait_core(8);
+          u_ring.wait_idle();
+          after_ring_drive();
+          #(2.0 * (offset % 5));
+          @(posedge par_clk);
+          for (int i = 0; i < 14; i++) begin
+            send(0, bank_flow[DROP_BANK][2 * i], stamp, ACK, 16'd64);
+            send(1, bank_flow[DROP_BANK][2 * i + 1], stamp, ACK, 16'd64);
+          end
+          for (int i = 0; i < 30; i++)
+            for (int port = 0; port < 2; port++) begin
+              int bank = cycle_banks[port][i % cycle_banks[port].size()];
+              send(port, bank_flow[bank][i / cycle_banks[port].size() + offset], stamp, ACK, 16'd64);
+            end
+          repeat (offset / 5) align_ring();
+          #0.1;
+          interval_read(COUNT_DROPPED);
+          settle(60);
+        end
+
+      cap_ready_percent = 100;
+      drain(1'b1);
+      interval_sums("ten drops");
+      check_counters("interval sums after the ten-drop trials");
+      ring_write(ADDR_COUNTER_CTRL, 32'h0);
+    endtask
+
+    task automatic storm_intervals();
+      watchdog_ns = $realtime - test_started + 200000.0;
+      restart_run();
+      interval_start();
+      u_ring.background_percent = 10;
+      configure_interval_programs();
+      ring_write(ADDR_COUNTER_CTRL, 32'h1);
+      build_triple_pool(400);
+      traffic_mix = MIX_WORKLOAD;
+      stamp_scale = 16.0;
+      stamp_base = 64'(2000) * UNIT - longint'($realtime * stamp_scale);
+      cap_ready_percent = 100;
+      port_random[0] = 1'b1;
+      port_random[1] = 1'b1;
+      wait_core(300);
+
+      // capture running, then stalled
+      interval_round();
+      cap_ready_percent = 0;
+      interval_round();
+      interval_round();
+
+      // back to back, in consecutive slots and as soon as the last answer is in
+      interval_round(1'b1);
+      for (int i = 0; i < COUNTERS; i++) begin
+        interval_read(i);
+        interval_read(i);
+      end
+
+      // clear-on-read off and on again while counting
+      ring_write(ADDR_COUNTER_CTRL, 32'h0);
+      interval_round();
+      interval_round();
+      ring_write(ADDR_COUNTER_CTRL, 32'h1);
+      interval_round();
+      cap_ready_percent = 25;
+      interval_round();
+      ring_write(ADDR_COUNTER_CTRL, 32'h0);
+      interval_round();
+      ring_write(ADDR_COUNTER_CTRL, 32'h1);
+      interval_round();
+
+      cap_ready_percent = 100;
+      drain(1'b1);
+      interval_sums("storm");
+      check_counters("interval sums");
+      check_counters("after the last clearing reads");
+      ring_write(ADDR_COUNTER_CTRL, 32'h0);
+      check_counters("clear-on-read off");
+      note($sformatf("%0d reads answered busy right behind a clearing read", busy_reads));
+      ten_drop_trials();
     endtask
 
     // FAR TIMESTAMPS ACROSS A CORE RESET
@@ -2215,8 +2482,9 @@ module trg_tb;
 
     // RING
     task automatic test_ring();
-      bit [7:0] unmapped [10] = '{8'h48, 8'h4F, 8'h50, 8'h7F, 8'h96, 8'h97, 8'hA0, 8'hC3, 8'hFE, 8'hFF};
+      bit [7:0] unmapped [10] = '{8'h49, 8'h4F, 8'h50, 8'h7F, 8'h96, 8'h97, 8'hA0, 8'hC3, 8'hFE, 8'hFF};
       bit [7:0] read_only [6] = '{ADDR_STATUS, ADDR_ID, 8'h80, 8'h81, 8'h8C, 8'h95};
+      bit [31:0] control [6] = '{32'hFFFF_FFFF, 32'hFFFF_FFFE, 32'h0000_0001, 32'h8000_0000, 32'h7FFF_FFFF, 32'h0};
       int id [4];
       int status;
       bit [31:0] data;
@@ -2230,7 +2498,7 @@ module trg_tb;
       u_ring.background_percent = 30;
 
       // reset values
-      for (int addr = 0; addr <= ADDR_ID; addr++)
+      for (int addr = 0; addr <= ADDR_COUNTER_CTRL; addr++)
         ring_check(8'(addr));
       for (int addr = ADDR_COUNTER; addr < ADDR_COUNTER + 2 * COUNTERS; addr++)
         ring_check(8'(addr));
@@ -2252,8 +2520,15 @@ module trg_tb;
         ring_write(ADDR_PROG_CTRL + 8'(p), $urandom() & 32'hFFFF_FFFE);
       ring_write(ADDR_AGING, $urandom() | 32'h8000);
       ring_write(ADDR_SWEEP, $urandom());
-      for (int addr = 0; addr <= ADDR_ID; addr++)
+      ring_write(ADDR_COUNTER_CTRL, $urandom());
+      for (int addr = 0; addr <= ADDR_COUNTER_CTRL; addr++)
         ring_check(8'(addr));
+
+      // COUNTER_CTRL keeps bit 0 alone and takes every write
+      foreach (control[i]) begin
+        ring_write(ADDR_COUNTER_CTRL, control[i]);
+        ring_check(ADDR_COUNTER_CTRL);
+      end
 
       // a request while one is pending is answered busy in its own slot
       u_ring.wait_idle();
@@ -2325,6 +2600,15 @@ module trg_tb;
       end
       drain();
       check_counters("ring");
+
+      // clearing reads of still counters take all, and leave zero behind. High words read first clear nothing.
+      ring_write(ADDR_COUNTER_CTRL, 32'h1);
+      for (int i = 0; i < COUNTERS; i++)
+        ring_check(ADDR_COUNTER + 8'(2 * i + 1));
+      check_counters("clearing reads");
+      check_counters("after clearing reads");
+      ring_write(ADDR_COUNTER_CTRL, 32'h0);
+      check_counters("reads with clear-on-read off");
       sweep_limit();
       check_counters("sweep interval limit");
     endtask
@@ -2534,6 +2818,58 @@ module trg_tb;
       drain();
       check_counters("core reset");
       report_divider_holds();
+      core_reset_intervals();
+    endtask
+
+    // CORE RESET IN A CLEARING READ
+    // The port whose counter is read stands still and the other port runs on. The core reset falls in each
+    // clk_core cycle of the ring cycles in which the read is performed and answered. An ok answer carries the
+    // whole interval, and afterwards COUNTER_CTRL and the counter hold their reset values, so that reads no
+    // longer clear.
+    task automatic core_reset_intervals();
+      int answered_ok = 0;
+      int refused = 0;
+      for (int k = 1; k <= 6; k++)
+        for (int phase = 0; phase < 10; phase++) begin
+          int port = (k + phase) % 2;
+          bit [7:0] addr = ADDR_COUNTER + 8'(2 * port);
+          longint unsigned held;
+          int id;
+          int status;
+          bit [31:0] data;
+          ring_write(ADDR_COUNTER_CTRL, 32'h1);
+          port_random[0] = 1'b1;
+          port_random[1] = 1'b1;
+          wait_core(100);
+          quiet_port(port);
+          held = model.value(port);
+          u_ring.wait_idle();
+          after_ring_drive();
+          id = u_ring.queue_request(OP_READ, addr, 32'd0);
+          repeat (k) align_ring();
+          #(1.0 * phase);
+          core_reset_pulse();
+          u_ring.wait_outcome(id, status, data);
+          if (status == ST_OK && data != held[31:0])
+            fail($sformatf("clearing read of counter %0d answered ok with %0d around a core reset, the counter held %0d",
+                           port, data, held));
+          if (status != ST_OK && status != ST_NOT_READY)
+            fail($sformatf("clearing read around a core reset answered status %0d", status));
+          if (status == ST_OK)
+            answered_ok++;
+          else
+            refused++;
+          wait_core(CORE_RESET_MIN + 4);
+          wait_ports_ready();
+          ring_check(ADDR_COUNTER_CTRL);
+          ring_check(addr + 8'd1);
+          ring_check(addr);
+        end
+      drain();
+      check_counters("after core resets in clearing reads");
+      check_counters("read again after core resets");
+      note($sformatf("clearing reads around a core reset: %0d ok with the whole interval, %0d not ready", answered_ok,
+                     refused));
     endtask
 
     // RING RESET
@@ -2594,6 +2930,92 @@ module trg_tb;
       check_counters("ring reset");
       note($sformatf("requests around ring resets: %0d ok, %0d not ready, %0d busy, %0d lost", outcomes[0],
                      outcomes[1], outcomes[2], outcomes[4]));
+      ring_reset_intervals();
+    endtask
+
+    // RING RESET IN A CLEARING READ
+    // The port whose counter is read stands still, so the value is known exactly, while the other port runs on.
+    // The ring reset falls in each ring cycle from two before the request to past its answer, at two phases. A
+    // read answered ok took the whole interval and one refused in its slot took nothing. One dropped by the
+    // node's reset took either, which the next clearing read shows.
+    task automatic ring_reset_intervals();
+      int outcomes [4] = '{0, 0, 0, 0};
+      interval_start();
+      ring_write(ADDR_COUNTER_CTRL, 32'h1);
+      for (int trial = 0; trial < 40; trial++) begin
+        int port = trial % 2;
+        int cycle = (trial / 2) % 10 - 2;
+        real phase = trial < 20 ? 0.0 : 5.0;
+        bit [7:0] addr = ADDR_COUNTER + 8'(2 * port);
+        longint unsigned held;
+        int id;
+        int status;
+        bit [31:0] data;
+        bit [31:0] again;
+        bit [31:0] high;
+        port_random[0] = 1'b1;
+        port_random[1] = 1'b1;
+        wait_core(100 + 3 * trial);
+        quiet_port(port);
+        held = model.value(port);
+        u_ring.wait_idle();
+        after_ring_drive();
+        if (cycle < 0) begin
+          #(phase);
+          ring_reset_assert(phase == 0.0);
+          repeat (-cycle) align_ring();
+          #0.1;
+          id = u_ring.queue_request(OP_READ, addr, 32'd0);
+        end else begin
+          id = u_ring.queue_request(OP_READ, addr, 32'd0);
+          repeat (cycle) align_ring();
+          #(phase);
+          ring_reset_assert(phase == 0.0);
+        end
+        repeat (RING_RESET_MIN) align_ring();
+        ring_reset_release();
+        u_ring.wait_idle();
+        status = u_ring.outcome[id];
+        data = u_ring.outcome_data[id];
+        ring_read(addr, again);
+        ring_read(addr + 8'd1, high);
+        if (high != 0)
+          fail($sformatf("ring reset in a clearing read, trial %0d: high word %h", trial, high));
+        if (status == ST_OK) begin
+          if (data != held[31:0] || again != 0)
+            fail($sformatf("ring reset in a clearing read, trial %0d: answered ok with %0d and then %0d, counter held %0d",
+                           trial, data, again, held));
+          outcomes[0]++;
+        end else if (status == ST_NOT_READY) begin
+          if (!u_ring.outcome_in_slot[id])
+            fail($sformatf("ring reset in a clearing read, trial %0d: taken request answered not ready", trial));
+          if (again != held)
+            fail($sformatf("ring reset in a clearing read, trial %0d: refused read, then %0d of %0d", trial, again,
+                           held));
+          outcomes[1]++;
+        end else if (status == OUTCOME_LOST) begin
+          if (again == 0) begin
+            lost_total[port] += held;
+            outcomes[2]++;
+          end else if (again == held) begin
+            outcomes[3]++;
+          end else begin
+            fail($sformatf("ring reset in a clearing read, trial %0d: dropped read, then %0d of %0d", trial, again,
+                           held));
+          end
+        end else begin
+          fail($sformatf("ring reset in a clearing read, trial %0d: answered status %0d", trial, status));
+        end
+        model.interval_taken(port, held);
+        interval_count[port]++;
+        ring_check(ADDR_COUNTER_CTRL);
+      end
+      drain();
+      interval_sums("ring reset");
+      check_counters("interval sums after ring resets");
+      ring_write(ADDR_COUNTER_CTRL, 32'h0);
+      note($sformatf("clearing reads around ring resets: %0d ok, %0d not ready, %0d dropped and performed, %0d dropped and not performed",
+                     outcomes[0], outcomes[1], outcomes[2], outcomes[3]));
     endtask
 
     // BOTH RESETS AND A WRITE AROUND A CORE RESET
