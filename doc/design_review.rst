@@ -12,7 +12,9 @@ were set with the job, and R8-6 to R8-14 were worked through on the requirements
 are the cases against change request CR-1 (counter interval reads) and its functional ECO on release 1.2's layout:
 R9-1 to R9-5 were set with the job, R9-6 to R9-12 were worked through on the requirements, the plan and the changed
 specification alone, R9-13 to R9-15 came from the bench and the proof of the change, and R9-16 to R9-18 from the
-first full run of the ECO. Each
+first full run of the ECO. Rows R10 are the cases against release 1.4, the respin base built from the RTL with
+CR-1 and spare cells: R10-1 to R10-5 were set with the job, and R10-6 to R10-15 were worked through on the
+requirements and the changed plan alone. Each
 row gives the failing case, the fix and the run that covers it. The bench runs and the models are described in *Esbjerg-TRG plan*,
 section Verification.
 
@@ -779,3 +781,114 @@ section Verification.
        1.2, left a restart path at -12.6 ps in sign-off, which read it at least 17.6 ps lower than the flow.
      - The ECO's swap takes every path under 25 ps at SS.
      - run eco-cr1; the next ECO run
+   * - R10-1
+     - high
+     - Spare flops have their clock pin tied and sit on no chain, so the place stage's constraint check lists them as
+       unclocked and the floorplan check counts scan flops off the chains: every build with spares fails both.
+     - Both checks excuse a spare flop only while it is unused (every input on a spare tie net, every output open),
+       by name and state, and print the count. Each is seen to fail on a functional flop with its clock cut and on
+       a functional scan flop taken off its chain.
+     - run record-1.4 (func and shift: 140 spare flop clock pins excused; floorplan check: 140 spare flops off the
+       chains); check-bad-inputs (runs/own-checks-bad.rst)
+   * - R10-2
+     - medium
+     - The bank channels' input registers stand up to 85 um from the nearest open area, so groups placed over the
+       open area alone leave every channel cell far beyond any useful reach.
+     - One gate-only group at mid-height of each channel, centred between the pin strips, and a bound of its own
+       for channel cells (45 um), reported apart in the spare report.
+     - run record-1.4, spare report
+   * - R10-3
+     - medium
+     - A path that the swap stage has already taken to SLVT loses 15 to 20% a gate if a change puts an LVT spare on
+       it, and a metal-only change cannot swap the spare's master afterwards.
+     - Groups whose registers are mostly counters and registers or pipeline loops add SLVT NAND2, NOR2, AOI21 and
+       OAI21 gates. Paths with less than about 70 ps of setup slack still need a respin (R10-8).
+     - run record-1.4, spare report (SLVT types by distance)
+   * - R10-4
+     - high
+     - Release 1.3's ECO routed the changed nets in a scratch pass and then the whole block again in place, 61 to
+       77 minutes, against our target of 40; a change of a few nets would take as long.
+     - The metal-only flow routes only where the change is (plan, section Metal-only changes).
+     - metal-only trial (runs/metal-eco-trial.rst)
+   * - R10-5
+     - high
+     - With CR-1 in the RTL, eco/cr1.patch no longer applies and release 1.2's md5-checked build would synthesize
+       the new RTL, so neither older release rebuilds from the tree; and a frozen start that is release 1.3's
+       database would add a rebuild of over four hours and a second detailed route to every release run.
+     - Releases 1.2 and 1.3 are rebuilt from their release commits (README), and their make rules left the tree.
+       The frozen start is a DEF of release 1.3's die, rows, pins and macros, written once from its signed-off
+       database by a committed script that checks the database's md5. The floorplan check compares the layout
+       with it too.
+     - frozen passed on release 1.3's database against the DEF (4 of 4); run record-1.4 (floorplan check and
+       sign-off's frozen)
+   * - R10-6
+     - high
+     - If the scan reorder after the tree removes every cell that drives nothing and is not dont_touch, it removes
+       all spare flops (QN open, not dont_touch), and only the final spare report would notice.
+     - The reorder removes only buffers and inverters that drive nothing and keeps dont_touch ones; nothing in the
+       flow removes a flop. The spare report counts each type against the numbers inserted.
+     - run record-1.4 (spare report: every inserted spare present)
+   * - R10-7
+     - high
+     - Once a change takes a spare flop, checks that excuse spare flops by name still excuse it: a used flop off the
+       chains, or one whose clock was left tied, would pass.
+     - The excusal is by state: a spare is excused only while every input is on a spare tie net and every output
+       is open. A used spare flop must be clocked and on a chain like any other, and a metal-only change that
+       leaves it off the chains says so in its record.
+     - check-bad-inputs (runs/own-checks-bad.rst); metal-only trial (runs/metal-eco-trial.rst)
+   * - R10-8
+     - medium
+     - At the 15 um bound a spare can be 21 um of routing away, so a one-gate fix costs about 65 ps at SS; a path
+       with less slack, such as one already swapped to SLVT, fails whether the spare is LVT or SLVT.
+     - Stated in the plan: a one-gate fix needs about 70 ps of setup slack, and paths with less need a respin. The
+       trial takes a gate with at least 60 ps on its paths and records its slack before and after.
+     - metal-only trial (runs/metal-eco-trial.rst)
+   * - R10-9
+     - medium
+     - A new register path between clock-gate branches needs about 35 ps of hold padding at FF, and the groups hold
+       only one BUFx2 (11 ps) and no delay cell.
+     - Listed as a limit of the spares in the plan: such a path takes buffers from two groups or is not a
+       metal-only fix. No delay cell was added to the groups.
+     - not covered by a run; a weakness of the mix
+   * - R10-10
+     - medium
+     - An AOI21 or OAI21 with an inverter does not build a two-input mux, which needs four literals; a mux from the
+       groups takes four cells.
+     - The plan's sentence is corrected: a mux takes an inverter, a NOR2, an AOI21 and a NAND2, four levels, one
+       per group. No AO22 was added to the groups.
+     - plan, section Spare cells; a weakness of the mix
+   * - R10-11
+     - medium
+     - The base route runs freely over the spares, so a later change may have to move neighbouring wires away from
+       a spare's pins before it can reach them.
+     - The metal-only flow routes the changed nets among the kept wires and reports the kept nets that it had to
+       route again. No routing blockage was put over the groups.
+     - metal-only trial (runs/metal-eco-trial.rst, nets rerouted)
+   * - R10-12
+     - medium
+     - A change closed with a threshold-voltage swap or a cell in a filler gap passes a frozen table that keeps
+       placement only, yet it is no longer metal-only.
+     - A metal-only change is judged by sign-off's frozen table with base layers kept, which fails on any new
+       cell or swapped master, fill included.
+     - metal-only trial (signoff/trg-metal.toml)
+   * - R10-13
+     - medium
+     - None of the changes after the RTL freeze would fit the spares: CR-1 needed about 600 cells, the intake head
+       fix 540, the index clock gates two ICGs that no group holds.
+     - The plan states the class of change that the spares cover (about ten gates and two flops of control logic
+       within one group's reach); wider changes and clock gates stay functional ECOs that add cells.
+     - plan, section Spare cells
+   * - R10-14
+     - medium
+     - The spares go in after the floorplan check of utilization and after the early sign-off run's placement, so
+       neither CI nor the floorplan check sees the final utilization in the locked outline.
+     - The floorplan check of the place stage runs after the spares are placed and legalized, and reports the
+       utilization with them; the run record gives the figures with and without spares.
+     - run record-1.4 (floorplan check on the placed database)
+   * - R10-15
+     - low
+     - The gates' tie net of a group with SLVT gates drives 28 pins, and the channel bound of 45 um did not follow
+       from the channel's size as first written.
+     - The kit's Liberty sets no fanout limit and a tie has no timing arc, so 28 pins stand and the plan says so.
+       The channel bound is derived from the far end's 42.2 um plus 2.8 um for legalization.
+     - run record-1.4 (sign-off's electrical check)

@@ -465,55 +465,72 @@ Each open-area group holds the gates that small fixes use and two flops:
      - reason
    * - gates
      - INVx1, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, XOR2x1 (LVT)
-     - the logic's own threshold voltage and drive; the kit has no two-input mux, and an AOI21 or OAI21 with an
-       inverter builds one
+     - the logic's own threshold voltage and drive
    * - SLVT gates
      - NAND2x1, NOR2x1, AOI21x1, OAI21x1 (SLVT), in groups whose registers are mostly counters and registers
        (``u_regs``) or pipeline loops (``u_lookup/u_update``, ``u_lookup/g_pipe``)
-     - the swap stage moves the slowest paths of those units to SLVT; a fix on such a path in LVT would give back
-       about a quarter of each gate's delay
+     - the swap stage moves the slowest paths of those units to SLVT, and an LVT gate there is 15 to 20% slower
    * - flops
      - two SDFHx1 (LVT), the scan swap's master
      - D, SI, SE and CLK tied low, QN open; not on a chain
    * - ties
      - two TIELOx1, one for the gates and one for the flops
-     - a change that takes a flop leaves the gates' tie net alone, and each tie drives at most 19 pins
+     - a change that takes a flop leaves the gates' tie net alone; the gates' tie drives 18 input pins, 28 in a
+       group with SLVT gates (the kit's Liberty sets no fanout limit)
 
 A bank channel group holds INVx1, BUFx2, NAND2x1, NOR2x1, AOI21x1 and OAI21x1 and its own tie, with no flop.
+
+The kit has no two-input mux among the logic cells, and none is in the groups: a mux from spares takes an
+inverter, a NOR2, an AOI21 and a NAND2 used as an inverter, four cells and four levels (about 120 ps at SS before
+wire), so a group gives one.
+
+**What the spares cover.** A change of up to about ten gates and two flops on control logic within one group's
+reach: a decode term, an enable, a forced bit, a pointer or FIFO condition. A change that adds a datapath's width
+(CR-1 needed about 600 cells) or a clock gate stays a functional ECO that adds cells. A spare on a path costs its
+gate (25 to 35 ps at SS) and the detour to the group. At the bound of 15 um straight-line (up to 21 um of routing)
+that is about 65 ps for one gate, so a path needs about 70 ps of setup slack for a one-gate fix and more for a
+mux; paths with less, among them those that the swap stage took to SLVT, need a respin. The groups hold no delay
+cell, so a new register path between clock-gate branches that needs more than one buffer of hold padding at FF
+(about 35 ps) takes buffers from two groups or is not a metal-only fix.
 
 **Placement.** The groups go in after global placement, when the logic's positions are known, and are legalized
 with the rest (``flow/spares.tcl``, ``flow/spare_plan.py``). The open area is cut into 1.5 um bins, and a greedy
 set cover chooses group sites among them until every cell lies within 13.5 um of a site (12.5 um between bin
-centres, since a cell lies up to 1 um from its bin's centre). Sites that the others make redundant are dropped.
+centres, since a cell lies up to 1.06 um from its bin's centre). Sites that the others make redundant are dropped.
 A group whose Voronoi region holds more than 1.5 times the mean number of cells then gets a neighbour in its
-region, so groups stand closer together where the logic is densest (the update pipelines, the program store and
-the intake queues). Each site is a bin with cells in it, so no group stands on a macro or its halo. Cells that
-global placement leaves off the rows (over a macro's halo) are left out of the plan, since the detailed placer
-moves them next to cells that are covered. Everything is deterministic: no seed, no random start.
+region, so groups stand closer together where the logic is densest. Each site is a bin with cells in it, so no
+group stands on a macro or its halo. Cells that global placement leaves off the rows (over a macro's halo) are
+left out of the plan, since the detailed placer moves them next to covered cells. There is no seed and no random
+start, so the plan repeats exactly.
 
 The bank channels are 12 um wide and 84 um tall, and their input registers stand up to 85 um from the nearest
 open area. Each channel gets one group at mid-height, centred between the two 2 um halos, so the group (about
 2.4 um wide) stays 2.8 um clear of each pin strip.
 
 **Bounds.** The spare report of the final database (``checks/spare_report.py``) measures, for every logic cell,
-the straight-line distance to the nearest spare of each type. Cells outside the channels must be within 15 um of
-each open-group type (the 13.5 um of the plan plus 1.5 um for legalization and repair). Channel cells must be
-within 45 um of each channel-group type: 42 um from mid-height to the channel's end, plus the channel's
-half-width. The other types (flops, AND2, OR2, XOR2) are reported for channel cells without a bound, since they
-stand in the open area below.
+the straight-line distance from its centre to the centre of the nearest spare of each type. Cells outside the
+channels must be within 15 um of each open-group type: the plan's 13.5 um leaves 1.5 um for a type's place within
+its group and for legalization, which the final report judges. Channel cells must be within 45 um of each
+channel-group type: the far end of a channel is 42.2 um from its middle (42 um up, 4 um across), and 2.8 um are
+left for legalization. The other types (flops, AND2, OR2, XOR2) are reported for channel cells without a bound,
+since they stand in the open area below. The report also counts each type against the numbers inserted.
 
 **Protection.** Spare gates, their tie cells and tie nets are dont_touch, so that no repair sizes, buffers or
-removes them, and the scan reorder after the tree keeps a dont_touch cell that drives nothing. The spare flops are
-inserted after scan stitching under the same prefix (``spare_``), so no chain takes them, and are not dont_touch,
-since the tree builder stops on a dont_touch flop. Their clock pin is tied, so they add no clock power and no
-repair touches them. The place stage's constraint check lists their clock pins as unclocked and the floorplan
-check counts them apart from the chained scan flops. Both excuse exactly the spare flops by name and print their
-count, and both still fail on a functional flop with its clock cut or a functional scan flop off the chains.
+removes them; the scan reorder after the tree removes buffers and inverters that drive nothing, and keeps a
+dont_touch one. The spare flops are inserted after scan stitching under the same prefix (``spare_``), so no chain
+takes them, and are not dont_touch, since the tree builder stops on a dont_touch flop. Nothing in the flow removes
+a flop. Their clock pin is tied, so they add no clock power and no repair touches them. The place stage's
+constraint check lists their clock pins as unclocked and the floorplan check counts them apart from the chained
+scan flops. Both excuse a spare flop only while it is unused (every input on a spare tie net, every output open),
+print the count, and fail on a functional flop with its clock cut or a functional scan flop off the chains. A
+spare flop that a change takes is then judged like a functional one, and a change that does not put it on a chain
+fails the floorplan check unless that check is told otherwise. A change is judged metal-only by sign-off's frozen
+table with base layers kept (the same masters in the same places, fill included), which fails on any swap of a
+master.
 
-**Cost.** About 65 open-area groups and four channel groups, about 1,050 cells (1.7% of the instances), 1.5% more
-than the 1.5% planned, because the bound sets the number of groups. They add about 150 um2 and their leakage, and
-no switching. The power goal (85.0 mW at the workload, 0.59 mW to spare in release 1.3) is read from the first
-run on.
+**Cost.** The plan's figures for release 1.4 are in its run record. The spares are about 1,050 cells and 150 um2
+and add leakage but no switching. They go in after the floorplan check of starting utilization, and raise the
+placed utilization by about 0.5 points.
 
 Clocks
 ======
@@ -1031,10 +1048,11 @@ Verification
   reset and ring reset during a clearing read (the ring reset in each clk_ring cycle from request to response, the
   core reset in each clk_core cycle of the handshake) join core_reset and ring_reset. Workload keeps its stimulus,
   because its cycle count and activity are recorded figures. Every other run keeps COUNTER_CTRL at 0 and so checks
-  release 1.2's behaviour. CI runs the function checks (bench, coverage and mutants) of release 1.3's
-  configuration.
+  release 1.2's behaviour. This bench is locked as release 1.3's and is the tree's own from release 1.4 on.
 - ``make proofs`` also runs counter_read: the high word returns bits 47:32 of the last low-word read, and from a
   free start state a restart at every low-byte value leaves the counter equal to an exact count of its events.
+  Its covers (a restart at low byte 0xFF with a carry pending, a restart one and two cycles after a wrap,
+  back-to-back restarts) must all be reached.
 - The starve run sees a visit at the ports only through a flow whose age wraps when the visit comes late. The stair
   of stamps is placed from the answer to the SWEEP_INTERVAL write and reaches the current time through the intake
   queue, so a visit is seen as late only some tens of cycles past the bound of 21 cycles. At SWEEP_INTERVAL 24 a
