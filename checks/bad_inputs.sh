@@ -96,7 +96,8 @@ else
 fi
 
 # SLVT SHARE
-# Every standard cell, taps and ties included, becomes its SLVT twin.
+# Every standard cell, taps and ties included, becomes its SLVT twin. The spare cells are dont_touch, which
+# forbids the swap, so the mark comes off first.
 if edit slvt_share "$place" "$work/slvt_share/place.odb" <<'EOF'; then
 read_db $::env(SOURCE_DB)
 set db [ord::get_db]
@@ -109,6 +110,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$twin eq "NULL"} {
     error "[$master getName] has no SLVT twin"
   }
+  $inst setDoNotTouch 0
   $inst swapMaster $twin
   incr swapped
 }
@@ -250,6 +252,185 @@ EOF
   expect constraints 'unconstrained endpoints?\. spare_out$' 'spare_out$|unconstrained or unclocked items' \
     env BUILD_DIR="$work/constraints" MODE=func CHECK_DB="$work/constraints/place.odb" "${openroad[@]}" \
     flow/check_constraints.tcl
+fi
+
+# SPARE REPORT
+# The open-area spare group farthest from any other is deleted, so that the logic around it lies beyond the
+# 15 um bound.
+if edit spare_report "$place" "$work/spare_report/place.odb" <<'EOF'; then
+read_db $::env(SOURCE_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(g[0-9]+)_} [$inst getName] -> group]} {
+    dict lappend groups $group $inst
+  }
+}
+if {[dict size $groups] < 2} {
+  error "[dict size $groups] open-area spare groups"
+}
+set centres [dict create]
+dict for {group insts} $groups {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  dict set centres $group [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+set chosen ""
+set farthest 0.0
+dict for {group centre} $centres {
+  lassign $centre x y
+  set nearest 1e9
+  dict for {other position} $centres {
+    if {$other eq $group} continue
+    set nearest [expr {min($nearest, hypot([lindex $position 0] - $x, [lindex $position 1] - $y))}]
+  }
+  if {$nearest > $farthest} {
+    set chosen $group
+    set farthest $nearest
+  }
+}
+# Spare cells and tie nets are dont_touch, which forbids their removal.
+set nets {}
+foreach purpose {gates flops} {
+  set net [$block findNet spare_${chosen}_low_$purpose]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+    lappend nets $net
+  }
+}
+set insts [dict get $groups $chosen]
+foreach inst $insts {
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+}
+foreach net $nets {
+  odb::dbNet_destroy $net
+}
+lassign [dict get $centres $chosen] x y
+puts [format "edit: the %d cells of spare group %s at (%.1f, %.1f) deleted, %.1f um from the nearest other group" \
+  [llength $insts] $chosen $x $y $farthest]
+write_db $::env(BAD_DB)
+EOF
+  expect spare_report ' bound 15 um .*FAIL$' ' bound 15 um .*FAIL$|^spare report: ' \
+    env CHECK_DB="$work/spare_report/place.odb" REPORT="$work/spare_report/spares.txt" \
+    openroad -python -exit -no_init -threads 1 checks/spare_report.py
+fi
+
+# CLOCK PIN ON A TIE CELL
+# The clock pin of cap_valid_reg leaves its clock for a tie-low net, as a spare flop's does. The check
+# must list that pin and still excuse every spare flop, no more and no fewer.
+if edit clock_pin "$place" "$work/clock_pin/place.odb" <<'EOF'; then
+read_db $::env(SOURCE_DB)
+set block [ord::get_db_block]
+set flop [$block findInst cap_valid_reg]
+if {$flop eq "NULL"} {
+  error "no cap_valid_reg"
+}
+set low ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "TIELOx1_ASAP7_75t_L" && ![string match spare_* [$inst getName]]} {
+    set low [[$inst findITerm L] getNet]
+    if {$low ne "NULL"} break
+  }
+}
+if {$low eq "" || $low eq "NULL"} {
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] clock_pin_tie]
+  lassign [$flop getLocation] x y
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  set low [odb::dbNet_create $block clock_pin_low]
+  [$tie findITerm L] connect $low
+}
+set clock [$flop findITerm CLK]
+set old [$clock getNet]
+$clock disconnect
+$clock connect $low
+set spares 0
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_g[0-9]+_flop[0-9]+$} [$inst getName]]} {
+    incr spares
+  }
+}
+puts "edit: cap_valid_reg/CLK from [$old getName] to the tie-low net [$low getName]; $spares spare flops"
+write_db $::env(BAD_DB)
+EOF
+  spare_flops=$(sed -n 's/^edit: .*; \([0-9][0-9]*\) spare flops$/\1/p' "$work/clock_pin/edit.log")
+  if [[ ${spare_flops:-0} -eq 0 ]]; then
+    spare_flops=none
+  fi
+  excused="^func: $spare_flops spare flop clock pins tied low, excused as unclocked$"
+  expect clock_pin $'unclocked .* cap_valid_reg/CLK$\n'"$excused" \
+    'cap_valid_reg/CLK$|spare flop clock pins|unconstrained or unclocked items' \
+    env BUILD_DIR="$work/clock_pin" MODE=func CHECK_DB="$work/clock_pin/place.odb" "${openroad[@]}" \
+    flow/check_constraints.tcl
+fi
+
+# FLOP OFF ITS CHAIN
+# The first functional scan flop whose output feeds the next flop's scan input straight is bypassed: that
+# SI joins the net of the flop's own SI. The check's walk along the chain then misses that flop or the rest
+# of its chain, so the chains hold fewer scan flops than there are.
+if edit scan_chain "$place" "$work/scan_chain/place.odb" <<'EOF'; then
+read_db $::env(SOURCE_DB)
+set block [ord::get_db_block]
+set skipped ""
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+  set output [[$inst findITerm QN] getNet]
+  set input [[$inst findITerm SI] getNet]
+  if {$output eq "NULL" || $input eq "NULL"} continue
+  set next {}
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend next [$iterm getInst]
+    }
+  }
+  if {[llength $next] == 1} {
+    set skipped $inst
+    break
+  }
+}
+if {$skipped eq ""} {
+  error "no scan flop feeds the next one's SI straight"
+}
+set next [lindex $next 0]
+[$next findITerm SI] disconnect
+[$next findITerm SI] connect $input
+puts "edit: [$skipped getName] off its chain, SI of [$next getName] on [$input getName]"
+write_db $::env(BAD_DB)
+EOF
+  expect scan_chain '^chains hold [0-9]+ of [0-9]+ scan flops$' \
+    '^chains hold|^chain [0-9]|floorplan check: [0-9]+ failures' \
+    env BUILD_DIR="$work/scan_chain" CHECK_DB="$work/scan_chain/place.odb" "${openroad[@]}" flow/check_floorplan.tcl
+fi
+
+# ABSTRACT
+# cap_ready moves north along the east edge by twice its height: still in its place by the side rules,
+# but no longer where the released abstract has it.
+if edit abstract "$place" "$work/abstract/place.odb" <<'EOF'; then
+read_db $::env(SOURCE_DB)
+set block [ord::get_db_block]
+set bterm [$block findBTerm cap_ready]
+set pin [lindex [$bterm getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
+set shift [expr {2 * ($y_max - $y_min)}]
+odb::dbBPin_destroy $pin
+set pin [odb::dbBPin_create $bterm]
+odb::dbBox_create $pin $layer $x_min [expr {$y_min + $shift}] $x_max [expr {$y_max + $shift}]
+$pin setPlacementStatus PLACED
+puts "edit: cap_ready pin from y $y_min to y [expr {$y_min + $shift}] on [$layer getName]"
+write_db $::env(BAD_DB)
+EOF
+  expect abstract $'^pin cap_ready: .* against \n^abstract: [0-9]+ differences from abstract/trg-1.3.def$' \
+    '^pin |^abstract: |out of its place|floorplan check: [0-9]+ failures' \
+    env BUILD_DIR="$work/abstract" CHECK_DB="$work/abstract/place.odb" "${openroad[@]}" flow/check_floorplan.tcl
 fi
 
 # RESULT

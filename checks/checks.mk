@@ -8,11 +8,11 @@ export CHECK_THREADS
 RTL_DIR ?= rtl
 
 .PHONY: own-checks check-four-state check-slvt-share check-clock-pairs check-scan-flush check-clock-tree \
-  check-divider-demo check-bad-inputs check-rtl-lockstep
+  check-divider-demo check-bad-inputs check-rtl-lockstep check-spares
 
 own-checks:
 	@$(MAKE) --no-print-directory -k check-four-state check-slvt-share check-clock-pairs check-scan-flush check-clock-tree \
-	  check-divider-demo check-rtl-lockstep
+	  check-divider-demo check-rtl-lockstep check-spares
 
 check-four-state:
 	checks/four_state.sh $(BUILD_DIR)/synth.v $(BUILD_DIR)/$(LAYOUT).v
@@ -28,6 +28,12 @@ check-clock-pairs:
 
 check-scan-flush:
 	checks/scan_flush.sh $(BUILD_DIR)/$(LAYOUT).v $(BUILD_DIR)/reports/scan_chains.txt
+
+# Spare cells by master and group, each logic cell's distance to the nearest spare of each type against
+# its bound, and the spares' area and leakage
+check-spares:
+	CHECK_DB=$(BUILD_DIR)/$(LAYOUT).odb REPORT=$(BUILD_DIR)/reports/spares.txt \
+	  openroad -python -exit -no_init -threads 1 checks/spare_report.py
 
 # Insertion, skew and clock pin slew of the signed-off layout, in each mode at each corner
 check-clock-tree:

@@ -17,7 +17,7 @@ run_name = os.environ["RUN_NAME"]
 WIDTH = 1200
 MARGIN = 20
 TITLE_HEIGHT = 58
-LEGEND_HEIGHT = 140
+LEGEND_HEIGHT = 165
 BIN = 1.5  # um
 
 WHITE = (255, 255, 255)
@@ -26,6 +26,8 @@ TEXT = (30, 30, 30)
 MACRO_FILL = (214, 214, 220)
 MACRO_EDGE = (70, 70, 80)
 PIN_EDGE = (200, 20, 20)
+SPARE_EDGE = (0, 0, 0)
+SPARE_FILL = (255, 255, 255)
 
 # UNITS
 # Display classes in legend order: a pattern on the instance name (hierarchy separators unescaped) and a colour
@@ -85,13 +87,18 @@ def is_register(master):
 
 
 # CLASSIFY THE CELLS
+# Spare cells carry no logic: they are kept out of the density map and marked by group instead.
 macros = []
 cells = []
+spare_groups = collections.defaultdict(list)
 unit_patterns = [re.compile(unit[1]) for unit in UNITS if unit[1]]
 for instance in block.getInsts():
     master = instance.getMaster()
+    spare = re.match(r"spare_([gc]\d+)_(\w+)$", instance.getName())
     if master.isBlock():
         macros.append(instance)
+    elif spare and master.getType().startswith("CORE"):
+        spare_groups[spare.group(1)].append((instance, spare.group(2)))
     elif master.getType() in ("CORE", "CORE_TIEHIGH", "CORE_TIELOW"):
         cells.append(instance)
 
@@ -587,6 +594,49 @@ for macro in macros:
 
 outline_box(*to_pixels(die_left, die_bottom + die_height), *to_pixels(die_left + die_width, die_bottom), BLACK, 1.0)
 
+# SPARE GROUPS
+# At the centre of each group's cells: a hollow square for an open-area group, a solid one when it holds
+# SLVT gates, and a hollow diamond for a bank channel's group, each in a white halo.
+SPARE_RADIUS = 4.5  # pixels
+
+
+def draw_marker(x, y, shape):
+    size = int(np.ceil(SPARE_RADIUS)) + 3
+    column0, row0 = int(round(x)) - size, int(round(y)) - size
+    pixels = 2 * size + 1
+    if column0 < 0 or row0 < 0 or column0 + pixels > WIDTH or row0 + pixels > height:
+        return
+    # Four samples a pixel each way for the edge coverage
+    samples = (np.arange(4 * pixels) + 0.5) / 4
+    dx = samples[None, :] + column0 - x
+    dy = samples[:, None] + row0 - y
+    reach = (abs(dx) + abs(dy)) / 1.2 if shape == "channel" else np.maximum(abs(dx), abs(dy))
+    halo = reach <= SPARE_RADIUS + 1.2
+    edge = (reach <= SPARE_RADIUS) & (reach > SPARE_RADIUS - 1.6)
+    inside = reach <= SPARE_RADIUS - 1.6
+    if shape == "slvt":
+        edge |= inside
+    region = image[row0:row0 + pixels, column0:column0 + pixels]
+    for mask, colour in ((halo, SPARE_FILL), (edge, SPARE_EDGE)):
+        coverage = mask.reshape(pixels, 4, pixels, 4).mean(axis=(1, 3))[:, :, None]
+        region[:] = region * (1 - coverage) + np.array(colour) * coverage
+
+
+spare_kinds = collections.Counter()
+for group, members in sorted(spare_groups.items()):
+    if group.startswith("c"):
+        shape = "channel"
+    elif any(label.endswith("_slvt") for _, label in members):
+        shape = "slvt"
+    else:
+        shape = "open"
+    spare_kinds[shape] += 1
+    boxes = [instance.getBBox() for instance, _ in members]
+    group_x = np.mean([box.xMin() + box.xMax() for box in boxes]) / 2 / dbu
+    group_y = np.mean([box.yMin() + box.yMax() for box in boxes]) / 2 / dbu
+    draw_marker(*to_pixels(group_x, group_y), shape)
+spare_count = sum(len(members) for members in spare_groups.values())
+
 # TITLE
 stage = os.path.splitext(os.path.basename(database_path))[0]
 draw_text(MARGIN, 27, f"Esbjerg-TRG ({block.getName()}), run {run_name}, {stage} database", 20, TEXT, weight="bold")
@@ -628,6 +678,21 @@ for label, colour in roots_shown:
     draw_text(x + 31, y, label, 13)
     x += 31 + text_width(label, 13) + 22
 
+x = MARGIN
+y = legend_top + 5 * line + 8
+heading = f"Spare cells ({spare_count:,} in {len(spare_groups)} groups):" if spare_groups else "Spare cells:"
+draw_text(x, y, heading, 13, weight="bold")
+x += text_width(heading, 13, "bold") + 16
+if not spare_groups:
+    draw_text(x, y, "none in this database", 13)
+for shape, label in (("open", "open-area group"), ("slvt", "open-area group with SLVT gates"),
+                     ("channel", "bank channel group")):
+    label = f"{label} ({spare_kinds[shape]})"
+    if spare_groups:
+        draw_marker(x + 12, y - 5, shape)
+        draw_text(x + 24, y, label, 13)
+        x += 24 + text_width(label, 13) + 22
+
 # WRITE THE PNG
 # Each whole-picture filter (none, sub, up) is tried, and the smallest stream is kept
 pixels = np.clip(np.round(image), 0, 255).astype(np.uint8).reshape(height, WIDTH * 3)
@@ -654,4 +719,4 @@ with open(picture_path, "wb") as picture:
 for name, counts in sorted(pin_edges.items()):
     print(f"pin edge {name}: " + ", ".join(f"{count} pin shapes {side}" for side, count in sorted(counts.items())))
 print(f"{picture_path}: {WIDTH} x {height} px, {len(stream) // 1024} kB, {len(cells)} cells, {len(macros)} macros, "
-      f"{len(trunks)} trunk nets, roots {dict(trunk_count)}")
+      f"{len(trunks)} trunk nets, roots {dict(trunk_count)}, {spare_count} spare cells in groups {dict(spare_kinds)}")
