@@ -730,7 +730,7 @@ and the derates take 3 to 5 ps.
      - release 1.1 padded 2 crossing endpoints with 19 buffers. Core to divided paths have at least 270 ps of setup
        at SS and divided to core paths more than 400 ps, so no offset needs to move for hold or setup
    * - within a domain, across clock-gate branches; scan chain hops
-     - the leaf balance's 40 ps window and the chains ordered by leaf, as before
+     - the leaf balance's window (40 ps; 60 ps on clk_core from release 1.4) and the chains ordered by leaf
      - 118 and 160 endpoints before repair, 355 and 636 buffers, most of them placed at global route, where the
        margin is 15 ps. Left to repair, with the margins below: a tighter leaf window would add skew buffers, and
        one BUFx16f on a clock leaf draws about 7 uW at the workload against well under 1 uW for a hold cell on a
@@ -742,6 +742,17 @@ and the derates take 3 to 5 ps.
    * - ring ports
      - unchanged
      - 185 buffers at the inputs and outputs; left to repair
+
+Release 1.4's first tree showed how the leaf balance's cost follows the tree builder's spread. Its core leaves
+came out over 50 ps, against release 1.2's nearly 40, and the 40 ps window put 391 BUFx16f on the core leaves,
+1.87 mW at TT (the power goal had 0.59 mW to spare). The core window is therefore 60 ps: with up to 15 ps within
+a leaf the domain stays inside its 80 ps skew target, and the hold cells that the wider window may add draw well
+under 1 uW each. Two placements that made single leaves late are also mended before the balance. A leaf buffer
+more than 60 um from its parent gets a buffer of its own near it, fed from the parent's input (a channel's leaves
+fed from the next channel ran 80 um around a bank). The ring reset synchronizer, which global placement put beside
+rst_ring_n at the middle of the south edge, moves to the middle of the clk_ring registers in the north-west
+(its leaf was 65 ps late, and 82 buffers padded the ring tree); the reset input has a 10 ns bound and takes the
+long wire instead.
 
 The SRAM clock pins are planned sinks and stand outside the 80 ps skew of their domain, which is measured over the
 registers; their arrivals are listed with the tree's report (reports/macro_clocks.txt).

@@ -319,7 +319,9 @@ proc isolate_generation_nets {sources} {
 # The tree builder now and then clusters registers with a leaf tens of um away, typically the hash
 # registers of a pipeline stage, which sit by the banks. The far registers of a leaf share one buffer
 # at their middle, fed from the net that feeds the leaf buffer, so that the parent drives one long
-# wire per leaf instead of one per register.
+# wire per leaf instead of one per register. A leaf buffer far from its parent is treated the same way:
+# a channel's leaves fed from a buffer in the next channel ran 80 um around a bank and arrived 25 ps after
+# every other leaf, and the leaf balance then padded the whole domain up to them.
 proc split_far_sinks {max_distance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -339,7 +341,8 @@ proc split_far_sinks {max_distance} {
     set xs {}
     set ys {}
     foreach load [$net getITerms] {
-      if {$load eq $driver || ![is_register [$load getInst]]} continue
+      if {$load eq $driver} continue
+      if {![is_register [$load getInst]] && ![string match clkbuf_leaf_* [[$load getInst] getName]]} continue
       lassign [$load getAvgXY] ok load_x load_y
       if {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu) <= $max_distance} continue
       lappend far $load

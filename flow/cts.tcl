@@ -8,6 +8,33 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 unset_dont_use $clock_buffers
 
+# RING RESET SYNCHRONIZER
+# Global placement puts the ring reset synchronizer beside rst_ring_n at the middle of the south edge, over
+# 100 um from every other clk_ring register in the north-west. Its leaf then arrived 65 ps after the rest,
+# and the leaf balance padded the ring tree with 82 buffers. Both stages move to the middle of the clk_ring
+# registers, so the asynchronous reset input takes the long wire instead of the clock.
+set sync_flops [list [$block findInst {u_sync_ring_reset\/stage1_reg}] [$block findInst {u_sync_ring_reset\/stage2_reg}]]
+if {"NULL" in $sync_flops} {
+  error "cts: the ring reset synchronizer's flops are missing"
+}
+set ring_net [[[lindex $sync_flops 0] findITerm CLK] getNet]
+set xs {}
+set ys {}
+foreach load [$ring_net getITerms] {
+  if {[$load getInst] in $sync_flops || ![is_register [$load getInst]]} continue
+  lassign [$load getAvgXY] ok x y
+  lappend xs $x
+  lappend ys $y
+}
+set ring_x [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}]
+set ring_y [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
+foreach flop $sync_flops offset {0 1.5} {
+  $flop setLocation [expr {$ring_x + round($offset * [$block getDbUnitsPerMicron])}] $ring_y
+  $flop setPlacementStatus PLACED
+}
+puts [format "cts: ring reset synchronizer moved to %.1f %.1f um, the middle of %d clk_ring registers" \
+  [expr {$ring_x / 1000.0}] [expr {$ring_y / 1000.0}] [llength $xs]]
+
 # TEST CONTROL NETS
 # Case analysis holds scan_en and test_mode constant, so the placement repair passed them by and
 # scan_en reaches every scan flop straight from its pin. Their fanout is buffered with the case
@@ -130,14 +157,17 @@ puts "cts: $swapped leaf buffers to $clock_leaf_buffer"
 estimate_parasitics -placement
 
 # SKEW
-# Leaf buffers more than 40 um from the middle of their registers move there, registers more than
-# 60 um from their leaf buffer get their own, and leaves more than 40 ps ahead of their domain's
-# latest get delay at their driver.
+# Leaf buffers more than 40 um from the middle of their registers move there, registers and leaf buffers
+# more than 60 um from their driver get their own, and leaves more than the window ahead of their domain's
+# latest get delay at their driver. The core tree takes a 60 ps window: its leaves came out of the tree
+# builder spread over 50 ps, and a 40 ps window put 391 BUFx16f on its leaves, 1.87 mW at TT, three times
+# the power goal's margin, where a hold cell on a data path draws well under 1 uW. With up to 15 ps within a
+# leaf, 60 ps keeps the domain inside its 80 ps skew target.
 pull_far_drivers 40.0
 split_far_sinks 60.0
 estimate_parasitics -placement
-foreach clock {clk_core clk_half clk_qtr clk_ring} {
-  balance_leaves $clock $corners 40.0
+foreach {clock window} {clk_core 60.0 clk_half 40.0 clk_qtr 40.0 clk_ring 40.0} {
+  balance_leaves $clock $corners $window
 }
 
 # SRAM CLOCK PINS
