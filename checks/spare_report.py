@@ -120,6 +120,7 @@ spare_area = 0.0
 cell_area = 0.0
 logic_names, logic_x, logic_y = [], [], []
 unplaced = []
+unpowered = []
 for instance in block.getInsts():
     master = instance.getMaster()
     if not master.getType().startswith("CORE"):
@@ -141,6 +142,13 @@ for instance in block.getInsts():
         group, label = match.groups()
         groups[group][label] = master_name
         spare_masters[master_name] += 1
+        for iterm in instance.getITerms():
+            kind = iterm.getMTerm().getSigType()
+            if kind in ("POWER", "GROUND"):
+                net = iterm.getNet()
+                expected = "VDD" if kind == "POWER" else "VSS"
+                if net is None or net.getName() != expected:
+                    unpowered.append(f"{name}/{iterm.getMTerm().getName()}")
         spare_area += area_of(master)
         if not label.startswith("tie_"):
             spare_positions[re.sub(r"^flop\d+$", "flop", label)].append((x, y))
@@ -150,6 +158,8 @@ for instance in block.getInsts():
     logic_y.append(y)
 if unplaced:
     fail(f"{len(unplaced)} cells not placed, {unplaced[0]} the first")
+if unpowered:
+    fail(f"{len(unpowered)} spare supply pins not on their supply net, {unpowered[0]} the first")
 if not spare_masters:
     fail(f"spare report: no spare cells in {database_path}")
     finish()

@@ -35,19 +35,6 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
-# SUPPLY CHECK
-# Every supply pin sits on its net; the grid check follows legalization.
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {$type ni {POWER GROUND}} continue
-    set net [$iterm getNet]
-    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
-    if {$net eq "NULL" || [$net getName] ne $expected} {
-      error "[$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
-    }
-  }
-}
 # CONSTRAINT CHECK
 sta::redirect_file_begin $reports/check_setup_place.txt
 check_setup -verbose -unconstrained_endpoints
@@ -120,6 +107,21 @@ spare_insert_gates $spare_groups
 scan_stitch
 spare_insert_flops $spare_groups
 global_connect
+spare_protect
+
+# SUPPLY CHECK
+# Every supply pin sits on its net; the grid check follows legalization.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $expected} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+    }
+  }
+}
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 # buffer_ports passes by every input under case analysis, and the functional constraints hold the scan

@@ -19,7 +19,7 @@ set spare_channel_gates {inv INVx1 buf BUFx2 nand2 NAND2x1 nor2 NOR2x1 aoi21 AOI
 set spare_flop_master SDFHx1_ASAP7_75t_L
 set spare_flop_count 2
 # The insertion radius; the final layout is judged against 15 um
-# (flow/spare_report.py), and the radius leaves 1.5 um for legalization and repair.
+# (checks/spare_report.py), and the radius leaves 1.5 um for legalization and repair.
 set spare_radius 13.5
 
 # A spare is unused while every input is on a spare tie net and every output is open. The checks excuse a
@@ -180,7 +180,6 @@ proc spare_tie {group purpose} {
   set tie [odb::dbInst_create $block [spare_master TIELOx1 L] $name]
   set net [odb::dbNet_create $block ${spare_prefix}${group}_low_$purpose]
   [$tie findITerm L] connect $net
-  $tie setDoNotTouch 1
   return [list $tie $net]
 }
 
@@ -210,10 +209,8 @@ proc spare_insert_gates {groups} {
           $iterm connect $net
         }
       }
-      $inst setDoNotTouch 1
       lappend insts $inst
     }
-    $net setDoNotTouch 1
     spare_place $insts $x $y
     foreach inst $insts {
       puts $handle "$name $kind [[$inst getMaster] getName] [$inst getName]"
@@ -246,10 +243,29 @@ proc spare_insert_flops {groups} {
       puts $handle "$name $kind $spare_flop_master [$inst getName]"
       incr count
     }
-    $net setDoNotTouch 1
     # Beside the gates, a row above the group's site
     spare_place $insts $x [expr {$y + 0.81}]
   }
   close $handle
   puts "spares: $count flops in the open-area groups"
+}
+
+# After global_connect: dont_touch on the spare gates, their tie cells and tie nets. The supply pins must be on
+# their nets first, since global_connect skips a dont_touch instance (ODB-0383) and a dont_touch net takes no new
+# connection (ODB-0373).
+proc spare_protect {} {
+  global spare_prefix spare_flop_master
+  set block [ord::get_db_block]
+  set protected 0
+  foreach inst [$block getInsts] {
+    if {![string match ${spare_prefix}* [$inst getName]] || [[$inst getMaster] getName] eq $spare_flop_master} continue
+    $inst setDoNotTouch 1
+    incr protected
+  }
+  foreach net [$block getNets] {
+    if {[string match ${spare_prefix}*_low_* [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  puts "spares: $protected gates and tie cells dont_touch"
 }
