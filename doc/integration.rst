@@ -7,6 +7,12 @@ The block ``trg`` is one flat hard macro. In run full-2 its core is 231.174 x 14
 and, in test, scan_clk, and it forwards the parser's and the capture controller's clocks itself. The ports,
 registers and behaviour are specified in *Esbjerg-TRG interface*, and the structure in *Esbjerg-TRG plan*.
 
+Release 1.4 has release 1.3's abstract and function: the same outline, ports, pin shapes, pin places and pin order
+(sign-off's frozen table against release 1.3's abstract), and the same behaviour, with change request CR-1 now
+built from the RTL. A chip top that takes release 1.3 takes release 1.4 in its place unchanged. Its timing views
+are its own and are rebuilt from its database. Release 1.4 also carries spare cells for metal-only changes (see
+*Esbjerg-TRG plan*, section Spare cells), which have no port and no timing at the block's edge.
+
 Every timing and power figure that passes through the SRAM macros is an estimate, because their views exist
 at the typical corner only. At SS and FF the macros are timed on the typical view with 10% derates, and
 their power is the typical view's plus a fixed assumption (see Power).

@@ -1119,6 +1119,109 @@ Changes after the freeze:
   the change into the signed-off layout of release 1.2 as a functional ECO (section Functional ECO). From release
   1.4 it is part of ``rtl/``, ``tb/`` and ``formal/`` themselves, and the flow builds the layout from that RTL.
 
+Metal-only changes
+==================
+
+We take a small logic change into a signed-off layout in metal alone, on the spare cells that release 1.4 carries
+(section Spare cells). No cell is moved, resized, added or
+removed, and the fill stays as it is: only net connections, wires and vias change. The scripts are in
+``eco/metal``; ``run.sh`` takes a start database, its slow SPEF and a change to a routed, extracted database, its
+DEF, netlists and GDS.
+
+The change
+----------
+
+A change is written at gate level, one statement a line:
+
+- ``gate LABEL KIND PIN=NET ...`` adds a gate of a spare kind (``inv``, ``buf``, ``nand2``, ``nor2``, ``and2``,
+  ``or2``, ``aoi21``, ``oai21``, ``xor2``, the ``_slvt`` kinds, or ``flop``) and says where each pin goes.
+- ``connect INST/PIN NET`` moves a pin of an existing cell onto a net.
+- ``disconnect INST/PIN`` takes an output off its net. An input may not be left open; it is moved instead.
+
+A net is ``net:NAME`` (an existing net), ``pin:INST/PIN`` (the net on that pin in the start database) or
+``new:NAME`` (a net that the change creates). Names are the timer's. Every reference is resolved against the start
+database before any edit, so the order of the statements does not matter.
+
+Mapping
+-------
+
+``map.tcl`` lists the unused spares: those whose inputs all sit on their group's tie net and whose outputs are
+open. Each added gate goes to the nearest unused spare of its kind, measured from the centroid of the pins that it
+will connect: the driver of each net on its inputs, the loads of the net on its output, and the gates and pins
+that the change puts on its new nets. A gate whose pins are all on new nets waits until a gate on them is mapped.
+Every input of a gate must be connected by the change, so that none stays on the tie net by mistake.
+
+A spare flop takes D and drives QN. It is not put on a scan chain: SI and SE stay on the group's tie net, and the
+record says so. Its clock is the clk_core leaf net, within 30 um, whose latest sink arrival at SS lies nearest the
+mean clock arrival of the registers ahead of its D and behind its QN, so that its paths see the skew of their
+neighbours. A micron from the leaf's driver counts as a picosecond, and a leaf behind a clock gate is never
+taken. With no such register, the nearest leaf serves. The floorplan check fails on a functional flop off the
+chains, so a change that takes a flop needs that check told about it.
+
+Spare gates and their tie nets are dont_touch, which odb enforces on every connection. The mapper clears the flag
+for the edit and sets it again, so that no later repair sizes a used spare. A net whose pins differ from the
+start's is a changed net: it loses its wire and is routed again whole. That includes the tie net of each group
+that gave a spare.
+
+Route
+-----
+
+We route only where the change is. ``window.py`` cuts a scratch DEF from the patched database: the die becomes a
+window around the cells of the routed nets, 5 um wider on each side. The router takes no pin outside its die, so
+the window grows to the cells across its edge, and the band that it gains is closed to routing, since the cells
+beyond it are left out. The rows, tracks and supply wiring are cut at the edge, and a via array along a rail is
+cut down to the cuts inside.
+The routed nets stay regular and unrouted. Every other net with a wire or a pin in the window becomes special
+wiring, cut at the edge, so that the router neither rips it up nor moves it. The router's global and detailed
+route then run on the window alone (``route.tcl``) and must end without markers. ``splice.py`` writes the routed
+nets' wiring into the patched database with odb's wire encoder; every other wire stays as it was.
+
+The router does not apply corner spacing and some end-of-line rules between its wires and special wiring, as the
+CR-1 ECO found (review row R9-17). So the spliced database is checked by the router's own checker over the window
+and a micron around it, and so is the start database, beside the route. The bare checker reports false markers
+within about 40 nm of the lines of its tiles, every 7 gcells (3.99 um) from the die's origin; on release 1.3's
+signed-off database every marker of two windows lay there. A marker of the spliced database counts if the start
+does not have it and it lies away from those lines. Each one that counts becomes a keepout on its layer, its box
+widened by 3 nm, in the next pass's window: the router then keeps its minimum spacing from the keepout, which
+puts the new corner 21 nm from the kept one (the rule asks 20), and the kept wire stays as it is. The route fails
+after four passes with markers left.
+
+Sign-off's routing and DRC checks judge the result in the end.
+
+We chose the window over the two routes of the CR-1 ECO, which work on the whole block:
+
+- the route in place (release 1.3's ECO) took 32 minutes for the route and about 61 minutes from the start
+  database to the GDS, since each router step passes over the whole block;
+- the guide trial, guides from a global route of the changed nets and the same route in place, took 36 minutes
+  41 seconds for the route alone.
+
+Both pay for the whole block whatever the size of the change. The window's route takes about a minute for a few
+nets, and its cost follows the window's area, not the block's.
+
+Final stage
+-----------
+
+The routed database is saved as ``eco_route.odb`` in the build folder, and the flow's own final stage runs on it
+with a stage name of ours (``STAGE=metal CORNER=slow``, then ``CORNER=fast``, ``flow/finish.tcl``): database,
+DEF, both netlists, extracted parasitics and timing at SS and FF. The stream follows the Makefile's GDS rule.
+
+Sign-off
+--------
+
+``signoff/trg-metal.toml`` judges the trial against release 1.4's signed-off database with a frozen table that
+keeps the base layers (the same masters in the same places, fill included), ports, pins, outline and clock tree.
+The change keeps the function, so equivalence compares with the release's synthesized netlist.
+
+Limits
+------
+
+- A changed net is routed again whole, so a long input net or a leaf clock net that a flop joins changes all of
+  its wiring and its other loads' timing. Input nets of a few pins keep this small.
+- Kept clock nets in the window lose their double-spacing rule there, as in the CR-1 ECO's scratch session: a
+  routed net may pass a clock wire at minimum spacing.
+- The router's window check sees only the window and a micron around it; a routed net reaches no further.
+
+
 Functional ECO
 ==============
 

@@ -7,11 +7,23 @@ signed-off release and its figures.
 
 The RTL was frozen at commit 12f40bb. The changes since, each with its reason, are listed in the plan,
 section RTL freeze: the forced sweep visit (review row W-3), SWEEP_INTERVAL saturation (W-4), clock
-gates of their own for the L3 and L4 bank bits (R6-3), intake depth 6 (R3-4, R6-2), and the intake head
-defined for every read index (R7-1).
+gates of their own for the L3 and L4 bank bits (R6-3), intake depth 6 (R3-4, R6-2), the intake head
+defined for every read index (R7-1), and change request CR-1, part of the RTL from release 1.4.
 
 Closed
 ======
+
+- CR-1 in ``rtl/``, ``tb/`` and ``formal/``: the bench is the locked release 1.3 bench (``signoff lock`` passes),
+  the bench passes 17 of 17 on the tree's RTL, and ``make proofs`` runs counter_read's covers
+- release 1.4's abstract: ``abstract/trg-1.3.def`` from release 1.3's signed-off database, compared by the
+  floorplan check and kept by sign-off's frozen table (passed 4 of 4 on release 1.3's own database)
+- spare cells (plan, section Spare cells; review rows R10): inserted after global placement, excused by state in the
+  constraint and floorplan checks, measured by the spare report; every new check and excusal seen to fail on a
+  bad input (check-bad-inputs, eleven cases)
+- the swap stage's stale worst slack: the RVT load swaps end their session, the setup passes start from the saved
+  database, and no swapping session prints a slack of its own
+- release 1.2 and 1.3 rebuild from their release commits (README); their make rules and the CR-1 ECO scripts left
+  the tree
 
 - release 1.3 (change request CR-1, counter interval reads, as a functional ECO on release 1.2's layout): ``make
   signoff`` from an empty build folder rebuilt release 1.2's database with its signed-off md5 and the ECO's database
@@ -65,19 +77,13 @@ Closed
 Open
 ====
 
-- the ECO's own time target, under 40 minutes from the start database to GDS: missed, 61 minutes in the record run
+- release 1.3's ECO time target, under 40 minutes from the start database to GDS: missed, 61 minutes in the record run
   and 77 minutes in the release run on the same inputs (the second run's 28 minutes left markers against kept
   wires). The two scratch passes (20 to 24 minutes) now only give the guides, and the first two router steps in
   place each pass over the whole block. A trial with
   guides from a global route of the changed nets (runs/eco-cr1.rst) routed clean in 37 minutes without the scratch
   passes, about 48 minutes in all; it is not in the ECO, since it would need a new record run
-- ``runs/signoff.csv`` now holds release 1.3's record run, so ``make signoff-1.2``'s record check compares release
-  1.2's database with it; release 1.2's own figures are in runs/release-1.2.rst
-- the swap stage's slow round on full-7 printed a worst setup of -905.7 ps in its own session after it had swapped
-  68 loads to RVT, while the same session finds no path with negative slack; the check session on the saved
-  database and sign-off read +21.4 ps. Release 1.2's script stays as signed off; the ECO's own swap
-  (``eco/cr1_swap.tcl``) prints no in-session slack after its swaps and reports the checks' figures from the
-  saved database
+- release 1.4 is not released yet: @REL14OPEN@
 - 265 hold cells between clock-gate branches and 462 on scan chain hops stay with repair (plan, section Clock
   latency plan)
 - par_ready can drop for a single par_clk edge after a burst of same-bank descriptors; none was seen in

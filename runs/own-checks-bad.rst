@@ -141,3 +141,31 @@ tree databases of run full-4, at two threads, and every check failed on its bad 
 
 The tree database of that run already had its six scan inputs unconnected (runs/full-4.rst); the scan
 flush check failed on its edited copy as required, but the unedited copy would have failed as well.
+
+Release 1.4: spares, clock pins, chains and the abstract
+---------------------------------------------------------
+
+Four bad inputs were added with the spare cells, and ``checks/bad_inputs.sh build/trg`` ran at 3559bde on the
+synthesized netlist and the placed and tree databases of run record-1.4, at three threads. Every check failed on
+its bad input, the seven older ones as before::
+
+    spare_report: failed on its bad input (exit 1, 6 s)
+      inv          20.08 um  bound 15 um  _54785_ at (47.8, 113.3), 549 cells over, FAIL
+    clock_pin: failed on its bad input (exit 1, 19 s)
+      func: 140 spare flop clock pins tied low, excused as unclocked
+      Warning: There are 141 unclocked register/latch pins. cap_valid_reg/CLK
+    scan_chain: failed on its bad input (exit 1, 23 s)
+      chain 8 does not run from scan_in[8] to scan_out[8]
+      chains hold 9857 of 9869 scan flops
+    abstract: failed on its bad input (exit 1, 29 s)
+      abstract: 1 differences from abstract/trg-1.3.def
+    bad inputs: every check failed on its bad input, pass
+
+- spare_report: the 13 cells of the most isolated open group (g17, 20.1 um from its nearest neighbour) deleted.
+- clock_pin: ``cap_valid_reg/CLK`` moved from its clock to a tie net of its own. The constraint check still excused
+  the 140 unused spare flops and failed on the functional one.
+- scan_chain: ``cap_data_reg[0]`` taken off its chain (its successor's SI on the flop's own SI net). The check also
+  lost the rest of chain 8, since its walk follows one of the two SI pins on that net; it does not report a net
+  that feeds two scan inputs.
+- abstract: the ``cap_ready`` pin moved up by 48 nm on M4.
+- The slvt_share case now clears the dont_touch mark of the spare tie cells before it swaps every cell to SLVT.
