@@ -808,8 +808,11 @@ section Verification.
      - high
      - Release 1.3's ECO routed the changed nets in a scratch pass and then the whole block again in place, 61 to
        77 minutes, against our target of 40; a change of a few nets would take as long.
-     - The metal-only flow routes only where the change is (plan, section Metal-only changes).
-     - metal-only trial (runs/metal-eco-trial.rst)
+     - The metal-only flow routes the changed nets in a scratch window around them, with every other net held as
+       special wiring, checks the spliced database over the window, and turns each new marker into a keepout for
+       the next pass (plan, section Metal-only changes).
+     - run metal-eco-trial (5 nets, three passes, 6 min 7 s from the start database to the GDS; frozen, equiv,
+       rtl, slack, routing, drc and lvs passed)
    * - R10-5
      - high
      - With CR-1 in the RTL, eco/cr1.patch no longer applies and release 1.2's md5-checked build would synthesize
@@ -835,14 +838,15 @@ section Verification.
      - The excusal is by state: a spare is excused only while every input is on a spare tie net and every output
        is open. A used spare flop must be clocked and on a chain like any other, and a metal-only change that
        leaves it off the chains says so in its record.
-     - check-bad-inputs (runs/own-checks-bad.rst); metal-only trial (runs/metal-eco-trial.rst)
+     - check-bad-inputs (runs/own-checks-bad.rst); the mapper leaves a used spare flop off the chains and says so
+       (not tried in a trial: runs/metal-eco-trial.rst, Not covered)
    * - R10-8
      - medium
      - At the 15 um bound a spare can be 21 um of routing away, so a one-gate fix costs about 65 ps at SS; a path
        with less slack, such as one already swapped to SLVT, fails whether the spare is LVT or SLVT.
      - Stated in the plan: a one-gate fix needs about 70 ps of setup slack, and paths with less need a respin. The
        trial takes a gate with at least 60 ps on its paths and records its slack before and after.
-     - metal-only trial (runs/metal-eco-trial.rst)
+     - run metal-eco-trial (the gate's paths: +731.3 to +708.3 ps at SS)
    * - R10-9
      - medium
      - A new register path between clock-gate branches needs about 35 ps of hold padding at FF, and the groups hold
@@ -863,14 +867,15 @@ section Verification.
        a spare's pins before it can reach them.
      - The metal-only flow routes the changed nets among the kept wires and reports the kept nets that it had to
        route again. No routing blockage was put over the groups.
-     - metal-only trial (runs/metal-eco-trial.rst, nets rerouted)
+     - run metal-eco-trial (5 nets rerouted, none of them kept nets; the window check's keepouts cleared three
+       corner-spacing markers against kept wires without touching them)
    * - R10-12
      - medium
      - A change closed with a threshold-voltage swap or a cell in a filler gap passes a frozen table that keeps
        placement only, yet it is no longer metal-only.
      - A metal-only change is judged by sign-off's frozen table with base layers kept, which fails on any new
        cell or swapped master, fill included.
-     - metal-only trial (signoff/trg-metal.toml)
+     - run metal-eco-trial (frozen with base layers kept: 0 cells added, removed, resized or moved)
    * - R10-13
      - medium
      - None of the changes after the RTL freeze would fit the spares: CR-1 needed about 600 cells, the intake head

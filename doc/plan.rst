@@ -1170,11 +1170,11 @@ We route only where the change is. ``window.py`` cuts a scratch DEF from the pat
 window around the cells of the routed nets, 5 um wider on each side. The router takes no pin outside its die, so
 the window grows to the cells across its edge, and the band that it gains is closed to routing, since the cells
 beyond it are left out. The rows, tracks and supply wiring are cut at the edge, and a via array along a rail is
-cut down to the cuts inside.
-The routed nets stay regular and unrouted. Every other net with a wire or a pin in the window becomes special
-wiring, cut at the edge, so that the router neither rips it up nor moves it. The router's global and detailed
-route then run on the window alone (``route.tcl``) and must end without markers. ``splice.py`` writes the routed
-nets' wiring into the patched database with odb's wire encoder; every other wire stays as it was.
+cut down to the cuts inside. The routed nets stay regular and unrouted. Every other net with a wire or a pin in
+the window becomes special wiring, cut at the edge, so that the router neither rips it up nor moves it. The
+router's global and detailed route then run on the window alone (``route.tcl``) and must end without markers.
+``splice.py`` writes the routed nets' wiring into the patched database with odb's wire encoder; every other wire
+stays as it was.
 
 The router does not apply corner spacing and some end-of-line rules between its wires and special wiring, as the
 CR-1 ECO found (review row R9-17). So the spliced database is checked by the router's own checker over the window
@@ -1186,17 +1186,24 @@ widened by 3 nm, in the next pass's window: the router then keeps its minimum sp
 puts the new corner 21 nm from the kept one (the rule asks 20), and the kept wire stays as it is. The route fails
 after four passes with markers left.
 
-Sign-off's routing and DRC checks judge the result in the end.
+Sign-off's routing and DRC checks judge the result in the end. Its DRC runs on a sample of the die's 10 um
+windows, which need not hold the change, so after the stream the flow's KLayout deck also runs on the start's and
+the result's GDS clipped to the route's window and 2 um round it (``deck.py``). The released layout breaks some of
+the deck's rules everywhere, as every block of the flow does; a new marker fails the stage only in a rule that the
+start's clip keeps, and the others are listed.
 
 We chose the window over the two routes of the CR-1 ECO, which work on the whole block:
 
 - the route in place (release 1.3's ECO) took 32 minutes for the route and about 61 minutes from the start
-  database to the GDS, since each router step passes over the whole block;
+  database to the GDS, since each of its router steps passes over the whole block;
 - the guide trial, guides from a global route of the changed nets and the same route in place, took 36 minutes
   41 seconds for the route alone.
 
-Both pay for the whole block whatever the size of the change. The window's route takes about a minute for a few
-nets, and its cost follows the window's area, not the block's.
+The scratch route itself costs little either way: its time follows the nets that it routes, not the area it
+holds. On the trial below the five nets routed in 18 to 27 s a pass in a 15.2 x 13.6 um window (1.5 to 2.0 GB),
+and in 42 s (3.8 GB) with the whole block in the scratch DEF, at 12 threads. We keep the window because it bounds
+what can change to a box that the check then covers, and it halves the session's memory. The check of each
+pass takes as long as its route, and the final stage (2 min 47 s) most of the whole.
 
 Final stage
 -----------
@@ -1212,6 +1219,21 @@ Sign-off
 keeps the base layers (the same masters in the same places, fill included), ports, pins, outline and clock tree.
 The change keeps the function, so equivalence compares with the release's synthesized netlist.
 
+Trial
+-----
+
+On release 1.4's signed-off database (stage ``eco_swap``) at 12 threads, ``trial.sh`` rebuilt ``_69348_``, a
+NAND2 in the next-state logic of counter 3 (its output feeds ``value_reg[2]``), from the AND2 and the inverter of
+group g32, 1.7 and 0.4 um from their centroids. Five of 60,896 signal nets changed. The first pass left one new
+corner-spacing marker against a kept wire and the second two; the third, with three keepouts, was clean. From the
+start database to the GDS took 6 min 7 s (map 14 s, three route passes 2 min 50 s in all, final stage 2 min 47 s,
+stream 16 s), against our target of 40 minutes. Setup slack through the gate's output net went from +731.3 to
++708.3 ps at SS and from +846.0 to +833.5 ps at FF in functional mode; the block's worst setup slack stayed at
++19.2 ps at SS. Sign-off's frozen check counted 0 cells added, removed, resized or moved and 5 nets rerouted,
+and frozen, equiv, rtl, slack, routing, drc and lvs passed (``signoff/trg-metal.toml``). The deck over the
+window (2 min 49 s) found two new markers, both in rules that the start's clip breaks too (M1.S.2 and V1.S.4),
+and none in a rule that it keeps. A second run of the whole trial gave the same database, byte for byte.
+
 Limits
 ------
 
@@ -1220,7 +1242,6 @@ Limits
 - Kept clock nets in the window lose their double-spacing rule there, as in the CR-1 ECO's scratch session: a
   routed net may pass a clock wire at minimum spacing.
 - The router's window check sees only the window and a micron around it; a routed net reaches no further.
-
 
 Functional ECO
 ==============

@@ -1,7 +1,7 @@
 # VERIFICATION AND SIGN-OFF
 SIGNOFF_CORES ?= 8
 
-.PHONY: bench early ci signoff views-checks docs
+.PHONY: bench early ci signoff views-checks docs metal-trial
 
 bench:
 	signoff run signoff/trg.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
@@ -30,6 +30,14 @@ views-checks: $(BUILD_DIR)/$(LAYOUT).gds views
 # Generated documents from the signed-off database: the pin order and the model comparison tables of the
 # integration notes (the clock pair table comes with the own checks). RUN names the run.
 docs: pin-order model-compare
+
+# The metal-only change trial on a copy of the signed-off database (runs/metal-eco-trial.rst), then sign-off's
+# checks of a metal-only change on it
+metal-trial: $(BUILD_DIR)/$(LAYOUT).odb
+	rm -rf build/metal
+	BUILD_DIR=build/metal RELEASE=$(BUILD_DIR) START=$(LAYOUT) eco/metal/trial.sh
+	signoff run signoff/trg-metal.toml -D release=$(BUILD_DIR) -D start=$(LAYOUT) -j $(SIGNOFF_CORES) \
+	  --only frozen,equiv,rtl,slack,routing,drc,lvs --out build/signoff/metal
 
 -include checks/checks.mk
 
