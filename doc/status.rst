@@ -18,8 +18,13 @@ Closed
 - release 1.4's abstract: ``abstract/trg-1.3.def`` from release 1.3's signed-off database, compared by the
   floorplan check and kept by sign-off's frozen table (passed 4 of 4 on release 1.3's own database)
 - spare cells (plan, section Spare cells; review rows R10): inserted after global placement, excused by state in the
-  constraint and floorplan checks, measured by the spare report; every new check and excusal seen to fail on a
-  bad input (check-bad-inputs, eleven cases)
+  constraint and floorplan checks, measured by the spare report (every bound met on record-1.4's final database);
+  every new check and excusal seen to fail on a bad input (check-bad-inputs, eleven cases)
+- the metal-only change flow (plan, section Metal-only changes): its trial routed 5 nets in 6 min 7 s from the start
+  database to the GDS with no cell moved, and sign-off's frozen (base layers), equiv, rtl, slack, routing, drc and
+  lvs checks passed (runs/metal-eco-trial.rst)
+- release 1.4's clock trees: far leaf buffers and the ring reset synchronizer mended, the core leaf balance at 60 ps,
+  26 skew buffers where the first tree took 1,826 (runs/record-1.4.rst)
 - the swap stage's stale worst slack: the RVT load swaps end their session, the setup passes start from the saved
   database, and no swapping session prints a slack of its own
 - release 1.2 and 1.3 rebuild from their release commits (README); their make rules and the CR-1 ECO scripts left
@@ -77,13 +82,22 @@ Closed
 Open
 ====
 
-- release 1.3's ECO time target, under 40 minutes from the start database to GDS: missed, 61 minutes in the record run
+- release 1.3's ECO time target, under 40 minutes from the start database to GDS (the metal-only flow of release 1.4
+  is the answer for later changes): missed, 61 minutes in the record run
   and 77 minutes in the release run on the same inputs (the second run's 28 minutes left markers against kept
   wires). The two scratch passes (20 to 24 minutes) now only give the guides, and the first two router steps in
   place each pass over the whole block. A trial with
   guides from a global route of the changed nets (runs/eco-cr1.rst) routed clean in 37 minutes without the scratch
   passes, about 48 minutes in all; it is not in the ECO, since it would need a new record run
-- release 1.4 is not released yet: @REL14OPEN@
+- release 1.4 is not released. Its record run (runs/record-1.4.rst) failed sign-off's grid and ir checks on
+  1,820 spare supply pins that global_connect skipped because the spares were already dont_touch; the place stage is
+  fixed (f33db20) and seen to connect every pin, but the flow from placement on, its record run, the clean release
+  run from an empty build folder, the views, the model comparison tables and CI at the release commit are still
+  to run. runs/signoff.csv holds record-1.4's figures, from a run that failed two checks.
+- the metal-only flow has not used a spare flop in a trial: a flop's route failed on a development copy where the
+  flop stood over existing wires, and a used spare flop is not put on a scan chain (runs/metal-eco-trial.rst)
+- the spare mix has no delay cell and no mux-like cell (review rows R10-9, R10-10), and the bound of 15 um
+  straight-line leaves one-gate fixes to paths with about 70 ps of setup slack (R10-8)
 - 265 hold cells between clock-gate branches and 462 on scan chain hops stay with repair (plan, section Clock
   latency plan)
 - par_ready can drop for a single par_clk edge after a burst of same-bank descriptors; none was seen in

@@ -77,6 +77,13 @@ eco-cr1            abf415a   6       sign-off   +26.1       n/a         +8.9    
 release-1.3        92d68bf   6       eco swap   +21.4       0           +8.9        0      0       from an empty build, md5 as 1.2
 release-1.3        92d68bf   6       swap       +26.1       0           +8.9        n/a    n/a     ECO, cr1.odb as the third run
 release-1.3        92d68bf   6       sign-off   +26.1       n/a         +8.9        n/a    0       --release: SIGNOFF PASS, 30
+cts-4              3559bde   6       cts        n/a         n/a         n/a         n/a    n/a     clk_core skew buffers 1,826 to 26
+record-1.4         3559bde   6       place      +11.6       0           -14.3       n/a    n/a     1,050 spares in 74 groups
+record-1.4         3559bde   6       cts        +4.6        0           +5.0        n/a    n/a     +354 hold buffers
+record-1.4         3559bde   6       grt        +7.4        0           +14.8       0      n/a     +502 hold buffers
+record-1.4         3559bde   6       route      -36.6       -119.3      +8.9        0      0       690,437 um of wire
+record-1.4         3559bde   6       sign-off   +19.2       n/a         +11.4       n/a    0       fail: grid, ir (spare supply pins)
+metal-eco-trial    88ef771   6       eco        +19.2       n/a         +11.4       n/a    0       5 nets rerouted, 0 cells moved
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
 Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
@@ -85,6 +92,6 @@ Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, `
 ``own-checks-bad.rst``, ``rtl-lockstep.rst``, ``grt-bypass.rst``, ``release-1.0.rst``, ``eco-2.rst``, ``grt-layers.rst``, ``full-4.rst``, ``full-5.rst``,
 ``rtl-depth.rst``, ``full-6.rst``, ``release-1.1.rst``, ``recovery-breakdown.rst``, ``recovery-trials.rst`` (trial
 x5 on release 1.1's placement; the other trials are in the record), ``full-7.rst`` (with its layout picture
-``full-7.png``), ``release-1.2.rst``, ``eco-cr1.rst`` (with its layout picture ``eco-cr1.png``), ``release-1.3.rst``. The
-sign-off figures of the recorded run (eco-cr1, third run; full-7's before it) are in ``signoff.csv``. The hold column of the sign-off rows is
+``full-7.png``), ``release-1.2.rst``, ``eco-cr1.rst`` (with its layout picture ``eco-cr1.png``), ``release-1.3.rst``, ``record-1.4.rst``, ``metal-eco-trial.rst``. The
+sign-off figures of the recorded run (record-1.4; eco-cr1's third run and full-7 before it) are in ``signoff.csv``. The hold column of the sign-off rows is
 the worst of both modes.

@@ -18,7 +18,7 @@ stage                         UTC                  time        result
 synthesis                     06:09 to 06:11       2 min       56,884 cells (release 1.2: 57,169)
 floorplan                     06:11 to 06:17       6 min       release 1.3's abstract, 56.9% starting
 place (second run)            06:41 to 06:52       11 min      1,050 spares; setup +11.6 ps SS, 59.5% placed
-tree and hold repair (third)  07:25 to 07:36       11 min      26 skew buffers, 302 and 52 hold cells
+tree and hold repair (third)  07:25 to 07:36       11 min      26 skew buffers, 302 and 52 hold cells; +4.6 ps SS
 global route, repair          07:36 to 07:46       10 min      0 overflow, setup +18.6 ps, 482 and 20 hold cells
 detailed route, fill          07:46 to 09:06       80 min      0 violations at iteration 13 (30.2 GB)
 final, extracted              09:06 to 09:09       3 min       setup -36.6 ps SS (TNS -119.3 ps), hold +8.9 ps FF
@@ -165,5 +165,21 @@ The power margin fell from 0.59 to 0.53 mW. The spares' leakage is 2.4 uW at TT;
 combinational power (+0.16 mW) rose with the layout, clock power fell by 0.12 mW. Shift-mode setup at SS fell from
 +111.2 to +30.8 ps, still met; the worst shift path is read in the next run.
 
-@OWN@
+Own checks
+----------
+
+On the swap database, run directly at f33db20 (the spare report with its supply check added):
+
+- spare report: every bound met (open area 13.18 to 14.73 um against 15 um, channels 41.99 to 42.55 um against
+  45 um, over 53,053 open-area cells), 1,050 spares in 74 groups, 132 um2 (1.44% of the standard-cell area),
+  2.4 uW of leakage at TT; failed on the 1,820 spare supply pins off their nets;
+- SLVT share: 577 of 60,324 instances, 0.96% (the swap stage found no path under 5 ps);
+- clock tree, functional mode at SS: clk_core 329.9 ps insertion and 72.6 ps skew, clk_half 412.8 ps and 37.6 ps,
+  clk_qtr 246.3 ps and 4.0 ps, clk_ring 172.1 ps and 13.3 ps, clock pin slew 38.8 ps, all within their targets.
+
+``make views-checks`` (views, interface logic model and every own check) started at 10:43 beside sign-off. At the
+time of this record its views were written and its own checks had not run; the four-state, clock pair, scan
+flush, divider and lockstep checks of this database are therefore not recorded here, and run again with the
+fixed flow. The model comparison tables of the integration notes were not rebuilt from this database.
+
 

@@ -1,178 +1,119 @@
 # Esbjerg-TRG
 
-Esbjerg-TRG is the flow-keyed trigger engine of a 100G network analyzer. It takes two parser
-descriptor streams, hashes each 5-tuple with CRC-32C into one of 4,096 flow entries held in eight
-256x128 single-port banks, runs a read-modify-write of the flow's state through two lookup pipelines
-at one descriptor per clk_core cycle, advances the flow's trigger program, and sends fire records
-through a 64x64 two-clock queue to the capture controller. Configuration and counters ride the chip's
-register ring. The block is one flat level, `trg`, in ASAP7 at 1.0 GHz: about 59,000 cells plus nine
-SRAM macros.
+Esbjerg-TRG is the flow-keyed trigger engine of a 100G network analyzer. It takes two parser descriptor streams,
+hashes each 5-tuple with CRC-32C into one of 4,096 flow entries held in eight 256x128 single-port banks, runs a
+read-modify-write of the flow's state through two lookup pipelines at one descriptor per clk_core cycle, advances
+the flow's trigger program, and sends fire records through a 64x64 two-clock queue to the capture controller.
+Configuration and counters ride the chip's register ring. The block is one flat level, `trg`, in ASAP7 at 1.0 GHz:
+about 60,000 cells plus nine SRAM macros, in a 233.334 x 146.610 um outline.
 
 ![routed layout](doc/layout.png)
 
-The picture is drawn by `flow/layout_picture.py` from the database of release 1.3 (release 1.2's layout with the
-functional ECO of CR-1 and its threshold-voltage swap): cell density coloured by unit, the eight banks in four
-mirrored pairs along the north edge and the fire queue RAM in the south-east, each with the edge of its pins marked
-and named, and the clock trunks.
+The picture is drawn by `flow/layout_picture.py` from the swap database of run record-1.4 (release 1.4's flow at 3559bde): cell density coloured by unit, the eight banks
+in four mirrored pairs along the north edge and the fire queue RAM in the south-east, each with the edge of its pins
+marked and named, the clock trunks, and the spare cell groups.
 
-**Release 1.3 is the signed-off release** (runs/release-1.3.rst). It takes change request CR-1 (counter interval
-reads: COUNTER_CTRL at 0x48 with clear-on-read, ID "TRG2", interface section Counters) into release 1.2's signed-off
-layout as a functional ECO: release 1.2's database, rebuilt by make from the frozen RTL and flow of this tree and
-checked by its md5, plus a derived netlist patch of 665 cells placed with every start cell locked, the changed nets
-routed in place among the kept wires, and a threshold-voltage swap (plan, section Functional ECO). Release 1.3's
-layout is therefore release 1.2's with the ECO. The RTL, bench and proof changes are `eco/cr1.patch`, applied by
-make to a copy in `build/cr1/src`; a build of the flow from the current RTL alone (`make signoff-1.2`) is still
-release 1.2. A clean `make signoff RUN=release-1.3` from an empty build folder at 92d68bf rebuilt release 1.2's
-database byte-equal to the signed-off one and the ECO's database byte-equal to the record run's, and
-`signoff run signoff/trg.toml --release` on it ended **SIGNOFF PASS trg: 30 passed** (frozen 7 of 7: 665 cells
-added, 0 removed, 0 moved, 614 swapped in place, 2,842 nets rerouted = 4.66%; equiv and rtl against the patched
-design; goals 4 of 4 with 59,589 placed cells and 84.41 mW; record 20 of 20). The command passed every own check and its own sign-off run also ended SIGNOFF PASS trg: 30 passed. Of the ECO's own targets,
-no start cell moved and under 5% of nets rerouted are met; under 40 minutes from the start database to GDS is
-missed (61 minutes in the record run, 77 in the release run: two scratch route passes that give the guides, then
-two router passes over the whole block in place; a trial with guides from a global route instead reached about 48
-minutes and is not in the ECO).
+## Releases
 
-**Release 1.2 stays signed off and buildable** (runs/release-1.2.rst, `make signoff-1.2` with
-`signoff/trg-1.2.toml`): SIGNOFF PASS trg: 29 passed with `--release`, 58,924 placed cells and 84.33 mW.
+| release | what it is | commit | state | rebuild |
+|---|---|---|---|---|
+| 1.0 | first layout of the frozen RTL | d6f9443 | not signed off (slack, clocks, electrical, rtl) | `make signoff` at d6f9443 |
+| 1.1 | timing and hold closed | c11a419 | signed off, SIGNOFF PASS trg: 29 passed | `make signoff` at c11a419 |
+| 1.2 | hold padding and power recovered at their cause | 572cfea (stages of 33d9684) | signed off, SIGNOFF PASS trg: 29 passed | `make signoff-1.2` at 92d68bf |
+| 1.3 | change request CR-1 (counter interval reads) as a functional ECO on release 1.2's layout | 92d68bf | signed off, SIGNOFF PASS trg: 30 passed | `make signoff` at 92d68bf |
+| 1.4 | respin base: release 1.3's function built from RTL, release 1.3's abstract, spare cells | not yet released (flow at f33db20) | record run failed grid and ir on unconnected spare supply pins; fixed, rerun and release run to come | `make signoff` |
+
+An older release is rebuilt in a clean clone at its commit, beside the locked files, with `build` linked to an empty
+folder, for example `git clone . ../trg-1.3 && cd ../trg-1.3 && git checkout 92d68bf && make signoff RUN=release-1.3`
+(5 hours 44 minutes at 12 threads). Their own make rules and ECO scripts are no longer in the tree, since CR-1 is in
+the RTL now and the CR-1 patch no longer applies. Their sign-off runs compare today's lock, whose bench is release
+1.3's: at 92d68bf the tree's bench is release 1.2's, so `lock` fails there on the two bench files while their
+database, GDS and every other check rebuild as released.
+
+**Release 1.3 is the signed-off release** (runs/release-1.3.rst): `signoff run --release` ended SIGNOFF PASS trg:
+30 passed, with 59,589 placed cells and 84.41 mW. Release 1.4 is in progress. Its record run (runs/record-1.4.rst)
+built release 1.3's function from the tree's RTL in release 1.3's abstract with 1,050 spare cells, and sign-off
+passed 27 checks, goals 4 of 4 (60,324 placed cells, 84.47 mW) and frozen against release 1.3's abstract among
+them, but failed grid and ir: the spare gates were made dont_touch before global_connect, which then left their
+1,820 supply pins off their nets. The place stage is fixed (f33db20), so the flow from placement on must run again,
+followed by the clean release run. The metal-only change flow on the spares (plan, section Metal-only changes) was
+tried on a copy of the record run's database: one counter gate rebuilt from two spares, 5 nets rerouted, no cell
+moved, 6 min 7 s from the start database to the GDS, and sign-off's frozen, equiv, rtl, slack, routing, drc and lvs
+checks passed (runs/metal-eco-trial.rst).
 
 ## Targets and results
 
-Figures come from release 1.3 (stages of 92d68bf, `make signoff RUN=release-1.3` and `signoff run --release` at
-92d68bf) on its signed-off database (`build/cr1/cr1.odb`), unless the row says otherwise; release 1.2's are in
-runs/release-1.2.rst and the before-and-after table of runs/release-1.3.rst.
+Release 1.3's figures come from its release run at 92d68bf; release 1.4's from run record-1.4 (stages of
+3559bde, `signoff run --record`), which is not signed off. The detail is in runs/record-1.4.rst and
+runs/release-1.3.rst.
 
-| target | requirement | measured | run, commit |
+| target | requirement | release 1.3 | release 1.4 (record-1.4) |
 |---|---|---|---|
-| throughput | 1,000 descriptors per 1,000 clk_core cycles | 1,000 (workload run); storm run 0 lost par_clk edges | release-1.3, 92d68bf |
-| size | about 50,000 cells (corrected to about 57,000 at depth 6); placed cells at most 62,000 | 57,798 cells in the patched synthesis (sign-off's count; release 1.2: 57,160); 59,589 placed (release 1.2: 58,924) | release-1.3, 92d68bf |
-| outline | 1.6:1 at 56% starting utilization, die at most 34,210 um2 | die 233.334 x 146.610 um (34,209.1 um2); 61.7% routed | release-1.3, 92d68bf |
-| setup, SS | met in both modes | func +26.1 ps, shift +111.2 ps | release-1.3, 92d68bf |
-| hold, FF and SS | met in both modes | +8.9 ps at FF in both modes, +30.8 ps at SS | release-1.3, 92d68bf |
-| slew, capacitance | 320 ps, Liberty capacitance | 0 pins over at SS, TT and FF in both modes (worst 310 ps at FF) | release-1.3, 92d68bf |
-| DRC, LVS, routing | clean | 0 router markers, 679,287 um of wire; DRC and LVS pass | release-1.3, 92d68bf |
-| ECO: start layout kept | every start cell in place, same footprint; own targets: nets rerouted under 5%, start database to GDS under 40 min | frozen passes: 665 cells added, 0 removed, 0 moved, 614 swapped in place (threshold voltage); 2,842 nets rerouted (4.66%); 61 min (record run) and 77 min (release run) to GDS, **time target missed** | release-1.3, 92d68bf |
-| insertion delay | 350 ps clk_core, 420 ps divided | routed, SS: clk_core 305.1 ps, clk_half 390.2 ps, clk_qtr 280.7 ps (own check) | release-1.3, 92d68bf |
-| skew | 80 ps per domain | routed, SS: clk_core 49.5 ps, clk_half 33.8 ps, clk_qtr 13.3 ps (own check) | release-1.3, 92d68bf |
-| clock pin slew | 60 ps (sign-off's ASAP7 bar) | 44.0 ps at TT | release-1.3, 92d68bf |
-| scan | every chain shifts | 10 chains flush (scan flush check); chain 3 holds the new COUNTER_CTRL flop, 1,294 flops | release-1.3, 92d68bf |
-| SLVT share | at most 25% of instances | 1.98% (1,178 of 59,589; release 1.2: 0.90%) | release-1.3, 92d68bf |
-| IR drop, power | 3% per rail; at most 85.0 mW at the workload | 2.60% static drop (18.2 mV); 84.41 mW at the workload (release 1.2: 84.33; an estimate, the macros' views are typical only) | release-1.3, 92d68bf |
-| coverage, mutants | 90% of lines and branches; sign-off's bars | 99.5% of lines, 99.6% of branches; 28 of 30 mutants caught, 20 of 20 in control | release-1.3, 92d68bf |
-| RTL against netlist | sign-off equiv and rtl | equiv passes against the patched synthesis; rtl passes against the patched RTL, 64 of 31,509 compare points (the L2 hash bits) on 20,000 random cycles | release-1.3, 92d68bf |
-| models against flat timing | no relation better by more than 5 ps | `make model-compare` passed on the release 1.3 database (tables in the integration notes); interface logic model within 1.9 ps, Liberty with early models within 2.8 ps for hold | release-1.3, 92d68bf |
+| throughput | 1,000 descriptors per 1,000 clk_core cycles | 1,000; storm run 0 lost edges | 1,000; storm run 0 lost edges |
+| size | about 57,000 cells at depth 6; placed cells at most 62,000 | 57,798 synthesized, 59,589 placed | 56,875 synthesized, 60,324 placed (1,050 spares) |
+| outline | 1.6:1 at 56% starting utilization, die at most 34,210 um2 | 233.334 x 146.610 um, 61.7% routed | the same abstract (frozen: 0 changes), 62.2% routed |
+| setup, SS | met in both modes | func +26.1 ps, shift +111.2 ps | func +19.2 ps, shift +30.8 ps |
+| hold, FF | met in both modes | +8.9 ps | +11.4 ps |
+| slew, capacitance | Liberty and 320 ps | 0 pins over | 0 pins over |
+| DRC, LVS, routing | clean | pass | pass |
+| insertion, skew | 350 ps clk_core, 420 ps divided; 80 ps per domain | clk_core 305.1 ps, 49.5 ps skew (own check) | clk_core 329.9 ps, 72.6 ps skew; clk_half 412.8 ps (func, SS, own check) |
+| clock pin slew | 60 ps | 44.0 ps at TT | 33.3 ps at TT |
+| scan | every chain shifts | 10 chains flush | 10 chains stitched, 9,869 scan flops, 140 spare flops off the chains (floorplan check); flush in the next run |
+| SLVT share | at most 25% of instances | 1.98% | 0.96% (577 of 60,324; no path needed the swap) |
+| IR drop, power | 3% per rail; at most 85.0 mW at the workload | 2.60%; 84.41 mW | not counted (spare supply pins); 84.47 mW |
+| spares | every logic cell within 15 um (45 um in the bank channels) of each type | none | 1,050 in 74 groups; worst 14.73 um open, 42.55 um in the channels; 132 um2, 2.4 uW at TT; supply pins off their nets (fixed in f33db20) |
+| coverage, mutants | 90% of lines and branches; sign-off's bars | 99.5%, 99.6%; 28 of 30 | 99.5%, 99.6%; 28 of 30 |
+| RTL against netlist | sign-off equiv and rtl | pass (patched design) | pass (the tree's RTL) |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top module `trg` |
-| `tb/` | self-checking top-level bench and the transaction-level reference model |
+| `tb/` | self-checking top-level bench and the transaction-level reference model (locked) |
 | `models/` | simulation model of the fire queue register file |
-| `model/` | Murphi models of the bank protocol and the lookup pipeline (`make model`) |
-| `formal/` | k-induction proof of the fire staging bound (`make proofs`) |
+| `model/` | Murphi models of the bank protocol and the lookup pipeline |
+| `formal/` | proofs of the fire staging bound, the update history and the counter reads |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | our own Tcl flow on Yosys and OpenROAD, one script per stage |
-| `checks/` | the project's own checks: four-state simulation, SLVT share, clock pair table, scan flush, clock tree, divider demonstration |
-| `eco/` | the functional ECO of change request CR-1: the RTL, bench and proof patch, the patch, repair, fill, route and swap scripts |
-| `signoff/` | sign-off configurations (`trg.toml` release 1.3, `trg-1.2.toml` release 1.2), locked limits and the list of open items |
-| `doc/` | specification (`plan.rst`, `interface.rst`), integration notes, review table, status, models, generated pin order and clock pair documents |
+| `flow/` | our own Tcl flow on Yosys and OpenROAD, one script per stage, spare cells included |
+| `abstract/` | release 1.3's die, rows, pins and macros as a DEF (generated), the abstract that release 1.4 keeps |
+| `eco/metal/` | the metal-only change flow on spare cells |
+| `checks/` | own checks: four-state, SLVT share, clock pairs, scan flush, clock tree, divider demonstration, RTL lockstep, spare report |
+| `signoff/` | sign-off configurations, locked limits and the list of open items |
+| `doc/` | plan and interface specification, integration notes, review table, status, models, generated tables |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
 
-The project needs the `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys with
-read_slang, OpenROAD, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, and the ASAP7 platform
-of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian package `rumur`.
+The project needs the `signoff` command (the project's sign-off; only SIGNOFF PASS counts), Yosys with read_slang,
+OpenROAD, Verilator, Icarus Verilog, SymbiYosys with Yices, KLayout, and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` and `make proofs` also need the Debian package `rumur`.
 
 ## Use
 
-    make synth          # netlist at build/trg/synth.v; INTAKE_DEPTH=6 by default
-    make place          # floorplan in the locked outline, scan swap and stitching, grid, placement, own checks
-    make cts grt route final
-    make eco            # repair on the routed database, then the block routed again from its guides
-    make eco-swap       # threshold-voltage swap on the ECO database for the last slew and setup misses, no new wires
-    make views          # GDS, LEF, netlist, SDC of both modes; Liberty (with the parser, capture and forwarded
-                        # clock arcs), early Liberty, SPEF and the interface logic model at SS, TT and FF
-    make pin-order model-compare   # pin table; Liberty and interface logic model against flat timing
-    make breakdown      # hold cells by path class and repair session, FF hold moves between stages;
-                        # with ACTIVITY= (a sign-off run's activity/activity.tcl) power by group at TT
-    make bench          # sign-off's lock, design and bench checks
-    make proofs         # k-induction: staging bound, update history, counter reads; the bank protocol model
-    make own-checks     # four-state, SLVT share, clock pairs, scan flush, clock tree, divider demonstration, RTL lockstep
-    make check-bad-inputs  # every own check above but the divider demonstration on an edited copy, each must fail
-    make signoff-1.2    # release 1.2: everything to GDS, the views, the own checks and the full sign-off run (hours)
-    make eco-source eco-synth  # release 1.3's sources (eco/cr1.patch on a copy) and netlists in build/cr1
-    make eco-final      # the functional ECO on release 1.2's database: patch, repair, fill, route, swap, GDS
-    make proofs-1.3     # the proofs on the patched RTL, with counter_read's covers
-    make signoff        # release 1.3: release 1.2's database, the ECO, its views, own checks and sign-off
-    make docs-1.3 RUN=  # release 1.3's pin order and model comparison tables, from its database
+    make synth place cts grt route final   # netlist, floorplan in release 1.3's abstract, spares, scan, tree, route
+    make eco eco-swap     # repair on the routed database and route again; threshold-voltage swap, no new wires
+    make views            # GDS, LEF, netlist, SDC of both modes; Liberty, early Liberty and SPEF at SS, TT, FF;
+                          # the interface logic model
+    make docs RUN=        # pin order and model comparison tables from the signed-off database
+    make bench proofs     # sign-off's lock, design and bench checks; the proofs and the bank protocol model
+    make own-checks       # four-state, SLVT share, clock pairs, scan flush, clock tree, divider, lockstep, spares
+    make check-bad-inputs # each own check on an edited copy, each must fail
+    make signoff          # everything to GDS, the views, the own checks and the full sign-off run (hours)
+    make metal-trial      # the metal-only change trial on a copy of the signed-off database, and its checks
 
-`make signoff` builds release 1.2's database if needed, checks its md5 against the signed-off one, runs the
-functional ECO of release 1.3 into `build/cr1` and judges `build/cr1/cr1.odb` with its views, the own checks and
-`signoff/trg.toml`; `make views-checks-1.3` builds the same views and own checks without the sign-off run, to run
-beside `signoff run signoff/trg.toml --record` or `--release`. `make signoff-1.2`, with no arguments, builds every stage up to release 1.2's signed-off
-database (after its ECO and threshold-voltage swap, `eco_swap`) and its views, and judges that database with the
-own checks and `signoff/trg-1.2.toml`. `LAYOUT=final` (the routed database before its ECO) and `LAYOUT=eco`
-(before the swap) judge an earlier database, for diagnosis only; neither signs off. `BUILD_DIR=` and `-D build=` name
-another build folder, and `RUN=` names the run in the generated documents. Detailed routing takes
-about 28 GB and 1 hour to 1 hour 10 minutes at 12 threads, and waits on a machine-wide lock
-(`DROUTE_LOCK`); release 1.2's ECO routes the block again from its guides in about 1 hour 5 to 1 hour 15 minutes, and release
-1.3's ECO takes 61 to 77 minutes from release 1.2's database to its GDS, 32 to 42 minutes of it the route in place
-(about 31 GB, under the same lock). In the release run of release 1.3, from an empty build folder to release 1.2's
-database took 3 hours 8 minutes at 12 threads and to release 1.3's GDS 4 hours 25 minutes; with the views, own checks and sign-off run the command took 5 hours 44 minutes.
+`make signoff` judges `build/trg/eco_swap.odb` (the routed database after its ECO and threshold-voltage swap) with
+`signoff/trg.toml`; `LAYOUT=final` or `LAYOUT=eco` judges an earlier stage for diagnosis only. `make views-checks`
+builds the views and own checks alone, to run beside `signoff run signoff/trg.toml --record` or `--release`.
+Detailed routing takes about 28 GB and about 1 hour 10 minutes at 12 threads and waits on a machine-wide lock
+(`DROUTE_LOCK`); the ECO stage routes the block again from its guides in about as long. `build/` is meant to be a
+link to a folder under `/var/cache`; a clean checkout makes a plain folder.
 
-Test command, which CI runs: `bash .ci/run`. It calls `make ci`: sign-off's lock, design, bench,
-coverage and mutant checks of release 1.3's configuration on the patched copy, the proofs of both RTLs, the flow
-through global placement with its constraint and floorplan checks, the four-state check on both synthesized
-netlists and the early sign-off run on the placed database. It passed on clean clones of the release commit c11a419 and of 54300ef, which adds the
-release record and documents ("5 passed, 0 failed" each, 19 and 20 minutes at 3 threads with an empty HOME), and
-on clean clones of c98f4ee, f7fcbc1 and 9361579 with the clock latency plan (5 passed, 18 to 23 minutes). With
-release 1.3's steps (six, the proofs and four-state check of the patched RTL added) it passed on a clean clone of
-dd143fa and of 2beef7a (the route in place): 6 passed, 0 failed, 21 minutes each at 3 threads with an empty HOME,
-and on a clean clone of release 1.3's commit 92d68bf: 6 passed, 0 failed, 28 minutes at 3 threads with an empty HOME
-(beside the release run's views). The commits after 92d68bf change documents and add `make docs-1.3`.
-
-`build/` is meant to be a link to a folder under `/var/cache`; a clean checkout makes a plain folder.
+Test command, which CI runs: `bash .ci/run`. It calls `make ci`: sign-off's lock, design, bench, coverage and
+mutant checks, the proofs, the flow through global placement with its constraint and floorplan checks, the
+four-state check on the synthesized netlist and the early sign-off run on the placed database. It passed on a clean clone of 3559bde (5 passed, 0 failed, 25 minutes at 3 threads with an empty HOME, beside the
+record run's route).
 
 ## Status
 
-Release 1.3 took change request CR-1 into the signed-off layout of release 1.2 as a functional ECO (plan, section
-Functional ECO; review rows R9; runs/eco-cr1.rst, runs/release-1.3.rst); the ECO's time target is missed. Release
-1.2 recovered release 1.1's hold padding and standard-cell power at their cause (runs/recovery-breakdown.rst, plan,
-section Clock latency plan, runs/full-7.rst). Open items, and the closed ones, are listed in doc/status.rst.
-
-## Release 1.0
-
-Release 1.0 is commit d6f9443 for everything the release run built and judged: `make signoff` from a
-clean checkout (RTL of 0348290, flow of bc6079e), `signoff run signoff/trg.toml --record` (SIGNOFF
-OPEN, 23 checks pass) and `signoff run signoff/trg.toml --release`, which ends SIGNOFF FAIL with 24 checks passing and
-slack, clocks, electrical and rtl failing, since the release bars allow no open item. **Release 1.0 is not signed off.** Its views are built
-by `make views` from its database; none of them is committed.
-
-## Release 1.1
-
-Release 1.1 is commit c11a419: `make signoff RUN=release-1.1` from an empty build folder in a clean
-clone beside the locked files (stages built at 2d67a7b; no later commit changes a stage's input), then
-at c11a419 `make signoff` (every stage up to date; views, interface logic model, own checks and sign-off)
-and `signoff run signoff/trg.toml --release`, which ended **SIGNOFF PASS trg: 29 passed** (not
-applicable: frozen, antenna, rebuilt, levels, faults). **Release 1.1 is signed off.** Its views are
-built by `make views` from its database; none of them is committed. Record: runs/release-1.1.rst.
-
-## Release 1.2
-
-Release 1.2 is `make signoff RUN=release-1.2` from an empty build folder in a clean clone beside the locked files
-(stages built at 33d9684, 3 hours 21 minutes to the swap database, byte-equal to run full-7), and `signoff run
-signoff/trg.toml --release` at 572cfea on that database, which ended **SIGNOFF PASS trg: 29 passed** (not
-applicable: frozen, antenna, rebuilt, levels, faults). The command passed every own check and its own sign-off run
-ended SIGNOFF PASS trg: 29 passed (4 hours 23 minutes in all). **Release 1.2 is signed off.** `make model-compare`
-ran on its database and passed; the notes' reading of its tables was brought up to date after the release
-(runs/release-1.2.rst).
-
-## Release 1.3
-
-Release 1.3 is `make signoff RUN=release-1.3` from an empty build folder in a clean clone beside the locked files at
-92d68bf (release 1.2's database rebuilt with its signed-off md5, then the functional ECO of change request CR-1,
-byte-equal to the record run of runs/eco-cr1.rst; 5 hours 44 minutes with the views, own checks and its sign-off run), and `signoff run signoff/trg.toml --release` at 92d68bf on
-that database, which ended **SIGNOFF PASS trg: 30 passed** (not applicable: antenna, rebuilt, levels, faults), with
-frozen, equiv and rtl judged, the lock compared and both goals met (59,589 placed cells, 84.41 mW). The command passed every own check and its own sign-off run ended SIGNOFF PASS trg: 30 passed. **Release 1.3 is signed off.** Its layout is release 1.2's with the ECO; a build
-from the current RTL alone is release 1.2. Record: runs/release-1.3.rst.
+Release 1.4 is open: the flow from placement on runs again with the supply fix, then the clean release run. Open items, and the closed ones, are listed in doc/status.rst; each release's record is in runs/.
