@@ -168,7 +168,8 @@ combinational power (+0.16 mW) rose with the layout, clock power fell by 0.12 mW
 Own checks
 ----------
 
-On the swap database, run directly at f33db20 (the spare report with its supply check added):
+On the swap database, run directly at f33db20 (the spare report with its supply check added), before the own
+checks of ``make views-checks`` below reached them:
 
 - spare report: every bound met (open area 13.18 to 14.73 um against 15 um, channels 41.99 to 42.55 um against
   45 um, over 53,053 open-area cells), 1,050 spares in 74 groups, 132 um2 (1.44% of the standard-cell area),
@@ -177,9 +178,19 @@ On the swap database, run directly at f33db20 (the spare report with its supply 
 - clock tree, functional mode at SS: clk_core 329.9 ps insertion and 72.6 ps skew, clk_half 412.8 ps and 37.6 ps,
   clk_qtr 246.3 ps and 4.0 ps, clk_ring 172.1 ps and 13.3 ps, clock pin slew 38.8 ps, all within their targets.
 
-``make views-checks`` (views, interface logic model and every own check) started at 10:43 beside sign-off. At the
-time of this record its views were written and its own checks had not run; the four-state, clock pair, scan
-flush, divider and lockstep checks of this database are therefore not recorded here, and run again with the
-fixed flow. The model comparison tables of the integration notes were not rebuilt from this database.
+``make views-checks RUN=record-1.4`` (views, interface logic model and every own check) ran beside sign-off from
+10:43 to 11:53 and exited 2 on the spare report alone. The other own checks passed:
+
+- four-state: both netlists, four divider states each, 601 samples, 0 failed;
+- SLVT share: 0.96%;
+- clock pairs: no negative slack in either mode at SS or FF (doc/clock_pairs.rst rewritten from this run);
+- scan flush: 10 chains (1,293 to 1,294 flops on the six core chains, 953 on the two half chains, 73 and 130 on
+  the quarter and ring chains), 3,894 shifts, 0 failed;
+- clock tree: every domain within its insertion and skew targets in both modes at SS, TT and FF (clk_core 329.9 ps
+  and 72.6 ps at SS in functional mode);
+- divider demonstration: passed, and its bad input (q_reg at 600 ps) failed as required;
+- RTL lockstep: 3,000,000 cycles, 23,997,192 output comparisons, 0 mismatches.
+
+The model comparison tables of the integration notes were not rebuilt from this database.
 
 

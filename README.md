@@ -58,7 +58,7 @@ runs/release-1.3.rst.
 | DRC, LVS, routing | clean | pass | pass |
 | insertion, skew | 350 ps clk_core, 420 ps divided; 80 ps per domain | clk_core 305.1 ps, 49.5 ps skew (own check) | clk_core 329.9 ps, 72.6 ps skew; clk_half 412.8 ps (func, SS, own check) |
 | clock pin slew | 60 ps | 44.0 ps at TT | 33.3 ps at TT |
-| scan | every chain shifts | 10 chains flush | 10 chains stitched, 9,869 scan flops, 140 spare flops off the chains (floorplan check); flush in the next run |
+| scan | every chain shifts | 10 chains flush | 10 chains flush (scan flush check), 140 spare flops off the chains |
 | SLVT share | at most 25% of instances | 1.98% | 0.96% (577 of 60,324; no path needed the swap) |
 | IR drop, power | 3% per rail; at most 85.0 mW at the workload | 2.60%; 84.41 mW | not counted (spare supply pins); 84.47 mW |
 | spares | every logic cell within 15 um (45 um in the bank channels) of each type | none | 1,050 in 74 groups; worst 14.73 um open, 42.55 um in the channels; 132 um2, 2.4 uW at TT; supply pins off their nets (fixed in f33db20) |
