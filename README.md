@@ -111,8 +111,8 @@ link to a folder under `/var/cache`; a clean checkout makes a plain folder.
 
 Test command, which CI runs: `bash .ci/run`. It calls `make ci`: sign-off's lock, design, bench, coverage and
 mutant checks, the proofs, the flow through global placement with its constraint and floorplan checks, the
-four-state check on the synthesized netlist and the early sign-off run on the placed database. It passed on a clean clone of 3559bde (5 passed, 0 failed, 25 minutes at 3 threads with an empty HOME, beside the
-record run's route).
+four-state check on the synthesized netlist and the early sign-off run on the placed database. It passed on clean clones of 3559bde and of 7738adb (5 passed, 0 failed, 25 and 26 minutes at 3 threads with an
+empty HOME, beside the record run); later commits change documents only.
 
 ## Status
 
