@@ -76,7 +76,7 @@
     "plusargs": [
       "+test=workload",
       "+test=pipeline",
-      "+test=program",
+      "+test=program,prog_change",
       "+test=disorder",
       "+test=fires",
       "+test=ring,ring_reset",

@@ -368,9 +368,11 @@ answers not ready during the clear.
 
 A stage matches a descriptor when (tcp_flags & mask) == (value & mask) and the length compare holds.
 
-A PROG_CTRL write takes effect for descriptors whose L6 stage (see *Esbjerg-TRG plan*, section Pipeline) comes in
-the cycle after the write or later. An AGING_LIMIT write takes effect one cycle later, from the descriptor whose L6
-comes two cycles after the write, because the limit is read at L5. Stage words and the last stage index are read
+A PROG_CTRL write that clears enable takes effect for descriptors whose L6 stage (see *Esbjerg-TRG plan*, section
+Pipeline) comes in the cycle after the write or later. A PROG_CTRL write that sets enable takes effect one cycle
+later, from the descriptor whose L6 comes two cycles after the write, so that each descriptor reads the enable and
+the last stage index of one configuration: the index is read at L5 and the enable at L6. An AGING_LIMIT write also
+takes effect from the descriptor whose L6 comes two cycles after the write, because the limit is read at L5. Stage words and the last stage index are read
 at L4 and L5, but a write can change them only while the program is disabled or in the write that disables it, so
 a descriptor that finds the program enabled uses the values of that enable. Seen from the ports, a descriptor
 accepted after the write's response has left the node uses the new value, and one in flight when the write lands

@@ -136,6 +136,7 @@ module trg #(
   logic          sweep_wrap;
   logic [1535:0] stage_words;
   logic [3:0]    prog_enable;
+  logic [3:0]    step_enable;
   logic [11:0]   prog_last;
   logic [3:0]    prog_draining;
   logic [15:0]   aging_limit;
@@ -152,6 +153,7 @@ module trg #(
     .sweep_wrap     (sweep_wrap),
     .stage_words    (stage_words),
     .prog_enable    (prog_enable),
+    .step_enable    (step_enable),
     .prog_last      (prog_last),
     .prog_draining  (prog_draining),
     .aging_limit    (aging_limit),
@@ -176,7 +178,7 @@ module trg #(
     .head_desc      (head_desc),
     .head_pop       (head_pop),
     .stage_words    (stage_words),
-    .prog_enable    (prog_enable),
+    .prog_enable    (step_enable),
     .prog_last      (prog_last),
     .aging_limit    (aging_limit),
     .sweep_interval (sweep_interval),

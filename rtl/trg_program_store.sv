@@ -10,6 +10,7 @@ module trg_program_store (
   input  logic          sweep_wrap,
   output logic [1535:0] stage_words,
   output logic [3:0]    prog_enable,
+  output logic [3:0]    step_enable,
   output logic [11:0]   prog_last,
   output logic [3:0]    prog_draining,
   output logic [15:0]   aging_limit,
@@ -95,6 +96,11 @@ module trg_program_store (
   end
 
   // PROGRAM CONTROL
+  // prog_enable is the register that reads back and locks the program. The lookup reads step_enable at
+  // L6 and the last stage index at L5, so an enabling write, which may also change the last stage index,
+  // reaches L6 one cycle after the index reaches L5: a descriptor whose L5 is the cycle of the write sees
+  // the old index and the old enable, and the next one both new values. A disabling write reaches L6 at
+  // once; with the program disabled its last stage index is not used.
   logic [3:0][1:0] wraps_left;   // pass wraps still to see before draining clears
 
   for (genvar p = 0; p < 4; p++) begin : g_program
@@ -107,6 +113,7 @@ module trg_program_store (
     always_ff @(posedge clk) begin
       if (rst) begin
         prog_enable[p]         <= 1'b0;
+        step_enable[p]         <= 1'b0;
         prog_last[p*3 +: 3]    <= '0;
         wraps_left[p]          <= '0;
       end else begin
@@ -114,6 +121,7 @@ module trg_program_store (
           prog_enable[p]      <= wdata[0];
           prog_last[p*3 +: 3] <= wdata[6:4];
         end
+        step_enable[p] <= (control_write && !wdata[0]) ? 1'b0 : prog_enable[p];
 
         // A wrap in the cycle of the disable belongs to a pass that started before it
         if (disable_write) begin

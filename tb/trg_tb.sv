@@ -148,6 +148,10 @@ module trg_tb;
   record_bag visit_bag = new();
   bit [63:0] visit_found [$];
 
+  // Records of a test that judges them itself, taken in order of capture while capture_log_on is set
+  bit        capture_log_on = 1'b0;
+  bit [63:0] capture_log [$];
+
   function automatic void fail(string message);
     if (failed)
       return;
@@ -479,6 +483,10 @@ module trg_tb;
   function automatic void take_capture(bit [63:0] record, real edge_time);
     captured++;
     last_capture = edge_time;
+    if (capture_log_on) begin
+      capture_log.push_back(record);
+      return;
+    end
     if (model.expected.take(record))
       return;
     if (edge_time <= leftover_until && leftover.take(record))
@@ -1626,6 +1634,139 @@ module trg_tb;
       core_reset_release();
       wait_ports_ready();
       stage_matrix();
+    endtask
+
+
+    // PROGRAM CONTROL WRITES WITHIN TRAFFIC
+    // An enabling PROG_CTRL[0] write that also changes the last stage index lands while both ports bring a
+    // new flow at every par_clk edge (their records, 64 at most, fit the fire queue). Stage words 0 to 3 of program 0 match every descriptor. Each flow's
+    // first descriptor may be in flight when the write lands and must behave under the old configuration
+    // (program 0 disabled) or the new one; the flow's later descriptors, accepted after the write's
+    // response, must behave under the new one.
+    //   widen:  last stage index 0 to 3. First descriptor: no record either way; the flow is idle (old) or
+    //           at stage 1 (new). Descriptors 2 and 3 fire nothing; exactly one record comes, from
+    //           descriptor 4 (new) or descriptor 5 (old).
+    //   narrow: last stage index 3 to 0. First descriptor: no record (old) or a record (new); the flow is
+    //           idle either way, so descriptor 2 fires.
+    // Each trial starts from a core reset and starts the write one clk_core cycle later than the one before,
+    // so that the cycle in which the program store takes it moves across the traffic. A trial counts as
+    // landed when its flows show both configurations; most trials must land.
+    localparam int CHANGE_FLOWS = 32;      // flows per port and trial
+    localparam int CHANGE_OFFSETS = 12;    // write start offsets in clk_core cycles, per direction
+
+    task automatic wait_capture_quiet();
+      int quiet = 0;
+      int seen = capture_log.size();
+      while (quiet < 400) begin
+        wait_core(1);
+        quiet = capture_log.size() == seen ? quiet + 1 : 0;
+        seen = capture_log.size();
+      end
+    endtask
+
+    task automatic change_trial(bit widen, int offset, output bit landed);
+      bit [103:0] key [2][CHANGE_FLOWS];
+      longint base = (longint'(4000 + 8 * offset + (widen ? 0 : 4))) * UNIT;
+      int descriptors = widen ? 5 : 2;
+      int old_flows = 0;
+      int new_flows = 0;
+
+      core_reset_assert();
+      #(CORE_RESET_MIN * core_period);
+      core_reset_release();
+      wait_ports_ready();
+      used_index.delete();
+      model_active = 1'b0;
+      capture_log.delete();
+      capture_log_on = 1'b1;
+
+      for (int s = 0; s < 4; s++)
+        write_stage(0, s, stage_word(8'h00, 8'h00, 2'd0, 14'd0, 16'd1000));
+      ring_write(ADDR_PROG_CTRL, widen ? 32'h00 : 32'h30);
+      for (int port = 0; port < 2; port++)
+        for (int f = 0; f < CHANGE_FLOWS; f++)
+          key[port][f] = fresh_key();
+
+      // first descriptors, then the enabling write after the offset
+      @(posedge par_clk);
+      for (int f = 0; f < CHANGE_FLOWS; f++)
+        for (int port = 0; port < 2; port++)
+          send(port, key[port][f], base + port * 128 + f, ACK, 16'd64);
+      wait_core(offset);
+      ring_write(ADDR_PROG_CTRL, widen ? 32'h31 : 32'h01);
+
+      // later descriptors, after the response and once the first records are out, one a port every four
+      // par_clk edges, so that their records (0.25 a clk_core cycle) never fill the fire queue
+      wait_ports_idle();
+      wait_capture_quiet();
+      for (int d = 1; d < descriptors; d++)
+        for (int f = 0; f < CHANGE_FLOWS; f++)
+          for (int port = 0; port < 2; port++) begin
+            send(port, key[port][f], base + d * 256 + port * 128 + f, ACK, 16'd64);
+            send_idle(port, 3);
+          end
+      wait_ports_idle();
+      wait_capture_quiet();
+      capture_log_on = 1'b0;
+
+      // each record must name program 0 and a flow and descriptor of this trial, at most once
+      for (int port = 0; port < 2; port++)
+        for (int f = 0; f < CHANGE_FLOWS; f++) begin
+          bit fired [5] = '{default: 1'b0};
+          for (int d = 0; d < descriptors; d++) begin
+            bit [63:0] record = fire_record(32'(base + d * 256 + port * 128 + f), 2'd0, key_hash(key[port][f]));
+            foreach (capture_log[i])
+              if (capture_log[i] == record) begin
+                if (fired[d])
+                  fail($sformatf("%s: record %s captured twice", widen ? "widen" : "narrow", record_text(record)));
+                fired[d] = 1'b1;
+                capture_log.delete(i);
+                break;
+              end
+          end
+          if (widen) begin
+            if (fired[0] || fired[1] || fired[2] || fired[3] == fired[4])
+              fail($sformatf("widen, offset %0d: flow %0d of port %0d fired at descriptors %b (1 to 5), expected only 4 (new configuration) or only 5 (old)",
+                             offset, f, port, {fired[0], fired[1], fired[2], fired[3], fired[4]}));
+            if (fired[3])
+              new_flows++;
+            else
+              old_flows++;
+          end else begin
+            if (!fired[1])
+              fail($sformatf("narrow, offset %0d: flow %0d of port %0d: descriptor 2, accepted after the response, did not fire",
+                             offset, f, port));
+            if (fired[0])
+              new_flows++;
+            else
+              old_flows++;
+          end
+        end
+      if (capture_log.size() > 0)
+        fail($sformatf("%s, offset %0d: %0d records of no descriptor of the trial, for example %s",
+                       widen ? "widen" : "narrow", offset, capture_log.size(), record_text(capture_log[0])));
+      landed = old_flows > 0 && new_flows > 0;
+    endtask
+
+    task automatic test_prog_change();
+      int landed_trials = 0;
+      bit landed;
+      watchdog_ns = 400000.0;
+      start_run();
+      for (int widen = 1; widen >= 0; widen--)
+        for (int offset = 0; offset < CHANGE_OFFSETS; offset++) begin
+          change_trial(widen[0], offset, landed);
+          landed_trials += landed;
+        end
+      note($sformatf("%0d of %0d trials landed the write within the traffic", landed_trials, 2 * CHANGE_OFFSETS));
+      if (landed_trials < CHANGE_OFFSETS)
+        fail($sformatf("only %0d of %0d trials landed the write within the traffic", landed_trials,
+                       2 * CHANGE_OFFSETS));
+      core_reset_assert();
+      #(CORE_RESET_MIN * core_period);
+      core_reset_release();
+      wait_ports_ready();
+      used_index.delete();
     endtask
 
 
@@ -3285,6 +3426,7 @@ module trg_tb;
         "workload": run.test_workload();
         "pipeline": run.test_pipeline();
         "program": run.test_program();
+        "prog_change": run.test_prog_change();
         "disorder": run.test_disorder();
         "fires": run.test_fires();
         "ring": run.test_ring();
