@@ -585,8 +585,10 @@ section Verification.
      - Shift-only hold misses have no repair stage; the plan said that the flow repairs hold in functional mode
        only.
      - That line of the plan was out of date: the flow has repaired shift hold in a session of its own after the
-       tree, at global route and in the ECO since release 1.0 (111 cells in release 1.1). The plan now says so, and
-       the shift constraints stand for the capture cycle too, so the parser inputs stay timed in shift.
+       tree, at global route and in the ECO since release 1.0 (111 cells in release 1.1). The plan now says so. The
+       parser inputs stay timed in shift. The shift constraints stand for the capture cycle too, except that the
+       ring handshake D pins have no hold check there and par0_ready, par1_ready, cap_valid and cap_data are not
+       timed, so capture patterns must mask them.
      - run recovery-breakdown (shift sessions) and sign-off's hold in shift at FF on runs/full-7.rst (56 shift
        hold cells; sign-off's slack check passes in both modes)
    * - R8-10

@@ -180,8 +180,8 @@ Resets
 - After rst_core_n rises the parser ports stay not ready for 256 to 270 clk_core cycles (table clear), and ring
   requests to the block answer not ready for the same time plus up to 3 clk_ring cycles.
 - At power-up the port flops are random until the first clk_half and clk_qtr edges after the reset has been seen,
-  within 8 clk_core cycles of clk_core starting with rst_core_n low. The parser and the capture controller must be
-  held in reset, or ignore the ports, over that interval.
+  at the latest at the 10th rising edge of clk_core after it starts with rst_core_n low. The parser and the capture
+  controller must be held in reset, or ignore the ports, over that interval.
 - After shift mode, both resets must be applied before functional use. Until then the block runs from the state
   shifted in, and its reset sequencer can start a core reset of its own with rst_core_n high, which pauses par_clk
   and cap_clk once as a core reset does (see *Esbjerg-TRG interface*, section Test mode).
@@ -552,7 +552,7 @@ Parser:
   first 6 clk_core cycles after rst_core_n falls a transfer can still complete, and its descriptor is discarded.
 - Keys normalized so that both directions of a flow give the same 5-tuple.
 - Timestamps in ns. For any flow the stamps of the two ports may be out of order by at most R = 4 time units
-  (65.5 us).
+  (65.5 us). Within a port the time field (bits 29:14) never decreases.
 
 Capture controller:
 
@@ -571,8 +571,7 @@ Ring master:
   repeated or read back after a ring reset.
 - Program changes: disable the program, wait until its draining bit clears, write the stages and the last index,
   then enable it.
-- SWEEP_INTERVAL must stay at or below 262,000 clk_core cycles. The block accepts any 20-bit value and does not
-  check the limit. The reset value gives a 0.25 s pass.
+- The reset value of SWEEP_INTERVAL gives a 0.25 s pass.
 - Release 1.3 adds COUNTER_CTRL at 0x48 (RW, reset 0, bit 0 clear-on-read) and reads ID 0x54524732 ("TRG2");
   release 1.2 and earlier read 0x54524731 ("TRG1") and answer error at 0x48. Addresses 0x49 to 0x7F still answer
   error. With clear-on-read set, a low-word counter read also restarts that counter, so software sums intervals.

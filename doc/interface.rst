@@ -156,7 +156,8 @@ With both ports transferring at every par_clk edge and uniformly hashed flows, t
 a 1,000 clk_core cycles, whatever share of the descriptors fires. par_ready can still be low for a single par_clk
 edge after a burst of descriptors that hash to one bank. With uniform hashing this happens about once in 10 to 30
 million clk_core cycles, and no intake depth prevents it. Descriptors of one port are looked up in the order of
-acceptance.
+acceptance. Under contention a descriptor reaches L6 at most 203 clk_core cycles after its transfer, against 6
+without contention (*Esbjerg-TRG plan*, sections Pipeline and Latency under contention).
 
 .. list-table:: Descriptor
    :header-rows: 1
@@ -276,8 +277,8 @@ The node handles flits as follows:
 - A response made by the node has op equal to the request's op plus two, the request's addr, the status in
   hop[1:0] with hop[5:2] = 0, and data equal to the read data for an ok read, else 0 (writes and every status other
   than ok).
-- The response to a taken request leaves in the first empty slot after the core has answered. The node answers one
-  request at a time.
+- The core answers a taken request within four clk_ring cycles (five if a synchronizer resolves late), and the
+  response leaves in the first empty slot after that. The node answers one request at a time.
 - If the core stops being ready while a request is pending, the request is abandoned with a not ready response.
 
 Registers
@@ -384,7 +385,7 @@ Program change
 - A STAGE write to program p, or a PROG_CTRL[p] write that sets enable, is done only while p is disabled and not
   draining. Otherwise it answers busy and nothing is written.
 - A PROG_CTRL write with enable 0 is always done and writes the last stage index. Draining is set only if p was
-  enabled.
+  enabled. On a program that is already disabled it leaves draining as it is.
 - Draining clears at the second end of a sweep pass after the disable, so a whole pass has started and ended in
   between. A pass that ends in the cycle of the disable counts as before it. Draining reads 0 from the cycle in
   which the last visit of that pass is in L6. This takes between one and two passes.
@@ -531,7 +532,7 @@ A descriptor with time field t goes through these steps on its set:
 #. An active flow whose program is disabled, or whose age(t, stage time) exceeds the window of its program and
    stage, becomes idle and is tried again as idle with this descriptor.
 #. An active flow at stage s of program p within its window: if the descriptor matches stage s and s is the last
-   stage of p, it fires with program p and returns to idle. If it matches and s is not the last, the stage becomes
+   stage of p, it fires with program p and returns to idle, and the descriptor starts no program. If it matches and s is not the last, the stage becomes
    s+1 and the stage time t. Without a match nothing changes.
 #. An idle flow starts the lowest enabled program whose stage 0 matches. If that program's last stage index is 0 it
    fires at once and stays idle, else it takes program p, stage 1 and stage time t.
@@ -544,6 +545,7 @@ Time
 ====
 
 - The time field of a timestamp is bits 29:14, a unit of 16.384 us. The 16-bit span is 1.074 s.
+- Timestamp bits 31:30 have no effect.
 - The current time is a 32-bit count in ns on clk_core, 0 after reset. It takes the timestamp of each descriptor
   that enters L1, forwards or backwards (pipeline 1's when both enter in one cycle), and otherwise advances by one a
   clk_core cycle.
@@ -586,7 +588,9 @@ Between passing the threshold and reaching 65,532 a way's age takes 32,760 units
 the way within that time. A pass must therefore take at most 0.537 s, which keeps SWEEP_INTERVAL at or below
 262,000 (2,048 intervals of 262,000 cycles and the 21 cycles of a visit's wait take 0.5366 s). The program store
 therefore saturates the field. A write whose bits 19:0 exceed 262,000 stores 262,000. Bits 31:20 of the write are
-ignored as in every register, so a write of 0x0010_0000 stores 0, which counts as 1.
+ignored as in every register, so a write of 0x0010_0000 stores 0, which counts as 1. These times are timestamp
+time. With timestamps that advance faster than one ns a clk_core cycle, SWEEP_INTERVAL must be shortened in
+proportion.
 
 Fire path
 =========
@@ -603,6 +607,9 @@ Fire path
 
 Resets
 ======
+
+Cycles after a change of rst_core_n, rst_ring_n or test_mode are counted in edges of the named clock from the
+first edge after the change.
 
 Each reset clears only the domains it belongs to. Both pins are asynchronous, active low and synchronized inside,
 and the clocks of the domains must run while they are low.
@@ -656,13 +663,12 @@ Transfers at the edges of a reset
      - cap_valid stays low until a new record reaches the queue, which cannot happen before the clear ends
    * - ring (rst_core_n)
      - Requests for the node answer not ready once the node sees the core not ready, at most 3 clk_ring cycles
-       after the core reset takes effect. A pending request is abandoned
-       with not ready. A request that the core performed before its reset may answer ok or not ready, and either
+       after the eighth clk_core edge after the fall. A pending request is abandoned with not ready. A request that the core performed before its reset may answer ok or not ready, and either
        way the registers hold their reset values afterwards
      - Requests answer not ready until the clear has ended and the node has seen it, at most 3 clk_ring cycles
        later
    * - ring (rst_ring_n)
-     - Flits for other nodes pass unchanged. Requests for the node answer not ready in their own slot from at most
+     - Flits for other nodes pass as in normal running. Requests for the node answer not ready in their own slot from at most
        3 clk_ring cycles after the fall. A pending request is dropped without a response, although the core may
        still perform it, and a waiting response is lost. For a clearing counter read (see Counters) the counter
        may then have restarted, and that interval is lost: the one case in which an interval can be lost
@@ -691,6 +697,7 @@ Test mode
 - Functional use after test mode begins with both resets, rst_core_n and rst_ring_n applied after test_mode has
   fallen. Until then the state of the block and its ports is the one left by the shift.
 - The parser and capture ports have no defined behaviour in test mode.
+- rst_core_n and rst_ring_n may be at either level in test mode.
 
 Requests that meet
 ==================

@@ -123,6 +123,31 @@ After the grant a descriptor moves one stage a cycle, so a bank sees at most one
 read order. The arbiter knows the banks that L7 will write in the next cycle (registered a cycle early beside the
 fronts) and does not grant a read to them.
 
+Latency under contention
+------------------------
+
+A descriptor waits only at L2. In a cycle in which it is not granted, one of these holds:
+
+- The staging hold is raised. It never lasts two cycles, because the credit sum stays at or below 13 in a cycle
+  without the hold and at or below 14 with it, and a held cycle therefore always releases.
+- A write-back takes its bank. Write-backs follow their grants by five cycles, so those of grants made before the
+  descriptor reached L2 fall within its first five cycles there.
+- It lost a round-robin conflict for its bank. This happens at most once, since the pointer then favours it.
+- A forced sweep visit takes its slot or its bank. Forced visits come at least 17 cycles apart.
+
+While it waits, its bank can go to another request only in a cycle of a lost conflict, of a forced visit, or of a
+hold (a sweep visit). Sweep visits reach one bank at most every eight cycles. After the first five cycles, every
+cycle that is neither held nor granted is therefore a lost conflict, a forced visit, or a write-back of a grant
+made in one of those cycles, and at most every other cycle is held. A wait of w cycles with F = ceil(w/17) forced
+visits and V = ceil((w - 5)/8) visits to the bank must then satisfy w <= 6 + 2 (1 + F + 1 + F + V), which holds
+up to w = 24 and for no larger w. A descriptor therefore leaves L2 at most 25 cycles after it arrives there.
+
+The next descriptor of the pipeline enters L2 in the cycle after a grant. At its transfer a descriptor has at most
+INTAKE_DEPTH - 1 descriptors ahead in the queue and one each in L1 and L2, so it is granted at most
+25 x (INTAKE_DEPTH + 2) = 200 cycles after the transfer edge, and its L6 ends at most at edge 204 (edge 7 without
+contention). This bound is what *Esbjerg-TRG interface*, section Parser ports, states for the order between the
+ports.
+
 Forwarding window
 -----------------
 
@@ -856,7 +881,9 @@ The handshake and reset exceptions end on D pins, so the chain hops between the 
 The parser and capture inputs keep their nominal scan_clk budget, because the intake registers load straight from
 them and a cut would leave those registers' D pins without a check. The other functional paths that miss hold in
 shift (intake entries to L1, bank and pipeline registers, fire queue pointers) are synchronous in functional mode
-and stay timed; the shift constraints also stand for the capture cycle, in which every register's D path is real.
+and stay timed. The shift constraints also stand for the capture cycle of a scan test, except that they leave the
+ring handshake D pins (in both directions) without a hold check and par0_ready, par1_ready, cap_valid and cap_data
+untimed. Capture patterns must therefore mask those D pins and outputs.
 The flow repairs the misses that only shift shows in a session of its own at each stage. Run shift-constraints
 gives the counts.
 
