@@ -252,6 +252,14 @@ EOF
   expect constraints 'unconstrained endpoints?\. spare_out$' 'spare_out$|unconstrained or unclocked items' \
     env BUILD_DIR="$work/constraints" MODE=func CHECK_DB="$work/constraints/place.odb" "${openroad[@]}" \
     flow/check_constraints.tcl
+
+  # The same port in shift mode, where endpoints behind clock gates are excused. cap_valid_reg is not behind
+  # one, so spare_out must be listed as an unconstrained endpoint, not only as a port without output delay.
+  mkdir -p "$work/constraints_shift"
+  expect constraints_shift $'unconstrained endpoints?\\. spare_out$\n^shift: [0-9]+ endpoints of registers behind clock gates and [0-9]+ endpoints fed only from them' \
+    'spare_out$|behind clock gates|unconstrained or unclocked items' \
+    env BUILD_DIR="$work/constraints_shift" MODE=shift CHECK_DB="$work/constraints/place.odb" "${openroad[@]}" \
+    flow/check_constraints.tcl
 fi
 
 # SPARE REPORT

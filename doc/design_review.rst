@@ -14,7 +14,10 @@ R9-1 to R9-5 were set with the job, R9-6 to R9-12 were worked through on the req
 specification alone, R9-13 to R9-15 came from the bench and the proof of the change, and R9-16 to R9-18 from the
 first full run of the ECO. Rows R10 are the cases against release 1.4, the respin base built from the RTL with
 CR-1 and spare cells: R10-1 to R10-5 were set with the job, and R10-6 to R10-15 were worked through on the
-requirements and the changed plan alone. Each
+requirements and the changed plan alone. Rows R11 are two faults found in release 1.4 before its release run: an
+enabling PROG_CTRL write that mixed two configurations and shift hand-off constraints that left gated registers
+untimed (R11-1 to R11-3), and the cases worked through on the requirements and the changed plan alone after the
+enable was mended (R11-4 to R11-15). Each
 row gives the failing case, the fix and the run that covers it. The bench runs and the models are described in *Esbjerg-TRG plan*,
 section Verification.
 
@@ -899,3 +902,101 @@ section Verification.
      - The kit's Liberty sets no fanout limit and a tie has no timing arc, so 28 pins stand and the plan says so.
        The channel bound is derived from the far end's 42.2 um plus 2.8 um for legalization.
      - run record-1.4 (sign-off's electrical check)
+   * - R11-1
+     - high
+     - Program 0 disabled with stage 0 matching every descriptor and last stage index 0, both ports bringing a new
+       flow at every par_clk edge, then PROG_CTRL[0] written 0x31: the descriptor whose L5 is the cycle of the write
+       reads index 0 and, at L6, the new enable, and fires at once. Written 0x01 from index 3, the same descriptor
+       starts the program at stage 1 and its flow's next descriptor, after the response, fires nothing.
+     - The lookup reads ``step_enable``, which rises one cycle after an enabling write, so each descriptor reads the
+       enable and the index of one configuration (plan, section Configuration reads; interface, section Registers).
+     - bench test prog_change in run test=program,prog_change (24 trials, both directions at twelve start offsets;
+       fails on the previous RTL in both directions)
+   * - R11-2
+     - high
+     - The shift hand-off (trg_shift.sdc and trg_ilm_shift.tcl) holds scan_en at the port. OpenSTA passes no clock
+       through a clock gate whose SE is held at 1, so a top timing the block in shift checks no register behind a
+       gate (intake entries, gated pipeline registers, stage words), and the parser data inputs show no timed path.
+     - Both files hold scan_en at the SE pins of the scan flops, as the flow's sessions do; the model comparison's
+       flat side reads shift mode the same way; the integration notes say how a top holds scan_en.
+     - run release-1.4 (views and make model-compare: parser inputs timed in shift on the flat and ILM sides)
+   * - R11-3
+     - medium
+     - The constraint check counted every unconstrained endpoint in shift as one behind a clock gate and passed.
+     - Only endpoints whose register is clocked through a clock gate are excused, and their count is printed.
+     - own bad input constraints_shift (an output port with no delay, driven by an ungated register, fails the
+       check in shift mode)
+   * - R11-4
+     - low
+     - A clearing PROG_CTRL write gives a descriptor whose L5 is the cycle of the write the old index with the new
+       enable, so the "one configuration" sentence did not hold for it as written.
+     - No result depends on it, since a disabled program's index and stage words are not used; the interface says
+       so in the bullet on a clearing write.
+     - interface, section Registers; bench test program (FIN while disabled)
+   * - R11-5
+     - high
+     - If the producer's pick of the program that it starts read the PROG_CTRL enable instead of the delayed one, a
+       follower right after an enabling write would compute its stage-1 flags against the wrong program and lose or
+       invent a fire.
+     - The trigger step, the producer's pick and the sweep take the enable from ``step_enable`` alone; the plan
+       says so.
+     - plan, section Configuration reads; bench test prog_change (flows of both ports in adjacent cycles)
+   * - R11-6
+     - medium
+     - A delayed enable behind the program store's write-only clock gate would keep the old value after the write,
+       leaving the program disabled at L6 while it reads back enabled.
+     - ``step_enable`` is clocked in every cycle, outside the store's clock gates, and resets with the store.
+     - bench test prog_change (each flow's later descriptors run under the new enable)
+   * - R11-7
+     - low
+     - A STAGE or PROG_CTRL write arriving in the cycle between an enabling write and the rise of the delayed
+       enable would meet a program that reads back enabled but is disabled at L6.
+     - Two writes reach the core at least one clk_ring cycle apart, since the node handles one request at a time;
+       the interface states this spacing.
+     - interface, section Registers; bench runs ring and program (busy rule)
+   * - R11-8
+     - low
+     - Draining and its clearing at the end of a sweep pass could be affected by the later enable.
+     - Draining is not read at L4 to L6, and the enable reaches L6 later, never earlier, than before, so the
+       pass-end delay that keeps draining until the last visit has left L6 still covers it.
+     - bench test program (drain and enable again)
+   * - R11-9
+     - low
+     - The changed paragraph spoke of descriptors only, not of sweep visits.
+     - The interface says that sweep visits read the configuration as descriptors do.
+     - interface, section Registers
+   * - R11-10
+     - low
+     - A producer in L6 and its follower in L5 around an enabling or clearing write could use two configurations.
+     - Both read the enable from ``step_enable`` at L6 and the index at L5, so the pair follows the order of the
+       two descriptors.
+     - bench test prog_change
+   * - R11-11
+     - low
+     - An enabling write in flight when a core reset starts could reach L6 after the reset.
+     - ``step_enable`` resets with the store, and the table clear follows every core reset.
+     - bench run core_reset
+   * - R11-12
+     - low
+     - The counters could count a fire under a configuration that the descriptor did not use.
+     - The counters follow each descriptor's outcome at L6, so they follow the configuration that it used.
+     - bench test prog_change (no unexpected record); counters checked by the program and workload runs
+   * - R11-13
+     - low
+     - The sentence on what is seen from the ports named an event that the ports do not show ("when the write
+       lands") and left out descriptors accepted while the write is under way.
+     - The interface says that a descriptor accepted before the response has left the node may use the old or the
+       new values.
+     - interface, section Registers
+   * - R11-14
+     - low
+     - The changed paragraph blurred where the index is read, did not name the enabling write, and did not define
+       the cycle of a write.
+     - The paragraph now lists where each value is read, gives a bullet for each kind of write, and counts a write
+       from the cycle in which its request reaches the core.
+     - interface, section Registers
+   * - R11-15
+     - low
+     - AGING_LIMIT could need to agree with another value read at L6.
+     - It is read once, at L5, and no other value changes with it.
+     - interface, section Registers

@@ -43,7 +43,7 @@ The interface logic model is cut from the same database by ``flow/ilm.tcl``, als
        same values
    * - ``trg_func.sdc``, ``trg_shift.sdc``
      - the block's constraints of each mode as read on the database, with the reference registers of
-       the port delays resolved
+       the port delays resolved. In shift mode scan_en is held at the scan flops' SE pins (see Test mode)
    * - ``trg_ilm.v``
      - interface logic model: the port logic, the boundary registers, their clock network and the side loads
        of every kept net (see Liberty models and flat timing)
@@ -53,7 +53,7 @@ The interface logic model is cut from the same database by ``flow/ilm.tcl``, als
      - the block's slews at the model's floating inputs of kept cells, one corner each
    * - ``trg_ilm_func.tcl``, ``trg_ilm_shift.tcl``
      - the block's generated clocks and each mode's case analysis, applied inside the instance that
-       ``trg_instance`` names
+       ``trg_instance`` names. In shift mode scan_en is held at the model's scan flop SE pins
 
 The timing models are written from the functional constraints without any port driving cell. Their arcs
 therefore start from an ideal edge at the pin, and the top adds its own drivers. Written with the driving
@@ -263,8 +263,9 @@ pin, no uncertainty, the block's derates and the block's exceptions of the mode.
   below), with the block's clock definitions applied inside the instance.
 
 In shift mode every data port is timed against scan_clk, as the shift constraints time it. The parser and
-capture outputs are cut there, and the reset pins are bounded to the first synchronizer stages only. Case
-analysis holds scan_en high through shift, so its row is measured with scan_en released.
+capture outputs are cut there, and the reset pins are bounded to the first synchronizer stages only. The flat
+and ILM sides hold scan_en high at the scan flops' SE pins, as the hand-off does, so the scan_en row is measured
+with those pins released.
 
 The difference is a model's slack minus the flat slack, so a positive difference is a model that reads better
 than the block. A dash is a relation without a timed path on that side. ``make model-compare`` fails when the
@@ -319,8 +320,9 @@ A top reads the model as ``flow/ilm_read.tcl`` does:
    pins.
 
 The mode file creates clk_half, clk_qtr, par_clk and cap_clk inside the instance, sets the mode's case analysis
-(test_mode and scan_en, and in functional mode scan_clk and scan_in) and, in shift mode, disables the functional
-legs of the clock muxes.
+and, in shift mode, disables the functional legs of the clock muxes. Functional mode holds test_mode, scan_en,
+scan_clk and scan_in at the block pins. Shift mode holds test_mode at its pin and scan_en at the SE pins of the
+model's scan flops, which the file lists in the Tcl variable ``trg_scan_enable_pins``.
 
 - OpenSTA adds a net of the block's SPEF that reaches a block pin to the network that the top net already has,
   and loses its wire otherwise. The top's SPEF must therefore come first and hold every net at a block pin. The
@@ -542,6 +544,11 @@ Test mode
   scan_clk.
 - Exit: stop scan_clk low, lower scan_en and test_mode, then apply rst_core_n and rst_ring_n. Logic on par_clk and
   cap_clk must accept one pause after test_mode falls, as it does at a core reset (see Resets).
+- Timing shift mode: hold scan_en at 1 at the SE pins of the block's scan flops, as ``trg_shift.sdc`` and
+  ``trg_ilm_shift.tcl`` do, and set no case analysis on the block's scan_en pin or on a top net that reaches it.
+  OpenSTA passes no clock through a clock gate whose SE input is held at 1, so a constant on the pin would leave
+  every register behind a clock gate of the block untimed in shift: the intake entries, the gated pipeline
+  registers and the stage words, and scan_in and scan_out where a chain ends on one of them.
 
 What the block expects of its neighbours
 ========================================

@@ -369,15 +369,23 @@ answers not ready during the clear.
 
 A stage matches a descriptor when (tcp_flags & mask) == (value & mask) and the length compare holds.
 
-A PROG_CTRL write that clears enable takes effect for descriptors whose L6 stage (see *Esbjerg-TRG plan*, section
-Pipeline) comes in the cycle after the write or later. A PROG_CTRL write that sets enable takes effect one cycle
-later, from the descriptor whose L6 comes two cycles after the write, so that each descriptor reads the enable and
-the last stage index of one configuration: the index is read at L5 and the enable at L6. An AGING_LIMIT write also
-takes effect from the descriptor whose L6 comes two cycles after the write, because the limit is read at L5. Stage words and the last stage index are read
-at L4 and L5, but a write can change them only while the program is disabled or in the write that disables it, so
-a descriptor that finds the program enabled uses the values of that enable. Seen from the ports, a descriptor
-accepted after the write's response has left the node uses the new value, and one in flight when the write lands
-may use either.
+Stage words are read at L4 and L5, the last stage index and AGING_LIMIT at L5, and the enable at L6 (see
+*Esbjerg-TRG plan*, sections Pipeline and Configuration reads). Sweep visits read them as descriptors do. A write
+is counted from the clk_core cycle in which its request reaches the core, and two writes reach the core at least
+one clk_ring cycle apart, since the node handles one request at a time.
+
+- A PROG_CTRL write that clears enable takes effect from the descriptor whose L6 comes in the cycle after the
+  write. A disabled program's stage words and last stage index are not used, so a descriptor that reads the old
+  index with the new enable behaves as under the new values.
+- A PROG_CTRL write that sets enable takes effect one cycle later, from the descriptor whose L6 comes two cycles
+  after the write, which is the first descriptor to read the new last stage index at L5. A descriptor whose L5 is
+  the cycle of the write reads the old index and the old enable.
+- An AGING_LIMIT write takes effect from the descriptor whose L6 comes two cycles after the write.
+- Stage words change only while their program is disabled and not draining.
+
+Each descriptor and sweep visit therefore uses the stage words, last stage index and enable of one configuration.
+Seen from the ports, a descriptor accepted after the write's response has left the node uses the new values, and
+one accepted earlier may use the old or the new ones.
 
 Program change
 --------------

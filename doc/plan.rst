@@ -123,6 +123,18 @@ After the grant a descriptor moves one stage a cycle, so a bank sees at most one
 read order. The arbiter knows the banks that L7 will write in the next cycle (registered a cycle early beside the
 fronts) and does not grant a read to them.
 
+Configuration reads
+-------------------
+
+The lookup reads the stage words at L4 (stage match) and L5 (windows), the last stage index and the aging limit at
+L5, and the program enables at L6, where the trigger step, the producer's pick of the program that it starts (for
+its follower's L5 flags) and the sweep's return to idle all take them from one 4-bit register, ``step_enable`` in
+``trg_program_store``. It falls in the cycle after a write that clears enable, with ``prog_enable``, and rises one
+cycle after ``prog_enable`` on a write that sets it, which is when the index of that write reaches L6 with its
+descriptor. ``step_enable`` is clocked in every cycle, outside the store's clock gates, and resets with the store.
+``prog_enable`` is the register that reads back and that the busy rule tests. No other single write changes a value
+read at L4 or L5 together with one read at L6 (*Esbjerg-TRG interface*, section Registers).
+
 Latency under contention
 ------------------------
 

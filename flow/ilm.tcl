@@ -424,6 +424,30 @@ foreach mode {func shift} {
     $recorder eval $command
   }
   interp delete $recorder
+
+  # OpenSTA passes no clock through a clock gate whose SE is held at 1, so shift mode holds scan_en at the
+  # SE pins of the model's scan flops instead of the port, as the flow's own sessions do.
+  if {$mode eq "shift"} {
+    set held [lsearch -all -regexp $lines {^set_case_analysis 1 .*/scan_en\]\]$}]
+    if {[llength $held] != 1} {
+      error "ilm: shift mode holds scan_en [llength $held] times in its constraints, expected once"
+    }
+    set lines [lreplace $lines [lindex $held 0] [lindex $held 0]]
+    set scan_pins {}
+    foreach name [lsort [concat [array names path_cells] [array names side_cells]]] {
+      set inst [expr {[info exists path_cells($name)] ? $path_cells($name) : $side_cells($name)}]
+      if {[string match SDF* [master_of $inst]]} {
+        regsub -all {\\(.)} $name {\1} plain
+        lappend scan_pins $plain/SE
+      }
+    }
+    if {![llength $scan_pins]} {
+      error "ilm: no scan flop in the model"
+    }
+    lappend lines "set trg_scan_enable_pins [object_text get_pins $scan_pins]"
+    lappend lines {set_case_analysis 1 $trg_scan_enable_pins}
+    puts "ilm: shift mode holds scan_en at [llength $scan_pins] scan flop SE pins"
+  }
   set handle [open $output/trg_ilm_$mode.tcl w]
   puts $handle [join $lines "\n"]
   close $handle

@@ -23,7 +23,9 @@ if {$side eq "flat"} {
   if {$mode eq "func"} {
     set_case_analysis 0 [get_ports {test_mode scan_en scan_clk scan_in[*]}]
   } else {
-    set_case_analysis 1 [get_ports {test_mode scan_en}]
+    set_case_analysis 1 [get_ports test_mode]
+    set scan_enable_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+    set_case_analysis 1 $scan_enable_pins
     set_disable_timing -from A1 -to Y [get_cells {u_clocks/u_core_mux/u_cell u_clocks/u_half_mux/u_cell
                                                   u_clocks/u_qtr_mux/u_cell u_clocks/u_ring_mux/u_cell}]
   }
@@ -195,13 +197,13 @@ foreach {pattern direction clock} $groups {
 close $handle
 
 # SCAN ENABLE
-# Case analysis holds scan_en high through shift, so its path to the scan flops is timed nowhere. It
-# is released here and timed against scan_clk like the other inputs.
+# Case analysis holds the scan flops' SE pins high through shift, so the path from scan_en is timed
+# nowhere. They are released here and scan_en is timed against scan_clk like the other inputs.
 if {$mode eq "shift"} {
   if {$side eq "flat"} {
-    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis $scan_enable_pins
   } elseif {$side eq "ilm"} {
-    unset_case_analysis [get_pins u_block/scan_en]
+    unset_case_analysis $trg_scan_enable_pins
   }
   set_input_delay 0 -clock scan_clk [get_ports scan_en]
   set handle [open $output a]

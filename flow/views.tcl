@@ -8,13 +8,20 @@ read_db $build/$stage.odb
 
 # HAND-OFF CONSTRAINTS
 # Each mode's SDC goes out from a session of its own, on the typical corner's parasitics, so that the
-# reference registers that the port delays name are those of the routed tree.
+# reference registers that the port delays name are those of the routed tree. Shift mode holds scan_en
+# at the scan flops' SE pins, as the flow's own sessions do, so that a top times the registers behind the
+# clock gates.
 if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
   set_parasitics
   read_spef $views/trg_typical.spef
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  if {$mode eq "shift"} {
+    source flow/shift_mode.tcl
+    read_shift_constraints
+  } else {
+    read_sdc constraints/$mode.sdc
+  }
   write_sdc -no_timestamp $views/trg_$mode.sdc
   exit
 }
