@@ -1099,6 +1099,11 @@ Verification
   core reset in each clk_core cycle of the handshake) join core_reset and ring_reset. Workload keeps its stimulus,
   because its cycle count and activity are recorded figures. Every other run keeps COUNTER_CTRL at 0 and so checks
   release 1.2's behaviour. This bench is locked as release 1.3's and is the tree's own from release 1.4 on.
+- The enabling PROG_CTRL write within traffic (prog_change) joins program (``+test=program,prog_change``). Both ports
+  bring a new flow at every par_clk edge while PROG_CTRL[0] is written with enable and a last stage index going
+  from 0 to 3 or from 3 to 0, at twelve start offsets each. A flow's first descriptor must behave under the old or
+  the new configuration and its later ones, accepted after the response, under the new one. The test records the
+  fire records itself instead of the reference model, whose writes take effect when they are issued.
 - ``make proofs`` also runs counter_read: the high word returns bits 47:32 of the last low-word read, and from a
   free start state a restart at every low-byte value leaves the counter equal to an exact count of its events.
   Its covers (a restart at low byte 0xFF with a carry pending, a restart one and two cycles after a wrap,
@@ -1157,6 +1162,11 @@ Changes after the freeze:
   prepared upper increment needs no change (see *Esbjerg-TRG interface*, section Counters). Release 1.3 took
   the change into the signed-off layout of release 1.2 as a functional ECO (section Functional ECO). From release
   1.4 it is part of ``rtl/``, ``tb/`` and ``formal/`` themselves, and the flow builds the layout from that RTL.
+- The lookup reads the program enables from ``step_enable``, which rises one cycle after an enabling PROG_CTRL
+  write (``trg_program_store``, ``trg``). The enabling write also writes the last stage index, which L5 reads, while
+  L6 read the enable register itself, so a descriptor whose L5 was the cycle of the write took the old index with
+  the new enable and fired at once or started the program at the wrong stage (review row R11-1, section
+  Configuration reads). Four flops.
 
 Metal-only changes
 ==================
