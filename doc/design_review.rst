@@ -910,8 +910,8 @@ section Verification.
        starts the program at stage 1 and its flow's next descriptor, after the response, fires nothing.
      - The lookup reads ``step_enable``, which rises one cycle after an enabling write, so each descriptor reads the
        enable and the index of one configuration (plan, section Configuration reads; interface, section Registers).
-     - bench test prog_change in run test=program,prog_change (24 trials, both directions at twelve start offsets;
-       fails on the previous RTL in both directions)
+     - bench test prog_change in run test=program,prog_change (both directions, the write at fifteen consecutive
+       descriptor slots; fails on the previous RTL in both directions)
    * - R11-2
      - high
      - The shift hand-off (trg_shift.sdc and trg_ilm_shift.tcl) holds scan_en at the port. OpenSTA passes no clock

@@ -1101,7 +1101,7 @@ Verification
   release 1.2's behaviour. This bench is locked as release 1.3's and is the tree's own from release 1.4 on.
 - The enabling PROG_CTRL write within traffic (prog_change) joins program (``+test=program,prog_change``). Both ports
   bring a new flow at every par_clk edge while PROG_CTRL[0] is written with enable and a last stage index going
-  from 0 to 3 or from 3 to 0, at twelve start offsets each. A flow's first descriptor must behave under the old or
+  from 0 to 3 or from 3 to 0, at fifteen consecutive descriptor slots each. A flow's first descriptor must behave under the old or
   the new configuration and its later ones, accepted after the response, under the new one. The test records the
   fire records itself instead of the reference model, whose writes take effect when they are issued.
 - ``make proofs`` also runs counter_read: the high word returns bits 47:32 of the last low-word read, and from a

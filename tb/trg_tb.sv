@@ -1639,20 +1639,17 @@ module trg_tb;
 
     // PROGRAM CONTROL WRITES WITHIN TRAFFIC
     // An enabling PROG_CTRL[0] write that also changes the last stage index lands while both ports bring a
-    // new flow at every par_clk edge (their records, 64 at most, fit the fire queue). Stage words 0 to 3 of program 0 match every descriptor. Each flow's
-    // first descriptor may be in flight when the write lands and must behave under the old configuration
-    // (program 0 disabled) or the new one; the flow's later descriptors, accepted after the write's
-    // response, must behave under the new one.
-    //   widen:  last stage index 0 to 3. First descriptor: no record either way; the flow is idle (old) or
-    //           at stage 1 (new). Descriptors 2 and 3 fire nothing; exactly one record comes, from
-    //           descriptor 4 (new) or descriptor 5 (old).
-    //   narrow: last stage index 3 to 0. First descriptor: no record (old) or a record (new); the flow is
-    //           idle either way, so descriptor 2 fires.
-    // Each trial starts from a core reset and starts the write one clk_core cycle later than the one before,
-    // so that the cycle in which the program store takes it moves across the traffic. A trial counts as
-    // landed when its flows show both configurations; most trials must land.
-    localparam int CHANGE_FLOWS = 32;      // flows per port and trial
-    localparam int CHANGE_OFFSETS = 12;    // write start offsets in clk_core cycles, per direction
+    // new flow at every par_clk edge. Stage words 0 to 3 of program 0 match every descriptor. A flow's first
+    // descriptor may be in flight when the write lands and must behave under the old configuration (program 0
+    // disabled) or the new one, and its later descriptors, accepted after the response, under the new one.
+    //   widen:  last stage index 0 to 3. No record from descriptors 1 to 3, then exactly one, from
+    //           descriptor 4 (first one new) or descriptor 5 (first one old).
+    //   narrow: last stage index 3 to 0. Descriptor 1 fires (new) or not (old), and descriptor 2 fires.
+    // The first descriptors' records, 72 at most, fit the fire queue and the staging buffer. Each trial starts
+    // from a core reset and places the write one descriptor slot from the last (see change_trial). Every trial
+    // must show flows of both configurations, and the count of old flows is printed for each offset.
+    localparam int CHANGE_FLOWS = 36;      // flows per port and trial
+    localparam int CHANGE_OFFSETS = 15;    // write positions in the traffic, per direction
 
     task automatic wait_capture_quiet();
       int quiet = 0;
@@ -1664,7 +1661,7 @@ module trg_tb;
       end
     endtask
 
-    task automatic change_trial(bit widen, int offset, output bit landed);
+    task automatic change_trial(bit widen, int offset, output int old_count);
       bit [103:0] key [2][CHANGE_FLOWS];
       longint base = (longint'(4000 + 8 * offset + (widen ? 0 : 4))) * UNIT;
       int descriptors = widen ? 5 : 2;
@@ -1687,12 +1684,16 @@ module trg_tb;
         for (int f = 0; f < CHANGE_FLOWS; f++)
           key[port][f] = fresh_key();
 
-      // first descriptors, then the enabling write after the offset
-      @(posedge par_clk);
+      // First descriptors from the (offset % 5 + 1)th par_clk edge after a clk_ring edge, and the enabling write
+      // from the (offset / 5 + 1)th clk_ring slot after that. Both clocks are locked to clk_core, so the write
+      // lands offset / 5 ring periods later and offset % 5 par_clk periods earlier in the traffic: the fifteen
+      // offsets put it at fifteen consecutive descriptor slots.
+      @(posedge clk_ring);
+      repeat (offset % 5 + 1) @(posedge par_clk);
       for (int f = 0; f < CHANGE_FLOWS; f++)
         for (int port = 0; port < 2; port++)
           send(port, key[port][f], base + port * 128 + f, ACK, 16'd64);
-      wait_core(offset);
+      repeat (offset / 5 + 1) align_ring();
       ring_write(ADDR_PROG_CTRL, widen ? 32'h31 : 32'h01);
 
       // later descriptors, after the response and once the first records are out, one a port every four
@@ -1745,23 +1746,26 @@ module trg_tb;
       if (capture_log.size() > 0)
         fail($sformatf("%s, offset %0d: %0d records of no descriptor of the trial, for example %s",
                        widen ? "widen" : "narrow", offset, capture_log.size(), record_text(capture_log[0])));
-      landed = old_flows > 0 && new_flows > 0;
+      if (old_flows == 0 || new_flows == 0)
+        fail($sformatf("%s, offset %0d: the write landed outside the traffic (%0d flows old, %0d new)",
+                       widen ? "widen" : "narrow", offset, old_flows, new_flows));
+      old_count = old_flows;
     endtask
 
     task automatic test_prog_change();
-      int landed_trials = 0;
-      bit landed;
+      int old_count;
+      string counts;
       watchdog_ns = 400000.0;
       start_run();
-      for (int widen = 1; widen >= 0; widen--)
+      for (int widen = 1; widen >= 0; widen--) begin
+        counts = "";
         for (int offset = 0; offset < CHANGE_OFFSETS; offset++) begin
-          change_trial(widen[0], offset, landed);
-          landed_trials += landed;
+          change_trial(widen[0], offset, old_count);
+          counts = {counts, $sformatf(" %0d", old_count)};
         end
-      note($sformatf("%0d of %0d trials landed the write within the traffic", landed_trials, 2 * CHANGE_OFFSETS));
-      if (landed_trials < CHANGE_OFFSETS)
-        fail($sformatf("only %0d of %0d trials landed the write within the traffic", landed_trials,
-                       2 * CHANGE_OFFSETS));
+        note($sformatf("%s: flows under the old configuration at offsets 0 to %0d:%s", widen ? "widen" : "narrow",
+                       CHANGE_OFFSETS - 1, counts));
+      end
       core_reset_assert();
       #(CORE_RESET_MIN * core_period);
       core_reset_release();
