@@ -8,10 +8,21 @@ signed-off release and its figures.
 The RTL was frozen at commit 12f40bb. The changes since, each with its reason, are listed in the plan,
 section RTL freeze: the forced sweep visit (review row W-3), SWEEP_INTERVAL saturation (W-4), clock
 gates of their own for the L3 and L4 bank bits (R6-3), intake depth 6 (R3-4, R6-2), the intake head
-defined for every read index (R7-1), and change request CR-1, part of the RTL from release 1.4.
+defined for every read index (R7-1), change request CR-1, part of the RTL from release 1.4, and the
+program enable that reaches L6 one cycle after an enabling write (R11-1).
 
 Closed
 ======
+
+- an enabling PROG_CTRL write that also changes the last stage index (review row R11-1): the lookup reads the
+  enables from ``step_enable``, which rises one cycle after the write, so every descriptor reads one
+  configuration; bench test prog_change (both directions, the write at fifteen consecutive descriptor slots) fails
+  on the previous RTL in both directions and passes; the fresh review of the changed plan (R11-4 to R11-15) found
+  no fault in the RTL, and the text gaps it found are closed
+- the shift hand-off (R11-2): ``trg_shift.sdc`` and ``trg_ilm_shift.tcl`` hold scan_en at the scan flops' SE
+  pins, as the flow's sessions do, and ``make model-compare`` reads shift that way on its flat side
+- the constraint check excuses in shift only endpoints of registers behind clock gates and endpoints fed only from
+  them, and prints both counts (R11-3); its new bad input constraints_shift fails as required
 
 - CR-1 in ``rtl/``, ``tb/`` and ``formal/``: the bench is the locked release 1.3 bench (``signoff lock`` passes),
   the bench passes 17 of 17 on the tree's RTL, and ``make proofs`` runs counter_read's covers
@@ -104,6 +115,8 @@ Open
   160 M cycles at depth 6, and no depth excludes it under random hashing (R5-1)
 - the global-route repair of the flow still leaves the scan input nets to the ECO (R7-2), and setup
   loses 51 ps between the ECO's estimate and its new route, which the swap stage makes up
+- the bound of 203 clk_core cycles from transfer to L6 under contention (interface, section Parser ports) is
+  derived in the plan from the stall rules (section Latency under contention); no proof or bench run measures it
 - the models: the reset arcs read setup up to 262 ps better than flat timing, since they credit clock
   latency that the block's reset constraint ignores (a top bounds the reset wires itself); the parser and
   capture setup arcs count from every clk_core edge and read one and three periods pessimistic unless the
