@@ -9,8 +9,11 @@ registers and behaviour are specified in *Esbjerg-TRG interface*, and the struct
 
 Release 1.4 has release 1.3's abstract and function: the same outline, ports, pin shapes, pin places and pin order
 (sign-off's frozen table against release 1.3's abstract), and the same behaviour, with change request CR-1 now
-built from the RTL. A chip top that takes release 1.3 takes release 1.4 in its place unchanged. Its timing views
-are its own and are rebuilt from its database. Release 1.4 also carries spare cells for metal-only changes (see
+built from the RTL. The one change of behaviour is a fix: an enabling PROG_CTRL write reaches L6 one cycle later,
+so that a descriptor in flight no longer mixes the old last stage index with the new enable (*Esbjerg-TRG
+interface*, section Registers). A chip top that takes release 1.3 takes release 1.4 in its place unchanged. Its
+timing views are its own and are rebuilt from its database, and its shift-mode files hold scan_en at the scan
+flops' SE pins (see Test mode). Release 1.4 also carries spare cells for metal-only changes (see
 *Esbjerg-TRG plan*, section Spare cells), which have no port and no timing at the block's edge.
 
 Every timing and power figure that passes through the SRAM macros is an estimate, because their views exist
@@ -286,7 +289,7 @@ Interface logic model
   that each kept net carries its full pin capacitance.
 
 scan_en reaches every scan flop, so nearly every register of the block is a boundary register. The internal
-logic between registers is what the model drops. For release-1.1 (the same as run full-6):
+logic between registers is what the model drops. For release 1.4 (run release-1.4):
 
 .. list-table::
    :header-rows: 1
@@ -296,17 +299,17 @@ logic between registers is what the model drops. For release-1.1 (the same as ru
      - block
      - model
    * - cells
-     - 65,892
-     - 14,849 (22.5%): 4,497 on paths and in the clock network, 9,960 boundary cells (registers, clock gates
-       and the fire queue's register file), 392 side loads
+     - 60,783
+     - 13,294 (21.9%): 3,288 on paths and in the clock network, 9,965 boundary cells (registers, clock gates
+       and the fire queue's register file), 41 side loads
    * - nets
-     - 67,015
-     - 5,099 (7.6%)
+     - 61,352
+     - 3,889 (6.3%)
 
 Each corner's SPEF is cut from that corner's views SPEF and holds exactly the kept nets. Coupling capacitance to
 a net outside the model is grounded on the kept node, as OpenSTA counts it by default. An input of a kept cell
 whose net is not kept floats in the model. OpenSTA gives a cell output the worst slew over all its input arcs,
-so these 262 pins carry the slews they have in the block as assigned transitions. Without them the model read
+so these 274 pins (release 1.4) carry the slews they have in the block as assigned transitions. Without them the model read
 the ring input setup 2.5 ps better than flat timing at SS.
 
 A top reads the model as ``flow/ilm_read.tcl`` does:
@@ -342,28 +345,28 @@ Comparison
 
 Worst slack in ps in functional mode at SS:
 
-======================  ========  ======  =======  ==========  ======  ==========  ======  =======  ==========  ======  ==========
+======================  ========  ======  =======  ==========  ======  ==========  =====  =======  ==========  =====  ==========
                                   setup                                            hold
-----------------------  --------  -----------------------------------------------  -----------------------------------------------
-ports                   clock     flat    Liberty  difference  ILM     difference  flat    Liberty  difference  ILM     difference
-======================  ========  ======  =======  ==========  ======  ==========  ======  =======  ==========  ======  ==========
-par0_valid (in)         par_clk   1475.1  474.9    -1000.2     1476.0  +0.9        234.6   235.5    +0.9        233.8   -0.8
-par0_desc[*] (in)       par_clk   1593.2  593.1    -1000.1     1594.1  +0.9        112.1   113.2    +1.1        111.3   -0.8
-par0_ready (out)        par_clk   1775.5  728.1    -1047.4     1774.8  -0.7        126.8   127.6    +0.8        127.7   +0.9
-par1_valid (in)         par_clk   1470.8  470.6    -1000.2     1471.7  +0.9        239.8   240.9    +1.1        239.0   -0.8
-par1_desc[*] (in)       par_clk   1614.3  614.2    -1000.1     1615.2  +0.9        91.6    92.7     +1.1        90.8    -0.8
-par1_ready (out)        par_clk   1771.7  721.2    -1050.5     1770.9  -0.8        127.0   129.8    +2.8        127.9   +0.9
-cap_ready (in)          cap_clk   3575.7  574.7    -3001.0     3577.6  +1.9        79.8    81.5     +1.7        78.1    -1.7
-cap_valid (out)         cap_clk   3787.2  749.9    -3037.3     3785.5  -1.7        138.6   139.0    +0.4        140.4   +1.8
-cap_data[*] (out)       cap_clk   3710.8  672.4    -3038.4     3709.1  -1.7        108.7   110.6    +1.9        110.6   +1.9
-ring_in_valid (in)      clk_ring  9461.0  9461.3   +0.3        9461.0  +0.0        -61.6   -60.5    +1.1        -61.6   +0.0
-ring_in_data[*] (in)    clk_ring  9468.6  9468.9   +0.3        9468.6  +0.0        -109.6  -109.0   +0.6        -109.6  +0.0
-ring_out_valid (out)    clk_ring  9581.3  9575.9   -5.4        9581.3  +0.0        340.9   342.1    +1.2        340.9   +0.0
-ring_out_data[*] (out)  clk_ring  9559.9  9555.5   -4.4        9559.9  +0.0        327.4   328.1    +0.7        327.4   +0.0
-rst_core_n (in)         clk_core  961.4   1233.9   +272.5      961.4   +0.0        -       -        -           -       -
-rst_ring_n (in)         clk_ring  9919.8  10113.7  +193.9      9919.8  +0.0        -       -        -           -       -
-scan_out[*] (out)       clk_core  190.0   190.2    +0.2        190.0   +0.0        467.4   469.6    +2.2        467.4   +0.0
-======================  ========  ======  =======  ==========  ======  ==========  ======  =======  ==========  ======  ==========
+----------------------  --------  -----------------------------------------------  ---------------------------------------------
+ports                   clock     flat    Liberty  difference  ILM     difference  flat   Liberty  difference  ILM    difference
+======================  ========  ======  =======  ==========  ======  ==========  =====  =======  ==========  =====  ==========
+par0_valid (in)         par_clk   1462.5  462.4    -1000.1     1463.4  +0.9        271.4  272.3    +0.9        270.6  -0.8
+par0_desc[*] (in)       par_clk   1634.8  634.6    -1000.2     1635.7  +0.9        96.8   97.8     +1.0        96.0   -0.8
+par0_ready (out)        par_clk   1727.7  685.4    -1042.3     1726.9  -0.8        178.5  178.8    +0.3        179.4  +0.9
+par1_valid (in)         par_clk   1499.3  499.1    -1000.2     1500.1  +0.8        235.5  236.6    +1.1        234.7  -0.8
+par1_desc[*] (in)       par_clk   1643.9  643.8    -1000.1     1644.8  +0.9        111.2  112.3    +1.1        110.4  -0.8
+par1_ready (out)        par_clk   1783.2  739.3    -1043.9     1782.4  -0.8        128.5  129.9    +1.4        129.4  +0.9
+cap_ready (in)          cap_clk   3540.9  540.2    -3000.7     3542.7  +1.8        95.2   96.8     +1.6        93.6   -1.6
+cap_valid (out)         cap_clk   3827.3  790.7    -3036.6     3825.7  -1.6        99.0   99.6     +0.6        100.7  +1.7
+cap_data[*] (out)       cap_clk   3810.9  772.9    -3038.0     3809.3  -1.6        64.1   66.5     +2.4        65.9   +1.8
+ring_in_valid (in)      clk_ring  9500.4  9500.6   +0.2        9500.4  +0.0        -67.3  -65.9    +1.4        -67.3  +0.0
+ring_in_data[*] (in)    clk_ring  9503.3  9503.6   +0.3        9503.3  +0.0        -76.9  -75.7    +1.2        -76.9  +0.0
+ring_out_valid (out)    clk_ring  9584.9  9580.0   -4.9        9584.9  +0.0        340.5  342.9    +2.4        340.5  +0.0
+ring_out_data[*] (out)  clk_ring  9515.1  9513.4   -1.7        9515.1  +0.0        324.7  326.5    +1.8        324.7  +0.0
+rst_core_n (in)         clk_core  949.7   1236.9   +287.2      949.7   +0.0        -      -        -           -      -
+rst_ring_n (in)         clk_ring  9844.9  10012.1  +167.2      9844.9  +0.0        -      -        -           -      -
+scan_out[*] (out)       clk_core  266.0   278.6    +12.6       266.0   +0.0        467.3  469.5    +2.2        467.3  +0.0
+======================  ========  ======  =======  ==========  ======  ==========  =====  =======  ==========  =====  ==========
 
 Worst slack in ps in functional mode at FF:
 
@@ -372,50 +375,50 @@ Worst slack in ps in functional mode at FF:
 ----------------------  --------  -----------------------------------------------  ---------------------------------------------
 ports                   clock     flat    Liberty  difference  ILM     difference  flat   Liberty  difference  ILM    difference
 ======================  ========  ======  =======  ==========  ======  ==========  =====  =======  ==========  =====  ==========
-par0_valid (in)         par_clk   1713.1  713.0    -1000.1     1713.9  +0.8        106.2  106.5    +0.3        105.4  -0.8
-par0_desc[*] (in)       par_clk   1795.7  795.5    -1000.2     1796.5  +0.8        38.1   38.6     +0.5        37.3   -0.8
-par0_ready (out)        par_clk   1868.6  840.3    -1028.3     1867.9  -0.7        75.7   76.2     +0.5        76.6   +0.9
-par1_valid (in)         par_clk   1715.3  715.1    -1000.2     1716.1  +0.8        106.8  107.2    +0.4        106.0  -0.8
-par1_desc[*] (in)       par_clk   1803.8  803.6    -1000.2     1804.7  +0.9        24.7   25.1     +0.4        23.9   -0.8
-par1_ready (out)        par_clk   1866.0  836.4    -1029.6     1865.2  -0.8        77.1   78.8     +1.7        78.0   +0.9
-cap_ready (in)          cap_clk   3749.8  749.2    -3000.6     3751.6  +1.8        28.8   29.6     +0.8        27.1   -1.7
-cap_valid (out)         cap_clk   3877.5  855.7    -3021.8     3875.9  -1.6        79.4   79.7     +0.3        81.3   +1.9
-cap_data[*] (out)       cap_clk   3834.9  812.2    -3022.7     3833.2  -1.7        64.4   65.4     +1.0        66.2   +1.8
-ring_in_valid (in)      clk_ring  9704.4  9704.4   +0.0        9704.4  +0.0        -59.6  -59.1    +0.5        -59.6  +0.0
-ring_in_data[*] (in)    clk_ring  9714.7  9714.8   +0.1        9714.7  +0.0        -84.0  -83.8    +0.2        -84.0  +0.0
-ring_out_valid (out)    clk_ring  9762.0  9761.5   -0.5        9762.0  +0.0        201.8  202.4    +0.6        201.8  +0.0
-ring_out_data[*] (out)  clk_ring  9747.7  9747.7   +0.0        9747.7  +0.0        196.8  197.1    +0.3        196.8  +0.0
-rst_core_n (in)         clk_core  981.6   1169.0   +187.4      981.6   +0.0        -      -        -           -      -
-rst_ring_n (in)         clk_ring  9960.2  10088.8  +128.6      9960.2  +0.0        -      -        -           -      -
-scan_out[*] (out)       clk_core  499.9   499.7    -0.2        499.9   +0.0        289.2  290.2    +1.0        289.2  +0.0
+par0_valid (in)         par_clk   1709.7  709.6    -1000.1     1710.5  +0.8        129.2  129.4    +0.2        128.4  -0.8
+par0_desc[*] (in)       par_clk   1813.2  813.1    -1000.1     1814.0  +0.8        28.2   28.6     +0.4        27.4   -0.8
+par0_ready (out)        par_clk   1851.9  826.7    -1025.2     1851.2  -0.7        96.5   96.7     +0.2        97.4   +0.9
+par1_valid (in)         par_clk   1730.5  730.4    -1000.1     1731.4  +0.9        111.0  111.4    +0.4        110.2  -0.8
+par1_desc[*] (in)       par_clk   1822.8  822.6    -1000.2     1823.6  +0.8        37.2   37.6     +0.4        36.4   -0.8
+par1_ready (out)        par_clk   1874.7  848.8    -1025.9     1874.0  -0.7        76.0   76.8     +0.8        76.8   +0.8
+cap_ready (in)          cap_clk   3755.6  755.2    -3000.4     3757.4  +1.8        41.6   42.2     +0.6        40.0   -1.6
+cap_valid (out)         cap_clk   3906.8  885.4    -3021.4     3905.3  -1.5        54.3   54.8     +0.5        56.1   +1.8
+cap_data[*] (out)       cap_clk   3899.0  876.8    -3022.2     3897.4  -1.6        35.8   37.0     +1.2        37.5   +1.7
+ring_in_valid (in)      clk_ring  9758.3  9758.2   -0.1        9758.3  +0.0        -63.1  -62.4    +0.7        -63.1  +0.0
+ring_in_data[*] (in)    clk_ring  9764.9  9764.9   +0.0        9764.9  +0.0        -69.1  -68.5    +0.6        -69.1  +0.0
+ring_out_valid (out)    clk_ring  9759.3  9759.0   -0.3        9759.3  +0.0        203.6  204.8    +1.2        203.6  +0.0
+ring_out_data[*] (out)  clk_ring  9726.3  9727.6   +1.3        9726.3  +0.0        195.6  196.3    +0.7        195.6  +0.0
+rst_core_n (in)         clk_core  975.5   1172.8   +197.3      975.5   +0.0        -      -        -           -      -
+rst_ring_n (in)         clk_ring  9901.9  10014.8  +112.9      9901.9  +0.0        -      -        -           -      -
+scan_out[*] (out)       clk_core  543.1   554.7    +11.6       543.1   +0.0        277.0  278.1    +1.1        277.0  +0.0
 ======================  ========  ======  =======  ==========  ======  ==========  =====  =======  ==========  =====  ==========
 
 Worst slack in ps in shift mode at SS:
 
-======================  ========  =======  =======  ==========  =======  ==========  ======  =======  ==========  ======  ==========
-                                  setup                                              hold
-----------------------  --------  -------------------------------------------------  -----------------------------------------------
-ports                   clock     flat     Liberty  difference  ILM      difference  flat    Liberty  difference  ILM     difference
-======================  ========  =======  =======  ==========  =======  ==========  ======  =======  ==========  ======  ==========
-par0_valid (in)         scan_clk  9780.4   -        -           9780.4   +0.0        -45.0   -        -           -45.0   +0.0
-par0_desc[*] (in)       scan_clk  -        -        -           -        -           -       -        -           -       -
-par0_ready (out)        scan_clk  -        -        -           -        -           -       -        -           -       -
-par1_valid (in)         scan_clk  9776.0   -        -           9776.0   +0.0        -39.8   -        -           -39.8   +0.0
-par1_desc[*] (in)       scan_clk  -        -        -           -        -           -       -        -           -       -
-par1_ready (out)        scan_clk  -        -        -           -        -           -       -        -           -       -
-cap_ready (in)          scan_clk  9779.5   -        -           9779.5   +0.0        -109.3  -        -           -109.3  +0.0
-cap_valid (out)         scan_clk  -        -        -           -        -           -       -        -           -       -
-cap_data[*] (out)       scan_clk  -        -        -           -        -           -       -        -           -       -
-ring_in_valid (in)      scan_clk  9479.1   -        -           9479.1   +0.0        -83.5   -        -           -83.5   +0.0
-ring_in_data[*] (in)    scan_clk  9486.7   -        -           9486.7   +0.0        -131.5  -        -           -131.5  +0.0
-ring_out_valid (out)    scan_clk  9559.3   -        -           9559.3   +0.0        359.0   -        -           359.0   +0.0
-ring_out_data[*] (out)  scan_clk  9538.0   -        -           9538.0   +0.0        345.4   -        -           345.4   +0.0
-rst_core_n (in)         scan_clk  9961.4   -        -           9961.4   +0.0        -       -        -           -       -
-rst_ring_n (in)         scan_clk  9919.8   -        -           9919.8   +0.0        -       -        -           -       -
-scan_in[*] (in)         scan_clk  10047.7  -        -           10047.7  +0.0        -174.2  -        -           -174.2  +0.0
-scan_out[*] (out)       scan_clk  9351.6   -        -           9351.6   +0.0        461.7   -        -           461.7   +0.0
-scan_en (in)            scan_clk  8523.9   -        -           8523.9   +0.0        -283.0  -        -           -283.0  +0.0
-======================  ========  =======  =======  ==========  =======  ==========  ======  =======  ==========  ======  ==========
+======================  ========  ======  =======  ==========  ======  ==========  ======  =======  ==========  ======  ==========
+                                  setup                                            hold
+----------------------  --------  -----------------------------------------------  -----------------------------------------------
+ports                   clock     flat    Liberty  difference  ILM     difference  flat    Liberty  difference  ILM     difference
+======================  ========  ======  =======  ==========  ======  ==========  ======  =======  ==========  ======  ==========
+par0_valid (in)         scan_clk  9722.9  -        -           9722.9  +0.0        32.1    -        -           32.1    +0.0
+par0_desc[*] (in)       scan_clk  9895.1  -        -           9895.1  +0.0        -142.5  -        -           -142.5  +0.0
+par0_ready (out)        scan_clk  -       -        -           -       -           -       -        -           -       -
+par1_valid (in)         scan_clk  9759.6  -        -           9759.6  +0.0        -3.8    -        -           -3.8    +0.0
+par1_desc[*] (in)       scan_clk  9904.2  -        -           9904.2  +0.0        -128.1  -        -           -128.1  +0.0
+par1_ready (out)        scan_clk  -       -        -           -       -           -       -        -           -       -
+cap_ready (in)          scan_clk  9740.0  -        -           9740.0  +0.0        -89.6   -        -           -89.6   +0.0
+cap_valid (out)         scan_clk  -       -        -           -       -           -       -        -           -       -
+cap_data[*] (out)       scan_clk  -       -        -           -       -           -       -        -           -       -
+ring_in_valid (in)      scan_clk  9518.4  -        -           9518.4  +0.0        -89.2   -        -           -89.2   +0.0
+ring_in_data[*] (in)    scan_clk  9521.3  -        -           9521.3  +0.0        -98.8   -        -           -98.8   +0.0
+ring_out_valid (out)    scan_clk  9563.0  -        -           9563.0  +0.0        358.5   -        -           358.5   +0.0
+ring_out_data[*] (out)  scan_clk  9493.2  -        -           9493.2  +0.0        342.6   -        -           342.6   +0.0
+rst_core_n (in)         scan_clk  9949.7  -        -           9949.7  +0.0        -       -        -           -       -
+rst_ring_n (in)         scan_clk  9844.9  -        -           9844.9  +0.0        -       -        -           -       -
+scan_in[*] (in)         scan_clk  9965.3  -        -           9965.3  +0.0        -210.2  -        -           -210.2  +0.0
+scan_out[*] (out)       scan_clk  9269.6  -        -           9269.6  +0.0        386.3   -        -           386.3   +0.0
+scan_en (in)            scan_clk  8577.6  -        -           8577.6  +0.0        -312.3  -        -           -312.3  +0.0
+======================  ========  ======  =======  ==========  ======  ==========  ======  =======  ==========  ======  ==========
 
 Worst slack in ps in shift mode at FF:
 
@@ -424,44 +427,46 @@ Worst slack in ps in shift mode at FF:
 ----------------------  --------  -------------------------------------------------  -----------------------------------------------
 ports                   clock     flat     Liberty  difference  ILM      difference  flat    Liberty  difference  ILM     difference
 ======================  ========  =======  =======  ==========  =======  ==========  ======  =======  ==========  ======  ==========
-par0_valid (in)         scan_clk  9906.3   -        -           9906.3   +0.0        -70.6   -        -           -70.6   +0.0
-par0_desc[*] (in)       scan_clk  -        -        -           -        -           -       -        -           -       -
+par0_valid (in)         scan_clk  9874.6   -        -           9874.6   +0.0        -22.2   -        -           -22.2   +0.0
+par0_desc[*] (in)       scan_clk  9978.1   -        -           9978.1   +0.0        -123.2  -        -           -123.2  +0.0
 par0_ready (out)        scan_clk  -        -        -           -        -           -       -        -           -       -
-par1_valid (in)         scan_clk  9908.5   -        -           9908.5   +0.0        -70.0   -        -           -70.0   +0.0
-par1_desc[*] (in)       scan_clk  -        -        -           -        -           -       -        -           -       -
+par1_valid (in)         scan_clk  9895.5   -        -           9895.5   +0.0        -40.4   -        -           -40.4   +0.0
+par1_desc[*] (in)       scan_clk  9987.7   -        -           9987.7   +0.0        -114.2  -        -           -114.2  +0.0
 par1_ready (out)        scan_clk  -        -        -           -        -           -       -        -           -       -
-cap_ready (in)          scan_clk  9877.6   -        -           9877.6   +0.0        -89.3   -        -           -89.3   +0.0
+cap_ready (in)          scan_clk  9880.7   -        -           9880.7   +0.0        -74.2   -        -           -74.2   +0.0
 cap_valid (out)         scan_clk  -        -        -           -        -           -       -        -           -       -
 cap_data[*] (out)       scan_clk  -        -        -           -        -           -       -        -           -       -
-ring_in_valid (in)      scan_clk  9715.5   -        -           9715.5   +0.0        -72.8   -        -           -72.8   +0.0
-ring_in_data[*] (in)    scan_clk  9725.9   -        -           9725.9   +0.0        -97.2   -        -           -97.2   +0.0
-ring_out_valid (out)    scan_clk  9748.8   -        -           9748.8   +0.0        212.9   -        -           212.9   +0.0
-ring_out_data[*] (out)  scan_clk  9734.5   -        -           9734.5   +0.0        207.9   -        -           207.9   +0.0
-rst_core_n (in)         scan_clk  9981.6   -        -           9981.6   +0.0        -       -        -           -       -
-rst_ring_n (in)         scan_clk  9960.2   -        -           9960.2   +0.0        -       -        -           -       -
-scan_in[*] (in)         scan_clk  10048.7  -        -           10048.7  +0.0        -135.7  -        -           -135.7  +0.0
-scan_out[*] (out)       scan_clk  9589.0   -        -           9589.0   +0.0        277.9   -        -           277.9   +0.0
-scan_en (in)            scan_clk  8982.6   -        -           8982.6   +0.0        -198.0  -        -           -198.0  +0.0
+ring_in_valid (in)      scan_clk  9769.4   -        -           9769.4   +0.0        -76.4   -        -           -76.4   +0.0
+ring_in_data[*] (in)    scan_clk  9776.1   -        -           9776.1   +0.0        -82.4   -        -           -82.4   +0.0
+ring_out_valid (out)    scan_clk  9746.0   -        -           9746.0   +0.0        214.8   -        -           214.8   +0.0
+ring_out_data[*] (out)  scan_clk  9713.0   -        -           9713.0   +0.0        206.8   -        -           206.8   +0.0
+rst_core_n (in)         scan_clk  9975.5   -        -           9975.5   +0.0        -       -        -           -       -
+rst_ring_n (in)         scan_clk  9901.9   -        -           9901.9   +0.0        -       -        -           -       -
+scan_in[*] (in)         scan_clk  10003.6  -        -           10003.6  +0.0        -135.9  -        -           -135.9  +0.0
+scan_out[*] (out)       scan_clk  9546.0   -        -           9546.0   +0.0        229.1   -        -           229.1   +0.0
+scan_en (in)            scan_clk  9017.6   -        -           9017.6   +0.0        -215.7  -        -           -215.7  +0.0
 ======================  ========  =======  =======  ==========  =======  ==========  ======  =======  ==========  ======  ==========
 
-Inside the block, test_mode reaches the clock mux selects 36.2 ps (SS) and 20.2 ps (FF) after its pin, at the
-latest, and 6.4 ps (FF) at the earliest.
+Inside the block, test_mode reaches the clock mux selects 37.9 ps (SS) and 21.7 ps (FF) after its pin, at the
+latest, and 6.6 ps (FF) at the earliest.
 
-The tables are generated by ``flow/model_compare.py`` (``make model-compare``) from run release-1.3 (commit
-92d68bf).
+The tables are generated by ``flow/model_compare.py`` (``make model-compare``) from run release-1.4 (commit
+dbc2bc3).
 
 .. Liberty against flat timing: generated up to here
 
-What the tables above show (read against run release-1.3's tables):
+What the tables above show (read against run release-1.4's tables):
 
-- The ILM agrees with flat timing at every relation of both modes within 1.9 ps, and exactly outside the par and
-  cap ports. A top can time every port on it, shift mode included.
-- The Liberty models with their early models read hold within 2.8 ps of flat timing at every functional relation,
-  the parser and capture ports included. Setup reads at most 0.3 ps better than flat timing, and up to 5.4 ps
-  worse at ring_out, except at the reset pins.
+- The ILM agrees with flat timing at every relation of both modes within 1.8 ps, and exactly outside the par and
+  cap ports. A top can time every port on it, shift mode included, where the parser and capture inputs are timed
+  against scan_clk on both sides.
+- The Liberty models with their early models read hold within 2.4 ps of flat timing at every functional relation,
+  the parser and capture ports included. Setup reads at most 1.3 ps better than flat timing, and up to 4.9 ps
+  worse at ring_out, except at the reset pins and at scan_out, where it reads 12.6 ps (SS) and 11.6 ps (FF)
+  better. Release 1.3's tables read scan_out within 0.2 ps, and the cause of the change was not analysed.
 - Setup at the parser and capture ports reads one and three clk_core periods worse than flat timing, because the
   arcs count from every clk_core edge (see Hand-off for the multicycle paths that remove this). At their outputs
-  it reads a further 22 to 51 ps worse, which is the forwarded clock's spread that the main model carries.
+  it reads a further 21 to 44 ps worse, which is the forwarded clock's spread that the main model carries.
 - The reset arcs credit clock latency that the block's reset constraint ignores. The top should bound the wire
   to the reset pins with its own set_max_delay and leave the first synchronizer stage the remainder that flat
   timing shows.
@@ -478,11 +483,14 @@ must add at least this margin (the larger of SS and FF in the tables above):
      - setup
      - hold
    * - rst_core_n
-     - 273 ps
+     - 287 ps
      - none (no hold relation)
    * - rst_ring_n
-     - 194 ps
+     - 167 ps
      - none (no hold relation)
+   * - scan_out (functional mode)
+     - 13 ps
+     - none
    * - par_ready, cap_valid, cap_data, ring_out, scan_out, with the main model alone (no early model)
      - none
      - 93 ps at par_ready, 68 ps at cap_valid and cap_data, 49 ps at ring_out, 68 ps at scan_out (run full-6,

@@ -14,6 +14,11 @@ program enable that reaches L6 one cycle after an enabling write (R11-1).
 Closed
 ======
 
+- release 1.4: built from an empty build folder in a clean clone at 47d7683 with the supply fix of the spares
+  (grid and ir pass), judged at daaf80c by ``signoff run --release`` (SIGNOFF PASS trg: 30 passed) with every own check passing;
+  the views, the pin order, the clock pair table, the model comparison and the layout picture come from it
+  (runs/release-1.4.rst)
+
 - an enabling PROG_CTRL write that also changes the last stage index (review row R11-1): the lookup reads the
   enables from ``step_enable``, which rises one cycle after the write, so every descriptor reads one
   configuration; bench test prog_change (both directions, the write at fifteen consecutive descriptor slots) fails
@@ -100,11 +105,11 @@ Open
   place each pass over the whole block. A trial with
   guides from a global route of the changed nets (runs/eco-cr1.rst) routed clean in 37 minutes without the scratch
   passes, about 48 minutes in all; it is not in the ECO, since it would need a new record run
-- release 1.4 is not released. Its record run (runs/record-1.4.rst) failed sign-off's grid and ir checks on
-  1,820 spare supply pins that global_connect skipped because the spares were already dont_touch; the place stage is
-  fixed (f33db20) and seen to connect every pin, but the flow from placement on, its record run, the clean release
-  run from an empty build folder, the views, the model comparison tables and CI at the release commit are still
-  to run. runs/signoff.csv holds record-1.4's figures, from a run that failed two checks.
+- release 1.4's run used 12.8% less wire than record-1.4 (601,757 against 690,437 um) and added 747 shift-mode hold
+  cells at the tree and global route where record-1.4 added 72; neither change was analysed (runs/release-1.4.rst)
+- the metal-only trial ran on record-1.4's database at 88ef771 and has not run on release 1.4's
+- the content stamps list their inputs by the path that make was given, so a build folder named by an absolute path
+  is not recognized as the same build made with the relative one, and its stages run again
 - the metal-only flow has not used a spare flop in a trial: a flop's route failed on a development copy where the
   flop stood over existing wires, and a used spare flop is not put on a scan chain (runs/metal-eco-trial.rst)
 - the spare mix has no delay cell and no mux-like cell (review rows R10-9, R10-10), and the bound of 15 um

@@ -169,3 +169,27 @@ its bad input, the seven older ones as before::
   that feeds two scan inputs.
 - abstract: the ``cap_ready`` pin moved up by 48 nm on M4.
 - The slvt_share case now clears the dont_touch mark of the spare tie cells before it swaps every cell to SLVT.
+
+Release 1.4: the constraint check in shift mode
+-----------------------------------------------
+
+The constraint check now excuses in shift mode only the endpoints of registers behind clock gates and the endpoints
+fed only from them. Its bad input constraints_shift takes the constraints case's database (an output port
+spare_out on the output of ``cap_valid_reg``, with no output delay) in shift mode. ``checks/bad_inputs.sh`` ran
+at fcb0f1b on the synthesized netlist and the placed and tree databases of run release-1.4, at three threads.
+Every one of the twelve checks failed on its bad input::
+
+    constraints_shift: failed on its bad input (exit 1, 38 s)
+        shift: 4219 endpoints of registers behind clock gates and 585 endpoints fed only from them, left to the early sign-off run
+        Warning: There are 3 output ports missing set_output_delay. spare_out
+        Warning: There are 4807 unconstrained endpoints. spare_out
+        Error: check_constraints.tcl, 133 shift: 2 unconstrained or unclocked items
+    bad inputs: every check failed on its bad input, pass
+
+The case requires the line that lists spare_out as an unconstrained endpoint. The check before the change, run on
+the same database, counted that endpoint among the 4,805 that it excused and failed only on the missing output
+delay, so it would not have met the case::
+
+    shift: 4805 unconstrained endpoints left to the early sign-off run
+    Warning: There are 3 output ports missing set_output_delay. spare_out
+    Error: check_constraints_old.tcl, 64 shift: 1 unconstrained or unclocked items
