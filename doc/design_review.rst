@@ -292,7 +292,8 @@ section Verification.
        10 to 30 million cycles (15 to 25 in 10 million at depth 4), while the interface said par_ready stays high.
      - No finite depth keeps par_ready high under random hashing, and the throughput requirement (1,000
        descriptors a 1,000 cycles over both pipelines) holds. The interface states that par_ready can be low for
-       single par_clk edges after same-bank bursts, and the plan lists the rate under Known limitations.
+       one or more par_clk edges in a row after same-bank bursts, and the plan lists the rate under Known
+       limitations.
      - run record intake-depth (long runs at depths 4 and 6), storm and workload bench runs
    * - R5-2
      - medium

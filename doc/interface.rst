@@ -153,9 +153,9 @@ so an entry freed in the core cycle just before a par_clk edge is counted at the
 condition on parN_valid or parN_desc between transfers.
 
 With both ports transferring at every par_clk edge and uniformly hashed flows, the block accepts 1,000 descriptors
-a 1,000 clk_core cycles, whatever share of the descriptors fires. par_ready can still be low for a single par_clk
-edge after a burst of descriptors that hash to one bank. With uniform hashing this happens about once in 10 to 30
-million clk_core cycles, and no intake depth prevents it. Descriptors of one port are looked up in the order of
+a 1,000 clk_core cycles, whatever share of the descriptors fires. par_ready can still be low for one or more
+par_clk edges in a row after a burst of descriptors that hash to one bank. With uniform hashing this happens about
+once in 10 to 30 million clk_core cycles, and no intake depth prevents it. Descriptors of one port are looked up in the order of
 acceptance. Under contention a descriptor reaches L6 at most 203 clk_core cycles after its transfer, against 6
 without contention (*Esbjerg-TRG plan*, sections Pipeline and Latency under contention).
 

@@ -1064,7 +1064,7 @@ Budgets
      - routed at SS: clk_core 387.6 ps (115.4 ps of skew), clk_half 368.1 ps, clk_qtr 236.5 ps
      - run release-1.0
    * - throughput
-     - 1,000 descriptors a 1,000 core cycles, par_ready low only for single edges at the rate in Known limitations
+     - 1,000 descriptors a 1,000 core cycles, par_ready low only at the rate in Known limitations
      - 1,000 on the workload and frequent-fire runs, 0 lost edges in the storm run
      - sign-off bench of run release-1.0
    * - accept to write-back
@@ -1386,8 +1386,9 @@ The following cases are not handled by this RTL and stay open.
   netlist therefore starts the two divider flops at each of their four states, as silicon powers them up, and
   holds them there until the hold flops are known.
 - Lost parser edges. A bank serves at most half a descriptor a cycle, so a burst of descriptors that hash to one
-  bank can fill an intake queue, and par_ready is then low for a single par_clk edge. A cycle model written from
-  the RTL's rules fills a queue of depth 6 with 17 descriptors for bank 3 in 32 cycles. Under uniform hashing the
+  bank can fill an intake queue, and par_ready is then low for one par_clk edge, or for more after a longer burst
+  (two in a row about once in 40 million clk_core cycles at depth 4). A cycle model written from the RTL's rules
+  fills a queue of depth 6 with 17 descriptors for bank 3 in 32 cycles. Under uniform hashing the
   rate is about one lost edge in 10 to 30 million clk_core cycles at depth 6, against 15 to 25 in 10 million at
   depth 4 (record intake-depth). No finite depth keeps par_ready high under random hashing. The throughput
   of 1,000 descriptors a 1,000 cycles still holds.

@@ -116,8 +116,9 @@ Open
   straight-line leaves one-gate fixes to paths with about 70 ps of setup slack (R10-8)
 - 265 hold cells between clock-gate branches and 462 on scan chain hops stay with repair (plan, section Clock
   latency plan)
-- par_ready can drop for a single par_clk edge after a burst of same-bank descriptors; none was seen in
-  160 M cycles at depth 6, and no depth excludes it under random hashing (R5-1)
+- par_ready can be low for one or more par_clk edges in a row after a burst of same-bank descriptors (interface,
+  section Parser ports); no edge was refused in 160 M cycles at depth 6, and no depth excludes it under random
+  hashing (R5-1)
 - the global-route repair of the flow still leaves the scan input nets to the ECO (R7-2), and setup
   loses 51 ps between the ECO's estimate and its new route, which the swap stage makes up
 - the bound of 203 clk_core cycles from transfer to L6 under contention (interface, section Parser ports) is
