@@ -369,6 +369,9 @@ module trg_tb;
   bit [103:0] starve_key [2][$];
   longint     starve_edges = 0;
   longint     starve_blocked [2] = '{0, 0};
+  int         starve_low_run [2] = '{0, 0};   // par_clk edges in a row without a transfer on the port
+  int         starve_low_max [2] = '{0, 0};
+  longint     starve_taken [2] = '{0, 0};
   real        stair_from = 1.0e18;         // end of the first step
   real        stair_period = 32.0;
   longint     stair_base = 0;              // units
@@ -386,8 +389,15 @@ module trg_tb;
   function automatic void starve_edge(real edge_time);
     starve_edges++;
     for (int p = 0; p < 2; p++) begin
-      if (!ready_seen[p])
+      if (!ready_seen[p]) begin
         starve_blocked[p]++;
+        starve_low_run[p]++;
+        if (starve_low_run[p] > starve_low_max[p])
+          starve_low_max[p] = starve_low_run[p];
+      end else begin
+        starve_taken[p]++;
+        starve_low_run[p] = 0;
+      end
       if (port_valid[p])
         port_desc[p][159:128] = 32'(stair_unit(stair_slot(edge_time)) * UNIT + $urandom_range(0, 9999));
     end
@@ -2523,6 +2533,16 @@ module trg_tb;
     localparam int VISIT_BOUND = 21;       // 16 cycles at L2, then at most 5 of write-backs to the bank
     localparam int STAIR_LEAD = 65000;     // units between a flow's stage time and the stamps of its interval
 
+    // LATENCY BOUND AT THE PORTS
+    // The interface (section Parser ports) bounds a descriptor's way to L6 by 203 clk_core cycles after its
+    // transfer, under any contention. Under starve traffic both ports hold parN_valid high, so after a port's
+    // transfer at edge e its queue is full until that descriptor leaves it, at most 203 cycles later. The ready
+    // flop counts the freed entry at the first par_clk edge at least one core cycle later, by e + 205, and the
+    // next transfer is at the edge after it: at most 102 par_clk edges in a row without a transfer. Both ports
+    // wait on one bank here, so a pipeline that lost its turn at the bank for good would break this at its port
+    // within the 400 cycles before the SWEEP_INTERVAL write, when no sweep visit takes a slot.
+    localparam int STARVE_LOW_BOUND = 102;
+
     function automatic int visit_index(int visit);
       return (visit % 8) * 256 + visit / 8;
     endfunction
@@ -2568,6 +2588,9 @@ module trg_tb;
       end
       starve_edges = 0;
       starve_blocked = '{0, 0};
+      starve_low_run = '{0, 0};
+      starve_low_max = '{0, 0};
+      starve_taken = '{0, 0};
       starve_on = 1'b1;
       wait_core(400);
 
@@ -2584,6 +2607,12 @@ module trg_tb;
       note($sformatf("par_ready low at %0d of %0d port edges under starve traffic", blocked, 2 * starve_edges));
       if (blocked * 2 < starve_edges)
         fail("bench scenario starve: the intake queues were not backlogged");
+      note($sformatf("transfers under starve traffic: %0d on port 0, %0d on port 1; longest runs of par_clk edges without one: %0d and %0d",
+                     starve_taken[0], starve_taken[1], starve_low_max[0], starve_low_max[1]));
+      for (int p = 0; p < 2; p++)
+        if (starve_low_max[p] > STARVE_LOW_BOUND)
+          fail($sformatf("par%0d_ready low at %0d par_clk edges in a row under starve traffic, beyond the %0d that the 203-cycle latency bound allows",
+                         p, starve_low_max[p], STARVE_LOW_BOUND));
 
       // no visit during the probes
       ring_write(ADDR_SWEEP, SWEEP_LIMIT);
