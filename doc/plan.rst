@@ -160,6 +160,11 @@ INTAKE_DEPTH - 1 descriptors ahead in the queue and one each in L1 and L2, so it
 contention). This bound is what *Esbjerg-TRG interface*, section Parser ports, states for the order between the
 ports.
 
+At the ports the bound limits how long a port waits for a transfer. With parN_valid held high, the queue is full
+from a transfer at edge e until that descriptor leaves it, at most 203 cycles later, and the ready flop counts the
+freed entry by e + 205, so a port goes at most 102 par_clk edges in a row without a transfer. The starve bench run
+checks this at both ports; it does not measure the bound itself, and it does not judge the share between the ports.
+
 Forwarding window
 -----------------
 
@@ -1090,7 +1095,9 @@ Verification
   SWEEP_INTERVAL limit and the sweep pace at it), core_reset, ring_reset and resets (each alone and both, at minimum
   length, from a random start, in each cycle of a transfer between clocks, with the port clocks checked through every
   reset), clocks (divider from any state, leaving reset and scan shift) and starve (both ports on one bank with
-  both intake queues full, every sweep visit of a pass checked against its bound).
+  both intake queues full, every sweep visit of a pass checked against its bound, and each port's longest run of
+  par_clk edges without a transfer checked against the 102 that the bound of section Latency under contention
+  allows).
 - Sign-off allows twelve runs, so ring and ring_reset run in turn in one simulation (``+test=ring,ring_reset``). A
   later test of a simulation starts from both resets.
 - The interval reads of change request CR-1 join existing runs, since all twelve are used: the register tests of

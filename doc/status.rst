@@ -90,6 +90,9 @@ Closed
 - clock trees: every domain meets its insertion and skew target in both modes at every corner, and
   every clock pin its slew bar (runs/grt-layers.rst)
 - the ECO's blind spots found on full-5 and full-6 (R7-2 to R7-4)
+- the bank arbiter's round-robin pointer at the ports: the starve bench run fails when a port goes more than 102
+  par_clk edges in a row without a transfer, and fails on a copy of the RTL whose pointer stays at pipeline 0
+  (port 1 went 314 edges without one; runs/starve-ports.rst)
 - every own check has been seen to fail on a bad input (runs/own-checks-bad.rst, runs/divider-demo.rst,
   runs/rtl-lockstep.rst)
 - the clock pair table, the pin order, the model comparison and the layout picture from the release
@@ -122,7 +125,10 @@ Open
 - the global-route repair of the flow still leaves the scan input nets to the ECO (R7-2), and setup
   loses 51 ps between the ECO's estimate and its new route, which the swap stage makes up
 - the bound of 203 clk_core cycles from transfer to L6 under contention (interface, section Parser ports) is
-  derived in the plan from the stall rules (section Latency under contention); no proof or bench run measures it
+  derived in the plan from the stall rules (section Latency under contention); no proof or bench run measures it.
+  The starve bench run checks only its consequence at the ports, at most 102 par_clk edges in a row without a
+  transfer, and not the share between the ports: an arbiter that favours one pipeline but serves the other within
+  that bound passes (runs/starve-ports.rst)
 - the models: the reset arcs read setup up to 262 ps better than flat timing, since they credit clock
   latency that the block's reset constraint ignores (a top bounds the reset wires itself); the parser and
   capture setup arcs count from every clk_core edge and read one and three periods pessimistic unless the

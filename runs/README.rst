@@ -87,6 +87,7 @@ metal-eco-trial    88ef771   6       eco        +19.2       n/a         +11.4   
 release-1.4        47d7683   6       grt        +3.9        0           +13.8       0      n/a     +902 hold buffers
 release-1.4        47d7683   6       route      -32.6       -88.9       +5.3        0      0       601,569 um of wire
 release-1.4        daaf80c   6       sign-off   +10.5       n/a         +10.4       n/a    0       SIGNOFF PASS (30 checks, release)
+starve-ports       7ea3794   6       bench      n/a         n/a         n/a         n/a    n/a     starve run fails on the bad copy
 =================  ========  ======  =========  ==========  ==========  ==========  =====  ======  ==========================
 
 Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, ``signoff-1.rst``,
@@ -95,7 +96,7 @@ Records: ``synth-depth.rst``, ``place-1.rst``, ``cts-1.rst``, ``route-1.rst``, `
 ``own-checks-bad.rst``, ``rtl-lockstep.rst``, ``grt-bypass.rst``, ``release-1.0.rst``, ``eco-2.rst``, ``grt-layers.rst``, ``full-4.rst``, ``full-5.rst``,
 ``rtl-depth.rst``, ``full-6.rst``, ``release-1.1.rst``, ``recovery-breakdown.rst``, ``recovery-trials.rst`` (trial
 x5 on release 1.1's placement; the other trials are in the record), ``full-7.rst`` (with its layout picture
-``full-7.png``), ``release-1.2.rst``, ``eco-cr1.rst`` (with its layout picture ``eco-cr1.png``), ``release-1.3.rst``, ``record-1.4.rst``, ``metal-eco-trial.rst``, ``release-1.4.rst``. The
+``full-7.png``), ``release-1.2.rst``, ``eco-cr1.rst`` (with its layout picture ``eco-cr1.png``), ``release-1.3.rst``, ``record-1.4.rst``, ``metal-eco-trial.rst``, ``release-1.4.rst``, ``starve-ports.rst``. The
 sign-off figures of the recorded run (release-1.4; record-1.4, eco-cr1's third run and full-7 before it) are in
 ``signoff.csv``. The hold column of the sign-off rows is
 the worst of both modes.
