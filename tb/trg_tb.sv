@@ -2539,8 +2539,8 @@ module trg_tb;
     // transfer at edge e its queue is full until that descriptor leaves it, at most 203 cycles later. The ready
     // flop counts the freed entry at the first par_clk edge at least one core cycle later, by e + 205, and the
     // next transfer is at the edge after it: at most 102 par_clk edges in a row without a transfer. Both ports
-    // wait on one bank here, so a pipeline that lost its turn at the bank for good would break this at its port
-    // within the 400 cycles before the SWEEP_INTERVAL write, when no sweep visit takes a slot.
+    // wait on one bank here, so a pipeline that loses its turn at the bank too often breaks this at its port.
+    // The check does not judge the share between the ports.
     localparam int STARVE_LOW_BOUND = 102;
 
     function automatic int visit_index(int visit);
