@@ -110,8 +110,9 @@ link to a folder under `/var/cache`; a clean checkout makes a plain folder.
 Test command, which CI runs: `bash .ci/run`. It calls `make ci`: sign-off's lock, design, bench, coverage and
 mutant checks, the proofs, the flow through global placement with its constraint and floorplan checks, the
 four-state check on the synthesized netlist and the early sign-off run on the placed database. It passed on a
-clean clone of dbc2bc3 (5 passed, 0 failed, 33 minutes at 3 threads with an empty HOME, beside the release run's
-sign-off); the later commits add runs/signoff.csv, generated tables and documents.
+clean clone of f0d0fa2 (5 passed, 0 failed, 24 minutes at 3 threads with an empty HOME); the later commits change
+documents only. Release 1.4's sign-off ran the bench of daaf80c; the starve run's port check
+(runs/starve-ports.rst) came after it and has not run in sign-off's gatesim.
 
 ## Status
 
